@@ -1,0 +1,386 @@
+Mollet-CSUM interface
+=====================
+
+This is what is seen at the ports and in the registers of ``csum``. The
+function behind them is in the *Mollet-CSUM specification*. All core-side
+ports are sampled and driven on the rising edge of ``core_clk``, the ring
+ports on the rising edge of ``ring_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - direction
+     - width
+     - clock
+     - function
+   * - north
+     - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 115.2 MHz
+   * - north
+     - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - north
+     - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz, asynchronous to the core clock
+   * - north
+     - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, active low
+   * - west
+     - ``sym_valid``
+     - in
+     - 1
+     - core
+     - symbol word offered
+   * - west
+     - ``sym_ready``
+     - out
+     - 1
+     - core
+     - symbol word taken when both are high at an edge
+   * - west
+     - ``sym_data``
+     - in
+     - 64
+     - core
+     - 16 symbols, symbol 0 in bits 3:0
+   * - west
+     - ``sym_slot``
+     - in
+     - 9
+     - core
+     - channel slot of the word
+   * - east
+     - ``chip_data``
+     - out
+     - 256
+     - core
+     - eight streams, stream ``s`` in bits ``32 s + 31 : 32 s``, Q above I
+   * - east
+     - ``chip_stb``
+     - out
+     - 1
+     - core
+     - one cycle per chip period
+   * - north
+     - ``tm_stb``
+     - in
+     - 1
+     - core
+     - frame strobe, cycle 0 of chip 0
+   * - north
+     - ``tm_frame``
+     - in
+     - 12
+     - core
+     - number of the frame that the strobe starts
+   * - north
+     - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring
+     - register ring input
+   * - north
+     - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring
+     - register ring output
+   * - north
+     - ``bist_en``
+     - in
+     - 1
+     - core
+     - BIST request
+   * - north
+     - ``bist_sel``
+     - in
+     - 4
+     - core
+     - macro select
+   * - north
+     - ``bist_addr``
+     - in
+     - 9
+     - core
+     - word address
+   * - north
+     - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - core
+     - memory enable, write, read
+   * - north
+     - ``bist_din``
+     - in
+     - 8
+     - core
+     - write byte, repeated over the word
+   * - north
+     - ``bist_wmask``
+     - in
+     - 8
+     - core
+     - write mask, one bit per byte
+   * - north
+     - ``bist_dout``
+     - out
+     - 64
+     - core
+     - read data
+   * - north
+     - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static in ``func``
+     - scan shift enable, test mode
+   * - north
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 17 each
+     - ``shift``
+     - chains 0 to 15 core, chain 16 ring
+
+``sym_slot`` values of ``24 * LANES`` and above select no slot: the word is
+taken and discarded, and the sticky bad-slot flag is set.
+
+After a core reset ``sym_ready``, ``chip_stb``, ``chip_data`` and
+``bist_dout`` are 0, and every output is defined from the first edge after
+the reset is asserted. ``scan_out`` is 0 in ``func``.
+
+Symbol port
+-----------
+
+A word is taken at every edge at which ``sym_valid`` and ``sym_ready`` are
+both high. ``sym_data`` and ``sym_slot`` must be stable while ``sym_valid`` is
+high and ``sym_ready`` low, and ``sym_valid`` must not fall before the word is
+taken. ``sym_ready`` is low during a core reset, during the clearing sweep,
+in BIST, and while the input buffer is full. It never depends on the state of
+one slot's queue: a word for a full queue is taken and discarded (overflow
+flag). Under any legal refill load the port takes at least one word every 30
+cycles.
+
+Words are written to the queues in the order they are taken.
+
+Register ring
+-------------
+
+The ring passes bytes from node to node. A packet is nine bytes with
+``ring_in_frame`` high on every one of them, and ``ring_in_frame`` is low for
+at least one cycle between packets. The node passes every byte to
+``ring_out_*`` with one ring cycle of delay: a byte sampled at edge ``r`` is
+driven right after edge ``r``. Bytes with ``ring_in_frame`` low are passed
+unchanged.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - hop count
+   * - 1
+     - command: 0x01 write, 0x02 read, 0x03 fetch
+   * - 2, 3
+     - register address, high byte first
+   * - 4 to 7
+     - data, least significant byte first
+   * - 8
+     - status: 0x00 untaken request, set by the owner
+
+Every node passes the hop count decremented by one, modulo 256. The node that
+receives hop count 0 owns the packet and answers it in byte 8, and since it
+passes 255 no later node owns it. The other bytes pass unchanged, except that
+the owner of a fetch replaces bytes 4 to 7. A packet with a status other than
+0x00 at its owner, or shorter than nine bytes, is passed without any action.
+
+.. list-table:: Status at the owner
+   :header-rows: 1
+
+   * - command
+     - status
+     - meaning
+   * - write, read
+     - 0x01
+     - accepted. The node issues the access to the core.
+   * - write, read
+     - 0x02
+     - busy. The node still has an access in flight. Nothing is done.
+   * - write, read
+     - 0x03
+     - error. The core is in reset, sweeping or in BIST. Nothing is done.
+   * - fetch
+     - 0x01
+     - the last access is done and succeeded. Bytes 4 to 7 hold its read
+       data (0 after a write).
+   * - fetch
+     - 0x02
+     - the last access is still in flight. Bytes 4 to 7 are 0.
+   * - fetch
+     - 0x03
+     - the last access failed (no such register, a write to a read-only
+       register, the core reset during it, or no access since the ring
+       reset). Bytes 4 to 7 are 0.
+   * - fetch
+     - 0x04
+     - the last access was a write to a pending set that the scheduler
+       refused (armed, or its refill waiting). Bytes 4 to 7 are 0.
+   * - other
+     - 0x03
+     - unknown command
+
+A fetch returns the same result until the next access is accepted. An
+access is done within 16 ring cycles of its acceptance when the parameter
+arbiter is quiet, and within 1,200 core cycles (40 chips) under a burst of
+refills, which have priority.
+
+Registers
+---------
+
+Registers are 32 bits wide. Addresses not listed fail with status 0x03.
+Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - read
+     - [31:16] 0x4353, [15:8] ``LANES``, [7:0] revision 0x01
+   * - 0x0001
+     - ``CARRIER``
+     - read, write
+     - [3:0] requested on mask (write), [7:4] applied mask (read only)
+   * - 0x0002
+     - ``STATUS``
+     - read, write 1 to clear
+     - [0] timing error, [1] queue overflow, [2] bad slot, [3] refill late;
+       read only: [8] core ready, [9] counters running, [10] BIST active,
+       [11] block active
+   * - 0x0003
+     - ``UNDERRUN``
+     - read, write 1 to clear
+     - reserved for the per-carrier underrun flags, reads 0 in the base
+   * - 0x0004
+     - ``FRAME``
+     - read
+     - [11:0] frame counter, [27:12] chip counter, at the access
+   * - 0x0008 + c
+     - ``SCRAMBLE`` c
+     - read, write
+     - [8:0] primary scrambling code number ``i`` of carrier c (code
+       ``16 i``)
+   * - 0x1000 + 2 s
+     - ``PENDING_LO`` s
+     - read, write
+     - [9:0] node, [19:10] gain, [21:20] carrier, [22] map, [23] sttd,
+       [24] start
+   * - 0x1001 + 2 s
+     - ``PENDING_HI`` s
+     - read, write
+     - [7:0] offset (write arms the set), [16] arm (read only),
+       [26:24] queue write pointer (read only)
+   * - 0x2000 + 2 s
+     - ``ACTIVE_LO`` s
+     - read
+     - as ``PENDING_LO``
+   * - 0x2001 + 2 s
+     - ``ACTIVE_HI`` s
+     - read
+     - [7:0] offset, [22:16] queue read pointer
+
+``s`` runs from 0 to ``24 * LANES - 1``. A write to ``PENDING_LO`` changes
+the fields without arming. A write to ``PENDING_HI`` stores the offset and
+arms the whole set. A new scrambling code number is used from the first
+frame start at least 300 chips after the write, because the code generator
+steps to its start state one state per cycle (up to 8,176 cycles). Software
+writes it while the carrier is off.
+
+The core reset clears every register and, by the sweep, every parameter
+word. The ring reset clears only the ring node.
+
+Shared resources
+----------------
+
+Parameter SRAMs
+~~~~~~~~~~~~~~~
+
+The active and pending SRAMs are single-port. One arbiter in the scheduler
+serves, in this order of priority: the clearing sweep, the write edges that
+refills reserved when they started, the input unit and ring accesses in
+turn, and new refill reads. Input words go ahead of new refill reads, so
+that a word accepted before its deadline always reaches its queue before the
+refill that needs it reads the queue. A read-modify-write of one word is atomic in the
+arbiter. Each field has one writer (the scheduler the active word and the
+arm bit's clearing, the input unit the write pointer, the ring the pending
+fields and the arm bit's setting), and writes use the SRAM bit mask. Two
+requests in one cycle are served in priority order. The outcome never
+depends on it, except as stated below.
+
+Input against refill on the queue pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit reads the read pointer for its full check while the scheduler
+may be about to advance it. A stale read pointer can only make a queue look
+fuller, so a word is discarded only if the queue was full at some cycle
+between the word's acceptance and its write. Words sent as *Symbol pacing and
+deadline* allows are never discarded. The scheduler reads the write pointer
+for its underrun check while a word may be on its way. A word accepted before
+the deadline is always seen. For a later word the outcome is free, as that
+section states.
+
+Ring write against a pending take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``PENDING_LO`` or ``PENDING_HI`` of slot ``s`` is refused (fetch
+status 0x04, nothing written) while the set is armed or while the slot's
+refill request is waiting. Otherwise it is written. An arming write before the
+cutoff is taken at the boundary, and no write lands between the cutoff and
+the take. Whether a write close to the cutoff is executed before it or
+refused depends on the ring crossing and is free, and the fetch status tells
+which.
+
+BIST against traffic
+~~~~~~~~~~~~~~~~~~~~
+
+BIST stops traffic before the macros change mode. From the edge that samples
+``bist_en`` high, words are no longer taken, new ring accesses get status
+0x03, an access already accepted completes or fails with 0x03, and chips of
+every carrier are zero from the next chip period. Traffic resumes after the
+exit sweep, with every carrier off and every slot disabled.
+
+Strobe during the write window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A realigning strobe never cuts a chip period short. The write window of the
+running chip completes, so no read-modify-write is lost, and the gap follows
+it.
+
+Reset against traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+No port takes a transfer while the logic behind it is in reset. A word offered
+in the first cycle after ``core_rst_n`` rises is not taken, because the sweep
+runs. A packet that starts in the first cycle after ``ring_rst_n`` is
+synchronized high is handled normally. One that was in flight during the ring
+reset is not forwarded.

@@ -1,0 +1,633 @@
+Mollet-CSUM specification
+=========================
+
+Mollet-CSUM (level ``csum``) is the downlink code-channel summer of the
+baseband SoC. It spreads, weights and sums up to 384 code channels onto
+eight carrier-antenna streams, four cell carriers on two antennas, applies
+each carrier's primary scrambling code and delivers one 16-bit I/Q chip per
+stream every chip period of 3.84 Mcps. The SoC carries two copies. The block
+is built in IHP SG13G2 from standard cells and the PDK's single-port SRAM
+macros, and runs on a 115.2 MHz core clock, 30 cycles per chip.
+
+This document is the specification of the function, the memories, the
+timing and the implementation plan. The ports and registers are in the
+interface description (*Mollet-CSUM interface*), which also states the
+outcome wherever two requests meet on one resource.
+
+Size
+----
+
+The lane count ``LANES`` (even, 12 to 20) sets the size. The planned and
+built value is 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - at 16 lanes
+   * - lane pairs
+     - ``LANES / 2``
+     - 8
+   * - channel slots
+     - ``24 * LANES``
+     - 384
+   * - context SRAMs (64x64)
+     - one per lane pair
+     - 8
+   * - queue SRAMs (512x64)
+     - ``ceil(96 * LANES / 512)``
+     - 3
+   * - parameter SRAMs (512x64)
+     - active and pending
+     - 2
+
+Channel slot ``s`` belongs to lane ``s / 24`` and to time slot
+``k = s mod 24`` of that lane. Lane ``l`` is lane A (``l`` even) or lane B
+(``l`` odd) of lane pair ``l / 2``.
+
+Chip period
+-----------
+
+Every chip period is 30 core cycles, numbered 0 to 29. The block keeps a
+cycle counter (0 to 29), a chip counter (0 to 38399) and a 12-bit frame
+counter. In cycles 0 to 23 every lane pair reads time slot ``k = cycle`` of
+its context SRAM, and each of its two lanes computes the contribution of
+the channel in that slot to the current chip. Cycles 24 to 29 are the write
+window, in which each lane pair performs up to three read-modify-writes of
+its context SRAM (reads in 24 to 26, writes in 27 to 29).
+
+Frame timing
+~~~~~~~~~~~~
+
+``tm_stb`` is a one-cycle strobe that marks cycle 0 of chip 0 of a 10 ms
+frame, and ``tm_frame`` gives the number of that frame. The counters are
+stopped after a core reset. The first strobe after a core reset starts
+them: the cycle after the edge that samples ``tm_stb`` high is cycle 0 of
+chip 0, and the frame counter is loaded from ``tm_frame``. Chips then follow
+every 30 cycles, and at the end of chip 38399 the chip counter wraps to 0 and
+the frame counter increments.
+
+A later strobe that is sampled exactly when the counters would start a new
+frame (the cycle after it is cycle 0 of chip 0) is in time. It reloads the
+frame counter from ``tm_frame`` and changes nothing else.
+
+A strobe at any other count realigns the counters and sets the sticky
+timing error flag. The running chip period is completed, no chip period
+runs after it until the realignment point, and the next chip period starts
+exactly 30 cycles after the cycle following the strobe's edge, as chip 1 of
+the frame that ``tm_frame`` names. The scrambling code generators are loaded
+for chip 1 at the same point. Chip 0 of that frame is never produced, so
+``chip_stb`` has one gap, and after it the output keeps exactly the timing
+that an in-time strobe would have given. When the strobe falls in cycle 0
+of a chip period the running chip is still completed, and chip 1 follows it
+without a gap.
+
+A realignment moves the chip count under running channels. Their symbols in
+the 1,024 chips after a realignment are not specified: a symbol can be
+repeated, cut short or skipped. From chip 1,025 on every lane is again on
+the boundaries of the new count.
+
+Latency
+~~~~~~~
+
+``chip_stb`` is high for one cycle per chip period, and ``chip_data`` holds
+that chip's eight streams while ``chip_stb`` is high and until the next
+strobe. With ``E`` the edge that samples an in-time ``tm_stb``, the output of
+chip ``n`` of that frame changes right after edge ``E + 30 n + 33``, so the
+latency from the strobe to chip 0 is 33 cycles, against the specification's
+bound of 34. The pipeline that gives this is listed under *Implementation*.
+
+Channels
+--------
+
+Each channel slot holds at most one code channel. A channel is described by
+its parameter set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - node
+     - 10
+     - code tree node ``SF + code``, with SF a power of two from 4 to 512
+       and ``0 <= code < SF``. Node 0 disables the slot. Nodes 1 to 3 are
+       treated as 0.
+   * - gain
+     - 10
+     - unsigned amplitude weight, 0 to 1023
+   * - carrier
+     - 2
+     - cell carrier 0 to 3
+   * - map
+     - 1
+     - 0 for QPSK, 1 for 16QAM
+   * - sttd
+     - 1
+     - space-time transmit diversity on antenna 2. Allowed only with SF 256
+       and below. With STTD off the channel is sent on antenna 1 only.
+   * - start
+     - 1
+     - the set starts a new channel in the slot (see *Queue pointers*)
+   * - offset
+     - 8
+     - frame offset in units of 256 chips, 0 to 149
+
+The channel's symbol ``m`` (counted from 0 when it starts) occupies chips
+``256 * offset + m * SF`` to ``256 * offset + (m + 1) * SF - 1`` modulo
+38,400. Its slot boundaries lie every 2,560 chips from ``256 * offset``.
+Because 38,400 is a multiple of 512 and of 2,560, both sequences continue
+unchanged across frame boundaries.
+
+Symbols
+~~~~~~~
+
+A symbol is 4 bits: bit 3 is the I sign, bit 2 the I magnitude or on bit,
+bit 1 the Q sign and bit 0 the Q magnitude or on bit. A sign bit of 1 means
+negative. Each component has the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - map
+     - magnitude or on bit 0
+     - magnitude or on bit 1
+   * - QPSK
+     - 0
+     - +1 or -1 by the sign
+   * - 16QAM
+     - +1 or -1 by the sign
+     - +3 or -3 by the sign
+
+A QPSK symbol of 0 is therefore the zero symbol, which serves DTX bits and
+F-DPCH gaps. A word on the symbol port carries 16 symbols of one channel
+slot, symbol ``i`` in bits ``4 i + 3`` to ``4 i``, symbol 0 first in time.
+
+Spreading and weighting
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For chip ``n`` the chip index within the symbol is
+``j = (n - 256 * offset) mod SF``. The OVSF chip value is
+``c = (-1) ^ parity(reverse(code) & j)``, where ``reverse`` mirrors the
+``log2(SF)`` code bits, so the code's least significant bit pairs with the
+most significant bit of ``j`` (the usual recursive OVSF construction). With
+``LI`` and ``LQ`` the component levels and ``g`` the gain, a channel without
+STTD contributes to its carrier's antenna 1:
+
+``I1 = c * g * LI(S)``, ``Q1 = c * g * LQ(S)``, and nothing to antenna 2.
+
+Every product lies within plus or minus 3,069 and is carried in 13 bits.
+
+STTD
+~~~~
+
+An STTD channel takes its symbols in pairs ``(S0, S1)``. A pair occupies
+``2 SF`` chips, and the pair boundaries lie every ``2 SF`` chips from
+``256 * offset``. In the first half of the pair antenna 1 sends S0 and
+antenna 2 sends ``-S1*``. In the second half antenna 1 sends S1 and antenna 2
+sends ``S0*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - I1
+     - Q1
+     - I2
+     - Q2
+   * - first
+     - ``LI(S0)``
+     - ``LQ(S0)``
+     - ``-LI(S1)``
+     - ``LQ(S1)``
+   * - second
+     - ``LI(S1)``
+     - ``LQ(S1)``
+     - ``LI(S0)``
+     - ``-LQ(S0)``
+
+Each level is multiplied by ``c * g`` as above.
+
+Summing
+~~~~~~~
+
+Sixteen trees, one for each carrier, antenna and component
+(``t = 4 * carrier + 2 * antenna + iq``), add the products of every lane
+whose channel is on that carrier, for one time slot at a time (17 bits). The
+accumulators add the 24 time slots of a chip (22 bits).
+
+Scrambling and output
+~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has a primary scrambling code number ``i`` (0 to 511) and uses
+the downlink scrambling code ``n = 16 i`` of *3GPP TS 25.213, Spreading and
+modulation (FDD)*, section 5.2.2: the Gold code ``z_n`` built from
+``x`` (``1 + X^7 + X^18``, ``x(0) = 1``, others 0) and ``y``
+(``1 + X^5 + X^7 + X^10 + X^18``, all ones), with
+``Z_n = +1`` for ``z_n = 0`` and -1 otherwise, and the complex code
+``S(n, i) = Z_n(i) + j Z_n((i + 131072) mod (2^18 - 1))`` for chips
+``i = 0 to 38399`` of each frame.
+
+With accumulated sums ``A = AI + j AQ`` and code ``s = sI + j sQ``, the
+scrambled chip is ``AI sI - AQ sQ + j (AI sQ + AQ sI)`` (23 bits). Each
+component is rounded to 16 bits as ``y = (x + 64) >> 7`` (arithmetic shift)
+and saturated to 32,767. Stream ``s = 2 * carrier + antenna`` (antenna 0 is
+antenna 1) stands in ``chip_data[32 s + 31 : 32 s]``, with I in the low
+half and Q in the high half.
+
+Carriers
+~~~~~~~~
+
+A carrier is on or off. The outputs of a carrier that is off are zero. The
+requested carrier mask is written over the register ring, and the applied
+mask takes the requested mask at the first frame start (chip 0) that lies at
+least 2,048 chips after the last write to it. A second write within that
+time restarts the wait. Writes made before the counters start take effect at
+the first strobe.
+
+A lane whose channel's carrier is off at the start of a symbol period (for
+STTD, a pair) gets a zero symbol for that period and reads nothing from its
+queue. The refill scheduler therefore takes a symbol only for periods in
+which the carrier sends, and the first symbol of a switched-on carrier's
+channels is the one whose period starts first at or after chip 0 of the
+switch-on frame. Pending sets are taken as usual while the carrier is off.
+
+The block is active while the applied or the requested mask is not zero.
+When both are zero and no refill is waiting, the lane pairs stop reading,
+the scheduler stops and every clock gate but the counters' closes. The
+2,048-chip lead gives the lane pairs and the scheduler time to refresh every
+record before a switched-on carrier sends (at most two flips of 512 chips).
+Pending sets whose slot boundary passes while the block is stopped stay
+armed and are taken at their next slot boundary after the block resumes.
+Symbol words are taken while the block is stopped. When it resumes, every
+slot raises a request at its first read, as after a start.
+
+Refill
+------
+
+Records and copies
+~~~~~~~~~~~~~~~~~~
+
+A lane reads, for each time slot, a 32-bit record from its lane pair's
+context SRAM. The word at address ``{copy, k}`` (copy 0 or 1, slot 0 to 23)
+holds lane A's record in bits 31 to 0 and lane B's in bits 63 to 32. Each
+slot has a copy-select flop that chooses the copy in use.
+
+.. list-table:: Record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - carrier
+   * - 29:20
+     - gain
+   * - 19:10
+     - node (for STTD, bit 19 holds the phase bit ``h``)
+   * - 9
+     - sttd
+   * - 8
+     - map
+   * - 7:0
+     - without STTD: bits 3:0 symbol, bit 4 phase bit ``h``, bits 7:5 zero.
+       With STTD: bits 3:0 S0, bits 7:4 S1.
+
+The phase bit is the offset's least significant bit. It matters only when
+the record period is 512 chips (SF 512, or SF 256 with STTD), whose
+boundaries then lie at 256 modulo 512. A record of node 0 is idle, sends
+nothing and counts as a record period of 256 chips with ``h = 0``. A zero
+symbol record has map 0 and symbol bits 0.
+
+Each lane's record period ``P`` is SF, or ``2 SF`` with STTD. The lane's
+boundaries are the chips ``n`` with ``n mod P = 256 h mod P``.
+
+Flips and refill requests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When slot ``k`` is read in chip ``n`` and chip ``n + 1`` is a boundary of
+either lane's record, the slot's copy-select flips for chip ``n + 1``. At the
+first read after a flip (or after the block starts or resumes) the slot
+raises a refill request. The slot's flips form a sequence with period
+``Pslot``: the smaller of the two lanes' periods, or 256 where both are 512
+with different phase bits. The request asks for the other copy to be
+prepared for the next flip ``N``. For each lane with a boundary at ``N`` the
+scheduler builds a new record. The other lane's record is copied unchanged.
+The refill reads the word in use and writes the other copy in one
+read-modify-write in the write window, and it must be written before slot
+``k`` is read in chip ``N``.
+
+A new record holds the lane's active set and the next symbol (or symbol pair)
+from its queue. Where the lane's carrier is off for the new period, or the
+lane is disabled, no symbol is read and the symbol is zero. The
+ordering that keeps every deadline is *Scheduling*.
+
+Underrun
+~~~~~~~~
+
+When the queue holds no symbol for a new record (for STTD, fewer than two),
+the lane underruns. The record is rebuilt from the active set, but its symbol
+bits and map bit are those of the record in use, so the symbol (or pair) is
+repeated for one more period, and the read pointer stays. A symbol that arrives later
+is used from the next period on, one period late. A new set taken at an
+underrun has no symbol to repeat and gets the zero symbol.
+
+The revision with the underrun change replaces the repeated symbol with the
+zero symbol and keeps a sticky underrun flag for each carrier. The base
+carries the underrun bit of every refill to the write-data merge at every
+context SRAM for this purpose, and reserves the flag register, which reads
+zero.
+
+Queue pointers
+~~~~~~~~~~~~~~
+
+Each channel slot owns four words (64 symbols) of a queue SRAM. The read
+pointer (7 bits, symbol index with a wrap bit) is in the active word and is
+advanced by the scheduler. The write pointer (3 bits, word index with a wrap
+bit) is in the pending word and advanced by the input unit. The queue holds
+``16 * wp - rp`` symbols (modulo 128), and ``wp - rp / 16`` words are in use
+(modulo 8), counting a partly read word. A word for a slot whose four words
+are in use is discarded and sets the sticky overflow flag. The symbol port
+is never held for a full queue.
+
+A lane reads no symbols while disabled. A set taken with the start bit moves
+the read pointer up to the next word boundary (it stays where it is already
+on one), which drops the filler that a previous channel left in its last
+word. A set taken with STTD then moves the read pointer up to an even
+value, so that pairs never straddle a word.
+
+Symbol pacing and deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coder counts the symbols of each channel from its start. Word ``w``
+holds symbols ``16 w`` to ``16 w + 15``. Let ``B(m)`` be the first chip of the
+period that uses symbol ``m``, and ``P`` the lane's record period.
+
+* Word ``w`` may be sent from chip ``B(16 w - 48)`` on, when the lane has
+  taken a symbol of word ``w - 3``, so that no legal word is lost. Words 0
+  to 2 may be sent any time after the pending set is armed, and word 3 once
+  the previous channel's last word is no longer in use (from the take on),
+  or at once where the queue was empty.
+* Word ``w`` must be accepted at the port before cycle 0 of chip
+  ``B(16 w) - P - 32``. The symbol is then used in its period. The 32 chips
+  cover the wait of an accepted word behind a burst of refills in the
+  parameter arbiter.
+* A word accepted later is queued as usual. Its first symbol is used in its
+  period if the refill has not yet read the queue, and otherwise the lane
+  underruns as above. Which of the two happens depends on the scheduler's
+  load and is not specified.
+
+Pending sets
+~~~~~~~~~~~~
+
+Software writes a new parameter set into the slot's pending word and arms
+it. An armed set is taken at the first of the lane's rebuilds at which the
+new record starts on a slot boundary of the pending set
+(``(N - 256 * offset) mod 2560 = 0``) and whose refill request was raised
+after the set was armed. The take copies the pending set into the active
+word, applies the start and STTD pointer rules, builds the record from the
+new set and clears the arm bit, in one atomic step of the parameter
+arbiter.
+
+The cutoff for a boundary ``N`` is therefore the read of slot ``k`` in the
+chip of the slot's flip before ``N`` (chip ``N - Pslot``), which raises the
+refill request. Writes to a pending set are refused with the busy status
+while it is armed and while its slot has a refill waiting. An arming write
+executed before the cutoff is taken at ``N``. One executed after it is
+refused until the refill is done, and once accepted it is taken at the next
+slot boundary. A write can therefore never change a set between its cutoff
+and its take, and an armed set is never replaced.
+
+A lane whose record period is 512 chips has boundaries only at one phase
+modulo 512, while the pending set's slot boundary can lie 256 chips after
+one of them. In that case the rebuild at that lane boundary gives an idle
+record, so the lane sends nothing for 256 chips and its next boundary is the
+slot boundary, where the set is taken. Software reads the arm bit
+to see that a set was taken before it writes the next one. Since ``Pslot``
+is at most 512, a set armed more than 513 chips before a slot boundary of
+its own is always taken there (more than 257 chips where the slot's other
+lane is idle). Disabling a channel is the take of a set with node 0.
+
+Scheduling
+~~~~~~~~~~
+
+Each lane pair keeps, for each of its 24 slots, a request flag, the mask of
+lanes to rebuild, ``log2(Pslot)`` and the slot's phase bit. The scheduler
+serves the waiting request with the smallest ``Pslot`` first, then the
+lowest pair, then the lowest slot. The request also says which lanes are
+idle in the record in use, and an idle lane's rebuild reads only its pending
+word (for a take), not its active word. Because every period is a power of two
+and every flip sequence starts on a multiple of its period (or at 256), this
+order serves the nearest deadline first. A served refill passes through the
+scheduler's pipeline (active and pending read, queue read, record build,
+active and pending write) and its new context word goes over the write
+broadcast into the lane pair's refill buffer, which holds three refills. The
+broadcast carries one refill per cycle, any cycle of the chip period. Each
+lane pair drains its buffer, up to three refills per chip, in its write
+window. A full buffer holds back the scheduler's choice for that pair only.
+
+Capacity at 16 lanes: software holds each lane pair to one symbol per chip
+(sum of ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most
+about 1.2 refills per chip including idle lanes, against three. The binding
+resource is the active SRAM, with two accesses per rebuilt lane that is not
+idle. At full load in every pair that is 16 per chip on average against 30,
+and at the 256-chip boundaries, where four SF 4 refills per pair also
+rebuild their idle partner lanes, 64 accesses in the 88 usable cycles of the
+SF 4 deadline. Idle-lane rebuilds without an active read and the third buffer
+entry are both needed there: the reference model of the scheduler misses
+that deadline by up to five cycles with either one left out. The model
+counts every SRAM and context cycle for the cases in its test list.
+
+A refill that misses its deadline sets the sticky refill-late flag. It must
+never happen in a legal load, and the testbench fails on it.
+
+Clearing sweep
+~~~~~~~~~~~~~~
+
+The SRAMs are not reset. After every core reset and every BIST exit the
+scheduler writes zero to all 512 words of the active and pending SRAMs and
+to both copies of every context word, and clears every copy-select flop. The
+sweep takes 512 cycles. The core is not ready until it ends: ``sym_ready``
+stays low, and the ring node answers register accesses with the error
+status.
+
+Resets
+------
+
+Each clock has its own reset, ``core_rst_n`` and ``ring_rst_n``, active low,
+asserted asynchronously and released through a two-stage reset synchronizer
+in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 4 core cycles
+     - core logic reset, counters stopped until the next strobe, clearing
+       sweep after release, ring accesses answered with error until the
+       sweep ends
+   * - ``ring_rst_n``
+     - 4 ring cycles (160 ns)
+     - ring node reset, packets in flight dropped, ``ring_out_frame`` low;
+       the core keeps producing chips with its configuration
+
+The minimum length is the two synchronizer stages plus two cycles, so that
+the synchronized reset is seen for at least two cycles of every flop it
+clears. Reset assertion needs no running clock. Both resets may be asserted
+together. Neither reset clears the held data of the ring crossing, only its
+request and acknowledge flops, so a reset of one domain cannot tear a
+transfer: the ring side sees either the completed result or no result, and
+a core reset during an access leaves the access answered with the error
+status. A write that was accepted in the four ring cycles before a ring
+reset may or may not be executed.
+
+BIST
+----
+
+The shared SRAM BIST port is driven by the SoC's BIST controller. ``bist_en``
+high requests BIST. The entry sequence drops ``sym_ready``, answers ring
+accesses with error, forces every carrier off (outputs zero from the next
+chip), waits for the scheduler to drain, holds every memory enable low for a
+cycle, raises every macro's ``A_BIST_EN`` and holds the enables low for one
+more cycle. BIST accesses are taken from the 32nd cycle after the edge that
+samples ``bist_en`` high. ``bist_en`` low leaves BIST with the mirror
+sequence, clears the requested carrier mask and runs the clearing sweep,
+after which traffic resumes.
+
+A BIST access selects one macro by ``bist_sel`` (0 to ``LANES/2 - 1``
+context, then the queues, then active, then pending; other values select
+none) and writes the byte ``bist_din`` repeated over the 64-bit word, with
+write mask byte ``b`` set by ``bist_wmask[b]``. A read sampled at edge ``t``
+shows its 64-bit word on ``bist_dout`` from edge ``t + 6`` until the next
+read's data. Addresses beyond a macro's depth wrap.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``core_clk`` 115.2 MHz, ``ring_clk`` 25 MHz, asynchronous
+     - ``test_mode = 0``, ``scan_en = 0``
+   * - ``shift``
+     - both clock ports 20 MHz (50 ns)
+     - ``test_mode = 1``, ``scan_en = 1``
+
+Every flop is a scan flop. The core domain has 16 chains and the ring domain
+one (``scan_in[16]`` to ``scan_out[16]``), so no chain crosses domains, and
+no chain ends on a synchronizer's first stage. ``test_mode`` bypasses the
+reset synchronizers. Clock gates are the PDK's scan clock gate, with the
+test enable driven by ``scan_en``.
+
+Implementation
+--------------
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge ``E`` that samples the strobe. Slot ``k`` of
+chip 0 moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - ``E``
+     - ``tm_stb`` registered at the north edge
+   * - ``E + k + 1``
+     - context address registered
+   * - ``E + k + 2``
+     - context SRAM clocked
+   * - ``E + k + 3``
+     - record captured at the SRAM pins
+   * - ``E + k + 4``
+     - lane products registered
+   * - ``E + k + 5``
+     - products registered at the east end of the lane channel
+   * - ``E + k + 6``, ``E + k + 7``
+     - carrier mask and adder tree
+   * - ``E + k + 8``
+     - accumulate
+   * - ``E + 32``
+     - scramble (after slot 23 at ``E + 31``)
+   * - ``E + 33``
+     - round, saturate and output register, ``chip_stb`` high
+
+Clocks and gating
+~~~~~~~~~~~~~~~~~
+
+The core tree is a balanced trunk to about 40 clock gates: one for each
+SRAM, one for each lane pair, one for each carrier's trees and accumulators,
+and one for each register bank. The SRAM clock pins are placed about 1.0 ns
+early, because their data and mask inputs need about 1.0 ns of hold at the
+slow corner, and read paths and write setup keep margin with that skew. The
+insertion delay is at most 3.0 ns at the slow corner. In idle every gate but
+the counters' closes and no SRAM is enabled. The scrambling code generators,
+the counters and the output register stay on the free clock.
+
+Floorplan
+~~~~~~~~~
+
+The outline is set for 46% starting utilization (standard-cell area after
+scan insertion over the core area less the macros) and near 1.6:1. Macros
+keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic channels,
+and their backs meet with a 10 um gap. Signals route on Metal1 to Metal5.
+Over a macro only Metal5 is free, so vertical signals pass in channels and
+in the bus column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column
+     - from the top: pending (R0), channel A, active (MX), queue 0 (R0),
+       channel B with the west pins, queue 1 (MX), queue 2 (R0), channel C.
+       Scheduler, input, timing, ring and BIST logic in the channels.
+   * - bus column
+     - vertical buses and their repeaters only: write broadcast, BIST bus,
+       counters, scan
+   * - context column
+     - face-to-face context pairs (R0 above, MX below) around lane channels,
+       each channel holding two lane pairs, product registers at the east
+       ends
+   * - east region
+     - trees grouped by antenna and component, accumulators, scrambling and
+       output registers at the east pins
+
+The power grid has horizontal Metal5 straps, also over the macros to reach
+their Metal4 supply pins and placed so that they cross each macro's
+VDDARRAY band, and vertical TopMetal1 straps that are the block's supply
+pins. TopMetal2 belongs to the chip. The static drop must stay within 3% of
+the supply on each rail.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner with 5% OCV
+   * - 64x64 read (5.3 ns access)
+     - 2.5 ns for wire, setup and skew with the clock on time, so the record
+       is captured within 100 um of the pins with no logic
+   * - 512x64 read (6.6 ns access)
+     - 1.2 ns, the same rule
+   * - SRAM data and mask hold
+     - about 1.0 ns, met by the early SRAM clock
+   * - symbol inputs (3.5 ns outside)
+     - 4.9 ns inside, so they are registered at the west pins
+   * - chip outputs (4.8 ns outside)
+     - 3.6 ns from clock to pin, so they leave from flops at the east edge
+   * - latency
+     - 33 of 34 cycles
