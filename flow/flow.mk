@@ -1,0 +1,63 @@
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/csum.v
+FLOW_SDC ?= $(FUNC_SDC)
+FLOW_THREADS ?= $(THREADS)
+VIEWER ?= openroad
+
+include tools/pnr.mk
+
+FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS)
+
+# a stage reruns only when the content of one of its inputs changes, because each input
+# has a checksum file that is rewritten only when the checksum differs
+FLOW_SUMS := $(FLOW_DIR)/sums
+flow_sums = $(patsubst %,$(FLOW_SUMS)/%.sha256,$(1))
+
+$(FLOW_SUMS)/%.sha256: % flow-inputs
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+flow_stage = @mkdir -p $(FLOW_DIR)/logs && rm -f $@ && echo "flow: $(1)" && \
+	$(FLOW_ENV) $(call pnr_stage,flow/$(1).tcl,$(FLOW_DIR)/logs/$(1).log)
+
+FLOW_COMMON := flow/kit.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/1_setup.odb: $(call flow_sums,$(FLOW_COMMON) flow/setup.tcl $(FLOW_NETLIST))
+	$(call flow_stage,setup)
+
+$(FLOW_DIR)/2_floorplan.odb: $(call flow_sums,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_DIR)/1_setup.odb)
+	$(call flow_stage,floorplan)
+
+$(FLOW_DIR)/3_scan.odb: $(call flow_sums,$(FLOW_COMMON) flow/scan.tcl $(FLOW_DIR)/2_floorplan.odb)
+	$(call flow_stage,scan)
+
+$(FLOW_DIR)/4_grid.odb: $(call flow_sums,$(FLOW_COMMON) flow/grid.tcl $(FLOW_DIR)/3_scan.odb)
+	$(call flow_stage,grid)
+
+$(FLOW_DIR)/5_place.odb: $(call flow_sums,$(FLOW_COMMON) flow/place.tcl $(FLOW_DIR)/4_grid.odb)
+	$(call flow_stage,place)
+
+$(FLOW_DIR)/6_placed.odb: $(call flow_sums,$(FLOW_COMMON) flow/detail.tcl $(FLOW_DIR)/5_place.odb)
+	$(call flow_stage,detail)
+
+# pictures of the placed layout and its density
+$(FLOW_DIR)/6_density.png: $(call flow_sums,flow/image.tcl $(FLOW_DIR)/6_placed.odb)
+	@echo "flow: image"
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
+
+# floorplan and scan targets, utilization judged on the floorplan with scan flops and the rest on the placed design
+FLOW_CHECKED ?= $(FLOW_DIR)/6_placed.odb
+flow_check = FLOW_CHECK_DB=$(1) $(PNR_RUN) flow/check.tcl > $(2) 2>&1; status=$$?; \
+	grep -E '^(pass|fail|utilization|density|[0-9]+ passed)' $(2) || tail -5 $(2); exit $$status
+
+.PHONY: flow flow-place flow-images flow-check flow-clean flow-inputs
+flow: $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/6_density.png
+flow-place: $(FLOW_DIR)/5_place.odb
+flow-images: $(FLOW_DIR)/6_density.png
+flow-check: $(FLOW_DIR)/3_scan.odb $(FLOW_CHECKED)
+	@$(call flow_check,$(FLOW_DIR)/3_scan.odb,$(FLOW_DIR)/logs/check_floorplan.log)
+	@$(call flow_check,$(FLOW_CHECKED),$(FLOW_DIR)/logs/check_placed.log)
+flow-clean:
+	rm -rf $(FLOW_DIR)
+flow-inputs:

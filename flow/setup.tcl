@@ -1,0 +1,14 @@
+source [file dirname [info script]]/kit.tcl
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+read_verilog $::env(FLOW_NETLIST)
+link_design csum
+read_constraints
+
+report_design_area
+write_db $::env(FLOW_RESULTS)/1_setup.odb
