@@ -1,0 +1,732 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+from dataclasses import dataclass
+
+from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
+                        ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, CHIP_CYCLES,
+                        FRAME_CHIPS, LANES, LATENCY, REFILL_AHEAD, REFILL_WAIT, RING_OK, RING_REFUSED,
+                        RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
+                        RingWrite, Word)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# The bench starts a ring access no earlier than its cycle and is assumed to
+# finish one (write, fetches) well within the pitch, so accesses never queue.
+RING_PITCH = 300
+RING_START = 2000
+WORD_PITCH = 30
+START_MARGIN = 1000 * CHIP_CYCLES
+
+KIND_WORD = 1
+KIND_WRITE = 2
+KIND_STROBE = 3
+KIND_READ = 4
+KIND_END = 5
+KIND_BARRIER = 6
+
+
+@dataclass
+class Stream:
+    qam: int
+    limit: int = None
+    hold: tuple = None
+    dtx: float = 0.05
+    constant: int = None
+    opener: object = None
+    sent: int = 0
+    base: int = None
+
+
+@dataclass
+class Action:
+    address: int
+    data: int = 0
+    read: bool = False
+    mask: int = 0xFFFFFFFF
+    status: int = RING_OK
+    chip: int = None
+    slot: int = None
+    urgent: bool = False
+    event: object = None
+    cycle: int = None
+
+
+def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
+    assert 4 <= sf <= 512 and 0 <= code < sf and not (sttd and sf > 256)
+    return ParameterSet(sf + code, gain, carrier, qam, sttd, start, offset)
+
+
+def slot_number(pair, side, k):
+    return TIME_SLOTS * (2 * pair + side) + k
+
+
+def allocate_codes(sfs, rng):
+    used = set()
+    codes = []
+    for sf in sorted(sfs):
+        free = [code for code in range(sf)
+                if not any((sf >> shift, code >> shift) in used for shift in range(sf.bit_length() - 2))]
+        code = rng.choice(free)
+        used.add((sf, code))
+        codes.append((sf, code))
+    rng.shuffle(codes)
+    return codes
+
+
+class Case:
+    def __init__(self, name, chips, seed, outputs=True, frame=0, lanes=LANES):
+        self.name = name
+        self.chips = chips
+        self.rng = random.Random(seed)
+        self.model = Model(chips, lanes, outputs)
+        self.frame = frame
+        self.actions = []
+        self.streams = {}
+        self.specials = []
+        self.strobes = []
+        self.events = []
+        self.sent = {}
+        self.word_events = []
+        self.late_words = 0
+        self.load = {}
+        self.first = 0
+
+    # plan
+
+    def write(self, address, data, chip=None, slot=None, status=RING_OK):
+        action = Action(address, data, chip=chip, slot=slot, status=status)
+        self.actions.append(action)
+        return action
+
+    def read(self, address, chip=None, mask=0xFFFFFFFF):
+        action = Action(address, read=True, mask=mask, chip=chip)
+        self.actions.append(action)
+        return action
+
+    def scramble(self, codes):
+        for carrier, number in enumerate(codes):
+            self.write(ADDRESS_SCRAMBLE + carrier, number)
+
+    def arm(self, slot, parameters, chip=None, stream=None, urgent=False):
+        units = 512 // parameters.sf if parameters.enabled else 0
+        self.load[slot] = max(self.load.get(slot, 0), units)
+        self.write(ADDRESS_PENDING + 2 * slot, parameters.low_word(), chip, slot).urgent = urgent
+        opener = self.write(ADDRESS_PENDING + 2 * slot + 1, parameters.offset, chip, slot)
+        opener.urgent = urgent
+        if stream is not None:
+            stream.opener = opener
+            self.streams.setdefault(slot, []).append(stream)
+        return opener
+
+    def word(self, chip, slot, data, discard=False):
+        self.specials.append((chip, slot, data, discard))
+
+    # symbols
+
+    def symbols(self, stream):
+        if stream.constant is not None:
+            return stream.constant * 0x1111111111111111
+        data = 0
+        for index in range(16):
+            if stream.qam:
+                symbol = self.rng.randrange(16)
+            else:
+                symbol = self.rng.randrange(16) | 0b0101
+                if self.rng.random() < stream.dtx:
+                    symbol &= ~0b0100
+                if self.rng.random() < stream.dtx:
+                    symbol &= ~0b0001
+            data |= symbol << (4 * index)
+        return data
+
+    def current_stream(self, slot):
+        for stream in self.streams.get(slot, []):
+            if stream.limit is None or stream.sent < stream.limit:
+                return stream
+        return None
+
+    def words_in_use(self, slot, time):
+        state = self.model.slots[slot]
+        read = state.read
+        if state.outstanding and time < state.outstanding[0]:
+            read = state.outstanding[1]
+        return self.sent.get(slot, 0) - read // 16
+
+    def window_open(self, slot, stream, time):
+        if stream.sent < 3:
+            return True
+        if stream.sent == 3:
+            taken = self.take_time(slot, stream.opener.event)
+            return taken is not None and time >= taken
+        opened = self.model.consumed[slot].get(16 * (stream.base + stream.sent - 3))
+        return opened is not None and time >= CHIP_CYCLES * (opened[0] + 1)
+
+    def take_time(self, slot, arm):
+        # Word 3 waits for the take where the previous channel left a word in
+        # use, and the flip is the latest time the take can have happened.
+        if arm.queued == 0:
+            return arm.time
+        for number, flip, time, _ in self.model.takes:
+            if number == slot and time > arm.time:
+                return CHIP_CYCLES * flip + slot % TIME_SLOTS
+        return None
+
+    def stream_open(self, stream, time):
+        event = stream.opener.event
+        return event is not None and time >= event.time + RING_SPREAD
+
+    # emission
+
+    def emit(self, cycle, kind, a=0, b=0):
+        event = [cycle, kind, a, b]
+        self.events.append(event)
+        return event
+
+    def post_action(self, action, time):
+        action.cycle = self.start_cycle + time
+        if action.read:
+            action.event = self.model.post(RingRead(time, action.address, action.mask))
+            action.record = self.emit(action.cycle, KIND_READ, action.address)
+        else:
+            action.event = self.model.post(RingWrite(time, action.address, action.data, action.status))
+            b = action.data
+            if action.status != RING_OK:
+                b |= 0x04 << 56 | action.status << 32
+            self.emit(action.cycle, KIND_WRITE, action.address, b)
+
+    def post_word(self, time, slot, data, stream=None, discard=False, late=False):
+        word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0)
+        self.model.post(word)
+        self.emit(self.start_cycle + time, KIND_WORD, slot, data)
+        if stream is not None:
+            if stream.base is None:
+                stream.base = self.sent.get(slot, 0)
+            stream.sent += 1
+            self.word_events.append((word, stream))
+        if not discard and slot < self.model.slot_count:
+            self.sent[slot] = self.sent.get(slot, 0) + 1
+        self.late_words += late
+
+    def check_load(self):
+        for pair in range(self.model.pairs):
+            units = sum(self.load.get(slot, 0) for slot in range(2 * TIME_SLOTS * pair, 2 * TIME_SLOTS * (pair + 1)))
+            if units > 512:
+                raise CaseError(f"{self.name}: lane pair {pair} carries {units / 512:.3f} symbols per chip")
+
+    def prestart(self):
+        self.check_load()
+        cycle = RING_START
+        for action in self.actions:
+            if action.chip is None:
+                action.cycle = cycle
+                cycle += RING_PITCH
+        ring_end = cycle
+        word_cycle = RING_START
+        planned = []
+        for slot, streams in self.streams.items():
+            stream = streams[0]
+            if stream.opener.chip is None:
+                count = min(4, stream.limit or 4, stream.hold[0] if stream.hold else 4)
+                planned.append((stream.opener.cycle + RING_SPREAD, slot, stream, count))
+        words = []
+        for opening, slot, stream, count in sorted(planned, key=lambda item: item[0]):
+            for _ in range(count):
+                word_cycle = max(word_cycle, opening)
+                words.append((word_cycle, slot, stream))
+                word_cycle += WORD_PITCH
+        self.start_cycle = max(ring_end, word_cycle) + START_MARGIN
+        for action in self.actions:
+            if action.chip is None:
+                self.post_action(action, action.cycle - self.start_cycle)
+        self.emit(ring_end, KIND_BARRIER)
+        for cycle, slot, stream in words:
+            self.post_word(cycle - self.start_cycle, slot, self.symbols(stream), stream)
+        self.emit(self.start_cycle - 1, KIND_STROBE, 0, self.frame)
+        for count, chip in enumerate(self.strobes, 1):
+            self.emit(self.start_cycle - 1 + CHIP_CYCLES * chip, KIND_STROBE, 0, (self.frame + count) & 0xFFF)
+        self.running = sorted((action for action in self.actions if action.chip is not None),
+                              key=lambda action: action.chip)
+        self.specials.sort(key=lambda item: item[0])
+        self.ring_free = 0
+        self.word_free = 0
+
+    def write_allowed(self, action, time):
+        state = self.model.slots[action.slot]
+        if action.status == RING_REFUSED:
+            return state.armed
+        if state.armed:
+            return False
+        lane, k = divmod(action.slot, TIME_SLOTS)
+        pair_slot = self.model.pair_slots[lane // 2][k]
+        if pair_slot.last_raise is not None and time < pair_slot.last_raise + REFILL_WAIT:
+            return False
+        if self.model.stopped:
+            return True
+        if pair_slot.flip is None:
+            return False
+        return time + RING_SPREAD + REFILL_AHEAD <= CHIP_CYCLES * pair_slot.flip + k
+
+    def emit_ring(self, chip):
+        time = CHIP_CYCLES * chip + 1
+        if self.ring_free > time:
+            return
+        waiting = set()
+        chosen = None
+        for index, action in enumerate(self.running):
+            if action.chip > chip:
+                break
+            if action.slot is not None:
+                if action.slot in waiting:
+                    continue
+                waiting.add(action.slot)
+                if not self.write_allowed(action, time):
+                    continue
+            if chosen is None or action.urgent and not self.running[chosen].urgent:
+                chosen = index
+        if chosen is not None:
+            self.post_action(self.running.pop(chosen), time)
+            self.ring_free = time + RING_PITCH
+
+    def emit_word(self, chip):
+        time = CHIP_CYCLES * chip + 2
+        if self.word_free > time:
+            return
+        if self.specials and self.specials[0][0] <= chip:
+            _, slot, data, discard = self.specials.pop(0)
+            self.post_word(time, slot, data, discard=discard)
+            self.word_free = time + WORD_PITCH
+            return
+        best = None
+        for slot in self.streams:
+            stream = self.current_stream(slot)
+            if stream is None or not self.stream_open(stream, time):
+                continue
+            late = False
+            if stream.hold and stream.sent >= stream.hold[0]:
+                if chip < stream.hold[1]:
+                    continue
+                late = stream.sent == stream.hold[0]
+            in_use = self.words_in_use(slot, time)
+            if in_use > 3 or not self.window_open(slot, stream, time):
+                continue
+            key = (not late, in_use, self.model.slots[slot].active.period, slot)
+            if best is None or key < best[0]:
+                best = (key, slot, stream, late)
+        if best is not None:
+            _, slot, stream, late = best
+            self.post_word(time, slot, self.symbols(stream), stream, late=late)
+            self.word_free = time + WORD_PITCH
+
+    def run(self):
+        self.prestart()
+        model = self.model
+        model.start()
+        for chip in range(self.chips):
+            self.emit_ring(chip)
+            self.emit_word(chip)
+            model.step()
+        if self.running:
+            raise CaseError(f"{self.name}: {len(self.running)} ring accesses found no room")
+        model.run_events(CHIP_CYCLES * self.chips + RING_SPREAD + 1)
+        for action in self.actions:
+            if action.read:
+                action.record[3] = action.event.value & action.mask | action.mask << 32
+        self.check_pacing()
+        self.emit(self.start_cycle + CHIP_CYCLES * self.chips, KIND_END, self.chips - self.first)
+        return self
+
+    def check_pacing(self):
+        for word, stream in self.word_events:
+            if word.late or not word.accepted:
+                continue
+            consumed = self.model.consumed[word.slot]
+            first = consumed.get(16 * word.absolute)
+            if first is not None:
+                start, period = first
+                deadline = start - period - 32
+                if word.time > CHIP_CYCLES * (deadline - period - 64):
+                    raise CaseError(f"{self.name}: word {word.index} of slot {word.slot} is sent at {word.time}, "
+                                    f"less than {period + 64} chips before its deadline at chip {deadline}")
+            if word.index == 3:
+                taken = self.take_time(word.slot, stream.opener.event)
+                if taken is None or word.time < taken:
+                    raise CaseError(f"{self.name}: word 3 of slot {word.slot} is sent before the take")
+            if word.index >= 4:
+                opened = consumed.get(16 * (word.absolute - 3))
+                if opened is None or word.time < CHIP_CYCLES * opened[0]:
+                    raise CaseError(f"{self.name}: word {word.index} of slot {word.slot} is sent before its window")
+
+    # files
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        self.events.sort(key=lambda event: event[0])
+        with open(os.path.join(folder, "events.hex"), "w") as handle:
+            for cycle, kind, a, b in self.events:
+                handle.write(f"{cycle:08x}{kind:02x}{a:06x}{b:016x}\n")
+        with open(os.path.join(folder, "chips.hex"), "w") as handle:
+            handle.write("\n".join(self.model.chip_lines()[self.first:]) + "\n")
+        with open(os.path.join(folder, "meta.hex"), "w") as handle:
+            handle.write(f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n")
+
+    def summary(self):
+        model = self.model
+        kinds = {}
+        for event in self.events:
+            kinds[event[1]] = kinds.get(event[1], 0) + 1
+        return (f"{self.name}: {self.chips} chips, {kinds.get(KIND_WORD, 0)} words "
+                f"({self.late_words} late by design), {kinds.get(KIND_WRITE, 0)} writes, "
+                f"{kinds.get(KIND_READ, 0)} reads, {len(model.takes)} takes, "
+                f"{len(model.underruns)} underruns, strobe at cycle {self.start_cycle - 1}")
+
+
+# cases
+
+def random_channel(rng, sf, code, sttd_share=0.3, offsets=range(1, 7)):
+    sttd = int(sf <= 256 and rng.random() < sttd_share)
+    qam = int(rng.random() < 0.4)
+    gain = 1023 if rng.random() < 0.1 else rng.randint(1, 1023)
+    offset = 10 * rng.randrange(15) + rng.choice(offsets)
+    return channel(sf, code, gain, rng.randrange(4), qam, sttd, 1, offset)
+
+
+# pair loads in the order the pairs take them, repeated beyond the eighth pair
+WORKLOAD_PAIRS = [
+    [4] * 4,
+    [4, 8, 8] + [16] * 4 + [32] * 4 + [64] * 4 + [128] * 4 + [256] * 4 + [512] * 8,
+    [32] * 27 + [64] * 8 + [128] * 2 + [256] * 2 + [512] * 4,
+    [4, 4, 8, 8, 16, 16, 32, 32, 64, 64, 128, 128, 256, 256, 512, 512, 512, 512],
+    [8] * 6 + [16, 16, 32, 32, 64, 64, 128, 128, 256, 256, 512, 512, 512, 512],
+    [4, 8, 16, 16] + [32] * 8 + [64] * 8 + [128] * 8 + [256] * 12 + [512] * 8,
+    [8] * 4 + [16] * 4 + [32] * 4 + [64] * 4 + [128] * 4 + [256] * 4 + [512] * 8,
+    [16] * 12 + [32] * 4 + [64] * 4 + [128] * 4 + [256] * 4 + [512] * 8,
+]
+
+
+def workload(outputs=True, lanes=LANES):
+    case = Case("workload", 3072, 11, outputs, lanes=lanes)
+    rng = case.rng
+    case.scramble([0, 145, 302, 511])
+    case.write(ADDRESS_CARRIER, 0xF)
+    case.read(ADDRESS_ID)
+    for pair in range(case.model.pairs):
+        sfs = WORKLOAD_PAIRS[pair % len(WORKLOAD_PAIRS)]
+        assert sum(512 // sf for sf in sfs) == 512 and len(sfs) <= 48
+        places = [(side, k) for side in (0, 1) for k in range(TIME_SLOTS)]
+        rng.shuffle(places)
+        if pair == 0:
+            places = [(0, k) for k in range(20, 24)]
+        for (sf, code), (side, k) in zip(allocate_codes(sfs, rng), places):
+            parameters = random_channel(rng, sf, code, offsets=range(3, 7))
+            case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
+def sttd_sf512(outputs=True, lanes=LANES):
+    case = Case("sttd_sf512", 3400, 12, outputs, lanes=lanes)
+    case.scramble([7, 8, 300, 480])
+    case.write(ADDRESS_CARRIER, 0xF)
+    plan = [
+        # odd and even SF 512 offsets in one slot
+        (slot_number(0, 0, 5), channel(512, 3, 700, 0, 0, 0, 1, 2)),
+        (slot_number(0, 1, 5), channel(512, 4, 900, 0, 1, 0, 1, 3)),
+        (slot_number(0, 0, 6), channel(512, 300, 1023, 1, 1, 0, 1, 21)),
+        (slot_number(0, 1, 6), channel(512, 301, 500, 1, 0, 0, 1, 14)),
+        # STTD SF 256 with odd and even offsets in one slot
+        (slot_number(1, 0, 0), channel(256, 17, 800, 2, 0, 1, 1, 11)),
+        (slot_number(1, 1, 0), channel(256, 18, 1023, 2, 1, 1, 1, 4)),
+        (slot_number(1, 0, 23), channel(256, 200, 600, 0, 1, 1, 1, 5)),
+        # mixed SFs in one slot
+        (slot_number(2, 0, 7), channel(4, 1, 300, 3, 1, 0, 1, 1)),
+        (slot_number(2, 1, 7), channel(512, 9, 1000, 3, 0, 0, 1, 33)),
+        (slot_number(2, 0, 8), channel(4, 2, 450, 1, 0, 1, 1, 2)),
+        (slot_number(2, 1, 8), channel(64, 40, 650, 1, 1, 1, 1, 3)),
+        (slot_number(3, 0, 12), channel(8, 5, 1023, 2, 1, 1, 1, 4)),
+        (slot_number(3, 1, 12), channel(256, 100, 333, 2, 0, 0, 1, 1)),
+        (slot_number(3, 0, 13), channel(16, 9, 777, 0, 0, 1, 1, 2)),
+        (slot_number(3, 1, 13), channel(32, 30, 222, 0, 1, 1, 1, 5)),
+        (slot_number(4, 0, 1), channel(128, 77, 999, 1, 1, 1, 1, 6)),
+        (slot_number(4, 1, 1), channel(512, 511, 640, 3, 1, 0, 1, 1)),
+    ]
+    for slot, parameters in plan:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+    # a set with STTD and no start bit taken after an odd number of symbols
+    slot = slot_number(5, 0, 9)
+    case.arm(slot, channel(256, 31, 900, 1, 0, 0, 1, 1), stream=Stream(0))
+    case.arm(slot, channel(128, 15, 880, 1, 0, 1, 0, 2), chip=700)
+
+    # 512-chip lanes idle for 256 chips before a set of the other phase
+    even = slot_number(5, 0, 3)
+    case.arm(even, channel(512, 200, 800, 2, 1, 0, 1, 2), stream=Stream(1))
+    case.arm(even, channel(512, 200, 600, 2, 0, 0, 0, 9), chip=700)
+    odd = slot_number(5, 0, 4)
+    case.arm(odd, channel(256, 90, 700, 3, 0, 1, 1, 3), stream=Stream(0))
+    case.arm(odd, channel(256, 90, 900, 3, 1, 1, 0, 10), chip=800)
+    case.read(ADDRESS_STATUS, chip=3300, mask=0xF0F)
+    return case
+
+
+def swaps(outputs=True, lanes=LANES):
+    case = Case("swaps", 4400, 13, outputs, lanes=lanes)
+    rng = case.rng
+    case.scramble([1, 2, 3, 4])
+    case.write(ADDRESS_CARRIER, 0xF)
+    sets = {}
+    pairs = case.model.pairs
+    for pair in range(pairs):
+        sfs = [128] * 16 + [256] * 16 + [512] * 16
+        for (sf, code), (side, k) in zip(allocate_codes(sfs, rng),
+                                         [(side, k) for k in range(TIME_SLOTS) for side in (0, 1)]):
+            parameters = random_channel(rng, sf, code, 0.3, offsets=[1])
+            slot = slot_number(pair, side, k)
+            sets[slot] = parameters
+    stop = slot_number(pairs - 2, 0, 2)
+    disable = slot_number(pairs - 1, 1, 4)
+    sets[stop] = channel(256, 3, 1000, 2, 0, 0, 1, 1)
+    sets[stop + TIME_SLOTS] = channel(256, 4, 900, 2, 0, 0, 1, 11)
+    for slot in sorted(sets):
+        limit = 1 if slot == stop else None
+        case.arm(slot, sets[slot], stream=Stream(sets[slot].qam, limit))
+
+    # stop after five symbols, restart after the filler
+    case.arm(stop, ParameterSet(0, 0, 0, 0, 0, 0, 6), chip=300)
+    restart = channel(128, 5, 1023, 2, 1, 0, 1, 1)
+    case.arm(stop, restart, chip=1620, stream=Stream(1), urgent=True)
+    case.read(ADDRESS_ACTIVE + 2 * stop + 1, chip=1700)
+
+    # a disable
+    case.arm(disable, ParameterSet(0, 0, 0, 0, 0, 0, 3), chip=800)
+
+    # many running channels swapped at chip 3840
+    chosen = [slot for slot in sorted(sets) if slot not in (stop, disable, stop + TIME_SLOTS)]
+    chosen = sorted(rng.sample(chosen, 48))
+    for slot in chosen:
+        old = sets[slot]
+        new = ParameterSet(old.node, rng.randint(1, 1023), rng.randrange(4), old.qam, old.sttd, 0, 5)
+        if old.sf == 512 and old.sttd == 0 and rng.random() < 0.5:
+            new.node = 256 + (old.node - 512) // 2
+        case.arm(slot, new, chip=1300)
+    case.write(ADDRESS_PENDING + 2 * chosen[0], 0x123, chip=2500, slot=chosen[0], status=RING_REFUSED)
+    case.read(ADDRESS_PENDING + 2 * chosen[0] + 1, chip=2600, mask=0x100FF)
+    case.read(ADDRESS_STATUS, chip=4300, mask=0xF0F)
+    return case
+
+
+def underrun(outputs=True, lanes=LANES):
+    case = Case("underrun", 3600, 14, outputs, lanes=lanes)
+    rng = case.rng
+    case.scramble([100, 200, 300, 400])
+    case.write(ADDRESS_CARRIER, 0xF)
+    background = [
+        (slot_number(0, 0, 0), channel(16, 3, 500, 0, 1, 0, 1, 1)),
+        (slot_number(0, 1, 0), channel(128, 33, 900, 1, 0, 1, 1, 2)),
+        (slot_number(1, 0, 10), channel(4, 3, 700, 2, 0, 0, 1, 1)),
+        (slot_number(2, 1, 20), channel(32, 5, 1023, 3, 1, 1, 1, 3)),
+        (slot_number(3, 0, 3), channel(512, 11, 640, 0, 1, 0, 1, 5)),
+        (slot_number(4, 1, 7), channel(8, 6, 810, 1, 1, 0, 1, 2)),
+        (slot_number(5, 0, 15), channel(64, 9, 300, 2, 0, 1, 1, 4)),
+        (slot_number(5, 1, 23), channel(256, 99, 1000, 3, 0, 0, 1, 1)),
+    ]
+    for slot, parameters in background:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+
+    # starved for four periods, then refilled
+    starved = slot_number(4, 0, 4)
+    case.arm(starved, channel(64, 21, 1000, 1, 1, 0, 1, 1), stream=Stream(1, hold=(1, 1488)))
+    case.arm(slot_number(4, 1, 4), channel(8, 3, 400, 1, 0, 0, 1, 1), stream=Stream(0))
+
+    # STTD starved for four pairs, then a new set taken at an underrun
+    sttd = slot_number(2, 0, 9)
+    case.arm(sttd, channel(64, 50, 950, 0, 0, 1, 1, 1), stream=Stream(0, hold=(1, 2350)))
+    case.arm(sttd, channel(256, 50, 700, 0, 1, 1, 0, 7), chip=500)
+
+    # a full queue: the channel starts at chip 2304
+    full = slot_number(1, 1, 16)
+    case.arm(full, channel(16, 7, 850, 2, 1, 0, 1, 9), stream=Stream(1))
+    case.word(600, full, 0xFFFFFFFFFFFFFFFF, discard=True)
+    case.word(620, case.model.slot_count, 0x5555555555555555, discard=True)
+
+    case.read(ADDRESS_ACTIVE + 2 * sttd + 1, chip=2000)
+    case.read(ADDRESS_STATUS, chip=3000, mask=0xF0F)
+    case.read(ADDRESS_UNDERRUN, chip=3020)
+    case.write(ADDRESS_STATUS, 0x6, chip=3040)
+    case.read(ADDRESS_STATUS, chip=3060, mask=0xF0F)
+    return case
+
+
+def random_case(name, seed, outputs=True, lanes=LANES, coherent=False):
+    case = Case(name, 2800, seed, outputs, lanes=lanes)
+    rng = case.rng
+    case.scramble([rng.randrange(512) for _ in range(4)])
+    mask = rng.choice([0x7, 0xB, 0xD, 0xE, 0xF, 0xF])
+    case.write(ADDRESS_CARRIER, mask)
+    sets = {}
+    spare = {}
+    reserve = -(-96 // case.model.pairs) if coherent else 0
+    for pair in range(case.model.pairs):
+        budget = rng.choice([128, 256, 384, 512]) - reserve
+        sfs = []
+        while budget and len(sfs) < 2 * TIME_SLOTS - reserve:
+            choices = [sf for sf in (4, 8, 16, 32, 64, 128, 256, 512)
+                       if 512 // sf <= budget and (sf >= 16 or rng.random() < 0.3)]
+            if not choices:
+                break
+            sf = rng.choice(choices)
+            sfs.append(sf)
+            budget -= 512 // sf
+        spare[pair] = budget + reserve
+        places = [(side, k) for side in (0, 1) for k in range(TIME_SLOTS)]
+        rng.shuffle(places)
+        for (sf, code), (side, k) in zip(allocate_codes(sfs, rng), places):
+            parameters = random_channel(rng, sf, code, offsets=range(1, 6))
+            slot = slot_number(pair, side, k)
+            sets[slot] = parameters
+            case.arm(slot, parameters, stream=Stream(parameters.qam))
+
+    # later changes on slots whose refills are far apart
+    def slow(slot):
+        lane, k = divmod(slot, TIME_SLOTS)
+        partner = slot_number(lane // 2, 1 - lane % 2, k)
+        return all(sets[number].period >= 128 if number in sets else True for number in (slot, partner))
+
+    # one code on many lanes with one symbol, so that the sums reach the upper output bits
+    if coherent:
+        free = [slot for slot in range(case.model.slot_count) if slot not in sets]
+        rng.shuffle(free)
+        group = []
+        for slot in free:
+            pair = slot // (2 * TIME_SLOTS)
+            if spare[pair] and len(group) < 96:
+                spare[pair] -= 1
+                group.append(slot)
+        for slot in group:
+            parameters = channel(512, 5, 1023, 1, 1, 0, 1, 10 * rng.randrange(15) + 3)
+            sets[slot] = parameters
+            case.arm(slot, parameters, stream=Stream(1, constant=0b0101))
+
+    candidates = [slot for slot in sorted(sets) if slow(slot)]
+    for slot in rng.sample(candidates, min(6, len(candidates))):
+        old = sets[slot]
+        phase = rng.choice([0, 9])
+        new = ParameterSet(old.node, rng.randint(1, 1023), old.carrier, old.qam, old.sttd, 0,
+                           phase + 10 * rng.randrange(14))
+        if rng.random() < 0.3:
+            new.node = 0
+        case.arm(slot, new, chip=rng.randrange(1000, 1100))
+    case.read(ADDRESS_STATUS, chip=2700, mask=0xF0F)
+    return case
+
+
+def carrier(outputs=True, lanes=LANES):
+    case = Case("carrier", 40000, 15, outputs, 0x123, lanes)
+    case.strobes.append(FRAME_CHIPS)
+    case.scramble([33, 66, 99, 132])
+    case.write(ADDRESS_CARRIER, 0x3)
+    plan = [
+        (slot_number(0, 0, 0), channel(128, 3, 900, 0, 0, 0, 1, 1)),
+        (slot_number(1, 1, 5), channel(512, 100, 1023, 0, 1, 0, 1, 3)),
+        (slot_number(2, 0, 11), channel(256, 7, 600, 0, 0, 1, 1, 2)),
+        (slot_number(3, 0, 2), channel(4, 1, 500, 1, 0, 0, 1, 1)),
+        (slot_number(3, 1, 2), channel(512, 255, 800, 1, 1, 0, 1, 5)),
+        (slot_number(4, 0, 17), channel(64, 20, 700, 1, 0, 1, 1, 2)),
+        (slot_number(5, 0, 6), channel(4, 2, 650, 2, 0, 0, 1, 1)),
+        (slot_number(5, 1, 6), channel(512, 77, 950, 2, 1, 0, 1, 7)),
+        (slot_number(4, 0, 21), channel(256, 200, 720, 2, 0, 1, 1, 9)),
+        (slot_number(4, 1, 22), channel(32, 17, 1000, 2, 1, 0, 1, 4)),
+        (slot_number(5, 0, 13), channel(256, 8, 880, 3, 0, 0, 1, 3)),
+    ]
+    for slot, parameters in plan:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+    case.write(ADDRESS_CARRIER, 0x5, chip=36200)
+
+    # after the sample, so carrier 1 stays off at chip 38,400
+    case.write(ADDRESS_CARRIER, 0x7, chip=36900)
+    case.read(ADDRESS_CARRIER, chip=37000)
+    case.read(ADDRESS_CARRIER, chip=38600)
+    for slot in (slot_number(5, 0, 13), slot_number(5, 0, 6)):
+        case.read(ADDRESS_ACTIVE + 2 * slot + 1, chip=38000)
+    case.read(ADDRESS_ACTIVE + 2 * slot_number(3, 0, 2) + 1, chip=38700)
+    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    return case
+
+
+def resume(outputs=True, lanes=LANES):
+    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes)
+    case.first = 35840
+    case.scramble([5, 50, 150, 250])
+
+    # no carrier is written before the strobe, so the block starts stopped
+    plan = [
+        (slot_number(0, 0, 3), channel(16, 5, 800, 0, 1, 0, 1, 1)),
+        (slot_number(1, 1, 8), channel(256, 40, 1000, 1, 0, 1, 1, 2)),
+        (slot_number(2, 0, 14), channel(512, 77, 900, 3, 1, 0, 1, 7)),
+        (slot_number(3, 0, 20), channel(4, 3, 600, 0, 0, 0, 1, 1)),
+        (slot_number(4, 1, 1), channel(64, 11, 700, 2, 0, 0, 1, 3)),
+    ]
+    for slot, parameters in plan:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+    case.read(ADDRESS_STATUS, chip=2000, mask=0xF0F)
+    case.read(ADDRESS_PENDING + 2 * slot_number(0, 0, 3) + 1, chip=2100)
+
+    # sets armed and words sent while stopped
+    case.arm(slot_number(5, 0, 9), channel(32, 7, 950, 1, 1, 1, 1, 4), chip=12000, stream=Stream(1))
+    case.arm(slot_number(4, 1, 17), channel(128, 100, 1023, 3, 0, 0, 1, 9), chip=12000, stream=Stream(0))
+
+    # 16QAM with no symbol at the switch-on, so its zero record is repeated
+    starved = slot_number(5, 0, 5)
+    case.arm(starved, channel(64, 21, 1000, 0, 1, 0, 1, 2), chip=12000, stream=Stream(1, hold=(0, 38600)))
+    case.arm(slot_number(5, 1, 5), channel(16, 9, 600, 0, 0, 0, 1, 1), chip=12000, stream=Stream(0))
+
+    # resume, then a second write that replaces the first before the sample
+    case.write(ADDRESS_CARRIER, 0x3, chip=30000)
+    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=32000, stream=Stream(0))
+    case.write(ADDRESS_CARRIER, 0xB, chip=36000)
+    case.read(ADDRESS_STATUS, chip=36100, mask=0xF0F)
+    case.read(ADDRESS_CARRIER, chip=37000)
+    case.read(ADDRESS_ACTIVE + 2 * slot_number(0, 0, 3) + 1, chip=37100)
+
+    # all masks but the sampled one zero, so the block keeps running into the frame start
+    case.write(ADDRESS_CARRIER, 0x0, chip=37200)
+    case.read(ADDRESS_STATUS, chip=37300, mask=0xF0F)
+    case.read(ADDRESS_CARRIER, chip=37400)
+    case.read(ADDRESS_CARRIER, chip=38600)
+    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "sttd_sf512": sttd_sf512,
+    "swaps": swaps,
+    "underrun": underrun,
+    "random1": lambda outputs=True, lanes=LANES: random_case("random1", 101, outputs, lanes),
+    "random2": lambda outputs=True, lanes=LANES: random_case("random2", 202, outputs, lanes, coherent=True),
+    "carrier": carrier,
+    "resume": resume,
+}
+
+
+def build(name, outputs=True, lanes=LANES):
+    return BUILDERS[name](outputs, lanes).run()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    parser.add_argument("--output", default=CASES)
+    parser.add_argument("--lanes", type=int, default=LANES)
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        case = build(name, lanes=arguments.lanes)
+        case.write_files(os.path.join(arguments.output, name))
+        print(case.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
