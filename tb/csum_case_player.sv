@@ -1,0 +1,421 @@
+`timescale 1ns / 1ps
+
+module csum_case_player;
+
+  localparam int EVENT_LIMIT = 1 << 18;
+  localparam int CHIP_LIMIT = 1 << 16;
+
+  localparam int SYMBOL_WORD = 1;
+  localparam int RING_WRITE = 2;
+  localparam int STROBE = 3;
+  localparam int RING_READ = 4;
+  localparam int END = 5;
+  localparam int RING_BARRIER = 6;
+
+  logic [127:0] events [EVENT_LIMIT];
+  logic [255:0] chips [CHIP_LIMIT];
+  logic [31:0] meta [16];
+
+  int event_count;
+  longint last_cycle;
+  longint first_chip;
+  longint chip_total;
+  longint compared;
+  int latency_expected;
+  bit ring_done;
+  bit symbols_done;
+  bit strobes_done;
+  logic [3:0] flags_expected;
+
+  // ring barriers, by event index
+  int barrier_passed;
+
+  // parameter writes seen, for the symbol rate
+  typedef struct {
+    int slot;
+    logic [31:0] low;
+    int offset;
+    longint written;
+    longint done;
+  } armed_t;
+
+  typedef struct {
+    logic [3:0] mask;
+    longint written;
+    longint done;
+  } carrier_write_t;
+
+  logic [31:0] pending_low [512];
+  armed_t armed [$];
+  carrier_write_t carrier_writes [$];
+
+  initial begin
+    event_count = 0;
+    compared = 0;
+    ring_done = 1'b0;
+    symbols_done = 1'b0;
+    strobes_done = 1'b0;
+    flags_expected = '0;
+    barrier_passed = -1;
+    foreach (pending_low[s])
+      pending_low[s] = '0;
+  end
+
+  function automatic longint event_cycle(int index);
+    return longint'(events[index][127:96]);
+  endfunction
+
+  function automatic int event_kind(int index);
+    return int'(events[index][95:88]);
+  endfunction
+
+  function automatic int event_a(int index);
+    return int'(events[index][87:64]);
+  endfunction
+
+  function automatic logic [63:0] event_b(int index);
+    return events[index][63:0];
+  endfunction
+
+  // output chips counted since the counters started, -1 before
+  function automatic longint chips_now();
+    return csum_tb.u_chips.running ? csum_tb.u_chips.count : -1;
+  endfunction
+
+  task automatic load(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    foreach (meta[i])
+      meta[i] = '0;
+    $readmemh({folder, "/meta.hex"}, meta);
+    $readmemh({folder, "/events.hex"}, events);
+    $readmemh({folder, "/chips.hex"}, chips);
+    first_chip = longint'(meta[0]);
+    chip_total = longint'(meta[1]);
+    latency_expected = int'(meta[2]);
+    event_count = 0;
+    while (event_count < EVENT_LIMIT && event_kind(event_count) != 0) begin
+      if (event_kind(event_count) == END) begin
+        if (event_a(event_count) != chip_total)
+          csum_tb.fail($sformatf("case error: end event compares %0d chips, meta.hex says %0d",
+                                 event_a(event_count), chip_total));
+        event_count++;
+        break;
+      end
+      event_count++;
+    end
+    if (event_count == 0 || chip_total == 0 || chip_total > CHIP_LIMIT)
+      csum_tb.fail($sformatf("case error: %s has %0d events and %0d chips", folder, event_count, chip_total));
+    last_cycle = 0;
+    for (int i = 0; i < event_count; i++)
+      if (event_cycle(i) > last_cycle)
+        last_cycle = event_cycle(i);
+    csum_tb.limit(real'(last_cycle + 30 * (first_chip + chip_total) + 400_000));
+    csum_tb.note($sformatf("case %s: %0d events, chips %0d to %0d", name, event_count, first_chip,
+                           first_chip + chip_total - 1));
+  endtask
+
+  // events behind a ring barrier wait until the ring stream has passed it.
+  task automatic wait_barriers(input int index);
+    int last;
+    last = -1;
+    for (int i = 0; i < index; i++)
+      if (event_kind(i) == RING_BARRIER)
+        last = i;
+    while (barrier_passed < last)
+      @(negedge csum_tb.core_clk);
+  endtask
+
+  task automatic play_symbols();
+    for (int i = 0; i < event_count; i++) begin
+      if (event_kind(i) != SYMBOL_WORD)
+        continue;
+      wait_barriers(i);
+      csum_tb.u_symbols.push(event_a(i), event_b(i), event_cycle(i));
+    end
+    csum_tb.u_symbols.wait_idle(4_000_000);
+    symbols_done = 1'b1;
+  endtask
+
+  task automatic play_strobes();
+    for (int i = 0; i < event_count; i++) begin
+      if (event_kind(i) != STROBE)
+        continue;
+      wait_barriers(i);
+      if (csum_tb.edge_count > event_cycle(i) + 1)
+        csum_tb.fail($sformatf("case error: strobe at cycle %0d held back behind a ring barrier",
+                               event_cycle(i)));
+      csum_tb.strobe_at_edge(event_cycle(i) + 1, int'(event_b(i)[11:0]));
+    end
+    strobes_done = 1'b1;
+  endtask
+
+  task automatic play_ring();
+    csum_tb.u_ring.wait_ready(200);
+    for (int i = 0; i < event_count; i++) begin
+      int kind;
+      kind = event_kind(i);
+      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER}))
+        continue;
+      while (csum_tb.cycle_now() < event_cycle(i))
+        @(negedge csum_tb.core_clk);
+      case (kind)
+        RING_WRITE: ring_write(i);
+        RING_READ: ring_read(i);
+        default: barrier_passed = i;
+      endcase
+    end
+    ring_done = 1'b1;
+  endtask
+
+  task automatic ring_write(input int index);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [63:0] b;
+    logic [7:0] expected;
+    logic [7:0] status;
+    longint written;
+    address = 16'(event_a(index));
+    b = event_b(index);
+    data = b[31:0];
+    expected = b[63:56] == 8'h04 ? b[39:32] : 8'h01;
+    written = chips_now();
+    csum_tb.u_ring.write_status(address, data, status);
+    if (status != expected)
+      csum_tb.fail($sformatf("ring write of event %0d (0x%04h = 0x%08h) ended with fetch status 0x%02h, expected 0x%02h",
+                             index, address, data, status, expected));
+    if (status == 8'h01)
+      record_write(address, data, written, chips_now());
+  endtask
+
+  task automatic ring_read(input int index);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    address = 16'(event_a(index));
+    expected = event_b(index)[31:0];
+    mask = event_b(index)[63:32];
+    csum_tb.u_ring.read(address, data);
+    if ((data & mask) != (expected & mask))
+      csum_tb.fail($sformatf("ring read mismatch at event %0d: register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                             index, address, data, expected, mask));
+    if (address == csum_tb.STATUS)
+      flags_expected |= mask[3:0] & expected[3:0];
+  endtask
+
+  function automatic void record_write(logic [15:0] address, logic [31:0] data, longint written, longint done);
+    if (address == csum_tb.CARRIER) begin
+      carrier_write_t change;
+      change.mask = data[3:0];
+      change.written = written;
+      change.done = done;
+      carrier_writes.push_back(change);
+    end else if (address >= csum_tb.PENDING && address < csum_tb.PENDING + 2 * csum_tb.SLOTS) begin
+      int slot;
+      slot = (address - csum_tb.PENDING) / 2;
+      if (address[0] == 1'b0) begin
+        pending_low[slot] = data;
+      end else begin
+        armed_t set;
+        set.slot = slot;
+        set.low = pending_low[slot];
+        set.offset = int'(data[7:0]);
+        set.written = written;
+        set.done = done;
+        armed.push_back(set);
+      end
+    end
+  endfunction
+
+  function automatic void compare(longint count, logic [255:0] data);
+    longint index;
+    logic [255:0] expected;
+    if (count < first_chip)
+      return;
+    index = count - first_chip;
+    if (index >= chip_total)
+      return;
+    expected = chips[int'(index)];
+    if (data !== expected) begin
+      int stream;
+      stream = 0;
+      for (int s = 7; s >= 0; s--)
+        if (data[32 * s +: 32] !== expected[32 * s +: 32])
+          stream = s;
+      csum_tb.fail($sformatf("chip mismatch at chip %0d, stream %0d: expected I %0d Q %0d, seen I %0d Q %0d (expected %h, seen %h)",
+                             count, stream,
+                             $signed(expected[32 * stream +: 16]), $signed(expected[32 * stream + 16 +: 16]),
+                             $signed(data[32 * stream +: 16]), $signed(data[32 * stream + 16 +: 16]),
+                             expected, data));
+    end
+    compared++;
+  endfunction
+
+  // first slot boundary of a set at or after a chip
+  function automatic longint boundary_from(longint chip, int offset);
+    longint phase;
+    phase = ((longint'(256 * offset) - chip) % 2560 + 2560) % 2560;
+    return chip + phase;
+  endfunction
+
+  // first frame start at or after a chip, counting from the first strobe
+  function automatic longint frame_start_from(longint chip);
+    return ((chip + 38399) / 38400) * 38400;
+  endfunction
+
+  // least symbol rate of a lane pair, from the sets written and the symbol
+  // timing of the specification, over the longest run of whole 512-chip
+  // periods in which no set is taken and no carrier switches. A set armed
+  // before the counters start is taken at its first slot boundary from chip
+  // 256 on. One armed between chips a and b is taken at its first slot
+  // boundary from a on, and at the latest at its first one from b + 770 on.
+  task automatic symbol_rate(output real rate, output longint window_start, output longint window_end);
+    longint earliest [$];
+    longint latest [$];
+    longint compare_end;
+    int node [512];
+    int spreading [512];
+    int carrier [512];
+    logic [3:0] mask;
+    real pair_rate [10];
+
+    foreach (armed[i]) begin
+      if (armed[i].written < 0) begin
+        earliest.push_back(boundary_from(256, armed[i].offset));
+        latest.push_back(boundary_from(256, armed[i].offset));
+      end else begin
+        earliest.push_back(boundary_from(armed[i].written, armed[i].offset));
+        latest.push_back(boundary_from(armed[i].done + 770, armed[i].offset));
+      end
+    end
+    foreach (carrier_writes[i]) begin
+      earliest.push_back(carrier_writes[i].written < 0 ? 0 : frame_start_from(carrier_writes[i].written + 2048));
+      latest.push_back(carrier_writes[i].done < 0 ? 0 : frame_start_from(carrier_writes[i].done + 2048));
+    end
+
+    compare_end = first_chip + chip_total;
+    window_start = 0;
+    window_end = 0;
+    for (int candidate = -1; candidate < latest.size(); candidate++) begin
+      longint start;
+      longint stop;
+      bit straddled;
+      start = candidate < 0 ? first_chip : latest[candidate];
+      start = ((start + 511) / 512) * 512;
+      stop = compare_end;
+      straddled = 1'b0;
+      foreach (earliest[i]) begin
+        if (latest[i] <= start)
+          continue;
+        if (earliest[i] < start)
+          straddled = 1'b1;
+        else if (earliest[i] < stop)
+          stop = earliest[i];
+      end
+      stop = (stop / 512) * 512;
+      if (!straddled && start >= first_chip && stop - start > window_end - window_start) begin
+        window_start = start;
+        window_end = stop;
+      end
+    end
+
+    // sets and carriers in force over the window
+    foreach (node[s])
+      node[s] = 0;
+    foreach (armed[i])
+      if (latest[i] <= window_start) begin
+        node[armed[i].slot] = int'(armed[i].low[9:0]);
+        carrier[armed[i].slot] = int'(armed[i].low[21:20]);
+      end
+    mask = '0;
+    foreach (carrier_writes[i])
+      if (latest[armed.size() + i] <= window_start)
+        mask = carrier_writes[i].mask;
+
+    for (int p = 0; p < 10; p++)
+      pair_rate[p] = 0.0;
+    foreach (node[s]) begin
+      if (node[s] < 4 || !mask[carrier[s]])
+        continue;
+      spreading[s] = 1 << ($clog2(node[s] + 1) - 1);
+      pair_rate[s / 48] += 1.0 / spreading[s];
+    end
+    rate = pair_rate[0];
+    for (int p = 1; p < csum_tb.PAIRS; p++)
+      if (pair_rate[p] < rate)
+        rate = pair_rate[p];
+    if (window_end - window_start < 512)
+      rate = 0.0;
+  endtask
+
+  // each slot's write pointer must count every word taken for it.
+  task automatic check_write_pointers();
+    for (int slot = 0; slot < csum_tb.SLOTS; slot++) begin
+      logic [31:0] data;
+      if (csum_tb.u_symbols.taken_per_slot[slot] == 0)
+        continue;
+      csum_tb.u_ring.read(csum_tb.PENDING + 16'(2 * slot + 1), data);
+      if (int'(data[26:24]) != csum_tb.u_symbols.taken_per_slot[slot] % 8)
+        csum_tb.fail($sformatf("slot %0d: write pointer %0d after %0d words taken, a word was lost or duplicated",
+                               slot, data[26:24], csum_tb.u_symbols.taken_per_slot[slot]));
+    end
+  endtask
+
+  task automatic run(input string name, input bit gaps);
+    logic [31:0] status;
+    real rate;
+    longint window_start;
+    longint window_end;
+
+    load(name);
+    if (gaps) begin
+      csum_tb.u_symbols.gap_percent = 30;
+      csum_tb.u_symbols.gap_limit = 400;
+    end
+    csum_tb.chip_mode = 1;
+    fork
+      play_symbols();
+      play_strobes();
+      play_ring();
+    join_none
+
+    while (!(ring_done && symbols_done && strobes_done && compared >= chip_total))
+      @(negedge csum_tb.core_clk);
+
+    if (csum_tb.u_chips.latency != latency_expected)
+      csum_tb.fail($sformatf("latency %0d cycles, expected %0d", csum_tb.u_chips.latency, latency_expected));
+
+    // flags that the case does not expect
+    csum_tb.u_ring.read(csum_tb.STATUS, status);
+    if ((status & csum_tb.REFILL_LATE) != 0)
+      csum_tb.fail("STATUS refill-late flag set");
+    if ((status[3:0] & ~flags_expected) != 0)
+      csum_tb.fail($sformatf("STATUS flags 0x%0h set that the case does not expect", status[3:0]));
+
+    if (name == "workload")
+      check_write_pointers();
+    if (name == "workload" && !gaps) begin
+      symbol_rate(rate, window_start, window_end);
+      $display("FIGURE chip_cycles %0d", csum_tb.u_chips.spacing_max);
+      $display("FIGURE latency_cycles %0d", csum_tb.u_chips.latency);
+      $display("FIGURE pair_symbol_rate %.4f", rate);
+      csum_tb.note($sformatf("symbol rate over chips %0d to %0d, from the sets written and the symbol timing",
+                             window_start, window_end - 1));
+    end
+    csum_tb.note($sformatf("%0d chips compared, %0d words taken, %0d cycles with a word held back, %0d ring accesses",
+                           compared, csum_tb.u_symbols.taken, csum_tb.u_symbols.stalls, csum_tb.u_ring.accesses));
+  endtask
+
+  initial begin
+    @(posedge csum_tb.started);
+    if (!(csum_tb.test inside {"ring", "resets", "bist", "realign"})) begin
+      if (csum_tb.test == "backpressure")
+        run("workload", 1'b1);
+      else
+        run(csum_tb.test, 1'b0);
+      csum_tb.pass();
+    end
+  end
+
+endmodule

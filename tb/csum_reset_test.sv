@@ -1,0 +1,289 @@
+`timescale 1ns / 1ps
+
+module csum_reset_test;
+
+  localparam logic [7:0] WRITE = 8'h01;
+  localparam logic [7:0] READ = 8'h02;
+  localparam logic [7:0] FETCH = 8'h03;
+
+  localparam int PROBE_SLOT = 110;
+  localparam int FIRST_WORD_SLOT = 111;
+
+  typedef enum int {CORE, RING, BOTH} reset_kind_t;
+
+  typedef logic [15:0][7:0] packet_t;
+
+  logic [31:0] probe_value;
+
+  function automatic logic [15:0] probe_address();
+    return csum_tb.PENDING + 16'(2 * PROBE_SLOT);
+  endfunction
+
+  // a packet may start from the third ring edge after the release.
+  task automatic apply(input reset_kind_t kind);
+    case (kind)
+      CORE: csum_tb.core_reset(4);
+      RING: csum_tb.ring_reset(4);
+      default: csum_tb.both_resets();
+    endcase
+    if (kind != CORE)
+      csum_tb.u_ring.wait_edges(2);
+  endtask
+
+  // registers and parameter words as a core reset and the sweep leave them.
+  task automatic check_cleared(input string what);
+    csum_tb.u_ring.read_expect(csum_tb.STATUS, csum_tb.CORE_READY, 32'hffffffff, what);
+    csum_tb.u_ring.read_expect(csum_tb.CARRIER, 32'h0, 32'hffffffff, what);
+    csum_tb.u_ring.read_expect(csum_tb.FRAME, 32'h0, 32'hffffffff, what);
+    csum_tb.u_ring.read_expect(csum_tb.UNDERRUN, 32'h0, 32'hffffffff, what);
+    for (int c = 0; c < 4; c++)
+      csum_tb.u_ring.read_expect(csum_tb.SCRAMBLE + 16'(c), 32'h0, 32'hffffffff, what);
+    foreach (csum_tb.u_reference.channels[i]) begin
+      int slot;
+      slot = csum_tb.u_reference.channels[i].slot;
+      csum_tb.u_ring.read_expect(csum_tb.PENDING + 16'(2 * slot), 32'h0, 32'hffffffff, what);
+      csum_tb.u_ring.read_expect(csum_tb.PENDING + 16'(2 * slot + 1), 32'h0, 32'hffffffff, what);
+      csum_tb.u_ring.read_expect(csum_tb.ACTIVE + 16'(2 * slot), 32'h0, 32'hffffffff, what);
+      csum_tb.u_ring.read_expect(csum_tb.ACTIVE + 16'(2 * slot + 1), 32'h0, 32'hffffffff, what);
+    end
+  endtask
+
+  // a core reset of minimum length in traffic. A word is offered from before
+  // the release on, so it sits on the port in the first cycle after it, and
+  // must be taken once after the sweep.
+  task automatic core_reset_in_traffic(input reset_kind_t kind, input string what);
+    logic [31:0] data;
+    csum_tb.note($sformatf("%s", what));
+    fork
+      apply(kind);
+      begin
+        @(negedge csum_tb.core_rst_n);
+        csum_tb.u_traffic.stop();
+        csum_tb.chip_mode = 0;
+        csum_tb.u_bist.bist_en = 1'b0;
+        csum_tb.u_symbols.clear_counts();
+        csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h9}}, 0);
+      end
+    join
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_symbols.wait_idle(200);
+    if (csum_tb.u_symbols.last_taken_edge <= csum_tb.core_release_edge + csum_tb.SWEEP_CYCLES)
+      csum_tb.fail("the word offered at the core reset release was taken during the sweep");
+    check_cleared(what);
+    csum_tb.u_ring.read(csum_tb.PENDING + 16'(2 * FIRST_WORD_SLOT + 1), data);
+    if (data != 32'h0100_0000)
+      csum_tb.fail($sformatf("%s: PENDING_HI of the slot of the word offered at release reads 0x%08h, expected one word",
+                             what, data));
+    restart();
+  endtask
+
+  task automatic restart();
+    csum_tb.u_traffic.bring_up(int'($urandom_range(4095)));
+    csum_tb.u_traffic.wait_chips(800);
+    csum_tb.u_traffic.check_flags('0);
+  endtask
+
+  // a ring reset in the middle of a write packet: the packet is dropped, the
+  // write never happens and chips go on. The packet after the reset starts in
+  // the first cycle after the synchronized release, unless the cut packet
+  // runs on past the release.
+  task automatic ring_reset_in_traffic(input int cut_at, input int first);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    logic [7:0] status;
+    logic [31:0] data;
+
+    csum_tb.u_ring.read(probe_address(), probe_value);
+    packet = csum_tb.u_ring.build(8'h00, WRITE, probe_address(), ~probe_value & 32'h01ff_ffff, 8'h00);
+    fork
+      csum_tb.u_ring.send(packet, 9);
+      begin
+        csum_tb.u_ring.wait_edges(cut_at);
+        csum_tb.ring_reset(4);
+      end
+    join
+
+    // the second edge after the release synchronizes it, the third samples
+    // the first byte
+    @(posedge csum_tb.ring_clk);
+    @(posedge csum_tb.ring_clk);
+    case (first)
+      1: begin
+        packet = csum_tb.u_ring.build(8'h00, FETCH, 16'h0, 32'h0, 8'h00);
+        csum_tb.u_ring.exchange(packet, 9, answer, answer_length);
+        if (answer_length != 9 || answer[8] != 8'h03)
+          csum_tb.fail($sformatf("fetch right after a ring reset: %0d bytes, status 0x%02h, expected 0x03",
+                                 answer_length, answer[8]));
+      end
+      2: begin
+        packet = csum_tb.u_ring.build(8'h00, READ, csum_tb.ID, 32'h0, 8'h00);
+        csum_tb.u_ring.exchange(packet, 9, answer, answer_length);
+        if (answer_length != 9 || answer[8] != 8'h01)
+          csum_tb.fail($sformatf("read right after a ring reset: %0d bytes, status 0x%02h, expected 0x01",
+                                 answer_length, answer[8]));
+        csum_tb.u_ring.fetch(status, data);
+        if (status != 8'h01 || data != csum_tb.ID_VALUE)
+          csum_tb.fail($sformatf("fetch of the read right after a ring reset: 0x%02h 0x%08h", status, data));
+      end
+      default: begin
+        csum_tb.u_ring.access(FETCH, 16'h0, 32'h0, status, data);
+        if (status != 8'h03)
+          csum_tb.fail($sformatf("fetch after a ring reset answered 0x%02h, expected 0x03", status));
+      end
+    endcase
+    csum_tb.u_ring.read_expect(probe_address(), probe_value, 32'hffffffff, "write cut by a ring reset");
+  endtask
+
+  // one access per run, with the reset asserted a given number of core
+  // cycles after the block sampled the status byte, and optionally a fetch
+  // right behind the access. The transfer is either completed or reported
+  // failed, never torn.
+  task automatic transfer_reset(input reset_kind_t kind, input int delay, input bit write, input bit fetch_follows);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    logic [31:0] new_value;
+    logic [7:0] status;
+    logic [31:0] data;
+    longint accepted;
+
+    new_value = probe_value ^ 32'h01ff_ffff;
+    packet = csum_tb.u_ring.build(8'h00, write ? WRITE : READ, probe_address(), write ? new_value : 32'h0, 8'h00);
+    accepted = csum_tb.u_ring.status_edge;
+    fork
+      begin
+        csum_tb.u_ring.send(packet, 9);
+        if (fetch_follows) begin
+          csum_tb.u_ring.exchange(csum_tb.u_ring.build(8'h00, FETCH, 16'h0, 32'h0, 8'h00), 9, answer, answer_length);
+          data = {answer[7], answer[6], answer[5], answer[4]};
+          if (kind == CORE && (answer_length != 9 || !(answer[8] inside {8'h01, 8'h02, 8'h03})))
+            csum_tb.fail($sformatf("fetch across a core reset: %0d bytes, status 0x%02h", answer_length, answer[8]));
+          if (kind == CORE && answer[8] == 8'h01 && data != (write ? 32'h0 : probe_value))
+            csum_tb.fail($sformatf("fetch across a core reset returned 0x%08h", data));
+        end
+      end
+      begin
+        while (csum_tb.u_ring.status_edge == accepted) begin
+          @(posedge csum_tb.ring_clk);
+          #0.01;
+        end
+        #((delay + $urandom_range(99) / 100.0) * csum_tb.core_period);
+        apply(kind);
+      end
+    join
+
+    csum_tb.u_ring.access(FETCH, 16'h0, 32'h0, status, data);
+    while (status == 8'h02)
+      csum_tb.u_ring.access(FETCH, 16'h0, 32'h0, status, data);
+    if (kind == CORE) begin
+      if (!(status inside {8'h01, 8'h03}))
+        csum_tb.fail($sformatf("access cut by a core reset fetched 0x%02h", status));
+      if (status == 8'h01 && !write && data != probe_value)
+        csum_tb.fail($sformatf("read cut by a core reset returned 0x%08h, the register held 0x%08h",
+                               data, probe_value));
+      if (status == 8'h01 && write && data != 0)
+        csum_tb.fail($sformatf("write cut by a core reset fetched status 0x01 with data 0x%08h, expected 0",
+                               data));
+    end else if (status != 8'h03) begin
+      csum_tb.fail($sformatf("fetch after a ring reset answered 0x%02h, expected 0x03", status));
+    end
+
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_ring.read(probe_address(), data);
+    if (kind == RING) begin
+      if (data != probe_value && !(write && data == new_value))
+        csum_tb.fail($sformatf("torn transfer: register reads 0x%08h, held 0x%08h, written 0x%08h",
+                               data, probe_value, new_value));
+    end else if (data != 0) begin
+      csum_tb.fail($sformatf("parameter word 0x%08h after a core reset", data));
+    end
+    probe_value = data;
+  endtask
+
+  task automatic transfer_sweep();
+    int delays [$];
+    for (int d = 0; d < 30; d++)
+      delays.push_back(d);
+    delays.push_back(40);
+    delays.push_back(60);
+    delays.push_back(100);
+    csum_tb.u_ring.read(probe_address(), probe_value);
+    foreach (delays[i])
+      for (int kind = CORE; kind <= BOTH; kind++)
+        transfer_reset(reset_kind_t'(kind), delays[i], (i + kind) % 2 == 0, 1'b0);
+
+    // resets while the fetch passes the block
+    for (int delay = 10; delay <= 50; delay += 5)
+      for (int kind = CORE; kind <= BOTH; kind++)
+        transfer_reset(reset_kind_t'(kind), delay, (delay / 5 + kind) % 2 == 0, 1'b1);
+  endtask
+
+  // random words, sets, carriers, codes and strobes, and optionally BIST,
+  // before a reset.
+  task automatic random_state(input int accesses, input bit bist);
+    csum_tb.chip_mode = 0;
+    csum_tb.u_traffic.stop();
+    for (int i = 0; i < 200; i++)
+      csum_tb.u_symbols.push($urandom_range(400), {$urandom, $urandom}, 0);
+    for (int i = 0; i < accesses; i++) begin
+      int slot;
+      logic [7:0] status;
+      slot = $urandom_range(csum_tb.SLOTS - 1);
+      case ($urandom_range(5))
+        0: csum_tb.u_ring.write_status(csum_tb.CARRIER, $urandom, status);
+        1: csum_tb.u_ring.write_status(csum_tb.SCRAMBLE + 16'($urandom_range(3)), $urandom, status);
+        2: csum_tb.u_ring.write_status(csum_tb.PENDING + 16'(2 * slot), $urandom, status);
+        3: csum_tb.u_ring.write_status(csum_tb.PENDING + 16'(2 * slot + 1), $urandom_range(149), status);
+        4: csum_tb.strobe_at_edge(csum_tb.edge_count + 70 + $urandom_range(40), int'($urandom_range(4095)));
+        default: csum_tb.u_ring.write_status(csum_tb.STATUS, $urandom, status);
+      endcase
+    end
+    if (bist) begin
+      csum_tb.u_bist.enter(csum_tb.edge_count + 1);
+      csum_tb.cycles(40);
+      for (int i = 0; i < 40; i++)
+        csum_tb.u_bist.access(1'($urandom_range(1)), $urandom_range(15), $urandom_range(511), 8'($urandom), 8'($urandom));
+      csum_tb.u_bist.idle();
+    end
+  endtask
+
+  task automatic run();
+    csum_tb.u_traffic.bring_up(5);
+    csum_tb.u_traffic.wait_chips(900);
+
+    csum_tb.note("ring reset in traffic");
+    ring_reset_in_traffic(2, 0);
+    csum_tb.u_traffic.wait_chips(930);
+    ring_reset_in_traffic(7, 1);
+    csum_tb.u_traffic.wait_chips(960);
+    ring_reset_in_traffic(7, 2);
+    csum_tb.u_traffic.wait_chips(1000);
+    csum_tb.u_traffic.check_flags('0);
+
+    core_reset_in_traffic(CORE, "core reset in traffic");
+
+    csum_tb.note("resets across a ring transfer");
+    csum_tb.u_traffic.stop();
+    csum_tb.chip_mode = 0;
+    transfer_sweep();
+
+    csum_tb.note("core reset from a random state in BIST");
+    random_state(30, 1'b1);
+    core_reset_in_traffic(CORE, "core reset in BIST");
+
+    csum_tb.note("both resets from a random state");
+    random_state(30, 1'b0);
+    core_reset_in_traffic(BOTH, "both resets in random traffic");
+  endtask
+
+  initial begin
+    @(posedge csum_tb.started);
+    if (csum_tb.test == "resets") begin
+      csum_tb.limit(600_000);
+      run();
+      csum_tb.pass();
+    end
+  end
+
+endmodule

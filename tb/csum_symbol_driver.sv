@@ -1,0 +1,136 @@
+`timescale 1ns / 1ps
+
+module csum_symbol_driver (
+  input  logic        core_clk,
+  input  longint      edge_count,
+  output logic        sym_valid,
+  output logic [63:0] sym_data,
+  output logic [8:0]  sym_slot,
+  input  logic        sym_ready
+);
+
+  typedef struct packed {
+    longint earliest;
+    logic [8:0] slot;
+    logic [63:0] data;
+  } word_t;
+
+  word_t words [$];
+
+  // random gaps hold back a word that is due, which lets later words pile up
+  // and reach the port back to back. A word already late by gap_limit cycles
+  // gets no gap, so the delay stays bounded.
+  int gap_percent;
+  int gap_limit;
+  int gap_left;
+
+  bit paused;
+  longint offered;
+  longint taken;
+  longint last_taken_edge;
+  longint stalls;
+  int taken_per_slot [512];
+
+  logic held_valid;
+  logic held_ready;
+  logic [63:0] held_data;
+  logic [8:0] held_slot;
+
+  initial begin
+    sym_valid = 1'b0;
+    sym_data = '0;
+    sym_slot = '0;
+    gap_percent = 0;
+    gap_limit = 0;
+    gap_left = -1;
+    paused = 1'b0;
+    offered = 0;
+    taken = 0;
+    last_taken_edge = -1;
+    stalls = 0;
+    held_valid = 1'b0;
+    held_ready = 1'b0;
+    foreach (taken_per_slot[s])
+      taken_per_slot[s] = 0;
+  end
+
+  function automatic void push(int slot, logic [63:0] data, longint earliest);
+    word_t word;
+    word.earliest = earliest;
+    word.slot = 9'(slot);
+    word.data = data;
+    words.push_back(word);
+  endfunction
+
+  function automatic bit idle();
+    return words.size() == 0 && !sym_valid;
+  endfunction
+
+  function automatic void clear_counts();
+    foreach (taken_per_slot[s])
+      taken_per_slot[s] = 0;
+  endfunction
+
+  // drops every queued word and withdraws an offer that was not taken.
+  function automatic void flush();
+    words.delete();
+    sym_valid = 1'b0;
+    offered = taken;
+  endfunction
+
+  task automatic wait_idle(input longint limit);
+    for (longint i = 0; i < limit; i++) begin
+      if (idle())
+        return;
+      @(negedge core_clk);
+    end
+    csum_tb.fail($sformatf("symbol port took no word for %0d cycles, %0d words waiting", limit, words.size()));
+  endtask
+
+  // taken words
+  always @(posedge core_clk) begin
+    if (sym_valid && sym_ready) begin
+      taken <= taken + 1;
+      taken_per_slot[sym_slot] <= taken_per_slot[sym_slot] + 1;
+      last_taken_edge <= edge_count;
+    end
+    if (sym_valid && !sym_ready)
+      stalls <= stalls + 1;
+
+    // the offer stays put until taken
+    if (held_valid && !held_ready) begin
+      if (!sym_valid)
+        csum_tb.fail("symbol handshake error: sym_valid fell before the word was taken");
+      else if (sym_data !== held_data || sym_slot !== held_slot)
+        csum_tb.fail("symbol handshake error: sym_data or sym_slot changed while the word waited");
+    end
+    held_valid <= sym_valid;
+    held_ready <= sym_ready;
+    held_data <= sym_data;
+    held_slot <= sym_slot;
+  end
+
+  // the ready value seen at a falling edge is the one that the next rising
+  // edge samples, because the block drives it from a register.
+  always @(negedge core_clk) begin
+    if (sym_valid && taken == offered)
+      sym_valid = 1'b0;
+    if (!sym_valid && !paused && words.size() > 0 && words[0].earliest <= edge_count - 1) begin
+      if (gap_left < 0)
+        gap_left = gap_percent > 0 && $urandom_range(99) < gap_percent
+                   && words[0].earliest > edge_count - gap_limit ? $urandom_range(gap_limit, 1) : 0;
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        word_t word;
+        word = words.pop_front();
+        sym_valid = 1'b1;
+        sym_data = word.data;
+        sym_slot = word.slot;
+        offered++;
+        gap_left = -1;
+      end
+    end
+  end
+
+endmodule
