@@ -622,6 +622,52 @@ def random_case(name, seed, outputs=True, lanes=LANES, coherent=False):
     return case
 
 
+# lane and time slot of the four SF 4 channels of each pair but the last
+SF4_PLACES = [
+    [(0, 20), (1, 20), (0, 21), (1, 21)],
+    [(0, 22), (1, 22), (0, 23), (0, 12)],
+    [(0, 0), (0, 8), (0, 16), (1, 23)],
+    [(0, 20), (0, 21), (1, 22), (1, 23)],
+    [(0, 19), (1, 20), (0, 21), (0, 23)],
+]
+SF4_LAST_PLACES = [(0, 20), (0, 21), (0, 22), (0, 23)]
+SF4_STTD = {(0, 1, 21), (1, 0, 22), (2, 0, 0), (4, 0, 19)}
+
+
+def sf4_full(outputs=True, lanes=LANES):
+    case = Case("sf4_full", 2816, 17, outputs, lanes=lanes)
+    rng = case.rng
+    case.scramble([9, 140, 271, 402])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+
+    # The last pair is served last among equal periods and raises its
+    # requests last in the chip, so it gets plain SF 4 lanes in slots 20 to 23.
+    partners = []
+    codes = [0] * 4
+    for pair in range(pairs):
+        places = SF4_LAST_PLACES if pair == pairs - 1 else SF4_PLACES[pair % len(SF4_PLACES)]
+        for index, (side, k) in enumerate(places):
+            carrier_index = (pair + index) % 4
+            sttd = int((pair, side, k) in SF4_STTD)
+            parameters = channel(4, codes[carrier_index] % 4, rng.randint(300, 1023), carrier_index,
+                                 int(rng.random() < 0.5), sttd, 1, 1 + (pair + index) % 3)
+            codes[carrier_index] += 1
+            case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
+            if (1 - side, k) not in places:
+                partners.append(slot_number(pair, 1 - side, k))
+
+    # idle partner lanes take a disabled set at the boundary of chip 1280,
+    # which adds active SRAM accesses to the SF 4 refills there
+    for number, slot in enumerate(partners):
+        case.arm(slot, ParameterSet(0, 64 + number, number % 4, 0, 0, 0, 5))
+    case.read(ADDRESS_PENDING + 2 * partners[-1] + 1, chip=1000, mask=0x100FF)
+    case.read(ADDRESS_PENDING + 2 * partners[-1] + 1, chip=1400, mask=0x100FF)
+    case.read(ADDRESS_ACTIVE + 2 * partners[-1], chip=1420)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 def carrier(outputs=True, lanes=LANES):
     case = Case("carrier", 40000, 15, outputs, 0x123, lanes)
     case.strobes.append(FRAME_CHIPS)
@@ -706,6 +752,7 @@ BUILDERS = {
     "underrun": underrun,
     "random1": lambda outputs=True, lanes=LANES: random_case("random1", 101, outputs, lanes),
     "random2": lambda outputs=True, lanes=LANES: random_case("random2", 202, outputs, lanes, coherent=True),
+    "sf4_full": sf4_full,
     "carrier": carrier,
     "resume": resume,
 }
