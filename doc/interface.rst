@@ -205,10 +205,11 @@ unchanged.
      - status: 0x00 untaken request, set by the owner
 
 Every node passes the hop count decremented by one, modulo 256. The node that
-receives hop count 0 owns the packet and answers it in byte 8, and since it
-passes 255 no later node owns it. The other bytes pass unchanged, except that
-the owner of a fetch replaces bytes 4 to 7. A packet with a status other than
-0x00 at its owner, or shorter than nine bytes, is passed without any action.
+receives hop count 0 owns the packet and answers it in byte 8, whatever that
+byte held, and since it passes 255 no later node owns it. The other bytes
+pass unchanged, except that the owner of a fetch replaces bytes 4 to 7 as
+they pass, before byte 8 arrives. A packet shorter than nine bytes starts no
+access and changes no result.
 
 .. list-table:: Status at the owner
    :header-rows: 1
@@ -331,9 +332,13 @@ refills reserved when they started, the input unit and ring accesses in
 turn, and new refill reads. Input words go ahead of new refill reads, so
 that a word accepted before its deadline always reaches its queue before the
 refill that needs it reads the queue. A read-modify-write of one word is atomic in the
-arbiter. Each field has one writer (the scheduler the active word and the
-arm bit's clearing, the input unit the write pointer, the ring the pending
-fields and the arm bit's setting), and writes use the SRAM bit mask. Two
+arbiter. Each field has one writer (the scheduler the active word, the arm
+bit's clearing and a copy of the read pointer in the pending word, the input
+unit the write pointer, the ring the pending fields and the arm bit's
+setting), and writes use the SRAM bit mask. The read pointer's copy lets the
+rebuild of an idle lane work from its pending word alone: it is written at
+every take and every idle gap, and an idle lane's pointer does not move in
+between. Two
 requests in one cycle are served in priority order. The outcome never
 depends on it, except as stated below.
 

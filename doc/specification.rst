@@ -2,7 +2,7 @@ Mollet-CSUM specification
 =========================
 
 Mollet-CSUM (level ``csum``) is the downlink code-channel summer of the
-baseband SoC. It spreads, weights and sums up to 384 code channels onto
+baseband SoC. It spreads, weights and sums up to 288 code channels onto
 eight carrier-antenna streams, four cell carriers on two antennas, applies
 each carrier's primary scrambling code and delivers one 16-bit I/Q chip per
 stream every chip period of 3.84 Mcps. The SoC carries two copies. The block
@@ -17,27 +17,30 @@ outcome wherever two requests meet on one resource.
 Size
 ----
 
-The lane count ``LANES`` (even, 12 to 20) sets the size. The planned and
-built value is 16.
+The lane count ``LANES`` (even, 12 to 20) sets the size. The plan called for
+16 lanes and the value nearest 32,000 cells after the first synthesis. That
+synthesis counted 68,846 cells at 16 lanes and 55,091 at 12 (buffers and
+ties left out), so the block is built with 12 lanes and this document gives
+the figures for 12. The RTL keeps ``LANES`` as a parameter.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - rule
-     - at 16 lanes
+     - at 12 lanes
    * - lane pairs
      - ``LANES / 2``
-     - 8
+     - 6
    * - channel slots
      - ``24 * LANES``
-     - 384
+     - 288
    * - context SRAMs (64x64)
      - one per lane pair
-     - 8
+     - 6
    * - queue SRAMs (512x64)
      - ``ceil(96 * LANES / 512)``
-     - 3
+     - 3 (the third holds 32 slots)
    * - parameter SRAMs (512x64)
      - active and pending
      - 2
@@ -241,11 +244,11 @@ Carriers
 ~~~~~~~~
 
 A carrier is on or off. The outputs of a carrier that is off are zero. The
-requested carrier mask is written over the register ring, and the applied
-mask takes the requested mask at the first frame start (chip 0) that lies at
-least 2,048 chips after the last write to it. A second write within that
-time restarts the wait. Writes made before the counters start take effect at
-the first strobe.
+requested carrier mask is written over the register ring. The block samples
+it at chip 36,352 of every frame, 2,048 chips before the next frame start
+(chip 0), and the applied mask takes the sample at that frame start. A write
+after the sample counts for the frame start after. Writes made before the
+counters start take effect at the first strobe.
 
 A lane whose channel's carrier is off at the start of a symbol period (for
 STTD, a pair) gets a zero symbol for that period and reads nothing from its
@@ -254,7 +257,8 @@ which the carrier sends, and the first symbol of a switched-on carrier's
 channels is the one whose period starts first at or after chip 0 of the
 switch-on frame. Pending sets are taken as usual while the carrier is off.
 
-The block is active while the applied or the requested mask is not zero.
+The sample is taken in cycle 0 of chip 36,352. The block is active while the
+applied, the sampled or the requested mask is not zero.
 When both are zero and no refill is waiting, the lane pairs stop reading,
 the scheduler stops and every clock gate but the counters' closes. The
 2,048-chip lead gives the lane pairs and the scheduler time to refresh every
@@ -262,7 +266,11 @@ record before a switched-on carrier sends (at most two flips of 512 chips).
 Pending sets whose slot boundary passes while the block is stopped stay
 armed and are taken at their next slot boundary after the block resumes.
 Symbol words are taken while the block is stopped. When it resumes, every
-slot raises a request at its first read, as after a start.
+slot raises a request at its first read, as after a start. The records in use
+then still hold the boundaries they had when the block stopped, so the first
+flips can come sooner than their refills. The refill-late flag is therefore
+not set in the first 1,024 chips after a resume, and every record has been
+rebuilt by then, well inside the 2,048 chips before a carrier can send.
 
 Refill
 ------
@@ -406,8 +414,8 @@ record, so the lane sends nothing for 256 chips and its next boundary is the
 slot boundary, where the set is taken. Software reads the arm bit
 to see that a set was taken before it writes the next one. Since ``Pslot``
 is at most 512, a set armed more than 513 chips before a slot boundary of
-its own is always taken there (more than 257 chips where the slot's other
-lane is idle). Disabling a channel is the take of a set with node 0.
+its own is always taken there, except that a lane with a 512-chip record
+period at the other phase needs more than 769 chips (see below). Disabling a channel is the take of a set with node 0.
 
 Scheduling
 ~~~~~~~~~~
@@ -417,7 +425,7 @@ lanes to rebuild, ``log2(Pslot)`` and the slot's phase bit. The scheduler
 serves the waiting request with the smallest ``Pslot`` first, then the
 lowest pair, then the lowest slot. The request also says which lanes are
 idle in the record in use, and an idle lane's rebuild reads only its pending
-word (for a take), not its active word. Because every period is a power of two
+word, and its active word only when it takes a set (for the read pointer). Because every period is a power of two
 and every flip sequence starts on a multiple of its period (or at 256), this
 order serves the nearest deadline first. A served refill passes through the
 scheduler's pipeline (active and pending read, queue read, record build,
@@ -427,17 +435,35 @@ broadcast carries one refill per cycle, any cycle of the chip period. Each
 lane pair drains its buffer, up to three refills per chip, in its write
 window. A full buffer holds back the scheduler's choice for that pair only.
 
-Capacity at 16 lanes: software holds each lane pair to one symbol per chip
-(sum of ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most
-about 1.2 refills per chip including idle lanes, against three. The binding
-resource is the active SRAM, with two accesses per rebuilt lane that is not
-idle. At full load in every pair that is 16 per chip on average against 30,
-and at the 256-chip boundaries, where four SF 4 refills per pair also
-rebuild their idle partner lanes, 64 accesses in the 88 usable cycles of the
-SF 4 deadline. Idle-lane rebuilds without an active read and the third buffer
-entry are both needed there: the reference model of the scheduler misses
-that deadline by up to five cycles with either one left out. The model
-counts every SRAM and context cycle for the cases in its test list.
+Capacity: software holds each lane pair to one symbol per chip (sum of
+``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
+refills per chip including idle lanes, against three. The binding resource is
+the active SRAM, with two accesses per rebuilt lane that is not idle. The
+hardest load is four SF 4 channels in every pair, whose refills all come due
+at the same 4-chip deadline, and at the 256-chip boundaries they also rebuild
+their idle partner lanes.
+
+.. list-table:: Scheduler model, four SF 4 channels in every pair
+   :header-rows: 1
+
+   * - lanes
+     - active accesses per SF 4 deadline
+     - worst slack
+   * - 12
+     - 48
+     - 0.87 chips
+   * - 16
+     - 64
+     - 0.87 chips (misses by five cycles if idle lanes read the active word)
+   * - 20
+     - 80
+     - -0.13 chips, 325 refills late
+
+At 20 lanes this load misses its deadline by four cycles. It is not
+code-tree legal (a carrier's tree holds four SF 4 codes), but the per-pair
+rule allows it. The built block has 12 lanes, and the 20-lane result stands as
+an open item. The model counts every SRAM and context cycle for the cases in
+its test list.
 
 A refill that misses its deadline sets the sticky refill-late flag. It must
 never happen in a legal load, and the testbench fails on it.
@@ -494,7 +520,9 @@ accesses with error, forces every carrier off (outputs zero from the next
 chip), waits for the scheduler to drain, holds every memory enable low for a
 cycle, raises every macro's ``A_BIST_EN`` and holds the enables low for one
 more cycle. BIST accesses are taken from the 32nd cycle after the edge that
-samples ``bist_en`` high. ``bist_en`` low leaves BIST with the mirror
+samples ``bist_en`` high. BIST must not be requested while the clearing sweep
+runs (the first 520 cycles after a core reset or a BIST exit), because the
+drain waits for the sweep and accesses before it ends are dropped. ``bist_en`` low leaves BIST with the mirror
 sequence, clears the requested carrier mask and runs the clearing sweep,
 after which traffic resumes.
 
