@@ -1,0 +1,96 @@
+module csum_input (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        sym_valid,
+    input  logic [63:0] sym_data,
+    input  logic [8:0]  sym_slot,
+    input  logic        accept_enable,
+    output logic        sym_ready,
+    output logic        in_valid,
+    output logic [8:0]  in_slot,
+    output logic [63:0] in_data,
+    input  logic        in_ack,
+    output logic        idle
+);
+
+    logic        taken;
+    logic        port_valid;
+    logic [63:0] port_data;
+    logic [8:0]  port_slot;
+    logic        buffer_clock;
+    logic        buffer_enable;
+    logic [1:0]  count;
+    logic [1:0]  count_next;
+    logic        write_index;
+    logic        read_index;
+    logic [63:0] entry_data [2];
+    logic [8:0]  entry_slot [2];
+
+    assign taken = sym_valid & sym_ready;
+
+    // port registers at the west pins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= taken;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        port_data <= sym_data;
+        port_slot <= sym_slot;
+    end
+
+    // a word taken now still needs room after the next edge, because ready is registered
+    assign count_next = count + {1'b0, port_valid} - {1'b0, in_ack};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_ready <= 1'b0;
+        end else begin
+            sym_ready <= accept_enable & ((count_next + {1'b0, taken}) <= 2'd1);
+        end
+    end
+
+    // skid buffer, clocked while it holds or receives a word, and in reset
+    assign buffer_enable = !rst_n | port_valid | (count != 2'd0);
+
+    csum_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_enable),
+        .test_enable (scan_en),
+        .gclk        (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 2'd0;
+            write_index <= 1'b0;
+            read_index <= 1'b0;
+        end else begin
+            count <= count_next;
+            if (port_valid) begin
+                write_index <= !write_index;
+            end
+            if (in_ack) begin
+                read_index <= !read_index;
+            end
+        end
+    end
+
+    always_ff @(posedge buffer_clock) begin
+        if (port_valid) begin
+            entry_data[write_index] <= port_data;
+            entry_slot[write_index] <= port_slot;
+        end
+    end
+
+    assign in_valid = count != 2'd0;
+    assign in_data = entry_data[read_index];
+    assign in_slot = entry_slot[read_index];
+
+    assign idle = !sym_ready & !port_valid & (count == 2'd0);
+
+endmodule
