@@ -21,3 +21,8 @@ include tools/tools.mk
 
 # layout flow
 -include flow/flow.mk
+
+# landing checks (CI)
+.PHONY: check
+check:
+	scripts/check.sh

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# landing checks, in the order the README lists them
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/check
+
+step() {
+    local name=$1
+    shift
+    local log=build/check/$name.log
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass: $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "fail: $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log"
+    fi
+}
+
+signoff_verdict() {
+    local out=$1
+    shift
+    signoff run signoff/csum.toml --out "$out" "$@"
+    local status=$?
+    tail -1 "$out/report.txt" 2>/dev/null
+    return $status
+}
+
+step model-tests python3 model/test_model.py
+step scheduler-model python3 model/scheduler.py
+step function signoff_verdict build/signoff/ci-function --only lock,design,bench
+step synthesis make synth
+step placement make flow
+step floorplan-check make flow-check
+step equivalence make eqcheck EQ_NETLIST=build/flow/6_placed.v
+step early-signoff signoff_verdict build/signoff/ci-early --early build/flow/6_placed.def
+
+echo "check: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
