@@ -162,7 +162,8 @@ taken and discarded, and the sticky bad-slot flag is set.
 
 After a core reset ``sym_ready``, ``chip_stb``, ``chip_data`` and
 ``bist_dout`` are 0, and every output is defined from the first edge after
-the reset is asserted. ``scan_out`` is 0 in ``func``.
+the reset is asserted. ``scan_out`` shows the last flop of each scan chain, and
+its value in ``func`` has no meaning.
 
 Symbol port
 -----------
