@@ -63,5 +63,42 @@ eqcheck:
 		|| { status=$$?; tail -20 eqcheck.log; echo "equivalence check ended with exit $$status"; exit 1; }
 	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log
 
+# simulation
+POPPY ?= poppy
+SIM_THREADS ?= 4
+SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v 512x64_c2_bm_bist.v)
+POPPY_SIM := $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -DFUNCTIONAL
+
+# four-state run of the RTL from unknown state, the cell models serving only the clock gate
+XCHECK_DIR := build/xcheck
+XCHECK_RTL_LIST ?= $(RTL_LIST)
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: $(XCHECK_RTL_LIST)"
+	@$(POPPY_SIM) -f $(XCHECK_RTL_LIST) $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) tests/xcheck/csum_xcheck_tb.sv \
+		--top csum_xcheck_tb > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|core checks|XCHECK)' $(XCHECK_DIR)/xcheck.log | tail -25; \
+	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
+		tail -5 $(XCHECK_DIR)/xcheck.log; echo "xcheck failed, simulator exit $$status"; exit 1; fi
+
+# every chain traced in the netlist, then shifted in test mode from unknown state
+SCAN_DIR := build/scancheck
+SCAN_NETLIST ?= build/flow/6_placed.v
+
+.PHONY: scan-check
+scan-check:
+	@test -f $(SCAN_NETLIST) || { echo "scan-check: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-check: $(SCAN_NETLIST)"
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/lengths.txt; trace=$$?; \
+	$(POPPY_SIM) -nospecify $(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/csum_scan_tb.sv \
+		--top csum_scan_tb +chains=$(SCAN_DIR)/lengths.txt > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|chain |SCAN)' $(SCAN_DIR)/shift.log | tail -40; \
+	if [ $$trace -ne 0 ] || [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(SCAN_DIR)/shift.log; then \
+		tail -3 $(SCAN_DIR)/shift.log; echo "scan-check failed, trace exit $$trace, simulator exit $$status"; exit 1; fi
+
 FORCE:
 .PHONY: FORCE
