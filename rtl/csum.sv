@@ -335,6 +335,7 @@ module csum #(
         .acc             (acc),
         .acc_valid       (acc_valid),
         .applied_mask    (applied_mask),
+        .blank           (bist_active),
         .chip_start      (chip_start),
         .frame_start     (frame_start),
         .realign_start   (realign_start),

@@ -4,6 +4,7 @@ module csum_output (
     input  logic [15:0][21:0]    acc,
     input  logic                 acc_valid,
     input  logic [3:0]           applied_mask,
+    input  logic                 blank,
     input  logic                 chip_start,
     input  logic                 frame_start,
     input  logic                 realign_start,
@@ -138,8 +139,8 @@ module csum_output (
             chip_stb <= rounded_valid;
             if (rounded_valid) begin
                 for (int s = 0; s < 8; s++) begin
-                    chip_data[32*s +: 16] <= chip_mask[s/2] ? saturate(rounded_i[s]) : 16'd0;
-                    chip_data[32*s+16 +: 16] <= chip_mask[s/2] ? saturate(rounded_q[s]) : 16'd0;
+                    chip_data[32*s +: 16] <= (chip_mask[s/2] & !blank) ? saturate(rounded_i[s]) : 16'd0;
+                    chip_data[32*s+16 +: 16] <= (chip_mask[s/2] & !blank) ? saturate(rounded_q[s]) : 16'd0;
                 end
             end
         end
