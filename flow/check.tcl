@@ -85,7 +85,7 @@ set context_left [$die xMax]
 set context_right 0
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[$box xMin] - [$core xMin] < 100 * $dbu} {
+    if {[string match *512x64* [[$inst getMaster] getName]]} {
         set west_right [expr {max($west_right, [$box xMax])}]
     } else {
         set context_left [expr {min($context_left, [$box xMin])}]

@@ -1,13 +1,18 @@
 source [file dirname [info script]]/kit.tcl
 load_stage $::env(FLOW_RESULTS)/5_place.odb
 
+# Long nets between the scheduler channel and the west ends of the lane channels stay inside the
+# library's slew limit of 2.5 ns and would get no buffer. Margins on slew and load buffer them, so
+# that the slack after global routing stays close to the placed one.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 improve_placement
 
+# Repair keeps the logic and its pin order, because cones of logic that it rebuilds kept the
+# equivalence check of the placed netlist from closing within an hour.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
@@ -24,3 +29,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(FLOW_RESULTS)/6_placed.odb
 write_def $::env(FLOW_RESULTS)/6_placed.def
+
+# netlist with the scan chains stitched, for the equivalence check
+write_verilog $::env(FLOW_RESULTS)/6_placed.v

@@ -40,6 +40,14 @@ $(FLOW_DIR)/5_place.odb: $(call flow_sums,$(FLOW_COMMON) flow/place.tcl $(FLOW_D
 $(FLOW_DIR)/6_placed.odb: $(call flow_sums,$(FLOW_COMMON) flow/detail.tcl $(FLOW_DIR)/5_place.odb)
 	$(call flow_stage,detail)
 
+# written by the same stage
+$(FLOW_DIR)/6_placed.v: $(FLOW_DIR)/6_placed.odb ;
+
+# global route of the placed design for its overflow and congestion map, no detailed routing
+$(FLOW_DIR)/7_congestion.png: $(call flow_sums,$(FLOW_COMMON) flow/route_estimate.tcl $(FLOW_DIR)/6_placed.odb)
+	$(call flow_stage,route_estimate)
+	@cat $(FLOW_DIR)/reports/7_route_estimate.txt
+
 # pictures of the placed layout and its density
 $(FLOW_DIR)/6_density.png: $(call flow_sums,flow/image.tcl $(FLOW_DIR)/6_placed.odb)
 	@echo "flow: image"
@@ -51,9 +59,10 @@ FLOW_CHECKED ?= $(FLOW_DIR)/6_placed.odb
 flow_check = FLOW_CHECK_DB=$(1) $(PNR_RUN) flow/check.tcl > $(2) 2>&1; status=$$?; \
 	grep -E '^(pass|fail|utilization|density|[0-9]+ passed)' $(2) || tail -5 $(2); exit $$status
 
-.PHONY: flow flow-place flow-images flow-check flow-clean flow-inputs
-flow: $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/6_density.png
+.PHONY: flow flow-place flow-route-estimate flow-images flow-check flow-clean flow-inputs
+flow: $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_congestion.png $(FLOW_DIR)/6_density.png
 flow-place: $(FLOW_DIR)/5_place.odb
+flow-route-estimate: $(FLOW_DIR)/7_congestion.png
 flow-images: $(FLOW_DIR)/6_density.png
 flow-check: $(FLOW_DIR)/3_scan.odb $(FLOW_CHECKED)
 	@$(call flow_check,$(FLOW_DIR)/3_scan.odb,$(FLOW_DIR)/logs/check_floorplan.log)

@@ -1,8 +1,8 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+    read_lef $platform_lef/$master.lef
 }
 read_def $::env(FLOW_RESULTS)/6_placed.def
 

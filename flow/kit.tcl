@@ -1,4 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# sign-off reads the layout with the flow platform's LEFs, whose technology LEF names its via rules
+# unlike the kit's, so the layout is built with those
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 set_thread_count $::env(FLOW_THREADS)
@@ -32,4 +35,63 @@ proc scan_twin {master} {
         return $twin
     }
     return ""
+}
+
+# cells by part of the design: named registers, gates and memories by their instance path, and every
+# other cell by its loads, so that a gate belongs to a part when everything it drives belongs to it
+proc owners {patterns} {
+    set block [ord::get_db_block]
+    set owner [dict create]
+    set work {}
+    foreach inst [$block getInsts] {
+        foreach {pattern part} $patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                dict set owner $inst $part
+                lappend work $inst
+                break
+            }
+        }
+    }
+    while {[llength $work]} {
+        set next {}
+        foreach inst $work {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    if {[dict exists $owner $driver] || [[$driver getMaster] isSequential]
+                        || [[$driver getMaster] getType] eq "BLOCK"} continue
+                    set part [load_owner $driver $owner]
+                    if {$part eq ""} continue
+                    dict set owner $driver $part
+                    lappend next $driver
+                }
+            }
+        }
+        set work $next
+    }
+    return $owner
+}
+
+proc load_owner {inst owner} {
+    set part ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getBTermCount] > 0} { return "" }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set sink [$load getInst]
+            if {![dict exists $owner $sink]} { return "" }
+            if {$part eq ""} {
+                set part [dict get $owner $sink]
+            } elseif {[dict get $owner $sink] ne $part} {
+                return ""
+            }
+        }
+    }
+    return $part
 }

@@ -1,9 +1,9 @@
 source [file dirname [info script]]/kit.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 foreach master $macro_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+    read_lef $platform_lef/$master.lef
 }
 
 read_verilog $::env(FLOW_NETLIST)
