@@ -606,31 +606,55 @@ Floorplan
 ~~~~~~~~~
 
 The outline is set for 46% starting utilization (standard-cell area after
-scan insertion over the core area less the macros) and near 1.6:1. Macros
-keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic channels,
-and their backs meet with a 10 um gap. Signals route on Metal1 to Metal5.
-Over a macro only Metal5 is free, so vertical signals pass in channels and
-in the bus column.
+scan insertion over the core area less the macros) at 1.6:1. With about
+926,000 um2 of cells before scan and 1,053,000 um2 of macros at 12 lanes,
+that gives a core of 2,304 by 1,440 um. Macros keep R0 or MX, their pins
+(Metal2, bottom edge in R0) face logic channels, and their backs meet with a
+10 um gap. Signals route on Metal1 to Metal5. Over a macro only Metal5 is
+free, and it runs across, so every vertical wire passes in a channel, the
+west strip or the bus column.
 
 .. list-table::
    :header-rows: 1
 
-   * - region
+   * - region, from the west
+     - width (um)
      - contents
+   * - west strip
+     - 100
+     - wires between the west channels: queue read words, queue write data
+       from the west pins, register access (about 230 at the busiest cut, at
+       2.3 tracks per um on Metal2 and Metal4)
    * - west column
-     - from the top: pending (R0), channel A, active (MX), queue 0 (R0),
-       channel B with the west pins, queue 1 (MX), queue 2 (R0), channel C.
-       Scheduler, input, timing, ring and BIST logic in the channels.
+     - 787
+     - from the top: queue 0 (R0), channel A, queue 1 (MX) and pending (R0)
+       back to back, channel B with the scheduler and the west pins, active
+       (MX) and queue 2 (R0) back to back, channel C at the bottom edge.
+       Input, timing, ring and BIST logic in the channels.
    * - bus column
-     - vertical buses and their repeaters only: write broadcast, BIST bus,
-       counters, scan
+     - 244
+     - vertical buses and their repeaters only: write broadcast, grants and
+       slot states, BIST bus and read words, counters, queue read words,
+       register access and scan, about 525 wires at the busiest cut, sized
+       for 560
    * - context column
-     - face-to-face context pairs (R0 above, MX below) around lane channels,
-       each channel holding two lane pairs, product registers at the east
-       ends
+     - 844
+     - face-to-face context pairs (R0 above, MX below) around three lane
+       channels of 337 um, each holding two lane pairs, with the product
+       registers at the east ends
    * - east region
-     - trees grouped by antenna and component, accumulators, scrambling and
-       output registers at the east pins
+     - 330
+     - trees, accumulators, scrambling and output registers at the east
+       pins
+
+The parameter memories face channel B, which holds the scheduler, so that the
+refill reaches the queues above and below it and the lane pairs at the same
+height. The west channels are weighted by the wires that leave through their
+east ends, which carry about 3 tracks per um of channel height. During
+global placement each lane channel holds its two pairs in a fence that runs
+on past the context memories, and the east logic has its own. The fences are
+lifted before repair, so that repair buffers stay beside the cells they
+serve. The north ports sit over the bus column, and ``core_clk`` enters there.
 
 The power grid has horizontal Metal5 straps, also over the macros to reach
 their Metal4 supply pins and placed so that they cross each macro's
