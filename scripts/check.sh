@@ -35,11 +35,13 @@ signoff_verdict() {
 }
 
 step model-tests python3 model/test_model.py
+step four-state make xcheck
 step scheduler-model python3 model/scheduler.py
 step function signoff_verdict build/signoff/ci-function --only lock,design,bench
 step synthesis make synth
 step placement make flow
 step floorplan-check make flow-check
+step scan-shift make scan-check
 step equivalence make eqcheck EQ_NETLIST=build/flow/6_placed.v
 step early-signoff signoff_verdict build/signoff/ci-early --early build/flow/6_placed.def
 
