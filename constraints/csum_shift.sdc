@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 # shift mode lets both reset inputs bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while shifting, since a reset would clear the chains
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 # shift mode opens every clock gate and lets every flop take its scan input
 set_case_analysis 1 [get_ports scan_en]
 
@@ -30,9 +32,8 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # core ports and core chains
-# the tester drives both resets like any other input while shifting, so they are timed to the shift clock
 set ring_ports [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_frame ring_out_data[*] ring_out_frame scan_in[16] scan_out[16]}]
-set core_inputs [delete_from_list [all_inputs] [concat [get_ports core_clk] $ring_ports]]
+set core_inputs [delete_from_list [all_inputs] [concat [get_ports {core_clk core_rst_n}] $ring_ports]]
 set core_outputs [delete_from_list [all_outputs] $ring_ports]
 set_input_delay {*}$core -max 20.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
@@ -40,7 +41,7 @@ set_output_delay {*}$core -max 20.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # ring ports and ring chain
-set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_frame scan_in[16]}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame scan_in[16]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame scan_out[16]}]
 set_input_delay {*}$ring -max 20.0 $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
