@@ -70,3 +70,6 @@ flow-check: $(FLOW_DIR)/3_scan.odb $(FLOW_CHECKED)
 flow-clean:
 	rm -rf $(FLOW_DIR)
 flow-inputs:
+
+# clock tree, routing, final database and GDS
+include flow/back.mk

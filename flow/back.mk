@@ -1,0 +1,32 @@
+FLOW_FINAL := $(FLOW_DIR)/final
+KLAYOUT ?= klayout
+
+# router settings that OpenROAD's commands cannot express
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+$(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/8_route.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS)
+
+$(FLOW_DIR)/7_cts.odb: $(call flow_sums,$(FLOW_COMMON) $(PNR_SETTINGS) flow/cts.tcl $(FLOW_DIR)/6_placed.odb)
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/8_route.odb: $(call flow_sums,$(FLOW_COMMON) $(PNR_SETTINGS) flow/route.tcl $(FLOW_DIR)/7_cts.odb)
+	$(call flow_stage,route)
+
+$(FLOW_DIR)/9_final.odb: $(call flow_sums,$(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/8_route.odb)
+	$(call flow_stage,finish)
+
+# written by the same stage
+$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v: $(FLOW_DIR)/9_final.odb ;
+
+# the DEF streamed with the kit's layer map, the cells' and memories' own layouts merged in
+$(FLOW_FINAL)/csum.gds: $(call flow_sums,flow/gds.py $(FLOW_FINAL)/csum.def)
+	@echo "flow: gds"
+	@rm -f $@
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FLOW_FINAL)/csum.def -rd output=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+.PHONY: cts route final gds
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v
+gds: $(FLOW_FINAL)/csum.gds

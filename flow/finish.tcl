@@ -1,0 +1,24 @@
+source [file dirname [info script]]/kit.tcl
+set ::clock_tree_built 1
+load_stage $::env(FLOW_RESULTS)/8_route.odb
+
+# plain fill, since the kit's decap cells break the Metal1 spacing rule
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# final checks
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+set antennas [check_antennas]
+if {$antennas} { error "$antennas antenna violations after routing" }
+report_design_area
+
+# database, layout and netlist
+set final $::env(FLOW_RESULTS)/final
+file mkdir $final
+write_db $::env(FLOW_RESULTS)/9_final.odb
+write_def $::env(FLOW_RESULTS)/9_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_RESULTS)/9_final.v
+file copy -force $::env(FLOW_RESULTS)/9_final.def $final/csum.def
+file copy -force $::env(FLOW_RESULTS)/9_final.v $final/csum.v
