@@ -20,9 +20,13 @@ module csum_bist_test;
     logic [7:0] status;
     logic [31:0] data;
     longint start;
+    int phase;
 
+    // phase 3 is the edge that launches a chip_stb
+    phase = $urandom_range(29);
+    void'($value$plusargs("bist_phase=%d", phase));
     start = csum_tb.u_chips.anchor_edge - csum_tb.u_chips.LATENCY;
-    enable_edge = start + 30 * ((csum_tb.edge_count + 80 - start) / 30) + $urandom_range(29);
+    enable_edge = start + 30 * ((csum_tb.edge_count + 80 - start) / 30) + phase % 30;
     fork
       begin
         csum_tb.wait_edge(enable_edge - 6);
@@ -141,6 +145,25 @@ module csum_bist_test;
     end
   endtask
 
+  // an entry with no word, access or refill in flight, so that the drain
+  // finds the scheduler idle at once. The accesses are again taken from the
+  // 32nd cycle on.
+  task automatic quiet_entry();
+    longint quiet_edge;
+    longint exit_edge;
+    quiet_edge = csum_tb.edge_count + 2;
+    csum_tb.u_bist.enter(quiet_edge);
+    csum_tb.wait_edge(quiet_edge + 31);
+    csum_tb.u_bist.write(csum_tb.MACROS - 1, 3, 8'h69, 8'hff);
+    csum_tb.u_bist.read(csum_tb.MACROS - 1, 3);
+    csum_tb.u_bist.drain();
+    exit_edge = csum_tb.edge_count + 3;
+    csum_tb.u_bist.leave(exit_edge);
+    csum_tb.sweep_start_edge = exit_edge;
+    csum_tb.sweep_start_time = $realtime;
+    csum_tb.u_ring.wait_ready(400);
+  endtask
+
   // the same channels again. The carriers switch on at the next frame start,
   // and the lanes on an odd 512-chip phase start 256 chips into that frame.
   task automatic resume();
@@ -187,6 +210,7 @@ module csum_bist_test;
     entry();
     macros();
     leave();
+    quiet_entry();
     resume();
   endtask
 

@@ -41,6 +41,10 @@ module csum_chip_monitor #(
   bit reset_seen;
   logic [255:0] held_data;
 
+  // edges since core_rst_n rose, up to 3. The block leaves reset after the
+  // second, so a strobe sampled by the first two is lost.
+  int released_edges;
+
   initial begin
     running = 1'b0;
     started = 1'b0;
@@ -54,12 +58,14 @@ module csum_chip_monitor #(
     in_time_strobes = 0;
     reset_seen = 1'b0;
     held_data = '0;
+    released_edges = 0;
   end
 
   always @(negedge core_rst_n) begin
     running = 1'b0;
     realigning = 1'b0;
     reset_seen = 1'b1;
+    released_edges = 0;
   end
 
   function automatic bit expected_at(longint chip_edge);
@@ -121,6 +127,9 @@ module csum_chip_monitor #(
       running = 1'b0;
       realigning = 1'b0;
       reset_seen = 1'b1;
+      released_edges = 0;
+    end else if (released_edges < 3) begin
+      released_edges++;
     end
 
     if (core_rst_n && expected_at(chip_edge) !== chip_stb) begin
@@ -158,7 +167,7 @@ module csum_chip_monitor #(
     if (core_rst_n)
       reset_seen = 1'b0;
 
-    if (tm_stb && core_rst_n)
+    if (tm_stb && released_edges > 2)
       strobe(edge_count, int'(tm_frame));
   end
 

@@ -91,18 +91,22 @@ module csum_reset_test;
     packet_t packet;
     packet_t answer;
     int answer_length;
+    int number;
     logic [7:0] status;
     logic [31:0] data;
 
     csum_tb.u_ring.read(probe_address(), probe_value);
     packet = csum_tb.u_ring.build(8'h00, WRITE, probe_address(), ~probe_value & 32'h01ff_ffff, 8'h00);
     fork
-      csum_tb.u_ring.send(packet, 9);
+      csum_tb.u_ring.send(packet, 9, number);
       begin
         csum_tb.u_ring.wait_edges(cut_at);
         csum_tb.ring_reset(4);
       end
     join
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (answer_length != 0)
+      csum_tb.fail($sformatf("packet cut by a ring reset came back with %0d bytes", answer_length));
 
     // the second edge after the release synchronizes it, the third samples
     // the first byte
@@ -135,6 +139,66 @@ module csum_reset_test;
     csum_tb.u_ring.read_expect(probe_address(), probe_value, 32'hffffffff, "write cut by a ring reset");
   endtask
 
+  // a ring reset that cuts a parameter access issued as the refills of a
+  // 256-chip boundary start. The read sent right after the release must get
+  // its own result and not the late one of the cut access.
+  task automatic ring_reset_in_parameter_access(input int trial);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    int number;
+    int slot;
+    bit write;
+    logic [31:0] new_value;
+    logic [7:0] status;
+    logic [31:0] data;
+    longint accepted;
+
+    write = trial % 2 == 0;
+    slot = csum_tb.u_reference.channels[trial % csum_tb.u_reference.channels.size()].slot;
+    new_value = probe_value ^ 32'h01ff_ffff;
+    if (write)
+      packet = csum_tb.u_ring.build(8'h00, WRITE, probe_address(), new_value, 8'h00);
+    else
+      packet = csum_tb.u_ring.build(8'h00, READ, csum_tb.ACTIVE + 16'(2 * slot), 32'h0, 8'h00);
+    csum_tb.u_traffic.wait_chips((csum_tb.u_chips.count / 256 + 1) * 256 - 2 + trial % 4);
+    accepted = csum_tb.u_ring.status_edge;
+    fork
+      csum_tb.u_ring.send(packet, 9, number);
+      begin
+        while (csum_tb.u_ring.status_edge == accepted) begin
+          @(posedge csum_tb.ring_clk);
+          #0.01;
+        end
+        #((trial + $urandom_range(99) / 100.0) * csum_tb.core_period);
+        csum_tb.ring_reset(4);
+      end
+    join
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (answer_length != 0 && (answer_length != 9 || answer[8] != 8'h01))
+      csum_tb.fail($sformatf("parameter access before a ring reset: %0d bytes back, status 0x%02h, expected 0x01",
+                             answer_length, answer[8]));
+
+    // first cycle after the synchronized release
+    @(posedge csum_tb.ring_clk);
+    @(posedge csum_tb.ring_clk);
+    packet = csum_tb.u_ring.build(8'h00, READ, csum_tb.ID, 32'h0, 8'h00);
+    csum_tb.u_ring.exchange(packet, 9, answer, answer_length);
+    if (answer_length != 9 || answer[8] != 8'h01)
+      csum_tb.fail($sformatf("read of ID after a parameter access cut by a ring reset: %0d bytes, status 0x%02h, expected 0x01",
+                             answer_length, answer[8]));
+    csum_tb.u_ring.fetch(status, data);
+    if (status != 8'h01 || data != csum_tb.ID_VALUE)
+      csum_tb.fail($sformatf("read of ID after a %s cut by a ring reset fetched status 0x%02h data 0x%08h, expected 0x01 and 0x%08h",
+                             write ? "PENDING_LO write" : "ACTIVE_LO read", status, data, csum_tb.ID_VALUE));
+
+    csum_tb.u_ring.read(probe_address(), data);
+    if (data != probe_value && !(write && data == new_value))
+      csum_tb.fail($sformatf("torn transfer: register reads 0x%08h, held 0x%08h, written 0x%08h",
+                             data, probe_value, new_value));
+    probe_value = data;
+  endtask
+
   // one access per run, with the reset asserted a given number of core
   // cycles after the block sampled the status byte, and optionally a fetch
   // right behind the access. The transfer is either completed or reported
@@ -143,6 +207,7 @@ module csum_reset_test;
     packet_t packet;
     packet_t answer;
     int answer_length;
+    int number;
     logic [31:0] new_value;
     logic [7:0] status;
     logic [31:0] data;
@@ -153,7 +218,7 @@ module csum_reset_test;
     accepted = csum_tb.u_ring.status_edge;
     fork
       begin
-        csum_tb.u_ring.send(packet, 9);
+        csum_tb.u_ring.send(packet, 9, number);
         if (fetch_follows) begin
           csum_tb.u_ring.exchange(csum_tb.u_ring.build(8'h00, FETCH, 16'h0, 32'h0, 8'h00), 9, answer, answer_length);
           data = {answer[7], answer[6], answer[5], answer[4]};
@@ -172,6 +237,13 @@ module csum_reset_test;
         apply(kind);
       end
     join
+
+    // the access was accepted before either reset, and only a ring reset can
+    // cut its reply
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (!(answer_length == 0 && kind != CORE) && (answer_length != 9 || answer[8] != 8'h01))
+      csum_tb.fail($sformatf("access before a reset: %0d bytes back, status 0x%02h, expected 0x01",
+                             answer_length, answer[8]));
 
     csum_tb.u_ring.access(FETCH, 16'h0, 32'h0, status, data);
     while (status == 8'h02)
@@ -248,6 +320,31 @@ module csum_reset_test;
     end
   endtask
 
+  // strobes sampled by the first two edges after the release meet the block
+  // still in reset and are lost. The one at the third edge starts the
+  // counters without a timing error, and the chip monitor expects its chips.
+  task automatic strobes_at_release();
+    longint first;
+    csum_tb.note("strobes at the core reset release");
+    csum_tb.u_traffic.stop();
+    csum_tb.chip_mode = 0;
+    @(negedge csum_tb.core_clk);
+    csum_tb.core_reset_assert();
+    csum_tb.cycles(4);
+    #(csum_tb.core_period * 0.3);
+    csum_tb.core_reset_release();
+    first = csum_tb.edge_count;
+    csum_tb.strobe_at_edge(first, 1);
+    csum_tb.strobe_at_edge(first + 1, 2);
+    csum_tb.strobe_at_edge(first + 2, 3);
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_ring.read_expect(csum_tb.STATUS, csum_tb.CORE_READY | csum_tb.COUNTERS_RUNNING, 32'hffffffff,
+                               "STATUS after strobes at the core reset release");
+    csum_tb.u_ring.read_expect(csum_tb.FRAME, 32'h3, 32'hfff, "frame after strobes at the core reset release");
+    if (csum_tb.u_chips.count == 0 || csum_tb.u_chips.start_strobe_edge != first + 2)
+      csum_tb.fail("bench error: no chips after the strobes at the core reset release");
+  endtask
+
   task automatic run();
     csum_tb.u_traffic.bring_up(5);
     csum_tb.u_traffic.wait_chips(900);
@@ -259,6 +356,12 @@ module csum_reset_test;
     csum_tb.u_traffic.wait_chips(960);
     ring_reset_in_traffic(7, 2);
     csum_tb.u_traffic.wait_chips(1000);
+    csum_tb.u_traffic.check_flags('0);
+
+    csum_tb.note("ring reset in a parameter access at a 256-chip boundary");
+    csum_tb.u_ring.read(probe_address(), probe_value);
+    for (int trial = 0; trial < 8; trial++)
+      ring_reset_in_parameter_access(trial);
     csum_tb.u_traffic.check_flags('0);
 
     core_reset_in_traffic(CORE, "core reset in traffic");
@@ -275,6 +378,8 @@ module csum_reset_test;
     csum_tb.note("both resets from a random state");
     random_state(30, 1'b0);
     core_reset_in_traffic(BOTH, "both resets in random traffic");
+
+    strobes_at_release();
   endtask
 
   initial begin

@@ -22,12 +22,28 @@ module csum_ring_master (
 
   typedef logic [15:0][7:0] packet_t;
 
-  packet_t received [$];
-  packet_t receiving;
-  int received_length [$];
-  int receiving_length;
+  typedef struct {
+    logic frame;
+    logic [7:0] data;
+    int number;
+    bit last;
+  } byte_t;
 
-  logic [8:0] transmit [$];
+  // packets are numbered as they are queued, and every byte driven carries
+  // its packet's number (-1 between packets)
+  byte_t transmit [$];
+  int next_number;
+  int in_number;
+  bit in_last;
+
+  // replies by packet number. A packet cut by a ring reset has none.
+  packet_t replies [int];
+  int reply_lengths [int];
+  longint final_edges [int];
+  bit uncollected [int];
+  packet_t receiving;
+  int receiving_length;
+  int receiving_number;
 
   longint ring_edges;
   int busy_seen;
@@ -43,6 +59,8 @@ module csum_ring_master (
   int previous_position;
   logic [7:0] previous_command;
   logic [7:0] previous_hop;
+  int previous_number;
+  bit previous_last;
   int position;
   logic [7:0] command;
   logic [7:0] hop;
@@ -56,6 +74,12 @@ module csum_ring_master (
     busy_seen = 0;
     accesses = 0;
     receiving_length = 0;
+    receiving_number = -1;
+    next_number = 0;
+    in_number = -1;
+    in_last = 1'b0;
+    previous_number = -1;
+    previous_last = 1'b0;
     position = 0;
     previous_frame = 1'b0;
     previous_position = 0;
@@ -65,24 +89,44 @@ module csum_ring_master (
 
   // idle bytes carry noise, which the block must pass unchanged
   always @(negedge ring_clk)
-    if (transmit.size() > 0)
-      {in_frame, in_data} <= transmit.pop_front();
-    else
-      {in_frame, in_data} <= {1'b0, 8'($urandom)};
+    if (transmit.size() > 0) begin
+      byte_t next;
+      next = transmit.pop_front();
+      in_frame <= next.frame;
+      in_data <= next.data;
+      in_number <= next.number;
+      in_last <= next.last;
+    end else begin
+      in_frame <= 1'b0;
+      in_data <= 8'($urandom);
+      in_number <= -1;
+      in_last <= 1'b0;
+    end
 
   always @(posedge ring_clk) begin
     ring_edges <= ring_edges + 1;
 
-    // collect returning packets
+    // collect replies. A byte on out belongs to the packet whose byte was
+    // sampled at the previous edge, and a reply ends with that packet's last
+    // byte. The rest of a reply cut by a ring reset is dropped.
     if (!ring_rst_n) begin
       receiving_length = 0;
-    end else if (out_frame) begin
+    end else if (out_frame && previous_number >= 0) begin
+      if (receiving_length == 0)
+        receiving_number = previous_number;
+      else if (previous_number != receiving_number)
+        csum_tb.fail($sformatf("ring reply of packet %0d runs into packet %0d", receiving_number, previous_number));
       if (receiving_length < 16)
         receiving[receiving_length] = out_data;
       receiving_length++;
-    end else if (receiving_length > 0) begin
-      received.push_back(receiving);
-      received_length.push_back(receiving_length);
+      if (previous_last) begin
+        if (replies.exists(receiving_number))
+          csum_tb.fail($sformatf("second ring reply to packet %0d", receiving_number));
+        replies[receiving_number] = receiving;
+        reply_lengths[receiving_number] = receiving_length;
+        receiving_length = 0;
+      end
+    end else begin
       receiving_length = 0;
     end
 
@@ -119,8 +163,12 @@ module csum_ring_master (
         status_edge = ring_edges;
         status_time = $realtime;
       end
+      if (in_last)
+        final_edges[in_number] = ring_edges;
     end
     previous_frame = in_frame;
+    previous_number = in_frame ? in_number : -1;
+    previous_last = in_frame && in_last;
     previous_data = in_data;
     previous_position = position;
     previous_command = command;
@@ -156,31 +204,65 @@ module csum_ring_master (
   endtask
 
   // queues one packet and an idle byte, and returns once they are driven. The
-  // first byte is sampled at the first rising edge after the next falling edge.
-  task automatic send(input packet_t packet, input int length);
+  // first byte is sampled at the first rising edge after the next falling
+  // edge. The reply must be taken with collect.
+  task automatic send(input packet_t packet, input int length, output int number);
+    byte_t next;
     while (transmit.size() > 0)
       @(negedge ring_clk);
-    for (int i = 0; i < length; i++)
-      transmit.push_back({1'b1, packet[i]});
-    transmit.push_back({1'b0, 8'($urandom)});
+    number = next_number;
+    next_number++;
+    uncollected[number] = 1'b1;
+    for (int i = 0; i < length; i++) begin
+      next.frame = 1'b1;
+      next.data = packet[i];
+      next.number = number;
+      next.last = i == length - 1;
+      transmit.push_back(next);
+    end
+    next.frame = 1'b0;
+    next.data = 8'($urandom);
+    next.number = -1;
+    next.last = 1'b0;
+    transmit.push_back(next);
     while (transmit.size() > 0)
       @(negedge ring_clk);
   endtask
 
-  task automatic run_exchange(input packet_t packet, input int length, output packet_t answer,
-                          output int answer_length);
-    received.delete();
-    received_length.delete();
-    send(packet, length);
+  // waits for the reply to one packet, due one ring cycle after its last
+  // byte. A length of 0 means that none came back.
+  task automatic collect(input int number, output packet_t answer, output int answer_length);
     answer = '0;
     answer_length = 0;
-    for (int i = 0; i < 4 && received.size() == 0; i++)
-      @(posedge ring_clk);
-    #1;
-    if (received.size() > 0) begin
-      answer = received.pop_front();
-      answer_length = received_length.pop_front();
+    if (!uncollected.exists(number)) begin
+      csum_tb.fail($sformatf("bench error: reply of ring packet %0d collected twice or never sent", number));
+      return;
     end
+    while (!replies.exists(number) && !(final_edges.exists(number) && ring_edges - final_edges[number] >= 2)) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    if (replies.exists(number)) begin
+      answer = replies[number];
+      answer_length = reply_lengths[number];
+    end
+    replies.delete(number);
+    reply_lengths.delete(number);
+    final_edges.delete(number);
+    uncollected.delete(number);
+  endtask
+
+  // every packet sent has had its reply, or its loss, taken by the sender.
+  function automatic void check_collected();
+    foreach (uncollected[number])
+      csum_tb.fail($sformatf("bench error: reply of ring packet %0d never collected", number));
+  endfunction
+
+  task automatic run_exchange(input packet_t packet, input int length, output packet_t answer,
+                          output int answer_length);
+    int number;
+    send(packet, length, number);
+    collect(number, answer, answer_length);
   endtask
 
   function automatic packet_t build(logic [7:0] hop_count, logic [7:0] command_byte, logic [15:0] address,

@@ -11,6 +11,9 @@ module csum_ring_test;
   localparam int FLOOD_SLOT = 102;
   localparam logic [31:0] ARMED_LOW = {7'd0, 1'b1, 1'b0, 1'b1, 2'd2, 10'h2aa, 10'd0};
 
+  // both lanes of its context slot carry SF 512 channels at offset 1
+  localparam int ODD_PHASE_SLOT = 54;
+
   localparam int SWEPT_SLOTS [4] = '{0, 1, 200, 287};
   localparam logic [7:0] HOPS [4] = '{8'h01, 8'h02, 8'h80, 8'hff};
   localparam logic [7:0] UNKNOWN_COMMANDS [4] = '{8'h00, 8'h04, 8'h7f, 8'hff};
@@ -236,6 +239,21 @@ module csum_ring_test;
       csum_tb.fail("write to a taken set refused four times");
   endtask
 
+  // a set armed again on a slot whose flips lie at 256 modulo 512. Offset 5
+  // puts its slot boundary at chip 1,280, and the chips stay the same because
+  // 256 * 5 and 256 * 1 agree modulo 512.
+  task automatic odd_phase_armed();
+    csum_tb.u_traffic.write_set(pending_high(ODD_PHASE_SLOT), 32'h5);
+  endtask
+
+  task automatic odd_phase_taken();
+    csum_tb.u_traffic.wait_chips(1290);
+    csum_tb.u_ring.read_expect(pending_high(ODD_PHASE_SLOT), 32'h5, 32'h0001_00ff,
+                               "PENDING_HI of the odd-phase slot after its boundary");
+    csum_tb.u_ring.read_expect(active_high(ODD_PHASE_SLOT), 32'h5, 32'hff,
+                               "ACTIVE_HI of the odd-phase slot after its boundary");
+  endtask
+
   task automatic counters();
     logic [31:0] data;
     longint first_count;
@@ -258,6 +276,9 @@ module csum_ring_test;
     packet_t first;
     packet_t second;
     packet_t answer;
+    int answer_length;
+    int first_number;
+    int second_number;
     int busy_count;
     busy_count = 0;
     for (int trial = 0; trial < 8; trial++) begin
@@ -276,17 +297,14 @@ module csum_ring_test;
         second = csum_tb.u_ring.build(8'h00, WRITE, pending_low(FLOOD_SLOT + 1), new_value, 8'h00);
       else
         second = csum_tb.u_ring.build(8'h00, FETCH, 16'h0, 32'h0, 8'h00);
-      csum_tb.u_ring.received.delete();
-      csum_tb.u_ring.received_length.delete();
-      csum_tb.u_ring.send(first, 9);
-      csum_tb.u_ring.send(second, 9);
-      csum_tb.u_ring.wait_edges(4);
-      if (csum_tb.u_ring.received.size() != 2)
-        csum_tb.fail($sformatf("%0d packets came back from two sent back to back", csum_tb.u_ring.received.size()));
-      answer = csum_tb.u_ring.received[0];
-      if (answer[8] != 8'h01)
-        csum_tb.fail($sformatf("first of two accesses answered 0x%02h", answer[8]));
-      answer = csum_tb.u_ring.received[1];
+      csum_tb.u_ring.send(first, 9, first_number);
+      csum_tb.u_ring.send(second, 9, second_number);
+      csum_tb.u_ring.collect(first_number, answer, answer_length);
+      if (answer_length != 9 || answer[8] != 8'h01)
+        csum_tb.fail($sformatf("first of two accesses: %0d bytes back, status 0x%02h", answer_length, answer[8]));
+      csum_tb.u_ring.collect(second_number, answer, answer_length);
+      if (answer_length != 9)
+        csum_tb.fail($sformatf("second of two accesses: %0d bytes back", answer_length));
       second_status = answer[8];
       if (trial % 2 == 0) begin
         if (!(second_status inside {8'h01, 8'h02}))
@@ -324,9 +342,10 @@ module csum_ring_test;
     armed_set();
     csum_tb.u_traffic.bring_up(12'h9a3);
     armed_set_taken();
+    odd_phase_armed();
     counters();
     busy();
-    csum_tb.u_traffic.wait_chips(1200);
+    odd_phase_taken();
     csum_tb.u_traffic.check_flags(csum_tb.OVERFLOW);
   endtask
 

@@ -217,6 +217,7 @@ module csum_tb;
   endfunction
 
   task automatic pass();
+    u_ring.check_collected();
     if (errors > 0)
       $display("BENCH FAIL");
     else
@@ -335,7 +336,9 @@ module csum_tb;
 
   function automatic void chip_seen(longint count, int chip, logic [255:0] data, longint chip_edge);
     logic [255:0] expected;
-    if (zero_from_edge >= 0 && chip_edge - 33 >= zero_from_edge) begin
+    // chip_stb rises right after chip_edge, so a chip launched by the edge
+    // that samples bist_en is already after it
+    if (zero_from_edge >= 0 && chip_edge >= zero_from_edge) begin
       if (data !== '0)
         fail($sformatf("chip %0d not zero in BIST: %h", count, data));
       return;
