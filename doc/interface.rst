@@ -372,8 +372,9 @@ BIST against traffic
 BIST stops traffic before the macros change mode. From the edge that samples
 ``bist_en`` high, words are no longer taken, new ring accesses get status
 0x03, and an access already accepted completes or fails with 0x03. Every
-``chip_stb`` after that edge carries zero chips, because the chips in flight
-lose their records when the memories stop. Traffic resumes after the
+``chip_stb`` that rises at a later edge carries zero chips, because the
+chips in flight lose their records when the memories stop. One that rises at
+that edge still carries its chip. Traffic resumes after the
 exit sweep, with every carrier off and every slot disabled.
 
 Strobe during the write window

@@ -516,8 +516,8 @@ BIST
 
 The shared SRAM BIST port is driven by the SoC's BIST controller. ``bist_en``
 high requests BIST. The entry sequence drops ``sym_ready``, answers ring
-accesses with error, forces every carrier off (every ``chip_stb`` after the
-sampling edge carries zeros), waits for the scheduler to drain, holds every memory enable low for a
+accesses with error, forces every carrier off (every ``chip_stb`` that rises at a
+later edge than the sampling one carries zeros), waits for the scheduler to drain, holds every memory enable low for a
 cycle, raises every macro's ``A_BIST_EN`` and holds the enables low for one
 more cycle. BIST accesses are taken from the 32nd cycle after the edge that
 samples ``bist_en`` high. BIST must not be requested while the clearing sweep
