@@ -83,7 +83,7 @@
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",
-      "+test=bist +seed=13",
+      "+test=bist +seed=13 +bist_phase=3",
       "+test=carrier"
     ]
   },

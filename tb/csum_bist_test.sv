@@ -20,6 +20,7 @@ module csum_bist_test;
     logic [7:0] status;
     logic [31:0] data;
     longint start;
+    longint compared;
     int phase;
 
     // phase 3 is the edge that launches a chip_stb
@@ -44,9 +45,15 @@ module csum_bist_test;
       begin
         csum_tb.u_bist.enter(enable_edge);
         csum_tb.zero_from_edge = enable_edge;
+        compared = csum_tb.chips_compared;
         @(negedge csum_tb.core_clk);
         foreach (taken_before[w])
           taken_before[w] = csum_tb.u_symbols.taken_per_slot[SPARE_SLOT + w];
+
+        // chip launched by the entry edge
+        @(negedge csum_tb.core_clk);
+        if ((enable_edge - csum_tb.u_chips.anchor_edge) % 30 == 0 && csum_tb.chips_compared != compared + 1)
+          csum_tb.fail("bench error: the chip launched by the BIST entry edge was not compared");
       end
     join
     csum_tb.note($sformatf("BIST requested at edge %0d", enable_edge));

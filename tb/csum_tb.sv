@@ -336,9 +336,8 @@ module csum_tb;
 
   function automatic void chip_seen(longint count, int chip, logic [255:0] data, longint chip_edge);
     logic [255:0] expected;
-    // chip_stb rises right after chip_edge, so a chip launched by the edge
-    // that samples bist_en is already after it
-    if (zero_from_edge >= 0 && chip_edge >= zero_from_edge) begin
+    // the chip launched by the edge that samples bist_en is still a real one
+    if (zero_from_edge >= 0 && chip_edge > zero_from_edge) begin
       if (data !== '0)
         fail($sformatf("chip %0d not zero in BIST: %h", count, data));
       return;
