@@ -264,7 +264,8 @@ proc buffer_tree {root leaf trunk fanout} {
         set index 0
         foreach group [split_groups $sinks $fanout] {
             set name "${prefix}_tree_${level}_$index"
-            set inst [odb::dbInst_create $block $buffer $name]
+            # the netlist's instances and nets share one name space, so the buffer takes a suffix
+            set inst [odb::dbInst_create $block $buffer ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             foreach sink $group {
                 set iterm [lindex $sink 0]
