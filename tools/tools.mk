@@ -102,3 +102,26 @@ scan-check:
 
 FORCE:
 .PHONY: FORCE
+
+# activity of the final netlist in idle and in a window of the workload, for the power check
+POWER_DIR := build/powercheck
+POWER_NETLIST ?= build/flow/final/csum.v
+POWER_BENCH := $(sort $(wildcard tb/*.sv))
+POWER_SIM = $(POPPY_SIM) -nospecify $(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODELS) $(POWER_NETLIST)
+
+.PHONY: power-activity
+power-activity:
+	@test -f $(POWER_NETLIST) || { echo "power-activity: no netlist $(POWER_NETLIST)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/idle.vcd $(POWER_DIR)/load.vcd
+	@echo "power-activity: $(POWER_NETLIST)"
+	@$(POWER_SIM) tests/power/csum_idle_tb.sv --top csum_idle_tb +vcd=$(POWER_DIR)/idle.vcd \
+		> $(POWER_DIR)/idle.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|ready|window|IDLE)' $(POWER_DIR)/idle.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'IDLE PASS' $(POWER_DIR)/idle.log; then \
+		tail -3 $(POWER_DIR)/idle.log; echo "idle simulation failed, simulator exit $$status"; exit 1; fi
+	@$(POWER_SIM) $(POWER_BENCH) tests/power/csum_load_tb.sv --top csum_load_tb +test=workload +vcd=$(POWER_DIR)/load.vcd \
+		> $(POWER_DIR)/load.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|window|LOAD)' $(POWER_DIR)/load.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'LOAD PASS' $(POWER_DIR)/load.log; then \
+		tail -3 $(POWER_DIR)/load.log; echo "workload simulation failed, simulator exit $$status"; exit 1; fi
