@@ -126,6 +126,13 @@ set high [$block getMaxRoutingLayer]
 judge "signal routing from [[$tech findRoutingLayer $low] getName] to [[$tech findRoutingLayer $high] getName]" \
     {$low >= 1 && $high == [[$tech findLayer Metal5] getRoutingLevel]}
 
+# outline near 1.6:1, exact on the core where the floorplan sets it
+set core_ratio [expr {double([$core dx]) / [$core dy]}]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.3f:1), near 1.6:1" \
+    [microns [$core dx]] [microns [$core dy]] $core_ratio [microns [$die dx]] [microns [$die dy]] $die_ratio] \
+    {abs($core_ratio / 1.6 - 1.0) <= 0.01 && abs($die_ratio / 1.6 - 1.0) <= 0.02}
+
 # starting utilization, on the floorplan with scan flops
 set cell_area 0.0
 foreach inst $cells {

@@ -73,3 +73,6 @@ flow-inputs:
 
 # clock tree, routing, final database and GDS
 include flow/back.mk
+
+# checks of the final layout that sign-off does not make, and the sign-off run
+include flow/checks.mk
