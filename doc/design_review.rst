@@ -174,11 +174,13 @@ Second round
        were stale, every later symbol one period late, and a pending set due
        at chip 0 missed its cutoff.
      - serious
-     - The applied mask changes at the first frame start at least 2,048
-       chips after the write, and the block runs from the write on, so
-       every record is refreshed. No symbol is read for a period whose
-       carrier is off.
-     - ``carrier``
+     - The requested mask is sampled 2,048 chips before each frame start
+       and applied there, and the block runs from the write on, so every
+       record is refreshed before the carrier sends. No symbol is read for
+       a period whose carrier is off.
+     - ``carrier``, and the model case ``resume`` (played by hand with
+       ``+test=resume``, outside the twelve sign-off runs because of its
+       length)
    * - 21
      - Filler symbols left in a partly used word shifted the next channel on
        that slot by a whole slot.
@@ -193,7 +195,7 @@ Second round
      - The broadcast carries one refill per cycle of the whole chip period
        into a two-entry refill buffer in each lane pair, drained in its own
        write window.
-     - ``workload``, scheduler model case "sixteen SF 4 channels"
+     - ``sf4_full``, ``workload``, scheduler model case "SF 4 channels, four in every pair"
    * - 23
      - A pending set could be overwritten between its cutoff and its take,
        or taken one slot early.
