@@ -37,7 +37,7 @@ signoff_verdict() {
 step model-tests python3 model/test_model.py
 step four-state make xcheck
 step scheduler-model python3 model/scheduler.py
-step function signoff_verdict build/signoff/ci-function --only lock,design,bench
+step function signoff_verdict build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step synthesis make synth
 step placement make flow
 step floorplan-check make flow-check
