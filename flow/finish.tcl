@@ -14,6 +14,15 @@ set antennas [check_antennas]
 if {$antennas} { error "$antennas antenna violations after routing" }
 report_design_area
 
+# a netlist holds instances and nets in one name space, so no name may serve both
+set names {}
+foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+set shared [lmap net [[ord::get_db_block] getNets] {
+    if {![dict exists $names [$net getName]]} continue
+    $net getName
+}]
+if {[llength $shared]} { error "[llength $shared] names are both an instance and a net: [lrange $shared 0 4]" }
+
 # database, layout and netlist
 set final $::env(FLOW_RESULTS)/final
 file mkdir $final

@@ -50,7 +50,7 @@ while {[llength $work]} {
         dict set owner $inst [lindex $regions 0]
         foreach region [lrange $regions 1 end] {
             set name "[$inst getName]_[$region getName]"
-            set copy [odb::dbInst_create $block $master $name]
+            set copy [odb::dbInst_create $block $master ${name}_copy]
             set copy_net [odb::dbNet_create $block $name]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

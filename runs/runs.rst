@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are setup at the
+slow corner in the functional mode, hold is the worst hold slack, overflow is
+the global route's in tracks, and area is standard-cell area. Each run has a
+record of its own beside this table. Runs before commit 32af51b used flow
+scripts that were changed in between and never committed on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synthesis-lanes, 16 lanes
+     - before 0343133
+     - synthesis
+     - -1.50 (ideal clocks)
+     - -197.2
+     -
+     -
+     -
+     - 1,100,806
+   * - synthesis-lanes, 12 lanes
+     - before 0343133
+     - synthesis
+     - -1.31 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 898,294
+   * - place-1
+     - not committed
+     - global route
+     - -2.27
+     -
+     - -0.70
+     - 31,992
+     -
+     -
+   * - place-2
+     - not committed
+     - global route
+     - -1.88
+     -
+     -
+     - 7,889
+     -
+     -
+   * - place-3
+     - not committed
+     - global route
+     - +0.18
+     -
+     - -0.72
+     - 3,760
+     -
+     -
+   * - place-4
+     - 32af51b
+     - global route
+     - +0.61
+     - 0
+     - -0.69 (no clock tree)
+     - 363
+     -
+     - 926,474 (synthesis)
+   * - route-1
+     - da6e83d
+     - sign-off, stopped in DRC
+     - +0.87
+     - 0
+     - +0.10
+     - 0 after detailed routing
+     - 0 in the finished tables
+     -
