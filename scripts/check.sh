@@ -29,9 +29,6 @@ signoff_verdict() {
     local out=$1
     shift
     signoff run signoff/csum.toml --out "$out" "$@"
-    local status=$?
-    tail -1 "$out/report.txt" 2>/dev/null
-    return $status
 }
 
 step model-tests python3 model/test_model.py

@@ -39,8 +39,8 @@ fi
 # An open verdict exits 0 and leaves the target passing, because every miss that it lists
 # stands in signoff/pending with its figure. It is still reported as not signed off.
 step signoff signoff run signoff/csum.toml --out "$out" -j "$jobs"
-verdict=$(tail -1 "$out/report.txt" 2>/dev/null)
-echo "${verdict:-no verdict in $out/report.txt}"
+verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1 | cut -d' ' -f1-2)
+echo "${verdict:-no verdict in $logs/signoff.log}"
 
 step four-state make xcheck
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
