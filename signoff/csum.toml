@@ -31,3 +31,20 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through their own reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_regs.core_ready", "u_ring.req"]
+reason = "request, acknowledge and core-ready flag of the register crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.status"]
+to = ["u_ring.result_data", "u_ring.result_code"]
+reason = "held result of a register access, taken by the ring node once the synchronized acknowledge rises and unchanged until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write", "u_ring.wdata", "u_ring.address"]
+to = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_address"]
+reason = "held register request, taken by the core once the synchronized request rises and unchanged until the acknowledge falls"
