@@ -9,8 +9,9 @@ cell carriers on two antennas. Its function and ports are in the
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff`` from a clean
-checkout. None of them is committed.
+``make handoff`` writes the views of the final layout into
+``build/handoff``. A view is written again only when the content of one of
+its inputs changes. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +19,71 @@ checkout. None of them is committed.
    * - view
      - file
    * - layout
-     - ``csum.gds`` (standard cells and SRAM macros merged)
+     - ``csum.gds``, the final layout with the standard cells and SRAM
+       macros merged in
    * - abstract
      - ``csum.lef``
-   * - timing
-     - ``csum_slow.lib``, ``csum_fast.lib``, ``csum_typ.lib``, each written in
-       a session with that corner alone
    * - netlist
-     - ``csum.v`` (with scan)
+     - ``csum.v``, the final netlist with scan, without fill cells and
+       supply connections
    * - parasitics
-     - ``csum_slow.spef``, ``csum_fast.spef``
+     - ``csum_slow.spef``, ``csum_typ.spef``, ``csum_fast.spef``
+   * - timing
+     - ``csum_slow.lib``, ``csum_typ.lib``, ``csum_fast.lib``
    * - constraints
-     - ``csum_func.sdc``, ``csum_shift.sdc``
+     - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own
+
+The abstract contains the outline, every signal pin with its antenna data,
+and the VDD and VSS pins on the TopMetal1 straps. Every layer from Metal1 to
+TopMetal1 is blocked over the whole block, so the chip can cross it on
+TopMetal2 only.
+
+The parasitics are extracted once, with the rules of the OpenROAD flow's
+IHP SG13G2 platform, which are nominal. The slow and fast files scale every
+capacitance of that extraction by the factors below, which give the maximum
+and minimum RC of sign-off, and keep its resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - capacitance
+   * - slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - 1.12 times nominal
+   * - typ
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - nominal
+   * - fast
+     - 1.32 V, -40 °C
+     - 1.32 V, -55 °C
+     - 0.88 times nominal
+
+Each timing model is written in a session that has only its own corner's
+Liberty and parasitics loaded, because with several corners loaded every
+model takes the slow corner's clock-to-output delays. The models describe
+functional mode, with ``scan_en`` and ``test_mode`` held low, and are written
+from a copy of ``csum_func.sdc`` without its ``set_driving_cell`` line, so
+that the driver of ``core_clk`` is not counted into every arc. Their
+clock-to-output delays include the block's own clock tree. The models leave
+out the clock gating margins and every exception with a ``-to`` point, which
+here are the bounds and hold exceptions between ``core_clk`` and
+``ring_clk``. Scan shift is not modelled.
+
+Both SDCs source ``/opt/signoff/sdc.tcl``, which sets the port delays
+against the block's mean clock arrival, so that file must be present where
+they are read.
 
 Pins
 ----
 
 Symbol port pins are on the west edge, the chip output on the east edge, and
 everything else on the north edge, with ``core_clk`` above the bus column
-between the west and context columns. Signal pins are on Metal2 to Metal4.
+between the west and context columns. Signal pins are on Metal3 and Metal4.
 The block routes signals on Metal1 to Metal5 and leaves TopMetal2 to the
 chip.
 

@@ -76,3 +76,6 @@ include flow/back.mk
 
 # checks of the final layout that sign-off does not make, and the sign-off run
 include flow/checks.mk
+
+# views for chip integration
+include flow/handoff.mk

@@ -1,0 +1,66 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_DB ?= $(FLOW_DIR)/9_final.odb
+HANDOFF_CORNERS := slow typ fast
+
+# checksums as the flow keeps them, in a folder of their own
+HANDOFF_SUMS := $(HANDOFF_DIR)/sums
+handoff_sums = $(patsubst %,$(HANDOFF_SUMS)/%.sha256,$(1))
+
+$(HANDOFF_SUMS)/%.sha256: % handoff-inputs
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+handoff_copy = @mkdir -p $(@D) && echo "handoff: $(@F)" && cp $(1) $@.part && mv $@.part $@
+
+handoff_session = @mkdir -p $(HANDOFF_DIR)/logs && rm -f $@ && echo "handoff: $(@F)" && \
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$@ $(2) \
+	$(call pnr_stage,flow/$(1).tcl,$(HANDOFF_DIR)/logs/$(@F).log)
+
+# layout, netlist and constraints as they are
+$(HANDOFF_DIR)/csum.gds: $(call handoff_sums,$(FLOW_FINAL)/csum.gds)
+	$(call handoff_copy,$(FLOW_FINAL)/csum.gds)
+
+$(HANDOFF_DIR)/csum.v: $(call handoff_sums,$(FLOW_FINAL)/csum.v)
+	$(call handoff_copy,$(FLOW_FINAL)/csum.v)
+
+$(HANDOFF_DIR)/csum_func.sdc: $(call handoff_sums,$(sdc_func))
+	$(call handoff_copy,$(sdc_func))
+
+$(HANDOFF_DIR)/csum_shift.sdc: $(call handoff_sums,$(sdc_shift))
+	$(call handoff_copy,$(sdc_shift))
+
+# abstract
+$(HANDOFF_DIR)/csum.lef: $(call handoff_sums,flow/abstract.tcl $(HANDOFF_DB))
+	$(call handoff_session,abstract)
+
+# parasitics, nominal from the extraction and scaled for slow and fast
+$(HANDOFF_DIR)/csum_typ.spef: $(call handoff_sums,flow/parasitics.tcl $(HANDOFF_DB))
+	$(call handoff_session,parasitics)
+
+$(HANDOFF_DIR)/csum_slow.spef $(HANDOFF_DIR)/csum_fast.spef: $(HANDOFF_DIR)/csum_%.spef: \
+		$(call handoff_sums,flow/spef_scale.tcl $(HANDOFF_DIR)/csum_typ.spef)
+	@echo "handoff: $(@F)"
+	@rm -f $@
+	@tclsh flow/spef_scale.tcl $* $(HANDOFF_DIR)/csum_typ.spef $@.part && mv $@.part $@
+
+# timing models, functional mode, one corner a session
+HANDOFF_SDC := $(HANDOFF_DIR)/model/csum_func.sdc
+
+# the clock port's driving cell would count into every arc of the model, so it is left out
+$(HANDOFF_SDC): $(call handoff_sums,$(sdc_func))
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $(sdc_func) > $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csum_$(corner).lib): $(HANDOFF_DIR)/csum_%.lib: \
+		$(call handoff_sums,flow/timing_model.tcl $(HANDOFF_DB) $(HANDOFF_SDC) $(HANDOFF_DIR)/csum_%.spef)
+	$(call handoff_session,timing_model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/csum_$*.spef)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,csum.gds csum.lef csum.v csum_func.sdc csum_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),csum_$(corner).spef csum_$(corner).lib))
+
+.PHONY: handoff handoff-clean handoff-inputs
+handoff: $(HANDOFF_VIEWS)
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+handoff-inputs:
