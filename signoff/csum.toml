@@ -1,4 +1,4 @@
-include = "signoff/csum.limits.toml"
+include = ["signoff/csum.limits.toml", "signoff/csum_sources.toml"]
 design = "design.json"
 
 [files]
@@ -48,3 +48,9 @@ scheme = "qualified"
 from = ["u_ring.write", "u_ring.wdata", "u_ring.address"]
 to = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_address"]
 reason = "held register request, taken by the core once the synchronized request rises and unchanged until the acknowledge falls"
+
+# The workload spends its first 1.15 ms configuring the block before the first strobe, so
+# power and drop are taken over its steady state, chips 2,048 to 3,071, when every channel runs.
+[power]
+from_ns = 1700000
+to_ns = 1950000
