@@ -30,3 +30,9 @@ cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
 final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v
 gds: $(FLOW_FINAL)/csum.gds
+
+# picture of the routed layout
+.PHONY: final-image
+final-image: $(FLOW_FINAL)/csum.def
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_final.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }

@@ -82,3 +82,20 @@ scripts that were changed in between and never committed on their own.
      - 0 after detailed routing
      - 0 in the finished tables
      -
+   * - route-2
+     - 352e5ef
+     - full sign-off, failed on crossings (unlisted) and record
+     - +0.865
+     - 0
+     - +0.103
+     - 0 after detailed routing
+     - 0
+     - 1,164,300 (placed, with fill excluded)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d42b9a0, the last change to ``rtl/``, made after
+the bench found the ring crossing and BIST entry faults. Later RTL changes
+need a reason from a report, a review or a failing test. Coverage runs in the
+landing checks from then on.

@@ -8,32 +8,37 @@ on antenna 2), scramble each carrier with its primary scrambling code and
 deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 59,000 standard cells and 11 SRAM macros.
 
-![placed layout](runs/place-4-layout.png)
+![routed layout](runs/route-2-layout.png)
 
-The picture is the placed design of run place-4 (global placement, scan
-stitching and repair; no clock tree or routing yet).
+The picture is the routed block (run route-2): the west column with the
+queue, pending and active memories and the scheduler's channels, the bus
+column, the six context memories around three lane channels, and the east
+region with the trees and the output.
 
-**Status: not signed off.** The block has been synthesized, placed and
-globally routed at 12 lanes. The clock tree, detailed routing, GDS and a full
-sign-off run are open. The table gives each target against what has been
-measured, and names the run.
+**Status.** The block is synthesized, placed, routed and streamed at 12
+lanes, and a full sign-off run on that layout (route-2) passed every check
+but two: the register crossing, which was not yet listed and has passed
+since, and the record of the figures, which needs a recorded run. The RTL is
+frozen at commit d42b9a0. Whether a complete run gives SIGNOFF PASS is in
+[runs](runs/runs.rst); until one is recorded there, the block is not signed
+off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.68 ns, setup slack >= 0 | +0.56 ns placed, +0.61 ns at global route (ideal clocks) | place-4 |
-| hold, 50 ps | >= 0 at slow and fast | -0.69 ns at SRAM data pins before the clock tree | place-4 |
+| setup, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | slack >= 0 | +0.865 ns | route-2 sign-off |
+| hold, 50 ps, slow and fast | slack >= 0 | +0.103 ns | route-2 sign-off |
 | cycles per chip | 30 | 30 | bench `workload` |
 | strobe to output | at most 34 cycles | 33 | bench `workload` |
 | symbols per chip per lane pair | at least 1.0 | 1.0 | bench `workload` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.33 ns max, 2.24 ns mean; memories 1.03 ns early | `make clock-check`, route-2 |
+| idle standard-cell power | at most 15% of full load | 11.7% (6.1 of 51.9 mW, typical corner, simulated activity) | `make power-check`, route-2 |
+| static IR drop, each rail | 3% | 0.15% (1.77 mV), sources on an assumed 100 um TopMetal2 grid | sign-off ir, route-2 |
 | starting utilization | 46% | 45.8% | place-4 |
-| outline | near 1.6:1 | 2304.48 x 1440.18 um core, 1.60:1 | place-4 |
-| global-route overflow | 0 | 363 tracks, at most 4 on one gcell edge | place-4 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 set and checked | floorplan check |
-| cells | about 32,000 planned, 64,000 limit | 56,258 without buffers and ties (58,905 in all) | synthesis at 12 lanes |
-| clock insertion delay | at most 3.0 ns | not measured (no clock tree yet) | |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| outline | near 1.6:1 | core 2304.48 x 1440.18 um, 1.60:1 | place-4 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | route-2 sign-off routing |
+| DRC (main and extra rules), LVS, antennas | clean | clean | route-2 sign-off |
+| cells | about 32,000 planned, 64,000 limit | 56,258 without buffers and ties | synthesis at 12 lanes |
+| power, steady-state workload | | 85.0 mW, 17.3 mW of it in the memories (typical) | sign-off power |
 
 Open items stand in `signoff/pending` and in [runs](runs/runs.rst).
 
