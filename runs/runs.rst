@@ -91,6 +91,15 @@ scripts that were changed in between and never committed on their own.
      - 0 after detailed routing
      - 0
      - 1,164,300 (placed, with fill excluded)
+   * - route-3
+     - 6d2c001
+     - full sign-off, SIGNOFF PASS
+     - +0.865
+     - 0
+     - +0.103
+     - 0 after detailed routing
+     - 0
+     - 1,164,300
 
 RTL freeze
 ----------

@@ -10,33 +10,33 @@ deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 
 ![routed layout](runs/route-2-layout.png)
 
-The picture is the routed block (run route-2): the west column with the
+The picture is the routed block (runs route-2 and route-3): the west column with the
 queue, pending and active memories and the scheduler's channels, the bus
 column, the six context memories around three lane channels, and the east
 region with the trees and the output.
 
 **Status.** The block is synthesized, placed, routed and streamed at 12
-lanes, and a full sign-off run on that layout (route-2) passed every check
-but two: the register crossing, which was not yet listed and has passed
-since, and the record of the figures, which needs a recorded run. The RTL is
-frozen at commit d42b9a0. Whether a complete run gives SIGNOFF PASS is in
-[runs](runs/runs.rst); until one is recorded there, the block is not signed
-off.
+lanes, and a full sign-off run on the routed layout (route-3, commit
+6d2c001's configuration on the layout of commit 352e5ef) ends **SIGNOFF
+PASS**: 29 checks passed, none open. The project's own checks pass on the
+same layout, except the scheduler model's run at 20 lanes, which is not the
+built size and is listed in `signoff/pending`. The RTL is frozen at commit
+d42b9a0. The functional ECO is not started.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | slack >= 0 | +0.865 ns | route-2 sign-off |
-| hold, 50 ps, slow and fast | slack >= 0 | +0.103 ns | route-2 sign-off |
+| setup, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | slack >= 0 | +0.865 ns | route-3 sign-off |
+| hold, 50 ps, slow and fast | slack >= 0 | +0.103 ns | route-3 sign-off |
 | cycles per chip | 30 | 30 | bench `workload` |
 | strobe to output | at most 34 cycles | 33 | bench `workload` |
 | symbols per chip per lane pair | at least 1.0 | 1.0 | bench `workload` |
 | clock insertion delay, slow corner | at most 3.0 ns | 2.33 ns max, 2.24 ns mean; memories 1.03 ns early | `make clock-check`, route-2 |
 | idle standard-cell power | at most 15% of full load | 11.7% (6.1 of 51.9 mW, typical corner, simulated activity) | `make power-check`, route-2 |
-| static IR drop, each rail | 3% | 0.15% (1.77 mV), sources on an assumed 100 um TopMetal2 grid | sign-off ir, route-2 |
+| static IR drop, each rail | 3% | 0.15% (1.77 mV), sources on an assumed 100 um TopMetal2 grid | route-3 sign-off |
 | starting utilization | 46% | 45.8% | place-4 |
 | outline | near 1.6:1 | core 2304.48 x 1440.18 um, 1.60:1 | place-4 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | route-2 sign-off routing |
-| DRC (main and extra rules), LVS, antennas | clean | clean | route-2 sign-off |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | route-3 sign-off |
+| DRC (main and extra rules), LVS, antennas | clean | clean | route-3 sign-off |
 | cells | about 32,000 planned, 64,000 limit | 56,258 without buffers and ties | synthesis at 12 lanes |
 | power, steady-state workload | | 85.0 mW, 17.3 mW of it in the memories (typical) | sign-off power |
 
