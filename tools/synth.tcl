@@ -26,6 +26,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# unit borders for the cell count by unit
+# logic is still optimized across them and its cells are grouped into the units after mapping
+if {[info exists ::env(SYNTH_UNITS)]} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top csum -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -44,7 +50,7 @@ report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/setup.txt
 report_estimate -path_count 4 > $out/estimate.txt
-write_netlist $out/csum.v
+write_netlist -flat -paths $out/csum.v
 
 # cell counts
 set counts [dict create cells 0 buffers 0 ties 0 macros 0 flops 0 latches 0 clock_gates 0]

@@ -22,6 +22,13 @@ $(SYNTH_DIR)/csum.v: $(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
 
+# the same synthesis with the unit borders kept, for the cell count by unit
+$(UNITS_DIR)/csum.v: $(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
+	@mkdir -p $(@D)
+	rm -rf $(UNITS_DIR)/stages $@
+	SYNTH_UNITS=1 $(GATESYN) tools/synth.tcl $(LANES) $(UNITS_DIR) $(THREADS) $(FUNC_SDC) $(RTL) > $(UNITS_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+
 # equivalence
 # the checker refuses paths through links and inputs in its working folder, so it runs in the resolved build folder with its inputs in in/
 EQ_DIR := $(shell readlink -f build)/eq
