@@ -6,13 +6,18 @@ RTL := $(shell cat $(RTL_LIST))
 FUNC_SDC := constraints/csum_func.sdc
 
 SYNTH_DIR := build/synth
+UNITS_DIR := build/units
 EQ_NETLIST ?= $(SYNTH_DIR)/csum.v
 
-.PHONY: all synth eqcheck
+.PHONY: all synth eqcheck cell-units
 all: synth
 
 # synthesis, netlist and stages for the equivalence check
 synth: $(SYNTH_DIR)/csum.v
+
+# cells and flops by unit, as the table of the specification's size section
+cell-units: $(UNITS_DIR)/csum.v $(SYNTH_DIR)/csum.v
+	@python3 scripts/cell_units.py --lanes $(LANES) $(UNITS_DIR) $(SYNTH_DIR)
 
 # netlist against the text, in functional mode
 eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/csum.v
