@@ -49,6 +49,137 @@ Channel slot ``s`` belongs to lane ``s / 24`` and to time slot
 ``k = s mod 24`` of that lane. Lane ``l`` is lane A (``l`` even) or lane B
 (``l`` odd) of lane pair ``l / 2``.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The synthesis of the RTL of commit d42b9a0 at 12 lanes (``make cell-units``)
+gives the counts below. Cells are standard cells without buffers, ties and
+the 11 macros. The flat netlist names its flops and clock gates by instance
+but not its other cells, so cells are attributed by a second synthesis of the
+same RTL with the same settings. It keeps every module border, still
+optimizes logic across the borders, and then places each mapped cell in the
+module that holds it. Logic that it merged across a border stays at the top
+level and is listed as between units. Its total differs from the flat
+netlist's by a few cells. The plan's estimates are for 16 lanes, so those of
+the lane pairs and lanes are taken per instance and that of each tree in
+proportion to the lanes that it sums. ``scripts/cell_units.py`` prints this
+table, so that it can be regenerated whenever the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan at 12 lanes
+     - cells
+     - flops
+     - cells / plan
+   * - timing
+     - 300
+     - 288
+     - 57
+     - 1.0
+   * - input
+     - 1,000
+     - 538
+     - 225
+     - 0.5
+   * - scheduler
+     - 3,000
+     - 2,963
+     - 1,078
+     - 1.0
+   * - lane pairs (6)
+     - 3,000
+     - 20,983
+     - 4,968
+     - 7.0
+   * - lanes (12)
+     - 6,600
+     - 5,242
+     - 660
+     - 0.8
+   * - trees (16)
+     - 12,600
+     - 14,222
+     - 784
+     - 1.1
+   * - accumulators
+     - 2,100
+     - 2,959
+     - 356
+     - 1.4
+   * - output
+     - 2,500
+     - 5,975
+     - 754
+     - 2.4
+   * - ring and registers
+     - 1,200
+     - 1,016
+     - 246
+     - 0.8
+   * - BIST
+     - 800
+     - 1,032
+     - 267
+     - 1.3
+   * - reset synchronizers
+     -
+     - 4
+     - 4
+     -
+   * - between units
+     -
+     - 1,027
+     - 1
+     -
+   * - all units
+     - 33,100
+     - 56,249
+     - 9,400
+     - 1.7
+   * - flat netlist
+     -
+     - 56,247
+     - 9,400
+     -
+   * - buffers and ties, flat netlist
+     -
+     - 2,647
+     -
+     -
+
+The lane pairs account for most of the difference. The plan counted a pair
+as its context SRAM port, the copy-select flops and the write-data merge.
+Each pair also holds the refill request state of its 24 slots beside their
+copy-select flops (state, class, phase, lane mask, idle and due bits, 11
+flops a slot) with the search for the candidate among them, the three-entry refill buffer of 64-bit records,
+the record capture and write-data registers, and the second register stage
+of both lanes' four 13-bit products at the east end of the lane channel.
+That is about 830 flops a pair. Most of them load under an enable, and the
+PDK has no enable flop, so each of those needs a multiplexer in front of it.
+
+The output stage holds 16 adders of 24 bits, because complex scrambling adds
+or subtracts two 22-bit sums for every output component rather than changing
+a sign, and the rounded values are registered before saturation and the
+output register. Each of the four code generators also steps its start state
+from the code number in a register of its own (31 flops beside the running
+state). The trees carry two register stages each (49 flops) that the plan
+left out, and the accumulators load their 352 flops under an enable. The
+cells between units are logic that synthesis merged across borders, mostly
+between the lane pairs and the scheduler, the timing unit and the BIST
+read-back. The lanes and the input unit come in under the plan.
+
+The planned size is corrected to the synthesized one. At 12 lanes the block
+has about 56,000 standard cells without buffers and ties, 9,400 of them flops,
+and about 2,600 buffers and ties from synthesis, about 59,000 cells in all.
+That is 92% of the ceiling of 64,000 cells in the sign-off limits, and
+sign-off counted 58,894 synthesized cells in the route-3 run. The
+requirements' estimate of about 32,000 cells at 16 lanes no longer applies.
+Twelve is the lowest lane count accepted, so the estimate is corrected and
+the lane count stays. The logic-cell figure of the synthesis summary (56,258)
+includes the 11 macros.
+
 Chip period
 -----------
 

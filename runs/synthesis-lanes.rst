@@ -43,5 +43,6 @@ and two stages of four 13-bit products per lane), and the sixteen trees to
 Both counts stay under the specification's size bar (1.5 times 64,000).
 
 The 12-lane block still carries about 55,000 cells rather than the 32,000
-that the requirements name. This is listed as open in ``signoff/pending``
-under ``csum:size_plan``.
+that the requirements name. The planned size is corrected to the
+synthesized one in the specification (section Size, Cells by unit), with the
+cells and flops of each unit beside the plan's estimate.
