@@ -268,7 +268,8 @@ Reserved bits read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - read
-     - [31:16] 0x4353, [15:8] ``LANES``, [7:0] revision 0x01
+     - [31:16] 0x4353, [15:8] ``LANES``, [7:0] revision, 0x01 in the base
+       revision and 0x02 in the ECO revision
    * - 0x0001
      - ``CARRIER``
      - read, write
@@ -282,7 +283,8 @@ Reserved bits read 0 and ignore writes.
    * - 0x0003
      - ``UNDERRUN``
      - read, write 1 to clear
-     - reserved for the per-carrier underrun flags, reads 0 in the base
+     - [3:0] underrun flag of carriers 3 to 0 in the ECO revision, reads 0
+       in the base revision
    * - 0x0004
      - ``FRAME``
      - read
@@ -320,6 +322,35 @@ writes it while the carrier is off.
 
 The core reset clears every register and, by the sweep, every parameter
 word. The ring reset clears only the ring node.
+
+Underrun flags
+~~~~~~~~~~~~~~
+
+In the ECO revision bit ``c`` of ``UNDERRUN`` is the sticky underrun flag of
+carrier ``c``, which the *Mollet-CSUM specification* defines under
+*Underrun in the ECO revision*. A flag is set by hardware only. A write
+clears the flags whose bits are 1 in the written data and leaves the others.
+Every flag is 0 after a core reset, and the ring reset leaves the flags as
+they are. Bits 31:4 read 0.
+
+In the base revision the register reads 0. A write to it completes with
+status 0x01 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - reset
+     - base revision
+     - ECO revision
+   * - 0 to 3
+     - 0
+     - reads 0, writes ignored
+     - underrun flag of carrier 0 to 3, write 1 to clear
+   * - 4 to 31
+     - 0
+     - reads 0, writes ignored
+     - reads 0, writes ignored
 
 Shared resources
 ----------------
@@ -376,6 +407,18 @@ BIST stops traffic before the macros change mode. From the edge that samples
 chips in flight lose their records when the memories stop. One that rises at
 that edge still carries its chip. Traffic resumes after the
 exit sweep, with every carrier off and every slot disabled.
+
+Underrun against a clearing write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision an underrun and a write to ``UNDERRUN`` can reach one
+flag at the same core edge. The flag is then set after the edge, so that no
+underrun is lost. The core executes a read at one edge and passes the four
+flags as they stood before it through the held result of the register
+crossing, so the four bits of a read always come from the same edge. An
+underrun at that edge shows at the next read. Software that clears with the
+value it read clears only flags that it has seen. An underrun between such a
+read and its write on a flag that read 1 is cleared with it.
 
 Strobe during the write window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

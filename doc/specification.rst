@@ -334,18 +334,215 @@ ordering that keeps every deadline is *Scheduling*.
 Underrun
 ~~~~~~~~
 
-When the queue holds no symbol for a new record (for STTD, fewer than two),
-the lane underruns. The record is rebuilt from the active set, but its symbol
-bits and map bit are those of the record in use, so the symbol (or pair) is
-repeated for one more period, and the read pointer stays. A symbol that arrives later
-is used from the next period on, one period late. A new set taken at an
-underrun has no symbol to repeat and gets the zero symbol.
+A lane underruns when the scheduler rebuilds its record for a period in
+which the lane sends and its queue holds no symbol (for STTD, fewer than
+two). The lane sends in a period when its set is enabled (node 4 or more) and
+its carrier is on at the first chip of the period, as *Carriers* states. An
+idle lane, a disabled lane, a lane whose carrier is off for the period and a
+lane whose record is copied unchanged never underrun. Each such rebuild is
+one underrun and covers one record period of the lane. The read pointer
+stays, and a symbol that arrives later is used from the next period on, one
+period late.
 
-The revision with the underrun change replaces the repeated symbol with the
-zero symbol and keeps a sticky underrun flag for each carrier. The base
-carries the underrun bit of every refill to the write-data merge at every
-context SRAM for this purpose, and reserves the flag register, which reads
-zero.
+The block ships in two revisions that differ only in what an underrun does
+and in the revision number.
+The base revision (revision 0x01 in ``ID``) repeats the symbol in use. The
+ECO revision (revision 0x02) sends the zero symbol and sets a sticky flag for
+the carrier, as the next section states.
+
+In the base revision the new record is rebuilt from the active set, but its
+symbol bits and map bit are those of the record in use, so the symbol (for
+STTD, the pair) is repeated for one more period. A new set taken at an
+underrun has no symbol to repeat and gets the zero symbol. The base carries
+the underrun bit of every refill to the write-data merge at every context
+SRAM, and its ``UNDERRUN`` register reads 0.
+
+Underrun in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision the new record of an underrun lane holds the zero symbol,
+map 0 and symbol bits 0. Its other fields (carrier, gain, node, sttd and phase
+bit) come from the set as at every rebuild. The lane therefore adds nothing to
+any tree for one record period, and its next rebuild takes the next symbol from
+the queue as usual when the queue holds it. The other lane of the pair is
+rebuilt or copied exactly as it would be without the underrun. Everything else,
+including the pacing, the pointer rules and the refill-late flag, is the same
+in both revisions.
+
+.. list-table:: What an underrun lane sends
+   :header-rows: 1
+
+   * - channel
+     - chips
+     - base revision
+     - ECO revision
+   * - QPSK
+     - SF
+     - the symbol in use again
+     - zero on I and Q
+   * - 16QAM
+     - SF
+     - the symbol in use again, at its level
+     - zero on I and Q
+   * - STTD, QPSK or 16QAM
+     - 2 SF
+     - the pair in use again, on both antennas in both halves
+     - zero on both antennas in both halves
+   * - new set taken at an underrun
+     - the new set's period
+     - zero symbol, no flag
+     - zero symbol, flag set
+   * - other lane of the pair
+     - its own period
+     - unchanged
+     - unchanged
+
+Flags
+^^^^^
+
+The ECO revision keeps one sticky underrun flag for each carrier, bit ``c``
+of ``UNDERRUN`` for carrier ``c``. An underrun sets the flag of the carrier
+in the new record, which is the carrier of the set that the record is built
+from (the active set, or the pending set that the rebuild takes). A new set
+taken at an underrun counts, because its first word has missed the deadline
+of *Symbol pacing and deadline*, and it sets the flag of its own carrier.
+When both lanes of one refill underrun, both flags are set in the same cycle.
+
+The flag is set at the edge at which the lane pair takes the refill from the
+write broadcast into its refill buffer. The record is written by a read-modify-
+write in a later write window, and the zero symbol is sent from the slot's next
+flip on, so the flag is always set before the zero symbol reaches
+``chip_data``. A flag tells that at least one underrun happened since it was
+last cleared, and does not count them. The register, its clearing rule and the
+outcome of an underrun and a clearing write in one cycle are in the interface
+description.
+
+Flags against other events
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome in the ECO revision
+   * - ``core_rst_n``
+     - The reset clears the four flags with the other core registers and
+       drops every refill in flight. After it ends, the clearing sweep leaves
+       every slot disabled, so no flag is set until software takes new sets.
+       Ring accesses fail until the sweep ends, and the first read after it
+       returns 0.
+   * - ``ring_rst_n``
+     - The flags and the core run on. Underruns during the ring reset set
+       their flags, and the first read after it shows them. A clearing write
+       just before the reset may or may not be executed, as *Resets* states
+       for every write.
+   * - both resets
+     - As ``core_rst_n`` alone.
+   * - clearing sweep
+     - No refill is granted during the sweep, so no flag is set. The sweep
+       leaves the flags as they are.
+   * - BIST
+     - The flags keep their values through BIST and its exit sweep, and
+       cannot be read or cleared until the exit sweep ends. A refill granted
+       before BIST was requested can still underrun while the scheduler
+       drains and set its flag, even when the exit sweep later discards its
+       record from the refill buffer. No refill is granted after that.
+   * - pending-set take
+     - A take at an underrun sets the flag of the new set's carrier. A take
+       with enough symbols, a take of node 0 and the idle record of a
+       256-chip gap before a take set none.
+   * - frame start and carrier mask
+     - A lane can underrun only in a period whose first chip has its carrier
+       on, by the mask that applies from the frame start at or before that
+       chip. A carrier that is off sets no flag, and its flag keeps its value
+       until cleared. The rebuilds for the first periods of a switched-on
+       carrier can set its flag before chip 0 of the switch-on frame.
+   * - resume
+     - Every carrier is off when the block stops and stays off until a
+       frame start after the resume, so a rebuild after a resume can
+       underrun only for a period in which its carrier sends again. The flags
+       therefore need no hold after a resume, unlike the refill-late flag.
+   * - realigning strobe
+     - Whether an underrun sets its flag in the 1,024 chips after a
+       realignment is not specified, as the symbols there are not.
+
+Implementation
+^^^^^^^^^^^^^^
+
+The ECO revision is made on the routed base layout. The clock tree and the
+macros stay as they are, and at most 250 cells may be added, removed, resized
+or moved. The change lies in three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+   * - scheduler, record build
+     - The underrun bit of a refill is also set for a new set taken with too
+       few symbols. Its record was already the zero symbol.
+   * - lane-pair merge at each context SRAM
+     - A rebuilt lane takes every record bit from the refill, and its map
+       bit is cleared where the refill underran. The scheduler builds every
+       underrun record with symbol bits 0 (bits 7:0 for STTD, bits 3:0 beside
+       the phase bit otherwise), so the written record is the zero symbol.
+   * - register block
+     - Four flags on the core clock, set from the broadcast registers (valid,
+       the two underrun bits and bits 31:30 of each lane's record), read and
+       cleared at ``UNDERRUN``. ``ID`` reads revision 0x02.
+
+The zero symbol is made at the merge because the base already brings the
+underrun bit there, and the change only alters the selects of nine bits in
+each record half. Clearing the map bit in the scheduler instead would leave
+the buffered underrun bits (six in each lane pair), their merge logic and the
+broadcast repeaters without function, and removing them costs more cells.
+The merge loses logic, so no path at the SRAM pins gets longer.
+
+The flags are set from the broadcast rather than at the six merges. The
+broadcast is one point for all pairs and already carries each lane's
+carrier, while the merges are spread over the context column and would each
+send four set lines back across the bus column. In the routed layout of
+route-2 the broadcast registers that the flags read lie at the south end of
+the bus column, about 600 um from the ``STATUS`` flags. The set logic is
+placed beside them, and its four set lines may need a repeater each. The
+four flops join the clock leaf and the scan chain of the ``STATUS`` flags,
+and are reset by the synchronized core reset.
+
+.. list-table:: Size of the ECO revision
+   :header-rows: 1
+
+   * - part
+     - derivation
+     - cells
+   * - merge
+     - 9 bits of each record half (bits 8:0, the map and the symbol byte),
+       2 halves in a pair, 6 pairs. The routed netlist of route-2 shares
+       the selects over each buffer entry and has 93 cells that take a
+       buffered underrun bit.
+     - 93 to 108
+   * - scheduler underrun bit
+     - one gate loses the take term
+     - 1
+   * - flag set
+     - carrier decode for two lanes, qualified by the valid and underrun
+       bits, and an OR for each carrier
+     - about 14
+   * - flags, clear and read
+     - set and clear terms for each flag, the address decode beside that of
+       ``STATUS`` and four bits of the read multiplexer
+     - about 16
+   * - ``ID`` revision
+     - bits 1:0 of the constant
+     - about 2
+   * - set line repeaters
+     - one for each carrier where needed
+     - 0 to 4
+   * - flops
+     - one for each carrier
+     - 4
+   * - total
+     -
+     - 130 to 149
 
 Queue pointers
 ~~~~~~~~~~~~~~
