@@ -210,3 +210,123 @@ Second round
      - The running chip period completes, and the next one starts exactly
        30 cycles after the strobe, as chip 1.
      - ``realign``
+
+Underrun ECO
+------------
+
+The specification and interface text of the ECO revision (zero symbol on an
+underrun and the sticky ``UNDERRUN`` flags) were reviewed in the same way,
+against the requirements and the base RTL of the context write path, the
+scheduler's record build and broadcast, the register block and the ring node.
+The checks named below belong to the ECO testbench, which is still to be
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The size is taken from the netlist and layout of route-2, while the
+       ECO is made on the base that passed sign-off (route-3). The text does
+       not say how a cell is counted whose function changes, whose driver is
+       resized for the new loads on the broadcast registers, or which
+       legalization displaces beside the SRAM pins. If each of the 93 to 108
+       merge cells is replaced by a cell of another function and counts as
+       removed and added, the merge alone takes 186 to 216 cells and the
+       total 223 to 257, above the limit of 250.
+     - serious
+     - State the counting rule for a replaced, a resized and a displaced
+       cell, take the merge count from the route-3 netlist, and record the
+       count of changed cells in the ECO run.
+     - ECO run record, count of added, removed, resized and moved cells
+       against the limit of 250
+   * - 26
+     - The total of 130 to 149 cells lies above the requirements' estimate of
+       about 60 to 120 gates and four flops (124 cells at most), and the text
+       neither notes nor explains the excess. From the RTL, the select of 9
+       bits changes in each record half (the map bit and bits 7:0), and 2
+       halves in each of 6 pairs give 108 changed bits, which exceed the
+       estimate on their own unless the netlist shares the selects.
+     - minor
+     - State the excess and its cause beside the size table, or count the
+       change with the selects shared per buffer entry (36 buffered underrun
+       bits in all) and show that it stays within the estimate.
+     - ECO run record
+   * - 27
+     - A 16QAM set is taken at a boundary with an empty queue and its carrier
+       on. Once the take term is removed from the scheduler's underrun bit,
+       the record build sets the map bit from ``(read | underrun) & map``,
+       so the broadcast record has map 1 and symbol bits 0, which is a symbol
+       of level plus or minus 1 on I and Q. The text says that this record
+       was already the zero symbol. It is written as the zero symbol only
+       because the merge clears the map bit.
+     - minor
+     - Say that every underrun record, a take included, reaches the merge
+       with the set's map bit and symbol bits 0, and that the merge alone
+       makes it the zero symbol.
+     - ECO bench: 16QAM take at an empty queue, zero output for its first
+       period and the flag of the new set's carrier
+   * - 28
+     - After ``core_rst_n`` the text says both that the first read after the
+       sweep returns 0 and that flags are set again once software takes new
+       sets. Software that switches a carrier on and arms a set before its
+       first read of ``UNDERRUN``, with the queue still empty at the take,
+       reads a set flag.
+     - minor
+     - Say that ``UNDERRUN`` reads 0 after the sweep until a set taken after
+       it underruns.
+     - ECO bench: read of ``UNDERRUN`` as the first access after the sweep,
+       and again after a take at an empty queue
+   * - 29
+     - The edge that sets a flag is the broadcast edge inside the block, and
+       only an upper bound is given (the flag is set before the zero symbol
+       reaches ``chip_data``). A testbench at the ports can neither place a
+       clearing write or a read at the set edge nor tell whether an underrun
+       came before or after a clearing write that executed near it, so the
+       same-edge outcome and the four-bit snapshot cannot be checked from
+       the ports.
+     - minor
+     - Give the earliest set time (not before the read of slot ``k`` in chip
+       ``N - Pslot`` that raises the refill request), so that a flag must
+       read 1 after a clear executed before that read, and specify the
+       same-edge outcome and the snapshot as assertions on the register
+       block.
+     - ECO bench: assertion for a clearing write in the set cycle, and for a
+       read while both flags of one refill set
+   * - 30
+     - A new channel armed after chip ``N - P - 32`` but before its cutoff
+       at chip ``N - Pslot`` is taken at ``N``, yet its word 0, which may only
+       be sent after the arm, can no longer meet its deadline. An SF 4
+       channel (``P`` and ``Pslot`` of 4) armed at chip ``N - 20`` with word
+       0 sent at once underruns at the take under a refill burst and not
+       otherwise, so the ECO revision sets the flag depending on load
+       although every arming rule was kept.
+     - minor
+     - State the arming lead (``P + 32`` chips before the boundary, with word
+       0 sent at once) below which a take may underrun and set the flag.
+     - ECO bench: late arm of a new channel, flag set exactly when its first
+       period is zero
+
+The following cases were also worked through and are decided by the text and
+met by the base RTL with the described change. An underrun refill merged
+beside other refills of its pair (reads in cycles 24 to 26, merges in cycles 27
+to 29, each buffer entry with its own rebuild and underrun bits) gets map 0 and
+symbol bits 0 for QPSK, 16QAM and STTD, keeps its phase bit, and leaves the
+other lane rebuilt from its own refill or copied from the word in use. An
+underrun at chip 0 of a frame follows the mask of the period's first chip,
+which is sampled 2,048 chips ahead while a refill is built at most 512 chips
+ahead. The record build indexes the carriers of the period with the record's
+own carrier, and the choice between the applied and the next mask lies in the
+grant unit, which this review did not cover. Takes with enough symbols, takes
+of node 0 and gap records set no flag. ``core_rst_n``, ``ring_rst_n`` and both
+together behave as the table of events states, with a refill in flight or
+buffered and with a clearing write in flight when each reset ends, because
+``bc_valid``, the refill buffer and the flags share the core reset, and a write
+that reaches the core during the sweep is answered with error. A set wins over
+a clearing write at the same edge, as for ``STATUS``, and a read returns the
+four flags of one edge through the held result of the register crossing.
