@@ -330,8 +330,9 @@ In the ECO revision bit ``c`` of ``UNDERRUN`` is the sticky underrun flag of
 carrier ``c``, which the *Mollet-CSUM specification* defines under
 *Underrun in the ECO revision*. A flag is set by hardware only. A write
 clears the flags whose bits are 1 in the written data and leaves the others.
-Every flag is 0 after a core reset, and the ring reset leaves the flags as
-they are. Bits 31:4 read 0.
+Every flag is 0 after a core reset, and the register reads 0 after the
+clearing sweep until a set taken after the sweep underruns. The ring reset
+leaves the flags as they are. Bits 31:4 read 0.
 
 In the base revision the register reads 0. A write to it completes with
 status 0x01 and changes nothing.
@@ -419,6 +420,15 @@ crossing, so the four bits of a read always come from the same edge. An
 underrun at that edge shows at the next read. Software that clears with the
 value it read clears only flags that it has seen. An underrun between such a
 read and its write on a flag that read 1 is cleared with it.
+
+The flag of an underrun is never set before the read of its slot that raises
+the refill request, so it reads 1 after a clearing write executed before that
+read.
+The two rules at one edge cannot be reached from the ports, because the ring
+cannot place an access at a given core edge. The register block of the ECO
+revision holds them as assertions: a flag whose set term is high at an edge
+is 1 after it, and the data of a read of ``UNDERRUN`` are the four flags
+before its executing edge.
 
 Strobe during the write window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

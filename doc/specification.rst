@@ -543,10 +543,29 @@ The flag is set at the edge at which the lane pair takes the refill from the
 write broadcast into its refill buffer. The record is written by a read-modify-
 write in a later write window, and the zero symbol is sent from the slot's next
 flip on, so the flag is always set before the zero symbol reaches
-``chip_data``. A flag tells that at least one underrun happened since it was
+``chip_data``. The earliest set time is the read of slot ``k`` in chip
+``N - Pslot`` that raises the refill request for the flip ``N``, because the
+queue is examined only after the request is granted. A flag therefore reads 1
+after a clearing write that was executed before that read, once the underrun
+has been built. A flag tells that at least one underrun happened since it was
 last cleared, and does not count them. The register, its clearing rule and the
 outcome of an underrun and a clearing write in one cycle are in the interface
 description.
+
+The set edge lies inside the block, so a test at the ports can neither place
+a clearing write on it nor tell which of the two came first. The outcome of an
+underrun and a clearing write at the same edge, and the four flags of one edge
+that a read returns, are therefore stated as assertions in the register block
+of the ECO revision and checked there in every simulation.
+
+A new channel whose set is armed late can underrun at its take. Word 0 of the
+channel may be sent only after the arm and must be accepted before chip
+``N - P - 32`` (*Symbol pacing and deadline*). A set armed at least ``P + 32``
+chips before its boundary ``N``, with word 0 sent at once, is taken with its
+first symbol. One armed later, but before its cutoff at chip ``N - Pslot``, is
+still taken at ``N``, and whether its first period is zero and its flag set
+then depends on the scheduler's load. A take that must not set a flag needs
+the lead of ``P + 32`` chips.
 
 Flags against other events
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -559,9 +578,11 @@ Flags against other events
    * - ``core_rst_n``
      - The reset clears the four flags with the other core registers and
        drops every refill in flight. After it ends, the clearing sweep leaves
-       every slot disabled, so no flag is set until software takes new sets.
-       Ring accesses fail until the sweep ends, and the first read after it
-       returns 0.
+       every slot disabled. Ring accesses fail until the sweep ends, and
+       ``UNDERRUN`` then reads 0 until a set taken after the sweep underruns.
+       Software that switches a carrier on and arms a set before its first
+       read, with the queue still empty at the take, can therefore read a set
+       flag in that first read.
    * - ``ring_rst_n``
      - The flags and the core run on. Underruns during the ring reset set
        their flags, and the first read after it shows them. A clearing write
@@ -600,9 +621,14 @@ Flags against other events
 Implementation
 ^^^^^^^^^^^^^^
 
-The ECO revision is made on the routed base layout. The clock tree and the
-macros stay as they are, and at most 250 cells may be added, removed, resized
-or moved. The change lies in three places.
+The ECO revision is made on the routed base layout that passed sign-off. The
+clock tree and the macros stay as they are, and at most 250 cells may change.
+Cells are counted as the sign-off's frozen check counts them against that
+layout: ``cells_added + cells_removed + cells_resized + cells_moved`` must be
+250 or less. A cell replaced by one of another function counts once as removed
+and once as added, a cell that keeps its function in another drive strength
+counts as resized, and a cell that legalization displaces counts as moved. The
+count is recorded in the run of the ECO. The change lies in three places.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +637,10 @@ or moved. The change lies in three places.
      - change
    * - scheduler, record build
      - The underrun bit of a refill is also set for a new set taken with too
-       few symbols. Its record was already the zero symbol.
+       few symbols. Every underrun record, a take included, then reaches the
+       merge with the set's map bit and symbol bits 0. For a 16QAM set that
+       record is a symbol of level plus or minus 1, and only the merge makes
+       it the zero symbol.
    * - lane-pair merge at each context SRAM
      - A rebuilt lane takes every record bit from the refill, and its map
        bit is cleared where the refill underran. The scheduler builds every
@@ -674,6 +703,16 @@ and are reset by the synchronized core reset.
    * - total
      -
      - 130 to 149
+
+The total lies above the requirements' estimate of about 60 to 120 gates and
+four flops (124 cells at most). The merge causes the excess. Its select
+changes in nine bits of each of the 12 record halves, 108 bits, and the
+route-2 netlist shares these selects only within each buffer entry (36
+buffered underrun bits), which still leaves 93 cells. The estimate did not
+include this. If every merge cell were replaced by one of another function,
+the merge alone would count 186 to 216 cells and the total 223 to 257, so the
+margin to 250 depends on how many merge cells keep their function. The count
+is therefore taken from the layout of the ECO, by the rule above.
 
 Queue pointers
 ~~~~~~~~~~~~~~
