@@ -18,7 +18,12 @@ CODE_LEAD = 300
 LATENCY = 33
 QUEUE_WORDS = 512
 SLOT_WORDS = 4
-REVISION = 0x01
+
+# The base revision repeats the symbol in use on an underrun. The ECO revision
+# sends the zero symbol and sets the sticky flag of the record's carrier.
+BASE = "base"
+ECO = "eco"
+REVISIONS = {BASE: 0x01, ECO: 0x02}
 
 # How far the bench may be from the nominal cycle of an event. The model
 # treats an event as executed at its cycle and refuses any case whose
@@ -218,6 +223,7 @@ class Slot:
         self.pending = ParameterSet()
         self.armed = False
         self.arm_time = None
+        self.arm_lead = ARM_LEAD
         # symbols read and words written since reset, the registers show them modulo 128 and 8
         self.read = 0
         self.written = 0
@@ -255,6 +261,7 @@ class RingWrite:
     data: int
     status: int = RING_OK
     queued: int = None
+    lead: int = ARM_LEAD
 
 
 @dataclass
@@ -284,9 +291,12 @@ class LaneRebuild:
 
 
 class Model:
-    def __init__(self, chips, lanes=LANES, outputs=True, strict=True):
+    def __init__(self, chips, lanes=LANES, outputs=True, strict=True, revision=BASE):
         if lanes % 2 or not 12 <= lanes <= 20:
             raise ValueError(f"{lanes} lanes: the lane count is even, 12 to 20")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision}: one of {', '.join(REVISIONS)}")
+        self.revision = revision
         self.lanes = lanes
         self.pairs = lanes // 2
         self.slot_count = TIME_SLOTS * lanes
@@ -294,6 +304,7 @@ class Model:
         self.chips = chips
         self.outputs = outputs
         self.strict = strict
+        self.failures = []
         self.slots = [Slot() for _ in range(self.slot_count)]
         self.pair_slots = [[PairSlot() for _ in range(TIME_SLOTS)] for _ in range(self.pairs)]
         self.timeline = []
@@ -318,6 +329,10 @@ class Model:
         self.consumed = [dict() for _ in range(self.slot_count)]
         self.takes = []
         self.underruns = []
+        # underrun flags: each set lies somewhere between the read that raised
+        # its refill request and its flip, each clearing write within the ring spread
+        self.flag_sets = []
+        self.flag_clears = []
         self.gaps = []
 
     # events
@@ -330,6 +345,7 @@ class Model:
     def fail(self, message):
         if self.strict:
             raise CaseError(message)
+        self.failures.append(message)
 
     def run_events(self, limit):
         while self.timeline and self.timeline[0][0] < limit:
@@ -395,6 +411,8 @@ class Model:
         elif address in (ADDRESS_STATUS, ADDRESS_UNDERRUN):
             if address == ADDRESS_STATUS:
                 self.status &= ~(data & 0xF)
+            elif self.revision == ECO:
+                self.flag_clears.append((time, data & 0xF))
         elif ADDRESS_SCRAMBLE <= address < ADDRESS_SCRAMBLE + CARRIERS:
             self.scramble_write(time, address - ADDRESS_SCRAMBLE, data & 0x1FF)
         elif self.pending_slot(address) is not None:
@@ -416,6 +434,7 @@ class Model:
             slot.pending.offset = event.data & 0xFF
             slot.armed = True
             slot.arm_time = event.time
+            slot.arm_lead = event.lead
             event.queued = 16 * slot.written - slot.read
         else:
             slot.pending = slot.pending.with_low_word(event.data)
@@ -443,7 +462,7 @@ class Model:
 
     def register(self, address, time):
         if address == ADDRESS_ID:
-            return 0x4353 << 16 | self.lanes << 8 | REVISION
+            return 0x4353 << 16 | self.lanes << 8 | REVISIONS[self.revision]
         if address == ADDRESS_CARRIER:
             return self.requested_mask | self.applied_mask << 4
         if address == ADDRESS_STATUS:
@@ -470,11 +489,45 @@ class Model:
 
     def ring_read(self, event):
         self.ring_events.append(event)
+        if event.address == ADDRESS_UNDERRUN and self.revision == ECO:
+            self.underrun_read(event)
+            return
         event.value = self.register(event.address, event.time)
         self.check_pointer_read(event)
         later = event.time + RING_SPREAD
         self.post_check(later, lambda: (self.register(event.address, later) ^ event.value) & event.mask == 0,
                         f"read of {event.address:#06x} at {event.time} is not stable")
+
+    # The read executes within the ring spread after its cycle, so its value
+    # is known only once every set that could come before it is built.
+    def underrun_read(self, event):
+        later = event.time + RING_SPREAD
+        event.value = 0
+
+        def resolve():
+            event.value = self.underrun_flags(event.time, event.mask)
+        resolve.time = later
+        heapq.heappush(self.timeline, (later, self.sequence, resolve))
+        self.sequence += 1
+
+    def underrun_flags(self, time, mask=0xF):
+        value = 0
+        for carrier in range(CARRIERS):
+            if not mask >> carrier & 1:
+                continue
+            clears = [start for start, bits in self.flag_clears if start < time and bits >> carrier & 1]
+            cleared = max(clears) if clears else None
+            sets = [(start, end) for start, end, number in self.flag_sets
+                    if number == carrier and start < time + RING_SPREAD]
+            if cleared is not None:
+                sets = [(start, end) for start, end in sets if end >= cleared]
+            after = cleared + RING_SPREAD if cleared is not None else None
+            if any(end < time and (after is None or start >= after) for start, end in sets):
+                value |= 1 << carrier
+            elif sets:
+                clearing = f" or its clearing write at {cleared}" if cleared is not None else ""
+                self.fail(f"read of UNDERRUN at {time} meets an underrun of carrier {carrier}{clearing}")
+        return value
 
     def check_pointer_read(self, event):
         address = event.address
@@ -689,9 +742,13 @@ class Model:
             return (Record(**fields, qam=active.qam, symbols=symbols),
                     LaneRebuild(kind, True, take, record.idle))
 
-        # underrun repeats the symbol and map bits in use
         self.underruns.append((number, flip, take))
         slot.outstanding = (CHIP_CYCLES * flip + number % TIME_SLOTS, slot.read, True)
+        if self.revision == ECO:
+            self.flag_sets.append((time, CHIP_CYCLES * flip, active.carrier))
+            return Record(**fields, zero=True), LaneRebuild(kind, False, take, record.idle)
+
+        # the base revision repeats the symbol and map bits in use
         if take:
             return Record(**fields, zero=True), LaneRebuild(kind, False, take, record.idle)
         mask = 0xFF if active.sttd else 0xF
@@ -708,8 +765,9 @@ class Model:
                 self.fail(f"slot {number} at {time}: a discarded word arrives too close to a refill")
 
     def take(self, number, slot, time, flip):
-        if CHIP_CYCLES * flip - slot.arm_time < ARM_LEAD * CHIP_CYCLES:
-            self.fail(f"slot {number} armed at {slot.arm_time} is taken at chip {flip}, less than {ARM_LEAD} chips later")
+        if CHIP_CYCLES * flip - slot.arm_time < slot.arm_lead * CHIP_CYCLES:
+            self.fail(f"slot {number} armed at {slot.arm_time} is taken at chip {flip}, "
+                      f"less than {slot.arm_lead} chips later")
         if time - slot.arm_time < RING_SPREAD:
             self.fail(f"slot {number} is armed too close to its cutoff")
         slot.active = replace(slot.pending)

@@ -6,9 +6,9 @@ import sys
 from dataclasses import dataclass
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
-                        ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, CHIP_CYCLES,
-                        FRAME_CHIPS, LANES, LATENCY, REFILL_AHEAD, REFILL_WAIT, RING_OK, RING_REFUSED,
-                        RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
+                        ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
+                        ECO, FRAME_CHIPS, LANES, LATENCY, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
+                        RING_REFUSED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
                         RingWrite, Word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -53,6 +53,7 @@ class Action:
     urgent: bool = False
     event: object = None
     cycle: int = None
+    lead: int = ARM_LEAD
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -78,11 +79,11 @@ def allocate_codes(sfs, rng):
 
 
 class Case:
-    def __init__(self, name, chips, seed, outputs=True, frame=0, lanes=LANES):
+    def __init__(self, name, chips, seed, outputs=True, frame=0, lanes=LANES, revision=BASE):
         self.name = name
         self.chips = chips
         self.rng = random.Random(seed)
-        self.model = Model(chips, lanes, outputs)
+        self.model = Model(chips, lanes, outputs, revision=revision)
         self.frame = frame
         self.actions = []
         self.streams = {}
@@ -111,12 +112,13 @@ class Case:
         for carrier, number in enumerate(codes):
             self.write(ADDRESS_SCRAMBLE + carrier, number)
 
-    def arm(self, slot, parameters, chip=None, stream=None, urgent=False):
+    def arm(self, slot, parameters, chip=None, stream=None, urgent=False, lead=ARM_LEAD):
         units = 512 // parameters.sf if parameters.enabled else 0
         self.load[slot] = max(self.load.get(slot, 0), units)
         self.write(ADDRESS_PENDING + 2 * slot, parameters.low_word(), chip, slot).urgent = urgent
         opener = self.write(ADDRESS_PENDING + 2 * slot + 1, parameters.offset, chip, slot)
         opener.urgent = urgent
+        opener.lead = lead
         if stream is not None:
             stream.opener = opener
             self.streams.setdefault(slot, []).append(stream)
@@ -192,7 +194,8 @@ class Case:
             action.event = self.model.post(RingRead(time, action.address, action.mask))
             action.record = self.emit(action.cycle, KIND_READ, action.address)
         else:
-            action.event = self.model.post(RingWrite(time, action.address, action.data, action.status))
+            action.event = self.model.post(RingWrite(time, action.address, action.data, action.status,
+                                                     lead=action.lead))
             b = action.data
             if action.status != RING_OK:
                 b |= 0x04 << 56 | action.status << 32
@@ -407,8 +410,8 @@ WORKLOAD_PAIRS = [
 ]
 
 
-def workload(outputs=True, lanes=LANES):
-    case = Case("workload", 3072, 11, outputs, lanes=lanes)
+def workload(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("workload", 3072, 11, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([0, 145, 302, 511])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -427,8 +430,8 @@ def workload(outputs=True, lanes=LANES):
     return case
 
 
-def sttd_sf512(outputs=True, lanes=LANES):
-    case = Case("sttd_sf512", 3400, 12, outputs, lanes=lanes)
+def sttd_sf512(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("sttd_sf512", 3400, 12, outputs, lanes=lanes, revision=revision)
     case.scramble([7, 8, 300, 480])
     case.write(ADDRESS_CARRIER, 0xF)
     plan = [
@@ -471,8 +474,8 @@ def sttd_sf512(outputs=True, lanes=LANES):
     return case
 
 
-def swaps(outputs=True, lanes=LANES):
-    case = Case("swaps", 4400, 13, outputs, lanes=lanes)
+def swaps(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("swaps", 4400, 13, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([1, 2, 3, 4])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -517,8 +520,8 @@ def swaps(outputs=True, lanes=LANES):
     return case
 
 
-def underrun(outputs=True, lanes=LANES):
-    case = Case("underrun", 3600, 14, outputs, lanes=lanes)
+def underrun(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("underrun", 3600, 14, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([100, 200, 300, 400])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -559,8 +562,8 @@ def underrun(outputs=True, lanes=LANES):
     return case
 
 
-def random_case(name, seed, outputs=True, lanes=LANES, coherent=False):
-    case = Case(name, 2800, seed, outputs, lanes=lanes)
+def random_case(name, seed, outputs=True, lanes=LANES, revision=BASE, coherent=False):
+    case = Case(name, 2800, seed, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([rng.randrange(512) for _ in range(4)])
     mask = rng.choice([0x7, 0xB, 0xD, 0xE, 0xF, 0xF])
@@ -634,8 +637,8 @@ SF4_LAST_PLACES = [(0, 20), (0, 21), (0, 22), (0, 23)]
 SF4_STTD = {(0, 1, 21), (1, 0, 22), (2, 0, 0), (4, 0, 19)}
 
 
-def sf4_full(outputs=True, lanes=LANES):
-    case = Case("sf4_full", 2816, 17, outputs, lanes=lanes)
+def sf4_full(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("sf4_full", 2816, 17, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([9, 140, 271, 402])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -668,8 +671,8 @@ def sf4_full(outputs=True, lanes=LANES):
     return case
 
 
-def carrier(outputs=True, lanes=LANES):
-    case = Case("carrier", 40000, 15, outputs, 0x123, lanes)
+def carrier(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("carrier", 40000, 15, outputs, 0x123, lanes, revision)
     case.strobes.append(FRAME_CHIPS)
     case.scramble([33, 66, 99, 132])
     case.write(ADDRESS_CARRIER, 0x3)
@@ -701,8 +704,8 @@ def carrier(outputs=True, lanes=LANES):
     return case
 
 
-def resume(outputs=True, lanes=LANES):
-    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes)
+def resume(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes, revision)
     case.first = 35840
     case.scramble([5, 50, 150, 250])
 
@@ -745,33 +748,122 @@ def resume(outputs=True, lanes=LANES):
     return case
 
 
+def underrun_flags(outputs=True, lanes=LANES, revision=ECO):
+    case = Case("underrun_flags", 3200, 18, outputs, lanes=lanes, revision=revision)
+    case.scramble([21, 42, 84, 168])
+    case.write(ADDRESS_CARRIER, 0x7)
+    case.read(ADDRESS_UNDERRUN)
+    background = [
+        (slot_number(0, 0, 2), channel(8, 5, 600, 0, 1, 0, 1, 1)),
+        (slot_number(0, 1, 17), channel(64, 30, 900, 1, 0, 1, 1, 4)),
+        (slot_number(2, 0, 6), channel(128, 77, 1000, 2, 1, 0, 1, 3)),
+        (slot_number(3, 1, 19), channel(16, 11, 750, 2, 0, 0, 1, 2)),
+        (slot_number(5, 1, 0), channel(32, 13, 820, 0, 0, 1, 1, 5)),
+    ]
+    for slot, parameters in background:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+
+    # carrier 3 is off, so its starved channel sends zero and sets no flag
+    case.arm(slot_number(3, 0, 7), channel(8, 2, 700, 3, 0, 0, 1, 1))
+
+    # Starved channels share their context slot with an SF 8 lane, so that
+    # their refills are requested 8 chips ahead and a late word can arrive
+    # between a boundary and the next request.
+
+    # a clear before the request of the first underrun, which must read back set
+    starved = slot_number(2, 1, 11)
+    case.arm(starved - TIME_SLOTS, channel(8, 6, 610, 2, 0, 0, 1, 1), stream=Stream(0))
+    case.arm(starved, channel(64, 9, 950, 0, 0, 0, 1, 2), stream=Stream(0, hold=(1, 1730)))
+    case.write(ADDRESS_UNDERRUN, 0x1, chip=1450)
+    case.read(ADDRESS_UNDERRUN, chip=1600)
+    case.write(ADDRESS_UNDERRUN, 0xF, chip=1850)
+    case.read(ADDRESS_UNDERRUN, chip=1950)
+
+    # a 16QAM set on carrier 1 taken at an empty queue where a carrier 2
+    # channel ends, with the SF 8 lane beside it started after the arm
+    taken = slot_number(1, 0, 5)
+    case.arm(taken + TIME_SLOTS, channel(8, 7, 580, 1, 1, 0, 1, 6), stream=Stream(1))
+    case.arm(taken, channel(128, 70, 640, 2, 0, 0, 1, 1), stream=Stream(0, limit=1))
+    case.arm(taken, channel(64, 33, 1000, 1, 1, 0, 1, 9), chip=1000, stream=Stream(1, hold=(0, 2434)))
+    case.read(ADDRESS_UNDERRUN, chip=2450)
+    case.write(ADDRESS_UNDERRUN, 0x2, chip=2500)
+    case.read(ADDRESS_UNDERRUN, chip=2540)
+
+    # sets armed about 330 chips before their boundary at chip 2,816 in one
+    # context slot: one sends its first word at once and is taken with it,
+    # the other underruns at the take
+    case.arm(slot_number(5, 0, 20), channel(16, 3, 500, 0, 0, 0, 1, 11), chip=2455, stream=Stream(0),
+             lead=280)
+    case.arm(slot_number(5, 1, 20), channel(64, 17, 930, 2, 1, 0, 1, 11), chip=2455,
+             stream=Stream(1, hold=(0, 2882)), lead=280)
+
+    # both lanes of one context slot underrun in every refill from chip 2,816
+    # on, and are cleared with the value read while they still underrun
+    for side in (0, 1):
+        parameters = channel(16, 12 + side, 870 - 90 * side, side, side, 0, 1, 10)
+        case.arm(slot_number(4, side, 13), parameters, stream=Stream(side, limit=1))
+    case.read(ADDRESS_UNDERRUN, chip=2950)
+    case.write(ADDRESS_UNDERRUN, 0x7, chip=3000)
+    case.read(ADDRESS_UNDERRUN, chip=3100)
+    case.read(ADDRESS_STATUS, chip=3150, mask=0xF0F)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "sttd_sf512": sttd_sf512,
     "swaps": swaps,
     "underrun": underrun,
-    "random1": lambda outputs=True, lanes=LANES: random_case("random1", 101, outputs, lanes),
-    "random2": lambda outputs=True, lanes=LANES: random_case("random2", 202, outputs, lanes, coherent=True),
+    "random1": lambda outputs=True, lanes=LANES, revision=BASE: random_case("random1", 101, outputs, lanes, revision),
+    "random2": lambda outputs=True, lanes=LANES, revision=BASE: random_case("random2", 202, outputs, lanes, revision,
+                                                                          coherent=True),
     "sf4_full": sf4_full,
     "carrier": carrier,
     "resume": resume,
+    "underrun_flags": underrun_flags,
 }
 
+# cases of the ECO revision alone; the others are written for it only where
+# its files differ from those of the base revision
+ECO_ONLY = ["underrun_flags"]
 
-def build(name, outputs=True, lanes=LANES):
-    return BUILDERS[name](outputs, lanes).run()
+
+def build(name, outputs=True, lanes=LANES, revision=BASE):
+    return BUILDERS[name](outputs, lanes, revision).run()
+
+
+def same_files(folder, other):
+    names = ("events.hex", "chips.hex", "meta.hex")
+    if not all(os.path.exists(os.path.join(other, name)) for name in names):
+        return False
+    for name in names:
+        with open(os.path.join(folder, name)) as first, open(os.path.join(other, name)) as second:
+            if first.read() != second.read():
+                return False
+    return True
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*", default=list(BUILDERS))
-    parser.add_argument("--output", default=CASES)
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--revision", choices=list(REVISIONS), default=BASE)
+    parser.add_argument("--output", help="default tests/cases, and tests/cases/eco for the ECO revision")
     parser.add_argument("--lanes", type=int, default=LANES)
     arguments = parser.parse_args()
-    for name in arguments.names:
-        case = build(name, lanes=arguments.lanes)
-        case.write_files(os.path.join(arguments.output, name))
-        print(case.summary())
+    eco = arguments.revision == ECO
+    names = arguments.names or [name for name in BUILDERS if eco or name not in ECO_ONLY]
+    output = arguments.output or (os.path.join(CASES, ECO) if eco else CASES)
+    for name in names:
+        case = build(name, lanes=arguments.lanes, revision=arguments.revision)
+        folder = os.path.join(output, name)
+        case.write_files(folder)
+        summary = case.summary()
+        if eco and arguments.output is None and same_files(folder, os.path.join(CASES, name)):
+            for file in os.listdir(folder):
+                os.remove(os.path.join(folder, file))
+            os.rmdir(folder)
+            summary += ", the same files as the base case"
+        print(summary)
     return 0
 
 

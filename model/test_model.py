@@ -6,9 +6,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING, ADDRESS_SCRAMBLE,
-                        ADDRESS_STATUS, CHIP_CYCLES, FRAME_CHIPS, LANES, MASK_LEAD, RING_FAILED, RING_SPREAD,
-                        TIME_SLOTS, CaseError, Model, ParameterSet, Record, Refill, RingRead, RingWrite, Word,
-                        ovsf_code, round_chip, run, scrambling_code, symbol_levels)
+                        ADDRESS_STATUS, ADDRESS_UNDERRUN, CHIP_CYCLES, ECO, FRAME_CHIPS, LANES, MASK_LEAD,
+                        RING_FAILED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, Record, Refill,
+                        RingRead, RingWrite, Word, ovsf_code, round_chip, run, scrambling_code, symbol_levels)
 
 
 def shift_register(taps, state, steps):
@@ -126,6 +126,72 @@ def test_underrun():
     assert lane.records[0].symbols == 0 and lane.records[0].qam == 0 and lane.records[0].sf == 16
     assert model.slots[0].active.qam == 1
     assert not model.trees[:, 1536:1700].any()
+
+
+def starved_model(revision, chips=1700, reads=(), clears=()):
+    model = Model(chips, strict=False, revision=revision)
+    base = -40000
+    model.post(RingWrite(base, ADDRESS_CARRIER, 0x3))
+    model.post(RingWrite(base + 300, ADDRESS_PENDING, ParameterSet(8 + 3, 100, 1, 0, 0, 1, 1).low_word()))
+    model.post(RingWrite(base + 600, ADDRESS_PENDING + 1, 1))
+    model.post(Word(base + 900, 0, 0xFEDCBA9876543210))
+    later = CHIP_CYCLES * 300
+    model.post(RingWrite(later, ADDRESS_PENDING, ParameterSet(16 + 3, 100, 0, 1, 0, 0, 6).low_word()))
+    model.post(RingWrite(later + 300, ADDRESS_PENDING + 1, 6))
+    for time in clears:
+        model.post(RingWrite(time, ADDRESS_UNDERRUN, 0xF))
+    events = [model.post(RingRead(time, ADDRESS_UNDERRUN, 0xF)) for time in reads]
+    return model, events
+
+
+def test_underrun_eco():
+    model, _ = starved_model(ECO)
+    run(model, 385)
+    lane = model.pair_slots[0][0]
+    assert model.underruns[0] == (0, 384, False)
+    assert model.flag_sets[0] == (CHIP_CYCLES * 376, CHIP_CYCLES * 384, 1)
+    assert lane.records[0].zero and lane.records[0].sf == 8 and lane.records[0].carrier == 1
+    assert model.slots[0].read == 16
+    run(model)
+    assert (0, 1536, True) in model.underruns
+    assert (CHIP_CYCLES * 1528, CHIP_CYCLES * 1536, 0) in model.flag_sets
+    assert model.trees[:, 383].any() and not model.trees[:, 384:].any()
+
+    # the base revision repeats the symbol until the take
+    base, _ = starved_model("base")
+    run(base)
+    assert base.trees[:, 384:1536].any() and not base.flag_sets
+
+
+def test_underrun_flags():
+    raised = CHIP_CYCLES * 376
+    flip = CHIP_CYCLES * 384
+    model, events = starved_model(ECO, 600, reads=[raised - RING_SPREAD - 1, flip + 1, CHIP_CYCLES * 500])
+    run(model)
+    assert [event.value for event in events] == [0, 0x2, 0x2]
+    assert model.register(ADDRESS_ID, 0) & 0xFF == 0x02
+
+    # the read's spread reaches the request, or the window of the set
+    for time in (raised - RING_SPREAD + 1, raised + 1, flip - 1):
+        model, _ = starved_model(ECO, 600, reads=[time])
+        run(model)
+        assert flag_refused(model)
+
+    # a clear before the request leaves the flag set, one during the
+    # starvation is followed by the next underrun
+    model, events = starved_model(ECO, 600, reads=[CHIP_CYCLES * 420], clears=[raised - RING_SPREAD - 100])
+    run(model)
+    assert events[0].value == 0x2 and not flag_refused(model)
+    model, events = starved_model(ECO, 600, reads=[CHIP_CYCLES * 460], clears=[CHIP_CYCLES * 410])
+    run(model)
+    assert events[0].value == 0x2 and not flag_refused(model)
+    model, events = starved_model(ECO, 600, reads=[CHIP_CYCLES * 414], clears=[CHIP_CYCLES * 410])
+    run(model)
+    assert flag_refused(model)
+
+
+def flag_refused(model):
+    return any("UNDERRUN" in message for message in model.failures)
 
 
 def test_idle_before_other_phase():

@@ -1,0 +1,221 @@
+000007d0020000080000000000000064
+000008fc0200000900000000000000c8
+00000a280200000a000000000000012c
+00000b540200000b0000000000000190
+00000c8002000001000000000000000f
+00000dac02001000000000000147d013
+00000ed8020010010000000000000001
+000010040200103000000000019e10a1
+000010b801000000ba783cce9e298873
+000010d601000000cc6820a3205854b8
+000010f4010000003389f6e86f35b33e
+0000111201000000f9ec5fd23d503882
+00001130020010310000000000000002
+0000125c0200107400000000012af007
+0000131001000018fd3dd7d3ffdc7f7f
+0000132e010000185f17d7557f5fdf5b
+0000134c01000018bddf7557e19577ff
+0000136a01000018f9f7f77d177ddddf
+00001388020010750000000000000001
+000014b4020011180000000001fffc25
+000015680100003aff77dcffd774fd5d
+000015860100003a5fdf6df7f777fd77
+000015a40100003a5fd17797d57dddf5
+000015c20100003adfdf779f55ff9d77
+000015e0020011190000000000000003
+0000170c0200112600000000014a020b
+000017c00100008c565d410f71ff3940
+000017de0100008cd7023062aa14961c
+000017fc0100008c406d3010f0ddaa14
+0000181a0100008cf6df8975ae610a93
+00001838020011270000000000000005
+00001964020011be00000000015ca80e
+00001a1801000093ad55fac215f87f56
+00001a3601000093fa52a10071b10ad9
+00001a540100009392b396cc436ca4cc
+00001a720100009392a3acc3c3e17e98
+00001a90020011bf0000000000000002
+00001bbc020011fe0000000001a4b049
+00001c70010000dff89a49981efa3697
+00001c8e010000df658244a8c908fe32
+00001cac010000dfc5d73af33adc8c6f
+00001cca010000dfe695ce88cdf9b80e
+00001ce8020011ff0000000000000004
+00001e140200123e00000000013fa163
+00001ec8010000ff7f577d53777565fd
+00001ee6010000ff77d5535cd57f5c37
+00001f04010000ffd5f57573d7ffcddd
+00001f22010000fff437f7d77d9b5fdd
+00001f400200123f0000000000000001
+0000206c0200118800000000015fa055
+000021200100011ff3d77df7f577d5d5
+0000213e0100011fc755d75d5ffdd5df
+0000215c0100011f5573f5d6fdddf557
+0000217a0100011fdd57dd7ddd7d77df
+00002198020011890000000000000001
+000022c4020011b8000000000116400b
+00002378010000c4dc2aa406b038eb35
+000023f0020011b90000000000000001
+0000251c020010d200000000018ed872
+000025d0010000dc7ddc37dddbf5f7ff
+000025ee010000dc55715554f7ff5f7d
+0000260c010000dcfd55d5f7defddd55
+0000262a010000dc7fa77575ffd5dd55
+00002648020010d30000000000000001
+00002774020010b000000000016d4817
+00002828010000695f77f7fd55fff7d7
+000028a0020010b10000000000000009
+000029cc060000000000000000000000
+00002a800100005850770553033856e9
+00002a9e0100005862a06ce3ed7e2f7e
+00002abc0100005898eef06de7eafb13
+00002ada01000058cdbd06792069c7de
+0000a027030000000000000000000000
+0000c5c80100003a5cdf55fd7ddfdf7d
+0000cd480100003afd7d55775d95d55f
+0000cd66010000dce5f9f55ffdd7dfd5
+0000d4c80100003a57dc7fdddfffd7fd
+0000dc480100003a57dd75ded655d7dc
+0000dc66010000dcdbfdc35fd5f5fd4f
+0000dc8401000000b1669c1c8d6c92ca
+0000e3c7020010d20000000000caf132
+0000e3c80100003adf7d7d577fffdf77
+0000e4f3020010d30000000000000007
+0000e67a01000058ffffffffffffffff
+0000e8d2010001205555555555555555
+0000eb480100003a3df5f9755d55d774
+0000eb66010000dc5f6ff75f55557777
+0000eb84010000df6851ed12de21d34e
+0000f2c80100003a577d75755557557d
+0000fa480100003af5f5dd7d77df7554
+0000fa66010000dcdd7fd7d74d5ffff7
+0000fa84010000dff64b430e42a5d90d
+0000faa2010000005500c4dd4ecfc1b5
+000101c80100003a735fd57f7fcfdf55
+000109480100003adf9ff7c555ddb5d5
+00010966010000dc577755dd95c7f557
+00010984010000dff7a9c403865fdfc9
+000110c80100003ad7dff757d7dddc55
+000118480100003adc7ddf7fe5b55cff
+00011866010000dcdd5657df7517e777
+00011884010000df5bf0b001350a67c0
+000118a2010000002618755dc4a8c268
+00011fc80100003a77e56935d7f7fd75
+000127480100003af5d5fffd7dd5df15
+00012766010000dcf557f5ff5f5dddd5
+00012784010000dfd47ec7ab2cb10b39
+00012ec80100003a55bd57d5f575f55f
+000136480100003afd7df55d75dff75d
+00013666010000dcf55d7575fdf75f57
+00013684010000dfc4588ffea47de49d
+000136a20100000079d69fdde052df1a
+000136c00100008c58321f5895f5801f
+00013dc80100003a5d7f5f5dd57ddd5d
+000145480100003a7dd52f55fdfdf75f
+00014566010000dcddf3d5d75777f6f7
+00014584010000df2d1f87cfb4f12052
+00014cc80100003a71fdf5755777dd56
+00014e8a010000c45c929b22fb47c97c
+00014ea8010000c43aaed425be9a2757
+00014ec6010000c4a1254c23b0381cad
+000154480100003ad5df7f5dd75f5fdf
+00015466010000dc55f5f7d7df74cfcf
+00015484010000df6e1d7da6b0ee50a1
+000154a201000000a7849d421b4f9ab5
+000154c0010000c4cf8c0aa2965e8c27
+00015bc80100003af57fddb557dddffd
+000163480100003a715f7ffd57fc5d7d
+00016366010000dcfbc577fcf7f555e5
+00016384010000dff8351ceeecc347ef
+00016ac80100003a17d5d77d5f5fb7ff
+000172480100003af7ec5f7dd71b7777
+00017266010000dc16fd7ffd1dd77fd5
+00017284010000df71ddd4f03942dc62
+000172a2010000004f6d1ea6b76c3a51
+000172c00100008cfb2301863525eb3a
+000179c80100003a7dffd73dfefde6fb
+000181480100003a775dfdf557f45e75
+00018166010000dc5575f75717545fd5
+00018184010000df498035bf9634f663
+000188c80100003a55d75fff755ff575
+00018a89040020d3ffffffff00100007
+000190480100003af59ff7f5bf7755d5
+00019066010000dcdd74fd7ff5f5ff77
+00019084010000dffc867382a843caca
+000190a201000000088693f6c83b35d5
+000190c0010000ff75d5dd7ddd7535d5
+000197c80100003ad5dfdfdc55735f77
+00019f480100003ac55dd5e577c59f75
+00019f66010000dc59d55dd85d59df5e
+00019f84010000df4e6e28468bd8bccc
+0001a6c80100003a5ff7fd5dd7df9ddf
+0001ae480100003a5ed777dd73c1f57d
+0001ae66010000dcd77575fd7f7ffd5d
+0001ae84010000df01d62343ba9c0fe3
+0001aea201000000435ddd86e6b71b3b
+0001aec00100008c04bf2e89396988e1
+0001b38e010000695f5775fd55df5eb7
+0001b3ac01000069755c777f17f75557
+0001b3ca0100006975ef55c57d557ff7
+0001b5c80100003a5fdf57d7fdf56545
+0001bd480100003a5f57ff77d7e6df57
+0001bd66010000dc7df5d57dd5f75779
+0001bd84010000dfc809e481da1aeb09
+0001c4c80100003ad777775ff75dfddf
+0001cc480100003a7565d5df97df75d7
+0001cc66010000dcdfd157d7f7d7d5f7
+0001cc84010000df099d1f8312c4b9aa
+0001cca201000000a892fc9adc08b61b
+0001ccc0010000583bb80a217a9fc55c
+0001ccde010000c45d5a94eb4eb07be1
+0001ccfc0100001877df7d55f7fdf5d7
+0001d3c80100003ad5f77ddf7ff7755d
+0001db480100003a757df75d7ffd7ced
+0001db66010000dc5fd555dd5fd7ddfd
+0001db84010000dfb40cbc2ac99caac5
+0001e2c80100003af37d5f75575fdfdf
+0001ea480100003af536f757d777dddd
+0001ea66010000dcfc5df7ffdff5f7f5
+0001ea84010000df08b87df055d516dd
+0001eaa201000000e4a3685621993087
+0001eac00100005887c7a718c2f4a154
+0001eade0100008cf818305bb2f1300c
+0001eafc010000697dd7dddf775557d7
+0001f1c80100003a5dfffdd55f77d7dd
+0001f9480100003a55d7dfdef5d7fd5e
+0001f966010000dcfdf555d5f5fddddd
+0001f984010000dff63f8e9476282669
+0001ffb90400000200000f0f00000b06
+000200c80100003ad5f7f5ff7d5d5975
+0002021104000003ffffffff00000003
+00020469020000020000000000000006
+000206c10400000200000f0f00000b00
+000208480100003a55fdddff55775ff5
+00020866010000dcb755ff5df7f5fdf5
+00020884010000df2d24c4c24942856a
+000208a201000000443b786ae4d3521f
+000208c001000058a415fb5d19faf35c
+000208de010000ffd9ff3d7d5755e75d
+00020fc80100003af5f7657dd7f75fff
+000217480100003a7ff5d55ff4755f5f
+00021766010000dcf5fd5ffd7dddf559
+00021784010000df35929768b6647602
+00021ec80100003a5dddd75997f57d75
+000226480100003affe7fff751fd5b75
+00022666010000dcfdf5f7dfa5755577
+00022684010000df96aace46630ae799
+000226a201000000e399179b076b9f31
+000226c0010000581feecc7d3c1bda80
+000226de0100008c87712659c5fb01cd
+00022dc80100003afdf5dd7775df57df
+000235480100003a7f5ff75d77ffd777
+00023566010000dc3777757feff7f557
+00023584010000df16bba42b0ba44d0d
+00023cc80100003ad7d5775dff55d777
+000244480100003a77f66fd7fdff1ddd
+00024466010000dcfd5f7ddd7dff5f59
+00024484010000df2f542aff16599777
+000244a2010000006ec3e19851a85636
+000244c001000058140e70e582f61d83
+000244de010000c49e601bc512362c3b
+0002460805000e100000000000000000

@@ -1,0 +1,172 @@
+000007d0020000080000000000000015
+000008fc02000009000000000000002a
+00000a280200000a0000000000000054
+00000b540200000b00000000000000a8
+00000c80020000010000000000000007
+00000dac04000003ffffffff00000000
+00000ed802001004000000000149600d
+00001004020010050000000000000001
+000011300200105200000000019e105e
+000011e4010000023868e9f5ff67ae35
+00001202010000027ca0896f6b67575a
+0000122001000002d4d665f4f93988bc
+0000123e01000002b272f4f4f2fa863f
+0000125c020010530000000000000004
+00001388020010cc00000000016fa0cd
+0000143c0100002955fde955dfd575d7
+0000145a01000029fd75755dddf7757d
+0000147801000029fff5fb7777fdf7f7
+00001496010000297d55dfdff71dd35d
+000014b4020010cd0000000000000003
+000015e00200117600000000012bb81b
+000016940100006606b4576916bd0aa4
+000016b2010000667b98aaa9a5714a41
+000016d00100006669e7bf64e83bddbf
+000016ee010000661c7c0969f8bc984f
+0000170c020011770000000000000002
+000018380200121000000000018cd02d
+000018ec010000bbf7754ffd77d7f7d7
+0000190a010000bbddffdcd5d1577ddd
+00001928010000bbf65d4d7f6ddd5d1f
+00001946010000bbf55fd577c7757f75
+00001964020012110000000000000005
+00001a900200112e00000000013af00a
+00001b4401000108c7555ffdff5dd77d
+00001b62010001087d25d7ddd7d455f7
+00001b8001000108f597f517f4ff9d5d
+00001b9e01000108ccd79ff556e57f77
+00001bbc0200112f0000000000000001
+00001ce8020010d6000000000129880e
+00001e14020010d70000000000000001
+00001f400200110600000000010ed849
+00001ff40100006bff57375ddc4577d7
+000020120100006b75d5957777f75ff7
+000020300100006bfddfd5fb55d77ff7
+0000204e0100006bfff7f57dddd5f55f
+0000206c020011070000000000000002
+000021980200109a000000000159100f
+0000224c01000083f4f75e555cd9776f
+000022c40200109b0000000000000006
+000023f00200106a00000000012a00c6
+000024a40100004daacee4186ca292b3
+000024c20100004d371656d29e8ecab2
+000024e00100004d09a9863ca5f70678
+000024fe0100004d8343ee74184617c0
+0000251c0200106b0000000000000001
+000026480200119a00000000010d981c
+000026fc01000035d75ddf59f95df5ff
+000027740200119b000000000000000a
+000028a0020011ca00000000015c301d
+00002954010000cd77e7dfd57fd5dd55
+000029cc020011cb000000000000000a
+00002af8060000000000000000000000
+00002bac010000e503ec2a0d5ea2f891
+0000a0f9030000000000000000000000
+0000ce1a01000002a00d2c99665862b4
+0000ce380100006b7df5d557f575dff5
+0000dd1a0100000262b01e1932086d78
+0000dd380100006bd755df77ddffffdf
+0000ec1a010000026b74e8802c06048c
+0000ec380100006b57ff7fd57dd57dff
+0000fb1a010000021a8efa7a2d0b4440
+0000fb380100006be7dd57d5d55d7fd5
+0000fb56010000bbddf75ddddf7ff765
+00010a1a01000002ad5dbbae59f7fee3
+00010a380100006bfff57757dd5d75d7
+0001162b0200106a00000000015fa061
+0001191a01000002d39aeb0572438cde
+000119380100006bfddd7df555fdd7f1
+00011956010000bbd9f555f5df7d75d5
+000120990200106b0000000000000009
+0001281a01000002da346f925eed2d1d
+000128380100006b7d7d7d5577ddfd5d
+0001371a01000002a106f63f6fb78403
+000137380100006b77f73f7feff55b55
+00013756010000bbd5f5f7ff7d75d5f1
+0001461a010000020538cf72e35ae499
+000146380100006bfd7751fd7d7fdb7f
+00014ae7020000030000000000000001
+0001551a01000002381b2ab28a4197d3
+000155380100006bf3d5fbf55d7d55dd
+00015556010000bb75d5df155f5fd5b7
+00015c7b04000003ffffffff00000001
+0001641a01000002363e37382697e8a2
+000164380100004d320b910077e9ae02
+000164560100006bd55ff5e7f95d5df7
+00016bb801000083dc7579d745dddd5f
+00016bd6010000837fdff57dddf5557c
+00016bf401000083d57d555d7dbd57ff
+0001731a01000002e503a1865464991c
+000173380100004deacc39915d121027
+000173560100006bf76d1776ddf5ffff
+00017374010000bb7ffdff7f5d5bd5ff
+0001739201000083b555dfd5dd7dd55f
+000173b001000108d7f71bf573f477dd
+000179c702000003000000000000000f
+0001821a01000002aff3867a1e7067a2
+000182380100004dabcf3a180c58b3ae
+000182560100006b77f45f7f77f51d77
+0001857f04000003ffffffff00000000
+0001911a01000002eba1999a47b1c2ae
+000191380100004d5e11c8fe311e9f6b
+000191560100006b5ed5f5dfff75dffd
+00019174010000bb9fdd515fd7f9dde5
+000191920100002977dd7dfdc55ff7fd
+0001a01a0100000218a6a022e60fa239
+0001a0380100004d8c99be495e835865
+0001a0560100006bf7fd5cdd5fd9dd76
+0001af1a01000002e1653f02bb3be740
+0001af380100004df2a69c54b9b9cfdc
+0001af560100006bd77f77b5dd1d553d
+0001af74010000bb55fdf555df7fd677
+0001af9201000108ffdf77ffed745ff5
+0001be1a0100000256ad817db1b0c1cd
+0001be3801000035383546d71542b05b
+0001be5601000035a2caf403d3952c13
+0001be7401000035902cd4b66edc0ba7
+0001be920100004db231ef8b226e1f4d
+0001beb00100006b5777777dfbdf755f
+0001bece010000356eea3dba825e32d8
+0001c01704000003ffffffff00000002
+0001c14302001208000000000107d013
+0001c26f02001209000000000000000b
+0001c39b0200123800000000016e8851
+0001c45001000104f57f9f5777f757d7
+0001c46e01000104d6fdc5ff557e7fdf
+0001c48c010001044bd77dfddd5fdf7d
+0001c4aa01000104d71dff5ff7ff7557
+0001c4c702001239000000000000000b
+0001c5f3020000030000000000000002
+0001caa304000003ffffffff00000000
+0001cd1a01000002ab6d6176578524d1
+0001cd380100004dd95dec25f3763ed3
+0001cd560100006bd7fdff555ff155d5
+0001cd74010000bbdddd55de5975d7dd
+0001dc1a0100000230c028645564881a
+0001dc380100004dc3b6c92eb49c147c
+0001dc560100006b75ffd7df757dfff7
+0001eb1a0100000294f10151cd4c73d2
+0001eb380100004df11adec7cac4716f
+0001eb560100006bf5715777dfd56ef5
+0001eb74010000bb77d5f5d7fdd7dd55
+0001eb9201000083d555dfd7d7775b57
+0001ebb0010001085df7f5f5d7fff757
+0001ebce01000066dfc0fb80e028e842
+0001f2b80100011cbd58a573c8b4fdb9
+0001f2d60100011c088ffe73e5f74206
+0001f2f40100011c4740a0da4df16dfd
+0001f3120100011c721252c2eefa38f6
+0001fa1a0100000249a964a2153ecd30
+0001fa380100004dbb76a0ac4fcf1293
+0001fa560100006bf55f7dddddb5975d
+0001faaf04000003ffffffff00000007
+0002008b020000030000000000000007
+0002091a0100000211cc6c67380c0156
+000209380100004d95bd77e7608733cf
+000209560100006b751775775d5f679f
+00020974010000bbdd574d3f7dfd5fdf
+0002099201000104dd7d7ed75fd7dd7d
+000209b001000029dff5dc7ddddd7d75
+00020c4304000003ffffffff00000003
+0002121f0400000200000f0f00000b00
+000217fa05000c800000000000000000

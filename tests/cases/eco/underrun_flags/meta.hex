@@ -1,0 +1,3 @@
+00000000
+00000c80
+00000021
