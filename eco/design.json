@@ -75,11 +75,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=7",
       "+test=sttd_sf512",
       "+test=swaps",
       "+test=underrun",
       "+test=underrun_flags",
+      "+test=random1",
       "+test=sf4_full",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
