@@ -218,8 +218,7 @@ The specification and interface text of the ECO revision (zero symbol on an
 underrun and the sticky ``UNDERRUN`` flags) were reviewed in the same way,
 against the requirements and the base RTL of the context write path, the
 scheduler's record build and broadcast, the register block and the ring node.
-The checks named below belong to the ECO testbench, which is still to be
-written.
+The runs named below belong to the testbench of the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +268,9 @@ written.
      - Say that every underrun record, a take included, reaches the merge
        with the set's map bit and symbol bits 0, and that the merge alone
        makes it the zero symbol.
-     - ECO bench: 16QAM take at an empty queue, zero output for its first
-       period and the flag of the new set's carrier
+     - ECO runs ``underrun_flags`` (a 16QAM set on carrier 1 taken at an
+       empty queue where a carrier 2 channel ends, zero chips, only the flag
+       of carrier 1) and ``flags`` (a 16QAM SF 512 take, chips compared)
    * - 28
      - After ``core_rst_n`` the text says both that the first read after the
        sweep returns 0 and that flags are set again once software takes new
@@ -280,8 +280,8 @@ written.
      - minor
      - Say that ``UNDERRUN`` reads 0 after the sweep until a set taken after
        it underruns.
-     - ECO bench: read of ``UNDERRUN`` as the first access after the sweep,
-       and again after a take at an empty queue
+     - ECO run ``flags``: ``UNDERRUN`` as the first access after every
+       sweep, and again after a take at an empty queue after a core reset
    * - 29
      - The edge that sets a flag is the broadcast edge inside the block, and
        only an upper bound is given (the flag is set before the zero symbol
@@ -296,8 +296,10 @@ written.
        read 1 after a clear executed before that read, and specify the
        same-edge outcome and the snapshot as assertions on the register
        block.
-     - ECO bench: assertion for a clearing write in the set cycle, and for a
-       read while both flags of one refill set
+     - ECO runs ``underrun_flags`` (a clear before the request of the first
+       underrun reads back set) and ``flags``, which reaches both
+       assertions of the register block with its seed. RTL that breaks
+       either rule fails that run.
    * - 30
      - A new channel armed after chip ``N - P - 32`` but before its cutoff
        at chip ``N - Pslot`` is taken at ``N``, yet its word 0, which may only
@@ -309,8 +311,10 @@ written.
      - minor
      - State the arming lead (``P + 32`` chips before the boundary, with word
        0 sent at once) below which a take may underrun and set the flag.
-     - ECO bench: late arm of a new channel, flag set exactly when its first
-       period is zero
+     - ECO run ``underrun_flags``: two sets armed about 300 chips ahead in
+       one context slot, one taken with its first word and no flag, the
+       other at an underrun with zero chips and its flag. An arm between
+       the lead and the cutoff depends on the load and is not run.
 
 The following cases were also worked through and are decided by the text and
 met by the base RTL with the described change. An underrun refill merged
