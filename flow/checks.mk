@@ -29,16 +29,21 @@ clock-check:
 	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call clock_run,$(mode),$(corner)))) \
 	exit $$status
 
-# idle against full load, standard cells only
+# idle against full load, standard cells only, one session a corner
+POWER_LIMIT ?= 15
+power_run = POWER_CORNER=$(1) POWER_LIMIT=$(POWER_LIMIT) POWER_SPEF=$(spef_$(1)) POWER_DB=$(CHECK_DB) POWER_SDC=$(sdc_func) \
+	POWER_IDLE=$(POWER_DIR)/idle.vcd POWER_IDLE_SCOPE=csum_idle_tb/dut \
+	POWER_LOAD=$(POWER_DIR)/load.vcd POWER_LOAD_SCOPE=csum_load_tb/csum_tb/dut \
+	FLOW_THREADS=$(CHECK_THREADS) $(PNR_RUN) flow/power_report.tcl > $(POWER_DIR)/power_$(1).log 2>&1 || status=1; \
+	grep -E '^(pass|fail|power|unit)' $(POWER_DIR)/power_$(1).log || { tail -5 $(POWER_DIR)/power_$(1).log; status=1; };
+
 .PHONY: power-check
 power-check: power-activity
 	@test -f $(CHECK_DB) || { echo "power-check: no database $(CHECK_DB)"; exit 1; }
-	@$(call fresh,$(spef_typ))
-	@POWER_DB=$(CHECK_DB) POWER_SDC=$(sdc_func) POWER_SPEF=$(spef_typ) \
-		POWER_IDLE=$(POWER_DIR)/idle.vcd POWER_IDLE_SCOPE=csum_idle_tb/dut \
-		POWER_LOAD=$(POWER_DIR)/load.vcd POWER_LOAD_SCOPE=csum_load_tb/csum_tb/dut \
-		FLOW_THREADS=$(CHECK_THREADS) $(PNR_RUN) flow/power_report.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
-	grep -E '^(pass|fail|power)' $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; exit $$status
+	@$(foreach corner,slow typ,$(call fresh,$(spef_$(corner)));)
+	@status=0; \
+	$(foreach corner,slow typ,$(call power_run,$(corner))) \
+	exit $$status
 
 # every level rebuilt as far as needed, sign-off, then the project's own checks
 .PHONY: signoff
