@@ -602,6 +602,87 @@ insertion delay is at most 3.0 ns at the slow corner. In idle every gate but
 the counters' closes and no SRAM is enabled. The scrambling code generators,
 the counters and the output register stay on the free clock.
 
+Power
+~~~~~
+
+Standard-cell power in idle (all carriers off, counters running) must stay
+within 15% of its value at full load, at the slow corner where the targets
+are given. The figures below come from ``make power-check`` on the routed
+layout of the run record *Route 3: sign-off pass*, with sign-off's extracted
+parasitics and activity from simulations of the final netlist (a 1,200-cycle
+idle window and chips 2,048 to 2,111 of the workload, every channel
+running), as the run record *Idle power at the slow corner* describes. The
+macros are outside the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - idle (mW)
+     - full load (mW)
+     - idle / full load
+     - leakage in idle
+     - leakage at full load
+   * - slow, 1.08 V, 125 C
+     - 4.980
+     - 42.517
+     - 11.71%
+     - 0.061 mW (1.2%)
+     - 0.065 mW (0.2%)
+   * - typical, 1.20 V, 25 C
+     - 6.085
+     - 51.917
+     - 11.72%
+     - 0.014 mW (0.2%)
+     - 0.015 mW (0.03%)
+
+The lower supply of the slow corner scales the dynamic power of both states
+by about the same factor, and leakage at 125 C is still small in this PDK
+(about four times its typical value), so the ratio is the same at both
+corners. Idle power is almost all clock power in the logic that stays on
+the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - idle, slow (mW)
+     - idle, typical (mW)
+     - full load, slow (mW)
+     - idle cells
+   * - ``u_output``
+     - 2.538
+     - 3.179
+     - 3.115
+     - scrambling code generators, rounding and chip output registers
+       (754 flops) and their clock leaves, all on the free clock
+   * - shared
+     - 1.065
+     - 1.276
+     - 1.396
+     - core clock trunk to the clock gates, and logic driving several units
+   * - ``g_pair`` (six)
+     - 0.345
+     - 0.377
+     - 25.085
+     - clock branches up to the closed pair and context gates, buffered
+       counter signals, and leakage (0.032 mW)
+   * - ``u_timing``
+     - 0.280
+     - 0.341
+     - 0.288
+     - chip and frame counters
+   * - ``u_input``
+     - 0.259
+     - 0.322
+     - 0.393
+     - symbol port registers
+   * - eight other units
+     - 0.493
+     - 0.590
+     - 12.240
+     -
+
 Floorplan
 ~~~~~~~~~
 
