@@ -605,14 +605,41 @@ the counters and the output register stay on the free clock.
 Floorplan
 ~~~~~~~~~
 
-The outline is set for 46% starting utilization (standard-cell area after
-scan insertion over the core area less the macros) at 1.6:1. With about
-926,000 um2 of cells before scan and 1,053,000 um2 of macros at 12 lanes,
-that gives a core of 2,304 by 1,440 um. Macros keep R0 or MX, their pins
-(Metal2, bottom edge in R0) face logic channels, and their backs meet with a
-10 um gap. Signals route on Metal1 to Metal5. Over a macro only Metal5 is
-free, and it runs across, so every vertical wire passes in a channel, the
-west strip or the bus column.
+The outline is frozen. It was derived for 46% starting utilization
+(standard-cell area after scan insertion over the core area less the macros)
+at 1.6:1 from the netlist of the run place-4, which has 1,038,223 um2 of
+cells after scan insertion (9,400 flops) and 1,053,447 um2 of macros. The
+core area is then 1,038,223 / 0.46 + 1,053,447 = 3,310,410 um2, which is
+1,438.4 um high at 1.6:1. The height is rounded up to 381 rows of 3.78 um,
+and 1.6 times that height is rounded up to 4,801 sites of 0.48 um. The die
+adds 21 sites at each side and 3 rows at the top and bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 2,304.48 x 1,440.18 um, lower left corner at (10.08, 11.34) um
+   * - die
+     - 2,324.64 x 1,462.86 um (3,400,623 um2)
+   * - starting utilization of place-4
+     - 45.8%
+
+Later netlists keep this outline, so only their utilization moves. The
+placed design must have exactly this core and die. Its starting utilization,
+taken on the floorplan with scan flops before repair adds buffers, must stay
+within 45% to 47%. One point is 22,650 um2 of cells, about a quarter of a
+lane pair (91,000 um2, 4.0 points). The band takes in edits of the scheduler
+and a functional ECO of up to 250 cells (about 0.2 points). A netlist that
+has lost or gained a lane pair, or whose cell area has changed by about 2%
+or more, falls outside it, and the outline would then have to be derived
+again.
+
+Macros keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic
+channels, and their backs meet with a 10 um gap. Signals route on Metal1 to
+Metal5. Over a macro only Metal5 is free, and it runs across, so every
+vertical wire passes in a channel, the west strip or the bus column.
 
 .. list-table::
    :header-rows: 1

@@ -126,12 +126,15 @@ set high [$block getMaxRoutingLayer]
 judge "signal routing from [[$tech findRoutingLayer $low] getName] to [[$tech findRoutingLayer $high] getName]" \
     {$low >= 1 && $high == [[$tech findLayer Metal5] getRoutingLevel]}
 
-# outline near 1.6:1, exact on the core where the floorplan sets it
-set core_ratio [expr {double([$core dx]) / [$core dy]}]
-set die_ratio [expr {double([$die dx]) / [$die dy]}]
-judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.3f:1), near 1.6:1" \
-    [microns [$core dx]] [microns [$core dy]] $core_ratio [microns [$die dx]] [microns [$die dy]] $die_ratio] \
-    {abs($core_ratio / 1.6 - 1.0) <= 0.01 && abs($die_ratio / 1.6 - 1.0) <= 0.02}
+# frozen outline
+set frozen_core [lmap value {10.08 11.34 2314.56 1451.52} { expr {round($value * $dbu)} }]
+set frozen_die [lmap value {0 0 2324.64 1462.86} { expr {round($value * $dbu)} }]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.0f um2), as frozen" \
+    [microns [$core dx]] [microns [$core dy]] [expr {double([$core dx]) / [$core dy]}] \
+    [microns [$die dx]] [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}]] \
+    {$core_box eq $frozen_core && $die_box eq $frozen_die} "core $core_box, die $die_box"
 
 # starting utilization, on the floorplan with scan flops
 set cell_area 0.0
@@ -147,7 +150,8 @@ foreach inst $macros {
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set utilization [expr {100 * $cell_area / $free}]
 if {!$placed} {
-    judge [format "starting utilization %.1f%% of 46%%" $utilization] {abs($utilization - 46.0) <= 0.5}
+    judge [format "starting utilization %.1f%% within 45%% to 47%%" $utilization] \
+        {$utilization >= 45.0 && $utilization <= 47.0}
     puts "$passed passed, $failed failed"
     if {$failed} { exit 1 }
     exit 0

@@ -96,12 +96,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline for 46 percent at 1.6 to 1
-set utilization 0.46
-set aspect 1.6
-set core_area [expr {$scan_area / $utilization + $macro_area}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap_up [expr {$core_height * $aspect}] $site_width]
+# The outline is frozen at the figures that 46 percent at 1.6 to 1 gave for the netlist at RTL
+# freeze, so a later netlist changes only the utilization.
+set core_width 2304.48
+set core_height 1440.18
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
