@@ -649,9 +649,10 @@ vertical wire passes in a channel, the west strip or the bus column.
      - contents
    * - west strip
      - 100
-     - wires between the west channels: queue read words, queue write data
-       from the west pins, register access (about 230 at the busiest cut, at
-       2.3 tracks per um on Metal2 and Metal4)
+     - wires between the west channels, with only their repeaters beside
+       the memories: queue read words, queue write data from the west pins,
+       register access (about 230 at the busiest cut, at 2.3 tracks per um
+       on Metal2 and Metal4)
    * - west column
      - 787
      - from the top: queue 0 (R0), channel A, queue 1 (MX) and pending (R0)
@@ -681,7 +682,11 @@ east ends, which carry about 3 tracks per um of channel height. During
 global placement each lane channel holds its two pairs in a fence that runs
 on past the context memories, and the east logic has its own. The fences are
 lifted before repair, so that repair buffers stay beside the cells they
-serve. The north ports sit over the bus column, and ``core_clk`` enters there.
+serve. The bus column and the west strip beside the memories have soft
+placement blockages, which keep logic out during global placement and let
+repair place repeaters there. The west strip leaves no tracks to spare for
+logic, because its width covers only the wires that pass through it. The
+north ports sit over the bus column, and ``core_clk`` enters there.
 
 The power grid has horizontal Metal5 straps, also over the macros to reach
 their Metal4 supply pins and placed so that they cross each macro's

@@ -210,14 +210,18 @@ foreach inst [concat $macros $cells] {
 }
 judge "every supply pin on VDD or VSS" {![llength $open]} [lrange $open 0 9]
 
-# placed cells clear of the keep-outs, and few in the bus column
+# placed cells clear of the keep-outs, and few in the bus column and the west strip
 set blocked {}
-set bus_area 0.0
 set bus_box ""
+set strip_boxes {}
 foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
     if {[$blockage getInstance] eq "NULL"} {
-        set bus_box $keep
+        if {[$keep dy] == [$core dy]} {
+            set bus_box $keep
+        } elseif {[$keep xMin] == [$core xMin]} {
+            lappend strip_boxes $keep
+        }
         continue
     }
     foreach inst $cells {
@@ -228,19 +232,32 @@ foreach blockage [$block getBlockages] {
     }
 }
 judge "no cell in a keep-out" {![llength $blocked]} [lrange $blocked 0 9]
-if {$bus_box ne ""} {
-    foreach inst $cells {
-        lassign [location $inst] x y
-        if {$x > [$bus_box xMin] && $x < [$bus_box xMax]} {
-            set master [$inst getMaster]
-            set bus_area [expr {$bus_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+proc density {boxes cells} {
+    set used 0.0
+    set room 0.0
+    foreach box $boxes {
+        set room [expr {$room + [microns [$box dx]] * [microns [$box dy]]}]
+        foreach inst $cells {
+            lassign [location $inst] x y
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set master [$inst getMaster]
+                set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            }
         }
     }
-    set bus_density [expr {100 * $bus_area / ([microns [$bus_box dx]] * [microns [$bus_box dy]])}]
+    expr {$room > 0 ? 100 * $used / $room : 0.0}
 }
-set bus_limit 10.0
-judge [format "bus column held to repeaters (%.1f%% of it, limit %.0f%%)" $bus_density $bus_limit] \
-    {$bus_box ne "" && $bus_density <= $bus_limit}
+
+set repeater_limit 10.0
+set bus_density [expr {$bus_box eq "" ? 0.0 : [density [list $bus_box] $cells]}]
+judge [format "bus column held to repeaters (%.1f%% of it, limit %.0f%%)" $bus_density $repeater_limit] \
+    {$bus_box ne "" && $bus_density <= $repeater_limit}
+set strip_density [density $strip_boxes $cells]
+set west_memories [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] *512x64*]]
+judge [format "west strip held to repeaters beside %d memories (%.1f%% of it, limit %.0f%%)" \
+    [llength $strip_boxes] $strip_density $repeater_limit] \
+    {[llength $strip_boxes] == $west_memories && $strip_density <= $repeater_limit}
 
 proc repeater {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]

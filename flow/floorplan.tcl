@@ -301,6 +301,21 @@ foreach inst [concat $west $context] {
 create_blockage -soft -region [list \
     [expr {$margin_x + $west_edge}] $margin_y [expr {$margin_x + $bus_edge}] [expr {$margin_y + $core_height}]]
 
+# The west strip is sized for the wires between the west channels alone. Spread evenly, the input
+# and register logic filled it and its wires took the tracks, so beside each memory the strip gets
+# a soft blockage as well. Beside the channels it stays open for the symbol input at the west pins.
+foreach inst $west {
+    set box [$inst getBBox]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set y2 [expr {min($y2 + $back_gap / 2, $margin_y + $core_height)}]
+    } else {
+        set y1 [expr {max($y1 - $back_gap / 2, $margin_y)}]
+    }
+    create_blockage -soft -region [list $margin_x $y1 [expr {[$box xMin] / double($dbu) - $side_halo}] $y2]
+}
+
 # pins
 proc place_edge_pins {ports edge layer from to} {
     global die_width die_height

@@ -43,9 +43,9 @@ foreach {direction tracks x y} $entries {
 # overflow by column of the floorplan
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set bus {}
+set soft {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage getInstance] eq "NULL" && [[$blockage getBBox] dy] == [$core dy]} { set bus [$blockage getBBox] }
+    if {[$blockage getInstance] eq "NULL"} { lappend soft [$blockage getBBox] }
 }
 set context_left [$die xMax]
 set context_right 0
@@ -93,7 +93,7 @@ close $summary
 puts [string trim [read [set channel [open $reports/7_route_estimate.txt]]]]
 close $channel
 
-# congestion map: overflow by gcell over the memories, the bus column and the core, 2 um a pixel
+# congestion map: overflow by gcell over the memories, the soft keep-outs and the core, 2 um a pixel
 proc chunk {type data} {
     set body $type$data
     return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
@@ -106,7 +106,7 @@ set shapes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} { lappend shapes [$inst getBBox] {110 110 110} }
 }
-if {$bus ne ""} { lappend shapes $bus {30 40 90} }
+foreach box $soft { lappend shapes $box {30 40 90} }
 set ramp {1 {230 200 40} 3 {245 130 30} 6 {225 40 30} 11 {255 0 255}}
 set rows ""
 for {set row [expr {$height - 1}]} {$row >= 0} {incr row -1} {
