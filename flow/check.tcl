@@ -126,12 +126,15 @@ set high [$block getMaxRoutingLayer]
 judge "signal routing from [[$tech findRoutingLayer $low] getName] to [[$tech findRoutingLayer $high] getName]" \
     {$low >= 1 && $high == [[$tech findLayer Metal5] getRoutingLevel]}
 
-# outline near 1.6:1, exact on the core where the floorplan sets it
-set core_ratio [expr {double([$core dx]) / [$core dy]}]
-set die_ratio [expr {double([$die dx]) / [$die dy]}]
-judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.3f:1), near 1.6:1" \
-    [microns [$core dx]] [microns [$core dy]] $core_ratio [microns [$die dx]] [microns [$die dy]] $die_ratio] \
-    {abs($core_ratio / 1.6 - 1.0) <= 0.01 && abs($die_ratio / 1.6 - 1.0) <= 0.02}
+# frozen outline
+set frozen_core [lmap value {10.08 11.34 2314.56 1451.52} { expr {round($value * $dbu)} }]
+set frozen_die [lmap value {0 0 2324.64 1462.86} { expr {round($value * $dbu)} }]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.0f um2), as frozen" \
+    [microns [$core dx]] [microns [$core dy]] [expr {double([$core dx]) / [$core dy]}] \
+    [microns [$die dx]] [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}]] \
+    {$core_box eq $frozen_core && $die_box eq $frozen_die} "core $core_box, die $die_box"
 
 # starting utilization, on the floorplan with scan flops
 set cell_area 0.0
@@ -147,7 +150,8 @@ foreach inst $macros {
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set utilization [expr {100 * $cell_area / $free}]
 if {!$placed} {
-    judge [format "starting utilization %.1f%% of 46%%" $utilization] {abs($utilization - 46.0) <= 0.5}
+    judge [format "starting utilization %.1f%% within 45%% to 47%%" $utilization] \
+        {$utilization >= 45.0 && $utilization <= 47.0}
     puts "$passed passed, $failed failed"
     if {$failed} { exit 1 }
     exit 0
@@ -206,14 +210,18 @@ foreach inst [concat $macros $cells] {
 }
 judge "every supply pin on VDD or VSS" {![llength $open]} [lrange $open 0 9]
 
-# placed cells clear of the keep-outs, and few in the bus column
+# placed cells clear of the keep-outs, and few in the bus column and the west strip
 set blocked {}
-set bus_area 0.0
 set bus_box ""
+set strip_boxes {}
 foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
     if {[$blockage getInstance] eq "NULL"} {
-        set bus_box $keep
+        if {[$keep dy] == [$core dy]} {
+            set bus_box $keep
+        } elseif {[$keep xMin] == [$core xMin]} {
+            lappend strip_boxes $keep
+        }
         continue
     }
     foreach inst $cells {
@@ -224,19 +232,32 @@ foreach blockage [$block getBlockages] {
     }
 }
 judge "no cell in a keep-out" {![llength $blocked]} [lrange $blocked 0 9]
-if {$bus_box ne ""} {
-    foreach inst $cells {
-        lassign [location $inst] x y
-        if {$x > [$bus_box xMin] && $x < [$bus_box xMax]} {
-            set master [$inst getMaster]
-            set bus_area [expr {$bus_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+proc density {boxes cells} {
+    set used 0.0
+    set room 0.0
+    foreach box $boxes {
+        set room [expr {$room + [microns [$box dx]] * [microns [$box dy]]}]
+        foreach inst $cells {
+            lassign [location $inst] x y
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set master [$inst getMaster]
+                set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            }
         }
     }
-    set bus_density [expr {100 * $bus_area / ([microns [$bus_box dx]] * [microns [$bus_box dy]])}]
+    expr {$room > 0 ? 100 * $used / $room : 0.0}
 }
-set bus_limit 10.0
-judge [format "bus column held to repeaters (%.1f%% of it, limit %.0f%%)" $bus_density $bus_limit] \
-    {$bus_box ne "" && $bus_density <= $bus_limit}
+
+set repeater_limit 10.0
+set bus_density [expr {$bus_box eq "" ? 0.0 : [density [list $bus_box] $cells]}]
+judge [format "bus column held to repeaters (%.1f%% of it, limit %.0f%%)" $bus_density $repeater_limit] \
+    {$bus_box ne "" && $bus_density <= $repeater_limit}
+set strip_density [density $strip_boxes $cells]
+set west_memories [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] *512x64*]]
+judge [format "west strip held to repeaters beside %d memories (%.1f%% of it, limit %.0f%%)" \
+    [llength $strip_boxes] $strip_density $repeater_limit] \
+    {[llength $strip_boxes] == $west_memories && $strip_density <= $repeater_limit}
 
 proc repeater {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]

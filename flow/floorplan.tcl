@@ -96,12 +96,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline for 46 percent at 1.6 to 1
-set utilization 0.46
-set aspect 1.6
-set core_area [expr {$scan_area / $utilization + $macro_area}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap_up [expr {$core_height * $aspect}] $site_width]
+# The outline is frozen at the figures that 46 percent at 1.6 to 1 gave for the netlist at RTL
+# freeze, so a later netlist changes only the utilization.
+set core_width 2304.48
+set core_height 1440.18
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -302,6 +300,21 @@ foreach inst [concat $west $context] {
 # at placement and still lets repair put repeaters there
 create_blockage -soft -region [list \
     [expr {$margin_x + $west_edge}] $margin_y [expr {$margin_x + $bus_edge}] [expr {$margin_y + $core_height}]]
+
+# The west strip is sized for the wires between the west channels alone. Spread evenly, the input
+# and register logic filled it and its wires took the tracks, so beside each memory the strip gets
+# a soft blockage as well. Beside the channels it stays open for the symbol input at the west pins.
+foreach inst $west {
+    set box [$inst getBBox]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set y2 [expr {min($y2 + $back_gap / 2, $margin_y + $core_height)}]
+    } else {
+        set y1 [expr {max($y1 - $back_gap / 2, $margin_y)}]
+    }
+    create_blockage -soft -region [list $margin_x $y1 [expr {[$box xMin] / double($dbu) - $side_halo}] $y2]
+}
 
 # pins
 proc place_edge_pins {ports edge layer from to} {
