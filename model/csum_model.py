@@ -281,6 +281,7 @@ class LaneRebuild:
     queue_read: bool
     take: bool
     idle: bool
+    sending: bool = False
 
 
 class Model:
@@ -687,16 +688,16 @@ class Model:
                 del slot.words[index]
             slot.outstanding = (CHIP_CYCLES * flip + number % TIME_SLOTS, before, False)
             return (Record(**fields, qam=active.qam, symbols=symbols),
-                    LaneRebuild(kind, True, take, record.idle))
+                    LaneRebuild(kind, True, take, record.idle, True))
 
         # underrun repeats the symbol and map bits in use
         self.underruns.append((number, flip, take))
         slot.outstanding = (CHIP_CYCLES * flip + number % TIME_SLOTS, slot.read, True)
         if take:
-            return Record(**fields, zero=True), LaneRebuild(kind, False, take, record.idle)
+            return Record(**fields, zero=True), LaneRebuild(kind, False, take, record.idle, True)
         mask = 0xFF if active.sttd else 0xF
         return (Record(**fields, qam=record.qam, symbols=record.symbols & mask, zero=record.zero),
-                LaneRebuild(kind, False, take, record.idle))
+                LaneRebuild(kind, False, take, record.idle, True))
 
     def check_arrivals(self, number, slot, time, available, need):
         recent = [word for word in slot.arrivals if word.time > time - WORD_SPREAD]

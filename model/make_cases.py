@@ -622,6 +622,29 @@ def random_case(name, seed, outputs=True, lanes=LANES, coherent=False):
     return case
 
 
+def sf4_pairs(outputs=True, lanes=LANES, pairs=None, takes=False):
+    case = Case("sf4_takes" if takes else "sf4_pairs", 1536, 1, outputs, lanes=lanes)
+    case.scramble([9, 140, 271, 402])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs if pairs is None else pairs
+
+    # Every pair raises its four requests last in the chip. With takes, lane B
+    # of the same slots takes a disabled set at chip 1280, so that each of
+    # those refills also writes an active and a pending word.
+    for pair in range(pairs):
+        for index, k in enumerate(range(20, 24)):
+            parameters = channel(4, index, 1000, pair % 4, 1, 0, 1, 1)
+            case.arm(slot_number(pair, 0, k), parameters, stream=Stream(1))
+            if takes:
+                case.arm(slot_number(pair, 1, k), ParameterSet(0, 64 + k, pair % 4, 0, 0, 0, 5))
+
+    # parameter reads that meet the refill bursts
+    for chip in range(509, case.chips - 4, 256):
+        case.read(ADDRESS_ACTIVE + 2 * slot_number(pairs - 1, 0, 23), chip=chip)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 # lane and time slot of the four SF 4 channels of each pair but the last
 SF4_PLACES = [
     [(0, 20), (1, 20), (0, 21), (1, 21)],
@@ -753,6 +776,8 @@ BUILDERS = {
     "random1": lambda outputs=True, lanes=LANES: random_case("random1", 101, outputs, lanes),
     "random2": lambda outputs=True, lanes=LANES: random_case("random2", 202, outputs, lanes, coherent=True),
     "sf4_full": sf4_full,
+    "sf4_pairs": sf4_pairs,
+    "sf4_takes": lambda outputs=True, lanes=LANES: sf4_pairs(outputs, lanes, takes=True),
     "carrier": carrier,
     "resume": resume,
 }

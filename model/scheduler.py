@@ -21,44 +21,60 @@ WORD_LIMIT = 32 * CHIP_CYCLES
 RING_LIMIT = 1200
 RING_OVERHEAD = math.ceil(16 * 40.0 / 8.68)
 
-# The specification gives no pipeline latencies. The model assumes two
-# cycles from an SRAM read to the use of its data and two cycles on the
-# write broadcast. A refill issues in a cycle in which the first SRAM it
-# reads is free (active, or pending where both lanes are idle), and its
-# other accesses take the next free cycles of their SRAMs.
-READ_DELAY = 2
-BROADCAST_DELAY = 2
+# pipeline latencies of the RTL, in cycles
+# A request can have its first lane operation REQUEST_DELAY + 1 cycles after
+# its slot read. A lane operation reads the parameter SRAMs in its cycle and
+# writes them WRITE_BACK cycles later, and the refill is in its lane pair's
+# buffer DELIVERY cycles after its last lane operation. A pair shows a new
+# candidate SIT_OUT cycles after a grant, and CREDIT_DELAY cycles after a
+# window write frees one of its buffer entries.
+REQUEST_DELAY = 6
+WRITE_BACK = 4
+DELIVERY = 9
+SIT_OUT = 3
+CREDIT_DELAY = 3
+
+# input words and ring accesses take turns in one access unit, whose
+# read-modify-writes write ACCESS_WRITE cycles after the read
+ACCESS_CYCLES = 4
+ACCESS_WRITE = 3
+
+# refills of the shortest slot period go ahead of input words and ring accesses
+URGENT_PSLOT = 4
 
 
 class Port:
     def __init__(self, name):
         self.name = name
         self.booked = set()
+        self.blocked = set()
         self.accesses = 0
         self.windows = {}
 
     def free(self, cycle):
-        return cycle not in self.booked
+        return cycle not in self.booked and cycle not in self.blocked
 
-    def book(self, earliest):
-        cycle = earliest
-        while cycle in self.booked:
-            cycle += 1
+    def book(self, cycle):
         self.booked.add(cycle)
         self.accesses += 1
         window = cycle // (256 * CHIP_CYCLES)
         self.windows[window] = self.windows.get(window, 0) + 1
         return cycle
 
+    def block(self, cycle):
+        self.blocked.add(cycle)
+
     def prune(self, cycle):
-        if len(self.booked) > 4096:
+        if len(self.booked) + len(self.blocked) > 4096:
             self.booked = {booked for booked in self.booked if booked >= cycle}
+            self.blocked = {blocked for blocked in self.blocked if blocked >= cycle}
 
 
 class Scheduler:
-    def __init__(self, model, idle_active=0):
+    def __init__(self, model, idle_active=0, order="deadline"):
         self.model = model
         self.idle_active = idle_active
+        self.order = order
         self.pairs = model.pairs
         self.active = Port("active")
         self.pending = Port("pending")
@@ -75,14 +91,16 @@ class Scheduler:
         words = deque(sorted(((word.time, word) for word in model.words
                               if 0 <= word.time < end and word.slot < model.slot_count),
                              key=lambda item: item[0]))
-        rings = deque(sorted(((event.time, self.active if event.address >= ADDRESS_ACTIVE else self.pending,
-                               2 if isinstance(event, RingWrite) else 1)
+        rings = deque(sorted(((event.time, event.address >= ADDRESS_ACTIVE, isinstance(event, RingWrite))
                               for event in model.ring_events
                               if 0 <= event.time < end
                               and ADDRESS_PENDING <= event.address < ADDRESS_ACTIVE + 2 * model.slot_count),
                              key=lambda item: item[0]))
         waiting = [[] for _ in range(self.pairs)]
         buffers = [deque() for _ in range(self.pairs)]
+        credits = [0] * self.pairs
+        releases = []
+        shown = [0] * self.pairs
         inputs = deque()
         ring_queue = deque()
         self.worst = None
@@ -94,89 +112,85 @@ class Scheduler:
         self.input_wait = 0
         self.ring_wait = 0
         self.slow_wait = 0
+        self.writes = set()
         next_request = 0
         cycle = 0
-        stage = None
-        ring_stage = None
+        refill = None
+        lanes = []
+        last_operation = None
+        access_free = 0
+        ring_turn = False
         ring_free = 0
         while cycle < end + 600 * CHIP_CYCLES:
-            while next_request < len(requests) and requests[next_request][0] < cycle:
-                refill = requests[next_request][2]
-                heapq.heappush(waiting[refill.pair], (refill.pslot, refill.time_slot, next_request, refill))
+            while next_request < len(requests) and requests[next_request][0] + REQUEST_DELAY < cycle:
+                request = requests[next_request][2]
+                heapq.heappush(waiting[request.pair], (request.pslot, request.time_slot, next_request, request))
                 next_request += 1
             while words and words[0][0] <= cycle:
                 inputs.append(words.popleft())
-            while rings and rings[0][0] <= cycle:
-                ring_queue.append(rings.popleft())
-            count = sum(len(queue) for queue in waiting)
-            self.most_waiting = max(self.most_waiting, count)
+            # the ring node sends one access at a time
+            if rings and not ring_queue and max(rings[0][0], ring_free) <= cycle:
+                arrival, active, write = rings.popleft()
+                ring_queue.append((max(arrival, ring_free), active, write))
+            while releases and releases[0][0] <= cycle:
+                credits[heapq.heappop(releases)[1]] -= 1
+            self.most_waiting = max(self.most_waiting, sum(len(queue) for queue in waiting))
 
-            # issue the nearest deadline
-            best = None
-            for pair in range(self.pairs):
-                if waiting[pair] and len(buffers[pair]) < BUFFER_ENTRIES:
-                    head = waiting[pair][0]
-                    key = (head[0], pair, head[1])
-                    if best is None or key < best[0]:
-                        best = (key, pair)
-            if best is not None:
-                pair = best[1]
-                refill = waiting[pair][0][3]
-                if (self.active if self.reads_active(refill) else self.pending).free(cycle):
-                    heapq.heappop(waiting[pair])
+            # grant, the refill register taking one refill at a time
+            if refill is None:
+                pair = self.choose(waiting, credits, shown, cycle)
+                if pair is not None:
+                    refill = heapq.heappop(waiting[pair])[3]
+                    credits[pair] += 1
+                    shown[pair] = cycle + SIT_OUT
+                    lanes = list(self.rebuilt(refill))
                     if refill.pslot >= 128:
                         self.slow_wait = max(self.slow_wait, cycle - refill.raise_time)
-                    buffers[pair].append((self.issue(refill, cycle), refill))
 
-            # input unit and ring, on cycles no refill holds
-            if stage is None and inputs:
-                stage = [inputs.popleft(), 0]
-            if stage is not None:
-                word = stage[0][1]
-                if stage[1] == 0 and self.active.free(cycle) and self.pending.free(cycle):
-                    self.active.book(cycle)
-                    self.pending.book(cycle)
-                    stage[1] = cycle + READ_DELAY
-                elif stage[1] and cycle >= stage[1]:
-                    queue = self.queues[word.slot // QUEUE_SLOTS]
-                    if self.pending.free(cycle) and (not word.accepted or queue.free(cycle)):
-                        self.pending.book(cycle)
-                        if word.accepted:
-                            queue.book(cycle)
-                        self.input_wait = max(self.input_wait, cycle - stage[0][0])
-                        stage = None
-            # one ring access in flight at a time, a write being a read-modify-write
-            if ring_stage is None and ring_queue and cycle >= ring_free:
-                arrival, port, accesses = ring_queue.popleft()
-                ring_stage = [max(arrival, ring_free), port, accesses]
-            if ring_stage is not None and ring_stage[1].free(cycle):
-                ring_stage[1].book(cycle)
-                ring_stage[2] -= 1
-                if ring_stage[2] == 0:
-                    self.ring_wait = max(self.ring_wait, cycle + 1 - ring_stage[0])
-                    ring_free = cycle + 1
-                    ring_stage = None
+            # lane operation or access, one of them per cycle
+            lane = self.next_lane(lanes, cycle) if refill is not None else None
+            urgent = lane is not None and self.order == "deadline" and refill.pslot <= URGENT_PSLOT
+            requested = cycle >= access_free and (inputs or ring_queue)
+            if requested and not urgent:
+                ring = ring_queue and (ring_turn or not inputs)
+                write = ring_queue[0][2] if ring else True
+                if cycle not in self.writes and not (write and last_operation == cycle - 1):
+                    ring_turn = not ring
+                    access_free = cycle + ACCESS_CYCLES
+                    self.access(cycle, ring_queue.popleft() if ring else inputs.popleft(), ring, write)
+                    if ring:
+                        ring_free = cycle + ACCESS_CYCLES
+            elif lane is not None:
+                lanes.remove(lane)
+                self.operate(refill, lane, cycle)
+                last_operation = cycle
+                if not lanes:
+                    self.broadcast.book(cycle + DELIVERY - 1)
+                    buffers[refill.pair].append((cycle + DELIVERY, refill))
+                    refill = None
 
             # write window
             if cycle % CHIP_CYCLES in WINDOW_READS:
                 for pair in range(self.pairs):
                     buffer = buffers[pair]
-                    self.deepest[pair] = max(self.deepest[pair], len(buffer))
+                    self.deepest[pair] = max(self.deepest[pair], credits[pair])
                     if buffer and buffer[0][0] <= cycle:
-                        _, refill = buffer.popleft()
+                        _, served = buffer.popleft()
                         self.context[pair].book(cycle)
-                        done = self.context[pair].book(cycle + WRITE_DELAY)
-                        self.finish(refill, done)
+                        written = self.context[pair].book(cycle + WRITE_DELAY)
+                        heapq.heappush(releases, (written + CREDIT_DELAY, pair))
+                        self.finish(served, written)
 
             if cycle % 1024 == 0:
                 for port in [self.active, self.pending, self.broadcast] + self.queues:
                     port.prune(cycle)
-            idle = (not any(waiting) and not any(buffers) and stage is None and ring_stage is None
-                    and not inputs and not ring_queue)
+                self.writes = {edge for edge in self.writes if edge >= cycle}
+            idle = (refill is None and not any(waiting) and not any(buffers) and not releases
+                    and not inputs and not ring_queue and cycle >= access_free)
             if idle:
-                upcoming = [requests[next_request][0] + 1] if next_request < len(requests) else []
+                upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
                 upcoming += [words[0][0]] if words else []
-                upcoming += [rings[0][0]] if rings else []
+                upcoming += [max(rings[0][0], ring_free)] if rings else []
                 if not upcoming:
                     break
                 cycle = max(cycle + 1, min(upcoming))
@@ -185,33 +199,73 @@ class Scheduler:
         self.unserved = len(requests) - self.served
         return self
 
-    def reads_active(self, refill):
-        return any(not lane.idle or self.idle_active for _, lane in self.rebuilt(refill))
+    def choose(self, waiting, credits, shown, cycle):
+        best = None
+        for pair in range(self.pairs):
+            if waiting[pair] and credits[pair] < BUFFER_ENTRIES and shown[pair] <= cycle:
+                head = waiting[pair][0]
+                key = (head[0], head[1], pair) if self.order == "deadline" else (head[0], pair, head[1])
+                if best is None or key < best[0]:
+                    best = (key, pair)
+        return None if best is None else best[1]
 
-    def issue(self, refill, cycle):
-        ready = cycle
-        writes = []
-        for number, lane in self.rebuilt(refill):
-            pending_read = self.pending.book(cycle)
-            data = pending_read + READ_DELAY
-            if not lane.idle or self.idle_active:
-                data = max(data, self.active.book(cycle) + READ_DELAY)
-                if not lane.idle or lane.take:
-                    writes.append(lane)
-            elif lane.take:
-                # an idle lane reads its active word (read pointer) only once the pending word shows a take
-                data = self.active.book(data) + READ_DELAY
-                writes.append(lane)
-            if lane.queue_read:
-                queue = self.queues[number // QUEUE_SLOTS]
-                data = queue.book(data) + READ_DELAY
-            ready = max(ready, data)
-        for lane in writes:
-            self.active.book(ready)
-            if lane.take:
-                self.pending.book(ready)
-        sent = self.broadcast.book(ready + 1)
-        return sent + BROADCAST_DELAY
+    def fits(self, lane, cycle):
+        idle = lane[1].idle and not self.idle_active
+        return self.pending.free(cycle) and (idle or self.active.free(cycle))
+
+    def next_lane(self, lanes, cycle):
+        # lane A first, unless lane B fits where lane A does not
+        if not lanes:
+            return None
+        if self.fits(lanes[0], cycle):
+            return lanes[0]
+        if len(lanes) > 1 and self.fits(lanes[1], cycle):
+            return lanes[1]
+        return None
+
+    def operate(self, refill, lane, cycle):
+        number, rebuild = lane
+        self.pending.book(cycle)
+        if not rebuild.idle or self.idle_active:
+            self.active.book(cycle)
+
+        # an idle lane takes the read pointer from its copy in the pending word
+        write = cycle + WRITE_BACK
+        kept = not rebuild.idle and rebuild.kind != "gap"
+        if rebuild.take or (kept and rebuild.sending):
+            self.writes.add(write)
+            if rebuild.take or rebuild.queue_read:
+                self.active.book(write)
+            else:
+                self.active.block(write)
+        if rebuild.take or rebuild.kind == "gap":
+            self.writes.add(write)
+            self.pending.book(write)
+        if rebuild.queue_read:
+            self.queues[number // QUEUE_SLOTS].book(write)
+
+    def access(self, cycle, item, ring, write):
+        # the access unit loads both SRAMs' inputs in its read cycle and in its write cycle
+        self.active.block(cycle)
+        self.pending.block(cycle)
+        if ring:
+            arrival, active, _ = item
+            (self.active if active else self.pending).book(cycle)
+            if write:
+                (self.active if active else self.pending).book(cycle + ACCESS_WRITE)
+            self.ring_wait = max(self.ring_wait, cycle + ACCESS_CYCLES - arrival)
+        else:
+            arrival, word = item
+            self.active.book(cycle)
+            self.pending.book(cycle)
+            self.pending.book(cycle + ACCESS_WRITE)
+            if word.accepted:
+                self.queues[word.slot // QUEUE_SLOTS].book(cycle + ACCESS_WRITE)
+            self.input_wait = max(self.input_wait, cycle + ACCESS_WRITE - arrival)
+        if write:
+            self.writes.add(cycle + ACCESS_WRITE)
+            self.active.block(cycle + ACCESS_WRITE)
+            self.pending.block(cycle + ACCESS_WRITE)
 
     def rebuilt(self, refill):
         for side, lane in enumerate(refill.lanes):
@@ -257,7 +311,7 @@ class Scheduler:
               f"worst slack {slack:.2f} chips (pair {refill.pair} slot {refill.time_slot} flip {refill.flip} "
               f"Pslot {refill.pslot})")
         print(f"  SRAM cycles used: {use}")
-        print(f"  busiest lane pair {context:.2f} refills per chip, buffer depth at most "
+        print(f"  busiest lane pair {context:.2f} refills per chip, buffer entries held at most "
               f"{max(self.deepest)}, requests waiting at most {self.most_waiting}, "
               f"Pslot 128 and above served within {self.slow_wait / CHIP_CYCLES:.1f} chips, "
               f"input word done within {self.input_wait} cycles (limit {WORD_LIMIT}), "
@@ -276,20 +330,6 @@ def simple_case(name, chips, seed=1, lanes=LANES):
     case = cases.Case(name, chips, seed, outputs=False, lanes=lanes)
     case.scramble([0, 0, 0, 0])
     case.write(ADDRESS_CARRIER, 0xF)
-    return case
-
-
-def sf4_pairs(pairs, lanes=LANES, chips=1536):
-    case = simple_case(f"{4 * pairs} SF 4 channels, four per pair in slots 20 to 23 of lane A, pairs 0 to {pairs - 1}, "
-                       f"{lanes} lanes", chips, lanes=lanes)
-    for pair in range(pairs):
-        for index, k in enumerate(range(20, 24)):
-            parameters = cases.channel(4, index, 1000, pair % 4, 1, 0, 1, 1)
-            case.arm(cases.slot_number(pair, 0, k), parameters, stream=cases.Stream(1))
-
-    # parameter reads that meet the refill bursts
-    for chip in range(509, chips - 4, 256):
-        case.read(ADDRESS_ACTIVE + 2 * cases.slot_number(pairs - 1, 0, 23), chip=chip)
     return case
 
 
@@ -382,13 +422,12 @@ def swapped(lanes=LANES):
     return run_case(running_swaps(lanes), (1300, lambda case: arm_all(case, 1300, 5)))
 
 
-def full_load(lanes=LANES):
-    return run_case(sf4_pairs(lanes // 2, lanes))
+SIZES = (12, 14, 16, 18, 20)
 
 
-def scenarios(other_sizes):
-    yield "four SF 4 channels in one pair", lambda: run_case(sf4_pairs(1))
-    yield "sixteen SF 4 channels, four per pair", lambda: run_case(sf4_pairs(4))
+def scenarios():
+    yield "four SF 4 channels in one pair", lambda: run_case(cases.sf4_pairs(False, pairs=1))
+    yield "sixteen SF 4 channels, four per pair", lambda: run_case(cases.sf4_pairs(False, pairs=4))
     yield "mixed pair", lambda: run_case(mixed_pair())
     yield "odd and even SF 512", lambda: run_case(odd_even_sf512())
     yield "idle slots with armed sets", lambda: run_case(idle_armed())
@@ -396,49 +435,71 @@ def scenarios(other_sizes):
     yield "SF 256 everywhere, resume 24 chips before a flip", lambda: run_case(resume_probe())
     for name in cases.BUILDERS:
         yield f"case {name}", lambda name=name: cases.build(name, outputs=False)
-    yield f"{2 * LANES} SF 4 channels, four in every pair", full_load
-    if not other_sizes:
-        return
-    for lanes in (16, 20):
-        yield f"{lanes} lanes: running swaps", lambda lanes=lanes: swapped(lanes)
-        yield f"{lanes} lanes: {2 * lanes} SF 4 channels, four in every pair", lambda lanes=lanes: full_load(lanes)
 
 
-def variants(other_sizes):
+def size_scenarios(lanes):
+    yield "running swaps", lambda: swapped(lanes)
+    for name in ("sf4_pairs", "sf4_takes", "sf4_full"):
+        yield f"case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes)
+
+
+def variants(lanes, models):
     global BUFFER_ENTRIES
-    print("SF 4 channels, four in every pair, with other buffer depths and idle-lane accesses:")
-    for lanes in (LANES, 16, 20) if other_sizes else (LANES,):
-        model = full_load(lanes).model
-        for entries in (2, 3):
-            for idle in (1, 0):
-                BUFFER_ENTRIES = entries
-                scheduler = Scheduler(model, idle).run()
-                print(f"  {lanes} lanes, {entries} buffer entries, {idle} active access per idle-lane rebuild: "
-                      f"late {scheduler.late}, worst slack {scheduler.worst[0]:.2f} chips")
+    rules = [("frozen order", 3, 0, "pair"), ("2 buffer entries", 2, 0, "deadline"),
+             ("active read for idle lanes", 3, 1, "deadline")]
+    rows = []
+    for label, model in models:
+        for rule, entries, idle, order in rules:
+            if rule != "frozen order" and label != "case sf4_pairs":
+                continue
+            BUFFER_ENTRIES = entries
+            scheduler = Scheduler(model, idle, order).run()
+            rows.append((f"{label}, {rule}", scheduler.worst[0], scheduler.late))
     BUFFER_ENTRIES = 3
+    print(f"{f'{lanes} lanes, other rules':52} {'worst slack':>11} {'late':>5}")
+    for label, slack, late in rows:
+        print(f"{label:52} {slack:11.2f} {late:5}")
+
+
+def print_table(title, table):
+    print(f"{title:52} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}")
+    for label, slack, late, settle, rebuilt, word, ring in table:
+        rebuilt = "-" if rebuilt is None else f"{rebuilt:.1f}"
+        print(f"{label:52} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
+
+
+def evaluate(label, build, missed):
+    began = time.time()
+    case = build()
+    scheduler = Scheduler(case.model).run()
+    if not scheduler.report(label if label.startswith("case") else case.name, time.time() - began):
+        missed.append(label)
+    settling = scheduler.settling.items()
+    settle = sum(count for _, (count, _) in settling)
+    rebuilt = max(((done - CHIP_CYCLES * resume) / CHIP_CYCLES for resume, (_, done) in settling), default=None)
+    row = (label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
+           scheduler.ring_wait + RING_OVERHEAD)
+    return case.model, row
 
 
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes
-    other_sizes = "--all-sizes" in sys.argv[1:]
+    all_sizes = "--all-sizes" in sys.argv[1:]
     missed = []
-    table = []
-    for label, build in scenarios(other_sizes):
-        began = time.time()
-        case = build()
-        scheduler = Scheduler(case.model).run()
-        if not scheduler.report(label if label.startswith("case") else case.name, time.time() - began):
-            missed.append(label)
-        settling = scheduler.settling.items()
-        settle = sum(count for _, (count, _) in settling)
-        rebuilt = max(((done - CHIP_CYCLES * resume) / CHIP_CYCLES for resume, (_, done) in settling), default=None)
-        table.append((label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
-                      scheduler.ring_wait + RING_OVERHEAD))
-    variants(other_sizes)
-    print(f"{'scenario':52} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}")
-    for label, slack, late, settle, rebuilt, word, ring in table:
-        rebuilt = "-" if rebuilt is None else f"{rebuilt:.1f}"
-        print(f"{label:52} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
+    table = [evaluate(label, build, missed)[1] for label, build in scenarios()]
+    tables = []
+    for lanes in SIZES if all_sizes else ():
+        results = [evaluate(label, build, missed if lanes == LANES else [])
+                   for label, build in size_scenarios(lanes)]
+        if lanes != LANES:
+            missed += [f"{lanes} lanes: {row[0]}" for _, row in results if row[2] or row[5] > WORD_LIMIT]
+        tables.append((lanes, [(label, model) for (model, _), (label, _) in zip(results, size_scenarios(lanes))],
+                       [row for _, row in results]))
+    print_table(f"{LANES} lanes, scenario", table)
+    for lanes, models, rows in tables:
+        print()
+        print_table(f"{lanes} lanes", rows)
+        variants(lanes, models)
     if missed:
         print("missed: " + ", ".join(missed))
         return 1
