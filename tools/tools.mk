@@ -84,6 +84,20 @@ xcheck:
 	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
 		tail -5 $(XCHECK_DIR)/xcheck.log; echo "xcheck failed, simulator exit $$status"; exit 1; fi
 
+# the bench at another lane count, run from the case's build folder, where it finds tests/cases/$(LANES_CASE)
+LANES_BENCH := $(sort $(wildcard tb/*.sv)) tests/lanes/csum_lanes.sv
+
+.PHONY: lanes-sim
+lanes-sim: lanes-case
+	@test -d $(LANES_DIR)/tests/cases/$(LANES_CASE) || { echo "lanes-sim: no case $(LANES_DIR)/tests/cases/$(LANES_CASE)"; exit 1; }
+	@sed 's|^|$(CURDIR)/|' $(RTL_LIST) > $(LANES_DIR)/files.f
+	@echo "lanes-sim: $(LANES_CASE) at $(LANES_RUN) lanes"
+	@cd $(LANES_DIR) && $(POPPY_SIM) -DCSUM_LANES=$(LANES_RUN) -f files.f $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) \
+		$(addprefix $(CURDIR)/,$(LANES_BENCH)) --top csum_tb --top csum_lanes +test=$(LANES_CASE) > bench.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|BENCH)|chips compared' bench.log | head -8; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 bench.log)" != "BENCH PASS" ]; then \
+		echo "lanes-sim failed, simulator exit $$status"; exit 1; fi
+
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR := build/scancheck
 SCAN_NETLIST ?= build/flow/6_placed.v
