@@ -19,6 +19,9 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/csum.v
 
 include tools/tools.mk
 
+# other lane counts
+include tests/lanes/lanes.mk
+
 # layout flow
 -include flow/flow.mk
 

@@ -2,7 +2,7 @@
 
 module csum_tb;
 
-  localparam int LANES = 12;
+  localparam int LANES = `ifdef CSUM_LANES `CSUM_LANES `else 12 `endif;
   localparam int SLOTS = 24 * LANES;
   localparam int PAIRS = LANES / 2;
   localparam int MACROS = PAIRS + (96 * LANES + 511) / 512 + 2;
