@@ -28,6 +28,7 @@ module csum_sched_grant
     output logic [4:0]            op_slot,
     output logic [1:0]            op_mask,
     output logic                  op_idle,
+    output logic                  op_urgent,
     output logic [8:0]            op_channel,
     output logic [7:0]            op_chip_high,
     output logic                  op_boundary,
@@ -77,15 +78,17 @@ module csum_sched_grant
     // a pair shows the effect of a grant two cycles after it, so it sits out those cycles
     assign eligible = cand_valid & ~grant & ~granted;
 
-    // each pair against every other, smaller class first, then lower pair
+    // each pair against every other: smaller class first, then lower slot, then lower pair
+    // within a class the flip is the same, so the lower slot has the nearer deadline, and the
+    // refills of one pair spread over its write windows instead of queueing behind each other
     always_comb begin
         for (int p = 0; p < PAIRS; p++) begin
             winner[p] = eligible[p];
             for (int q = 0; q < PAIRS; q++) begin
                 if (q < p) begin
-                    winner[p] = winner[p] & !(eligible[q] & (cand_class[q] <= cand_class[p]));
+                    winner[p] = winner[p] & !(eligible[q] & ({cand_class[q], cand_slot[q]} <= {cand_class[p], cand_slot[p]}));
                 end else if (q > p) begin
-                    winner[p] = winner[p] & !(eligible[q] & (cand_class[q] < cand_class[p]));
+                    winner[p] = winner[p] & !(eligible[q] & ({cand_class[q], cand_slot[q]} < {cand_class[p], cand_slot[p]}));
                 end
             end
         end
@@ -163,6 +166,7 @@ module csum_sched_grant
     assign op_slot = refill_slot;
     assign op_mask = refill_mask;
     assign op_idle = op_lane ? refill_idle[1] : refill_idle[0];
+    assign op_urgent = refill_class == 3'd0;
     assign op_channel = 9'(refill_pair) * 9'd48 + (op_lane ? 9'd24 : 9'd0) + 9'(refill_slot);
 
     // next flip N after the chip of the grant

@@ -63,6 +63,9 @@ module csum_scheduler
     localparam int ACTIVE = QUEUES;
     localparam int PENDING = QUEUES + 1;
 
+    // refills of 4-chip slots ahead of the access unit
+    localparam bit URGENT_FIRST = LANES >= 20;
+
     // pending write fields
     localparam int FIELD_SET = 0;
     localparam int FIELD_OFFSET = 1;
@@ -91,6 +94,8 @@ module csum_scheduler
     logic [4:0]              op_slot;
     logic [1:0]              op_mask;
     logic                    op_idle;
+    logic                    op_urgent;
+    logic                    refill_first;
     logic [8:0]              op_channel;
     logic [7:0]              op_chip_high;
     logic                    op_boundary;
@@ -225,6 +230,7 @@ module csum_scheduler
         .op_slot      (op_slot),
         .op_mask      (op_mask),
         .op_idle      (op_idle),
+        .op_urgent    (op_urgent),
         .op_channel   (op_channel),
         .op_chip_high (op_chip_high),
         .op_boundary  (op_boundary),
@@ -321,15 +327,19 @@ module csum_scheduler
     // refills hold each SRAM on its own, so that an idle lane reads its pending word beside an active write
     assign reserved = refill_reserve_active | refill_reserve_pending | access_reserve;
 
+    // From 20 lanes on a refill of a 4-chip slot goes ahead of the access unit, because the hardest burst of
+    // them needs the cycles that its input words would take. A word waits at most for that burst.
+    assign refill_first = URGENT_FIRST & op_valid & op_urgent & op_fits;
+
     // a read-modify-write of the access unit also needs its write edge, which a refill in stage 1 would take
-    assign access_go = access_request & !sweeping & !reserved & !(access_request_modify & refill_reserve_soon);
+    assign access_go = access_request & !sweeping & !reserved & !(access_request_modify & refill_reserve_soon) & !refill_first;
     assign access_load = access_go | access_reserve;
     assign access_queue_load = access_reserve & access_write_queue;
 
     // the lane choice looks only at reserved edges, to keep the access request off its timing path
     assign active_free = !access_reserve & !refill_reserve_active;
     assign pending_free = !access_reserve & !refill_reserve_pending;
-    assign op_accept = op_valid & op_fits & !sweeping & !access_request;
+    assign op_accept = op_valid & op_fits & !sweeping & (!access_request | refill_first);
     assign refill_read = op_accept & op_sram;
 
     // active parameter SRAM inputs
