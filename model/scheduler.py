@@ -39,8 +39,11 @@ CREDIT_DELAY = 3
 ACCESS_CYCLES = 4
 ACCESS_WRITE = 3
 
-# refills of the shortest slot period go ahead of input words and ring accesses
+# From 20 lanes on, refills of the shortest slot period go ahead of input
+# words and ring accesses, because the hardest 4-chip burst needs the cycles
+# that its words would take. Below 20 lanes words go first, as before.
 URGENT_PSLOT = 4
+URGENT_LANES = 20
 
 
 class Port:
@@ -71,10 +74,11 @@ class Port:
 
 
 class Scheduler:
-    def __init__(self, model, idle_active=0, order="deadline"):
+    def __init__(self, model, idle_active=0, order="deadline", urgent=None):
         self.model = model
         self.idle_active = idle_active
         self.order = order
+        self.urgent = order == "deadline" and model.lanes >= URGENT_LANES if urgent is None else urgent
         self.pairs = model.pairs
         self.active = Port("active")
         self.pending = Port("pending")
@@ -149,7 +153,7 @@ class Scheduler:
 
             # lane operation or access, one of them per cycle
             lane = self.next_lane(lanes, cycle) if refill is not None else None
-            urgent = lane is not None and self.order == "deadline" and refill.pslot <= URGENT_PSLOT
+            urgent = lane is not None and self.urgent and refill.pslot <= URGENT_PSLOT
             requested = cycle >= access_free and (inputs or ring_queue)
             if requested and not urgent:
                 ring = ring_queue and (ring_turn or not inputs)
@@ -445,15 +449,16 @@ def size_scenarios(lanes):
 
 def variants(lanes, models):
     global BUFFER_ENTRIES
-    rules = [("frozen order", 3, 0, "pair"), ("2 buffer entries", 2, 0, "deadline"),
-             ("active read for idle lanes", 3, 1, "deadline")]
+    rules = [("frozen order", 3, 0, "pair", False), ("input words first", 3, 0, "deadline", False),
+             ("4-chip refills first", 3, 0, "deadline", True), ("2 buffer entries", 2, 0, "deadline", None),
+             ("active read for idle lanes", 3, 1, "deadline", None)]
     rows = []
     for label, model in models:
-        for rule, entries, idle, order in rules:
+        for rule, entries, idle, order, urgent in rules:
             if rule != "frozen order" and label != "case sf4_pairs":
                 continue
             BUFFER_ENTRIES = entries
-            scheduler = Scheduler(model, idle, order).run()
+            scheduler = Scheduler(model, idle, order, urgent).run()
             rows.append((f"{label}, {rule}", scheduler.worst[0], scheduler.late))
     BUFFER_ENTRIES = 3
     print(f"{f'{lanes} lanes, other rules':52} {'worst slack':>11} {'late':>5}")
