@@ -446,6 +446,9 @@ def size_scenarios(lanes):
     for name in ("sf4_pairs", "sf4_takes", "sf4_full"):
         yield f"case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes)
 
+    # four pairs of sf4_takes hold the 16 SF 4 codes of the four code trees
+    yield "sf4_takes in pairs 0 to 3 (code-tree limit)", lambda: cases.sf4_pairs(False, lanes, 4, True).run()
+
 
 def variants(lanes, models):
     global BUFFER_ENTRIES
@@ -461,16 +464,16 @@ def variants(lanes, models):
             scheduler = Scheduler(model, idle, order, urgent).run()
             rows.append((f"{label}, {rule}", scheduler.worst[0], scheduler.late))
     BUFFER_ENTRIES = 3
-    print(f"{f'{lanes} lanes, other rules':52} {'worst slack':>11} {'late':>5}")
+    print(f"{f'{lanes} lanes, other rules':60} {'worst slack':>11} {'late':>5}")
     for label, slack, late in rows:
-        print(f"{label:52} {slack:11.2f} {late:5}")
+        print(f"{label:60} {slack:11.2f} {late:5}")
 
 
 def print_table(title, table):
-    print(f"{title:52} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}")
+    print(f"{title:60} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}")
     for label, slack, late, settle, rebuilt, word, ring in table:
         rebuilt = "-" if rebuilt is None else f"{rebuilt:.1f}"
-        print(f"{label:52} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
+        print(f"{label:60} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
 
 
 def evaluate(label, build, missed):
