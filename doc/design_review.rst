@@ -195,7 +195,7 @@ Second round
      - The broadcast carries one refill per cycle of the whole chip period
        into a two-entry refill buffer in each lane pair, drained in its own
        write window.
-     - ``sf4_full``, ``workload``, scheduler model case "SF 4 channels, four in every pair"
+     - ``sf4_full``, ``workload``, model case ``sf4_pairs``
    * - 23
      - A pending set could be overwritten between its cutoff and its take,
        or taken one slot early.
@@ -210,3 +210,35 @@ Second round
      - The running chip period completes, and the next one starts exactly
        30 cycles after the strobe, as chip 1.
      - ``realign``
+
+After the freeze
+----------------
+
+The scheduler model found the case below after the RTL freeze, once it
+followed the RTL's arbiter cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - Four SF 4 channels in slots 20 to 23 of every pair, with lane B of
+       those slots taking a set at one flip. Served smallest class first and
+       then lowest pair, the last pair received all four refills after its
+       second write window and wrote only three in time, so chip 1,280 was
+       wrong at the built 12 lanes. Without the takes the same load failed
+       from 16 lanes on.
+     - serious
+     - The grant takes the smallest class, then the lowest slot, then the
+       lowest pair. From 20 lanes on, refills of 4-chip slots go ahead of
+       input words and ring accesses. With takes on the partner lanes the
+       burst still misses from 14 lanes on, because the active SRAM has too
+       few cycles for it, which stays open in ``signoff/pending``.
+     - model cases ``sf4_takes`` and ``sf4_pairs`` at every lane count
+       (``python3 model/scheduler.py --all-sizes``), ``make lanes-sim
+       LANES_RUN=12 LANES_CASE=sf4_takes``, ``make lanes20``

@@ -175,7 +175,8 @@ taken. ``sym_ready`` is low during a core reset, during the clearing sweep,
 in BIST, and while the input buffer is full. It never depends on the state of
 one slot's queue: a word for a full queue is taken and discarded (overflow
 flag). Under any legal refill load the port takes at least one word every 30
-cycles.
+cycles. At 20 lanes it can instead hold a word while refills of 4-chip slots
+are served, for up to about three chips (*Parameter SRAMs*).
 
 Words are written to the queues in the order they are taken.
 
@@ -332,11 +333,15 @@ serves, in this order of priority: the clearing sweep, the write edges that
 refills reserved when they started, the input unit and ring accesses in
 turn, and new refill reads. Input words go ahead of new refill reads, so
 that a word accepted before its deadline always reaches its queue before the
-refill that needs it reads the queue. A read-modify-write of one word is atomic in the
-arbiter. Each field has one writer (the scheduler the active word, the arm
-bit's clearing and a copy of the read pointer in the pending word, the input
-unit the write pointer, the ring the pending fields and the arm bit's
-setting), and writes use the SRAM bit mask. The read pointer's copy lets the
+refill that needs it reads the queue. At 20 lanes a new refill read of a slot
+that flips every 4 chips goes ahead of the input unit and ring accesses. A
+word then waits at most for one burst of such refills, about three chips,
+which the 32 chips between its deadline and its use cover, so the order
+still holds. A read-modify-write of one word is atomic in the arbiter. Each
+field has one writer (the scheduler the active word, the arm bit's clearing
+and a copy of the read pointer in the pending word, the input unit the write
+pointer, the ring the pending fields and the arm bit's setting), and writes
+use the SRAM bit mask. The read pointer's copy lets the
 rebuild of an idle lane work from its pending word alone: it is written at
 every take and every idle gap, and an idle lane's pointer does not move in
 between. Two

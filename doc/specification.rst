@@ -422,48 +422,89 @@ Scheduling
 
 Each lane pair keeps, for each of its 24 slots, a request flag, the mask of
 lanes to rebuild, ``log2(Pslot)`` and the slot's phase bit. The scheduler
-serves the waiting request with the smallest ``Pslot`` first, then the
-lowest pair, then the lowest slot. The request also says which lanes are
-idle in the record in use, and an idle lane's rebuild reads only its pending
-word, and its active word only when it takes a set (for the read pointer). Because every period is a power of two
-and every flip sequence starts on a multiple of its period (or at 256), this
-order serves the nearest deadline first. A served refill passes through the
-scheduler's pipeline (active and pending read, queue read, record build,
-active and pending write) and its new context word goes over the write
-broadcast into the lane pair's refill buffer, which holds three refills. The
-broadcast carries one refill per cycle, any cycle of the chip period. Each
-lane pair drains its buffer, up to three refills per chip, in its write
-window. A full buffer holds back the scheduler's choice for that pair only.
+serves the waiting request with the smallest ``Pslot`` first, then the lowest
+slot, then the lowest pair. Because every period is a power of two and every
+flip sequence starts on a multiple of its period (or at 256), a smaller
+``Pslot`` never has a later flip. Below 512 chips, all waiting requests of
+one ``Pslot`` share their flip, so the lower slot has the nearer deadline, and
+this order serves the nearest deadline first. Taking the slot before the pair also spreads the
+refills of every pair over its write windows. With the pair first, the last
+pair of a 4-chip burst received all four of its refills after the second
+write window and could place only three in the last one.
+
+The request also says which lanes are idle in the record in use. An idle
+lane's rebuild reads only its pending word, which holds a copy of the read
+pointer, and writes its active word only when it takes a set. A served
+refill passes through the scheduler's pipeline (active and pending read,
+queue read, record build, active and pending write) and its new context word
+goes over the write broadcast into the lane pair's refill buffer, which holds
+three refills. The broadcast carries one refill per cycle, any cycle of the
+chip period. Each lane pair drains its buffer, up to three refills per chip,
+in its write window. A full buffer holds back the scheduler's choice for that
+pair only.
+
+Input words and ring accesses go ahead of new refill reads in the parameter
+arbiter (*Mollet-CSUM interface*, parameter SRAMs). From 20 lanes on, a
+refill whose ``Pslot`` is 4 chips goes ahead of them, because the hardest
+4-chip burst at that size needs the cycles that its input words would take.
+A word then waits at most for that burst, about three chips, well inside the
+32 chips of its deadline.
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
 refills per chip including idle lanes, against three. The binding resource is
-the active SRAM, with two accesses per rebuilt lane that is not idle. The
-hardest load is four SF 4 channels in every pair, whose refills all come due
-at the same 4-chip deadline, and at the 256-chip boundaries they also rebuild
-their idle partner lanes.
+the active SRAM. A rebuilt lane that is not idle reads and writes its active
+word, an idle lane that takes a set writes it, and an input word blocks it
+for two cycles. A request can start 7 cycles after its slot read, and a
+refill reaches its pair's buffer 9 cycles after its last lane operation, so a
+request raised in slots 20 to 23 has about 84 cycles before the last write
+window ahead of its flip. Four SF 4 channels in slots 20 to 23 of every pair
+(case ``sf4_pairs``) need ``4 * LANES`` active cycles in that time. Where
+lane B of the same slots takes a set at the same flip (case ``sf4_takes``)
+they need ``6 * LANES``.
 
-.. list-table:: Scheduler model, four SF 4 channels in every pair
+.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit 397040e)
    :header-rows: 1
 
    * - lanes
-     - active accesses per SF 4 deadline
-     - worst slack
+     - ``sf4_pairs``
+     - ``sf4_takes``
+     - ``sf4_full``
+     - ``sf4_takes`` in pairs 0 to 3
    * - 12
-     - 48
-     - 0.87 chips
+     - 0.87
+     - 0.80
+     - 0.87
+     - 0.87
+   * - 14
+     - 0.87
+     - -0.13 (4 late)
+     - 0.87
+     - 0.87
    * - 16
-     - 64
-     - 0.87 chips (misses by five cycles if idle lanes read the active word)
+     - 0.87
+     - -0.13 (8 late)
+     - 0.83
+     - 0.87
+   * - 18
+     - 0.83
+     - -1.13 (12 late)
+     - -0.13 (1 late)
+     - 0.87
    * - 20
-     - 80
-     - -0.13 chips, 325 refills late
+     - 0.83
+     - -4.13 (19 late)
+     - -0.13 (4 late)
+     - 0.87
 
-At 20 lanes this load misses its deadline by four cycles. It is not
-code-tree legal (a carrier's tree holds four SF 4 codes), but the per-pair
-rule allows it. The built block has 12 lanes, and the 20-lane result stands as
-an open item. The model counts every SRAM and context cycle for the cases in
-its test list.
+Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
+codes that the four code trees hold, also with takes beside them, so every
+code-tree-legal burst in the model's list fits. The per-pair limit allows
+more. Combined with takes on the partner lanes, a full 4-chip burst fits only
+at 12 lanes, the built size. Above it such a load sets the refill-late flag at
+its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
+result for each case and size (``make lanes-sim``). The model counts every
+SRAM and context cycle for the cases in its test list.
 
 A refill that misses its deadline sets the sticky refill-late flag. It must
 never happen in a legal load, and the testbench fails on it.

@@ -100,6 +100,24 @@ scripts that were changed in between and never committed on their own.
      - 0 after detailed routing
      - 0
      - 1,164,300
+   * - scheduler-lanes, 12 lanes
+     - 6bae2b8
+     - synthesis
+     - -1.20 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 927,566
+   * - scheduler-lanes, 20 lanes
+     - 6bae2b8
+     - synthesis
+     - -1.44 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 1,375,772
 
 RTL freeze
 ----------
@@ -107,4 +125,6 @@ RTL freeze
 The RTL is frozen at commit d42b9a0, the last change to ``rtl/``, made after
 the bench found the ring crossing and BIST entry faults. Later RTL changes
 need a reason from a report, a review or a failing test. Coverage runs in the
-landing checks from then on.
+landing checks from then on. The scheduler's grant order changed after the
+freeze, in commit 6bae2b8, because the scheduler model showed the built block
+missing a legal load (record scheduler-lanes).
