@@ -123,7 +123,7 @@ module csum_case_player;
       if (event_kind(i) == RING_BARRIER)
         last = i;
     while (barrier_passed < last)
-      @(negedge csum_tb.core_clk);
+      @(csum_tb.tick);
   endtask
 
   task automatic play_symbols();
@@ -157,8 +157,7 @@ module csum_case_player;
       kind = event_kind(i);
       if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER}))
         continue;
-      while (csum_tb.cycle_now() < event_cycle(i))
-        @(negedge csum_tb.core_clk);
+      csum_tb.wait_edge(event_cycle(i) + 1);
       case (kind)
         RING_WRITE: ring_write(i);
         RING_READ: ring_read(i);
@@ -381,7 +380,7 @@ module csum_case_player;
     join_none
 
     while (!(ring_done && symbols_done && strobes_done && compared >= chip_total))
-      @(negedge csum_tb.core_clk);
+      @(csum_tb.tick);
 
     if (csum_tb.u_chips.latency != latency_expected)
       csum_tb.fail($sformatf("latency %0d cycles, expected %0d", csum_tb.u_chips.latency, latency_expected));

@@ -9,7 +9,7 @@ module csum_constant_traffic;
 
   int words_sent [$];
   bit feeding;
-  realtime scramble_written;
+  longint codes_edge;
 
   initial
     feeding = 1'b0;
@@ -36,13 +36,20 @@ module csum_constant_traffic;
       words_sent.push_back(0);
   endfunction
 
-  // scrambling codes, carrier mask and armed sets, written before the
-  // counters start so that all of them apply from the first strobe.
+  // scrambling codes, carrier mask and armed sets
   task automatic write_registers();
+    write_codes();
+    csum_tb.u_ring.write(csum_tb.CARRIER, 32'hf);
+    write_sets();
+  endtask
+
+  task automatic write_codes();
     for (int c = 0; c < 4; c++)
       csum_tb.u_ring.write(csum_tb.SCRAMBLE + 16'(c), 32'(SCRAMBLE_CODE[c]));
-    scramble_written = $realtime;
-    csum_tb.u_ring.write(csum_tb.CARRIER, 32'hf);
+    codes_edge = csum_tb.edge_count;
+  endtask
+
+  task automatic write_sets();
     foreach (csum_tb.u_reference.channels[i]) begin
       int slot;
       slot = csum_tb.u_reference.channels[i].slot;
@@ -92,13 +99,17 @@ module csum_constant_traffic;
 
   // programs the channels, fills their queues and starts the counters on a
   // strobe once the scrambling codes have settled, 300 chips after the write.
+  // The carriers are written last, so that the block stays stopped while the
+  // codes settle. All of it applies from the first strobe.
   task automatic bring_up(input int frame);
     csum_tb.u_ring.wait_ready(200);
     configure();
-    write_registers();
+    write_codes();
+    write_sets();
     feeding = 1'b1;
-    while ($realtime - scramble_written < 300.0 * 30.0 * csum_tb.core_period)
-      @(negedge csum_tb.core_clk);
+    csum_tb.wait_edge(codes_edge + 300 * 30 - 400);
+    csum_tb.u_ring.write(csum_tb.CARRIER, 32'hf);
+    csum_tb.wait_edge(codes_edge + 300 * 30 + 1);
     csum_tb.compare_from = 0;
     csum_tb.reference_skip_until = 0;
     csum_tb.chip_mode = 2;
@@ -106,6 +117,8 @@ module csum_constant_traffic;
   endtask
 
   task automatic wait_chips(input longint count);
+    while (!csum_tb.u_chips.running || csum_tb.u_chips.count + 2 < count)
+      @(csum_tb.tick);
     while (!csum_tb.u_chips.running || csum_tb.u_chips.count < count)
       @(negedge csum_tb.core_clk);
   endtask

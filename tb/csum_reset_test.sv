@@ -170,7 +170,7 @@ module csum_reset_test;
           @(posedge csum_tb.ring_clk);
           #0.01;
         end
-        #((trial + $urandom_range(99) / 100.0) * csum_tb.core_period);
+        csum_tb.wait_ps(longint'((trial + $urandom_range(99) / 100.0) * csum_tb.CORE_PERIOD * 1000.0));
         csum_tb.ring_reset(4);
       end
     join
@@ -233,7 +233,7 @@ module csum_reset_test;
           @(posedge csum_tb.ring_clk);
           #0.01;
         end
-        #((delay + $urandom_range(99) / 100.0) * csum_tb.core_period);
+        csum_tb.wait_ps(longint'((delay + $urandom_range(99) / 100.0) * csum_tb.CORE_PERIOD * 1000.0));
         apply(kind);
       end
     join
@@ -331,7 +331,7 @@ module csum_reset_test;
     @(negedge csum_tb.core_clk);
     csum_tb.core_reset_assert();
     csum_tb.cycles(4);
-    #(csum_tb.core_period * 0.3);
+    #(csum_tb.CORE_PERIOD * 0.3);
     csum_tb.core_reset_release();
     first = csum_tb.edge_count;
     csum_tb.strobe_at_edge(first, 1);

@@ -361,7 +361,7 @@ module csum_ring_master (
     logic [31:0] data;
     for (int attempt = 0; attempt < limit; attempt++) begin
       run_access(READ, 16'h0000, 32'h0, status, data);
-      if (status == OK && status_time < csum_tb.sweep_start_time + csum_tb.SWEEP_CYCLES * csum_tb.core_period)
+      if (status == OK && status_time < csum_tb.sweep_start_time + csum_tb.SWEEP_CYCLES * csum_tb.CORE_PERIOD)
         csum_tb.fail("ring access accepted before the clearing sweep can have ended");
       if (status == OK) begin
         run_fetch(status, data);

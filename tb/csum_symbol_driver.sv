@@ -79,10 +79,12 @@ module csum_symbol_driver (
   endfunction
 
   task automatic wait_idle(input longint limit);
-    for (longint i = 0; i < limit; i++) begin
+    longint last_edge;
+    last_edge = edge_count + limit;
+    while (edge_count < last_edge) begin
       if (idle())
         return;
-      @(negedge core_clk);
+      @(csum_tb.tick);
     end
     csum_tb.fail($sformatf("symbol port took no word for %0d cycles, %0d words waiting", limit, words.size()));
   endtask

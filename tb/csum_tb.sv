@@ -27,10 +27,13 @@ module csum_tb;
   localparam logic [31:0] COUNTERS_RUNNING = 32'h200;
   localparam logic [31:0] BLOCK_ACTIVE = 32'h800;
 
+  // Every delay in the bench is a constant. A single delay that the simulator
+  // has to compute at run time makes it evaluate the whole block in its active
+  // region, which runs the bench at about half the speed.
+  localparam real CORE_PERIOD = 8.68;
   localparam real RING_PERIOD = 40.0;
   localparam real RING_PHASE = 7.3891;
 
-  real core_period;
   string test;
   int seed;
 
@@ -177,10 +180,8 @@ module csum_tb;
 
   // clocks, with the ring clock at an odd phase to the core clock
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 8.68;
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -194,6 +195,13 @@ module csum_tb;
   always @(posedge core_clk)
     if (counting)
       edge_count <= edge_count + 1;
+
+  // a tick on every 32nd falling edge lets long waits skip most edges
+  event tick;
+
+  always @(negedge core_clk)
+    if (edge_count[4:0] == 5'd0)
+      -> tick;
 
   function automatic longint cycle_now();
     return edge_count - 1;
@@ -231,8 +239,20 @@ module csum_tb;
   endtask
 
   task automatic wait_edge(input longint target);
+    while (edge_count + 32 < target)
+      @(tick);
     while (edge_count < target)
       @(negedge core_clk);
+  endtask
+
+  // waits a number of picoseconds in steps of constant length
+  task automatic wait_ps(input longint ps);
+    repeat (ps / 100_000) #100;
+    repeat (ps / 10_000 % 10) #10;
+    repeat (ps / 1_000 % 10) #1;
+    repeat (ps / 100 % 10) #0.1;
+    repeat (ps / 10 % 10) #0.01;
+    repeat (ps % 10) #0.001;
   endtask
 
   // the strobe is high for one cycle and sampled at edge target.
@@ -289,21 +309,21 @@ module csum_tb;
 
   // core reset at a random phase, held exactly length core periods.
   task automatic core_reset(input int length);
-    #(core_period * ($urandom_range(999, 1) / 1000.0));
+    wait_ps(longint'(CORE_PERIOD * $urandom_range(999, 1)));
     core_rst_n = 1'b0;
-    #(core_period * length);
+    repeat (length) #(CORE_PERIOD);
     core_reset_release();
   endtask
 
   task automatic ring_reset(input int length);
-    #(RING_PERIOD * ($urandom_range(999, 1) / 1000.0));
+    wait_ps(longint'(RING_PERIOD * $urandom_range(999, 1)));
     ring_rst_n = 1'b0;
-    #(RING_PERIOD * length);
+    repeat (length) #(RING_PERIOD);
     ring_rst_n = 1'b1;
   endtask
 
   task automatic both_resets();
-    #(RING_PERIOD * ($urandom_range(999, 1) / 1000.0));
+    wait_ps(longint'(RING_PERIOD * $urandom_range(999, 1)));
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(RING_PERIOD * 4);
@@ -374,10 +394,13 @@ module csum_tb;
 
   function automatic void limit(real cycles);
     if (!$test$plusargs("timeout_ns"))
-      deadline = $realtime + cycles * core_period;
+      deadline = $realtime + cycles * CORE_PERIOD;
   endfunction
 
   initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period) && (period < CORE_PERIOD - 0.001 || period > CORE_PERIOD + 0.001))
+      fail($sformatf("+period_ns=%0.3f, but the bench runs the core clock at %0.2f ns only", period, CORE_PERIOD));
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -386,10 +409,10 @@ module csum_tb;
       keep_going = 1;
     void'($urandom(seed));
 
-    #(core_period * 10.25);
+    #(CORE_PERIOD * 10.25);
     ring_rst_n = 1'b1;
     @(posedge core_clk);
-    #(core_period * 0.5);
+    #(CORE_PERIOD * 0.5);
     core_reset_release();
     counting = 1'b1;
     #(RING_PERIOD * 4);
