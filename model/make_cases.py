@@ -16,10 +16,14 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 # The bench starts a ring access no earlier than its cycle and is assumed to
 # finish one (write, fetches) well within the pitch, so accesses never queue.
+# Before the first strobe the parameter arbiter is quiet, and a write with its
+# fetch takes 143 cycles.
 RING_PITCH = 300
+SETUP_PITCH = 150
 RING_START = 2000
 WORD_PITCH = 30
 START_MARGIN = 1000 * CHIP_CYCLES
+CARRIER_LEAD = 1000
 
 KIND_WORD = 1
 KIND_WRITE = 2
@@ -219,11 +223,15 @@ class Case:
 
     def prestart(self):
         self.check_load()
+        # The carrier mask is written last, shortly before the strobe, so that the
+        # block stays stopped while it is set up.
+        setup = [action for action in self.actions if action.chip is None]
+        carriers = [action for action in setup if action.address == ADDRESS_CARRIER and not action.read]
         cycle = RING_START
-        for action in self.actions:
-            if action.chip is None:
+        for action in setup:
+            if action not in carriers:
                 action.cycle = cycle
-                cycle += RING_PITCH
+                cycle += SETUP_PITCH
         ring_end = cycle
         word_cycle = RING_START
         planned = []
@@ -239,10 +247,14 @@ class Case:
                 words.append((word_cycle, slot, stream))
                 word_cycle += WORD_PITCH
         self.start_cycle = max(ring_end, word_cycle) + START_MARGIN
+        for number, action in enumerate(carriers):
+            action.cycle = self.start_cycle - CARRIER_LEAD + SETUP_PITCH * (number - len(carriers) + 1)
         for action in self.actions:
             if action.chip is None:
                 self.post_action(action, action.cycle - self.start_cycle)
         self.emit(ring_end, KIND_BARRIER)
+        if carriers:
+            self.emit(self.start_cycle - CARRIER_LEAD + SETUP_PITCH, KIND_BARRIER)
         for cycle, slot, stream in words:
             self.post_word(cycle - self.start_cycle, slot, self.symbols(stream), stream)
         self.emit(self.start_cycle - 1, KIND_STROBE, 0, self.frame)

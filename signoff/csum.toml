@@ -49,8 +49,8 @@ from = ["u_ring.write", "u_ring.wdata", "u_ring.address"]
 to = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_address"]
 reason = "held register request, taken by the core once the synchronized request rises and unchanged until the acknowledge falls"
 
-# The workload spends its first 1.15 ms configuring the block before the first strobe, so
+# The workload spends its first 0.72 ms configuring the block before the first strobe, so
 # power and drop are taken over its steady state, chips 2,048 to 3,071, when every channel runs.
 [power]
-from_ns = 1700000
-to_ns = 1950000
+from_ns = 1265000
+to_ns = 1515000
