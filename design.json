@@ -84,7 +84,7 @@
       "+test=resets +seed=5",
       "+test=ring +seed=11",
       "+test=bist +seed=13 +bist_phase=3",
-      "+test=carrier"
+      "+test=carrier +then=resume"
     ]
   },
   "spec": "doc/specification.rst",

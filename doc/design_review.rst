@@ -178,9 +178,8 @@ Second round
        and applied there, and the block runs from the write on, so every
        record is refreshed before the carrier sends. No symbol is read for
        a period whose carrier is off.
-     - ``carrier``, and the model case ``resume`` (played by hand with
-       ``+test=resume``, outside the twelve sign-off runs because of its
-       length)
+     - ``carrier +then=resume``, which plays the model cases ``carrier``
+       and ``resume`` one after the other
    * - 21
      - Filler symbols left in a partly used word shifted the next channel on
        that slot by a whole slot.

@@ -681,7 +681,7 @@ def sf4_full(outputs=True, lanes=LANES):
 
 
 def carrier(outputs=True, lanes=LANES):
-    case = Case("carrier", 40000, 15, outputs, 0x123, lanes)
+    case = Case("carrier", 39300, 15, outputs, 0x123, lanes)
     case.strobes.append(FRAME_CHIPS)
     case.scramble([33, 66, 99, 132])
     case.write(ADDRESS_CARRIER, 0x3)
@@ -709,12 +709,12 @@ def carrier(outputs=True, lanes=LANES):
     for slot in (slot_number(5, 0, 13), slot_number(5, 0, 6)):
         case.read(ADDRESS_ACTIVE + 2 * slot + 1, chip=38000)
     case.read(ADDRESS_ACTIVE + 2 * slot_number(3, 0, 2) + 1, chip=38700)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 
 def resume(outputs=True, lanes=LANES):
-    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes)
+    case = Case("resume", 39300, 16, outputs, 0x2A0, lanes)
     case.first = 35840
     case.scramble([5, 50, 150, 250])
 
@@ -741,8 +741,8 @@ def resume(outputs=True, lanes=LANES):
     case.arm(slot_number(5, 1, 5), channel(16, 9, 600, 0, 0, 0, 1, 1), chip=12000, stream=Stream(0))
 
     # resume, then a second write that replaces the first before the sample
-    case.write(ADDRESS_CARRIER, 0x3, chip=30000)
-    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=32000, stream=Stream(0))
+    case.write(ADDRESS_CARRIER, 0x3, chip=34000)
+    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=34500, stream=Stream(0))
     case.write(ADDRESS_CARRIER, 0xB, chip=36000)
     case.read(ADDRESS_STATUS, chip=36100, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37000)
@@ -753,7 +753,7 @@ def resume(outputs=True, lanes=LANES):
     case.read(ADDRESS_STATUS, chip=37300, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37400)
     case.read(ADDRESS_CARRIER, chip=38600)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 

@@ -17,6 +17,7 @@ module csum_case_player;
   logic [31:0] meta [16];
 
   int event_count;
+  longint cycle_base;
   longint last_cycle;
   longint first_chip;
   longint chip_total;
@@ -49,8 +50,10 @@ module csum_case_player;
   armed_t armed [$];
   carrier_write_t carrier_writes [$];
 
-  initial begin
+  // a case counts its cycles from the last release of core_rst_n
+  function automatic void clear();
     event_count = 0;
+    cycle_base = csum_tb.core_release_edge;
     compared = 0;
     ring_done = 1'b0;
     symbols_done = 1'b0;
@@ -59,10 +62,12 @@ module csum_case_player;
     barrier_passed = -1;
     foreach (pending_low[s])
       pending_low[s] = '0;
-  end
+    armed.delete();
+    carrier_writes.delete();
+  endfunction
 
   function automatic longint event_cycle(int index);
-    return longint'(events[index][127:96]);
+    return cycle_base + longint'(events[index][127:96]);
   endfunction
 
   function automatic int event_kind(int index);
@@ -110,7 +115,7 @@ module csum_case_player;
     for (int i = 0; i < event_count; i++)
       if (event_cycle(i) > last_cycle)
         last_cycle = event_cycle(i);
-    csum_tb.limit(real'(last_cycle + 30 * (first_chip + chip_total) + 400_000));
+    csum_tb.limit(real'(last_cycle - cycle_base + 30 * (first_chip + chip_total) + 400_000));
     csum_tb.note($sformatf("case %s: %0d events, chips %0d to %0d", name, event_count, first_chip,
                            first_chip + chip_total - 1));
   endtask
@@ -366,8 +371,15 @@ module csum_case_player;
     real rate;
     longint window_start;
     longint window_end;
+    longint taken;
+    longint stalls;
+    int accesses;
 
+    clear();
     load(name);
+    taken = csum_tb.u_symbols.taken;
+    stalls = csum_tb.u_symbols.stalls;
+    accesses = csum_tb.u_ring.accesses;
     if (gaps) begin
       csum_tb.u_symbols.gap_percent = 30;
       csum_tb.u_symbols.gap_limit = 400;
@@ -403,16 +415,23 @@ module csum_case_player;
                              window_start, window_end - 1));
     end
     csum_tb.note($sformatf("%0d chips compared, %0d words taken, %0d cycles with a word held back, %0d ring accesses",
-                           compared, csum_tb.u_symbols.taken, csum_tb.u_symbols.stalls, csum_tb.u_ring.accesses));
+                           compared, csum_tb.u_symbols.taken - taken, csum_tb.u_symbols.stalls - stalls,
+                           csum_tb.u_ring.accesses - accesses));
   endtask
 
+  // +then=NAME plays a second case after a core reset
   initial begin
+    string next;
     @(posedge csum_tb.started);
     if (!(csum_tb.test inside {"ring", "resets", "bist", "realign"})) begin
       if (csum_tb.test == "backpressure")
         run("workload", 1'b1);
       else
         run(csum_tb.test, 1'b0);
+      if ($value$plusargs("then=%s", next)) begin
+        csum_tb.core_reset(4);
+        run(next, 1'b0);
+      end
       csum_tb.pass();
     end
   end
