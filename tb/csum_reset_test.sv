@@ -320,6 +320,32 @@ module csum_reset_test;
     end
   endtask
 
+  // core resets of minimum length in each cycle of chip 1, with the counters
+  // started on the third edge after the previous release. No chip_stb may
+  // follow a release, and the chip monitor expects none until a strobe.
+  task automatic resets_in_chip_period();
+    longint strobe_edge;
+    csum_tb.note("core resets in every cycle of a chip period");
+    csum_tb.u_traffic.stop();
+    csum_tb.chip_mode = 0;
+    strobe_edge = -1;
+    for (int cycle = -1; cycle < 30; cycle++) begin
+      if (cycle < 0)
+        @(negedge csum_tb.core_clk);
+      else
+        csum_tb.wait_edge(strobe_edge + 31 + cycle);
+      csum_tb.core_reset_assert();
+      csum_tb.cycles(4);
+      #(csum_tb.CORE_PERIOD * 0.3);
+      csum_tb.core_reset_release();
+      strobe_edge = csum_tb.edge_count + 2;
+      csum_tb.strobe_at_edge(strobe_edge, cycle + 1);
+    end
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_ring.read_expect(csum_tb.STATUS, csum_tb.CORE_READY | csum_tb.COUNTERS_RUNNING, 32'hffffffff,
+                               "STATUS after resets in every cycle of a chip period");
+  endtask
+
   // strobes sampled by the first two edges after the release meet the block
   // still in reset and are lost. The one at the third edge starts the
   // counters without a timing error, and the chip monitor expects its chips.
@@ -379,6 +405,7 @@ module csum_reset_test;
     random_state(30, 1'b0);
     core_reset_in_traffic(BOTH, "both resets in random traffic");
 
+    resets_in_chip_period();
     strobes_at_release();
   endtask
 
