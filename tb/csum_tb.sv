@@ -29,7 +29,7 @@ module csum_tb;
 
   // Every delay in the bench is a constant. A single delay that the simulator
   // has to compute at run time makes it evaluate the whole block in its active
-  // region, which runs the bench at about half the speed.
+  // region, which is much slower.
   localparam real CORE_PERIOD = 8.68;
   localparam real RING_PERIOD = 40.0;
   localparam real RING_PHASE = 7.3891;
