@@ -16,10 +16,14 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 # The bench starts a ring access no earlier than its cycle and is assumed to
 # finish one (write, fetches) well within the pitch, so accesses never queue.
+# Before the first strobe the parameter arbiter is quiet, and a write with its
+# fetch takes 143 cycles.
 RING_PITCH = 300
+SETUP_PITCH = 150
 RING_START = 2000
 WORD_PITCH = 30
 START_MARGIN = 1000 * CHIP_CYCLES
+CARRIER_LEAD = 1000
 
 KIND_WORD = 1
 KIND_WRITE = 2
@@ -219,11 +223,15 @@ class Case:
 
     def prestart(self):
         self.check_load()
+        # The carrier mask is written last, shortly before the strobe, so that the
+        # block stays stopped while it is set up.
+        setup = [action for action in self.actions if action.chip is None]
+        carriers = [action for action in setup if action.address == ADDRESS_CARRIER and not action.read]
         cycle = RING_START
-        for action in self.actions:
-            if action.chip is None:
+        for action in setup:
+            if action not in carriers:
                 action.cycle = cycle
-                cycle += RING_PITCH
+                cycle += SETUP_PITCH
         ring_end = cycle
         word_cycle = RING_START
         planned = []
@@ -239,10 +247,14 @@ class Case:
                 words.append((word_cycle, slot, stream))
                 word_cycle += WORD_PITCH
         self.start_cycle = max(ring_end, word_cycle) + START_MARGIN
+        for number, action in enumerate(carriers):
+            action.cycle = self.start_cycle - CARRIER_LEAD + SETUP_PITCH * (number - len(carriers) + 1)
         for action in self.actions:
             if action.chip is None:
                 self.post_action(action, action.cycle - self.start_cycle)
         self.emit(ring_end, KIND_BARRIER)
+        if carriers:
+            self.emit(self.start_cycle - CARRIER_LEAD + SETUP_PITCH, KIND_BARRIER)
         for cycle, slot, stream in words:
             self.post_word(cycle - self.start_cycle, slot, self.symbols(stream), stream)
         self.emit(self.start_cycle - 1, KIND_STROBE, 0, self.frame)
@@ -692,7 +704,7 @@ def sf4_full(outputs=True, lanes=LANES):
 
 
 def carrier(outputs=True, lanes=LANES):
-    case = Case("carrier", 40000, 15, outputs, 0x123, lanes)
+    case = Case("carrier", 39300, 15, outputs, 0x123, lanes)
     case.strobes.append(FRAME_CHIPS)
     case.scramble([33, 66, 99, 132])
     case.write(ADDRESS_CARRIER, 0x3)
@@ -720,12 +732,12 @@ def carrier(outputs=True, lanes=LANES):
     for slot in (slot_number(5, 0, 13), slot_number(5, 0, 6)):
         case.read(ADDRESS_ACTIVE + 2 * slot + 1, chip=38000)
     case.read(ADDRESS_ACTIVE + 2 * slot_number(3, 0, 2) + 1, chip=38700)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 
 def resume(outputs=True, lanes=LANES):
-    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes)
+    case = Case("resume", 39300, 16, outputs, 0x2A0, lanes)
     case.first = 35840
     case.scramble([5, 50, 150, 250])
 
@@ -752,8 +764,8 @@ def resume(outputs=True, lanes=LANES):
     case.arm(slot_number(5, 1, 5), channel(16, 9, 600, 0, 0, 0, 1, 1), chip=12000, stream=Stream(0))
 
     # resume, then a second write that replaces the first before the sample
-    case.write(ADDRESS_CARRIER, 0x3, chip=30000)
-    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=32000, stream=Stream(0))
+    case.write(ADDRESS_CARRIER, 0x3, chip=34000)
+    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=34500, stream=Stream(0))
     case.write(ADDRESS_CARRIER, 0xB, chip=36000)
     case.read(ADDRESS_STATUS, chip=36100, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37000)
@@ -764,7 +776,7 @@ def resume(outputs=True, lanes=LANES):
     case.read(ADDRESS_STATUS, chip=37300, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37400)
     case.read(ADDRESS_CARRIER, chip=38600)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 
