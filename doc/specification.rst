@@ -789,48 +789,89 @@ Scheduling
 
 Each lane pair keeps, for each of its 24 slots, a request flag, the mask of
 lanes to rebuild, ``log2(Pslot)`` and the slot's phase bit. The scheduler
-serves the waiting request with the smallest ``Pslot`` first, then the
-lowest pair, then the lowest slot. The request also says which lanes are
-idle in the record in use, and an idle lane's rebuild reads only its pending
-word, and its active word only when it takes a set (for the read pointer). Because every period is a power of two
-and every flip sequence starts on a multiple of its period (or at 256), this
-order serves the nearest deadline first. A served refill passes through the
-scheduler's pipeline (active and pending read, queue read, record build,
-active and pending write) and its new context word goes over the write
-broadcast into the lane pair's refill buffer, which holds three refills. The
-broadcast carries one refill per cycle, any cycle of the chip period. Each
-lane pair drains its buffer, up to three refills per chip, in its write
-window. A full buffer holds back the scheduler's choice for that pair only.
+serves the waiting request with the smallest ``Pslot`` first, then the lowest
+slot, then the lowest pair. Because every period is a power of two and every
+flip sequence starts on a multiple of its period (or at 256), a smaller
+``Pslot`` never has a later flip. Below 512 chips, all waiting requests of
+one ``Pslot`` share their flip, so the lower slot has the nearer deadline, and
+this order serves the nearest deadline first. Taking the slot before the pair also spreads the
+refills of every pair over its write windows. With the pair first, the last
+pair of a 4-chip burst received all four of its refills after the second
+write window and could place only three in the last one.
+
+The request also says which lanes are idle in the record in use. An idle
+lane's rebuild reads only its pending word, which holds a copy of the read
+pointer, and writes its active word only when it takes a set. A served
+refill passes through the scheduler's pipeline (active and pending read,
+queue read, record build, active and pending write) and its new context word
+goes over the write broadcast into the lane pair's refill buffer, which holds
+three refills. The broadcast carries one refill per cycle, any cycle of the
+chip period. Each lane pair drains its buffer, up to three refills per chip,
+in its write window. A full buffer holds back the scheduler's choice for that
+pair only.
+
+Input words and ring accesses go ahead of new refill reads in the parameter
+arbiter (*Mollet-CSUM interface*, parameter SRAMs). From 20 lanes on, a
+refill whose ``Pslot`` is 4 chips goes ahead of them, because the hardest
+4-chip burst at that size needs the cycles that its input words would take.
+A word then waits at most for that burst, about three chips, well inside the
+32 chips of its deadline.
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
 refills per chip including idle lanes, against three. The binding resource is
-the active SRAM, with two accesses per rebuilt lane that is not idle. The
-hardest load is four SF 4 channels in every pair, whose refills all come due
-at the same 4-chip deadline, and at the 256-chip boundaries they also rebuild
-their idle partner lanes.
+the active SRAM. A rebuilt lane that is not idle reads and writes its active
+word, an idle lane that takes a set writes it, and an input word blocks it
+for two cycles. A request can start 7 cycles after its slot read, and a
+refill reaches its pair's buffer 9 cycles after its last lane operation, so a
+request raised in slots 20 to 23 has about 84 cycles before the last write
+window ahead of its flip. Four SF 4 channels in slots 20 to 23 of every pair
+(case ``sf4_pairs``) need ``4 * LANES`` active cycles in that time. Where
+lane B of the same slots takes a set at the same flip (case ``sf4_takes``)
+they need ``6 * LANES``.
 
-.. list-table:: Scheduler model, four SF 4 channels in every pair
+.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit 397040e)
    :header-rows: 1
 
    * - lanes
-     - active accesses per SF 4 deadline
-     - worst slack
+     - ``sf4_pairs``
+     - ``sf4_takes``
+     - ``sf4_full``
+     - ``sf4_takes`` in pairs 0 to 3
    * - 12
-     - 48
-     - 0.87 chips
+     - 0.87
+     - 0.80
+     - 0.87
+     - 0.87
+   * - 14
+     - 0.87
+     - -0.13 (4 late)
+     - 0.87
+     - 0.87
    * - 16
-     - 64
-     - 0.87 chips (misses by five cycles if idle lanes read the active word)
+     - 0.87
+     - -0.13 (8 late)
+     - 0.83
+     - 0.87
+   * - 18
+     - 0.83
+     - -1.13 (12 late)
+     - -0.13 (1 late)
+     - 0.87
    * - 20
-     - 80
-     - -0.13 chips, 325 refills late
+     - 0.83
+     - -4.13 (19 late)
+     - -0.13 (4 late)
+     - 0.87
 
-At 20 lanes this load misses its deadline by four cycles. It is not
-code-tree legal (a carrier's tree holds four SF 4 codes), but the per-pair
-rule allows it. The built block has 12 lanes, and the 20-lane result stands as
-an open item. The model counts every SRAM and context cycle for the cases in
-its test list.
+Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
+codes that the four code trees hold, also with takes beside them, so every
+code-tree-legal burst in the model's list fits. The per-pair limit allows
+more. Combined with takes on the partner lanes, a full 4-chip burst fits only
+at 12 lanes, the built size. Above it such a load sets the refill-late flag at
+its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
+result for each case and size (``make lanes-sim``). The model counts every
+SRAM and context cycle for the cases in its test list.
 
 A refill that misses its deadline sets the sticky refill-late flag. It must
 never happen in a legal load, and the testbench fails on it.
@@ -969,17 +1010,125 @@ insertion delay is at most 3.0 ns at the slow corner. In idle every gate but
 the counters' closes and no SRAM is enabled. The scrambling code generators,
 the counters and the output register stay on the free clock.
 
+Power
+~~~~~
+
+Standard-cell power in idle (all carriers off, counters running) must stay
+within 15% of its value at full load, at the slow corner where the targets
+are given. The figures below come from ``make power-check`` on the routed
+layout of the run record *Route 3: sign-off pass*, with sign-off's extracted
+parasitics and activity from simulations of the final netlist (a 1,200-cycle
+idle window and chips 2,048 to 2,111 of the workload, every channel
+running), as the run record *Idle power at the slow corner* describes. The
+macros are outside the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - idle (mW)
+     - full load (mW)
+     - idle / full load
+     - leakage in idle
+     - leakage at full load
+   * - slow, 1.08 V, 125 C
+     - 4.980
+     - 42.517
+     - 11.71%
+     - 0.061 mW (1.2%)
+     - 0.065 mW (0.2%)
+   * - typical, 1.20 V, 25 C
+     - 6.085
+     - 51.917
+     - 11.72%
+     - 0.014 mW (0.2%)
+     - 0.015 mW (0.03%)
+
+The lower supply of the slow corner scales the dynamic power of both states
+by about the same factor, and leakage at 125 C is still small in this PDK
+(about four times its typical value), so the ratio is the same at both
+corners. Idle power is almost all clock power in the logic that stays on
+the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - idle, slow (mW)
+     - idle, typical (mW)
+     - full load, slow (mW)
+     - idle cells
+   * - ``u_output``
+     - 2.538
+     - 3.179
+     - 3.115
+     - scrambling code generators, rounding and chip output registers
+       (754 flops) and their clock leaves, all on the free clock
+   * - shared
+     - 1.065
+     - 1.276
+     - 1.396
+     - core clock trunk to the clock gates, and logic driving several units
+   * - ``g_pair`` (six)
+     - 0.345
+     - 0.377
+     - 25.085
+     - clock branches up to the closed pair and context gates, buffered
+       counter signals, and leakage (0.032 mW)
+   * - ``u_timing``
+     - 0.280
+     - 0.341
+     - 0.288
+     - chip and frame counters
+   * - ``u_input``
+     - 0.259
+     - 0.322
+     - 0.393
+     - symbol port registers
+   * - eight other units
+     - 0.493
+     - 0.590
+     - 12.240
+     -
+
 Floorplan
 ~~~~~~~~~
 
-The outline is set for 46% starting utilization (standard-cell area after
-scan insertion over the core area less the macros) at 1.6:1. With about
-926,000 um2 of cells before scan and 1,053,000 um2 of macros at 12 lanes,
-that gives a core of 2,304 by 1,440 um. Macros keep R0 or MX, their pins
-(Metal2, bottom edge in R0) face logic channels, and their backs meet with a
-10 um gap. Signals route on Metal1 to Metal5. Over a macro only Metal5 is
-free, and it runs across, so every vertical wire passes in a channel, the
-west strip or the bus column.
+The outline is frozen. It was derived for 46% starting utilization
+(standard-cell area after scan insertion over the core area less the macros)
+at 1.6:1 from the netlist of the run place-4, which has 1,038,223 um2 of
+cells after scan insertion (9,400 flops) and 1,053,447 um2 of macros. The
+core area is then 1,038,223 / 0.46 + 1,053,447 = 3,310,410 um2, which is
+1,438.4 um high at 1.6:1. The height is rounded up to 381 rows of 3.78 um,
+and 1.6 times that height is rounded up to 4,801 sites of 0.48 um. The die
+adds 21 sites at each side and 3 rows at the top and bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 2,304.48 x 1,440.18 um, lower left corner at (10.08, 11.34) um
+   * - die
+     - 2,324.64 x 1,462.86 um (3,400,623 um2)
+   * - starting utilization of place-4
+     - 45.8%
+
+Later netlists keep this outline, so only their utilization moves. The
+placed design must have exactly this core and die. Its starting utilization,
+taken on the floorplan with scan flops before repair adds buffers, must stay
+within 45% to 47%. One point is 22,650 um2 of cells, about a quarter of a
+lane pair (91,000 um2, 4.0 points). The band takes in edits of the scheduler
+and a functional ECO of up to 250 cells (about 0.2 points). A netlist that
+has lost or gained a lane pair, or whose cell area has changed by about 2%
+or more, falls outside it, and the outline would then have to be derived
+again.
+
+Macros keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic
+channels, and their backs meet with a 10 um gap. Signals route on Metal1 to
+Metal5. Over a macro only Metal5 is free, and it runs across, so every
+vertical wire passes in a channel, the west strip or the bus column.
 
 .. list-table::
    :header-rows: 1
@@ -989,9 +1138,10 @@ west strip or the bus column.
      - contents
    * - west strip
      - 100
-     - wires between the west channels: queue read words, queue write data
-       from the west pins, register access (about 230 at the busiest cut, at
-       2.3 tracks per um on Metal2 and Metal4)
+     - wires between the west channels, with only their repeaters beside
+       the memories: queue read words, queue write data from the west pins,
+       register access (about 230 at the busiest cut, at 2.3 tracks per um
+       on Metal2 and Metal4)
    * - west column
      - 787
      - from the top: queue 0 (R0), channel A, queue 1 (MX) and pending (R0)
@@ -1021,7 +1171,11 @@ east ends, which carry about 3 tracks per um of channel height. During
 global placement each lane channel holds its two pairs in a fence that runs
 on past the context memories, and the east logic has its own. The fences are
 lifted before repair, so that repair buffers stay beside the cells they
-serve. The north ports sit over the bus column, and ``core_clk`` enters there.
+serve. The bus column and the west strip beside the memories have soft
+placement blockages, which keep logic out during global placement and let
+repair place repeaters there. The west strip leaves no tracks to spare for
+logic, because its width covers only the wires that pass through it. The
+north ports sit over the bus column, and ``core_clk`` enters there.
 
 The power grid has horizontal Metal5 straps, also over the macros to reach
 their Metal4 supply pins and placed so that they cross each macro's

@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import shutil
 import sys
 from dataclasses import dataclass
 
@@ -16,10 +17,14 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 # The bench starts a ring access no earlier than its cycle and is assumed to
 # finish one (write, fetches) well within the pitch, so accesses never queue.
+# Before the first strobe the parameter arbiter is quiet, and a write with its
+# fetch takes 143 cycles.
 RING_PITCH = 300
+SETUP_PITCH = 150
 RING_START = 2000
 WORD_PITCH = 30
 START_MARGIN = 1000 * CHIP_CYCLES
+CARRIER_LEAD = 1000
 
 KIND_WORD = 1
 KIND_WRITE = 2
@@ -222,11 +227,15 @@ class Case:
 
     def prestart(self):
         self.check_load()
+        # The carrier mask is written last, shortly before the strobe, so that the
+        # block stays stopped while it is set up.
+        setup = [action for action in self.actions if action.chip is None]
+        carriers = [action for action in setup if action.address == ADDRESS_CARRIER and not action.read]
         cycle = RING_START
-        for action in self.actions:
-            if action.chip is None:
+        for action in setup:
+            if action not in carriers:
                 action.cycle = cycle
-                cycle += RING_PITCH
+                cycle += SETUP_PITCH
         ring_end = cycle
         word_cycle = RING_START
         planned = []
@@ -242,10 +251,14 @@ class Case:
                 words.append((word_cycle, slot, stream))
                 word_cycle += WORD_PITCH
         self.start_cycle = max(ring_end, word_cycle) + START_MARGIN
+        for number, action in enumerate(carriers):
+            action.cycle = self.start_cycle - CARRIER_LEAD + SETUP_PITCH * (number - len(carriers) + 1)
         for action in self.actions:
             if action.chip is None:
                 self.post_action(action, action.cycle - self.start_cycle)
         self.emit(ring_end, KIND_BARRIER)
+        if carriers:
+            self.emit(self.start_cycle - CARRIER_LEAD + SETUP_PITCH, KIND_BARRIER)
         for cycle, slot, stream in words:
             self.post_word(cycle - self.start_cycle, slot, self.symbols(stream), stream)
         self.emit(self.start_cycle - 1, KIND_STROBE, 0, self.frame)
@@ -365,16 +378,19 @@ class Case:
 
     # files
 
+    def files(self):
+        self.events.sort(key=lambda event: event[0])
+        return {
+            "events.hex": "".join(f"{cycle:08x}{kind:02x}{a:06x}{b:016x}\n" for cycle, kind, a, b in self.events),
+            "chips.hex": "\n".join(self.model.chip_lines()[self.first:]) + "\n",
+            "meta.hex": f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n",
+        }
+
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
-        self.events.sort(key=lambda event: event[0])
-        with open(os.path.join(folder, "events.hex"), "w") as handle:
-            for cycle, kind, a, b in self.events:
-                handle.write(f"{cycle:08x}{kind:02x}{a:06x}{b:016x}\n")
-        with open(os.path.join(folder, "chips.hex"), "w") as handle:
-            handle.write("\n".join(self.model.chip_lines()[self.first:]) + "\n")
-        with open(os.path.join(folder, "meta.hex"), "w") as handle:
-            handle.write(f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n")
+        for name, text in self.files().items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
 
     def summary(self):
         model = self.model
@@ -625,6 +641,29 @@ def random_case(name, seed, outputs=True, lanes=LANES, revision=BASE, coherent=F
     return case
 
 
+def sf4_pairs(outputs=True, lanes=LANES, pairs=None, takes=False, revision=BASE):
+    case = Case("sf4_takes" if takes else "sf4_pairs", 1536, 1, outputs, lanes=lanes, revision=revision)
+    case.scramble([9, 140, 271, 402])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs if pairs is None else pairs
+
+    # Every pair raises its four requests last in the chip. With takes, lane B
+    # of the same slots takes a disabled set at chip 1280, so that each of
+    # those refills also writes an active and a pending word.
+    for pair in range(pairs):
+        for index, k in enumerate(range(20, 24)):
+            parameters = channel(4, index, 1000, pair % 4, 1, 0, 1, 1)
+            case.arm(slot_number(pair, 0, k), parameters, stream=Stream(1))
+            if takes:
+                case.arm(slot_number(pair, 1, k), ParameterSet(0, 64 + k, pair % 4, 0, 0, 0, 5))
+
+    # parameter reads that meet the refill bursts
+    for chip in range(509, case.chips - 4, 256):
+        case.read(ADDRESS_ACTIVE + 2 * slot_number(pairs - 1, 0, 23), chip=chip)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 # lane and time slot of the four SF 4 channels of each pair but the last
 SF4_PLACES = [
     [(0, 20), (1, 20), (0, 21), (1, 21)],
@@ -672,7 +711,7 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
 
 
 def carrier(outputs=True, lanes=LANES, revision=BASE):
-    case = Case("carrier", 40000, 15, outputs, 0x123, lanes, revision)
+    case = Case("carrier", 39300, 15, outputs, 0x123, lanes, revision)
     case.strobes.append(FRAME_CHIPS)
     case.scramble([33, 66, 99, 132])
     case.write(ADDRESS_CARRIER, 0x3)
@@ -700,12 +739,12 @@ def carrier(outputs=True, lanes=LANES, revision=BASE):
     for slot in (slot_number(5, 0, 13), slot_number(5, 0, 6)):
         case.read(ADDRESS_ACTIVE + 2 * slot + 1, chip=38000)
     case.read(ADDRESS_ACTIVE + 2 * slot_number(3, 0, 2) + 1, chip=38700)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 
 def resume(outputs=True, lanes=LANES, revision=BASE):
-    case = Case("resume", 40000, 16, outputs, 0x2A0, lanes, revision)
+    case = Case("resume", 39300, 16, outputs, 0x2A0, lanes, revision)
     case.first = 35840
     case.scramble([5, 50, 150, 250])
 
@@ -732,8 +771,8 @@ def resume(outputs=True, lanes=LANES, revision=BASE):
     case.arm(slot_number(5, 1, 5), channel(16, 9, 600, 0, 0, 0, 1, 1), chip=12000, stream=Stream(0))
 
     # resume, then a second write that replaces the first before the sample
-    case.write(ADDRESS_CARRIER, 0x3, chip=30000)
-    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=32000, stream=Stream(0))
+    case.write(ADDRESS_CARRIER, 0x3, chip=34000)
+    case.arm(slot_number(2, 1, 14), channel(512, 78, 500, 3, 0, 0, 1, 2), chip=34500, stream=Stream(0))
     case.write(ADDRESS_CARRIER, 0xB, chip=36000)
     case.read(ADDRESS_STATUS, chip=36100, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37000)
@@ -744,7 +783,7 @@ def resume(outputs=True, lanes=LANES, revision=BASE):
     case.read(ADDRESS_STATUS, chip=37300, mask=0xF0F)
     case.read(ADDRESS_CARRIER, chip=37400)
     case.read(ADDRESS_CARRIER, chip=38600)
-    case.read(ADDRESS_STATUS, chip=39800, mask=0xF0F)
+    case.read(ADDRESS_STATUS, chip=39200, mask=0xF0F)
     return case
 
 
@@ -818,6 +857,9 @@ BUILDERS = {
     "random2": lambda outputs=True, lanes=LANES, revision=BASE: random_case("random2", 202, outputs, lanes, revision,
                                                                           coherent=True),
     "sf4_full": sf4_full,
+    "sf4_pairs": sf4_pairs,
+    "sf4_takes": lambda outputs=True, lanes=LANES, revision=BASE: sf4_pairs(outputs, lanes, takes=True,
+                                                                           revision=revision),
     "carrier": carrier,
     "resume": resume,
     "underrun_flags": underrun_flags,
@@ -829,18 +871,7 @@ ECO_ONLY = ["underrun_flags"]
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
-    return BUILDERS[name](outputs, lanes, revision).run()
-
-
-def same_files(folder, other):
-    names = ("events.hex", "chips.hex", "meta.hex")
-    if not all(os.path.exists(os.path.join(other, name)) for name in names):
-        return False
-    for name in names:
-        with open(os.path.join(folder, name)) as first, open(os.path.join(other, name)) as second:
-            if first.read() != second.read():
-                return False
-    return True
+    return BUILDERS[name](outputs, lanes, revision=revision).run()
 
 
 def main():
@@ -856,13 +887,13 @@ def main():
     for name in names:
         case = build(name, lanes=arguments.lanes, revision=arguments.revision)
         folder = os.path.join(output, name)
-        case.write_files(folder)
         summary = case.summary()
-        if eco and arguments.output is None and same_files(folder, os.path.join(CASES, name)):
-            for file in os.listdir(folder):
-                os.remove(os.path.join(folder, file))
-            os.rmdir(folder)
-            summary += ", the same files as the base case"
+        if eco and name not in ECO_ONLY and case.files() == build(name, lanes=arguments.lanes).files():
+            if os.path.isdir(folder):
+                shutil.rmtree(folder)
+            print(summary + ", the same files as the base revision")
+            continue
+        case.write_files(folder)
         print(summary)
     return 0
 
