@@ -79,7 +79,7 @@
       "+test=swaps",
       "+test=underrun",
       "+test=random1",
-      "+test=sf4_full",
+      "+test=sf4_full +then=sf4_takes",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",

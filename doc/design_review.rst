@@ -358,6 +358,7 @@ followed the RTL's arbiter cycle by cycle.
        input words and ring accesses. With takes on the partner lanes the
        burst still misses from 14 lanes on, because the active SRAM has too
        few cycles for it, which stays open in ``signoff/pending``.
-     - model cases ``sf4_takes`` and ``sf4_pairs`` at every lane count
+     - ``sf4_full`` (with ``sf4_takes``), model cases ``sf4_takes`` and
+       ``sf4_pairs`` at every lane count
        (``python3 model/scheduler.py --all-sizes``), ``make lanes-sim
        LANES_RUN=12 LANES_CASE=sf4_takes``, ``make lanes20``
