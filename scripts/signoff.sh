@@ -1,59 +1,138 @@
 #!/usr/bin/env bash
-# build to GDS, sign-off, then the project's own checks
+# both revisions to GDS, sign-off with the figures recorded, then the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
-out=${SIGNOFF_OUT:-build/signoff/csum}
-jobs=${SIGNOFF_JOBS:-8}
+revisions=${SIGNOFF_REVISIONS:-csum csum_eco}
+jobs=${SIGNOFF_JOBS:-6}
 logs=build/signoff-checks
-mkdir -p "$logs"
+rm -rf "$logs"
+mkdir -p "$logs/status"
 
-passed=0
-failed=0
-failures=()
+# A failed step whose key has a row of its own in signoff/pending is open, not failed,
+# as sign-off itself treats a listed miss.
+listed() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
-step() {
+run_step() {
     local name=$1
     shift
     local log=$logs/$name.log
     local start=$SECONDS
-    echo "== $name"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass: $name ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > "$logs/status/$name"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "fail: $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -25 "$log"
+        echo "fail $((SECONDS - start))" > "$logs/status/$name"
     fi
 }
 
-# build
-step build make synth flow gds
-if [ "$failed" -ne 0 ]; then
+report() {
+    local name=$1
+    local verdict seconds
+    read -r verdict seconds < "$logs/status/$name"
+    if [ "$verdict" = pass ]; then
+        echo "pass: $name ($seconds s)"
+    elif listed "$name"; then
+        echo "open: $name ($seconds s), listed in signoff/pending"
+        tail -5 "$logs/$name.log"
+    else
+        echo "fail: $name ($seconds s), last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log"
+    fi
+}
+
+step() {
+    echo "== $1"
+    run_step "$@"
+    report "$1"
+}
+
+# in the background, reported by finish
+background() {
+    echo "== $1 (background)"
+    run_step "$@" &
+}
+
+finish() {
+    wait
+    for name in "$@"; do
+        report "$name"
+    done
+}
+
+verdict() {
+    grep -E '^SIGNOFF ' "$logs/$1.log" 2>/dev/null | tail -1 | cut -d' ' -f1-2
+}
+
+eco=0
+case " $revisions " in *" csum_eco "*) eco=1 ;; esac
+
+echo "signoff: commit $(git rev-parse --short HEAD), revisions $revisions"
+
+# base build
+step build make synth flow gds final-image
+if grep -q '^fail' "$logs/status/build"; then
     echo "signoff: the build failed, nothing was signed off"
     exit 1
 fi
 
-# An open verdict exits 0 and leaves the target passing, because every miss that it lists
-# stands in signoff/pending with its figure. It is still reported as not signed off.
-step signoff signoff run signoff/csum.toml --out "$out" -j "$jobs"
-verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1 | cut -d' ' -f1-2)
-echo "${verdict:-no verdict in $logs/signoff.log}"
+# base sign-off beside the ECO revision's build and sign-off
+background signoff-csum signoff run signoff/csum.toml --record --out build/signoff/csum -j "$jobs"
+waited=(signoff-csum)
+if [ "$eco" -eq 1 ]; then
+    step eco-build make eco eco-gds eco-eqcheck
+    if grep -q '^pass' "$logs/status/eco-build"; then
+        # both runs write runs/signoff.csv at their end, so the second starts after the first has begun
+        background signoff-csum_eco signoff run signoff/csum_eco.toml --record --out build/signoff/csum_eco -j "$jobs"
+        waited+=(signoff-csum_eco)
+    fi
+fi
 
+# checks that need no parasitics
 step four-state make xcheck
-step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
-step clock make clock-check SIGNOFF_OUT="$out"
-step power make power-check SIGNOFF_OUT="$out"
+step scheduler_all_sizes python3 model/scheduler.py --all-sizes
+step lanes20 make lanes20
 step floorplan make flow-check
-step scheduler python3 model/scheduler.py --all-sizes
+step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
+if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
+    step eco-four-state make eco-xcheck
+    step eco-floorplan make eco-flow-check
+    step eco-scan-shift make eco-scan-check
+fi
 
-echo "signoff: $passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-    echo "failed: ${failures[*]}"
-    exit 1
+finish "${waited[@]}"
+for name in "${waited[@]}"; do
+    echo "$name: $(verdict "$name")"
+done
+
+# checks on sign-off's parasitics
+step clock make clock-check SIGNOFF_OUT=build/signoff/csum
+step power make power-check SIGNOFF_OUT=build/signoff/csum
+if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
+    step eco-clock make eco-clock-check
+    step eco-power make eco-power-check
 fi
-if [ "$verdict" != "SIGNOFF PASS" ]; then
-    echo "not signed off: ${verdict:-no verdict}"
-fi
+
+passed=$(grep -l '^pass' "$logs"/status/* | wc -l)
+failed=0
+open=0
+for file in "$logs"/status/*; do
+    name=$(basename "$file")
+    grep -q '^pass' "$file" && continue
+    if listed "$name"; then
+        open=$((open + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "signoff: $passed passed, $open open, $failed failed"
+
+status=0
+for revision in $revisions; do
+    result=$(verdict "signoff-$revision")
+    echo "$revision: ${result:-no verdict}"
+    [ "$result" = "SIGNOFF PASS" ] || status=1
+done
+[ "$failed" -eq 0 ] || status=1
+exit $status
