@@ -80,7 +80,7 @@
       "+test=underrun",
       "+test=underrun_flags",
       "+test=random1",
-      "+test=sf4_full",
+      "+test=sf4_full +then=sf4_takes",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",
