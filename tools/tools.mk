@@ -29,39 +29,44 @@ EQ_WALL_S ?= 3600
 EQ_LIBERTY_LIST := $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBERTY),'$(realpath $(lib))'))
 
 # an x of the reference, such as a read past the end of an array, can only be matched as a don't-care, which the verdict then names
+# $(call eq_run,FOLDER,NETLIST,SOURCES,STAGES)
+define eq_run
+rm -rf $(1)
+mkdir -p $(1)/in
+$(GATESYN) ref --top csum -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+	--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+	|| { tail -20 $(1)/ref.log; exit 1; }
+tclsh tools/drop_ports.tcl csum $(2) $(1)/in/csum.v scan_out
+cp -r $(4) $(1)/in/stages
+if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
+echo "golden_x: $$golden_x"; \
+printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/csum.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: 'csum'" \
+	"verilog_design2_top: 'csum'" \
+	"liberty_files: [$(EQ_LIBERTY_LIST)]" \
+	"mode: replace" \
+	"golden_x: $$golden_x" \
+	"coarse_cells: true" \
+	"clock: ['core_clk', 'ring_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"reset: {core_rst_n: 0, ring_rst_n: 0}" \
+	"reset_cycles: 4" \
+	"hints: ['in/stages']" \
+	"budget_wall_s: $(EQ_WALL_S)" \
+	"threads: $(THREADS)" \
+	"report_json: 'report.json'" \
+	> $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	|| { status=$$?; tail -20 eqcheck.log; echo "equivalence check ended with exit $$status"; exit 1; }
+@grep -h 'Verdict' $(1)/eqcheck.log
+endef
+
 eqcheck:
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top csum -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
-		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	tclsh tools/drop_ports.tcl csum $(EQ_NETLIST) $(EQ_DIR)/in/csum.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
-	echo "golden_x: $$golden_x"; \
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['in/ref.v', 'in/ref.v.boxes']" \
-		"  - ['in/csum.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: 'csum'" \
-		"verilog_design2_top: 'csum'" \
-		"liberty_files: [$(EQ_LIBERTY_LIST)]" \
-		"mode: replace" \
-		"golden_x: $$golden_x" \
-		"coarse_cells: true" \
-		"clock: ['core_clk', 'ring_clk']" \
-		"control_rule: off" \
-		"constants: {scan_en: 0}" \
-		"reset: {core_rst_n: 0, ring_rst_n: 0}" \
-		"reset_cycles: 4" \
-		"hints: ['in/stages']" \
-		"budget_wall_s: $(EQ_WALL_S)" \
-		"threads: $(THREADS)" \
-		"report_json: 'report.json'" \
-		> $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-		|| { status=$$?; tail -20 eqcheck.log; echo "equivalence check ended with exit $$status"; exit 1; }
-	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log
+	$(call eq_run,$(EQ_DIR),$(EQ_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
 
 # simulation
 POPPY ?= poppy
@@ -85,7 +90,7 @@ xcheck:
 		tail -5 $(XCHECK_DIR)/xcheck.log; echo "xcheck failed, simulator exit $$status"; exit 1; fi
 
 # every chain traced in the netlist, then shifted in test mode from unknown state
-SCAN_DIR := build/scancheck
+SCAN_DIR ?= build/scancheck
 SCAN_NETLIST ?= build/flow/6_placed.v
 
 .PHONY: scan-check

@@ -1,0 +1,40 @@
+# synthesis of the patched RTL with the base's settings
+$(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
+	rm -rf $(ECO_SYNTH)/stages $@
+	@mkdir -p $(ECO_SYNTH)
+	$(GATESYN) tools/synth.tcl $(LANES) $(ECO_SYNTH) $(THREADS) $(FUNC_SDC) $$(cat $(ECO_RTL_LIST)) > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH)/summary.txt
+
+# The revision's netlist is proven equal to the patched RTL in two steps, because a check of the
+# routed netlist against the RTL itself ended without an answer after an hour: the patched
+# synthesis against the patched RTL, then the revision against the patched synthesis with every
+# register paired by name, in functional mode. As in the base's check, the control rule is off,
+# because the scan chains give a synchronizer's first stage a reader that synthesis lacks.
+ECO_EQ_DIR := $(shell readlink -f build)/eco/eq
+
+.PHONY: eco-eqcheck
+eco-eqcheck: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
+	$(call eq_run,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH)/csum.v,$$(cat $(ECO_RTL_LIST)),$(ECO_SYNTH)/stages)
+	rm -rf $(ECO_EQ_DIR)/netlist
+	mkdir -p $(ECO_EQ_DIR)/netlist/in
+	tclsh tools/drop_ports.tcl csum $(ECO_SYNTH)/csum.v $(ECO_EQ_DIR)/netlist/in/synth.v scan_out
+	tclsh tools/drop_ports.tcl csum $(ECO_FINAL)/csum.v $(ECO_EQ_DIR)/netlist/in/csum.v scan_out
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/synth.v']" \
+		"  - ['in/csum.v']" \
+		"verilog_design1_top: 'csum'" \
+		"verilog_design2_top: 'csum'" \
+		"liberty_files: [$(EQ_LIBERTY_LIST)]" \
+		"registers: paired" \
+		"clock: ['core_clk', 'ring_clk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"budget_wall_s: $(EQ_WALL_S)" \
+		"threads: $(THREADS)" \
+		"report_json: 'report.json'" \
+		> $(ECO_EQ_DIR)/netlist/job.yaml
+	cd $(ECO_EQ_DIR)/netlist && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+		|| { status=$$?; tail -20 eqcheck.log; echo "equivalence check ended with exit $$status"; exit 1; }
+	@grep -h 'Verdict' $(ECO_EQ_DIR)/netlist/eqcheck.log
