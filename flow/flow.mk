@@ -79,3 +79,6 @@ include flow/checks.mk
 
 # views for chip integration
 include flow/handoff.mk
+
+# the ECO revision on the routed base
+include flow/eco.mk

@@ -1,0 +1,71 @@
+ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE_SPEF ?= $(PARASITICS)
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_BUDGET ?= 250
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_LIST := $(ECO_SRC)/files.f
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# RTL and bench with their patches, in a copy
+$(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	$(if $(ECO_TB_PATCH),patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH))
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $@
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = open(sys.argv[1]).read().split(); \
+		design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
+		json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' $@ $(ECO_SRC)
+
+include tools/eco.mk
+
+# edits from the base's final netlist and the patched netlist
+$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
+	@mkdir -p $(ECO_FLOW)/reports
+	python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placement $(ECO_BASE)/9_final.def \
+		--patched $(ECO_SYNTH)/csum.v $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' \
+		--budget $(ECO_BUDGET) --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
+
+# edits on the routed base, placed beside their cells and routed again, then fill and GDS as for the base
+$(ECO_FLOW)/8_route.odb $(ECO_FLOW)/9_final.odb: private FLOW_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/8_route.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) ECO_BASE_DB=$(ECO_BASE)/9_final.odb \
+	ECO_EDITS=$(ECO_FLOW)/edits.tcl ECO_BASE_SPEF=$(ECO_BASE_SPEF)
+
+$(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_FLOW)/edits.tcl $(ECO_BASE)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS)
+	$(call flow_stage,eco)
+	@cat $(ECO_FLOW)/reports/eco.txt
+
+$(ECO_FLOW)/9_final.odb: flow/finish.tcl $(ECO_FLOW)/8_route.odb $(FLOW_COMMON)
+	$(call flow_stage,finish)
+
+$(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v $(ECO_FINAL)/csum.def $(ECO_FINAL)/csum.v: $(ECO_FLOW)/9_final.odb ;
+
+$(ECO_FINAL)/csum.gds: flow/gds.py $(ECO_FINAL)/csum.def
+	@echo "flow: gds"
+	@rm -f $@
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(ECO_FINAL)/csum.def -rd output=$@ > $(ECO_FLOW)/logs/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(ECO_FLOW)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW)/logs/gds.log
+
+# scan chains of the revision, with the new flops stitched in
+.PHONY: eco eco-src eco-synth eco-edits eco-route eco-final eco-scan-check eco-clean
+eco: $(ECO_FINAL)/csum.gds eco-eqcheck
+eco-src: $(ECO_RTL_LIST)
+eco-synth: $(ECO_SYNTH)/csum.v
+eco-edits: $(ECO_FLOW)/edits.tcl
+eco-route: $(ECO_FLOW)/8_route.odb
+eco-final: $(ECO_FINAL)/csum.def $(ECO_FINAL)/csum.v
+eco-scan-check: $(ECO_FINAL)/csum.v
+	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/csum.v SCAN_DIR=$(ECO_DIR)/scancheck
+eco-clean:
+	rm -rf $(ECO_DIR)

@@ -1,0 +1,192 @@
+source [file dirname [info script]]/kit.tcl
+set ::clock_tree_built 1
+load_stage $::env(ECO_BASE_DB)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_RESULTS)/reports
+file mkdir $reports
+set summary [open $reports/eco.txt w]
+
+proc record {channel line} {
+    puts $line
+    puts $channel $line
+}
+
+proc slacks {channel label} {
+    foreach corner {slow fast} {
+        record $channel [format "%-34s %s setup %7.3f ns, tns %8.3f ns, hold %7.3f ns" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+
+# wire estimates as in the routing stage, 12% more capacitance at the slow corner and 12% less at the fast one
+with_output_to_variable table { report_layer_rc }
+foreach line [split $table \n] {
+    if {![regexp {^\s*(\w+)\s*\|\s*(\S+)\s*\|\s*(\S+)\s*$} $line -> layer resistance capacitance]
+        || ![string is double -strict $capacitance]} continue
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+}
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# base timing, also with sign-off's parasitics where they were extracted after the base was written
+estimate_parasitics -global_routing
+slacks $summary "base, global route estimate"
+set spef_dir [expr {[info exists ::env(ECO_BASE_SPEF)] ? $::env(ECO_BASE_SPEF) : ""}]
+set spef_files [list $spef_dir/slow_1p08V_125C.spef $spef_dir/fast_1p32V_m40C.spef]
+set written [file mtime [file rootname $::env(ECO_BASE_DB)].def]
+if {$spef_dir ne "" && [llength [lmap spef $spef_files { expr {[file exists $spef] && [file mtime $spef] >= $written ? $spef : [continue]} }]] == 2} {
+    read_spef -corner slow [lindex $spef_files 0]
+    read_spef -corner fast [lindex $spef_files 1]
+    slacks $summary "base, sign-off parasitics"
+} else {
+    record $summary "base, sign-off parasitics: none that are newer than the base"
+}
+
+# base cells and where they stand
+set base {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# edits
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDITS)
+foreach name $eco_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Every cell of the base is locked while the new ones are legalized beside the cells they
+# connect to, so that only new cells move.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+
+# slew, load and fanout of the new nets
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_placed.rpt
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# every net whose pins changed or moved is routed again
+proc changed_cells {block base} {
+    set added {}
+    set resized {}
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base $name]} {
+            lappend added $inst
+            continue
+        }
+        lassign [dict get $base $name] master location
+        if {[[$inst getMaster] getName] ne $master} { lappend resized $inst }
+        if {[$inst getLocation] ne $location} { lappend moved $inst }
+    }
+    list $added $resized $moved
+}
+
+lassign [changed_cells $block $base] added resized moved
+set touched [dict create]
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $net 1 }
+}
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+    }
+}
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Timing repair on the global routes may size and buffer only the new cells, because the base
+# met timing and is held as it is.
+estimate_parasitics -global_routing
+slacks $summary "ECO before repair, global route"
+set_dont_touch [lmap inst $held { $inst getName }]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -skip_pin_swap
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_repaired.rpt
+unset_dont_touch [lmap inst $held { $inst getName }]
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# antennas, then the detailed route of what was destroyed
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+global_connect
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr rerouted }
+}
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+# wires that the router lengthened can break the antenna rules again
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    check_antennas
+}
+
+# changes
+lassign [changed_cells $block $base] added resized moved
+set removed [expr {[dict size $base] - ([llength [$block getInsts]] - [llength $added])}]
+set diodes [llength [lsearch -all [lmap inst $added { [$inst getMaster] getName }] sg13g2_antennanp]]
+record $summary "cells added [llength $added], of them [llength $eco_cells] by the edits and $diodes antenna diodes"
+record $summary "cells removed $removed"
+record $summary "cells resized [llength $resized]"
+record $summary "cells moved [llength $moved]"
+record $summary "nets rerouted $rerouted"
+record $summary "cells added, removed, resized and moved [expr {[llength $added] + $removed + [llength $resized] + [llength $moved]}]"
+
+# The frozen check of sign-off passes over the removed cells and the new flops, whose names
+# follow from the base database and the patch.
+set except {}
+foreach name [dict keys $base] {
+    if {[$block findInst $name] eq "NULL"} { lappend except $name }
+}
+foreach inst $added {
+    if {[[$inst getMaster] isSequential]} { lappend except [$inst getName] }
+}
+set frozen [open $reports/frozen.toml w]
+puts $frozen "# written by flow/eco.tcl from the routed base and the ECO's edits"
+puts $frozen "\[frozen\]"
+puts $frozen "except = \[[join [lmap name $except { format {"%s"} [string map {\\ {}} $name] }] {, }]\]"
+close $frozen
+
+# timing of the revision
+estimate_parasitics -global_routing
+slacks $summary "ECO, global route estimate"
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} \
+    > $reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 5 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+close $summary
+
+write_db $::env(FLOW_RESULTS)/8_route.odb
