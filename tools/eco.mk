@@ -11,7 +11,7 @@ $(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/la
 # synthesis against the patched RTL, then the revision against the patched synthesis with every
 # register paired by name, in functional mode. As in the base's check, the control rule is off,
 # because the scan chains give a synchronizer's first stage a reader that synthesis lacks.
-ECO_EQ_DIR := $(shell readlink -f build)/eco/eq
+ECO_EQ_DIR := $(shell readlink -m $(ECO_DIR))/eq
 
 .PHONY: eco-eqcheck
 eco-eqcheck: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
