@@ -101,6 +101,16 @@ scripts that were changed in between and never committed on their own.
      - 0
      - 1,164,300
 
+   * - eco-1
+     - aa88189
+     - ECO on route-3, sign-off's lock, frozen and slack
+     - +0.152
+     - 0
+     - +0.103
+     -
+     - 0 after detailed routing
+     - about 1,168,000 (route-3 and 3,692 added by the router's count)
+
 RTL freeze
 ----------
 

@@ -58,7 +58,10 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make eqcheck` | proves a netlist (`EQ_NETLIST`) equal to the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make scan-check` | shifts a pattern through every scan chain of the placed netlist |
+| `make eco` | the ECO revision: `eco/rtl.patch` and `eco/tb.patch` on the routed base, into `build/eco`, proven equal to the patched RTL |
+| `make eco-scan-check` | the scan shift check on the ECO revision's netlist |
 | `signoff run signoff/csum.toml` | sign-off |
+| `signoff run signoff/csum_eco.toml` | sign-off of the ECO revision |
 
 `make check` runs the model's self-tests, the four-state check, the scheduler
 model, `signoff run --only lock,design,bench`, synthesis, the flow through
