@@ -29,12 +29,19 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 
 include tools/eco.mk
 
+eco_cones = python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placement $(ECO_BASE)/9_final.def \
+	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --budget $(ECO_BUDGET)
+
+# The base database must come from the RTL of this checkout, or its differences would join the
+# ECO's, so its netlist is first compared with the unpatched synthesis.
+$(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/csum.v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
+	@mkdir -p $(@D)
+	$(eco_cones) --patched $(SYNTH_DIR)/csum.v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
+	mv $@.part $@
+
 # edits from the base's final netlist and the patched netlist
-$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
-	@mkdir -p $(ECO_FLOW)/reports
-	python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placement $(ECO_BASE)/9_final.def \
-		--patched $(ECO_SYNTH)/csum.v $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' \
-		--budget $(ECO_BUDGET) --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
+$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_FLOW)/reports/base_cones.txt
+	$(eco_cones) --patched $(ECO_SYNTH)/csum.v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
 
 # edits on the routed base, placed beside their cells and routed again, then fill and GDS as for the base
 $(ECO_FLOW)/8_route.odb $(ECO_FLOW)/9_final.odb: private FLOW_DIR = $(ECO_FLOW)

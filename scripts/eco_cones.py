@@ -1216,6 +1216,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--budget", type=int, default=250)
+    parser.add_argument("--expect-unchanged", action="store_true",
+                        help="fail unless the netlists agree, as for the base against its own synthesis")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports left out, as a regular expression")
     parser.add_argument("--prefix", default="eco")
@@ -1243,6 +1245,9 @@ def main():
     patch.run()
     touched = write_edits(patch, args.edits)
     write_report(patch, args.report, touched)
+    if args.expect_unchanged and (patch.changed or patch.new_registers):
+        sys.exit(f"the base differs from {args.patched} at {len(patch.changed)} endpoints "
+                 f"and {len(patch.new_registers)} registers, see {args.report}")
     total = len(patch.new_cells) + len(patch.removed)
     if total > args.budget:
         print(f"over budget: {total} cells added and removed against {args.budget}, see {args.report}")
