@@ -17,8 +17,9 @@ parasitics of route-3 served for the base's slack.
     signoff run signoff/csum_eco.toml --only lock,frozen --out build/so-eco-frozen -D base=...
     signoff run signoff/csum_eco.toml --only slack --out build/so-eco-slack -D base=... -j 4
 
-The whole stage took about 80 s on 4 threads: synthesis 8 s, edits 20 s,
-placement and routing 16 s, fill 2 s, GDS 10 s, both equivalence steps 23 s.
+The whole stage took about 90 s on 4 threads: synthesis 8 s, the check of the
+base against its own synthesis 13 s, edits 20 s, placement and routing 16 s,
+fill 2 s, GDS 10 s, both equivalence steps 23 s, and the scan shift check 3 s.
 
 Edits
 -----
