@@ -13,8 +13,8 @@ $(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/la
 # because the scan chains give a synchronizer's first stage a reader that synthesis lacks.
 ECO_EQ_DIR := $(shell readlink -m $(ECO_DIR))/eq
 
-.PHONY: eco-eqcheck
-eco-eqcheck: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
 	$(call eq_run,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH)/csum.v,$$(cat $(ECO_RTL_LIST)),$(ECO_SYNTH)/stages)
 	rm -rf $(ECO_EQ_DIR)/netlist
 	mkdir -p $(ECO_EQ_DIR)/netlist/in
