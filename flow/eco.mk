@@ -66,7 +66,7 @@ $(ECO_FINAL)/csum.gds: flow/gds.py $(ECO_FINAL)/csum.def
 
 # scan chains of the revision, with the new flops stitched in
 .PHONY: eco eco-src eco-synth eco-edits eco-route eco-final eco-scan-check eco-clean
-eco: $(ECO_FINAL)/csum.gds eco-eqcheck
+eco: $(ECO_FINAL)/csum.gds eco-equivalence
 eco-src: $(ECO_RTL_LIST)
 eco-synth: $(ECO_SYNTH)/csum.v
 eco-edits: $(ECO_FLOW)/edits.tcl

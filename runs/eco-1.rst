@@ -106,4 +106,4 @@ Sign-off ran only lock, frozen, goals and slack on the revision. DRC, LVS,
 antennas, electrical limits, crossings, the bench and the gate-level
 simulations were not run, and the bench has no patch for the ECO yet. The
 equivalence of the routed netlist with the RTL in one step ran out of its hour
-(INCONCLUSIVE, exit 2), so it is proven through the patched synthesis.
+without an answer, so it is proven through the patched synthesis.
