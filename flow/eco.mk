@@ -22,10 +22,6 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	$(if $(ECO_TB_PATCH),patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH))
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $@
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-		design["files"] = open(sys.argv[1]).read().split(); \
-		design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-		json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' $@ $(ECO_SRC)
 
 include tools/eco.mk
 

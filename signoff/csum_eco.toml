@@ -1,6 +1,6 @@
 include = ["signoff/csum.limits.toml", "signoff/csum_sources.toml", "build/eco/flow/reports/frozen.toml"]
 name = "csum-eco"
-design = "build/eco/src/design.json"
+design = "eco/design.json"
 
 [vars]
 base = "build/flow"
@@ -55,8 +55,8 @@ reason = "held register request, taken by the core once the synchronized request
 
 # power and drop over the workload's steady state, as for the base
 [power]
-from_ns = 1700000
-to_ns = 1950000
+from_ns = 1265000
+to_ns = 1515000
 
 # The revision starts from the routed base, whose DEF $base/final/csum.def is. The clock tree
 # keeps its cells and places and gains only the new flops as sinks, and no base cell moves. The
