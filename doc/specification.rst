@@ -642,21 +642,25 @@ count is recorded in the run of the ECO. The change lies in three places.
        record is a symbol of level plus or minus 1, and only the merge makes
        it the zero symbol.
    * - lane-pair merge at each context SRAM
-     - A rebuilt lane takes every record bit from the refill, and its map
-       bit is cleared where the refill underran. The scheduler builds every
-       underrun record with symbol bits 0 (bits 7:0 for STTD, bits 3:0 beside
-       the phase bit otherwise), so the written record is the zero symbol.
+     - A rebuilt lane that underran is written with map bit 0 and symbol
+       bits 0 (bits 7:0 for STTD, bits 3:0 beside the phase bit otherwise)
+       where the base revision writes the bits of the record in use. Its
+       other bits come from the refill, as in the base.
    * - register block
      - Four flags on the core clock, set from the broadcast registers (valid,
        the two underrun bits and bits 31:30 of each lane's record), read and
        cleared at ``UNDERRUN``. ``ID`` reads revision 0x02.
 
 The zero symbol is made at the merge because the base already brings the
-underrun bit there, and the change only alters the selects of nine bits in
-each record half. Clearing the map bit in the scheduler instead would leave
-the buffered underrun bits (six in each lane pair), their merge logic and the
-broadcast repeaters without function, and removing them costs more cells.
-The merge loses logic, so no path at the SRAM pins gets longer.
+underrun bit there. The ECO revision writes 0 exactly where the base writes
+the record in use, so only the select of the record in use changes in the
+nine bits of each record half, and the selects of the refill stay as they
+are. The scheduler also builds every underrun record with symbol bits 0, but
+the merge does not rely on that. Clearing the map bit in the scheduler
+instead would leave the buffered underrun bits (six in each lane pair), their
+merge logic and the broadcast repeaters without function, and removing them
+costs more cells. The merge loses logic, so no path at the SRAM pins gets
+longer.
 
 The flags are set from the broadcast rather than at the six merges. The
 broadcast is one point for all pairs and already carries each lane's
