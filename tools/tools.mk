@@ -91,7 +91,7 @@ xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: $(XCHECK_RTL_LIST)"
 	@$(POPPY_SIM) -f $(XCHECK_RTL_LIST) $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) tests/xcheck/csum_xcheck_tb.sv \
-		--top csum_xcheck_tb > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+		--top csum_xcheck_tb $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	grep -E '^(ERROR|core checks|XCHECK)' $(XCHECK_DIR)/xcheck.log | tail -25; \
 	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
 		tail -5 $(XCHECK_DIR)/xcheck.log; echo "xcheck failed, simulator exit $$status"; exit 1; fi
