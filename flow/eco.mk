@@ -72,3 +72,22 @@ eco-scan-check: $(ECO_FINAL)/csum.v
 	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/csum.v SCAN_DIR=$(ECO_DIR)/scancheck
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# the project's own checks on the revision, sign-off's parasitics from build/signoff/csum_eco
+ECO_SIGNOFF_OUT ?= build/signoff/csum_eco
+
+.PHONY: eco-xcheck eco-flow-check eco-clock-check eco-power-check
+eco-xcheck: $(ECO_RTL_LIST)
+	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_LIST=$(ECO_RTL_LIST) XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_ARGS=+revision=02
+
+eco-flow-check: $(ECO_FLOW)/8_route.odb
+	@$(call flow_check,$(ECO_FLOW)/8_route.odb,$(ECO_FLOW)/logs/check_routed.log)
+
+eco-clock-check: $(ECO_FLOW)/9_final.odb
+	@$(MAKE) --no-print-directory clock-check CHECK_DB=$(ECO_FLOW)/9_final.odb FLOW_FINAL=$(ECO_FINAL) \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CLOCK_DIR=$(ECO_DIR)/clockcheck
+
+eco-power-check: $(ECO_FLOW)/9_final.odb
+	@$(MAKE) --no-print-directory power-check CHECK_DB=$(ECO_FLOW)/9_final.odb FLOW_FINAL=$(ECO_FINAL) \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_DIR=$(ECO_DIR)/powercheck POWER_NETLIST=$(ECO_FINAL)/csum.v \
+		POWER_BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))"

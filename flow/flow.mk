@@ -77,8 +77,8 @@ include flow/back.mk
 # checks of the final layout that sign-off does not make, and the sign-off run
 include flow/checks.mk
 
-# views for chip integration
-include flow/handoff.mk
-
 # the ECO revision on the routed base
 include flow/eco.mk
+
+# views of both revisions for chip integration
+include flow/handoff.mk

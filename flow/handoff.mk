@@ -1,4 +1,5 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/csum
+HANDOFF_FINAL ?= $(FLOW_FINAL)
 HANDOFF_THREADS ?= 4
 HANDOFF_DB ?= $(FLOW_DIR)/9_final.odb
 HANDOFF_CORNERS := slow typ fast
@@ -18,11 +19,11 @@ handoff_session = @mkdir -p $(HANDOFF_DIR)/logs && rm -f $@ && echo "handoff: $(
 	$(call pnr_stage,flow/$(1).tcl,$(HANDOFF_DIR)/logs/$(@F).log)
 
 # layout, netlist and constraints as they are
-$(HANDOFF_DIR)/csum.gds: $(call handoff_sums,$(FLOW_FINAL)/csum.gds)
-	$(call handoff_copy,$(FLOW_FINAL)/csum.gds)
+$(HANDOFF_DIR)/csum.gds: $(call handoff_sums,$(HANDOFF_FINAL)/csum.gds)
+	$(call handoff_copy,$(HANDOFF_FINAL)/csum.gds)
 
-$(HANDOFF_DIR)/csum.v: $(call handoff_sums,$(FLOW_FINAL)/csum.v)
-	$(call handoff_copy,$(FLOW_FINAL)/csum.v)
+$(HANDOFF_DIR)/csum.v: $(call handoff_sums,$(HANDOFF_FINAL)/csum.v)
+	$(call handoff_copy,$(HANDOFF_FINAL)/csum.v)
 
 $(HANDOFF_DIR)/csum_func.sdc: $(call handoff_sums,$(sdc_func))
 	$(call handoff_copy,$(sdc_func))
@@ -59,8 +60,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csum_$(corner).lib): $(HANDOF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,csum.gds csum.lef csum.v csum_func.sdc csum_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),csum_$(corner).spef csum_$(corner).lib))
 
-.PHONY: handoff handoff-clean handoff-inputs
-handoff: $(HANDOFF_VIEWS)
+# both revisions, the ECO revision's views written by the same rules from its own layout
+.PHONY: handoff handoff-base handoff-eco handoff-clean handoff-inputs
+handoff: handoff-base handoff-eco
+handoff-base: $(HANDOFF_VIEWS)
+handoff-eco: $(ECO_FINAL)/csum.gds $(ECO_FINAL)/csum.v
+	@$(MAKE) --no-print-directory handoff-base HANDOFF_DIR=build/handoff/csum_eco \
+		HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_DB=$(ECO_FLOW)/9_final.odb
 handoff-clean:
-	rm -rf $(HANDOFF_DIR)
+	rm -rf build/handoff
 handoff-inputs:

@@ -20,7 +20,6 @@ module csum_xcheck_tb;
   localparam logic [15:0] FRAME = 16'h0004;
   localparam logic [15:0] PENDING = 16'h1000;
   localparam logic [15:0] ACTIVE = 16'h2000;
-  localparam logic [31:0] ID_VALUE = {16'h4353, 8'(LANES), 8'h01};
 
   // slot 0: SF 512, code 7, gain 1000, carrier 0, QPSK, start, taken at chip 256
   localparam logic [31:0] PENDING_LOW = 32'(512 + 7) | (32'd1000 << 10) | (32'd1 << 24);
@@ -100,6 +99,10 @@ module csum_xcheck_tb;
   int refused;
   int chips;
   int nonzero_chips;
+
+  // ID revision, 2 in the ECO revision
+  logic [7:0] revision = 8'h01;
+  initial void'($value$plusargs("revision=%h", revision));
 
   function automatic void fail(string message);
     errors++;
@@ -318,7 +321,7 @@ module csum_xcheck_tb;
 
     // the core answers with error until the sweep ends
     access(READ, ID, 32'h0, rdata);
-    if (rdata !== ID_VALUE)
+    if (rdata !== {16'h4353, 8'(LANES), revision})
       fail($sformatf("ID read 0x%08h", rdata));
     access(WRITE, CARRIER, 32'h1, rdata);
     access(WRITE, PENDING, PENDING_LOW, rdata);
