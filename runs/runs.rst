@@ -128,6 +128,33 @@ scripts that were changed in between and never committed on their own.
      -
      - 0 after detailed routing
      - about 1,168,000 (route-3 and 3,692 added by the router's count)
+   * - place-5
+     - 898efd5
+     - global route, detailed routing clean
+     - +0.63
+     - 0
+     - -0.70 (no clock tree)
+     - 26
+     - 0 after detailed routing
+     - 926,474 (synthesis)
+   * - route-4
+     - 412ef0e
+     - full sign-off, SIGNOFF PASS
+     - +0.980
+     - 0
+     - +0.089
+     - 75
+     - 0
+     - 1,168,983
+   * - closure-1
+     - ea138f1
+     - ``make signoff`` on a fresh clone, SIGNOFF PASS
+     - +0.980
+     - 0
+     - +0.089
+     - 75
+     - 0
+     - 1,168,983
 
 RTL freeze
 ----------

@@ -2,16 +2,16 @@ name,figure,value
 csum,bench_chip_cycles,30
 csum,bench_latency_cycles,33
 csum,bench_pair_symbol_rate,1
-csum,cell_area_um2,1.16427e+06
+csum,cell_area_um2,1.16898e+06
 csum,core_area_um2,3.31887e+06
 csum,die_area_um2,3.40062e+06
 csum,excepted_endpoints,340
 csum,exceptions,15
-csum,hold_slack_ns,0.102683
+csum,hold_slack_ns,0.089068
 csum,max_delays_ns,8
 csum,period_ns,8.68
-csum,power_mw,84.9623
-csum,setup_slack_ns,0.86504
-csum,synth_cells,58894
+csum,power_mw,85.7737
+csum,setup_slack_ns,0.980402
+csum,synth_cells,58895
 csum,timed_endpoints,44850
-csum,wire_length_um,4.92129e+06
+csum,wire_length_um,4.98697e+06
