@@ -1,4 +1,6 @@
+# expanded here, because the ECO's own stages set FLOW_DIR to the ECO's folder
 ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE := $(ECO_BASE)
 ECO_BASE_SPEF ?= $(PARASITICS)
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
