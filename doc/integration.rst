@@ -3,15 +3,55 @@ Integration notes
 
 ``csum`` is a hard block for the baseband SoC, delivered as a placed and
 routed layout with its views. The SoC places two copies, each serving four
-cell carriers on two antennas. Its function and ports are in the
+cell carriers on two antennas. The function and the ports are defined in the
 *Mollet-CSUM specification* and the *Mollet-CSUM interface*.
+
+The block ships in two revisions with the same outline, pins and
+constraints. They differ only in what an underrun does and in the revision
+field of ``ID``. The ECO revision is made as an ECO on the routed base, so
+its clock tree and macros are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID`` [7:0]
+     - on a queue underrun
+     - ``UNDERRUN`` register
+   * - base
+     - 0x01
+     - the symbol in use is repeated for one more record period
+     - reads 0, writes complete and change nothing
+   * - ECO
+     - 0x02
+     - the zero symbol is sent for one record period
+     - four sticky flags, one for each carrier, write 1 to clear
 
 Views
 -----
 
-``make handoff`` writes the views of the final layout into
-``build/handoff``. A view is written again only when the content of one of
-its inputs changes. None of them is committed.
+Each revision's views are written from its own final layout. A view is
+written again only when the content of one of its inputs changes. None of
+them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - build
+     - views
+   * - base
+     - ``make synth flow gds THREADS=4``, then ``make handoff-base``
+     - ``build/handoff/csum``
+   * - ECO
+     - ``make eco ECO_BASE_SPEF= THREADS=4`` on the routed base in
+       ``build/flow``, then ``make handoff-eco``
+     - ``build/handoff/csum_eco``
+
+``make handoff`` writes both. The ECO stage works in ``build/eco`` and
+applies ``eco/rtl.patch`` to a copy of the RTL, and the base's database
+stays as it is. With ``ECO_BASE_SPEF`` empty it reports the base's slack
+without sign-off's parasitics. Both folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +68,16 @@ its inputs changes. None of them is committed.
        supply connections
    * - parasitics
      - ``csum_slow.spef``, ``csum_typ.spef``, ``csum_fast.spef``
-   * - timing
+   * - timing models
      - ``csum_slow.lib``, ``csum_typ.lib``, ``csum_fast.lib``
    * - constraints
      - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own
 
-The abstract contains the outline, every signal pin with its antenna data,
-and the VDD and VSS pins on the TopMetal1 straps. Every layer from Metal1 to
-TopMetal1 is blocked over the whole block, so the chip can cross it on
-TopMetal2 only.
+The ECO changes no pin and no constraint, and the abstract and both SDCs are
+the same in both revisions. The abstract contains the outline, every signal
+pin with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
+Every layer from Metal1 to TopMetal1 is blocked over the whole block, so the
+chip can cross it on TopMetal2 only.
 
 The parasitics are extracted once, with the rules of the OpenROAD flow's
 IHP SG13G2 platform, which are nominal. The slow and fast files scale every
@@ -63,23 +104,81 @@ and minimum RC of sign-off, and keep its resistance.
      - 1.32 V, -55 °C
      - 0.88 times nominal
 
-Each timing model is written in a session that has only its own corner's
-Liberty and parasitics loaded, because with several corners loaded every
-model takes the slow corner's clock-to-output delays. The models describe
-functional mode, with ``scan_en`` and ``test_mode`` held low, and are written
-from a copy of ``csum_func.sdc`` without its ``set_driving_cell`` line, so
-that the driver of ``core_clk`` is not counted into every arc. Their
-clock-to-output delays include the block's own clock tree. The models leave
-out the clock gating margins and every exception with a ``-to`` point, which
-here are the bounds and hold exceptions between ``core_clk`` and
-``ring_clk``. Scan shift is not modelled.
-
 Both SDCs source ``/opt/signoff/sdc.tcl``, which sets the port delays
-against the block's mean clock arrival, so that file must be present where
-they are read.
+against the block's mean clock arrival. The SDCs cannot be read where that
+file is missing.
 
-Pins
-----
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that has only its own corner's Liberty
+and parasitics loaded, because with several corners loaded every model
+takes the slow corner's clock-to-output delays. The models describe
+functional mode and are written from a copy of ``csum_func.sdc`` without its
+``set_driving_cell`` line, so that the driver of ``core_clk`` is not counted
+into every arc. Their arcs include the block's own clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - content of the model
+   * - ``core_clk``, ``ring_clk``
+     - clock pins with minimum and maximum clock tree path (insertion
+       delay), minimum pulse width and minimum period
+   * - core inputs (symbol port, ``tm_stb``, ``tm_frame``, BIST port)
+     - setup and hold against ``core_clk``
+   * - ``ring_in_data``, ``ring_in_frame``
+     - setup and hold against ``ring_clk``
+   * - core and ring outputs
+     - clock-to-output from their own clock, late values and early values
+       (the early ones in timing groups with an ``sdf_cond``)
+   * - ``core_rst_n``, ``ring_rst_n``
+     - recovery against their own clock, written as setup arcs, and
+       ``core_rst_n`` also against ``ring_clk``, because it clears the first
+       stage of the ring node's core-ready synchronizer
+   * - ``scan_in``, ``scan_out``
+     - functional-mode arcs only
+   * - ``scan_en``, ``test_mode``
+     - pin capacitance only, since both are held low by case analysis
+   * - the cell
+     - the outline's area and the leakage at the model's corner, SRAM macros
+       included
+
+The inputs have positive hold requirements at the pins, because the block's
+clock insertion delay is longer than the paths from the pins to their first
+flops. The port budgets below count from the block's own clock at its
+registers, so the chip's clock tree must reach ``core_clk`` and ``ring_clk``
+early by the insertion delay that the clock tree path arcs give.
+
+The models leave out the items below. The integrator covers each of them as
+the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - left out
+     - what the integrator uses instead
+   * - clock gating checks (0.1 ns setup, 0.05 ns hold)
+     - nothing at the chip, because every gate is inside the block and is
+       checked by the block's sign-off, or flat timing with
+       ``csum_func.sdc``
+   * - the bounds of 8.0 ns and the hold exceptions between ``core_clk`` and
+       ``ring_clk``
+     - ``core_clk`` and ``ring_clk`` kept asynchronous at the chip, and flat
+       timing of the block's netlist and SPEF with ``csum_func.sdc`` for
+       the crossing itself
+   * - the reset bound of 8.0 ns from ``core_rst_n`` and ``ring_rst_n``
+     - the same flat timing, since each reset reaches only reset
+       synchronizers
+   * - scan shift mode
+     - shift-mode timing of ``csum.v`` with the SPEF of each corner and
+       ``csum_shift.sdc``
+   * - internal and switching power
+     - the power figures below
+
+Ports and budgets
+-----------------
 
 Symbol port pins are on the west edge, the chip output on the east edge, and
 everything else on the north edge, with ``core_clk`` above the bus column
@@ -87,33 +186,235 @@ between the west and context columns. Signal pins are on Metal3 and Metal4.
 The block routes signals on Metal1 to Metal5 and leaves TopMetal2 to the
 chip.
 
-Clocks and resets
------------------
+The delays outside the block are given in ``csum_func.sdc`` against the
+block's mean clock arrival at its registers. Every input is driven by
+``sg13g2_buf_4`` in the block's own timing. The chip outputs are loaded
+with 0.050 pF and every other output with 0.020 pF.
 
-``core_clk`` (115.2 MHz) and ``ring_clk`` (25 MHz) are asynchronous. In scan
-shift both ports carry the 20 MHz shift clock. Each reset is asserted
-asynchronously and released through the block's own synchronizer, so the SoC
-need not synchronize them. The minimum reset lengths are in the
-specification. ``test_mode`` and ``scan_en`` must be held low in functional
-operation.
+.. list-table::
+   :header-rows: 1
 
-Two copies on one ring
-----------------------
+   * - ports
+     - clock
+     - direction
+     - delay outside, max (ns)
+     - delay outside, min (ns)
+   * - ``sym_valid``, ``sym_data``, ``sym_slot``
+     - ``core_clk``
+     - in
+     - 3.5
+     - 0.0
+   * - ``sym_ready``
+     - ``core_clk``
+     - out
+     - 3.5
+     - 0.0
+   * - ``chip_data``, ``chip_stb``
+     - ``core_clk``
+     - out
+     - 4.8
+     - 0.0
+   * - ``tm_stb``, ``tm_frame``
+     - ``core_clk``
+     - in
+     - 3.9
+     - 0.0
+   * - BIST inputs (``bist_en``, ``bist_sel``, ``bist_addr``, ``bist_men``,
+       ``bist_wen``, ``bist_ren``, ``bist_din``, ``bist_wmask``)
+     - ``core_clk``
+     - in
+     - 3.9
+     - 0.0
+   * - ``bist_dout``
+     - ``core_clk``
+     - out
+     - 3.9
+     - 0.0
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``ring_clk``
+     - in
+     - 20.0
+     - 0.0
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``ring_clk``
+     - out
+     - 20.0
+     - 0.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - ``core_clk``
+     - in
+     - 3.9
+     - 0.0
+   * - ``scan_out[15:0]``
+     - ``core_clk``
+     - out
+     - 3.9
+     - 0.0
+   * - ``scan_in[16]``
+     - ``ring_clk``
+     - in
+     - 3.9
+     - 0.0
+   * - ``scan_out[16]``
+     - ``ring_clk``
+     - out
+     - 3.9
+     - 0.0
+   * - ``core_rst_n``
+     - ``core_clk``
+     - in
+     - 3.9, and 8.0 from the port to the synchronizers
+     - no hold check
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - in
+     - 3.9, and 8.0 from the port to the synchronizers
+     - no hold check
+
+In scan shift (``csum_shift.sdc``) every port keeps its clock, with 20.0 ns
+maximum and 0.0 ns minimum outside. The resets are held high instead.
+
+Clocks
+------
+
+``core_clk`` and ``ring_clk`` are asynchronous. Every signal between them
+inside the block passes a two-stage synchronizer or is held data qualified
+by one. The chip declares the two clocks asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``core_clk``
+     - functional
+     - 8.68 (115.2 MHz)
+     - 0.26
+     - 0.05
+   * - ``ring_clk``
+     - functional
+     - 40.0 (25 MHz)
+     - 1.2
+     - 0.05
+   * - ``core_clk``, ``ring_clk``
+     - scan shift
+     - 50.0 (20 MHz)
+     - 0.26
+     - 0.05
+
+The core tree is a balanced trunk to about 40 clock gates. Its insertion
+delay must stay within 3.0 ns at the slow corner. The SRAM clock pins are
+placed about 1.0 ns early, because the data and mask inputs of the SRAMs need
+about 1.0 ns of hold at the slow corner. This skew lies inside the block and
+is not seen at the ports. The measured insertion delays are in the table of
+figures below.
+
+Resets
+------
+
+Each clock has its own reset, asserted asynchronously and released through
+a two-stage reset synchronizer in its own domain, so the chip need not
+synchronize them. Reset assertion needs no running clock, and both resets
+may be asserted together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 4 core cycles
+     - core logic reset, counters stopped until the next strobe, clearing
+       sweep of 512 cycles after release, ring accesses answered with error
+       until the sweep ends
+   * - ``ring_rst_n``
+     - 4 ring cycles (160 ns)
+     - ring node reset, packets in flight dropped, ``ring_out_frame`` low,
+       the core keeps producing chips with its configuration
+
+``test_mode`` bypasses both synchronizers. In functional operation
+``test_mode`` and ``scan_en`` must be held low. While shifting, the tester
+holds both resets high, because a reset would clear the chains.
+
+Scan
+----
+
+Every flop is a scan flop. The core domain has 16 chains and the ring domain
+one, so no chain crosses domains and no chain ends on a synchronizer's first
+stage. Clock gates are the PDK's scan clock gate with the test enable driven
+by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - functional
+     - ``core_clk`` 115.2 MHz, ``ring_clk`` 25 MHz
+     - ``test_mode = 0``, ``scan_en = 0``
+   * - scan shift
+     - both clock ports 20 MHz
+     - ``test_mode = 1``, ``scan_en = 1``, ``core_rst_n = 1``,
+       ``ring_rst_n = 1``
+
+The ECO adds four flops, the ``UNDERRUN`` flags. Each joins an existing core
+chain ahead of a flop of its own clock leaf, beside the ``STATUS`` flags, so
+the chain count and the ring chain stay as they are. ``make scan-check`` and
+``make eco-scan-check`` trace the chains of each revision and shift a pattern
+through every one. The lengths of the base come from the scan check of
+route-2, on the layout that route-3 signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan input and output
+     - flops, base revision
+     - flops, ECO revision
+   * - 0 to 15 (core)
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - 580 or 581 each
+     - release run
+   * - 16 (ring)
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - 106
+     - 106
+   * - all
+     -
+     - 9,400
+     - 9,404
+
+Register ring
+-------------
 
 Both copies sit on the same register ring without a strap. Software
-addresses a copy by the hop count of the packet: the first node after the
+addresses a copy by the hop count of the packet. The first node after the
 ring master is reached with hop count 0, the next with 1, and so on. Each
 copy has its own frame timing input and symbol port.
+
+Software tells the revisions apart by ``ID`` [7:0]. In the base revision
+``UNDERRUN`` (address 0x0003) reads 0, and a write to it completes with
+status 0x01 and changes nothing. In the ECO revision bit ``c`` is the sticky
+underrun flag of carrier ``c``, set by hardware only and cleared by writing
+1 to it. Every flag is 0 after a core reset, and the ring reset leaves the
+flags as they are. The flag rules are given in the interface description
+under *Underrun flags*.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). The
-chip's TopMetal2 grid must run across them and connect at every crossing. The
-static drop of the block is analysed with supply sources at the crossings of
-an assumed TopMetal2 grid of horizontal straps every 100 um, and must stay
-within the block's share of the 3% limit per rail. The drop in the chip's
-TopMetal2 grid and package comes on top of it.
+The block's supply pins are its vertical TopMetal1 straps (VDD and VSS) at
+1.20 V nominal. The chip's TopMetal2 grid must run across them and connect
+at every crossing. The block's static drop is analysed with supply sources
+at the crossings of an assumed TopMetal2 grid of horizontal straps every
+100 um (915 feed points, ``scripts/power_sources.py``). The drop in the
+chip's TopMetal2 grid and package adds to the block's drop, so the 3% limit
+per rail must be shared between the chip and the block.
 
 BIST
 ----
@@ -123,3 +424,54 @@ The SoC's BIST controller drives the shared BIST port. It must raise
 the macros one at a time by ``bist_sel``. Lowering ``bist_en`` leaves BIST,
 clears every parameter word and the carrier mask, and software then
 configures the block again.
+
+Figures
+-------
+
+Timing is setup and hold slack at sign-off, both modes, slow and fast
+corners with 5% OCV. Idle power is standard-cell power with all carriers
+off and the counters running, against full load. The base figures come from
+the sign-off run route-3, the clock check of route-2 on the same layout and
+the run power-slow. The ECO development figures come from run eco-1, made
+with a development patch in place of ``eco/rtl.patch`` and without the
+power and clock checks. The ECO revision's sign-off figures are given by the
+release run, and the last row is filled from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and run
+     - setup slack (ns)
+     - hold slack (ns)
+     - core insertion delay, slow (ns)
+     - idle power, slow
+     - idle power, typical
+     - static drop
+   * - base, route-3, route-2 clock check, power-slow
+     - +0.865
+     - +0.103
+     - 2.33 max, 2.24 mean
+     - 4.980 of 42.517 mW (11.71%)
+     - 6.085 of 51.917 mW (11.72%)
+     - 0.15% (1.77 mV)
+   * - ECO, development patch, eco-1
+     - +0.152
+     - +0.103
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ECO, sign-off, release run
+     - release run
+     - release run
+     - release run
+     - release run
+     - release run
+     - release run
+
+The limit for idle power is 15% of full load, and for the drop 3% of the
+supply on each rail. The ECO revision is not signed off. On the hand-off
+extraction its slow model shows a minimum ``core_clk`` period above 8.68 ns,
+set by the new read path of ``UNDERRUN`` into the ring read data
+(``u_regs.rdata``), so its views are fit for floorplanning only until the
+release run passes.
