@@ -52,8 +52,8 @@ Channel slot ``s`` belongs to lane ``s / 24`` and to time slot
 Cells by unit
 ~~~~~~~~~~~~~
 
-The synthesis of the RTL of commit d42b9a0 at 12 lanes (``make cell-units``)
-gives the counts below. Cells are standard cells without buffers, ties and
+The synthesis of the RTL at 12 lanes with the scheduler of commit 6bae2b8
+(``make cell-units``) gives the counts below. Cells are standard cells without buffers, ties and
 the 11 macros. The flat netlist names its flops and clock gates by instance
 but not its other cells, so cells are attributed by a second synthesis of the
 same RTL with the same settings. It keeps every module border, still
@@ -75,47 +75,47 @@ table, so that it can be regenerated whenever the RTL changes.
      - cells / plan
    * - timing
      - 300
-     - 288
+     - 293
      - 57
      - 1.0
    * - input
      - 1,000
-     - 538
+     - 539
      - 225
      - 0.5
    * - scheduler
      - 3,000
-     - 2,963
+     - 3,091
      - 1,078
      - 1.0
    * - lane pairs (6)
      - 3,000
-     - 20,983
+     - 20,937
      - 4,968
      - 7.0
    * - lanes (12)
      - 6,600
-     - 5,242
+     - 5,210
      - 660
      - 0.8
    * - trees (16)
      - 12,600
-     - 14,222
+     - 14,204
      - 784
      - 1.1
    * - accumulators
      - 2,100
-     - 2,959
+     - 2,960
      - 356
      - 1.4
    * - output
      - 2,500
-     - 5,975
+     - 5,949
      - 754
      - 2.4
    * - ring and registers
      - 1,200
-     - 1,016
+     - 994
      - 246
      - 0.8
    * - BIST
@@ -130,22 +130,22 @@ table, so that it can be regenerated whenever the RTL changes.
      -
    * - between units
      -
-     - 1,027
+     - 1,023
      - 1
      -
    * - all units
      - 33,100
-     - 56,249
+     - 56,236
      - 9,400
      - 1.7
    * - flat netlist
      -
-     - 56,247
+     - 56,232
      - 9,400
      -
    * - buffers and ties, flat netlist
      -
-     - 2,647
+     - 2,663
      -
      -
 
@@ -174,10 +174,10 @@ The planned size is corrected to the synthesized one. At 12 lanes the block
 has about 56,000 standard cells without buffers and ties, 9,400 of them flops,
 and about 2,600 buffers and ties from synthesis, about 59,000 cells in all.
 That is 92% of the ceiling of 64,000 cells in the sign-off limits, and
-sign-off counted 58,894 synthesized cells in the route-3 run. The
+sign-off counted 58,895 synthesized cells in the closure-1 run. The
 requirements' estimate of about 32,000 cells at 16 lanes no longer applies.
 Twelve is the lowest lane count accepted, so the estimate is corrected and
-the lane count stays. The logic-cell figure of the synthesis summary (56,258)
+the lane count stays. The logic-cell figure of the synthesis summary
 includes the 11 macros.
 
 Chip period
