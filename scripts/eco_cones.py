@@ -959,8 +959,9 @@ class Patch:
         self.new_registers = new_registers
 
         self.gather_candidates()
-        self.share_literals(changed)
-        for base_name, pin, net in changed:
+        remaining = self.rewire(changed)
+        self.share_literals(remaining)
+        for base_name, pin, net in remaining:
             anchor = self.positions.get(base_name)
             cone = []
             old = self.base.instances[base_name][1].get(pin)
@@ -983,6 +984,389 @@ class Patch:
         self.split_fanout()
         self.sweep()
         self.place()
+
+    # Rectification by substitution. The loads that a base net has inside the changed cones move to
+    # another net, an existing one or a cheap one of the patch, where re-simulating the cone with
+    # that net in place gives every endpoint those loads reach its patched signature. Moving an input
+    # pin adds no cell, and the old driver is swept once it has no loads.
+    def rewire(self, changed):
+        self.rewired = []
+        self.rewired_endpoints = set()
+        self.live_loads = defaultdict(list)
+        for name, (master_name, pins) in self.base.instances.items():
+            master = self.masters[master_name]
+            for pin, net in pins.items():
+                if pin in master.inputs and pin not in master.clock_pins:
+                    self.live_loads[net].append((name, pin))
+        for port, direction in self.base.ports.items():
+            if direction == "output":
+                self.live_loads[port].append((None, port))
+        pending = {(name, pin): net for name, pin, net in changed}
+        self.patched_cones = {}
+        self.copy_costs = {}
+        # lazy greedy: the cheapest substitution for each endpoint it mends goes first, checked again
+        # against the netlist as it stands when its turn comes
+        for _ in range(self.args.rewire_rounds):
+            cone, depth, reach = self.changed_cone(pending)
+            ranked = []
+            for net in depth:
+                found = self.substitute(net, self.moved_loads(net, cone, pending), pending)
+                if found:
+                    ranked.append((found[1] / len(found[0]), -len(found[0]), net))
+            progress = False
+            for ratio, _, net in sorted(ranked):
+                if not pending:
+                    break
+                loads = self.moved_loads(net, cone, pending)
+                found = self.substitute(net, loads, pending)
+                if found is None or found[1] / len(found[0]) > ratio:
+                    continue
+                fixed, cost, target, kind = found
+                self.apply_rewire(net, loads, target, kind, fixed, pending)
+                progress = True
+            if not progress:
+                break
+        return [(name, pin, net) for name, pin, net in changed if (name, pin) not in self.rewired_endpoints]
+
+    def moved_loads(self, net, cone, pending):
+        loads = [load for load in self.live_loads.get(net, [])
+                 if load[0] is not None and (load[0] in cone or load in pending)]
+        return [] if any(name in self.removed for name, _ in loads) else loads
+
+    # base cells that would be left without loads
+    def swept(self, net, loads):
+        gone = set(loads)
+        pending = [net]
+        count = 0
+        seen = set()
+        while pending and count < 50:
+            item = pending.pop()
+            if item in seen or item in CONSTANTS:
+                continue
+            seen.add(item)
+            if not all(load in gone for load in self.live_loads.get(item, [])):
+                continue
+            name = self.live_driver(item)
+            if name is None or name in self.removed:
+                continue
+            master_name, pins = self.base.instances[name]
+            master = self.masters[master_name]
+            if master.kind != "comb" or master_name == "assign":
+                continue
+            if not all(all(load in gone for load in self.live_loads.get(pins[pin], []))
+                       for pin in master.outputs if pin in pins):
+                continue
+            count += 1
+            for pin in master.inputs:
+                if pin in pins:
+                    gone.add((name, pin))
+                    pending.append(pins[pin])
+        return count
+
+    # comb cells and nets behind the pending endpoints, with their depth and how many endpoints they reach
+    def changed_cone(self, pending):
+        cone = set()
+        depth = {}
+        reach = defaultdict(int)
+        for name, pin in pending:
+            start = self.base.instances[name][1].get(pin)
+            frontier = [start]
+            seen = {start}
+            for level in range(1, self.args.rewire_depth + 1):
+                following = []
+                for net in frontier:
+                    if net in CONSTANTS:
+                        continue
+                    depth[net] = min(depth.get(net, level), level)
+                    reach[net] += 1
+                    driver = self.base_drivers.get(net)
+                    if not driver or driver[0] is None or driver[0] in self.removed:
+                        continue
+                    master_name, pins = self.base.instances[driver[0]]
+                    if self.masters[master_name].kind != "comb":
+                        continue
+                    cone.add(driver[0])
+                    for input_pin in self.masters[master_name].inputs:
+                        source = pins.get(input_pin)
+                        if source is not None and source not in seen:
+                            seen.add(source)
+                            following.append(source)
+                frontier = following
+        return cone, depth, reach
+
+    def pin_value(self, key, overrides, values):
+        if key in overrides:
+            return overrides[key]
+        name, pin = key
+        net = pin if name is None else self.base.instances[name][1].get(pin, "1'b0")
+        return values[net] if net in values else self.value_of(net)
+
+    # signatures of the fanout of some overridden load pins, and of the endpoints they reach
+    def propagate(self, overrides):
+        region = set()
+        endpoints = set()
+        pending = list(overrides)
+        while pending:
+            name, pin = pending.pop()
+            if name is None:
+                endpoints.add((name, pin))
+                continue
+            master_name, pins = self.base.instances[name]
+            master = self.masters[master_name]
+            if master.kind != "comb":
+                if pin not in master.clock_pins:
+                    endpoints.add((name, pin))
+                continue
+            if name in region:
+                continue
+            region.add(name)
+            if len(region) > self.args.rewire_region:
+                return None
+            for output in outputs_of(master, pins):
+                pending += self.live_loads.get(pins[output], [])
+        # topological order inside the region
+        inputs_inside = {}
+        users = defaultdict(list)
+        for name in region:
+            master_name, pins = self.base.instances[name]
+            master = self.masters[master_name]
+            count = 0
+            for pin in master.inputs:
+                driver = self.live_driver(pins.get(pin))
+                if driver in region:
+                    count += 1
+                    users[driver].append(name)
+            inputs_inside[name] = count
+        ready = [name for name, count in inputs_inside.items() if count == 0]
+        values = {}
+        done = 0
+        while ready:
+            name = ready.pop()
+            done += 1
+            master_name, pins = self.base.instances[name]
+            master = self.masters[master_name]
+            arguments = [self.pin_value((name, pin), overrides, values) for pin in master.inputs]
+            for pin, evaluate in master.evaluate.items():
+                if pin in pins:
+                    values[pins[pin]] = evaluate(arguments)
+            for user in users[name]:
+                inputs_inside[user] -= 1
+                if inputs_inside[user] == 0:
+                    ready.append(user)
+        if done != len(region):
+            return None
+        return values, {key: self.pin_value(key, overrides, values) for key in endpoints}
+
+    def live_driver(self, net):
+        driver = self.base_drivers.get(net)
+        return driver[0] if driver else None
+
+    def endpoint_target(self, key, pending):
+        if key in pending:
+            return self.signature[pending[key]]
+        return self.pin_value(key, {}, {})
+
+    # the signature that the moved loads need, as patterns that must be one and patterns that must be zero
+    def substitute(self, net, loads, pending):
+        old = self.value_of(net)
+        flipped = MASK ^ old
+        result = self.propagate({load: flipped for load in loads})
+        if result is None:
+            return None
+        values, endpoints = result
+        # Endpoints that read a new register are left to the copy of their cone, and the others must
+        # show their change on enough patterns, because a net that fits only where the patterns look
+        # can differ at a rare address or state. Both were seen to fail the equivalence check.
+        if any(pending.get(key) in self.reading_nets for key in endpoints):
+            return None
+        fixed = [key for key in endpoints if key in pending]
+        seen = [key for key in fixed
+                if (self.pin_value(key, {}, {}) ^ self.signature[pending[key]]).bit_count() >= 4 * WEAK]
+        if not seen:
+            return None
+        keep = MASK
+        flip = MASK
+        for key, value in endpoints.items():
+            want = self.endpoint_target(key, pending)
+            keep &= MASK ^ (self.pin_value(key, {}, {}) ^ want)
+            flip &= MASK ^ (value ^ want)
+        if keep | flip != MASK:
+            return None
+        only_keep = keep & ~flip & MASK
+        only_flip = flip & ~keep & MASK
+        one = (only_keep & old) | (only_flip & flipped)
+        zero = (only_keep & flipped) | (only_flip & old)
+        region_nets = set(values) | {net}
+        found = self.find_target(one, zero, net, loads, fixed, pending, region_nets)
+        if found is None:
+            return None
+        cost, target, kind = found
+        cost += self.swept(net, loads)
+        if cost > len(fixed):
+            return None
+        return fixed, cost, target, kind
+
+    def patched_cone(self, net):
+        if net in self.patched_cones:
+            return self.patched_cones[net]
+        found = []
+        frontier = [net]
+        seen = {net}
+        for _ in range(self.args.rewire_depth):
+            following = []
+            for item in frontier:
+                found.append(item)
+                driver = self.drivers.get(item)
+                if not driver or driver[0] is None:
+                    continue
+                master_name, pins = self.patched.instances[driver[0]]
+                if self.masters[master_name].kind != "comb":
+                    continue
+                for pin in self.masters[master_name].inputs:
+                    source = pins.get(pin)
+                    if source is not None and source not in seen:
+                        seen.add(source)
+                        following.append(source)
+            frontier = following
+        self.patched_cones[net] = found
+        return found
+
+    # cells that copying a patched net would add, where no base net stands in for it
+    def copy_cost(self, net, limit):
+        if net in self.copy_costs:
+            return self.copy_costs[net]
+        self.copy_costs[net] = math.inf
+        cost = math.inf
+        value = self.signature.get(net)
+        if net in CONSTANTS:
+            cost = 1
+        elif net in self.reading_nets or value is None:
+            cost = math.inf
+        elif self.by_signature.get(value):
+            cost = 0
+        elif self.by_signature.get(MASK ^ value):
+            cost = 1
+        else:
+            driver = self.drivers.get(net)
+            if driver and driver[0] is not None:
+                master_name, pins = self.patched.instances[driver[0]]
+                master = self.masters[master_name]
+                if master.kind == "comb" and limit > 0:
+                    extra = 0 if master.is_buffer() or master_name == "assign" else 1
+                    cost = extra + sum(self.copy_cost(pins.get(pin, "1'b0"), limit - 1) for pin in master.inputs)
+        self.copy_costs[net] = cost
+        return cost
+
+    def fits(self, value, one, zero):
+        return value & zero == 0 and one & ~value & MASK == 0
+
+    def find_target(self, one, zero, net, loads, fixed, pending, region_nets):
+        limit = self.base_level.get(net, 0) + self.args.level_margin
+        anchor = self.centre([self.positions.get(name) for name, _ in loads])
+        options = []
+        base_pool = set()
+        patched_pool = []
+        for key in fixed:
+            for item in self.patched_cone(pending[key]):
+                patched_pool.append(item)
+                value = self.signature.get(item)
+                if value is not None and item not in self.reading_nets:
+                    base_pool.update(self.by_signature.get(value, []))
+                    base_pool.update(self.by_signature.get(MASK ^ value, []))
+        for candidate in base_pool:
+            if candidate in region_nets or candidate in CONSTANTS or candidate not in self.base_drivers:
+                continue
+            if self.base_level.get(candidate, 0) > limit or self.live_driver(candidate) in self.removed:
+                continue
+            value = self.value_of(candidate)
+            full = self.fanout.get(candidate, 0) + len(loads) > self.args.max_fanout
+            if self.fits(value, one, zero):
+                options.append((int(full), self.distance(candidate, anchor), candidate, "base"))
+            elif self.fits(MASK ^ value, one, zero):
+                options.append((1 + int(full and candidate not in self.inverted), self.distance(candidate, anchor),
+                                candidate, "invert"))
+        for candidate in patched_pool:
+            value = self.signature.get(candidate)
+            if value is None or candidate in self.reading_nets or not self.fits(value, one, zero):
+                continue
+            if self.level.get(candidate, 0) > limit + 1:
+                continue
+            cost = self.copy_cost(candidate, self.args.rewire_depth)
+            if cost < math.inf:
+                options.append((max(cost, 1), 0, candidate, "copy"))
+        if not options:
+            return None
+        cost, _, target, kind = min(options)
+        return cost, target, kind
+
+    def distance(self, net, anchor):
+        position = self.driver_position(net)
+        if position is None or anchor is None:
+            return math.inf
+        return abs(position[0] - anchor[0]) + abs(position[1] - anchor[1])
+
+    def connect(self, name, pin, net):
+        if (name, pin) not in self.disconnections:
+            self.disconnections.append((name, pin))
+        self.connections = [entry for entry in self.connections if entry[:2] != (name, pin)]
+        self.connections.append((name, pin, net))
+
+    def apply_rewire(self, net, loads, target, kind, fixed, pending):
+        anchor = self.centre([self.positions.get(name) for name, _ in loads])
+        cone = []
+        if kind == "base":
+            if self.fanout.get(target, 0) + len(loads) > self.args.max_fanout:
+                result = self.duplicate(target, anchor, cone)
+            else:
+                self.reused.add(target)
+                result = target
+        elif kind == "invert":
+            result = self.invert(self.base_net(target), anchor, cone)
+        else:
+            result = self.realise(target, anchor, cone)
+            if result in self.base_drivers and self.fanout.get(result, 0) + len(loads) > self.args.max_fanout:
+                result = self.duplicate(result, anchor, cone)
+        value = self.value_of(result)
+        propagated = self.propagate({load: value for load in loads})
+        values, endpoints = propagated
+        for key, endpoint_value in endpoints.items():
+            if endpoint_value != self.endpoint_target(key, pending):
+                raise SystemExit(f"substitution of {net} by {result} misses endpoint {key}")
+        for name, pin in loads:
+            self.base.instances[name][1][pin] = result
+            self.live_loads[net].remove((name, pin))
+            self.live_loads[result].append((name, pin))
+            self.fanout[net] = self.fanout.get(net, 1) - 1
+            self.fanout[result] = self.fanout.get(result, 0) + 1
+            self.connect(name, pin, result)
+        for changed_net, changed_value in values.items():
+            old = self.base_signature.get(changed_net)
+            if old == changed_value or changed_net not in self.base_signature:
+                continue
+            if changed_net in self.by_signature.get(old, []):
+                self.by_signature[old].remove(changed_net)
+            self.base_signature[changed_net] = changed_value
+        for key in fixed:
+            del pending[key]
+            self.rewired_endpoints.add(key)
+            self.endpoint_cones[f"{key[0]}/{key[1]}"] = cone
+        self.rewired.append((net, result, len(loads), [f"{name}/{pin}" for name, pin in fixed], len(cone)))
+
+    # a copy of a driver, for a net that has no fanout to spare
+    def duplicate(self, net, anchor, cone):
+        name = self.live_driver(net)
+        master_name, pins = self.base.instances[name]
+        master = self.masters[master_name]
+        if master.kind != "comb":
+            self.reused.add(net)
+            return net
+        output = self.new_net()
+        connected = {pin: self.base_net(pins[pin]) for pin in master.inputs if pin in pins}
+        output_pin = next(pin for pin in master.outputs if pins.get(pin) == net)
+        connected[output_pin] = output
+        cone.append(self.new_cell(master_name, connected, anchor))
+        self.new_signature[output] = self.value_of(net)
+        return output
 
     # nets of the patch above the fanout limit get copies of their driver
     def split_fanout(self):
@@ -1172,6 +1556,7 @@ def write_report(patch, path, touched):
         f"new registers {len(patch.new_registers)}",
         f"cells added {len(patch.new_cells)}",
         f"cells removed {len(patch.removed)}",
+        f"endpoints mended by substitution {len(patch.rewired_endpoints)}",
         f"endpoints mended by one gate {patch.differences}",
         f"base nets reused {len(patch.reused)}",
         f"nets touched {len(touched)}",
@@ -1186,6 +1571,12 @@ def write_report(patch, path, touched):
     for name, entry in patch.register_map.items():
         lines.append(f"  {name}: {entry['twin']}, clock and scan beside {entry['neighbour']}, "
                      f"{len(patch.endpoint_cones.get(name, []))} cells in its cone")
+    lines.append("")
+    lines.append("substitutions")
+    for net, target, loads, endpoints, cells in patch.rewired:
+        group = sorted({re.sub(r"\[\d+\]", "[*]", register_key(endpoint)) for endpoint in endpoints})
+        lines.append(f"  {net} -> {target}: {loads} loads, {len(endpoints)} endpoints ({', '.join(group)}), "
+                     f"{cells} cells")
     lines.append("")
     lines.append("conditions of the one-gate endpoints")
     for condition, inputs in patch.condition_inputs.items():
@@ -1202,7 +1593,7 @@ def write_report(patch, path, touched):
         lines.append(f"note: {note}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:6]))
+    print("\n".join(lines[:7]))
     for note in patch.notes:
         print(f"note: {note}")
 
@@ -1225,6 +1616,9 @@ def main():
     parser.add_argument("--and-masters", nargs=3, default=["sg13g2_and2_1", "sg13g2_and3_1", "sg13g2_and4_1"])
     parser.add_argument("--condition-inputs", type=int, default=4)
     parser.add_argument("--level-margin", type=int, default=2, help="levels of logic that a reused net may add")
+    parser.add_argument("--rewire-depth", type=int, default=6, help="levels of the changed cones searched for substitutions")
+    parser.add_argument("--rewire-rounds", type=int, default=3)
+    parser.add_argument("--rewire-region", type=int, default=3000, help="most cells re-simulated for one substitution")
     parser.add_argument("--nor-masters", nargs=3, default=["sg13g2_nor2_1", "sg13g2_nor3_1", "sg13g2_nor4_1"])
     parser.add_argument("--and-not", default="sg13g2_nor2b_1")
     parser.add_argument("--nand-not", default="sg13g2_nand3b_1")
