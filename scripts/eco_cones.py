@@ -1419,7 +1419,7 @@ class Patch:
             for pin, net in cell["pins"].items():
                 if pin in master.inputs:
                     loads[net].add(("new", pin))
-        pending = [old for old in {self.base_drivers_net(name, pin) for name, pin in self.disconnections} if old]
+        pending = sorted({old for old in (self.base_drivers_net(name, pin) for name, pin in self.disconnections) if old})
         while pending:
             net = pending.pop()
             if loads.get(net):
@@ -1564,7 +1564,8 @@ def write_report(patch, path, touched):
         "endpoint groups",
     ]
     for group, members in sorted(groups.items()):
-        cells = sum(len(patch.endpoint_cones.get(f"{name}/{group.rsplit('/', 1)[1]}", [])) for name in members)
+        cells = len({cell for name in members
+                     for cell in patch.endpoint_cones.get(f"{name}/{group.rsplit('/', 1)[1]}", [])})
         lines.append(f"  {group}: {len(members)} endpoints, {cells} cells")
     lines.append("")
     lines.append("new registers")
