@@ -123,7 +123,10 @@ estimate_parasitics -global_routing
 slacks $summary "ECO before repair, global route"
 set_dont_touch [lmap inst $held { $inst getName }]
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffering
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -skip_pin_swap
+}
 if {[worst_slack -min] < 0} {
     repair_timing -hold -skip_pin_swap
 }
