@@ -327,7 +327,7 @@ def random_value(key, seed):
     return value
 
 
-def simulate(netlist, masters, seed):
+def simulate(netlist, masters, seed, cleared=()):
     drivers, loads = netlist.drivers_and_loads(masters)
     signature = dict(CONSTANTS)
     for port, direction in netlist.ports.items():
@@ -336,7 +336,7 @@ def simulate(netlist, masters, seed):
     for name, (master_name, pins) in netlist.instances.items():
         master = masters[master_name]
         if master.kind == "register":
-            state = random_value("register:" + register_key(name), seed)
+            state = 0 if name in cleared else random_value("register:" + register_key(name), seed)
             for pin, function in master.outputs.items():
                 if pin in pins:
                     signature[pins[pin]] = state if function in ("IQ", "IQ0") else MASK ^ state
@@ -1002,6 +1002,9 @@ class Patch:
             if direction == "output":
                 self.live_loads[port].append((None, port))
         pending = {(name, pin): net for name, pin, net in changed}
+        self.cleared_signature = {}
+        if self.new_registers:
+            self.cleared_signature = simulate(self.patched, self.masters, self.args.seed, set(self.new_registers))[0]
         self.patched_cones = {}
         self.copy_costs = {}
         # lazy greedy: the cheapest substitution for each endpoint it mends goes first, checked again
@@ -1174,15 +1177,16 @@ class Patch:
         if result is None:
             return None
         values, endpoints = result
-        # Endpoints that read a new register are left to the copy of their cone, and the others must
-        # show their change on enough patterns, because a net that fits only where the patterns look
-        # can differ at a rare address or state. Both were seen to fail the equivalence check.
-        if any(pending.get(key) in self.reading_nets for key in endpoints):
-            return None
+        # An endpoint that reads a new register takes a net of the patch that equals the moved net
+        # on every pattern once the new registers are cleared, so that it differs only through them.
+        # The others must show their change on enough patterns, because a net that fits only where
+        # the patterns look can differ at a rare address or state. Both failed the equivalence
+        # check without these rules.
         fixed = [key for key in endpoints if key in pending]
+        reads = any(pending[key] in self.reading_nets for key in fixed)
         seen = [key for key in fixed
                 if (self.pin_value(key, {}, {}) ^ self.signature[pending[key]]).bit_count() >= 4 * WEAK]
-        if not seen:
+        if not (reads or seen):
             return None
         keep = MASK
         flip = MASK
@@ -1197,12 +1201,14 @@ class Patch:
         one = (only_keep & old) | (only_flip & flipped)
         zero = (only_keep & flipped) | (only_flip & old)
         region_nets = set(values) | {net}
-        found = self.find_target(one, zero, net, loads, fixed, pending, region_nets)
+        found = self.find_target(one, zero, net, loads, fixed, pending, region_nets, reads)
         if found is None:
             return None
         cost, target, kind = found
         cost += self.swept(net, loads)
-        if cost > len(fixed):
+        # an endpoint that reads a new register otherwise has its whole cone copied
+        if cost > (sum(min(self.copy_cost(pending[key], self.args.rewire_depth), 20) for key in fixed) if reads
+                   else len(fixed)):
             return None
         return fixed, cost, target, kind
 
@@ -1238,29 +1244,38 @@ class Patch:
         self.copy_costs[net] = math.inf
         cost = math.inf
         value = self.signature.get(net)
+        driver = self.drivers.get(net)
         if net in CONSTANTS:
             cost = 1
-        elif net in self.reading_nets or value is None:
+        elif value is None:
             cost = math.inf
+        elif net in self.reading_nets and driver and driver[0] in self.new_registers:
+            cost = 0
+        elif net in self.reading_nets:
+            cost = self.copy_inputs(driver, limit)
         elif self.by_signature.get(value):
             cost = 0
         elif self.by_signature.get(MASK ^ value):
             cost = 1
         else:
-            driver = self.drivers.get(net)
-            if driver and driver[0] is not None:
-                master_name, pins = self.patched.instances[driver[0]]
-                master = self.masters[master_name]
-                if master.kind == "comb" and limit > 0:
-                    extra = 0 if master.is_buffer() or master_name == "assign" else 1
-                    cost = extra + sum(self.copy_cost(pins.get(pin, "1'b0"), limit - 1) for pin in master.inputs)
+            cost = self.copy_inputs(driver, limit)
         self.copy_costs[net] = cost
         return cost
+
+    def copy_inputs(self, driver, limit):
+        if not driver or driver[0] is None or limit <= 0:
+            return math.inf
+        master_name, pins = self.patched.instances[driver[0]]
+        master = self.masters[master_name]
+        if master.kind != "comb":
+            return math.inf
+        extra = 0 if master.is_buffer() or master_name == "assign" else 1
+        return extra + sum(self.copy_cost(pins.get(pin, "1'b0"), limit - 1) for pin in master.inputs)
 
     def fits(self, value, one, zero):
         return value & zero == 0 and one & ~value & MASK == 0
 
-    def find_target(self, one, zero, net, loads, fixed, pending, region_nets):
+    def find_target(self, one, zero, net, loads, fixed, pending, region_nets, reads):
         limit = self.base_level.get(net, 0) + self.args.level_margin
         anchor = self.centre([self.positions.get(name) for name, _ in loads])
         options = []
@@ -1270,7 +1285,7 @@ class Patch:
             for item in self.patched_cone(pending[key]):
                 patched_pool.append(item)
                 value = self.signature.get(item)
-                if value is not None and item not in self.reading_nets:
+                if value is not None and item not in self.reading_nets and not reads:
                     base_pool.update(self.by_signature.get(value, []))
                     base_pool.update(self.by_signature.get(MASK ^ value, []))
         for candidate in base_pool:
@@ -1287,7 +1302,9 @@ class Patch:
                                 candidate, "invert"))
         for candidate in patched_pool:
             value = self.signature.get(candidate)
-            if value is None or candidate in self.reading_nets or not self.fits(value, one, zero):
+            if value is None or (candidate in self.reading_nets) != reads or not self.fits(value, one, zero):
+                continue
+            if reads and self.cleared_signature.get(candidate) != self.value_of(net):
                 continue
             if self.level.get(candidate, 0) > limit + 1:
                 continue
