@@ -128,6 +128,15 @@ scripts that were changed in between and never committed on their own.
      -
      - 0 after detailed routing
      - about 1,168,000 (route-3 and 3,692 added by the router's count)
+   * - eco-2
+     - 27830a1
+     - ECO on a rebuilt base, sign-off's lock, frozen and goals
+     - +0.377 (global routes)
+     - 0
+     - +0.086 (global routes)
+     -
+     - 0 after detailed routing
+     -
 
 RTL freeze
 ----------
