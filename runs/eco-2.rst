@@ -14,6 +14,7 @@ writes the record in use. No bench patch was given.
     make eco THREADS=4 ECO_BASE=build/flow ECO_RTL_PATCH=<variant A> ECO_TB_PATCH=
     make eco-scan-check ECO_BASE=build/flow ECO_RTL_PATCH=<variant A> ECO_TB_PATCH=
     signoff run signoff/csum_eco.toml --only lock,frozen,goals --out build/so-eco -j 4
+    signoff run signoff/csum_eco.toml --only slack --out build/so-eco-slack -j 4
 
 Cause
 -----
@@ -109,6 +110,18 @@ Results
      - 283
      - 254
      - 238
+   * - setup, slow corner, sign-off parasitics (ns)
+     -
+     -
+     -
+     -
+     - -1.116 (``u_regs.held_address[6]`` to ``u_regs.rdata[0]``)
+   * - hold, fast corner, sign-off parasitics (ns)
+     -
+     -
+     -
+     -
+     - +0.040
    * - setup, slow corner, global routes (ns)
      - +0.377
      - +0.377
@@ -152,6 +165,20 @@ Results
      - passed
      - passed
 
+Sign-off's slack check fails on the revision, although the stage's own
+estimate on global routes shows the base's slack::
+
+    FAIL  slack        35 of 36 items passed, 156 s
+    fail setup/func/slow_1p08V_125C: -1.1162 ns (at least 0), u_regs.held_address[6]$_DFFE_PP_/Q
+      to u_regs.rdata[0]$_DFFE_PP_/D; 5 of 21202 endpoints miss, by 2.288 ns in all
+
+The five endpoints are the two copied read-data bits (-1.116 and -0.495 ns)
+and three of the new flags (-0.399, -0.228 and -0.050 ns). The copied cells
+stand between the register block and the scheduler's read data, and their
+nets carry up to 317 fF, so the repair's estimate on global routes does not
+hold after detailed routing. These paths must be closed before the revision
+can be signed off.
+
 The timing buffers are the net count of the repair (8 inserted and 4 taken
 out in the last column, 15 and 7 in the fourth, 36 and 1 in the third). The
 frozen check passed with 4 clock-tree and 37 placement exceptions.
@@ -162,10 +189,11 @@ paths after the ECO are those of the base.
 Unchecked
 ---------
 
-Sign-off ran only lock, frozen and goals on the revision. DRC, LVS, antennas,
-electrical limits, crossings, the bench and the gate-level simulations were
-not run, and the slack with sign-off parasitics was not compared with the
-base's. Variant A is a copy of the patch and not the patch itself. The
+Sign-off ran only lock, frozen, goals and slack on the revision. DRC, LVS,
+antennas, electrical limits, crossings, the bench and the gate-level
+simulations were not run. The rebuilt base has no sign-off parasitics, so its
+slack was compared only on global routes, and the earlier columns of the
+table have no sign-off slack. Variant A is a copy of the patch and not the patch itself. The
 remaining cost lies mostly in the read data of the flags and their set logic
 (57 cells and 4 flops, before the cells swept and the buffers), whose change
 shows only at one address, where the patterns give the substitution little

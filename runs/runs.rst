@@ -130,10 +130,10 @@ scripts that were changed in between and never committed on their own.
      - about 1,168,000 (route-3 and 3,692 added by the router's count)
    * - eco-2
      - 27830a1
-     - ECO on a rebuilt base, sign-off's lock, frozen and goals
-     - +0.377 (global routes)
-     - 0
-     - +0.086 (global routes)
+     - ECO on a rebuilt base, sign-off's lock, frozen, goals and slack
+     - -1.116
+     - -2.288
+     - +0.040
      -
      - 0 after detailed routing
      -
