@@ -46,8 +46,8 @@ Two rules keep the signatures from misleading the edits. The change at an
 endpoint must show on at least 256 patterns, or a rare address can hide a
 difference. An endpoint that reads a new flag takes only a net of the patch
 that reads it too and that equals the moved net on every pattern once the new
-flags are cleared. Without them, two read-data bits failed the equivalence
-check.
+flags are cleared. Without the second rule, two read-data bits failed the
+equivalence check.
 
 Timing repair of the new cells now sizes before it buffers. The flag paths
 from the broadcast registers still miss setup before repair (-0.264 ns).

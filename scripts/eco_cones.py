@@ -1180,8 +1180,8 @@ class Patch:
         # An endpoint that reads a new register takes a net of the patch that equals the moved net
         # on every pattern once the new registers are cleared, so that it differs only through them.
         # The others must show their change on enough patterns, because a net that fits only where
-        # the patterns look can differ at a rare address or state. Both failed the equivalence
-        # check without these rules.
+        # the patterns look can differ at a rare address or state. Without the first rule two
+        # read-data bits failed the equivalence check.
         fixed = [key for key in endpoints if key in pending]
         reads = any(pending[key] in self.reading_nets for key in fixed)
         seen = [key for key in fixed
