@@ -155,6 +155,15 @@ scripts that were changed in between and never committed on their own.
      - 75
      - 0
      - 1,168,983
+   * - eco-2
+     - 27830a1
+     - ECO on a rebuilt base, sign-off's lock, frozen, goals and slack
+     - -1.116
+     - -2.288
+     - +0.040
+     -
+     - 0 after detailed routing
+     -
 
 RTL freeze
 ----------
