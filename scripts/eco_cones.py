@@ -775,6 +775,21 @@ class Patch:
         self.new_signature[output_net] = self.signature[pins[outputs[0]]]
         return output_net
 
+    # A new register stands among the registers of its own module, so that the logic that reads it
+    # stays local there and only its next-state inputs cross the die.
+    def module_anchor(self, name):
+        stem = name.split("$")[0]
+        if "." not in stem:
+            return None
+        prefix = stem.rsplit(".", 1)[0] + "."
+        points = [self.positions[base] for base, (master_name, _) in self.base.instances.items()
+                  if base.startswith(prefix) and base in self.positions and self.masters[master_name].kind == "register"]
+        if not points:
+            return None
+        xs = sorted(point[0] for point in points)
+        ys = sorted(point[1] for point in points)
+        return (xs[len(xs) // 2], ys[len(ys) // 2])
+
     def build_registers(self):
         done = set()
         while len(done) < len(self.register_map):
@@ -978,6 +993,7 @@ class Patch:
             if name not in self.register_map:
                 self.register(name, None)
         for name, entry in self.register_map.items():
+            entry["anchor"] = self.module_anchor(name) or entry["anchor"]
             if entry["anchor"] is None:
                 entry["anchor"] = self.centre([self.positions[base] for base, _, _ in changed] or [(0, 0)])
         self.build_registers()
@@ -1498,6 +1514,8 @@ class Patch:
         for _ in range(30):
             moved = {}
             for name, cell in self.new_cells.items():
+                if name in self.register_map:
+                    continue
                 points = []
                 for net in cell["pins"].values():
                     if net in self.base_drivers and self.fanout.get(net, 0) > self.args.max_fanout * 4:
