@@ -84,7 +84,6 @@ if [ "$eco" -eq 1 ]; then
     # the base's sign-off parasitics are being written meanwhile, so the ECO stage reports its slack without them
     step eco-build make eco ECO_BASE_SPEF=
     if grep -q '^pass' "$logs/status/eco-build"; then
-        # both runs write runs/signoff.csv at their end, so the second starts after the first has begun
         background signoff-csum_eco signoff run signoff/csum_eco.toml --record --out build/signoff/csum_eco -j "$jobs"
         waited+=(signoff-csum_eco)
     fi
@@ -100,6 +99,13 @@ if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
     step eco-four-state make eco-xcheck
     step eco-floorplan make eco-flow-check
     step eco-scan-shift make eco-scan-check
+fi
+
+# views for chip integration
+if [ "$eco" -eq 1 ]; then
+    step handoff make handoff
+else
+    step handoff make handoff-base
 fi
 
 finish "${waited[@]}"
