@@ -49,6 +49,15 @@ if {$spef_dir ne "" && [llength [lmap spef $spef_files { expr {[file exists $spe
     record $summary "base, sign-off parasitics: none that are newer than the base"
 }
 
+# pins of every base net, to find at the end each net whose pins changed
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set base_pins [dict create]
+foreach net [$block getNets] {
+    dict set base_pins [$net getName] [net_pins $net]
+}
+
 # base cells and where they stand
 set base {}
 foreach inst [$block getInsts] {
@@ -73,6 +82,36 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+detailed_placement
+
+# New cells that drive a long net take their largest drive. The estimate on the incremental
+# global routes has read such nets far shorter than sign-off's extraction does.
+set strong 0
+foreach name $eco_cells {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach pin [[$iterm getNet] getITerms] {
+            lassign [$pin getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([$block getDbUnitsPerMicron])}]
+        if {$length < 100 || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> stem drive]} continue
+        foreach larger {4 2} {
+            set master [[ord::get_db] findMaster ${stem}_$larger]
+            if {$larger > $drive && $master ne "NULL"} {
+                $inst swapMaster $master
+                incr strong
+                break
+            }
+        }
+    }
+}
+record $summary "new cells given a larger drive for a long net: $strong"
 detailed_placement
 
 # slew, load and fanout of the new nets
@@ -138,6 +177,20 @@ foreach inst $held {
 }
 check_placement
 global_connect
+
+# Every net whose pins differ from the base's loses its wire, also where a repair or legalization
+# changed it after the first reroute, because a wire kept in part leaves the net open.
+global_route -start_incremental
+set reopened 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr reopened
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_final.rpt
+record $summary "nets with changed pins routed again from their global routes: $reopened"
 
 # antennas, then the detailed route of what was destroyed
 repair_antennas sg13g2_antennanp -ratio_margin 10

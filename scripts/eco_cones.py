@@ -800,7 +800,12 @@ class Patch:
                 entry = self.register_map[name]
                 master_name, pins = self.patched.instances[name]
                 master = self.masters[master_name]
-                anchor = entry["anchor"]
+                clock_pin = next(iter(master.clock_pins))
+                neighbour = self.clock_neighbour(self.patched_clock(pins[clock_pin]), entry["anchor"], name)
+                neighbour_pins = self.base.instances[neighbour][1]
+                # beside its clock neighbour, so that the leaf gains no long wire
+                anchor = self.positions.get(neighbour) or entry["anchor"]
+                entry["anchor"] = anchor
                 cone = []
                 connected = {}
                 for pin in master.inputs:
@@ -808,9 +813,6 @@ class Patch:
                         continue
                     connected[pin] = self.realise(pins.get(pin, "1'b0"), anchor, cone)
                 connected[outputs_of(master, pins)[0]] = entry["output"]
-                clock_pin = next(iter(master.clock_pins))
-                neighbour = self.clock_neighbour(self.patched_clock(pins[clock_pin]), anchor, name)
-                neighbour_pins = self.base.instances[neighbour][1]
                 connected[clock_pin] = self.base_net(neighbour_pins[clock_pin])
                 connected["SCE"] = self.base_net(neighbour_pins["SCE"])
                 # inserted ahead of the neighbour in its chain
@@ -844,8 +846,12 @@ class Patch:
                 continue
             full = self.fanout.get(clock_net, 0) + 1 > self.args.max_fanout \
                 or self.fanout.get(pins["SCE"], 0) + 1 > self.args.max_fanout
+            # a leaf driven by a small buffer has no slew to spare for another sink
+            driver = self.base_drivers.get(clock_net)
+            weak = driver is None or driver[0] is None \
+                or re.search(r"_(1|2)$", self.base.instances[driver[0]][0]) is not None
             distance = abs(position[0] - anchor[0]) + abs(position[1] - anchor[1]) if anchor else 0
-            candidates.append((full, distance, base_name))
+            candidates.append((full, distance + (200 * self.units if weak else 0), base_name))
         for _, _, base_name in sorted(candidates):
             if self.internal(self.scan_source(self.base.instances[base_name][1]["SCD"])):
                 return base_name
@@ -1548,7 +1554,10 @@ def write_edits(patch, path):
     lines.append("# cells")
     for name, cell in patch.new_cells.items():
         x, y = cell["position"] or (0, 0)
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {cell['master']}] {tcl(name)}]")
+        # brackets of a register's name are escaped in the database, as the base's are, or the
+        # netlist and the parasitics written from it would name the register differently
+        stored = re.sub(r"([\[\]])", r"\\\1", name)
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {cell['master']}] {tcl(stored)}]")
         lines.append(f"$inst setLocation {x} {y}")
         for pin, net in sorted(cell["pins"].items()):
             lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(net)}]")
