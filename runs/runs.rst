@@ -164,6 +164,15 @@ scripts that were changed in between and never committed on their own.
      -
      - 0 after detailed routing
      -
+   * - eco-3
+     - 9bbdd0e
+     - ECO on the closure base, sign-off's frozen, parasitics, slack and clocks
+     - +0.908
+     - 0
+     - +0.089
+     -
+     - 0 after detailed routing
+     -
 
 RTL freeze
 ----------
