@@ -373,9 +373,11 @@ for {set chain 0} {$chain < 17} {incr chain} {
     incr chained $length
 }
 set core_lengths [lrange $lengths 0 15]
+# an ECO stitches its new flops into existing chains, each lengthening one chain by one
+set spread [expr {1 + ([info exists ::env(FLOW_CHECK_ADDED_FLOPS)] ? $::env(FLOW_CHECK_ADDED_FLOPS) : 0)}]
 judge "17 chains, [lindex $lengths 16] on ring_clk and [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] on core_clk" \
     {![llength $broken] && $chained == [llength $scan_flops]
-     && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} \
+     && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= $spread} \
     "[lrange $broken 0 5], $chained of [llength $scan_flops] flops chained"
 
 puts "$passed passed, $failed failed"

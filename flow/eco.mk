@@ -83,7 +83,7 @@ eco-xcheck: $(ECO_RTL_LIST)
 	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_LIST=$(ECO_RTL_LIST) XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_ARGS=+revision=02
 
 eco-flow-check: $(ECO_FLOW)/8_route.odb
-	@$(call flow_check,$(ECO_FLOW)/8_route.odb,$(ECO_FLOW)/logs/check_routed.log)
+	@FLOW_CHECK_ADDED_FLOPS=4 $(call flow_check,$(ECO_FLOW)/8_route.odb,$(ECO_FLOW)/logs/check_routed.log)
 
 eco-clock-check: $(ECO_FLOW)/9_final.odb
 	@$(MAKE) --no-print-directory clock-check CHECK_DB=$(ECO_FLOW)/9_final.odb FLOW_FINAL=$(ECO_FINAL) \
