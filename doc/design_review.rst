@@ -241,8 +241,8 @@ The runs named below belong to the testbench of the ECO revision.
      - State the counting rule for a replaced, a resized and a displaced
        cell, take the merge count from the route-3 netlist, and record the
        count of changed cells in the ECO run.
-     - ECO run record, count of added, removed, resized and moved cells
-       against the limit of 250
+     - ECO run records eco-3 and release-1.0, count of added, removed,
+       resized and moved cells against the limit of 250
    * - 26
      - The total of 130 to 149 cells lies above the requirements' estimate of
        about 60 to 120 gates and four flops (124 cells at most), and the text
@@ -254,7 +254,7 @@ The runs named below belong to the testbench of the ECO revision.
      - State the excess and its cause beside the size table, or count the
        change with the selects shared per buffer entry (36 buffered underrun
        bits in all) and show that it stays within the estimate.
-     - ECO run record
+     - ECO run record eco-3 (152 cells, the merge by moved select pins)
    * - 27
      - A 16QAM set is taken at a boundary with an empty queue and its carrier
        on. Once the take term is removed from the scheduler's underrun bit,

@@ -366,8 +366,8 @@ The ECO adds four flops, the ``UNDERRUN`` flags. Each joins an existing core
 chain ahead of a flop of its own clock leaf, beside the ``STATUS`` flags, so
 the chain count and the ring chain stay as they are. ``make scan-check`` and
 ``make eco-scan-check`` trace the chains of each revision and shift a pattern
-through every one. The lengths of the base come from the scan check of
-route-2, on the layout that route-3 signed off.
+through every one. The lengths come from the scan checks of the release run
+(release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ route-2, on the layout that route-3 signed off.
    * - 0 to 15 (core)
      - ``scan_in[n]`` to ``scan_out[n]``
      - 580 or 581 each
-     - release run
+     - 580 to 584 (chain 1 582, chain 2 584)
    * - 16 (ring)
      - ``scan_in[16]`` to ``scan_out[16]``
      - 106
@@ -430,48 +430,38 @@ Figures
 
 Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
-off and the counters running, against full load. The base figures come from
-the sign-off run route-3, the clock check of route-2 on the same layout and
-the run power-slow. The ECO development figures come from run eco-1, made
-with a development patch in place of ``eco/rtl.patch`` and without the
-power and clock checks. The ECO revision's sign-off figures are given by the
-release run, and the last row is filled from it.
+off and the counters running, against full load. Every figure comes from the
+release run release-1.0, which signed off both revisions from one
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
-   * - revision and run
+   * - revision
      - setup slack (ns)
      - hold slack (ns)
      - core insertion delay, slow (ns)
      - idle power, slow
      - idle power, typical
      - static drop
-   * - base, route-3, route-2 clock check, power-slow
-     - +0.865
-     - +0.103
-     - 2.33 max, 2.24 mean
-     - 4.980 of 42.517 mW (11.71%)
-     - 6.085 of 51.917 mW (11.72%)
-     - 0.15% (1.77 mV)
-   * - ECO, development patch, eco-1
-     - +0.152
-     - +0.103
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - ECO, sign-off, release run
-     - release run
-     - release run
-     - release run
-     - release run
-     - release run
-     - release run
+   * - base
+     - +0.980
+     - +0.089
+     - 2.431 max, 2.337 mean
+     - 5.090 of 43.206 mW (11.78%)
+     - 6.201 of 52.738 mW (11.76%)
+     - 0.18% (2.11 mV)
+   * - ECO
+     - +0.908
+     - +0.089
+     - 2.431 max
+     - 5.103 of 43.229 mW (11.80%)
+     - 6.217 of 52.766 mW (11.78%)
+     - 0.18% (2.11 mV)
 
 The limit for idle power is 15% of full load, and for the drop 3% of the
-supply on each rail. The ECO revision is not signed off. On the hand-off
-extraction its slow model shows a minimum ``core_clk`` period above 8.68 ns,
-set by the new read path of ``UNDERRUN`` into the ring read data
-(``u_regs.rdata``), so its views are fit for floorplanning only until the
-release run passes.
+supply on each rail. The SRAMs' clock pins are reached 1.31 ns before the
+registers at the slow corner (0.96 to 1.13 ns of insertion), in both
+revisions, since the ECO left the clock tree as it was. The views of both
+revisions are written by the same rules from the layouts that release-1.0
+signed off.

@@ -718,6 +718,13 @@ the merge alone would count 186 to 216 cells and the total 223 to 257, so the
 margin to 250 depends on how many merge cells keep their function. The count
 is therefore taken from the layout of the ECO, by the rule above.
 
+The ECO as built keeps every merge cell. The 108 write-data bits are mended
+by moving the select pins of the record in use to existing or new nets (21
+moves and 10 new cells), so the merge costs far less than the estimate.
+Release 1.0 changed 152 cells: 115 added (71 from the edits, the rest
+repair and timing buffers, most of them on the flags' set and read paths),
+37 removed, none resized and none moved (runs eco-3 and release-1.0).
+
 Queue pointers
 ~~~~~~~~~~~~~~
 

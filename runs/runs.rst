@@ -173,6 +173,24 @@ scripts that were changed in between and never committed on their own.
      -
      - 0 after detailed routing
      -
+   * - release-1.0, base
+     - 867fa87
+     - ``make signoff`` of both revisions on a fresh clone, SIGNOFF PASS, then ``--release``
+     - +0.980
+     - 0
+     - +0.089
+     - 75
+     - 0
+     - 1,168,983
+   * - release-1.0, ECO revision
+     - 867fa87
+     - the same run, SIGNOFF PASS, then ``--release``
+     - +0.908
+     - 0
+     - +0.089
+     -
+     - 0
+     - 1,169,947
 
 RTL freeze
 ----------

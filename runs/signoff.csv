@@ -15,3 +15,20 @@ csum,setup_slack_ns,0.980402
 csum,synth_cells,58895
 csum,timed_endpoints,44850
 csum,wire_length_um,4.98697e+06
+csum-eco,bench_chip_cycles,30
+csum-eco,bench_latency_cycles,33
+csum-eco,bench_pair_symbol_rate,1
+csum-eco,cell_area_um2,1.16995e+06
+csum-eco,core_area_um2,3.31887e+06
+csum-eco,die_area_um2,3.40062e+06
+csum-eco,eco_cells,152
+csum-eco,excepted_endpoints,340
+csum-eco,exceptions,15
+csum-eco,hold_slack_ns,0.089066
+csum-eco,max_delays_ns,8
+csum-eco,period_ns,8.68
+csum-eco,power_mw,85.8098
+csum-eco,setup_slack_ns,0.907536
+csum-eco,synth_cells,59226
+csum-eco,timed_endpoints,44870
+csum-eco,wire_length_um,5.01099e+06
