@@ -72,7 +72,7 @@ cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 @grep -h 'Verdict' $(1)/eqcheck.log
 endef
 
-eqcheck:
+equivalence:
 	$(call eq_run,$(EQ_DIR),$(EQ_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
 
 # simulation
