@@ -9,7 +9,7 @@ SYNTH_DIR := build/synth
 UNITS_DIR := build/units
 EQ_NETLIST ?= $(SYNTH_DIR)/csum.v
 
-.PHONY: all synth eqcheck cell-units
+.PHONY: all synth equivalence cell-units
 all: synth
 
 # synthesis, netlist and stages for the equivalence check
@@ -20,7 +20,7 @@ cell-units: $(UNITS_DIR)/csum.v $(SYNTH_DIR)/csum.v
 	@python3 scripts/cell_units.py --lanes $(LANES) $(UNITS_DIR) $(SYNTH_DIR)
 
 # netlist against the text, in functional mode
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/csum.v
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/csum.v
 
 include tools/tools.mk
 

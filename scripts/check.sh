@@ -41,7 +41,7 @@ step synthesis make synth
 step placement make flow
 step floorplan-check make flow-check
 step scan-shift make scan-check
-step equivalence make eqcheck EQ_NETLIST=build/flow/6_placed.v
+step equivalence make equivalence EQ_NETLIST=build/flow/6_placed.v
 step early-signoff signoff_verdict build/signoff/ci-early --early build/flow/6_placed.def
 
 echo "check: $passed passed, $failed failed"
