@@ -17,8 +17,9 @@ region with the trees and the output.
 
 ## Release 1.0
 
-Release 1.0 is the commit titled for it. Its design, flow and checks are
-those of commit 867fa87, on which the release run was made. It ships two
+Release 1.0 is the commit titled for it. Its design and flow are those of
+commit 867fa87, on which the release run was made; later commits changed
+only records, documents and the name of the equivalence target. It ships two
 revisions. The base revision repeats the last symbol when a channel's queue
 underruns. The ECO revision,
 for use once the operator approves DTX, writes the zero symbol instead and
