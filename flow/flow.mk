@@ -80,5 +80,8 @@ include flow/checks.mk
 # the ECO revision on the routed base
 include flow/eco.mk
 
+# the metal-only revision on the ECO revision's layout
+include flow/metal.mk
+
 # views of both revisions for chip integration
 include flow/handoff.mk

@@ -67,6 +67,10 @@ handoff-base: $(HANDOFF_VIEWS)
 handoff-eco: $(ECO_FINAL)/csum.gds $(ECO_FINAL)/csum.v
 	@$(MAKE) --no-print-directory handoff-base HANDOFF_DIR=build/handoff/csum_eco \
 		HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_DB=$(ECO_FLOW)/9_final.odb
+.PHONY: handoff-metal
+handoff-metal: $(METAL_FINAL)/csum.gds $(METAL_FINAL)/csum.v
+	@$(MAKE) --no-print-directory handoff-base HANDOFF_DIR=build/handoff/csum_metal \
+		HANDOFF_FINAL=$(METAL_FINAL) HANDOFF_DB=$(METAL_FLOW)/9_final.odb
 handoff-clean:
 	rm -rf build/handoff
 handoff-inputs:

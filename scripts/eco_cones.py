@@ -1643,7 +1643,7 @@ def write_report(patch, path, touched):
         print(f"note: {note}")
 
 
-def main():
+def options():
     parser = argparse.ArgumentParser(description="functional ECO by signatures, written as odb edits")
     parser.add_argument("--base", required=True, help="netlist of the routed base")
     parser.add_argument("--placement", required=True, help="DEF of the routed base")
@@ -1675,7 +1675,11 @@ def main():
     parser.add_argument("--tie-low", default="sg13g2_tielo")
     parser.add_argument("--tie-low-pin", default="L_LO")
     parser.add_argument("--seed", default="1")
-    args = parser.parse_args()
+    return parser
+
+
+def main():
+    args = options().parse_args()
     sys.setrecursionlimit(100000)
 
     masters = read_liberty(args.liberty)

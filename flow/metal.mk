@@ -1,0 +1,90 @@
+METAL_RTL_PATCH ?= eco/metal_rtl.patch
+METAL_TB_PATCH ?= eco/metal_tb.patch
+SPARE_PREFIX ?= spare_
+METAL_REACH ?= 250
+
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_RTL_LIST := $(METAL_SRC)/files.f
+METAL_SYNTH := $(METAL_DIR)/synth
+METAL_FLOW := $(METAL_DIR)/flow
+METAL_FINAL := $(METAL_FLOW)/final
+
+# RTL and bench with both revisions' patches, in a copy
+$(METAL_RTL_LIST): $(ECO_RTL_LIST) $(METAL_RTL_PATCH) $(METAL_TB_PATCH)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_SRC)/
+	patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_RTL_PATCH)
+	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_TB_PATCH))
+	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/rtl/files.f > $@
+
+include tools/metal.mk
+
+# The ECO revision's database must come from the ECO RTL of this checkout, or its differences
+# would join the metal revision's, so its netlist is first compared with the ECO synthesis.
+$(METAL_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_FLOW)/9_final.v $(ECO_FLOW)/9_final.def
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --base $(ECO_FLOW)/9_final.v --placement $(ECO_FLOW)/9_final.def \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' \
+		--patched $(ECO_SYNTH)/csum.v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
+	mv $@.part $@
+
+# edits from the ECO revision's netlist and the twice-patched synthesis, on free spares
+$(METAL_FLOW)/edits.tcl: scripts/metal_edits.py scripts/eco_cones.py $(METAL_SYNTH)/csum.v $(METAL_FLOW)/reports/base_cones.txt
+	python3 scripts/metal_edits.py --base $(ECO_FLOW)/9_final.v --placement $(ECO_FLOW)/9_final.def \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --patched $(METAL_SYNTH)/csum.v \
+		--prefix metal --spare-prefix $(SPARE_PREFIX) --reach $(METAL_REACH) $(METAL_EDIT_ARGS) \
+		--edits $@.part --report $(METAL_FLOW)/reports/metal_cones.txt
+	mv $@.part $@
+
+# the edits on the ECO revision's final database, routed on metal and via layers alone
+$(METAL_FLOW)/9_final.odb: private FLOW_DIR = $(METAL_FLOW)
+$(METAL_FLOW)/9_final.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) METAL_BASE_DB=$(ECO_FLOW)/9_final.odb \
+	METAL_EDITS=$(METAL_FLOW)/edits.tcl
+
+$(METAL_FLOW)/9_final.odb: flow/metal.tcl $(METAL_FLOW)/edits.tcl $(ECO_FLOW)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS)
+	$(call flow_stage,metal)
+	@cat $(METAL_FLOW)/reports/metal.txt
+
+$(METAL_FLOW)/8_route.odb $(METAL_FINAL)/csum.def $(METAL_FINAL)/csum.v: $(METAL_FLOW)/9_final.odb ;
+
+$(METAL_FINAL)/csum.gds: flow/gds.py $(METAL_FINAL)/csum.def
+	@echo "flow: gds"
+	@rm -f $@
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(METAL_FINAL)/csum.def -rd output=$@ > $(METAL_FLOW)/logs/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(METAL_FLOW)/logs/gds.log; exit 1; }
+	@tail -1 $(METAL_FLOW)/logs/gds.log
+
+# the design file of the revision, until one is kept in eco/
+$(METAL_DIR)/design.json: eco/design.json
+	@mkdir -p $(@D)
+	sed 's|build/eco/src/|$(METAL_SRC)/|' $< > $@
+
+.PHONY: metal metal-src metal-synth metal-edits metal-final metal-clean
+metal: $(METAL_FINAL)/csum.gds $(METAL_DIR)/design.json metal-equivalence
+metal-src: $(METAL_RTL_LIST)
+metal-synth: $(METAL_SYNTH)/csum.v
+metal-edits: $(METAL_FLOW)/edits.tcl
+metal-final: $(METAL_FINAL)/csum.def $(METAL_FINAL)/csum.v
+metal-clean:
+	rm -rf $(METAL_DIR)
+
+# the project's own checks on the revision, sign-off's parasitics from build/signoff/csum_metal
+METAL_SIGNOFF_OUT ?= build/signoff/csum_metal
+
+.PHONY: metal-flow-check metal-scan-check metal-clock-check metal-power-check
+metal-flow-check: $(METAL_FLOW)/8_route.odb
+	@FLOW_CHECK_ADDED_FLOPS=4 $(call flow_check,$(METAL_FLOW)/8_route.odb,$(METAL_FLOW)/logs/check_routed.log)
+
+metal-scan-check: $(METAL_FINAL)/csum.v
+	$(MAKE) scan-check SCAN_NETLIST=$(METAL_FINAL)/csum.v SCAN_DIR=$(METAL_DIR)/scancheck
+
+metal-clock-check: $(METAL_FLOW)/9_final.odb
+	@$(MAKE) --no-print-directory clock-check CHECK_DB=$(METAL_FLOW)/9_final.odb FLOW_FINAL=$(METAL_FINAL) \
+		SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) CLOCK_DIR=$(METAL_DIR)/clockcheck
+
+metal-power-check: $(METAL_FLOW)/9_final.odb
+	@$(MAKE) --no-print-directory power-check CHECK_DB=$(METAL_FLOW)/9_final.odb FLOW_FINAL=$(METAL_FINAL) \
+		SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) POWER_DIR=$(METAL_DIR)/powercheck POWER_NETLIST=$(METAL_FINAL)/csum.v \
+		POWER_BENCH="$(sort $(wildcard $(METAL_SRC)/tb/*.sv))"

@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+import re
+import sys
+from collections import defaultdict
+
+import eco_cones as cones
+
+
+class MetalPatch(cones.Patch):
+    def __init__(self, args, masters):
+        super().__init__(args, masters)
+        self.rare = []
+        self.unloaded = []
+        self.spares = {}
+        self.tie_nets = {0: [], cones.MASK: []}
+        prefix = args.spare_prefix
+        ties = {args.tie_high: cones.MASK, args.tie_low: 0}
+        for name, (master_name, pins) in self.base.instances.items():
+            master = self.masters[master_name]
+            if master_name in ties:
+                for net in pins.values():
+                    self.tie_nets[ties[master_name]].append(net)
+            if not name.startswith(prefix) or master.kind != "comb":
+                continue
+            outputs = [pins.get(pin) for pin in master.outputs]
+            if any(net is not None and self.base_loads.get(net) for net in outputs):
+                continue
+            inputs = [pins.get(pin) for pin in master.inputs]
+            if all(net in cones.CONSTANTS or self.tied(net) for net in inputs):
+                self.spares[name] = master_name
+        if not self.spares:
+            raise SystemExit(f"no free spare cell named {prefix}* in {args.base}")
+
+    def tied(self, net):
+        driver = self.base_drivers.get(net)
+        return bool(driver and driver[0]) and self.base.instances[driver[0]][0] in (self.args.tie_high, self.args.tie_low)
+
+    # constants come from the tie cells already in the layout
+    def constant(self, value, anchor, cone):
+        nets = self.tie_nets[cones.MASK if value else 0]
+        if not nets:
+            raise SystemExit(f"no tie net of value {1 if value else 0} in the base")
+        return self.base_net(self.nearest(nets, anchor))
+
+    # no new register can be made without a new cell
+    def register(self, name, anchor):
+        raise SystemExit(f"the change needs the new register {name}, which a metal-only edit can not make")
+
+    # no base cell goes: those left without loads stay in place
+    def sweep(self):
+        super().sweep()
+        self.unloaded = self.removed
+        self.removed = []
+
+    # a copy of a driver would need a spare of its master, so the net takes the load itself
+    def duplicate(self, net, anchor, cone):
+        self.reused.add(net)
+        return net
+
+    # An endpoint whose change is seen on too few patterns for a condition to be chosen by them
+    # takes a base net whose signature equals the change exactly, with one gate. The equivalence
+    # check of the revision decides whether the net is the right one.
+    def difference(self, old, net, anchor, cone):
+        result = super().difference(old, net, anchor, cone)
+        if result is not None or old not in self.base_signature or net in cones.CONSTANTS or net in self.reading_nets:
+            return result
+        before = self.base_signature[old]
+        after = self.signature[net]
+        lost = before & ~after & cones.MASK
+        gained = after & ~before & cones.MASK
+        if (lost and gained) or not (lost or gained):
+            return None
+        target = lost or gained
+        limit = self.base_level[old] + self.args.level_margin
+        same = []
+        inverse = []
+        for candidate, value in self.base_signature.items():
+            if candidate in cones.CONSTANTS or candidate not in self.base_drivers or candidate == old:
+                continue
+            if self.base_level.get(candidate, 0) > limit:
+                continue
+            if value == target:
+                same.append(candidate)
+            elif value == cones.MASK ^ target:
+                inverse.append(candidate)
+        if not same and not inverse:
+            return None
+        positive = bool(same)
+        condition = self.base_net(self.nearest(same or inverse, anchor))
+        self.base_net(old)
+        output = self.new_net()
+        if lost and positive:
+            cell = self.new_cell(self.args.and_not, {"A": condition, "B_N": old, "Y": output}, anchor)
+        elif lost:
+            cell = self.new_cell(self.args.and_gate, {"A": old, "B": condition, "X": output}, anchor)
+        elif positive:
+            cell = self.new_cell(self.args.or_gate, {"A": old, "B": condition, "X": output}, anchor)
+        else:
+            cell = self.new_cell(self.args.or_not, {"A_N": old, "B": condition, "Y": output}, anchor)
+        self.new_signature[output] = after
+        cone.append(cell)
+        self.differences += 1
+        self.rare.append((old, condition, positive, bool(lost), target.bit_count(), self.new_cells[cell]["master"]))
+        return output
+
+    # points that a new cell joins: base pins on its nets and the other new cells
+    def joined(self, name, mapped):
+        users = defaultdict(list)
+        for other, cell in self.new_cells.items():
+            for net in cell["pins"].values():
+                users[net].append(other)
+        endpoints = defaultdict(list)
+        for base_name, _, net in self.connections:
+            endpoints[net].append(base_name)
+        points = []
+        for net in self.new_cells[name]["pins"].values():
+            driver = self.base_drivers.get(net)
+            if driver and driver[0] and driver[0] in self.positions:
+                points.append(self.positions[driver[0]])
+            if self.fanout.get(net, 0) <= self.args.max_fanout * 4:
+                points += [self.positions[load] for load, _ in self.base_loads.get(net, [])
+                           if load in self.positions and load in self.base.instances]
+            points += [self.positions[base_name] for base_name in endpoints.get(net, []) if base_name in self.positions]
+            for other in users[net]:
+                if other == name:
+                    continue
+                if other in mapped:
+                    points.append(self.positions[mapped[other]])
+                elif self.new_cells[other]["position"]:
+                    points.append(self.new_cells[other]["position"])
+        return self.centre(points)
+
+    # Every new cell takes the nearest free spare of its own master, the cell with the most placed
+    # neighbours first, so that a chain of new cells follows the spares already taken.
+    def map_spares(self):
+        free = defaultdict(list)
+        for spare, master_name in self.spares.items():
+            if spare in self.positions:
+                free[master_name].append(spare)
+        self.free_before = {master_name: len(names) for master_name, names in free.items()}
+        reach = self.args.reach * self.units
+        mapped = {}
+        self.distances = {}
+        pending = list(self.new_cells)
+        while pending:
+            known = {name: len([net for net in self.new_cells[name]["pins"].values() if net in self.base_drivers])
+                     for name in pending}
+            name = max(pending, key=lambda item: (known[item], -pending.index(item)))
+            pending.remove(name)
+            master_name = self.new_cells[name]["master"]
+            anchor = self.joined(name, mapped)
+            if anchor is None:
+                raise SystemExit(f"new cell {name} ({master_name}) joins no placed pin")
+            candidates = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, anchor), spare))
+            if not candidates:
+                raise SystemExit(f"no free spare {master_name} for new cell {name} near "
+                                 f"({anchor[0] / self.units:.1f}, {anchor[1] / self.units:.1f}) um; free spares by master: "
+                                 + ", ".join(f"{key} {len(value)}" for key, value in sorted(free.items())))
+            spare = candidates[0]
+            distance = self.span_to(spare, anchor)
+            if distance > reach:
+                raise SystemExit(f"no free spare {master_name} within {self.args.reach:.0f} um of "
+                                 f"({anchor[0] / self.units:.1f}, {anchor[1] / self.units:.1f}) um for new cell {name}: "
+                                 f"the nearest, {spare}, is {distance / self.units:.0f} um away")
+            free[master_name].remove(spare)
+            mapped[name] = spare
+            self.distances[name] = distance / self.units
+        self.mapped = mapped
+        self.free_after = {master_name: len(names) for master_name, names in free.items()}
+
+    def span_to(self, spare, anchor):
+        x, y = self.positions[spare]
+        return abs(x - anchor[0]) + abs(y - anchor[1])
+
+
+def tcl(name):
+    return "{" + name + "}"
+
+
+def write_edits(patch, path):
+    lines = ["set block [ord::get_db_block]", ""]
+    lines.append("# nets")
+    for net in patch.new_nets:
+        lines.append(f"odb::dbNet_create $block {tcl(net)}")
+    lines.append("")
+    lines.append("# spares, inputs moved off their tie nets")
+    for name, cell in patch.new_cells.items():
+        spare = patch.mapped[name]
+        lines.append(f"set inst [$block findInst {tcl(spare)}]")
+        for pin, net in sorted(cell["pins"].items()):
+            lines.append(f"[$inst findITerm {pin}] disconnect")
+            lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(net)}]")
+    lines.append("")
+    lines.append("# endpoints")
+    for name, pin in patch.disconnections:
+        lines.append(f"[[$block findInst {tcl(name)}] findITerm {pin}] disconnect")
+    for name, pin, net in patch.connections:
+        lines.append(f"[[$block findInst {tcl(name)}] findITerm {pin}] connect [$block findNet {tcl(net)}]")
+    touched = set(patch.new_nets) | patch.reused
+    touched |= {net for net in (patch.original_pins.get(key) for key in patch.disconnections) if net}
+    for name in patch.new_cells:
+        spare_pins = patch.base.instances[patch.mapped[name]][1]
+        touched |= {net for net in spare_pins.values() if net not in cones.CONSTANTS}
+    lines.append("")
+    lines.append("set metal_spares {" + " ".join(tcl(patch.mapped[name]) for name in patch.new_cells) + "}")
+    lines.append("set metal_nets {" + " ".join(tcl(net) for net in sorted(touched) if net not in cones.CONSTANTS) + "}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return touched
+
+
+def write_report(patch, path, touched):
+    units = patch.units
+    used = defaultdict(int)
+    for cell in patch.new_cells.values():
+        used[cell["master"]] += 1
+    groups = defaultdict(list)
+    for base_name, pin, _ in patch.changed:
+        groups[re.sub(r"\[\d+\]", "[*]", f"{cones.register_key(base_name)}/{pin}")].append(base_name)
+    lines = [
+        f"changed endpoints {len(patch.changed)}",
+        f"spares used {len(patch.new_cells)}",
+        f"endpoints mended by substitution {len(patch.rewired_endpoints)}",
+        f"endpoints mended by one gate {patch.differences}, of them {len(patch.rare)} on a rare change",
+        f"base nets reused {len(patch.reused)}",
+        f"base cells left without loads {len(patch.unloaded)}",
+        f"nets touched {len(touched)}",
+        "",
+        "endpoint groups",
+    ]
+    for group, members in sorted(groups.items()):
+        cells = len({cell for name in members
+                     for cell in patch.endpoint_cones.get(f"{name}/{group.rsplit('/', 1)[1]}", [])})
+        lines.append(f"  {group}: {len(members)} endpoints, {cells} cells")
+    lines.append("")
+    lines.append("spares used (new cell, master, spare, x and y of the spare in um, distance to the pins it joins in um)")
+    for name, cell in patch.new_cells.items():
+        spare = patch.mapped[name]
+        x, y = patch.positions[spare]
+        lines.append(f"  {name} {cell['master']} {spare} {x / units:.2f} {y / units:.2f} {patch.distances[name]:.1f}")
+    lines.append("")
+    lines.append("spares by master (used, free before, free after)")
+    for master_name in sorted(set(patch.free_before) | set(used)):
+        lines.append(f"  {master_name} {used.get(master_name, 0)} {patch.free_before.get(master_name, 0)} "
+                     f"{patch.free_after.get(master_name, 0)}")
+    lines.append("")
+    lines.append("rare changes mended by one gate (old net, condition, polarity, kind, patterns, master)")
+    for old, condition, positive, lost, count, master_name in patch.rare:
+        lines.append(f"  {old} {'' if positive else '!'}{condition} {'cleared' if lost else 'set'} {count} {master_name}")
+    lines.append("")
+    lines.append("conditions of the one-gate endpoints")
+    for condition, inputs in patch.condition_inputs.items():
+        lines.append(f"  {condition}: " + " & ".join(("!" if inverted else "") + net for net, inverted in inputs))
+    lines.append("")
+    lines.append("base cells left without loads")
+    for name in patch.unloaded:
+        lines.append(f"  {name} {patch.base.instances[name][0]}")
+    for note in patch.notes:
+        lines.append(f"note: {note}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:7]))
+    for note in patch.notes:
+        print(f"note: {note}")
+
+
+def main():
+    parser = cones.options()
+    parser.description = "metal-only ECO: the edits of a functional change mapped onto free spare cells"
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of every spare cell")
+    parser.add_argument("--reach", type=float, default=250.0,
+                        help="farthest distance of a spare from the centre of the pins it joins, in um")
+    args = parser.parse_args()
+    sys.setrecursionlimit(100000)
+
+    masters = cones.read_liberty(args.liberty)
+    masters["assign"] = cones.assign_master()
+    patch = MetalPatch(args, masters)
+    patch.run()
+    if not patch.changed:
+        raise SystemExit(f"{args.patched} does not differ from {args.base}")
+    patch.map_spares()
+    touched = write_edits(patch, args.edits)
+    write_report(patch, args.report, touched)
+
+
+if __name__ == "__main__":
+    main()
