@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# both revisions to GDS, sign-off with the figures recorded, then the project's own checks
+# every revision to GDS, sign-off with the figures recorded, then the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
-revisions=${SIGNOFF_REVISIONS:-csum csum_eco}
+revisions=${SIGNOFF_REVISIONS:-csum csum_eco csum_metal}
 jobs=${SIGNOFF_JOBS:-6}
 logs=build/signoff-checks
 rm -rf "$logs"
@@ -65,8 +65,14 @@ verdict() {
     grep -E '^SIGNOFF ' "$logs/$1.log" 2>/dev/null | tail -1 | cut -d' ' -f1-2
 }
 
+built() {
+    grep -q '^pass' "$logs/status/$1" 2>/dev/null
+}
+
 eco=0
 case " $revisions " in *" csum_eco "*) eco=1 ;; esac
+metal=0
+case " $revisions " in *" csum_metal "*) metal=1 ;; esac
 
 echo "signoff: commit $(git rev-parse --short HEAD), revisions $revisions"
 
@@ -77,7 +83,7 @@ if grep -q '^fail' "$logs/status/build"; then
     exit 1
 fi
 
-# base sign-off beside the ECO revision's build and sign-off
+# base sign-off beside the builds and sign-offs of the revisions
 background signoff-csum signoff run signoff/csum.toml --record --out build/signoff/csum -j "$jobs"
 waited=(signoff-csum)
 if [ "$eco" -eq 1 ]; then
@@ -86,6 +92,14 @@ if [ "$eco" -eq 1 ]; then
     if grep -q '^pass' "$logs/status/eco-build"; then
         background signoff-csum_eco signoff run signoff/csum_eco.toml --record --out build/signoff/csum_eco -j "$jobs"
         waited+=(signoff-csum_eco)
+    fi
+fi
+# the metal revision starts from the ECO revision's layout
+if [ "$metal" -eq 1 ] && built eco-build; then
+    step metal-build make metal
+    if built metal-build; then
+        background signoff-csum_metal signoff run signoff/csum_metal.toml --record --out build/signoff/csum_metal -j "$jobs"
+        waited+=(signoff-csum_metal)
     fi
 fi
 
@@ -100,12 +114,20 @@ if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
     step eco-floorplan make eco-flow-check
     step eco-scan-shift make eco-scan-check
 fi
+if [ "$metal" -eq 1 ] && built metal-build; then
+    step metal-four-state make metal-xcheck
+    step metal-floorplan make metal-flow-check
+    step metal-scan-shift make metal-scan-check
+fi
 
 # views for chip integration
 if [ "$eco" -eq 1 ]; then
     step handoff make handoff
 else
     step handoff make handoff-base
+fi
+if [ "$metal" -eq 1 ] && built metal-build; then
+    step handoff-metal make handoff-metal
 fi
 
 finish "${waited[@]}"
@@ -119,6 +141,10 @@ step power make power-check SIGNOFF_OUT=build/signoff/csum
 if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
     step eco-clock make eco-clock-check
     step eco-power make eco-power-check
+fi
+if [ "$metal" -eq 1 ] && built metal-build; then
+    step metal-clock make metal-clock-check
+    step metal-power make metal-power-check
 fi
 
 passed=$(grep -l '^pass' "$logs"/status/* | wc -l)
