@@ -34,8 +34,18 @@ $(FLOW_DIR)/3_scan.odb: $(call flow_sums,$(FLOW_COMMON) flow/scan.tcl $(FLOW_DIR
 $(FLOW_DIR)/4_grid.odb: $(call flow_sums,$(FLOW_COMMON) flow/grid.tcl $(FLOW_DIR)/3_scan.odb)
 	$(call flow_stage,grid)
 
-$(FLOW_DIR)/5_place.odb: $(call flow_sums,$(FLOW_COMMON) flow/place.tcl $(FLOW_DIR)/4_grid.odb)
+$(FLOW_DIR)/5_1_global.odb: $(call flow_sums,$(FLOW_COMMON) flow/place.tcl $(FLOW_DIR)/4_grid.odb)
 	$(call flow_stage,place)
+
+# spare cells in clusters over the placed logic, before the chains take in the spare flops
+$(FLOW_DIR)/5_2_spares.odb: $(call flow_sums,$(FLOW_COMMON) flow/spares.tcl $(FLOW_DIR)/5_1_global.odb)
+	$(call flow_stage,spares)
+
+# written by the same stage
+$(FLOW_DIR)/reports/spares.txt: $(FLOW_DIR)/5_2_spares.odb ;
+
+$(FLOW_DIR)/5_place.odb: $(call flow_sums,$(FLOW_COMMON) flow/stitch.tcl $(FLOW_DIR)/5_2_spares.odb)
+	$(call flow_stage,stitch)
 
 $(FLOW_DIR)/6_placed.odb: $(call flow_sums,$(FLOW_COMMON) flow/detail.tcl $(FLOW_DIR)/5_place.odb)
 	$(call flow_stage,detail)
@@ -59,9 +69,10 @@ FLOW_CHECKED ?= $(FLOW_DIR)/6_placed.odb
 flow_check = FLOW_CHECK_DB=$(1) $(PNR_RUN) flow/check.tcl > $(2) 2>&1; status=$$?; \
 	grep -E '^(pass|fail|utilization|density|[0-9]+ passed)' $(2) || tail -5 $(2); exit $$status
 
-.PHONY: flow flow-place flow-route-estimate flow-images flow-check flow-clean flow-inputs
+.PHONY: flow flow-place flow-spares flow-route-estimate flow-images flow-check flow-clean flow-inputs
 flow: $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_congestion.png $(FLOW_DIR)/6_density.png
 flow-place: $(FLOW_DIR)/5_place.odb
+flow-spares: $(FLOW_DIR)/reports/spares.txt
 flow-route-estimate: $(FLOW_DIR)/7_congestion.png
 flow-images: $(FLOW_DIR)/6_density.png
 flow-check: $(FLOW_DIR)/3_scan.odb $(FLOW_CHECKED)
