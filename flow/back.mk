@@ -36,3 +36,9 @@ gds: $(FLOW_FINAL)/csum.gds
 final-image: $(FLOW_FINAL)/csum.def
 	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_final.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }
+
+# the same layout with the spare clusters highlighted
+.PHONY: spares-image
+spares-image: $(FLOW_FINAL)/csum.def
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_spares.tcl > $(FLOW_DIR)/logs/image_spares.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/image_spares.log; exit 1; }

@@ -214,6 +214,7 @@ judge "every supply pin on VDD or VSS" {![llength $open]} [lrange $open 0 9]
 set blocked {}
 set bus_box ""
 set strip_boxes {}
+set keepouts {}
 foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
     if {[$blockage getInstance] eq "NULL"} {
@@ -224,6 +225,7 @@ foreach blockage [$block getBlockages] {
         }
         continue
     }
+    lappend keepouts $keep
     foreach inst $cells {
         lassign [location $inst] x y
         if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax]} {
@@ -232,6 +234,24 @@ foreach blockage [$block getBlockages] {
     }
 }
 judge "no cell in a keep-out" {![llength $blocked]} [lrange $blocked 0 9]
+
+# spares wholly outside the west strip, the bus column, the memories and their keep-outs
+set spares 0
+set astray {}
+set avoided [concat $strip_boxes $keepouts [lmap inst $macros { $inst getBBox }]]
+if {$bus_box ne ""} { lappend avoided $bus_box }
+foreach inst $cells {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spares
+    foreach box $avoided {
+        if {[overlap [$inst getBBox] $box]} {
+            lappend astray [$inst getName]
+            break
+        }
+    }
+}
+judge "$spares spares clear of the west strip, the bus column, the memories and their keep-outs" \
+    {$spares > 0 && ![llength $astray]} "[llength $astray] astray: [lrange $astray 0 9]"
 
 proc density {boxes cells} {
     set used 0.0

@@ -28,7 +28,7 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 include tools/eco.mk
 
 eco_cones = python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placement $(ECO_BASE)/9_final.def \
-	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --budget $(ECO_BUDGET)
+	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET)
 
 # The base database must come from the RTL of this checkout, or its differences would join the
 # ECO's, so its netlist is first compared with the unpatched synthesis.

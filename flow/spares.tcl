@@ -140,9 +140,10 @@ proc tie {cluster kind} {
     global block low_master high_master tie_state cluster_ties
     if {![info exists tie_state($kind)] || [lindex $tie_state($kind) 1] >= 8} {
         set master [expr {$kind eq "low" ? $low_master : $high_master}]
-        set name "spare_${cluster}_tie${kind}_[llength [lsearch -all -glob [lmap inst $cluster_ties { $inst getName }] *tie${kind}*]]"
-        set inst [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set index [llength [lsearch -all -glob [lmap inst $cluster_ties { $inst getName }] *tie${kind}*]]
+        # the netlist's instances and nets share one name space
+        set inst [odb::dbInst_create $block $master spare_${cluster}_tie${kind}_$index]
+        set net [odb::dbNet_create $block spare_${cluster}_${kind}_$index]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $net }
         }

@@ -458,6 +458,7 @@ class Patch:
             for master_name, _ in netlist.instances.values():
                 if master_name not in masters:
                     raise SystemExit(f"no Liberty cell {master_name}")
+        self.spare_flops, self.spares_used = self.pass_over_spares(args.spare_prefix) if args.spare_prefix else (set(), [])
         self.base_signature, self.base_level, self.base_drivers, self.base_loads, base_undriven, base_loops = \
             simulate(self.base, masters, args.seed)
         self.signature, self.level, self.drivers, self.loads, undriven, loops = \
@@ -472,7 +473,8 @@ class Patch:
         # base nets by signature, weak ones left out since a rare condition can hide a difference
         self.by_signature = defaultdict(list)
         for net, value in self.base_signature.items():
-            if net in CONSTANTS or weak(value) or net not in self.base_drivers:
+            if net in CONSTANTS or weak(value) or net not in self.base_drivers \
+                    or self.base_drivers[net][0] in self.spare_flops:
                 continue
             self.by_signature[value].append(net)
         self.fanout = {net: len(pins) for net, pins in self.base_loads.items()}
@@ -494,10 +496,62 @@ class Patch:
         self.differences = 0
         self.condition_inputs = {}
 
+    # Spares that nothing reads are left out of the comparison and the patch. Their gates and ties
+    # go from the base, and their flops keep only their places in the scan chains, with the tied
+    # inputs as constants. A spare that is read stays, and is compared like any other cell.
+    def pass_over_spares(self, prefix):
+        instances = self.base.instances
+        drivers, loads = self.base.drivers_and_loads(self.masters)
+        named = {name for name in instances if name.startswith(prefix)}
+
+        def readers(name):
+            master_name, pins = instances[name]
+            return [load for pin in self.masters[master_name].outputs if pin in pins for load in loads.get(pins[pin], [])]
+
+        # scan data pins and ports, also behind the hold buffers of the shift path
+        def scan_only(name, depth=0):
+            for load, pin in readers(name):
+                if load is None or pin == "SCD":
+                    continue
+                load_master = self.masters[instances[load][0]]
+                if depth > 20 or not (load_master.is_buffer() or load_master.is_inverter()) or not scan_only(load, depth + 1):
+                    return False
+            return True
+
+        unused = set()
+        for name in named:
+            master_name, pins = instances[name]
+            master = self.masters[master_name]
+            if master.kind == "register":
+                tied = all(drivers.get(pins.get(pin), (None,))[0] in named for pin in ("D", "RESET_B"))
+                if tied and scan_only(name):
+                    unused.add(name)
+            elif master.kind == "comb" and master.inputs and not readers(name):
+                unused.add(name)
+        for name in named - unused:
+            master_name, _ = instances[name]
+            if self.masters[master_name].kind == "comb" and not self.masters[master_name].inputs:
+                if all(load in unused for load, _ in readers(name)):
+                    unused.add(name)
+
+        flops = set()
+        for name in sorted(unused):
+            master_name, pins = instances[name]
+            if self.masters[master_name].kind == "register":
+                pins["D"] = "1'b0"
+                pins["RESET_B"] = "1'b1"
+                flops.add(name)
+            else:
+                del instances[name]
+        self.spares_passed = len(unused)
+        return flops, sorted(named - unused)
+
     # shared points
     def boundary(self, netlist):
         found = {}
         for name, (master_name, pins) in netlist.instances.items():
+            if name in self.spare_flops:
+                continue
             if self.masters[master_name].kind in ("register", "macro", "gate"):
                 found[register_key(name)] = name
         return found
@@ -836,7 +890,7 @@ class Patch:
     def clock_neighbour(self, clock, anchor, name):
         candidates = []
         for base_name, (master_name, pins) in self.base.instances.items():
-            if self.masters[master_name].kind != "register" or "SCD" not in pins:
+            if self.masters[master_name].kind != "register" or "SCD" not in pins or base_name in self.spare_flops:
                 continue
             clock_net = pins.get("CLK")
             if clock_net is None or self.base_clock(clock_net) != clock:
@@ -1634,6 +1688,11 @@ def write_report(patch, path, touched):
     lines.append("cells removed")
     for name in patch.removed:
         lines.append(f"  {name} {patch.base.instances[name][0]}")
+    if patch.args.spare_prefix:
+        lines.append(f"spares passed over: {patch.spares_passed} unused, {len(patch.spares_used)} in use "
+                     f"(prefix {patch.args.spare_prefix})")
+        for name in patch.spares_used:
+            lines.append(f"  in use: {name} {patch.base.instances[name][0]}")
     for note in patch.notes:
         lines.append(f"note: {note}")
     with open(path, "w") as handle:
@@ -1657,6 +1716,7 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports left out, as a regular expression")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--spare-prefix", help="name prefix of the base's spare cells, passed over while unused")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--and-masters", nargs=3, default=["sg13g2_and2_1", "sg13g2_and3_1", "sg13g2_and4_1"])
     parser.add_argument("--condition-inputs", type=int, default=4)

@@ -1,0 +1,18 @@
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_lef $platform_lef/$master.lef
+}
+read_def $::env(FLOW_RESULTS)/final/csum.def
+
+# routed layout with the spare clusters highlighted, wiring left out so that they stand out
+gui::show {
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name spare_* -highlight 0
+    gui::clear_selections
+    save_image -width 1200 $::env(FLOW_RESULTS)/final/spares.png
+} false
