@@ -18,18 +18,12 @@ handoff_session = @mkdir -p $(HANDOFF_DIR)/logs && rm -f $@ && echo "handoff: $(
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$@ $(2) \
 	$(call pnr_stage,flow/$(1).tcl,$(HANDOFF_DIR)/logs/$(@F).log)
 
-# layout, netlist and constraints as they are
+# layout and netlist as they are
 $(HANDOFF_DIR)/csum.gds: $(call handoff_sums,$(HANDOFF_FINAL)/csum.gds)
 	$(call handoff_copy,$(HANDOFF_FINAL)/csum.gds)
 
 $(HANDOFF_DIR)/csum.v: $(call handoff_sums,$(HANDOFF_FINAL)/csum.v)
 	$(call handoff_copy,$(HANDOFF_FINAL)/csum.v)
-
-$(HANDOFF_DIR)/csum_func.sdc: $(call handoff_sums,$(sdc_func))
-	$(call handoff_copy,$(sdc_func))
-
-$(HANDOFF_DIR)/csum_shift.sdc: $(call handoff_sums,$(sdc_shift))
-	$(call handoff_copy,$(sdc_shift))
 
 # abstract
 $(HANDOFF_DIR)/csum.lef: $(call handoff_sums,flow/abstract.tcl $(HANDOFF_DB))
@@ -45,13 +39,26 @@ $(HANDOFF_DIR)/csum_slow.spef $(HANDOFF_DIR)/csum_fast.spef: $(HANDOFF_DIR)/csum
 	@rm -f $@
 	@tclsh flow/spef_scale.tcl $* $(HANDOFF_DIR)/csum_typ.spef $@.part && mv $@.part $@
 
+# Each mode's constraints are written with the reference pins that the sign-off helper finds on
+# this layout at every corner, so that the chip can read them without the helper. The written file
+# is then read alone in a fresh session and must give the slack that the project's SDC gave.
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csum_$(corner).spef)
+handoff_sdc_env = HANDOFF_SPEF=$(HANDOFF_DIR)/csum_%s.spef HANDOFF_SLACKS=$(HANDOFF_DIR)/logs/$(@F).slack
+
+$(HANDOFF_DIR)/csum_func.sdc $(HANDOFF_DIR)/csum_shift.sdc: $(HANDOFF_DIR)/csum_%.sdc: $(call handoff_sums,flow/handoff_timing.tcl \
+		flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl constraints/csum_%.sdc $(HANDOFF_DB) $(HANDOFF_SPEFS))
+	$(call handoff_session,handoff_sdc,HANDOFF_CONSTRAINTS=constraints/csum_$*.sdc $(handoff_sdc_env))
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CHECKED=$@ $(handoff_sdc_env) \
+		$(call pnr_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_DIR)/logs/$(@F).check.log)
+	@grep -E '^(pass|corner)' $(HANDOFF_DIR)/logs/$(@F).check.log
+
 # timing models, functional mode, one corner a session
 HANDOFF_SDC := $(HANDOFF_DIR)/model/csum_func.sdc
 
 # the clock port's driving cell would count into every arc of the model, so it is left out
-$(HANDOFF_SDC): $(call handoff_sums,$(sdc_func))
+$(HANDOFF_SDC): $(call handoff_sums,$(HANDOFF_DIR)/csum_func.sdc)
 	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' $(sdc_func) > $@
+	@sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_DIR)/csum_func.sdc > $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csum_$(corner).lib): $(HANDOFF_DIR)/csum_%.lib: \
 		$(call handoff_sums,flow/timing_model.tcl $(HANDOFF_DB) $(HANDOFF_SDC) $(HANDOFF_DIR)/csum_%.spef)
