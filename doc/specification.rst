@@ -672,6 +672,12 @@ placed beside them, and its four set lines may need a repeater each. The
 four flops join the clock leaf and the scan chain of the ``STATUS`` flags,
 and are reset by the synchronized core reset.
 
+The frozen check of the revision excepts the four flags and the base cells
+that the edits leave without loads, and nothing else. The flags are named in
+the revision's sign-off configuration, and the removed cells are listed by
+the ECO stage, which stops where the cells that left the base or the
+registers that it added differ from these.
+
 .. list-table:: Size of the ECO revision
    :header-rows: 1
 

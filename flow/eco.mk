@@ -41,12 +41,20 @@ $(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/csum.v $(E
 $(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_FLOW)/reports/base_cones.txt
 	$(eco_cones) --patched $(ECO_SYNTH)/csum.v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
 
+# the new registers that the revision's sign-off configuration names, rewritten only when they change
+ECO_CONFIG := signoff/csum_eco.toml
+$(ECO_FLOW)/new_registers.txt: $(ECO_CONFIG)
+	@mkdir -p $(@D)
+	@python3 -c 'import sys, tomllib; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["vars"]["new_registers"]))' $< > $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
 # edits on the routed base, placed beside their cells and routed again, then fill and GDS as for the base
 $(ECO_FLOW)/8_route.odb $(ECO_FLOW)/9_final.odb: private FLOW_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/8_route.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) ECO_BASE_DB=$(ECO_BASE)/9_final.odb \
-	ECO_EDITS=$(ECO_FLOW)/edits.tcl ECO_BASE_SPEF=$(ECO_BASE_SPEF)
+	ECO_EDITS=$(ECO_FLOW)/edits.tcl ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_REGISTERS=$(ECO_FLOW)/new_registers.txt
 
-$(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_FLOW)/edits.tcl $(ECO_BASE)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS)
+$(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_FLOW)/edits.tcl $(ECO_FLOW)/new_registers.txt $(ECO_BASE)/9_final.odb \
+		$(FLOW_COMMON) $(PNR_SETTINGS)
 	$(call flow_stage,eco)
 	@cat $(ECO_FLOW)/reports/eco.txt
 

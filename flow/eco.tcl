@@ -65,10 +65,29 @@ foreach inst [$block getInsts] {
     dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The frozen check takes its exceptions from this stage, so a base cell may leave only where the
+# edits name it as left without loads, and the only new registers are those that the revision's
+# sign-off configuration names.
+proc unplanned_removals {block base planned} {
+    set found {}
+    foreach name [dict keys $base] {
+        set plain [string map {\\ {}} $name]
+        if {[$block findInst $name] eq "NULL" && $plain ni $planned} { lappend found $plain }
+    }
+    return $found
+}
+set file [open $::env(ECO_REGISTERS)]
+set named_registers [split [string trim [read $file]] \n]
+close $file
+
 # edits
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_EDITS)
+set unplanned [unplanned_removals $block $base $eco_removed]
+if {[llength $unplanned]} {
+    error "the edits removed [llength $unplanned] base cells that they do not list as left without loads: [join $unplanned {, }]"
+}
 foreach name $eco_cells {
     [$block findInst $name] setPlacementStatus PLACED
 }
@@ -213,6 +232,16 @@ if {[check_antennas]} {
 # changes
 lassign [changed_cells $block $base] added resized moved
 set removed [expr {[dict size $base] - ([llength [$block getInsts]] - [llength $added])}]
+set unplanned [unplanned_removals $block $base $eco_removed]
+if {[llength $unplanned]} {
+    error "[llength $unplanned] base cells were removed after the edits: [join $unplanned {, }]"
+}
+set new_registers [lsort [lmap inst $added {
+    expr {[[$inst getMaster] isSequential] ? [string map {\\ {}} [$inst getName]] : [continue]}
+}]]
+if {$new_registers ne [lsort $named_registers]} {
+    error "new registers [join $new_registers {, }] differ from those named in $::env(ECO_REGISTERS): [join $named_registers {, }]"
+}
 set diodes [llength [lsearch -all [lmap inst $added { [$inst getMaster] getName }] sg13g2_antennanp]]
 record $summary "cells added [llength $added], of them [llength $eco_cells] by the edits and $diodes antenna diodes"
 record $summary "cells removed $removed"
@@ -221,19 +250,13 @@ record $summary "cells moved [llength $moved]"
 record $summary "nets rerouted $rerouted"
 record $summary "cells added, removed, resized and moved [expr {[llength $added] + $removed + [llength $resized] + [llength $moved]}]"
 
-# The frozen check of sign-off passes over the removed cells and the new flops, whose names
-# follow from the base database and the patch.
-set except {}
-foreach name [dict keys $base] {
-    if {[$block findInst $name] eq "NULL"} { lappend except $name }
-}
-foreach inst $added {
-    if {[[$inst getMaster] isSequential]} { lappend except [$inst getName] }
-}
+# Sign-off takes the exceptions of its frozen check from one file only, so the registers named in
+# the configuration are written here beside the removed cells, which follow from the base and the patch.
+set except [concat $named_registers $eco_removed]
 set frozen [open $reports/frozen.toml w]
-puts $frozen "# written by flow/eco.tcl from the routed base and the ECO's edits"
+puts $frozen "# written by flow/eco.tcl from the new registers that signoff/csum_eco.toml names and the base cells that the edits left without loads"
 puts $frozen "\[frozen\]"
-puts $frozen "except = \[[join [lmap name $except { format {"%s"} [string map {\\ {}} $name] }] {, }]\]"
+puts $frozen "except = \[[join [lmap name $except { format {"%s"} $name }] {, }]\]"
 close $frozen
 
 # timing of the revision

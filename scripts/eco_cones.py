@@ -1582,6 +1582,7 @@ def write_edits(patch, path):
     touched -= set(empty)
     lines.append("")
     lines.append("set eco_cells {" + " ".join(tcl(name) for name in patch.new_cells) + "}")
+    lines.append("set eco_removed {" + " ".join(tcl(name) for name in patch.removed) + "}")
     lines.append("set eco_nets {" + " ".join(tcl(net) for net in sorted(touched) if net not in CONSTANTS) + "}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -4,6 +4,15 @@ design = "eco/design.json"
 
 [vars]
 base = "build/flow"
+# The four sticky UNDERRUN flags of the ECO, one for each carrier, are the only registers that the
+# revision adds. They join existing clock leaves, so they are the only new sinks that the clock tree
+# may gain. The ECO stage fails where the registers that it added differ from these.
+new_registers = [
+    "u_regs.underrun_flags[0]$_DFFE_PP0P_",
+    "u_regs.underrun_flags[1]$_DFFE_PP0P_",
+    "u_regs.underrun_flags[2]$_DFFE_PP0P_",
+    "u_regs.underrun_flags[3]$_DFFE_PP0P_",
+]
 
 [files]
 synth = "build/eco/synth/csum.v"
@@ -59,10 +68,10 @@ from_ns = 1265000
 to_ns = 1515000
 
 # The revision starts from the routed base, whose DEF $base/final/csum.def is. The clock tree
-# keeps its cells and places and gains only the new flops as sinks, and no base cell moves. The
-# new flops and the base cells that the ECO left without loads are excepted by name in
-# build/eco/flow/reports/frozen.toml, which the ECO stage writes, because both follow from the
-# base database and the patch.
+# keeps its cells and places and gains only the new registers above as sinks, and no base cell
+# moves. Sign-off refuses an except list that two files set, and the removed cells follow from the
+# base database and the patch, so the list stands in build/eco/flow/reports/frozen.toml, which the
+# ECO stage writes: the registers above, then the base cells that its edits left without loads.
 [frozen]
 start = "$base/final/csum.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
