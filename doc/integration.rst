@@ -71,10 +71,12 @@ without sign-off's parasitics. Both folders hold the same files.
    * - timing models
      - ``csum_slow.lib``, ``csum_typ.lib``, ``csum_fast.lib``
    * - constraints
-     - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own
+     - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own, with the
+       port delays tied to a register clock pin of the layout
 
-The ECO changes no pin and no constraint, and the abstract and both SDCs are
-the same in both revisions. The abstract contains the outline, every signal
+The ECO changes no pin and no constraint, and the abstract is the same in
+both revisions. The SDCs give the same delays in both, and each names the
+reference pins found on its own layout. The abstract contains the outline, every signal
 pin with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
 Every layer from Metal1 to TopMetal1 is blocked over the whole block, so the
 chip can cross it on TopMetal2 only.
@@ -104,9 +106,39 @@ and minimum RC of sign-off, and keep its resistance.
      - 1.32 V, -55 °C
      - 0.88 times nominal
 
-Both SDCs source ``/opt/signoff/sdc.tcl``, which sets the port delays
-against the block's mean clock arrival. The SDCs cannot be read where that
-file is missing.
+Constraints
+~~~~~~~~~~~
+
+The project's SDCs in ``constraints/`` set the port delays against the
+block's mean clock arrival through a helper of the sign-off installation,
+which the chip does not have. The hand-off SDCs are written without it by
+``flow/handoff_sdc.tcl``, one session for each mode, from the revision's
+final database and its slow, typical and fast SPEF. In that session the
+helper picks, for each clock, the register clock pin whose arrival lies
+nearest the mean of the clock's registers at every corner. The hand-off SDC
+keeps the project's text and comments, and names that pin instead of the
+call, in the lines that set ``core`` and ``ring``. Every input and output
+delay of the clock is given with ``-reference_pin`` at that pin.
+
+A delay with a reference pin counts from the clock's arrival at that pin,
+so it holds only where the block's clock tree is timed with propagated
+clocks, as in the block's own sign-off. The pins are pins of the block's
+netlist ``csum.v``. At the chip, the models below carry the same budgets as
+arcs, and the SDCs serve flat timing of the block's netlist and SPEF.
+
+Each written SDC is then read alone in a fresh session, with the same
+database, parasitics and corners and with propagated clocks. ``make`` fails
+and removes the file where it holds a ``source`` line or a call of the
+helper, or where the worst setup slack, total negative slack or worst hold
+slack of a corner, or the setup or hold slack of a port, differs from that
+of the project's SDC, both rounded to 0.1 ps.
+
+Sign-off reads the project's SDC in one session for each corner, in which
+the helper may pick another pin. Against such readings, on the hand-off
+SPEF, a port's slack with the hand-off SDC was up to 0.076 ns lower at the
+slow corner (setup of the core scan outputs) and up to 0.024 ns higher at
+the typical corner (setup of the ring outputs), in both revisions and modes
+(run handoff-1).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -114,7 +146,7 @@ Timing models
 Each model is written in a session that has only its own corner's Liberty
 and parasitics loaded, because with several corners loaded every model
 takes the slow corner's clock-to-output delays. The models describe
-functional mode and are written from a copy of ``csum_func.sdc`` without its
+functional mode and are written from a copy of the hand-off ``csum_func.sdc`` without its
 ``set_driving_cell`` line, so that the driver of ``core_clk`` is not counted
 into every arc. Their arcs include the block's own clock tree.
 
@@ -187,7 +219,8 @@ The block routes signals on Metal1 to Metal5 and leaves TopMetal2 to the
 chip.
 
 The delays outside the block are given in ``csum_func.sdc`` against the
-block's mean clock arrival at its registers. Every input is driven by
+clock's arrival at the reference pin, which is the block's mean clock
+arrival at its registers. Every input is driven by
 ``sg13g2_buf_4`` in the block's own timing. The chip outputs are loaded
 with 0.050 pF and every other output with 0.020 pF.
 

@@ -191,6 +191,16 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      - 1,169,947
+   * - handoff-1
+     - bbbb587
+     - hand-off views and ECO stage on the layouts of release-1.0, sign-off's
+       frozen check
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
