@@ -19,9 +19,12 @@ region with the trees and the output.
 
 Release 1.0 is the commit titled for it. Its design and flow are those of
 commit 867fa87, on which the release run was made; later commits changed
-only records, documents and the name of the equivalence target. It ships two
-revisions. The base revision repeats the last symbol when a channel's queue
-underruns. The ECO revision,
+records, documents and the name of the equivalence target. After the
+release, the hand-off SDCs are written with their port delays resolved on
+each layout, so that they no longer need sign-off's helper, and the ECO stage
+checks the exceptions of the frozen check (run handoff-1). Neither changes a
+layout. Release 1.0 ships two revisions. The base revision repeats the last
+symbol when a channel's queue underruns. The ECO revision,
 for use once the operator approves DTX, writes the zero symbol instead and
 keeps a sticky underrun flag for each carrier in the `UNDERRUN` register
 (`ID` revision 0x02). It is made by an ECO on the routed base database
