@@ -20,10 +20,13 @@ QUEUE_WORDS = 512
 SLOT_WORDS = 4
 
 # The base revision repeats the symbol in use on an underrun. The ECO revision
-# sends the zero symbol and sets the sticky flag of the record's carrier.
+# sends the zero symbol and sets the sticky flag of the record's carrier. The
+# metal revision sets that flag only while the carrier's requested bit is 1.
 BASE = "base"
 ECO = "eco"
-REVISIONS = {BASE: 0x01, ECO: 0x02}
+METAL = "metal"
+REVISIONS = {BASE: 0x01, ECO: 0x02, METAL: 0x03}
+FLAG_REVISIONS = (ECO, METAL)
 
 # How far the bench may be from the nominal cycle of an event. The model
 # treats an event as executed at its cycle and refuses any case whose
@@ -412,7 +415,7 @@ class Model:
         elif address in (ADDRESS_STATUS, ADDRESS_UNDERRUN):
             if address == ADDRESS_STATUS:
                 self.status &= ~(data & 0xF)
-            elif self.revision == ECO:
+            elif self.revision in FLAG_REVISIONS:
                 self.flag_clears.append((time, data & 0xF))
         elif ADDRESS_SCRAMBLE <= address < ADDRESS_SCRAMBLE + CARRIERS:
             self.scramble_write(time, address - ADDRESS_SCRAMBLE, data & 0x1FF)
@@ -490,7 +493,7 @@ class Model:
 
     def ring_read(self, event):
         self.ring_events.append(event)
-        if event.address == ADDRESS_UNDERRUN and self.revision == ECO:
+        if event.address == ADDRESS_UNDERRUN and self.revision in FLAG_REVISIONS:
             self.underrun_read(event)
             return
         event.value = self.register(event.address, event.time)
@@ -519,15 +522,33 @@ class Model:
             clears = [start for start, bits in self.flag_clears if start < time and bits >> carrier & 1]
             cleared = max(clears) if clears else None
             sets = [(start, end) for start, end, number in self.flag_sets
-                    if number == carrier and start < time + RING_SPREAD]
+                    if number == carrier and start < time + RING_SPREAD
+                    and self.requested_during(carrier, start, end) != 0]
             if cleared is not None:
                 sets = [(start, end) for start, end in sets if end >= cleared]
             after = cleared + RING_SPREAD if cleared is not None else None
-            if any(end < time and (after is None or start >= after) for start, end in sets):
+            if any(end < time and (after is None or start >= after) and self.requested_during(carrier, start, end)
+                   for start, end in sets):
                 value |= 1 << carrier
+            elif any(self.requested_during(carrier, start, end) is None for start, end in sets):
+                self.fail(f"read of UNDERRUN at {time} meets an underrun of carrier {carrier} "
+                          f"whose flag depends on a carrier write")
             elif sets:
                 clearing = f" or its clearing write at {cleared}" if cleared is not None else ""
                 self.fail(f"read of UNDERRUN at {time} meets an underrun of carrier {carrier}{clearing}")
+        return value
+
+    # The requested bit that a flag set sees, 1 or 0 where it holds over the
+    # whole window of the set, None where a carrier write may land inside it.
+    # The ECO revision sets the flag whatever the bit.
+    def requested_during(self, carrier, start, end):
+        if self.revision != METAL:
+            return 1
+        before = [mask for time, mask in self.mask_writes if time + RING_SPREAD < start]
+        value = before[-1] >> carrier & 1 if before else 0
+        for time, mask in self.mask_writes:
+            if start - RING_SPREAD <= time <= end and (mask >> carrier & 1) != value:
+                return None
         return value
 
     def check_pointer_read(self, event):
@@ -745,7 +766,7 @@ class Model:
 
         self.underruns.append((number, flip, take))
         slot.outstanding = (CHIP_CYCLES * flip + number % TIME_SLOTS, slot.read, True)
-        if self.revision == ECO:
+        if self.revision in FLAG_REVISIONS:
             self.flag_sets.append((time, CHIP_CYCLES * flip, active.carrier))
             return Record(**fields, zero=True), LaneRebuild(kind, False, take, record.idle)
 

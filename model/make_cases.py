@@ -8,7 +8,7 @@ from dataclasses import dataclass
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
                         ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
-                        ECO, FRAME_CHIPS, LANES, LATENCY, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
+                        ECO, FRAME_CHIPS, LANES, LATENCY, METAL, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
                         RING_REFUSED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
                         RingWrite, Word)
 
@@ -848,6 +848,65 @@ def underrun_flags(outputs=True, lanes=LANES, revision=ECO):
     return case
 
 
+def request_flags(outputs=True, lanes=LANES, revision=METAL):
+    case = Case("request_flags", 39000, 19, outputs, 0x3C0, lanes, revision)
+    case.strobes.append(FRAME_CHIPS)
+    case.scramble([7, 70, 140, 280])
+    case.write(ADDRESS_CARRIER, 0x7)
+    case.read(ADDRESS_UNDERRUN)
+    background = [
+        (slot_number(0, 0, 2), channel(8, 3, 640, 0, 0, 0, 1, 1)),
+        (slot_number(1, 1, 4), channel(64, 40, 900, 1, 1, 0, 1, 2)),
+        (slot_number(2, 0, 6), channel(128, 90, 1000, 2, 0, 1, 1, 3)),
+        (slot_number(3, 1, 9), channel(32, 5, 780, 3, 1, 0, 1, 1)),
+    ]
+    for slot, parameters in background:
+        case.arm(slot, parameters, stream=Stream(parameters.qam))
+
+    # starved channels, each underrunning in every period once its words are used
+    case.arm(slot_number(4, 0, 3), channel(16, 6, 950, 0, 1, 0, 1, 1), stream=Stream(1, limit=1))
+    case.arm(slot_number(5, 1, 8), channel(64, 17, 820, 1, 0, 0, 1, 1), stream=Stream(0, limit=3))
+    case.arm(slot_number(1, 0, 12), channel(8, 5, 700, 2, 0, 0, 1, 1), stream=Stream(0, limit=1))
+
+    # carrier 0 requested off while it sends: its underruns and a take at an
+    # empty queue set no flag until it is requested again. The SF 8 lane beside
+    # the take makes room for its late words between two requests.
+    case.arm(slot_number(2, 0, 15), channel(8, 1, 560, 1, 0, 0, 1, 1), stream=Stream(0))
+    case.arm(slot_number(2, 1, 15), channel(64, 9, 600, 0, 0, 0, 1, 8), stream=Stream(0, hold=(0, 2570)))
+    case.write(ADDRESS_CARRIER, 0x6, chip=1000)
+    case.write(ADDRESS_UNDERRUN, 0xF, chip=1100)
+    case.read(ADDRESS_UNDERRUN, chip=1300)
+    case.read(ADDRESS_UNDERRUN, chip=2200)
+    case.write(ADDRESS_CARRIER, 0x7, chip=2400)
+    case.read(ADDRESS_UNDERRUN, chip=2600)
+
+    # both lanes of one context slot underrun in one refill, carrier 1 requested off
+    for side in (0, 1):
+        parameters = channel(16, 12 + side, 870 - 90 * side, side, side, 0, 1, 10)
+        case.arm(slot_number(3, side, 13), parameters, stream=Stream(side, limit=1))
+    case.write(ADDRESS_CARRIER, 0x5, chip=2700)
+    case.write(ADDRESS_UNDERRUN, 0xF, chip=2900)
+    case.read(ADDRESS_UNDERRUN, chip=3000)
+    case.write(ADDRESS_CARRIER, 0x7, chip=3100)
+    case.read(ADDRESS_UNDERRUN, chip=3500)
+
+    # Around the sample at chip 36,352: carriers 0 and 1 requested off and
+    # carrier 3 on before it, carrier 1 on and carrier 3 off again after it.
+    # Carrier 3 then sends from chip 38,400 for one frame with its request off.
+    case.arm(slot_number(0, 1, 20), channel(16, 2, 990, 3, 0, 0, 1, 1), stream=Stream(0, limit=1))
+    case.write(ADDRESS_CARRIER, 0xC, chip=36000)
+    case.write(ADDRESS_UNDERRUN, 0xF, chip=36100)
+    case.read(ADDRESS_UNDERRUN, chip=36300)
+    case.write(ADDRESS_CARRIER, 0x6, chip=36600)
+    case.read(ADDRESS_UNDERRUN, chip=37000)
+    case.read(ADDRESS_CARRIER, chip=37010)
+    case.write(ADDRESS_UNDERRUN, 0xF, chip=38500)
+    case.read(ADDRESS_CARRIER, chip=38600)
+    case.read(ADDRESS_UNDERRUN, chip=38700)
+    case.read(ADDRESS_STATUS, chip=38900, mask=0xF0F)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "sttd_sf512": sttd_sf512,
@@ -863,11 +922,13 @@ BUILDERS = {
     "carrier": carrier,
     "resume": resume,
     "underrun_flags": underrun_flags,
+    "request_flags": request_flags,
 }
 
-# cases of the ECO revision alone; the others are written for it only where
-# its files differ from those of the base revision
-ECO_ONLY = ["underrun_flags"]
+# Cases that a revision adds. Every other case is written for a revision only
+# where its files differ from those of the revision before it.
+OWN_CASES = {BASE: [], ECO: ["underrun_flags"], METAL: ["request_flags"]}
+PREVIOUS = {ECO: BASE, METAL: ECO}
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
@@ -878,21 +939,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--revision", choices=list(REVISIONS), default=BASE)
-    parser.add_argument("--output", help="default tests/cases, and tests/cases/eco for the ECO revision")
+    parser.add_argument("--output", help="default tests/cases, and tests/cases/REVISION for the ECO and metal revisions")
     parser.add_argument("--lanes", type=int, default=LANES)
     arguments = parser.parse_args()
-    eco = arguments.revision == ECO
-    names = arguments.names or [name for name in BUILDERS if eco or name not in ECO_ONLY]
-    output = arguments.output or (os.path.join(CASES, ECO) if eco else CASES)
+    revision = arguments.revision
+    revisions = list(REVISIONS)[:list(REVISIONS).index(revision) + 1]
+    own = OWN_CASES[revision]
+    names = arguments.names or [name for name in BUILDERS if any(name in OWN_CASES[r] for r in revisions)
+                                or not any(name in cases for cases in OWN_CASES.values())]
+    output = arguments.output or (CASES if revision == BASE else os.path.join(CASES, revision))
     for name in names:
-        case = build(name, lanes=arguments.lanes, revision=arguments.revision)
+        case = build(name, lanes=arguments.lanes, revision=revision)
         folder = os.path.join(output, name)
         summary = case.summary()
-        if eco and name not in ECO_ONLY and case.files() == build(name, lanes=arguments.lanes).files():
-            if os.path.isdir(folder):
-                shutil.rmtree(folder)
-            print(summary + ", the same files as the base revision")
-            continue
+        if revision != BASE and name not in own:
+            previous = PREVIOUS[revision]
+            if case.files() == build(name, lanes=arguments.lanes, revision=previous).files():
+                if os.path.isdir(folder):
+                    shutil.rmtree(folder)
+                print(f"{summary}, the same files as the {previous} revision")
+                continue
         case.write_files(folder)
         print(summary)
     return 0

@@ -6,7 +6,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING, ADDRESS_SCRAMBLE,
-                        ADDRESS_STATUS, ADDRESS_UNDERRUN, CHIP_CYCLES, ECO, FRAME_CHIPS, LANES, MASK_LEAD,
+                        ADDRESS_STATUS, ADDRESS_UNDERRUN, CHIP_CYCLES, ECO, FRAME_CHIPS, LANES, MASK_LEAD, METAL,
                         RING_FAILED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, Record, Refill,
                         RingRead, RingWrite, Word, ovsf_code, round_chip, run, scrambling_code, symbol_levels)
 
@@ -128,7 +128,7 @@ def test_underrun():
     assert not model.trees[:, 1536:1700].any()
 
 
-def starved_model(revision, chips=1700, reads=(), clears=()):
+def starved_model(revision, chips=1700, reads=(), clears=(), carriers=()):
     model = Model(chips, strict=False, revision=revision)
     base = -40000
     model.post(RingWrite(base, ADDRESS_CARRIER, 0x3))
@@ -140,6 +140,8 @@ def starved_model(revision, chips=1700, reads=(), clears=()):
     model.post(RingWrite(later + 300, ADDRESS_PENDING + 1, 6))
     for time in clears:
         model.post(RingWrite(time, ADDRESS_UNDERRUN, 0xF))
+    for time, mask in carriers:
+        model.post(RingWrite(time, ADDRESS_CARRIER, mask))
     events = [model.post(RingRead(time, ADDRESS_UNDERRUN, 0xF)) for time in reads]
     return model, events
 
@@ -188,6 +190,60 @@ def test_underrun_flags():
     model, events = starved_model(ECO, 600, reads=[CHIP_CYCLES * 414], clears=[CHIP_CYCLES * 410])
     run(model)
     assert flag_refused(model)
+
+
+def test_underrun_flags_metal():
+    raised = CHIP_CYCLES * 376
+    flip = CHIP_CYCLES * 384
+    model, events = starved_model(METAL, 600, reads=[CHIP_CYCLES * 500])
+    run(model)
+    assert events[0].value == 0x2 and model.register(ADDRESS_ID, 0) & 0xFF == 0x03
+
+    # carrier 1 requested off before the first request: zero symbols as in the
+    # ECO revision, no flag, and the applied mask keeps the carrier on
+    off = [(raised - RING_SPREAD - 1, 0x1)]
+    model, events = starved_model(METAL, 600, reads=[CHIP_CYCLES * 500], carriers=off)
+    run(model)
+    eco, _ = starved_model(ECO, 600, reads=[CHIP_CYCLES * 500], carriers=off)
+    run(eco)
+    assert events[0].value == 0 and not flag_refused(model)
+    assert model.flag_sets == eco.flag_sets and (model.trees == eco.trees).all()
+    assert model.register(ADDRESS_CARRIER, CHIP_CYCLES * 500) == 0x31
+
+    # requested again: the underruns after the write set the flag
+    model, events = starved_model(METAL, 600, reads=[CHIP_CYCLES * 400, CHIP_CYCLES * 500],
+                                  carriers=off + [(CHIP_CYCLES * 420, 0x3)])
+    run(model)
+    assert [event.value for event in events] == [0, 0x2]
+
+    # a carrier write in the window of the only set that a read could see
+    model, _ = starved_model(METAL, 600, reads=[flip + RING_SPREAD + 1], carriers=[(raised + 60, 0x1)])
+    run(model)
+    assert flag_refused(model)
+    model, _ = starved_model(METAL, 600, reads=[flip + RING_SPREAD + 1],
+                             carriers=[(raised - RING_SPREAD - 1, 0x1), (raised + 60, 0x3)])
+    run(model)
+    assert flag_refused(model)
+
+    # a clear after the request went off leaves the flag clear while the underruns go on
+    model, events = starved_model(METAL, 600, reads=[CHIP_CYCLES * 480, CHIP_CYCLES * 560],
+                                  clears=[CHIP_CYCLES * 440], carriers=[(CHIP_CYCLES * 400, 0x1)])
+    run(model)
+    assert [event.value for event in events] == [0, 0] and not flag_refused(model)
+    eco, events = starved_model(ECO, 600, reads=[CHIP_CYCLES * 480, CHIP_CYCLES * 560],
+                                clears=[CHIP_CYCLES * 440], carriers=[(CHIP_CYCLES * 400, 0x1)])
+    run(eco)
+    assert [event.value for event in events] == [0x2, 0x2]
+
+
+def test_request_flags_case():
+    import make_cases
+    case = make_cases.build("request_flags", outputs=False, revision=METAL)
+    values = [action.event.value for action in case.actions if action.read and action.address == ADDRESS_UNDERRUN]
+    assert values == [0, 0x4, 0x4, 0x5, 0x5, 0x7, 0x4, 0x6, 0x4]
+    eco = make_cases.build("request_flags", outputs=False, revision=ECO)
+    values = [action.event.value for action in eco.actions if action.read and action.address == ADDRESS_UNDERRUN]
+    assert values == [0, 0x5, 0x5, 0x5, 0x7, 0x7, 0x7, 0x7, 0xC]
 
 
 def flag_refused(model):
