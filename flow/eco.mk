@@ -75,6 +75,32 @@ eco-scan-check: $(ECO_FINAL)/csum.v
 eco-clean:
 	rm -rf $(ECO_DIR)
 
+# The metal revision is the ECO revision with a second pair of patches, so its
+# copy takes the underrun patches first.
+METAL_RTL_PATCH ?= eco/metal_rtl.patch
+METAL_TB_PATCH ?= eco/metal_tb.patch
+
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_RTL_LIST := $(METAL_SRC)/files.f
+
+$(METAL_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(METAL_RTL_PATCH) $(METAL_TB_PATCH)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	$(if $(ECO_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH))
+	patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_RTL_PATCH)
+	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_TB_PATCH))
+	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/rtl/files.f > $@
+
+.PHONY: metal-src metal-xcheck metal-clean
+metal-src: $(METAL_RTL_LIST)
+metal-xcheck: $(METAL_RTL_LIST)
+	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_LIST=$(METAL_RTL_LIST) XCHECK_DIR=$(METAL_DIR)/xcheck XCHECK_ARGS=+revision=03
+metal-clean:
+	rm -rf $(METAL_DIR)
+
 # the project's own checks on the revision, sign-off's parasitics from build/signoff/csum_eco
 ECO_SIGNOFF_OUT ?= build/signoff/csum_eco
 
