@@ -100,7 +100,7 @@ module csum_xcheck_tb;
   int chips;
   int nonzero_chips;
 
-  // ID revision, 2 in the ECO revision
+  // ID revision, 2 in the ECO revision and 3 in the metal revision
   logic [7:0] revision = 8'h01;
   initial void'($value$plusargs("revision=%h", revision));
 

@@ -94,7 +94,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make handoff` | views of both revisions for chip integration, into `build/handoff` |
 | `make flow-check`, `make eco-flow-check` | outline, utilization, keep-outs and scan chains of each revision |
 | `make equivalence` | proves a netlist (`EQ_NETLIST`) equal to the RTL |
-| `make xcheck`, `make eco-xcheck` | four-state simulation: no output unknown after reset |
+| `make xcheck`, `make eco-xcheck`, `make metal-xcheck` | four-state simulation: no output unknown after reset |
 | `make scan-check`, `make eco-scan-check` | shifts a pattern through every scan chain |
 | `make clock-check`, `make eco-clock-check` | insertion delay and skew at every corner and mode |
 | `make power-check`, `make eco-power-check` | idle against full-load power at the slow and typical corners |
