@@ -11,6 +11,8 @@ $(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/la
 # synthesis against the patched RTL, then the revision against the patched synthesis with every
 # register paired by name, in functional mode. As in the base's check, the control rule is off,
 # because the scan chains give a synchronizer's first stage a reader that synthesis lacks.
+# Spare flops that only the scan chains read are left out of the revision's copy, with their
+# outputs tied low, because the check leaves every register whose scan data they feed unproved.
 ECO_EQ_DIR := $(shell readlink -m $(ECO_DIR))/eq
 
 .PHONY: eco-equivalence
@@ -19,7 +21,8 @@ eco-equivalence: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
 	rm -rf $(ECO_EQ_DIR)/netlist
 	mkdir -p $(ECO_EQ_DIR)/netlist/in
 	tclsh tools/drop_ports.tcl csum $(ECO_SYNTH)/csum.v $(ECO_EQ_DIR)/netlist/in/synth.v scan_out
-	tclsh tools/drop_ports.tcl csum $(ECO_FINAL)/csum.v $(ECO_EQ_DIR)/netlist/in/csum.v scan_out
+	tclsh tools/drop_ports.tcl csum $(ECO_FINAL)/csum.v $(ECO_EQ_DIR)/netlist/ports.v scan_out
+	python3 scripts/drop_spares.py --prefix $(SPARE_PREFIX) $(ECO_EQ_DIR)/netlist/ports.v $(ECO_EQ_DIR)/netlist/in/csum.v
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/synth.v']" \

@@ -7,7 +7,8 @@ $(METAL_SYNTH)/csum.v: $(METAL_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR
 	@cat $(METAL_SYNTH)/summary.txt
 
 # As for the ECO revision, in two steps: the twice-patched synthesis against the twice-patched
-# RTL, then the metal revision against that synthesis with every register paired by name.
+# RTL, then the metal revision against that synthesis with every register paired by name,
+# the unused spare flops left out.
 METAL_EQ_DIR := $(shell readlink -m $(METAL_DIR))/eq
 
 .PHONY: metal-equivalence
@@ -16,7 +17,8 @@ metal-equivalence: $(METAL_FINAL)/csum.v $(METAL_SYNTH)/csum.v
 	rm -rf $(METAL_EQ_DIR)/netlist
 	mkdir -p $(METAL_EQ_DIR)/netlist/in
 	tclsh tools/drop_ports.tcl csum $(METAL_SYNTH)/csum.v $(METAL_EQ_DIR)/netlist/in/synth.v scan_out
-	tclsh tools/drop_ports.tcl csum $(METAL_FINAL)/csum.v $(METAL_EQ_DIR)/netlist/in/csum.v scan_out
+	tclsh tools/drop_ports.tcl csum $(METAL_FINAL)/csum.v $(METAL_EQ_DIR)/netlist/ports.v scan_out
+	python3 scripts/drop_spares.py --prefix $(SPARE_PREFIX) $(METAL_EQ_DIR)/netlist/ports.v $(METAL_EQ_DIR)/netlist/in/csum.v
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/synth.v']" \
