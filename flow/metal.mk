@@ -1,23 +1,9 @@
-METAL_RTL_PATCH ?= eco/metal_rtl.patch
-METAL_TB_PATCH ?= eco/metal_tb.patch
 SPARE_PREFIX ?= spare_
-METAL_REACH ?= 250
+METAL_REACH ?= 500
 
-METAL_DIR := build/metal
-METAL_SRC := $(METAL_DIR)/src
-METAL_RTL_LIST := $(METAL_SRC)/files.f
 METAL_SYNTH := $(METAL_DIR)/synth
 METAL_FLOW := $(METAL_DIR)/flow
 METAL_FINAL := $(METAL_FLOW)/final
-
-# RTL and bench with both revisions' patches, in a copy
-$(METAL_RTL_LIST): $(ECO_RTL_LIST) $(METAL_RTL_PATCH) $(METAL_TB_PATCH)
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_SRC)/
-	patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_RTL_PATCH)
-	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_TB_PATCH))
-	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/rtl/files.f > $@
 
 include tools/metal.mk
 
@@ -61,14 +47,11 @@ $(METAL_DIR)/design.json: eco/design.json
 	@mkdir -p $(@D)
 	sed 's|build/eco/src/|$(METAL_SRC)/|' $< > $@
 
-.PHONY: metal metal-src metal-synth metal-edits metal-final metal-clean
+.PHONY: metal metal-synth metal-edits metal-final
 metal: $(METAL_FINAL)/csum.gds $(METAL_DIR)/design.json metal-equivalence
-metal-src: $(METAL_RTL_LIST)
 metal-synth: $(METAL_SYNTH)/csum.v
 metal-edits: $(METAL_FLOW)/edits.tcl
 metal-final: $(METAL_FINAL)/csum.def $(METAL_FINAL)/csum.v
-metal-clean:
-	rm -rf $(METAL_DIR)
 
 # the project's own checks on the revision, sign-off's parasitics from build/signoff/csum_metal
 METAL_SIGNOFF_OUT ?= build/signoff/csum_metal

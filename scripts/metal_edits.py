@@ -8,32 +8,33 @@ import eco_cones as cones
 
 class MetalPatch(cones.Patch):
     def __init__(self, args, masters):
-        super().__init__(args, masters)
+        if not args.spare_prefix:
+            raise SystemExit("a metal-only edit needs --spare-prefix")
         self.rare = []
+        self.muxes = []
         self.unloaded = []
-        self.spares = {}
-        self.tie_nets = {0: [], cones.MASK: []}
-        prefix = args.spare_prefix
-        ties = {args.tie_high: cones.MASK, args.tie_low: 0}
-        for name, (master_name, pins) in self.base.instances.items():
-            master = self.masters[master_name]
-            if master_name in ties:
-                for net in pins.values():
-                    self.tie_nets[ties[master_name]].append(net)
-            if not name.startswith(prefix) or master.kind != "comb":
-                continue
-            outputs = [pins.get(pin) for pin in master.outputs]
-            if any(net is not None and self.base_loads.get(net) for net in outputs):
-                continue
-            inputs = [pins.get(pin) for pin in master.inputs]
-            if all(net in cones.CONSTANTS or self.tied(net) for net in inputs):
-                self.spares[name] = master_name
+        super().__init__(args, masters)
+        self.spare_masters = {self.spare_cells[name][0] for name in self.spares}
         if not self.spares:
-            raise SystemExit(f"no free spare cell named {prefix}* in {args.base}")
+            raise SystemExit(f"no free spare cell named {args.spare_prefix}* in {args.base}")
 
-    def tied(self, net):
-        driver = self.base_drivers.get(net)
-        return bool(driver and driver[0]) and self.base.instances[driver[0]][0] in (self.args.tie_high, self.args.tie_low)
+    # Spares that nothing reads leave the model of the base before it is simulated, so the spare
+    # gates and the tie cells are noted first.
+    def pass_over_spares(self, prefix):
+        self.spare_cells = {name: (master_name, dict(pins)) for name, (master_name, pins) in self.base.instances.items()
+                            if name.startswith(prefix)}
+        result = super().pass_over_spares(prefix)
+        self.spares = {}
+        for name, (master_name, pins) in self.spare_cells.items():
+            master = self.masters[master_name]
+            if name not in self.base.instances and master.kind == "comb" and master.inputs and master.outputs:
+                self.spares[name] = master_name
+        ties = {self.args.tie_high: cones.MASK, self.args.tie_low: 0}
+        self.tie_nets = {0: [], cones.MASK: []}
+        for name, (master_name, pins) in self.base.instances.items():
+            if master_name in ties:
+                self.tie_nets[ties[master_name]] += list(pins.values())
+        return result
 
     # constants come from the tie cells already in the layout
     def constant(self, value, anchor, cone):
@@ -57,12 +58,97 @@ class MetalPatch(cones.Patch):
         self.reused.add(net)
         return net
 
+    # masters that no spare has, built from an inverter and a gate that spares have
+    def new_cell(self, master, pins, anchor, name=None):
+        plan = SUBSTITUTES.get(master)
+        if name or master in self.spare_masters or plan is None \
+                or not {plan[1], self.args.inverter} <= self.spare_masters:
+            return super().new_cell(master, pins, anchor, name)
+        inverted, gate, names = plan
+        source = pins[inverted]
+        value = self.new_signature.get(source, self.base_signature.get(source, 0))
+        middle = self.new_net()
+        self.new_signature[middle] = cones.MASK ^ value
+        self.new_cell(self.args.inverter, {"A": source, "Y": middle}, anchor)
+        return super().new_cell(gate, {names[pin]: (middle if pin == inverted else net) for pin, net in pins.items()}, anchor)
+
+    # An endpoint that keeps its old value wherever an existing net (the select) is 1, and equals
+    # another existing net elsewhere, takes one mux2 of both.
+    def mux(self, old, net, anchor, cone):
+        if self.args.mux is None or self.args.mux not in self.spare_masters:
+            return None
+        before = self.base_signature[old]
+        after = self.signature[net]
+        differ = before ^ after
+        if not differ:
+            return None
+        limit = self.base_level[old] + self.args.level_margin
+        pool = set()
+        for item in self.patched_cone(net):
+            value = self.signature.get(item)
+            if value is None or cones.weak(value):
+                continue
+            for candidate in self.by_signature.get(value, []) + self.by_signature.get(cones.MASK ^ value, []):
+                if self.base_level.get(candidate, 0) <= limit and candidate != old:
+                    pool.add(candidate)
+        found = []
+        for select in sorted(pool):
+            value = self.value_of(select)
+            for keep_when in (1, 0):
+                kept = value if keep_when else cones.MASK ^ value
+                if differ & kept:
+                    continue
+                other = cones.MASK ^ kept
+                for source in sorted(pool):
+                    if source != select and (self.value_of(source) ^ after) & other == 0:
+                        found.append((self.distance(select, anchor) + self.distance(source, anchor), select, keep_when, source))
+        if not found:
+            return None
+        _, select, keep_when, source = min(found)
+        anchor = self.centre([anchor] + [self.driver_position(item) for item in (select, source, old)])
+        if self.available(self.args.mux, anchor):
+            output = self.new_net()
+            pins = {"S": self.base_net(select), "X": output}
+            pins["A1" if keep_when else "A0"] = self.base_net(old)
+            pins["A0" if keep_when else "A1"] = self.base_net(source)
+            cone.append(self.new_cell(self.args.mux, pins, anchor))
+            self.new_signature[output] = after
+            self.muxes.append((old, select, keep_when, source, self.args.mux))
+            return output
+        # Where no mux2 is in reach and the endpoint only loses ones, the same select is built as
+        # old & (select | other) from an or-and-invert gate and an inverter, which spares have more of.
+        if before & ~after & cones.MASK != differ or keep_when != 1 or not self.available(self.args.or_and_invert, anchor):
+            return None
+        inverse = self.new_net()
+        self.new_signature[inverse] = cones.MASK ^ after
+        cone.append(self.new_cell(self.args.or_and_invert, {"A1": self.base_net(select), "A2": self.base_net(source),
+                                                              "B1": self.base_net(old), "Y": inverse}, anchor))
+        output = self.new_net()
+        self.new_signature[output] = after
+        cone.append(self.new_cell(self.args.inverter, {"A": inverse, "Y": output}, anchor))
+        self.muxes.append((old, select, keep_when, source, f"{self.args.or_and_invert} and {self.args.inverter}"))
+        return output
+
+    # a free spare of the master within reach of a place, less those that earlier edits there took
+    def available(self, master, anchor):
+        if master not in self.spare_masters or anchor is None:
+            return False
+        reach = self.args.reach * self.units
+        near = sum(1 for name, spare_master in self.spares.items()
+                   if spare_master == master and name in self.positions and self.span_to(name, anchor) <= reach)
+        taken = sum(1 for cell in self.new_cells.values()
+                    if cell["master"] == master and cell["position"] is not None
+                    and abs(cell["position"][0] - anchor[0]) + abs(cell["position"][1] - anchor[1]) <= reach)
+        return near > taken
+
     # An endpoint whose change is seen on too few patterns for a condition to be chosen by them
     # takes a base net whose signature equals the change exactly, with one gate. The equivalence
     # check of the revision decides whether the net is the right one.
     def difference(self, old, net, anchor, cone):
-        result = super().difference(old, net, anchor, cone)
-        if result is not None or old not in self.base_signature or net in cones.CONSTANTS or net in self.reading_nets:
+        if old not in self.base_signature or net in cones.CONSTANTS or net in self.reading_nets:
+            return None
+        result = self.mux(old, net, anchor, cone) or super().difference(old, net, anchor, cone)
+        if result is not None:
             return result
         before = self.base_signature[old]
         after = self.signature[net]
@@ -103,31 +189,29 @@ class MetalPatch(cones.Patch):
         self.rare.append((old, condition, positive, bool(lost), target.bit_count(), self.new_cells[cell]["master"]))
         return output
 
-    # points that a new cell joins: base pins on its nets and the other new cells
+    # points that a new cell joins: the drivers of its inputs and the loads of its output
     def joined(self, name, mapped):
-        users = defaultdict(list)
-        for other, cell in self.new_cells.items():
-            for net in cell["pins"].values():
-                users[net].append(other)
-        endpoints = defaultdict(list)
-        for base_name, _, net in self.connections:
-            endpoints[net].append(base_name)
+        def place(other):
+            if other in mapped:
+                return self.positions[mapped[other]]
+            return self.new_cells[other]["position"]
+
+        cell = self.new_cells[name]
+        master = self.masters[cell["master"]]
         points = []
-        for net in self.new_cells[name]["pins"].values():
+        for pin, net in cell["pins"].items():
+            if pin in master.outputs:
+                points += [self.positions.get(base_name) for base_name, _, target in self.connections if target == net]
+                points += [place(other) for other, item in self.new_cells.items()
+                           if other != name and net in [item["pins"].get(input_pin)
+                                                        for input_pin in self.masters[item["master"]].inputs]]
+                continue
             driver = self.base_drivers.get(net)
-            if driver and driver[0] and driver[0] in self.positions:
-                points.append(self.positions[driver[0]])
-            if self.fanout.get(net, 0) <= self.args.max_fanout * 4:
-                points += [self.positions[load] for load, _ in self.base_loads.get(net, [])
-                           if load in self.positions and load in self.base.instances]
-            points += [self.positions[base_name] for base_name in endpoints.get(net, []) if base_name in self.positions]
-            for other in users[net]:
-                if other == name:
-                    continue
-                if other in mapped:
-                    points.append(self.positions[mapped[other]])
-                elif self.new_cells[other]["position"]:
-                    points.append(self.new_cells[other]["position"])
+            if driver and driver[0] and driver[0] in self.base.instances:
+                points.append(self.positions.get(driver[0]))
+            points += [place(other) for other, item in self.new_cells.items()
+                       if other != name and net in [item["pins"].get(output_pin)
+                                                    for output_pin in self.masters[item["master"]].outputs]]
         return self.centre(points)
 
     # Every new cell takes the nearest free spare of its own master, the cell with the most placed
@@ -173,6 +257,13 @@ class MetalPatch(cones.Patch):
         return abs(x - anchor[0]) + abs(y - anchor[1])
 
 
+SUBSTITUTES = {
+    "sg13g2_nor2b_1": ("B_N", "sg13g2_nor2_1", {"A": "A", "B_N": "B", "Y": "Y"}),
+    "sg13g2_nand2b_1": ("A_N", "sg13g2_nand2_1", {"A_N": "A", "B": "B", "Y": "Y"}),
+    "sg13g2_nand3b_1": ("A_N", "sg13g2_nand3_1", {"A_N": "A", "B": "B", "C": "C", "Y": "Y"}),
+}
+
+
 def tcl(name):
     return "{" + name + "}"
 
@@ -199,7 +290,7 @@ def write_edits(patch, path):
     touched = set(patch.new_nets) | patch.reused
     touched |= {net for net in (patch.original_pins.get(key) for key in patch.disconnections) if net}
     for name in patch.new_cells:
-        spare_pins = patch.base.instances[patch.mapped[name]][1]
+        spare_pins = patch.spare_cells[patch.mapped[name]][1]
         touched |= {net for net in spare_pins.values() if net not in cones.CONSTANTS}
     lines.append("")
     lines.append("set metal_spares {" + " ".join(tcl(patch.mapped[name]) for name in patch.new_cells) + "}")
@@ -221,7 +312,8 @@ def write_report(patch, path, touched):
         f"changed endpoints {len(patch.changed)}",
         f"spares used {len(patch.new_cells)}",
         f"endpoints mended by substitution {len(patch.rewired_endpoints)}",
-        f"endpoints mended by one gate {patch.differences}, of them {len(patch.rare)} on a rare change",
+        f"endpoints mended by one gate {patch.differences + len(patch.muxes)}, of them {len(patch.muxes)} by a select"
+        f" and {len(patch.rare)} on a rare change",
         f"base nets reused {len(patch.reused)}",
         f"base cells left without loads {len(patch.unloaded)}",
         f"nets touched {len(touched)}",
@@ -243,6 +335,10 @@ def write_report(patch, path, touched):
     for master_name in sorted(set(patch.free_before) | set(used)):
         lines.append(f"  {master_name} {used.get(master_name, 0)} {patch.free_before.get(master_name, 0)} "
                      f"{patch.free_after.get(master_name, 0)}")
+    lines.append("")
+    lines.append("endpoints mended by a select (old net, select, old kept while the select is, other net, cells)")
+    for old, select, keep_when, source, cells in patch.muxes:
+        lines.append(f"  {old} {select} {keep_when} {source} {cells}")
     lines.append("")
     lines.append("rare changes mended by one gate (old net, condition, polarity, kind, patterns, master)")
     for old, condition, positive, lost, count, master_name in patch.rare:
@@ -267,8 +363,9 @@ def write_report(patch, path, touched):
 def main():
     parser = cones.options()
     parser.description = "metal-only ECO: the edits of a functional change mapped onto free spare cells"
-    parser.add_argument("--spare-prefix", required=True, help="name prefix of every spare cell")
-    parser.add_argument("--reach", type=float, default=250.0,
+    parser.add_argument("--mux", default="sg13g2_mux2_1", help="master of the one-cell select between two existing nets")
+    parser.add_argument("--or-and-invert", default="sg13g2_o21ai_1")
+    parser.add_argument("--reach", type=float, default=500.0,
                         help="farthest distance of a spare from the centre of the pins it joins, in um")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
