@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import re
 import sys
 from collections import defaultdict
@@ -72,6 +73,35 @@ class MetalPatch(cones.Patch):
         self.new_cell(self.args.inverter, {"A": source, "Y": middle}, anchor)
         return super().new_cell(gate, {names[pin]: (middle if pin == inverted else net) for pin, net in pins.items()}, anchor)
 
+    # Without a spare of the and-not master, a condition of one true and one inverted literal is
+    # built as its complement, so that the endpoint takes it through one and2 rather than two
+    # more stages.
+    def conjunction(self, inputs, anchor, cone):
+        negative = [net for net, inverted in inputs if inverted]
+        positive = [net for net, inverted in inputs if not inverted]
+        if len(positive) != 1 or len(negative) != 1 or self.args.and_not in self.spare_masters \
+                or self.args.nand not in self.spare_masters:
+            return super().conjunction(inputs, anchor, cone)
+        output = self.new_net()
+        cone.append(self.new_cell(self.args.nand, {"A": positive[0], "B": self.invert(negative[0], anchor, cone),
+                                                   "Y": output}, anchor))
+        return output, False
+
+    # of equal nets, one that a buffer or a larger cell drives
+    def nearest(self, candidates, anchor, added=1):
+        def drive(net):
+            driver = self.base_drivers.get(net)
+            found = re.search(r"_(\d+)$", self.base.instances[driver[0]][0]) if driver and driver[0] else None
+            return int(found.group(1)) if found else 0
+
+        def distance(net):
+            position = self.driver_position(net)
+            if position is None or anchor is None:
+                return math.inf
+            return abs(position[0] - anchor[0]) + abs(position[1] - anchor[1])
+        return min(candidates, key=lambda net: (self.fanout.get(net, 0) + added > self.args.max_fanout,
+                                                drive(net) < 2, distance(net), net))
+
     # An endpoint that keeps its old value wherever an existing net (the select) is 1, and equals
     # another existing net elsewhere, takes one mux2 of both.
     def mux(self, old, net, anchor, cone):
@@ -100,7 +130,7 @@ class MetalPatch(cones.Patch):
                     continue
                 other = cones.MASK ^ kept
                 for source in sorted(pool):
-                    if source != select and (self.value_of(source) ^ after) & other == 0:
+                    if source != select and not self.held(source) and (self.value_of(source) ^ after) & other == 0:
                         found.append((self.distance(select, anchor) + self.distance(source, anchor), select, keep_when, source))
         if not found:
             return None
@@ -128,6 +158,12 @@ class MetalPatch(cones.Patch):
         cone.append(self.new_cell(self.args.inverter, {"A": inverse, "Y": output}, anchor))
         self.muxes.append((old, select, keep_when, source, f"{self.args.or_and_invert} and {self.args.inverter}"))
         return output
+
+    # A register's output and the logic in front of it agree on every pattern where a rare
+    # condition, such as a clearing write, is not drawn, so the other net is never a register's.
+    def held(self, net):
+        driver = self.base_drivers.get(net)
+        return bool(driver and driver[0]) and self.masters[self.base.instances[driver[0]][0]].kind == "register"
 
     # a free spare of the master within reach of a place, less those that earlier edits there took
     def available(self, master, anchor):
@@ -226,13 +262,17 @@ class MetalPatch(cones.Patch):
         mapped = {}
         self.distances = {}
         pending = list(self.new_cells)
+        # from the endpoints back, each cell beside the loads of its output
         while pending:
-            known = {name: len([net for net in self.new_cells[name]["pins"].values() if net in self.base_drivers])
-                     for name in pending}
-            name = max(pending, key=lambda item: (known[item], -pending.index(item)))
+            placed = {name: self.loads_placed(name, mapped) for name in pending}
+            name = max(pending, key=lambda item: (placed[item][0], -pending.index(item)))
             pending.remove(name)
             master_name = self.new_cells[name]["master"]
             anchor = self.joined(name, mapped)
+            if anchor is not None and placed[name][1]:
+                near = self.centre(placed[name][1])
+                if self.span_to_point(near, anchor) <= reach:
+                    anchor = near
             if anchor is None:
                 raise SystemExit(f"new cell {name} ({master_name}) joins no placed pin")
             candidates = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, anchor), spare))
@@ -248,9 +288,141 @@ class MetalPatch(cones.Patch):
                                  f"the nearest, {spare}, is {distance / self.units:.0f} um away")
             free[master_name].remove(spare)
             mapped[name] = spare
-            self.distances[name] = distance / self.units
+
+        # Spares have the smallest drive, so the first choice is refined for short wires out of
+        # them: each cell in turn takes the free spare of its master, within reach, that gives the
+        # least wire, a wire that a spare drives weighing three times one that a base cell drives.
+        for _ in range(10):
+            changed = False
+            for name in self.new_cells:
+                master_name = self.new_cells[name]["master"]
+                anchor = self.joined(name, mapped)
+                best = (self.wire(mapped), mapped[name])
+                for spare in free[master_name]:
+                    if self.span_to(spare, anchor) > reach:
+                        continue
+                    trial = dict(mapped)
+                    trial[name] = spare
+                    best = min(best, (self.wire(trial), spare))
+                if best[1] != mapped[name]:
+                    free[master_name].append(mapped[name])
+                    free[master_name].remove(best[1])
+                    mapped[name] = best[1]
+                    changed = True
+            if not changed:
+                break
+        self.buffer_long_wires(mapped, free)
+        for name in self.new_cells:
+            self.distances[name] = self.span_to(mapped[name], self.joined(name, mapped)) / self.units
         self.mapped = mapped
         self.free_after = {master_name: len(names) for master_name, names in free.items()}
+
+    # A long wire out of a spare, or out of a base cell of the smallest drives that the edits tap
+    # far away, is driven instead by a spare buffer beside its source, so that the source sees only
+    # a short wire.
+    def buffer_long_wires(self, mapped, free):
+        self.buffers = []
+        master_name = self.args.buffer
+        if master_name not in self.spare_masters:
+            return
+        limit = self.args.buffer_over * self.units
+        drivers = {}
+        for name, cell in self.new_cells.items():
+            for pin in self.masters[cell["master"]].outputs:
+                if pin in cell["pins"]:
+                    drivers[cell["pins"][pin]] = name
+
+        def source_of(net):
+            if net in drivers:
+                return self.positions[mapped[drivers[net]]], True
+            driver = self.base_drivers.get(net)
+            if not driver or not driver[0] or driver[0] not in self.positions:
+                return None, False
+            drive = re.search(r"_(\d+)$", self.base.instances[driver[0]][0])
+            return self.positions[driver[0]], bool(drive) and int(drive.group(1)) <= 2
+
+        def buffered(net, source, sink):
+            spares = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, source), spare))
+            if not spares or 2 * self.span_to(spares[0], source) > min(limit, self.span_to_point(sink, source)):
+                return None
+            output = self.new_net()
+            self.new_signature[output] = self.value_of(net)
+            name = self.new_cell(master_name, {"A": net, "X": output}, source)
+            free[master_name].remove(spares[0])
+            mapped[name] = spares[0]
+            drivers[output] = name
+            self.buffers.append((net, spares[0], output))
+            return output
+
+        for name in list(self.new_cells):
+            cell = self.new_cells[name]
+            if cell["master"] == master_name:
+                continue
+            sink = self.positions[mapped[name]]
+            for pin in self.masters[cell["master"]].inputs:
+                net = cell["pins"].get(pin)
+                source, weak = source_of(net)
+                if source is None or not weak or self.span_to_point(sink, source) <= limit:
+                    continue
+                output = buffered(net, source, sink)
+                if output:
+                    cell["pins"][pin] = output
+        for index, (base_name, pin, net) in enumerate(self.connections):
+            source, weak = source_of(net)
+            if net not in drivers or base_name not in self.positions or self.new_cells[drivers[net]]["master"] == master_name:
+                continue
+            sink = self.positions[base_name]
+            if self.span_to_point(sink, source) <= limit:
+                continue
+            output = buffered(net, source, sink)
+            if output:
+                self.connections[index] = (base_name, pin, output)
+
+    def wire(self, mapped):
+        drivers = {}
+        for name, cell in self.new_cells.items():
+            for pin in self.masters[cell["master"]].outputs:
+                if pin in cell["pins"]:
+                    drivers[cell["pins"][pin]] = name
+        total = 0
+        for name, cell in self.new_cells.items():
+            x, y = self.positions[mapped[name]]
+            for pin, net in cell["pins"].items():
+                if pin in self.masters[cell["master"]].outputs:
+                    continue
+                if net in drivers:
+                    source, weight = self.positions[mapped[drivers[net]]], 3
+                else:
+                    driver = self.base_drivers.get(net)
+                    source, weight = (self.positions.get(driver[0]) if driver and driver[0] else None), 1
+                if source is not None:
+                    total += weight * (abs(source[0] - x) + abs(source[1] - y))
+        for base_name, _, net in self.connections:
+            if net in drivers and base_name in self.positions:
+                x, y = self.positions[mapped[drivers[net]]]
+                total += 3 * (abs(self.positions[base_name][0] - x) + abs(self.positions[base_name][1] - y))
+        return total
+
+    # whether every load of a cell's output is placed, and where those that are stand
+    def loads_placed(self, name, mapped):
+        cell = self.new_cells[name]
+        points = []
+        missing = 0
+        for pin, net in cell["pins"].items():
+            if pin not in self.masters[cell["master"]].outputs:
+                continue
+            points += [self.positions.get(base_name) for base_name, _, target in self.connections if target == net]
+            for other, item in self.new_cells.items():
+                if other != name and net in [item["pins"].get(input_pin) for input_pin in self.masters[item["master"]].inputs]:
+                    if other in mapped:
+                        points.append(self.positions[mapped[other]])
+                    else:
+                        missing += 1
+        points = [point for point in points if point is not None]
+        return (missing == 0 and bool(points), points)
+
+    def span_to_point(self, point, anchor):
+        return abs(point[0] - anchor[0]) + abs(point[1] - anchor[1])
 
     def span_to(self, spare, anchor):
         x, y = self.positions[spare]
@@ -331,6 +503,10 @@ def write_report(patch, path, touched):
         x, y = patch.positions[spare]
         lines.append(f"  {name} {cell['master']} {spare} {x / units:.2f} {y / units:.2f} {patch.distances[name]:.1f}")
     lines.append("")
+    lines.append("long wires driven by a spare buffer (net, buffer, new net)")
+    for net, spare, output in patch.buffers:
+        lines.append(f"  {net} {spare} {output}")
+    lines.append("")
     lines.append("spares by master (used, free before, free after)")
     for master_name in sorted(set(patch.free_before) | set(used)):
         lines.append(f"  {master_name} {used.get(master_name, 0)} {patch.free_before.get(master_name, 0)} "
@@ -364,7 +540,11 @@ def main():
     parser = cones.options()
     parser.description = "metal-only ECO: the edits of a functional change mapped onto free spare cells"
     parser.add_argument("--mux", default="sg13g2_mux2_1", help="master of the one-cell select between two existing nets")
+    parser.add_argument("--nand", default="sg13g2_nand2_1")
     parser.add_argument("--or-and-invert", default="sg13g2_o21ai_1")
+    parser.add_argument("--buffer", default="sg13g2_buf_4", help="master of the spare buffers for long wires")
+    parser.add_argument("--buffer-over", type=float, default=150.0,
+                        help="wire length in um above which a weak source gets a spare buffer")
     parser.add_argument("--reach", type=float, default=500.0,
                         help="farthest distance of a spare from the centre of the pins it joins, in um")
     args = parser.parse_args()
