@@ -366,3 +366,114 @@ followed the RTL's arbiter cycle by cycle.
        ``sf4_pairs`` at every lane count
        (``python3 model/scheduler.py --all-sizes``), ``make lanes-sim
        LANES_RUN=12 LANES_CASE=sf4_takes``, ``make lanes20``
+
+Underrun flags of the metal revision
+------------------------------------
+
+The metal revision sets the underrun flag of a carrier only while the
+carrier is requested. Its rule was reviewed, before the RTL change and the
+specification text were written, by a reviewer who had no part in the change
+and worked concrete cases through the specification and interface of the ECO
+revision. The runs named below belong to the testbench of the metal
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - Carrier 1 is requested off at chip 30,000 and its feed stops, so the
+       sample takes bit 1 as 0 and the carrier goes off at the next frame
+       start. At chip 37,000 it is requested on again for the frame after.
+       Until the frame start it still sends, and its underruns there, whose
+       set edges lie after the second write, set the flag that the change is
+       meant to hide.
+     - serious
+     - From the sample to the frame start a set also needs the carrier's
+       bit of the sampled mask. The flag is enabled by ``requested &
+       upcoming``, where the mask for the next frame start is the requested
+       mask before the sample and the sampled mask after it, so no flop is
+       added.
+     - ``request_flags`` (carrier 1 requested off before the sample and on
+       after it, no flag up to chip 38,400), model test
+       ``test_request_flags_case``
+   * - 33
+     - Carrier 2 is requested off at chip 5,000, its feed stops, and it is
+       requested on again at chip 30,000, before the sample. It stays on the
+       air throughout and sends zero symbols for some 25,000 chips with no
+       flag. A request written off after the sample keeps the carrier on for
+       the whole next frame, also without a flag.
+     - serious
+     - None in metal. A flag that is decided only at the sample would need a
+       flop for each carrier. The specification states the outcome and
+       requires software to keep feeding a carrier until the sample that
+       takes its off request.
+     - ``request_flags`` (carrier 0 requested off from chip 1,000 to 2,400
+       sends zero and sets no flag), ``requests``
+   * - 34
+     - An SF 4 channel fed just in time. Software stops feeding when its
+       ``CARRIER`` write is accepted, but the write executes up to 40 chips
+       later under a refill burst, while the first missing word can underrun
+       32 chips after the feed stops. The flag is then set or not depending
+       on the load.
+     - minor
+     - Software stops feeding only after a fetch of the ``CARRIER`` write
+       has returned status 0x01, which the specification states.
+     - ``requests`` (every request completes its fetch before the next
+       step), ``request_flags``
+   * - 35
+     - A ``CARRIER`` write executes between the queue read of an underrun
+       and its set edge, or at the set edge itself. Whether the old or the
+       new requested bit counts was not stated, and the ECO revision's
+       assertion that a set term wins at its edge becomes false for a set
+       that the request hides.
+     - minor
+     - The masks are taken as they stood before the set edge, so a write
+       executed at that edge counts only for later set edges. The register
+       block asserts that an enabled set wins over a clearing write and that
+       no flag rises without one.
+     - both assertions, reached by ``requests`` with its seed (checked on
+       RTL whose clear wins and on RTL that ignores the request)
+   * - 36
+     - A ``CARRIER`` write accepted just before a ring reset may or may not
+       execute, and the register map marks bits 3:0 as the requested mask
+       written, not read back. Software cannot tell which mask now decides
+       the flags.
+     - minor
+     - Bits 3:0 of ``CARRIER`` read back the requested mask, as the RTL of
+       every revision does, and the register map says so.
+     - ``requests`` (a request cut by a ring reset, ``CARRIER`` read back
+       and the flags checked against it), ``ring``
+   * - 37
+     - The change is to be made in metal alone, but the documents list no
+       spare cells, and every cell of the released layouts serves the
+       function.
+     - minor
+     - The gates are taken from spare cells that the layout places beside
+       the register block for this purpose. The cells changed against the
+       routed ECO revision are counted by the frozen check, as for the ECO.
+     - layout run of the metal revision, not part of this change and open
+   * - 38
+     - A carrier requested off but still applied on underruns after a
+       clearing write, and ``UNDERRUN`` reads 0, while the text says that an
+       underrun sets its flag, that a take at an underrun sets it, that
+       a switched-on carrier's first rebuilds can set it, that no underrun
+       is lost at a clearing write, and that there are two revisions and
+       two ``ID`` values.
+     - minor
+     - Each statement is qualified for the metal revision, and ``ID``,
+       ``CARRIER`` and ``UNDERRUN`` list all three revisions. The metal
+       revision is made from the routed ECO revision, which stays as
+       released.
+     - specification and interface text, ``request_flags``
+
+The outcomes at the mask sample, at the frame start, with a clearing write at
+the same edge and across each reset were worked through in the same way and
+are stated in the specification. Both lanes of one broadcast are enabled by
+the bit of each lane's own carrier, so the four set lines can be gated after
+their OR. The zero symbol, ``STATUS`` and the refill-late flag do not change.
