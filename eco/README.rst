@@ -41,3 +41,49 @@ The script stops when ``rtl/`` or ``tb/`` of the checkout differ from the
 point where the branch left it, and checks that both patches apply. The RTL
 patch holds only the change that the specification lists, so that synthesis
 of the copy keeps the base structure wherever nothing changes.
+
+Metal revision
+--------------
+
+The metal revision is the ECO revision with one rule changed: an underrun
+sets the flag of its carrier only while the carrier's bit of the requested
+mask is 1, as the *Mollet-CSUM specification* states under *Underrun in the
+metal revision*. ``ID`` reads revision 0x03. The zero symbol goes out as in
+the ECO revision. The revision is built in metal alone, from the spare cells
+of the routed ECO revision.
+
+Its RTL and bench are the ECO revision's copy with two more patches applied
+on top of the underrun patches. The metal flow makes that copy in
+``build/metal/src/`` (``make metal-src``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``metal_rtl.patch``
+     - the register block sets flag ``c`` only where the underrun of carrier
+       ``c`` and bit ``c`` of the requested mask are both 1 at the edge, and
+       asserts that rule, ``ID`` reads revision 0x03
+   * - ``metal_tb.patch``
+     - the ``ID`` value, the case folder ``tests/cases/metal/``, the
+       ``requests`` run (``tb/csum_request_test.sv``) and the metal
+       revision's list of runs
+   * - ``metal_design.json``
+     - the design file of the metal revision, naming its copy and its bench
+       runs
+   * - ``make_metal_patches.sh``
+     - writes both metal patches
+
+The edits are commits on the branch ``metal-revision``, which sits on top of
+``eco-revision`` and is never merged either. After a change of ``rtl/`` or
+``tb/`` both branches are rebased and all four patches written again::
+
+    git rebase main eco-revision
+    git rebase eco-revision metal-revision
+    eco/make_patches.sh eco-revision
+    eco/make_metal_patches.sh metal-revision eco-revision
+
+The script stops when ``metal-revision`` does not sit on ``eco-revision``,
+or when the underrun patches differ from what ``eco-revision`` holds, and
+checks that all four patches apply in order.

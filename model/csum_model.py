@@ -21,7 +21,8 @@ SLOT_WORDS = 4
 
 # The base revision repeats the symbol in use on an underrun. The ECO revision
 # sends the zero symbol and sets the sticky flag of the record's carrier. The
-# metal revision sets that flag only while the carrier's requested bit is 1.
+# metal revision sets that flag only while the carrier is requested and, from
+# the sample to the frame start, also sampled.
 BASE = "base"
 ECO = "eco"
 METAL = "metal"
@@ -523,27 +524,43 @@ class Model:
             cleared = max(clears) if clears else None
             sets = [(start, end) for start, end, number in self.flag_sets
                     if number == carrier and start < time + RING_SPREAD
-                    and self.requested_during(carrier, start, end) != 0]
+                    and self.flag_enabled(carrier, start, end) != 0]
             if cleared is not None:
                 sets = [(start, end) for start, end in sets if end >= cleared]
             after = cleared + RING_SPREAD if cleared is not None else None
-            if any(end < time and (after is None or start >= after) and self.requested_during(carrier, start, end)
+            if any(end < time and (after is None or start >= after) and self.flag_enabled(carrier, start, end)
                    for start, end in sets):
                 value |= 1 << carrier
-            elif any(self.requested_during(carrier, start, end) is None for start, end in sets):
+            elif any(self.flag_enabled(carrier, start, end) is None for start, end in sets):
                 self.fail(f"read of UNDERRUN at {time} meets an underrun of carrier {carrier} "
-                          f"whose flag depends on a carrier write")
+                          f"whose flag depends on a carrier write or the sample")
             elif sets:
                 clearing = f" or its clearing write at {cleared}" if cleared is not None else ""
                 self.fail(f"read of UNDERRUN at {time} meets an underrun of carrier {carrier}{clearing}")
         return value
 
-    # The requested bit that a flag set sees, 1 or 0 where it holds over the
-    # whole window of the set, None where a carrier write may land inside it.
-    # The ECO revision sets the flag whatever the bit.
-    def requested_during(self, carrier, start, end):
+    # Whether a flag set of the metal revision is enabled: 1 or 0 where that
+    # holds over the whole window of the set, None where a carrier write or the
+    # sample may change it inside the window. The set needs the carrier's
+    # requested bit and, from the sample to the frame start, its sampled bit.
+    # The ECO revision sets the flag whatever the masks.
+    def flag_enabled(self, carrier, start, end):
         if self.revision != METAL:
             return 1
+        frame = max(start, 0) // (CHIP_CYCLES * FRAME_CHIPS) * FRAME_CHIPS
+        sample = CHIP_CYCLES * (frame + FRAME_CHIPS - MASK_LEAD)
+        following = CHIP_CYCLES * (frame + FRAME_CHIPS)
+        sampled = self.frame_mask(frame + FRAME_CHIPS) >> carrier & 1
+        if sample <= start and end < following and not sampled:
+            return 0
+        requested = self.requested_during(carrier, start, end)
+        if not requested:
+            return requested
+        if start < following and end >= sample and not sampled:
+            return None
+        return 1
+
+    def requested_during(self, carrier, start, end):
         before = [mask for time, mask in self.mask_writes if time + RING_SPREAD < start]
         value = before[-1] >> carrier & 1 if before else 0
         for time, mask in self.mask_writes:

@@ -240,7 +240,7 @@ def test_request_flags_case():
     import make_cases
     case = make_cases.build("request_flags", outputs=False, revision=METAL)
     values = [action.event.value for action in case.actions if action.read and action.address == ADDRESS_UNDERRUN]
-    assert values == [0, 0x4, 0x4, 0x5, 0x5, 0x7, 0x4, 0x6, 0x4]
+    assert values == [0, 0x4, 0x4, 0x5, 0x5, 0x7, 0x4, 0x4, 0x4]
     eco = make_cases.build("request_flags", outputs=False, revision=ECO)
     values = [action.event.value for action in eco.actions if action.read and action.address == ADDRESS_UNDERRUN]
     assert values == [0, 0x5, 0x5, 0x5, 0x7, 0x7, 0x7, 0x7, 0xC]

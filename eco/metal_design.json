@@ -1,0 +1,113 @@
+{
+  "top": "csum",
+  "files": [
+    "build/metal/src/rtl/csum_pkg.sv",
+    "build/metal/src/rtl/csum_sync.sv",
+    "build/metal/src/rtl/csum_reset_sync.sv",
+    "build/metal/src/rtl/csum_clock_gate.sv",
+    "build/metal/src/rtl/csum_sram_64x64.sv",
+    "build/metal/src/rtl/csum_sram_512x64.sv",
+    "build/metal/src/rtl/csum_timing.sv",
+    "build/metal/src/rtl/csum_input.sv",
+    "build/metal/src/rtl/csum_sched_mod10.sv",
+    "build/metal/src/rtl/csum_sched_grant.sv",
+    "build/metal/src/rtl/csum_sched_refill.sv",
+    "build/metal/src/rtl/csum_sched_access.sv",
+    "build/metal/src/rtl/csum_scheduler.sv",
+    "build/metal/src/rtl/csum_lane.sv",
+    "build/metal/src/rtl/csum_lane_pair.sv",
+    "build/metal/src/rtl/csum_tree.sv",
+    "build/metal/src/rtl/csum_trees.sv",
+    "build/metal/src/rtl/csum_accumulators.sv",
+    "build/metal/src/rtl/csum_scrambler.sv",
+    "build/metal/src/rtl/csum_output.sv",
+    "build/metal/src/rtl/csum_ring_node.sv",
+    "build/metal/src/rtl/csum_registers.sv",
+    "build/metal/src/rtl/csum_bist.sv",
+    "build/metal/src/rtl/csum.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csum_tb",
+    "files": [
+      "build/metal/src/tb/csum_ring_master.sv",
+      "build/metal/src/tb/csum_symbol_driver.sv",
+      "build/metal/src/tb/csum_chip_monitor.sv",
+      "build/metal/src/tb/csum_bist_driver.sv",
+      "build/metal/src/tb/csum_reference.sv",
+      "build/metal/src/tb/csum_constant_traffic.sv",
+      "build/metal/src/tb/csum_case_player.sv",
+      "build/metal/src/tb/csum_ring_test.sv",
+      "build/metal/src/tb/csum_reset_test.sv",
+      "build/metal/src/tb/csum_bist_test.sv",
+      "build/metal/src/tb/csum_realign_test.sv",
+      "build/metal/src/tb/csum_flag_test.sv",
+      "build/metal/src/tb/csum_request_test.sv",
+      "build/metal/src/tb/csum_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=swaps",
+      "+test=underrun +then=underrun_flags",
+      "+test=request_flags",
+      "+test=sttd_sf512",
+      "+test=sf4_full +then=sf4_takes",
+      "+test=realign +seed=3",
+      "+test=resets +seed=5",
+      "+test=ring +seed=11",
+      "+test=bist +seed=13 +bist_phase=3",
+      "+test=flags +seed=21",
+      "+test=requests +seed=31"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csum_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/eco.mk",
+    "sdc": [
+      "constraints/csum_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
