@@ -270,11 +270,12 @@ Reserved bits read 0 and ignore writes.
      - ``ID``
      - read
      - [31:16] 0x4353, [15:8] ``LANES``, [7:0] revision, 0x01 in the base
-       revision and 0x02 in the ECO revision
+       revision, 0x02 in the ECO revision and 0x03 in the metal revision
    * - 0x0001
      - ``CARRIER``
      - read, write
-     - [3:0] requested on mask (write), [7:4] applied mask (read only)
+     - [3:0] requested on mask, read back as written, [7:4] applied mask
+       (read only)
    * - 0x0002
      - ``STATUS``
      - read, write 1 to clear
@@ -284,8 +285,8 @@ Reserved bits read 0 and ignore writes.
    * - 0x0003
      - ``UNDERRUN``
      - read, write 1 to clear
-     - [3:0] underrun flag of carriers 3 to 0 in the ECO revision, reads 0
-       in the base revision
+     - [3:0] underrun flag of carriers 3 to 0 in the ECO and metal
+       revisions, reads 0 in the base revision
    * - 0x0004
      - ``FRAME``
      - read
@@ -335,6 +336,14 @@ Every flag is 0 after a core reset, and the register reads 0 after the
 clearing sweep until a set taken after the sweep underruns. The ring reset
 leaves the flags as they are. Bits 31:4 read 0.
 
+In the metal revision the flags behave in the same way, except that an
+underrun sets flag ``c`` only while bit ``c`` of the requested mask
+(``CARRIER`` bits 3:0) is 1 and, from the mask sample at chip 36,352 to the
+next frame start, bit ``c`` of the sampled mask is also 1. The *Mollet-CSUM
+specification* gives the outcomes under *Underrun in the metal revision*.
+The core reset and the exit from BIST clear the requested mask, so after
+them no flag is set until ``CARRIER`` is written.
+
 In the base revision the register reads 0. A write to it completes with
 status 0x01 and changes nothing.
 
@@ -345,14 +354,37 @@ status 0x01 and changes nothing.
      - reset
      - base revision
      - ECO revision
+     - metal revision
    * - 0 to 3
      - 0
      - reads 0, writes ignored
      - underrun flag of carrier 0 to 3, write 1 to clear
+     - as in the ECO revision, set only while the carrier is requested
+       and, after the sample, sampled
    * - 4 to 31
      - 0
      - reads 0, writes ignored
      - reads 0, writes ignored
+     - reads 0, writes ignored
+
+.. list-table:: Flags of the metal revision against the carrier masks
+   :header-rows: 1
+
+   * - requested bit at the set edge
+     - sampled bit at the set edge
+     - flag of an underrun
+   * - 0
+     - any
+     - not set, the lane sends zero
+   * - 1
+     - before the sample, or after the frame start
+     - set
+   * - 1
+     - 1, between the sample and the frame start
+     - set
+   * - 1
+     - 0, between the sample and the frame start
+     - not set, the lane sends zero
 
 Shared resources
 ----------------
@@ -428,12 +460,23 @@ read and its write on a flag that read 1 is cleared with it.
 
 The flag of an underrun is never set before the read of its slot that raises
 the refill request, so it reads 1 after a clearing write executed before that
-read.
+read (in the metal revision, where the underrun is enabled).
 The two rules at one edge cannot be reached from the ports, because the ring
 cannot place an access at a given core edge. The register block of the ECO
 revision holds them as assertions: a flag whose set term is high at an edge
 is 1 after it, and the data of a read of ``UNDERRUN`` are the four flags
 before its executing edge.
+
+In the metal revision the set wins only where the flag is enabled, with the
+requested and sampled masks as they stood before the edge, so the flag after
+the edge is ``(flag & ~clear) | (set & enable)``. An underrun that is not
+enabled sets nothing, and a clearing write at its edge acts alone. A ``CARRIER`` write
+executed at the set edge counts only for later set edges. Software stops
+feeding a carrier only after a fetch has returned status 0x01 for the
+``CARRIER`` write that requests it off, so that every underrun after the feed
+stops finds the carrier's bit at 0. The register block of the metal revision
+asserts that an enabled set wins over a clearing write at its edge and that
+no flag rises at an edge without one.
 
 Strobe during the write window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -475,11 +475,14 @@ one underrun and covers one record period of the lane. The read pointer
 stays, and a symbol that arrives later is used from the next period on, one
 period late.
 
-The block ships in two revisions that differ only in what an underrun does
-and in the revision number.
+The block has three revisions that differ only in what an underrun does and
+in the revision number.
 The base revision (revision 0x01 in ``ID``) repeats the symbol in use. The
 ECO revision (revision 0x02) sends the zero symbol and sets a sticky flag for
-the carrier, as the next section states.
+the carrier, as the next section states. The metal revision (revision 0x03)
+is the ECO revision with the flag set only while the carrier is requested,
+as *Underrun in the metal revision* states. It is made from the routed ECO
+revision, which stays as released.
 
 In the base revision the new record is rebuilt from the active set, but its
 symbol bits and map bit are those of the record in use, so the symbol (for
@@ -522,7 +525,8 @@ in both revisions.
    * - new set taken at an underrun
      - the new set's period
      - zero symbol, no flag
-     - zero symbol, flag set
+     - zero symbol, flag set (in the metal revision where the flag is
+       enabled)
    * - other lane of the pair
      - its own period
      - unchanged
@@ -533,7 +537,7 @@ Flags
 
 The ECO revision keeps one sticky underrun flag for each carrier, bit ``c``
 of ``UNDERRUN`` for carrier ``c``. An underrun sets the flag of the carrier
-in the new record, which is the carrier of the set that the record is built
+in the new record (in the metal revision only where that flag is enabled), which is the carrier of the set that the record is built
 from (the active set, or the pending set that the rebuild takes). A new set
 taken at an underrun counts, because its first word has missed the deadline
 of *Symbol pacing and deadline*, and it sets the flag of its own carrier.
@@ -547,7 +551,8 @@ flip on, so the flag is always set before the zero symbol reaches
 ``N - Pslot`` that raises the refill request for the flip ``N``, because the
 queue is examined only after the request is granted. A flag therefore reads 1
 after a clearing write that was executed before that read, once the underrun
-has been built. A flag tells that at least one underrun happened since it was
+has been built, and in the metal revision once an enabled underrun has been
+built. A flag tells that at least one underrun happened since it was
 last cleared, and does not count them. The register, its clearing rule and the
 outcome of an underrun and a clearing write in one cycle are in the interface
 description.
@@ -617,6 +622,10 @@ Flags against other events
    * - realigning strobe
      - Whether an underrun sets its flag in the 1,024 chips after a
        realignment is not specified, as the symbols there are not.
+
+In the metal revision every set in this table also needs its flag to be
+enabled, and the outcomes that then differ are given under *Underrun in the
+metal revision*.
 
 Implementation
 ^^^^^^^^^^^^^^
@@ -724,6 +733,106 @@ moves and 10 new cells), so the merge costs far less than the estimate.
 Release 1.0 changed 152 cells: 115 added (71 from the edits, the rest
 repair and timing buffers, most of them on the flags' set and read paths),
 37 removed, none resized and none moved (runs eco-3 and release-1.0).
+
+Underrun in the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the metal revision an underrun of carrier ``c`` sets flag ``c`` only
+while the flag is enabled. The enable of carrier ``c`` is bit ``c`` of the
+requested mask (``CARRIER`` bits 3:0) and, from the sample at chip 36,352 to
+the next frame start, also bit ``c`` of the sampled mask. Before the sample
+the mask for the next frame start is the requested mask itself, so the
+enable is the AND of the requested mask and the mask for the next frame
+start. The lane sends the zero symbol as in the ECO revision whether or not
+the flag is set, and ``STATUS`` and the refill-late flag are unchanged.
+
+Software stops feeding a carrier once it has requested it off, and the
+carrier's queues then underrun until the applied mask turns it off at the
+frame start. These underruns are expected and set no flag. A carrier that is
+requested off before the sample and on again after it still goes off at the
+frame start, so the sampled bit hides its last underruns as well.
+
+The masks are taken as they stood before the set edge of *Flags*. A
+``CARRIER`` write executed at a set edge counts only for later set edges, and
+the sample edge counts as after the sample. The set edge lies between the
+read of slot ``k`` in chip ``N - Pslot`` that raises the refill request for
+the flip ``N`` and chip ``N``. A ``CARRIER`` write executed before that read
+therefore decides the flag of an underrun at ``N``, and one executed from
+chip ``N`` on does not. For a write in between the outcome is free.
+
+Software stops feeding a carrier only after a fetch has returned status 0x01
+for the ``CARRIER`` write that requests it off, because the write can execute
+up to 40 chips after its acceptance while the first missing word can underrun
+32 chips after the feed stops. Where software may withdraw the request, it
+keeps feeding until the sample that takes it. Underruns of a carrier that is
+requested off set no flag however long the carrier stays on the air: a
+request withdrawn before the sample, or written off after the sample, which
+keeps the carrier on for the whole next frame, hides every underrun from the
+write on. Deciding the flag only at the sample would need a flop for each
+carrier.
+
+.. list-table:: Flags against other events in the metal revision
+   :header-rows: 1
+
+   * - event
+     - outcome in the metal revision
+   * - request written off while the carrier is applied on
+     - The carrier sends until its frame start, and its underruns send zero
+       and set no flag. A set taken at an empty queue sets none either.
+       Written on again, the carrier sets its flag again from the next set
+       edge, before the sample or where the sample has taken its bit as 1.
+   * - mask sample (chip 36,352)
+     - From the sample edge to the frame start flag ``c`` also needs bit
+       ``c`` of the sampled mask. A carrier that goes off at the next frame
+       start sets no flag from the sample on, whatever its request is after
+       the sample. A carrier that stays on keeps setting its flag while it is
+       requested. A ``CARRIER`` write in the sample cycle counts for the frame
+       start after, as *Carriers* states, and for the flags from the next
+       edge.
+   * - frame start
+     - The applied mask takes the sampled mask, and the enable is the
+       requested mask again. A carrier that goes off has its last set edge
+       before chip 0, because every record is built before its period. The
+       first periods of a carrier switched on there are built up to 512
+       chips before chip 0, after the sample, and set its flag only where it
+       is both requested and sampled at their set edges. A carrier sampled on
+       and then requested off sends for the whole next frame and sets no flag
+       there.
+   * - clearing write at the same edge
+     - Flag ``c`` after the edge is ``(flag & ~clear) | (set & enable)``, with
+       the enable as it stood before the edge. A set that is not enabled
+       loses to the clear. A ``CARRIER`` write never executes at the edge of
+       an ``UNDERRUN`` write, because the ring node has one access in flight.
+   * - ``core_rst_n``
+     - The reset clears the flags and the requested, sampled and applied
+       masks, and drops every refill in flight. A ``CARRIER`` write in flight
+       fails with status 0x03 and leaves the request at 0. After the sweep no
+       flag is enabled until software writes ``CARRIER``, and ``UNDERRUN``
+       reads 0 until a set taken after the sweep underruns on a carrier that
+       is requested and applied.
+   * - ``ring_rst_n``
+     - The flags and the three masks are kept and the core runs on.
+       Underruns during the reset set the flags of enabled carriers. A
+       ``CARRIER`` write accepted in the four ring cycles before the reset may
+       or may not be executed, and ``CARRIER`` bits 3:0 read back the request
+       that decides.
+   * - both resets
+     - As ``core_rst_n`` alone.
+   * - BIST
+     - The entry keeps the masks, so a refill drained during the entry sets
+       its flag where it is enabled. The exit clears the requested and
+       sampled masks, and no flag is enabled until software requests its
+       carrier again.
+
+The enable needs no new flop. It is made in the register block from the
+requested mask, the sampled mask and the flag that the sample has been taken,
+which already select the mask for the next frame start. Each flag's set term
+gains the enable of its carrier after the OR of the two lanes, and bit 0 of
+the ``ID`` revision changes from 0 to 1, about 10 cells in all. The revision
+is built in metal alone on the routed ECO revision, from spare cells that the
+layout places beside the register block. The cells changed against the
+routed ECO revision are counted by the rule of the ECO revision's
+*Implementation* and recorded in the run that builds it.
 
 Queue pointers
 ~~~~~~~~~~~~~~
