@@ -403,7 +403,10 @@ status 0x01 and changes nothing. In the ECO revision bit ``c`` is the sticky
 underrun flag of carrier ``c``, set by hardware only and cleared by writing
 1 to it. Every flag is 0 after a core reset, and the ring reset leaves the
 flags as they are. The flag rules are given in the interface description
-under *Underrun flags*.
+under *Underrun flags*. In the metal revision (0x03) a flag is set only while
+its carrier is requested and, from the mask sample to the frame start, also
+sampled. Software stops feeding a carrier only after a fetch has returned
+status 0x01 for the ``CARRIER`` write that requests it off.
 
 Power
 -----
