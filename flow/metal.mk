@@ -42,13 +42,8 @@ $(METAL_FINAL)/csum.gds: flow/gds.py $(METAL_FINAL)/csum.def
 		|| { rm -f $@; tail -20 $(METAL_FLOW)/logs/gds.log; exit 1; }
 	@tail -1 $(METAL_FLOW)/logs/gds.log
 
-# the design file of the revision, until one is kept in eco/
-$(METAL_DIR)/design.json: eco/design.json
-	@mkdir -p $(@D)
-	sed 's|build/eco/src/|$(METAL_SRC)/|' $< > $@
-
 .PHONY: metal metal-synth metal-edits metal-final
-metal: $(METAL_FINAL)/csum.gds $(METAL_DIR)/design.json metal-equivalence
+metal: $(METAL_FINAL)/csum.gds metal-equivalence
 metal-synth: $(METAL_SYNTH)/csum.v
 metal-edits: $(METAL_FLOW)/edits.tcl
 metal-final: $(METAL_FINAL)/csum.def $(METAL_FINAL)/csum.v

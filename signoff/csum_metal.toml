@@ -1,6 +1,6 @@
 include = ["signoff/csum.limits.toml", "signoff/csum_sources.toml"]
 name = "csum-metal"
-design = "build/metal/design.json"
+design = "eco/metal_design.json"
 
 [files]
 synth = "build/metal/synth/csum.v"
