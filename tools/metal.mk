@@ -1,8 +1,9 @@
-# synthesis of the twice-patched RTL with the base's settings
-$(METAL_SYNTH)/csum.v: $(METAL_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
+# synthesis of the twice-patched RTL with the base's settings, its logic restricted to the
+# functions that spares of the ECO revision's layout have
+$(METAL_SYNTH)/csum.v: $(METAL_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes $(METAL_SYNTH)/dont_use.txt
 	rm -rf $(METAL_SYNTH)/stages $@
 	@mkdir -p $(METAL_SYNTH)
-	$(GATESYN) tools/synth.tcl $(LANES) $(METAL_SYNTH) $(THREADS) $(FUNC_SDC) $$(cat $(METAL_RTL_LIST)) > $(METAL_SYNTH)/synth.log 2>&1 \
+	SYNTH_DONT_USE="$$(cat $(METAL_SYNTH)/dont_use.txt)" $(GATESYN) tools/synth.tcl $(LANES) $(METAL_SYNTH) $(THREADS) $(FUNC_SDC) $$(cat $(METAL_RTL_LIST)) > $(METAL_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(METAL_SYNTH)/synth.log; exit 1; }
 	@cat $(METAL_SYNTH)/summary.txt
 

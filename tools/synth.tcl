@@ -18,6 +18,10 @@ set_dont_use -quiet {
     sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+# logic cells that a metal-only change can not take from a spare
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use -quiet $::env(SYNTH_DONT_USE)
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # registers
