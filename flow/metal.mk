@@ -5,6 +5,13 @@ METAL_SYNTH := $(METAL_DIR)/synth
 METAL_FLOW := $(METAL_DIR)/flow
 METAL_FINAL := $(METAL_FLOW)/final
 
+# logic masters whose function no spare has, left out of the twice-patched synthesis
+$(METAL_SYNTH)/dont_use.txt: scripts/spare_masters.py $(ECO_FLOW)/9_final.v
+	@mkdir -p $(@D)
+	python3 scripts/spare_masters.py --spare-prefix $(SPARE_PREFIX) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		$(ECO_FLOW)/9_final.v > $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
 include tools/metal.mk
 
 # The ECO revision's database must come from the ECO RTL of this checkout, or its differences

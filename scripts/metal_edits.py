@@ -16,6 +16,9 @@ class MetalPatch(cones.Patch):
         self.unloaded = []
         super().__init__(args, masters)
         self.spare_masters = {self.spare_cells[name][0] for name in self.spares}
+        wide = self.args.and_masters[1:] + self.args.nor_masters[1:]
+        if not set(wide) <= self.spare_masters:
+            self.args.condition_inputs = min(self.args.condition_inputs, 2)
         if not self.spares:
             raise SystemExit(f"no free spare cell named {args.spare_prefix}* in {args.base}")
 
@@ -59,8 +62,12 @@ class MetalPatch(cones.Patch):
         self.reused.add(net)
         return net
 
-    # masters that no spare has, built from an inverter and a gate that spares have
+    # masters that no spare has: another drive of the same function, or an inverter and a gate
     def new_cell(self, master, pins, anchor, name=None):
+        if master not in self.spare_masters:
+            same = sorted(spare for spare in self.spare_masters if re.sub(r"_\d+$", "", spare) == re.sub(r"_\d+$", "", master))
+            if same:
+                master = same[0]
         plan = SUBSTITUTES.get(master)
         if name or master in self.spare_masters or plan is None \
                 or not {plan[1], self.args.inverter} <= self.spare_masters:
@@ -227,6 +234,13 @@ class MetalPatch(cones.Patch):
 
     # points that a new cell joins: the drivers of its inputs and the loads of its output
     def joined(self, name, mapped):
+        return self.centre(self.joined_points(name, mapped))
+
+    # distance of a spare from the nearest point that the cell joins
+    def reach_of(self, spare, points):
+        return min((self.span_to(spare, point) for point in points), default=math.inf)
+
+    def joined_points(self, name, mapped):
         def place(other):
             if other in mapped:
                 return self.positions[mapped[other]]
@@ -248,10 +262,10 @@ class MetalPatch(cones.Patch):
             points += [place(other) for other, item in self.new_cells.items()
                        if other != name and net in [item["pins"].get(output_pin)
                                                     for output_pin in self.masters[item["master"]].outputs]]
-        return self.centre(points)
+        return [point for point in points if point is not None]
 
-    # Every new cell takes the nearest free spare of its own master, the cell with the most placed
-    # neighbours first, so that a chain of new cells follows the spares already taken.
+    # Every new cell takes the free spare of its own master nearest to the pins it joins, one within
+    # reach of at least one of them.
     def map_spares(self):
         free = defaultdict(list)
         for spare, master_name in self.spares.items():
@@ -280,12 +294,14 @@ class MetalPatch(cones.Patch):
                 raise SystemExit(f"no free spare {master_name} for new cell {name} near "
                                  f"({anchor[0] / self.units:.1f}, {anchor[1] / self.units:.1f}) um; free spares by master: "
                                  + ", ".join(f"{key} {len(value)}" for key, value in sorted(free.items())))
-            spare = candidates[0]
-            distance = self.span_to(spare, anchor)
-            if distance > reach:
-                raise SystemExit(f"no free spare {master_name} within {self.args.reach:.0f} um of "
-                                 f"({anchor[0] / self.units:.1f}, {anchor[1] / self.units:.1f}) um for new cell {name}: "
-                                 f"the nearest, {spare}, is {distance / self.units:.0f} um away")
+            points = self.joined_points(name, mapped)
+            inside = [spare for spare in candidates if self.reach_of(spare, points) <= reach]
+            if not inside:
+                nearest = min(candidates, key=lambda spare: self.reach_of(spare, points))
+                raise SystemExit(f"no free spare {master_name} within {self.args.reach:.0f} um of the pins that new cell "
+                                 f"{name} joins, around ({anchor[0] / self.units:.1f}, {anchor[1] / self.units:.1f}) um: "
+                                 f"the nearest, {nearest}, is {self.reach_of(nearest, points) / self.units:.0f} um away")
+            spare = inside[0]
             free[master_name].remove(spare)
             mapped[name] = spare
 
@@ -296,10 +312,10 @@ class MetalPatch(cones.Patch):
             changed = False
             for name in self.new_cells:
                 master_name = self.new_cells[name]["master"]
-                anchor = self.joined(name, mapped)
+                points = self.joined_points(name, mapped)
                 best = (self.wire(mapped), mapped[name])
                 for spare in free[master_name]:
-                    if self.span_to(spare, anchor) > reach:
+                    if self.reach_of(spare, points) > reach:
                         continue
                     trial = dict(mapped)
                     trial[name] = spare
@@ -313,7 +329,7 @@ class MetalPatch(cones.Patch):
                 break
         self.buffer_long_wires(mapped, free)
         for name in self.new_cells:
-            self.distances[name] = self.span_to(mapped[name], self.joined(name, mapped)) / self.units
+            self.distances[name] = self.reach_of(mapped[name], self.joined_points(name, mapped)) / self.units
         self.mapped = mapped
         self.free_after = {master_name: len(names) for master_name, names in free.items()}
 
@@ -497,7 +513,7 @@ def write_report(patch, path, touched):
                      for cell in patch.endpoint_cones.get(f"{name}/{group.rsplit('/', 1)[1]}", [])})
         lines.append(f"  {group}: {len(members)} endpoints, {cells} cells")
     lines.append("")
-    lines.append("spares used (new cell, master, spare, x and y of the spare in um, distance to the pins it joins in um)")
+    lines.append("spares used (new cell, master, spare, x and y of the spare in um, distance to the nearest pin it joins in um)")
     for name, cell in patch.new_cells.items():
         spare = patch.mapped[name]
         x, y = patch.positions[spare]
@@ -546,7 +562,7 @@ def main():
     parser.add_argument("--buffer-over", type=float, default=150.0,
                         help="wire length in um above which a weak source gets a spare buffer")
     parser.add_argument("--reach", type=float, default=500.0,
-                        help="farthest distance of a spare from the centre of the pins it joins, in um")
+                        help="farthest distance of a spare from the nearest pin that it joins, in um")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
