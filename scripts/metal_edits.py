@@ -282,11 +282,7 @@ class MetalPatch(cones.Patch):
             name = max(pending, key=lambda item: (placed[item][0], -pending.index(item)))
             pending.remove(name)
             master_name = self.new_cells[name]["master"]
-            anchor = self.joined(name, mapped)
-            if anchor is not None and placed[name][1]:
-                near = self.centre(placed[name][1])
-                if self.span_to_point(near, anchor) <= reach:
-                    anchor = near
+            anchor = self.centre(placed[name][1]) if placed[name][1] else self.joined(name, mapped)
             if anchor is None:
                 raise SystemExit(f"new cell {name} ({master_name}) joins no placed pin")
             candidates = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, anchor), spare))
@@ -359,7 +355,7 @@ class MetalPatch(cones.Patch):
 
         def buffered(net, source, sink):
             spares = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, source), spare))
-            if not spares or 2 * self.span_to(spares[0], source) > min(limit, self.span_to_point(sink, source)):
+            if not spares or self.span_to(spares[0], source) > min(limit, self.span_to_point(sink, source) / 2):
                 return None
             output = self.new_net()
             self.new_signature[output] = self.value_of(net)
