@@ -354,8 +354,11 @@ class MetalPatch(cones.Patch):
             return self.positions[driver[0]], bool(drive) and int(drive.group(1)) <= 2
 
         def buffered(net, source, sink):
-            spares = sorted(free.get(master_name, []), key=lambda spare: (self.span_to(spare, source), spare))
-            if not spares or self.span_to(spares[0], source) > min(limit, self.span_to_point(sink, source) / 2):
+            # a wire out of the weak source weighs three times one out of the buffer
+            spares = sorted(free.get(master_name, []),
+                            key=lambda spare: (3 * self.span_to(spare, source) + self.span_to(spare, sink), spare))
+            if not spares or 3 * self.span_to(spares[0], source) + self.span_to(spares[0], sink) \
+                    >= 2 * self.span_to_point(sink, source):
                 return None
             output = self.new_net()
             self.new_signature[output] = self.value_of(net)
