@@ -358,7 +358,7 @@ class MetalPatch(cones.Patch):
             spares = sorted(free.get(master_name, []),
                             key=lambda spare: (3 * self.span_to(spare, source) + self.span_to(spare, sink), spare))
             if not spares or 3 * self.span_to(spares[0], source) + self.span_to(spares[0], sink) \
-                    >= 2 * self.span_to_point(sink, source):
+                    >= 3 * self.span_to_point(sink, source):
                 return None
             output = self.new_net()
             self.new_signature[output] = self.value_of(net)
