@@ -232,6 +232,32 @@ class MetalPatch(cones.Patch):
         self.rare.append((old, condition, positive, bool(lost), target.bit_count(), self.new_cells[cell]["master"]))
         return output
 
+    # A base net that the edits load beyond the fanout limit passes its new loads to one spare
+    # buffer, because a copy of its driver would need a spare of the driver's master.
+    def limit_fanout(self):
+        users = defaultdict(list)
+        for name, cell in self.new_cells.items():
+            for pin in self.masters[cell["master"]].inputs:
+                net = cell["pins"].get(pin)
+                if net in self.base_drivers and net not in cones.CONSTANTS:
+                    users[net].append((name, pin))
+        gone = set(self.disconnections)
+        for net, loads in sorted(users.items()):
+            kept = [load for load in self.base_loads.get(net, []) if load[0] is not None and load not in gone]
+            added = [base_name for base_name, _, target in self.connections if target == net]
+            if len(kept) + len(added) + len(loads) <= self.args.max_fanout or len(loads) < 2:
+                continue
+            if self.args.buffer not in self.spare_masters:
+                self.notes.append(f"{net} drives {len(kept) + len(added) + len(loads)} loads, and no spare buffer takes them")
+                continue
+            output = self.new_net()
+            self.new_signature[output] = self.value_of(net)
+            anchor = self.centre([self.new_cells[name]["position"] for name, _ in loads])
+            self.new_cell(self.args.buffer, {"A": net, "X": output}, anchor)
+            for name, pin in loads:
+                self.new_cells[name]["pins"][pin] = output
+            self.notes.append(f"{net}: {len(loads)} new loads through a spare buffer")
+
     # points that a new cell joins: the drivers of its inputs and the loads of its output
     def joined(self, name, mapped):
         return self.centre(self.joined_points(name, mapped))
@@ -571,6 +597,7 @@ def main():
     patch.run()
     if not patch.changed:
         raise SystemExit(f"{args.patched} does not differ from {args.base}")
+    patch.limit_fanout()
     patch.map_spares()
     touched = write_edits(patch, args.edits)
     write_report(patch, args.report, touched)
