@@ -1,3 +1,6 @@
+# commands of the metal stage that OpenROAD's cannot express
+METAL_COMMANDS := tools/metal_commands.tcl
+
 # synthesis of the twice-patched RTL with the base's settings, its logic restricted to the
 # functions that spares of the ECO revision's layout have
 $(METAL_SYNTH)/csum.v: $(METAL_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes $(METAL_SYNTH)/dont_use.txt
