@@ -33,10 +33,11 @@ $(METAL_FLOW)/edits.tcl: scripts/metal_edits.py scripts/eco_cones.py $(METAL_SYN
 
 # the edits on the ECO revision's final database, routed on metal and via layers alone
 $(METAL_FLOW)/9_final.odb: private FLOW_DIR = $(METAL_FLOW)
-$(METAL_FLOW)/9_final.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) METAL_BASE_DB=$(ECO_FLOW)/9_final.odb \
-	METAL_EDITS=$(METAL_FLOW)/edits.tcl
+$(METAL_FLOW)/9_final.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) METAL_COMMANDS=$(METAL_COMMANDS) \
+	METAL_BASE_DB=$(ECO_FLOW)/9_final.odb METAL_EDITS=$(METAL_FLOW)/edits.tcl
 
-$(METAL_FLOW)/9_final.odb: flow/metal.tcl $(METAL_FLOW)/edits.tcl $(ECO_FLOW)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS)
+$(METAL_FLOW)/9_final.odb: flow/metal.tcl $(METAL_FLOW)/edits.tcl $(ECO_FLOW)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS) \
+		$(METAL_COMMANDS)
 	$(call flow_stage,metal)
 	@cat $(METAL_FLOW)/reports/metal.txt
 

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_stage $::env(METAL_BASE_DB)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }
+source $::env(METAL_COMMANDS)
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_RESULTS)/reports
@@ -15,7 +16,7 @@ proc record {channel line} {
 }
 
 proc slacks {channel label} {
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_for_timing
     foreach corner {slow fast} {
         record $channel [format "%-22s %s setup %7.3f ns, tns %8.3f ns, hold %7.3f ns" $label $corner \
             [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -40,7 +41,7 @@ set start_pins [dict create]
 foreach net [$block getNets] {
     dict set start_pins [$net getName] [net_pins $net]
 }
-set start_faults [check_wiring]
+set start_faults [wiring_faults]
 record $summary "routing faults at the start $start_faults"
 slacks $summary "start, extracted"
 
@@ -60,12 +61,10 @@ global_route -end_incremental -congestion_report_file $reports/metal_congestion.
 # Antennas are cured by jumpers to another layer, found on the global routes and drawn by the
 # detailed route, because a diode would be a new cell.
 repair_antennas -jumper_only -ratio_margin 10
-detailed_route -bridge_antennas -output_drc $reports/metal_route_drc.rpt \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+route_metal_only $reports/metal_route_drc.rpt
 if {[check_antennas]} {
     repair_antennas -jumper_only -ratio_margin 10
-    detailed_route -bridge_antennas -output_drc $reports/metal_route_drc.rpt \
-        -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    route_metal_only $reports/metal_route_drc.rpt
 }
 
 # checks of the routed revision
@@ -77,7 +76,7 @@ foreach line [split [read $drc] \n] {
     if {[regexp -nocase {^\s*violation type} $line]} { incr violations }
 }
 close $drc
-set faults [check_wiring]
+set faults [wiring_faults]
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
