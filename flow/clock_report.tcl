@@ -27,9 +27,8 @@ proc mean {values} {
 }
 
 set failed 0
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+source [file dirname [info script]]/annotation.tcl
+lassign [unannotated_drivers] unannotated partial
 if {$unannotated || $partial} {
     puts "fail: $unannotated drivers without and $partial with partial parasitics at the $corner corner"
     incr failed

@@ -28,9 +28,8 @@ proc judge {condition pass fail} {
     }
 }
 
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+source [file dirname [info script]]/annotation.tcl
+lassign [unannotated_drivers] unannotated partial
 judge {$unannotated == 0 && $partial == 0} "every driver has parasitics at the $corner corner" \
     "$unannotated drivers without and $partial with partial parasitics at the $corner corner"
 
