@@ -201,6 +201,25 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - metal-2
+     - f53b773 to 8773696
+     - metal revision on the spare base, attempts, sign-off's slack and
+       electrical
+     - -0.647 to +0.070
+     -
+     - +0.085
+     -
+     - 0 after detailed routing
+     -
+   * - metal-1
+     - 8773696
+     - metal revision on the spare base, ``signoff run --record``, SIGNOFF PASS
+     - +0.283
+     - 0
+     - +0.085
+     -
+     - 0
+     - 1,180,720
 
 RTL freeze
 ----------

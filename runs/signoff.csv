@@ -32,3 +32,20 @@ csum-eco,setup_slack_ns,0.907536
 csum-eco,synth_cells,59226
 csum-eco,timed_endpoints,44870
 csum-eco,wire_length_um,5.01099e+06
+csum-metal,bench_chip_cycles,30
+csum-metal,bench_latency_cycles,33
+csum-metal,bench_pair_symbol_rate,1
+csum-metal,cell_area_um2,1.18072e+06
+csum-metal,core_area_um2,3.31887e+06
+csum-metal,die_area_um2,3.40062e+06
+csum-metal,excepted_endpoints,340
+csum-metal,exceptions,15
+csum-metal,hold_slack_ns,0.085129
+csum-metal,max_delays_ns,8
+csum-metal,metal_cells,0
+csum-metal,period_ns,8.68
+csum-metal,power_mw,85.9118
+csum-metal,setup_slack_ns,0.282689
+csum-metal,synth_cells,63228
+csum-metal,timed_endpoints,44974
+csum-metal,wire_length_um,5.06169e+06
