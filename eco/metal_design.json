@@ -79,7 +79,7 @@
       "+test=swaps",
       "+test=underrun +then=underrun_flags",
       "+test=request_flags",
-      "+test=sttd_sf512",
+      "+test=sttd_sf512 +then=random1",
       "+test=sf4_full +then=sf4_takes",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
