@@ -454,8 +454,8 @@ revision.
        spare cells, and every cell of the released layouts serves the
        function.
      - minor
-     - The gates are taken from spare cells that the layout places beside
-       the register block for this purpose. The cells changed against the
+     - The gates are taken from spare cells, which the routed layout must
+       provide beside the register block. The cells changed against the
        routed ECO revision are counted by the frozen check, as for the ECO.
      - layout run of the metal revision, not part of this change and open
    * - 38

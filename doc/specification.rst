@@ -835,8 +835,8 @@ requested mask, the sampled mask and the flag that the sample has been taken,
 which already select the mask for the next frame start. Each flag's set term
 gains the enable of its carrier after the OR of the two lanes, and bit 0 of
 the ``ID`` revision changes from 0 to 1, about 10 cells in all. The revision
-is built in metal alone on the routed ECO revision, from spare cells that the
-layout places beside the register block. The cells changed against the
+is built in metal alone on the routed ECO revision, from spare cells, which
+the layout must provide beside the register block. The cells changed against the
 routed ECO revision are counted by the rule of the ECO revision's
 *Implementation* and recorded in the run that builds it.
 
