@@ -11,6 +11,8 @@ $(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/la
 # synthesis against the patched RTL, then the revision against the patched synthesis with every
 # register paired by name, in functional mode. As in the base's check, the control rule is off,
 # because the scan chains give a synchronizer's first stage a reader that synthesis lacks.
+# Spare flops have no partner in synthesis, so the copy of the revision goes without them while
+# they are unused, each chain passing from a spare's scan input to its scan output's loads.
 ECO_EQ_DIR := $(shell readlink -m $(ECO_DIR))/eq
 
 .PHONY: eco-equivalence
@@ -20,6 +22,7 @@ eco-equivalence: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
 	mkdir -p $(ECO_EQ_DIR)/netlist/in
 	tclsh tools/drop_ports.tcl csum $(ECO_SYNTH)/csum.v $(ECO_EQ_DIR)/netlist/in/synth.v scan_out
 	tclsh tools/drop_ports.tcl csum $(ECO_FINAL)/csum.v $(ECO_EQ_DIR)/netlist/in/csum.v scan_out
+	python3 scripts/bypass_spares.py spare_ $(ECO_EQ_DIR)/netlist/in/csum.v
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/synth.v']" \
