@@ -1194,6 +1194,122 @@ VDDARRAY band, and vertical TopMetal1 straps that are the block's supply
 pins. TopMetal2 belongs to the chip. The static drop must stay within 3% of
 the supply on each rail.
 
+Spare cells
+^^^^^^^^^^^
+
+The base carries spare cells for later changes that may alter only the
+metal layers. Such a change maps its new logic onto spares by master name,
+so the spares are the masters that synthesis uses for small control changes,
+standing near the logic that is most likely to change: the register ring's
+fields and flags, status logic, the select of each context's write data at
+its SRAM, and the scheduler and carrier control.
+
+The count follows from the underrun ECO of release 1.0, which needed 71
+gates and 4 flops, and 44 more cells from timing repair. Of the gates, 57
+served the register read data and the four flags in the register block,
+and 10 the write data of the six context SRAMs. Its most used masters were
+inv_1 (13), o21ai_1 (10), nand2_1 (9), a22oi_1 (6), a21oi_1 and nor2_1 (5
+each), and and2_1, a221oi_1 and nand3_1 (4 each). A metal-only change can
+use only spares within reach of the logic it changes, so the spares stand
+in clusters on a regular grid. A control cluster holds about a quarter of
+that ECO's register-block part (19 gates and 2 flops), so that the four
+control clusters of the scheduler channel hold such a change with margin.
+Any other tile with logic gets a small cluster for a single-bit fix in the
+datapath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - control cluster
+     - logic cluster
+     - reason
+   * - ``sg13g2_inv_1``
+     - 3
+     - 1
+     - most used cell of the ECO (polarity)
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1 each
+     - enables, flag set and clear terms
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - 1
+     - second most used, held-value and sticky-flag terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_a221oi_1``
+     - 1 each
+     -
+     - read data and write-data selects of two to three sources
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``
+     - 1 each
+     -
+     - qualifiers of a condition
+   * - ``sg13g2_mux2_1``
+     - 1
+     -
+     - a new select in a record field
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - ``xor2_1`` 1
+     - compares, parity, an inverted sum bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - a new connection between clusters or to a far pin
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     -
+     - a new status flag or pipeline stage
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - 2 and 0
+     - hold the spares' inputs, eight inputs each at most (the library's
+       fanout limit), and give a used spare its constants
+
+The core is divided into 12 by 8 tiles of 192.04 by 180.02 um. A tile
+with at least 64 registers of the control logic and the context write path
+(``u_regs``, ``u_ring``, ``u_sched``, ``u_timing``, ``u_input``, carrier
+registers and the write data, address, state and sweep registers of each
+lane pair) gets a control cluster at the centre of those registers, and any
+other tile with at least 300 cells a logic cluster at the centre of its
+cells. Where that centre lies within 20 um of a memory, its keep-out, the
+bus column or the west strip, or where the cells round it are packed more
+densely than round half of the tile's cells, the cluster moves to the
+nearest place that is clear of both, because the overflow of global
+routing gathers where placement is densest. The stage runs after global
+placement, so that it finds these places by query, and before the scan
+chains are stitched and the scan enable and reset trees are built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters (control, logic)
+     - 53 (26, 27)
+   * - spare gates and flops
+     - 708, of which 52 flops (1.2% of 58,895 synthesized cells)
+   * - tie cells
+     - 236
+   * - area
+     - 11,442 um2, 0.5 points of utilization
+
+Every spare is named ``spare_<cluster>_<kind>_<index>``, where the cluster
+is ``c`` with its tile's column and row (``c0903``) and the kind is the
+master without its prefix and drive (``nand2``, ``flop``, ``tielow``).
+Gate outputs stay open, every gate and tie cell is marked dont_touch so
+that repair neither removes nor resizes it, and
+``build/flow/reports/spares.txt`` lists every spare with its master, place
+and cluster. The flops are not marked, because the clock tree builder
+stops on a dont_touch sink.
+
+Each spare flop is a sink of the free core clock, with D tied low and
+RESET_B tied high by its cluster's ties and SCE on ``scan_en``, and the
+location-based stitching puts it into a core chain like any other flop. A
+change that uses one therefore changes neither the clock tree nor a chain.
+Its clock pin still toggles in idle. Idle power with the 52 spare flops is
+given under Power above.
+
 Budgets
 ~~~~~~~
 

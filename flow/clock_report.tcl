@@ -27,9 +27,28 @@ proc mean {values} {
 }
 
 set failed 0
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+# A driver without a net, such as the open output of a spare gate, has nothing to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set counted {}
+set unannotated 0
+set partial 0
+set open 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+        set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+        lappend counted $section
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    if {$section eq "unannotated" && [[sta::find_pin $name] net] eq "NULL"} {
+        incr open
+    } else {
+        incr $section
+    }
+}
+if {$counted ne {unannotated partial}} { error "unexpected parasitic annotation report" }
 if {$unannotated || $partial} {
     puts "fail: $unannotated drivers without and $partial with partial parasitics at the $corner corner"
     incr failed

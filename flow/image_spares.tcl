@@ -12,7 +12,7 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Nets/*" visible false
-    select -type Inst -name spare_* -highlight 0
+    select -type Inst -name spare_* -highlight 1
     gui::clear_selections
     save_image -width 1200 $::env(FLOW_RESULTS)/final/spares.png
 } false

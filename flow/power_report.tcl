@@ -28,15 +28,35 @@ proc judge {condition pass fail} {
     }
 }
 
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-judge {$unannotated == 0 && $partial == 0} "every driver has parasitics at the $corner corner" \
+# A driver without a net, such as the open output of a spare gate, has nothing to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set counted {}
+set unannotated 0
+set partial 0
+set open 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+        set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+        lappend counted $section
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    if {$section eq "unannotated" && [[sta::find_pin $name] net] eq "NULL"} {
+        incr open
+    } else {
+        incr $section
+    }
+}
+if {$counted ne {unannotated partial}} { error "unexpected parasitic annotation report" }
+judge {$unannotated == 0 && $partial == 0} "every driver of a net has parasitics at the $corner corner ($open open outputs)" \
     "$unannotated drivers without and $partial with partial parasitics at the $corner corner"
 
 # unit of every standard cell
-# A cell named inside a unit belongs to it. Any other cell, such as unnamed logic, a repair buffer
-# or a clock tree cell, belongs to the unit whose cells it drives, or is shared.
+# A cell named inside a unit belongs to it, and a spare to the spares. Any other cell, such as
+# unnamed logic, a repair buffer or a clock tree cell, belongs to the unit whose cells it drives,
+# or is shared.
 proc unit_of {instance} {
     global unit
     if {[info exists unit($instance)]} { return $unit($instance) }
@@ -45,6 +65,7 @@ proc unit_of {instance} {
         regsub {\[\d+\]$} $level {} level
         return [set unit($instance) $level]
     }
+    if {[string match spare_* $name]} { return [set unit($instance) spares] }
 
     set unit($instance) shared
     set found {}
