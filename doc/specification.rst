@@ -1307,8 +1307,9 @@ Each spare flop is a sink of the free core clock, with D tied low and
 RESET_B tied high by its cluster's ties and SCE on ``scan_en``, and the
 location-based stitching puts it into a core chain like any other flop. A
 change that uses one therefore changes neither the clock tree nor a chain.
-Its clock pin still toggles in idle. Idle power with the 52 spare flops is
-given under Power above.
+Their clock pins still toggle in idle, so the spares take 0.174 mW of the
+5.185 mW of idle power at the slow corner, which is then 12.02% of full load
+(run record *Spares 1: spare cells in the base*).
 
 Budgets
 ~~~~~~~

@@ -25,11 +25,16 @@ $(FLOW_FINAL)/csum.gds: $(call flow_sums,flow/gds.py $(FLOW_FINAL)/csum.def)
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
+# every spare with its master, place and cluster in the final layout
+$(FLOW_DIR)/reports/spares.txt: $(call flow_sums,flow/spares_report.tcl $(FLOW_DIR)/9_final.odb)
+	$(call flow_stage,spares_report)
+	@tail -3 $@
+
 .PHONY: cts route final gds
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
-final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v
-gds: $(FLOW_FINAL)/csum.gds
+final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v $(FLOW_DIR)/reports/spares.txt
+gds: $(FLOW_FINAL)/csum.gds $(FLOW_DIR)/reports/spares.txt
 
 # picture of the routed layout
 .PHONY: final-image

@@ -41,9 +41,6 @@ $(FLOW_DIR)/5_1_global.odb: $(call flow_sums,$(FLOW_COMMON) flow/place.tcl $(FLO
 $(FLOW_DIR)/5_2_spares.odb: $(call flow_sums,$(FLOW_COMMON) flow/spares.tcl $(FLOW_DIR)/5_1_global.odb)
 	$(call flow_stage,spares)
 
-# written by the same stage
-$(FLOW_DIR)/reports/spares.txt: $(FLOW_DIR)/5_2_spares.odb ;
-
 $(FLOW_DIR)/5_place.odb: $(call flow_sums,$(FLOW_COMMON) flow/stitch.tcl $(FLOW_DIR)/5_2_spares.odb)
 	$(call flow_stage,stitch)
 
@@ -72,7 +69,7 @@ flow_check = FLOW_CHECK_DB=$(1) $(PNR_RUN) flow/check.tcl > $(2) 2>&1; status=$$
 .PHONY: flow flow-place flow-spares flow-route-estimate flow-images flow-check flow-clean flow-inputs
 flow: $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_congestion.png $(FLOW_DIR)/6_density.png
 flow-place: $(FLOW_DIR)/5_place.odb
-flow-spares: $(FLOW_DIR)/reports/spares.txt
+flow-spares: $(FLOW_DIR)/5_2_spares.odb
 flow-route-estimate: $(FLOW_DIR)/7_congestion.png
 flow-images: $(FLOW_DIR)/6_density.png
 flow-check: $(FLOW_DIR)/3_scan.odb $(FLOW_CHECKED)

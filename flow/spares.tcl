@@ -209,28 +209,12 @@ foreach cluster $clusters {
 }
 global_connect
 
-# report by cell, master counts, area and utilization
-set report $::env(FLOW_RESULTS)/reports/spares.txt
-file mkdir [file dirname $report]
-set out [open $report w]
-puts $out "# written by flow/spares.tcl; places after global placement, before legalization"
-puts $out [format "%-32s %-18s %9s %9s %s" name master x_um y_um cluster]
+# counts and utilization at insertion; the report of every spare is written from the final layout
 set area 0.0
 foreach entry $spares {
-    lassign $entry inst cluster
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    puts $out [format "%-32s %-18s %9.2f %9.2f %s" [$inst getName] [$master getName] [microns $x] [microns $y] $cluster]
-    dict incr counts [$master getName]
+    set master [[lindex $entry 0] getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts $out ""
-set kinds [lmap cluster $clusters { lindex $cluster 1 }]
-puts $out "clusters [llength $clusters]: control [llength [lsearch -all $kinds control]], logic [llength [lsearch -all $kinds logic]]"
-foreach master [lsort [dict keys $counts]] {
-    puts $out [format "%-18s %4d" $master [dict get $counts $master]]
-}
-
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -243,11 +227,9 @@ foreach inst [$block getInsts] {
     }
 }
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
-set gates [expr {[llength $spares] - [llength $ties]}]
-puts $out [format "spares %d cells (%d gates and flops, %d ties), %.0f um2" [llength $spares] $gates [llength $ties] $area]
-puts $out [format "utilization %.2f%% without spares, %.2f%% with them" \
-    [expr {100 * ($cell_area - $area) / $free}] [expr {100 * $cell_area / $free}]]
-close $out
-puts [exec tail -[expr {[dict size $counts] + 3}] $report]
+set kinds [lmap cluster $clusters { lindex $cluster 1 }]
+puts "clusters [llength $clusters]: control [llength [lsearch -all $kinds control]], logic [llength [lsearch -all $kinds logic]]"
+puts [format "spares %d cells (%d ties), %.0f um2, utilization %.2f%% without them and %.2f%% with them" \
+    [llength $spares] [llength $ties] $area [expr {100 * ($cell_area - $area) / $free}] [expr {100 * $cell_area / $free}]]
 
 write_db $::env(FLOW_RESULTS)/5_2_spares.odb
