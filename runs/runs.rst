@@ -191,6 +191,24 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      - 1,169,947
+   * - spares-1, base with spare cells
+     - b955936
+     - GDS, SIGNOFF PASS (not recorded), own checks pass
+     - +1.055
+     - 0
+     - +0.085
+     - 5
+     - 0
+     - 1,179,700
+   * - spares-1, ECO revision
+     - 8135088
+     - ``make eco``, 166 cells, SIGNOFF FAIL on the record alone
+     - +0.485
+     - 0
+     - +0.085
+     -
+     - 0
+     - 1,180,724
 
 RTL freeze
 ----------
