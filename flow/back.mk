@@ -25,14 +25,25 @@ $(FLOW_FINAL)/csum.gds: $(call flow_sums,flow/gds.py $(FLOW_FINAL)/csum.def)
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
+# every spare with its master, place and cluster in the final layout
+$(FLOW_DIR)/reports/spares.txt: $(call flow_sums,flow/spares_report.tcl $(FLOW_DIR)/9_final.odb)
+	$(call flow_stage,spares_report)
+	@tail -3 $@
+
 .PHONY: cts route final gds
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
-final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v
-gds: $(FLOW_FINAL)/csum.gds
+final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v $(FLOW_DIR)/reports/spares.txt
+gds: $(FLOW_FINAL)/csum.gds $(FLOW_DIR)/reports/spares.txt
 
 # picture of the routed layout
 .PHONY: final-image
 final-image: $(FLOW_FINAL)/csum.def
 	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_final.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }
+
+# the same layout with the spare clusters highlighted
+.PHONY: spares-image
+spares-image: $(FLOW_FINAL)/csum.def
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_spares.tcl > $(FLOW_DIR)/logs/image_spares.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/image_spares.log; exit 1; }
