@@ -179,7 +179,9 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # met timing and is held as it is.
 estimate_parasitics -global_routing
 slacks $summary "ECO before repair, global route"
-set_dont_touch [lmap inst $held { $inst getName }]
+# the spares keep the dont_touch mark that they have in the base
+set released [lmap inst $held { expr {[$inst isDoNotTouch] ? [continue] : [$inst getName]} }]
+set_dont_touch $released
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_buffering
 if {[worst_slack -max] < 0} {
@@ -190,7 +192,7 @@ if {[worst_slack -min] < 0} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_repaired.rpt
-unset_dont_touch [lmap inst $held { $inst getName }]
+unset_dont_touch $released
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
