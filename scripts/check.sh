@@ -36,6 +36,7 @@ step four-state make xcheck
 step scheduler-model python3 model/scheduler.py
 step lanes20 make lanes20
 step eco-four-state make eco-xcheck
+step metal-four-state make metal-xcheck
 step function signoff_verdict build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step synthesis make synth
 step placement make flow
