@@ -57,7 +57,11 @@ answer on 52 registers without a partner (the spare flops, on which 39
 compare points rested). Its copy of the revision now goes without the
 unused spare flops (``scripts/bypass_spares.py``), each chain passing from
 the spare's scan input to its scan output's loads. The script refuses a
-spare flop whose output reaches anything but a scan input.
+spare flop whose output reaches anything but a scan input. When the metal
+revision's stage joined the branch, ``scripts/drop_spares.py`` took its place
+for both revisions: it leaves the unused spare flops out and ties their
+outputs low, and keeps any spare flop that logic reads, so that the check
+compares it.
 
 Results
 -------
