@@ -46,8 +46,12 @@ record $summary "routing faults at the start $start_faults"
 slacks $summary "start, extracted"
 
 # spares take the edits, and every net whose pins changed loses its wire
+# the spares carry the dont_touch mark of the base, which forbids any change of their pins
+set marked [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $marked { $inst setDoNotTouch false }
 global_route -start_incremental
 source $::env(METAL_EDITS)
+foreach inst $marked { $inst setDoNotTouch true }
 set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
