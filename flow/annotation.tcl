@@ -24,5 +24,8 @@ proc unannotated_drivers {} {
         }
         dict incr counts $kind
     }
+    if {![regexp {Found \d+ unannotated drivers} $listing] || ![regexp {Found \d+ partially unannotated drivers} $listing]} {
+        error "the parasitic annotation report has no count of unannotated drivers"
+    }
     list [dict get $counts full] [dict get $counts partial]
 }
