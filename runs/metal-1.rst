@@ -112,7 +112,11 @@ as metal bridges, its only antenna cure in this stage. No diode was placed::
     routing violations 0, antenna violations 0, routing faults 0, unrouted nets 0
 
 Commit 61eee2c moved the router's own commands of the stage into the tool
-layer. From the same edits it writes the same DEF and netlist.
+layer. From the same edits it writes the same DEF and netlist. After the
+merge of commit 04a3f3f, in which the spares keep their dont_touch mark in
+the ECO revision's database and the stage lifts it around its edits,
+``make metal`` rebuilt the ECO and metal revisions with the same netlists and
+the same DEF, and the four-state, floorplan and scan checks passed again.
 
 Timing
 ------
