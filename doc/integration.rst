@@ -6,10 +6,12 @@ routed layout with its views. The SoC places two copies, each serving four
 cell carriers on two antennas. The function and the ports are defined in the
 *Mollet-CSUM specification* and the *Mollet-CSUM interface*.
 
-The block ships in two revisions with the same outline, pins and
-constraints. They differ only in what an underrun does and in the revision
-field of ``ID``. The ECO revision is made as an ECO on the routed base, so
-its clock tree and macros are those of the base.
+The block ships in three revisions with the same outline, pins and
+constraints. They differ only in what an underrun does, in the ``UNDERRUN``
+flags and in the revision field of ``ID``. The ECO revision is made as an
+ECO on the routed base, so its clock tree and macros are those of the base.
+The metal revision is a change of the ECO revision's routed layout in the
+metal and via layers alone.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +28,51 @@ its clock tree and macros are those of the base.
      - 0x02
      - the zero symbol is sent for one record period
      - four sticky flags, one for each carrier, write 1 to clear
+   * - metal
+     - 0x03
+     - the zero symbol is sent for one record period
+     - as in the ECO revision, but a flag is set only while its carrier is
+       requested and, from the mask sample to the frame start, also sampled
+
+Layouts of the revisions
+------------------------
+
+The ECO revision adds and removes cells of the routed base, so it differs
+from the base in the base layers as well as in the metal. The metal
+revision starts from the ECO revision's final layout and maps its new logic
+onto spare cells that the base already holds (see *Spare cells* below). The
+two layouts contain the same cells in the same places, fill cells included,
+so every base layer is the same and only the metal and via layers differ.
+Sign-off's frozen check of the metal revision compares its final layout
+with the ECO revision's and holds the base layers, ports, pins, pin order,
+outline and clock tree, and its goal allows no cell to be added, removed,
+resized or moved. A chip built with the ECO revision can therefore change
+to the metal revision with new metal and via masks alone, while a change
+from the base revision to either other one needs new base layers as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - made from
+     - cells changed
+     - nets routed again
+   * - base
+     - the RTL in ``rtl/``
+     -
+     -
+   * - ECO
+     - the base's routed layout, with ``eco/rtl.patch``
+     - 166 (128 added, 38 removed)
+     - 448
+   * - metal
+     - the ECO revision's routed layout, with ``eco/metal_rtl.patch`` on
+       the ECO revision's RTL
+     - none, 29 spares connected
+     - 113
+
+The cell and net counts are those of sign-off's frozen check in
+release-1.1, and the count of spares that of the metal stage's report.
 
 Views
 -----
@@ -47,11 +94,19 @@ them is committed.
      - ``make eco ECO_BASE_SPEF= THREADS=4`` on the routed base in
        ``build/flow``, then ``make handoff-eco``
      - ``build/handoff/csum_eco``
+   * - metal
+     - ``make metal THREADS=4`` on the ECO revision in ``build/eco``, then
+       ``make handoff-metal``
+     - ``build/handoff/csum_metal``
 
-``make handoff`` writes both. The ECO stage works in ``build/eco`` and
-applies ``eco/rtl.patch`` to a copy of the RTL, and the base's database
-stays as it is. With ``ECO_BASE_SPEF`` empty it reports the base's slack
-without sign-off's parasitics. Both folders hold the same files.
+``make handoff`` writes the views of the base and ECO revisions, and ``make
+handoff-metal`` those of the metal revision. ``make signoff`` builds and
+signs off all three revisions and writes every view. The ECO stage works in
+``build/eco`` and applies ``eco/rtl.patch`` to a copy of the RTL, and the
+base's database stays as it is. With ``ECO_BASE_SPEF`` empty it reports the
+base's slack without sign-off's parasitics. The metal stage works in
+``build/metal`` on a copy with both patches and leaves the ECO revision's
+database as it is. All three folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +119,8 @@ without sign-off's parasitics. Both folders hold the same files.
    * - abstract
      - ``csum.lef``
    * - netlist
-     - ``csum.v``, the final netlist with scan, without fill cells and
-       supply connections
+     - ``csum.v``, the final netlist with scan and the spare cells, without
+       fill cells and supply connections
    * - parasitics
      - ``csum_slow.spef``, ``csum_typ.spef``, ``csum_fast.spef``
    * - timing models
@@ -74,9 +129,13 @@ without sign-off's parasitics. Both folders hold the same files.
      - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own, with the
        port delays tied to a register clock pin of the layout
 
-The ECO changes no pin and no constraint, and the abstract is the same in
-both revisions. The SDCs give the same delays in both, and each names the
-reference pins found on its own layout. The abstract contains the outline, every signal
+Neither the ECO nor the metal change alters a pin or a constraint. The
+abstracts of the three revisions have the same outline, pins and blockages.
+In release-1.1 the ECO revision's differed from the base's only in the
+antenna data of ``ring_in_data[0]``, whose net the ECO routed again, and the
+metal revision's was the same as the ECO revision's. The SDCs give the same
+delays in all three, and each names the reference pins found on its own
+layout. The abstract contains the outline, every signal
 pin with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
 Every layer from Metal1 to TopMetal1 is blocked over the whole block, so the
 chip can cross it on TopMetal2 only.
@@ -137,8 +196,8 @@ Sign-off reads the project's SDC in one session for each corner, in which
 the helper may pick another pin. Against such readings, on the hand-off
 SPEF, a port's slack with the hand-off SDC was up to 0.076 ns lower at the
 slow corner (setup of the core scan outputs) and up to 0.024 ns higher at
-the typical corner (setup of the ring outputs), in both revisions and modes
-(run handoff-1).
+the typical corner (setup of the ring outputs), in the base and ECO
+revisions and both modes (run handoff-1).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -373,6 +432,55 @@ may be asserted together.
 ``test_mode`` and ``scan_en`` must be held low. While shifting, the tester
 holds both resets high, because a reset would clear the chains.
 
+Spare cells
+-----------
+
+The base holds spare cells for changes in the metal layers alone, and the
+other two revisions keep them. They stand in 53 clusters: 26 control clusters among the register ring, status,
+scheduler and carrier logic and the context write data, and 27 logic
+clusters in the other tiles with logic. The specification's floorplan
+section derives the set. Every spare is named ``spare_<cluster>_<kind>_<index>``
+(``spare_c0003_flop_0``), and ``build/flow/reports/spares.txt`` lists each
+with its master, place and cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spares (masters without the ``sg13g2_`` prefix)
+     - count
+     - when unused
+   * - gates (``inv_1``, ``nand2_1``, ``nor2_1``, ``o21ai_1``, ``xor2_1``,
+       ``buf_4`` and eight other masters)
+     - 656
+     - inputs tied, output open, dont_touch
+   * - scan flops (``sdfrbpq_1``)
+     - 52
+     - clock pin on ``core_clk``, D tied low, RESET_B tied high, SCE on
+       ``scan_en``, in a core chain
+   * - tie cells (``tielo``, ``tiehi``)
+     - 210, 26
+     - dont_touch
+
+The flops are not marked dont_touch, because the clock tree builder stops
+on a dont_touch sink. An unused spare serves no function, but the views
+contain it like any other cell:
+
+* ``csum.v`` contains every spare and its ties. A netlist check at the chip
+  will list the open outputs of the unused gates.
+* The spare flops have no counterpart in the RTL. An equivalence check of
+  ``csum.v`` against the RTL must leave the unused ones out and tie their
+  outputs low, as the block's own check does, since they feed only scan
+  data inputs.
+* In test they shift like any other chain flop and capture 0.
+* Their clock pins toggle in every mode, so the power figures include them
+  (0.174 mW of idle power at the slow corner in run spares-1).
+
+The ECO revision uses no spare. In the metal revision 29 spares carry the
+new flag and ``ID`` logic and are part of the function, although their
+names still begin with ``spare_``. They are listed with their places in
+``build/metal/flow/reports/metal_cones.txt``, and 15 cells of the ECO
+revision's flag logic drive no load there.
+
 Scan
 ----
 
@@ -395,12 +503,14 @@ by ``scan_en``.
      - ``test_mode = 1``, ``scan_en = 1``, ``core_rst_n = 1``,
        ``ring_rst_n = 1``
 
-The ECO adds four flops, the ``UNDERRUN`` flags. Each joins an existing core
-chain ahead of a flop of its own clock leaf, beside the ``STATUS`` flags, so
-the chain count and the ring chain stay as they are. ``make scan-check`` and
-``make eco-scan-check`` trace the chains of each revision and shift a pattern
-through every one. The lengths come from the scan checks of the release run
-(release-1.0).
+The 52 spare flops are sinks of ``core_clk`` and are stitched into the core
+chains by place like any other flop, so the chain lengths include them. The
+ECO adds four flops, the ``UNDERRUN`` flags. Each joins an existing core
+chain ahead of a flop of its own clock leaf, so the chain count and the ring
+chain stay as they are. The metal revision adds no flop and keeps the ECO
+revision's chains. ``make scan-check``, ``make eco-scan-check`` and ``make
+metal-scan-check`` trace the chains of each revision and shift a pattern
+through every one. The lengths come from these checks in release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -409,18 +519,22 @@ through every one. The lengths come from the scan checks of the release run
      - scan input and output
      - flops, base revision
      - flops, ECO revision
+     - flops, metal revision
    * - 0 to 15 (core)
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 580 or 581 each
-     - 580 to 584 (chain 1 582, chain 2 584)
+     - 584, and 585 in chains 7 and 15
+     - 584, and 585 in chains 0, 1, 7 and 15, 586 in chain 2
+     - as in the ECO revision
    * - 16 (ring)
      - ``scan_in[16]`` to ``scan_out[16]``
      - 106
      - 106
+     - 106
    * - all
      -
-     - 9,400
-     - 9,404
+     - 9,452
+     - 9,456
+     - 9,456
 
 Register ring
 -------------
@@ -430,16 +544,19 @@ addresses a copy by the hop count of the packet. The first node after the
 ring master is reached with hop count 0, the next with 1, and so on. Each
 copy has its own frame timing input and symbol port.
 
-Software tells the revisions apart by ``ID`` [7:0]. In the base revision
+Software tells the revisions apart by ``ID`` [7:0], which reads 0x01 in the
+base, 0x02 in the ECO and 0x03 in the metal revision. In the base revision
 ``UNDERRUN`` (address 0x0003) reads 0, and a write to it completes with
-status 0x01 and changes nothing. In the ECO revision bit ``c`` is the sticky
-underrun flag of carrier ``c``, set by hardware only and cleared by writing
-1 to it. Every flag is 0 after a core reset, and the ring reset leaves the
-flags as they are. The flag rules are given in the interface description
-under *Underrun flags*. In the metal revision (0x03) a flag is set only while
+status 0x01 and changes nothing. In the ECO and metal revisions bit ``c`` is
+the sticky underrun flag of carrier ``c``, set by hardware only and cleared
+by writing 1 to it. Every flag is 0 after a core reset, and the ring reset
+leaves the flags as they are. In the metal revision a flag is set only while
 its carrier is requested and, from the mask sample to the frame start, also
-sampled. Software stops feeding a carrier only after a fetch has returned
-status 0x01 for the ``CARRIER`` write that requests it off.
+sampled. The core reset and the exit from BIST clear the requested mask
+there, so no flag is set until software writes ``CARRIER`` again. Software
+stops feeding a carrier only after a fetch has returned status 0x01 for the
+``CARRIER`` write that requests it off. The flag rules are given in the
+interface description under *Underrun flags*.
 
 Power
 -----
@@ -467,8 +584,10 @@ Figures
 Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
 off and the counters running, against full load. Every figure comes from the
-release run release-1.0, which signed off both revisions from one
-``make signoff``.
+release run release-1.1, which built and signed off all three revisions
+from one ``make signoff``. Slack and static drop are those of each
+revision's sign-off report, insertion delay that of its clock check and idle
+power that of its power check, both on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -481,23 +600,30 @@ release run release-1.0, which signed off both revisions from one
      - idle power, typical
      - static drop
    * - base
-     - +0.980
-     - +0.089
-     - 2.431 max, 2.337 mean
-     - 5.090 of 43.206 mW (11.78%)
-     - 6.201 of 52.738 mW (11.76%)
-     - 0.18% (2.11 mV)
+     - +1.055
+     - +0.085
+     - 2.260 max, 2.164 mean
+     - 5.185 of 43.142 mW (12.02%)
+     - 6.334 of 52.657 mW (12.03%)
+     - 0.17% (1.98 mV)
    * - ECO
-     - +0.908
-     - +0.089
-     - 2.431 max
-     - 5.103 of 43.229 mW (11.80%)
-     - 6.217 of 52.766 mW (11.78%)
-     - 0.18% (2.11 mV)
+     - +0.485
+     - +0.085
+     - 2.269 max, 2.165 mean
+     - 5.197 of 43.170 mW (12.04%)
+     - 6.349 of 52.690 mW (12.05%)
+     - 0.17% (1.98 mV)
+   * - metal
+     - +0.283
+     - +0.085
+     - 2.274 max, 2.166 mean
+     - 5.201 of 43.200 mW (12.04%)
+     - 6.354 of 52.724 mW (12.05%)
+     - 0.17% (1.99 mV)
 
 The limit for idle power is 15% of full load, and for the drop 3% of the
-supply on each rail. The SRAMs' clock pins are reached 1.31 ns before the
-registers at the slow corner (0.96 to 1.13 ns of insertion), in both
-revisions, since the ECO left the clock tree as it was. The views of both
-revisions are written by the same rules from the layouts that release-1.0
-signed off.
+supply on each rail. The SRAMs' clock pins are reached 1.22 ns before the
+registers at the slow corner (0.84 to 0.99 ns of insertion) in all three
+revisions, since neither change rebuilt the clock tree. The views of the
+three revisions are written by the same rules from the layouts that
+release-1.1 signed off.
