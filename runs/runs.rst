@@ -238,6 +238,33 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      - 1,180,720
+   * - release-1.1, base
+     - 0d5d657
+     - ``make signoff`` of three revisions on a fresh clone, SIGNOFF PASS, then ``--release``
+     - +1.055
+     - 0
+     - +0.085
+     - 5
+     - 0
+     - 1,179,716
+   * - release-1.1, ECO revision
+     - 0d5d657
+     - the same run, SIGNOFF PASS, then ``--release``
+     - +0.485
+     - 0
+     - +0.085
+     -
+     - 0
+     - 1,180,724
+   * - release-1.1, metal revision
+     - 0d5d657
+     - the same run, SIGNOFF PASS, then ``--release``
+     - +0.283
+     - 0
+     - +0.085
+     -
+     - 0
+     - 1,180,724
 
 RTL freeze
 ----------

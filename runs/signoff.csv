@@ -2,36 +2,36 @@ name,figure,value
 csum,bench_chip_cycles,30
 csum,bench_latency_cycles,33
 csum,bench_pair_symbol_rate,1
-csum,cell_area_um2,1.16898e+06
+csum,cell_area_um2,1.17972e+06
 csum,core_area_um2,3.31887e+06
 csum,die_area_um2,3.40062e+06
 csum,excepted_endpoints,340
 csum,exceptions,15
-csum,hold_slack_ns,0.089068
+csum,hold_slack_ns,0.085217
 csum,max_delays_ns,8
 csum,period_ns,8.68
-csum,power_mw,85.7737
-csum,setup_slack_ns,0.980402
+csum,power_mw,85.8393
+csum,setup_slack_ns,1.05499
 csum,synth_cells,58895
-csum,timed_endpoints,44850
-csum,wire_length_um,4.98697e+06
+csum,timed_endpoints,44954
+csum,wire_length_um,5.01279e+06
 csum-eco,bench_chip_cycles,30
 csum-eco,bench_latency_cycles,33
 csum-eco,bench_pair_symbol_rate,1
-csum-eco,cell_area_um2,1.16995e+06
+csum-eco,cell_area_um2,1.18072e+06
 csum-eco,core_area_um2,3.31887e+06
 csum-eco,die_area_um2,3.40062e+06
-csum-eco,eco_cells,152
+csum-eco,eco_cells,166
 csum-eco,excepted_endpoints,340
 csum-eco,exceptions,15
-csum-eco,hold_slack_ns,0.089066
+csum-eco,hold_slack_ns,0.085133
 csum-eco,max_delays_ns,8
 csum-eco,period_ns,8.68
-csum-eco,power_mw,85.8098
-csum-eco,setup_slack_ns,0.907536
+csum-eco,power_mw,85.8809
+csum-eco,setup_slack_ns,0.485364
 csum-eco,synth_cells,59226
-csum-eco,timed_endpoints,44870
-csum-eco,wire_length_um,5.01099e+06
+csum-eco,timed_endpoints,44974
+csum-eco,wire_length_um,5.039e+06
 csum-metal,bench_chip_cycles,30
 csum-metal,bench_latency_cycles,33
 csum-metal,bench_pair_symbol_rate,1

@@ -6,60 +6,70 @@ clock, in which twelve lanes spread, weight and sum up to 288 code channels
 onto eight carrier-antenna streams (four cell carriers on two antennas, STTD
 on antenna 2), scramble each carrier with its primary scrambling code and
 deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
-59,000 standard cells and 11 SRAM macros, in a die of 2324.64 x 1462.86 um.
+59,000 standard cells, 708 spare cells and 11 SRAM macros, in a die of
+2324.64 x 1462.86 um.
 
-![routed layout of release 1.0](runs/release-1.0-layout.png)
+![routed base of release 1.1, spare clusters in yellow](runs/spares-1-layout.png)
 
-The picture is the routed base of release 1.0: the west column with the
-queue, pending and active memories and the scheduler's channels, the bus
-column, the six context memories around three lane channels, and the east
-region with the trees and the output.
+The picture is the routed base of release 1.1 (run spares-1, the same layout
+that the release run rebuilt): the west column with the queue, pending and
+active memories and the scheduler's channels, the bus column, the six
+context memories around three lane channels, and the east region with the
+trees and the output. The 53 spare clusters are drawn in yellow.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit titled for it. Its design and flow are those of
-commit 867fa87, on which the release run was made; later commits changed
-records, documents and the name of the equivalence target. After the
-release, the hand-off SDCs are written with their port delays resolved on
-each layout, so that they no longer need sign-off's helper, and the ECO stage
-checks the exceptions of the frozen check (run handoff-1). Neither changes a
-layout. Release 1.0 ships two revisions. The base revision repeats the last
-symbol when a channel's queue underruns. The ECO revision,
-for use once the operator approves DTX, writes the zero symbol instead and
-keeps a sticky underrun flag for each carrier in the `UNDERRUN` register
-(`ID` revision 0x02). It is made by an ECO on the routed base database
-(`make eco`), which changed 152 cells, kept every cell and place of the clock
-tree (the four new flags joined existing leaves), and left the macros, the
-pins and the outline as they were.
+Release 1.1 is the commit titled for it. Its design and flow are those of
+commit 0d5d657, on which the release run release-1.1 was made; later commits
+changed only records and documents. It ships three revisions that share one
+outline, one pin placement and one clock tree.
 
-One `make signoff` on a fresh clone (run release-1.0) built both revisions
-to GDS, ran `signoff run --record` on each and every own check, and ended in
-**SIGNOFF PASS** for `csum` and for `csum-eco`. `signoff run --release` then
-passed on both configurations. The figures below are those of that run.
-
-| target | specification | base | ECO revision |
+| revision | `ID` [7:0] | on a queue underrun | made by |
 |---|---|---|---|
-| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.980 ns | +0.908 ns |
-| hold slack, 50 ps, slow and fast corners | >= 0 | +0.089 ns | +0.089 ns |
-| cycles per chip | 30 | 30 | 30 |
-| strobe to output | at most 34 cycles | 33 | 33 |
-| symbols per chip per lane pair | at least 1.0 | 1.0 | 1.0 |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.43 ns; memories 1.31 ns early | 2.43 ns |
-| idle standard-cell power, slow and typical corners | at most 15% of full load | 11.78% and 11.76% | 11.80% and 11.78% |
-| static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.18% (2.11 mV) | 0.18% (2.11 mV) |
-| die area (frozen outline) | at most 3,401,000 um2 | 3,400,623 um2 | 3,400,623 um2 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | same |
-| DRC (main and extra rules), LVS, antennas | clean | clean | clean |
-| cells | at most 64,000; planned about 32,000, corrected to about 59,000 | 58,895 synthesized | 59,226 synthesized |
-| cells changed by the ECO | at most 250 | | 152 (115 added, 37 removed) |
-| equivalence | proven | placed and final netlists against the RTL | final netlist against the patched RTL |
-| steady-state workload power, typical | | 85.8 mW, 17.3 mW of it in the memories | 85.8 mW |
+| base | 0x01 | the symbol in use is repeated | the flow, with a designed set of spare cells |
+| ECO | 0x02 | the zero symbol is sent, and the carrier's sticky flag in `UNDERRUN` is set | `make eco`, an ECO on the routed base |
+| metal | 0x03 | as the ECO revision, but the flag is set only while the carrier is requested and, from the mask sample to the frame start, sampled | `make metal`, a metal-only change of the ECO revision's layout on spare cells |
 
-Closed: timing, DRC, LVS, antennas, drop and power of both revisions; the
-frozen outline (die area goal); idle power at the slow and typical corners;
-the scheduler at 12 lanes and the 40-channel SF 4 load at every lane count;
-the bench under 40 s with the stop-and-resume case inside; the ECO within
-250 changed cells and proven equal to the patched RTL.
+The base carries 708 spare gates and flops in 53 clusters, placed after
+global placement over the logic regions and denser beside the register
+block and the context write paths, for changes that must be made in metal
+alone. The specification's floorplan section derives the set. The metal
+revision uses 29 of them and changes no cell, fill included: only wires and
+vias on Metal2 to Metal5 differ from the ECO revision.
+
+One `make signoff` on a fresh clone beside the working copy, with an empty
+build folder (run release-1.1, 63 min 48 s), built the three revisions to
+GDS, ran `signoff run --record` on each, every own check and the hand-off
+views, and ended in **SIGNOFF PASS** for `csum`, `csum-eco` and
+`csum-metal`, with the lock check passing on each. `signoff run --release`
+then passed on all three configurations. The figures below are those of that
+run.
+
+| target | specification | base | ECO revision | metal revision |
+|---|---|---|---|---|
+| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +1.055 ns | +0.485 ns | +0.283 ns |
+| hold slack, 50 ps, slow and fast corners | >= 0 | +0.085 ns | +0.085 ns | +0.085 ns |
+| cycles per chip | 30 | 30 | 30 | 30 |
+| strobe to output | at most 34 cycles | 33 | 33 | 33 |
+| symbols per chip per lane pair | at least 1.0 | 1.0 | 1.0 | 1.0 |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.260 ns; memories 1.22 ns early | 2.269 ns | 2.274 ns |
+| idle standard-cell power, slow and typical corners | at most 15% of full load | 12.02% and 12.03% | 12.04% and 12.05% | 12.04% and 12.05% |
+| static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.17% (1.98 mV) | 0.17% (1.98 mV) | 0.17% (1.99 mV) |
+| die area (frozen outline) | at most 3,401,000 um2 | 3,400,623 um2 | 3,400,623 um2 | 3,400,623 um2 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | same | same |
+| DRC (main and extra rules), LVS, antennas | clean | clean | clean | clean |
+| cells | at most 64,000; planned about 32,000, corrected to about 59,000 | 58,895 synthesized | 59,226 synthesized | 63,228 in the synthesis limited to the spares' functions |
+| cells changed | ECO at most 250; metal revision none | | 166 (128 added, 38 removed) | 0; 29 spares rewired, 113 nets rerouted |
+| base layers, ports, clock tree, pins, outline kept (frozen check) | | | clock tree gains the four flags | every base layer, with no exception |
+| equivalence | proven | placed and final netlists against the RTL | final netlist against the patched RTL | final netlist against the twice-patched RTL |
+| steady-state workload power, typical | | 85.84 mW, 17.27 mW of it in the memories | 85.88 mW | 85.91 mW |
+
+Closed: timing, DRC, LVS, antennas, drop and power of the three revisions;
+the spare set in the frozen outline, with the idle power of the unused spare
+flops inside the limit at both corners; the underrun ECO rebuilt unchanged on
+the new base within 250 changed cells; the metal revision in metal only,
+proven equal to its RTL; self-contained hand-off SDCs for every revision and
+mode; the lock check inside the release record.
 
 Open, in `signoff/pending` and the run records:
 
@@ -68,16 +78,32 @@ Open, in `signoff/pending` and the run records:
   (worst -4.13 chips at 20 lanes); every code-tree-legal load schedules at
   every size, and the built 12 lanes schedule every load (record
   scheduler-lanes).
-- The hand-off timing models leave out the clock-gating margins, the bounds
-  between the two clocks and scan shift; `doc/integration.rst` says what the
-  chip uses instead.
-- Four mutants of the sign-off draw survive; `tb/README.rst` gives the reason
-  for each.
-- Global routing of the base leaves 75 overflowed tracks before detailed
-  routing, 20 of them in the context column (run closure-1); detailed routing
-  of both revisions ends clean.
-- The ECO's edit generator finds its edits from random signatures, so its
-  correctness rests on the equivalence check that `make eco` runs after it.
+- The metal revision's rule is wider than first asked for. A carrier
+  requested off before the mask sample and on again after it would still
+  flag its last underruns, so from the sample to the frame start the flag
+  also needs the sampled bit (design review, metal revision). A request
+  withdrawn before the sample, or written off after it, leaves a carrier on
+  the air whose underruns set no flag; fixing that takes a flop per carrier,
+  which a metal-only change cannot add. The interface states both outcomes.
+- The revision value of `ID` is not driven by tie cells, because synthesis
+  folds the constant into the read-data logic. The metal revision changes it
+  with one spare OR gate on the read data of bit 0 (run metal-1).
+- The ECO revision's setup slack fell from +0.908 to +0.485 ns on the new
+  base, and the metal revision's is +0.283 ns, both on paths to the
+  `UNDERRUN` flags. The metal change leaves 15 cells of the ECO's flag logic
+  without loads, which only a respin can remove.
+- The hand-off SDCs carry one reference pin a clock for all corners, where
+  sign-off picks one a corner; port slacks differ by up to 0.076 ns (run
+  handoff-1). The timing models leave out the clock-gating margins, the
+  bounds between the two clocks and scan shift; `doc/integration.rst` says
+  what the chip uses instead.
+- Four mutants of the sign-off draw survive in every revision;
+  `tb/README.rst` gives the reason for each.
+- The edit generators of both changes find their edits from random
+  signatures, so their correctness rests on the equivalence checks that
+  `make eco` and `make metal` run after them. Both equivalence checks leave
+  the unused spare flops, which only scan data pins read, out of their copy
+  of the netlist.
 
 ## Use
 
@@ -89,28 +115,37 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | command | what it does |
 |---|---|
 | `make check` | the landing checks that CI runs, closing with a pass and fail count |
-| `make signoff` | both revisions to GDS, `signoff run --record` on each, every own check, the hand-off views |
+| `make signoff` | the three revisions to GDS, `signoff run --record` on each, every own check, the hand-off views |
 | `make synth` | synthesis into `build/synth` (`LANES=12` by default) |
 | `make flow` | floorplan, scan, power grid, placement and repair into `build/flow` |
-| `make gds` | clock tree, routing, fill and GDS of the base into `build/flow/final` |
+| `make gds` | clock tree, routing, fill and GDS of the base into `build/flow/final`, with the spare report in `build/flow/reports/spares.txt` |
+| `make spares-image` | picture of the routed base with the spare clusters highlighted |
 | `make eco` | the ECO revision: `eco/rtl.patch` and `eco/tb.patch` on the routed base, into `build/eco`, proven equal to the patched RTL |
-| `make handoff` | views of both revisions for chip integration, into `build/handoff` |
-| `make flow-check`, `make eco-flow-check` | outline, utilization, keep-outs and scan chains of each revision |
+| `make metal` | the metal revision: `eco/metal_rtl.patch` and `eco/metal_tb.patch` on top of the ECO patches, built on spare cells of the ECO revision's layout, into `build/metal`, proven equal to the twice-patched RTL |
+| `make handoff`, `make handoff-metal` | views of the base and ECO revisions, and of the metal revision, for chip integration, into `build/handoff` |
+| `make flow-check`, `make eco-flow-check`, `make metal-flow-check` | outline, utilization, keep-outs, spare places and scan chains of each revision |
 | `make equivalence` | proves a netlist (`EQ_NETLIST`) equal to the RTL |
 | `make xcheck`, `make eco-xcheck`, `make metal-xcheck` | four-state simulation: no output unknown after reset |
-| `make scan-check`, `make eco-scan-check` | shifts a pattern through every scan chain |
-| `make clock-check`, `make eco-clock-check` | insertion delay and skew at every corner and mode |
-| `make power-check`, `make eco-power-check` | idle against full-load power at the slow and typical corners |
+| `make scan-check`, `make eco-scan-check`, `make metal-scan-check` | shifts a pattern through every scan chain |
+| `make clock-check`, `make eco-clock-check`, `make metal-clock-check` | insertion delay and skew at every corner and mode |
+| `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make cell-units` | cells and flops by unit, as the specification's size table |
 | `signoff run signoff/csum.toml` | sign-off of the base |
 | `signoff run signoff/csum_eco.toml` | sign-off of the ECO revision (after `make eco`) |
+| `signoff run signoff/csum_metal.toml` | sign-off of the metal revision (after `make metal`) |
 
-`make check` runs the model's self-tests, the four-state checks of both
+`make check` runs the model's self-tests, the four-state checks of the three
 revisions, the scheduler model, the 20-lane load, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, the flow through detailed
 placement, the floorplan check, the scan shift check, equivalence of the
 placed netlist with the RTL, and `signoff run --early` on the placed DEF.
+
+A release run is made in a fresh clone beside the working copy, so that
+sign-off's lock check finds the locked limits there: `make signoff` in the
+clone, then `signoff run signoff/NAME.toml --release` for each configuration,
+and the clone's `runs/signoff.csv` is committed. Release 1.0 still builds
+from the commit titled for it.
 
 ## Contents
 
@@ -118,13 +153,13 @@ placed netlist with the RTL, and `signoff run --early` on the placed DEF.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of the base, one module per file, listed in `rtl/files.f` |
-| `eco/` | the ECO revision's RTL and testbench patches and its design file |
+| `eco/` | the RTL and testbench patches of the ECO and metal revisions, their generators and design files |
 | `tb/` | self-checking testbench, written from the specification |
 | `model/` | reference model, scheduler model and case generator (Python) |
 | `tests/` | cases generated by the model, four-state, scan, power and lane-count benches |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts, one per stage, and the ECO stage |
-| `scripts/` | landing and sign-off drivers, the ECO's edit generator, helpers |
+| `flow/` | layout scripts, one per stage, the spare stage, the ECO stage and the metal-only stage |
+| `scripts/` | landing and sign-off drivers, the edit generators of the ECO and metal revisions, helpers |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run records, pictures and the recorded sign-off figures |
