@@ -15,7 +15,7 @@ all: synth
 # synthesis, netlist and stages for the equivalence check
 synth: $(SYNTH_DIR)/csum.v
 
-# cells and flops by unit, as the table of the specification's size section
+# cells, flops and area by unit, as the tables of the specification
 cell-units: $(UNITS_DIR)/csum.v $(SYNTH_DIR)/csum.v
 	@python3 scripts/cell_units.py --lanes $(LANES) $(UNITS_DIR) $(SYNTH_DIR)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Cells and flops of the synthesized block by unit, beside the plan's
-estimate, as the table of the specification's size section.
+"""Cells, flops and cell area of the synthesized block by unit, beside the
+plan's estimate, as the table of the specification's size section.
 """
 
 import argparse
@@ -12,6 +12,7 @@ BUFFER = re.compile(r"sg13g2_buf_\d+")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
 FLOP = re.compile(r"sg13g2_\w*df\w*")
 MACRO = re.compile(r"RM_\w+")
+MASTER = re.compile(r"(sg13g2|RM)_\w+")
 TREES = 16
 
 # unit, instance path, plan's cells as a function of the lane count
@@ -40,12 +41,26 @@ def read_cell_total(path):
     sys.exit(f"{path}: no cell count")
 
 
+def read_master_areas(path):
+    areas = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and MASTER.fullmatch(words[2]):
+                areas[words[2]] = float(words[1]) / int(words[0])
+    if not areas:
+        sys.exit(f"{path}: no cell areas")
+    return areas
+
+
 def count_units(folder):
     with open(f"{folder}/csum.v") as handle:
         text = handle.read()
+    areas = read_master_areas(f"{folder}/cells.txt")
     patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
     cells = [0] * len(UNITS)
     flops = [0] * len(UNITS)
+    area = [0.0] * len(UNITS)
     buffers_and_ties = 0
     macros = 0
     for kind, name in INSTANCE.findall(text):
@@ -61,7 +76,10 @@ def count_units(folder):
                 break
         else:
             sys.exit(f"{folder}/csum.v: no unit for {name}")
+        if kind not in areas:
+            sys.exit(f"{folder}/cells.txt: no area for {kind}")
         cells[index] += 1
+        area[index] += areas[kind]
         if FLOP.fullmatch(kind):
             flops[index] += 1
 
@@ -70,7 +88,7 @@ def count_units(folder):
     expected = read_cell_total(f"{folder}/summary.txt")
     if total != expected:
         sys.exit(f"{folder}/csum.v: {total} instances read, {expected} in its summary")
-    return cells, flops, buffers_and_ties
+    return cells, flops, area, buffers_and_ties
 
 
 def number(value):
@@ -84,8 +102,8 @@ def main():
     parser.add_argument("flat", help="folder of the flat synthesis")
     args = parser.parse_args()
 
-    cells, flops, _ = count_units(args.units)
-    flat_cells, flat_flops, flat_buffers = count_units(args.flat)
+    cells, flops, area, _ = count_units(args.units)
+    flat_cells, flat_flops, flat_area, flat_buffers = count_units(args.flat)
 
     rows = []
     plan_total = 0
@@ -94,13 +112,15 @@ def main():
         plan_total += estimate or 0
         ratio = f"{cells[index] / estimate:.1f}" if estimate else ""
         name = label.format(pairs=args.lanes // 2, lanes=args.lanes, trees=TREES)
-        rows.append((name, number(estimate), number(cells[index]), number(flops[index]), ratio))
+        rows.append((name, number(estimate), number(cells[index]), number(flops[index]), ratio,
+                     number(round(area[index]))))
     rows.append(("all units", number(plan_total), number(sum(cells)), number(sum(flops)),
-                 f"{sum(cells) / plan_total:.1f}"))
-    rows.append(("flat netlist", "", number(sum(flat_cells)), number(sum(flat_flops)), ""))
-    rows.append(("buffers and ties, flat netlist", "", number(flat_buffers), "", ""))
+                 f"{sum(cells) / plan_total:.1f}", number(round(sum(area)))))
+    rows.append(("flat netlist", "", number(sum(flat_cells)), number(sum(flat_flops)), "",
+                 number(round(sum(flat_area)))))
+    rows.append(("buffers and ties, flat netlist", "", number(flat_buffers), "", "", ""))
 
-    header = ("unit", f"plan at {args.lanes} lanes", "cells", "flops", "cells / plan")
+    header = ("unit", f"plan at {args.lanes} lanes", "cells", "flops", "cells / plan", "area (um2)")
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
