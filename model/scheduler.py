@@ -7,7 +7,7 @@ from collections import deque
 
 import make_cases as cases
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_PENDING, CHIP_CYCLES, LANES, QUEUE_WORDS,
-                        SETTLE_CHIPS, SLOT_WORDS, TIME_SLOTS, ParameterSet, RingWrite)
+                        SETTLE_CHIPS, SLOT_WORDS, TIME_SLOTS, ParameterSet, RingWrite, Word)
 
 BUFFER_ENTRIES = 3
 WINDOW_READS = (24, 25, 26)
@@ -45,6 +45,14 @@ ACCESS_WRITE = 3
 URGENT_PSLOT = 4
 URGENT_LANES = 20
 
+# The clearing sweep holds both parameter SRAMs for its 512 cycles after a
+# core reset. A ring packet takes ten ring cycles with its gap, so the node
+# starts at most one access every 47 core cycles. The input buffer holds two
+# words behind the port register.
+SWEEP_CYCLES = 512
+RING_FULL_PITCH = math.ceil(10 * 40.0 / 8.68)
+INPUT_ENTRIES = 2
+
 
 class Port:
     def __init__(self, name):
@@ -74,8 +82,12 @@ class Port:
 
 
 class Scheduler:
-    def __init__(self, model, idle_active=0, order="deadline", urgent=None):
+    def __init__(self, model, idle_active=0, order="deadline", urgent=None, flood=None, ring_flood=None,
+                 sweep=False):
         self.model = model
+        self.flood = flood
+        self.ring_flood = ring_flood
+        self.sweep = SWEEP_CYCLES if sweep else 0
         self.idle_active = idle_active
         self.order = order
         self.urgent = order == "deadline" and model.lanes >= URGENT_LANES if urgent is None else urgent
@@ -100,6 +112,11 @@ class Scheduler:
                               if 0 <= event.time < end
                               and ADDRESS_PENDING <= event.address < ADDRESS_ACTIVE + 2 * model.slot_count),
                              key=lambda item: item[0]))
+        if self.ring_flood:
+            # pending writes, which hold both SRAMs in their read and their write cycle
+            first, last = self.ring_flood
+            rings = deque(sorted(list(rings) + [(time, False, True)
+                                                for time in range(first, last, RING_FULL_PITCH)]))
         waiting = [[] for _ in range(self.pairs)]
         buffers = [deque() for _ in range(self.pairs)]
         credits = [0] * self.pairs
@@ -116,7 +133,11 @@ class Scheduler:
         self.input_wait = 0
         self.ring_wait = 0
         self.slow_wait = 0
+        self.flood_words = 0
+        self.flood_gap = 0
         self.writes = set()
+        flood_slot = 0
+        last_taken = None
         next_request = 0
         cycle = 0
         refill = None
@@ -132,6 +153,9 @@ class Scheduler:
                 next_request += 1
             while words and words[0][0] <= cycle:
                 inputs.append(words.popleft())
+            if self.flood and self.flood[0] <= cycle < self.flood[1] and len(inputs) < INPUT_ENTRIES:
+                inputs.append((cycle, Word(cycle, flood_slot, 0, accepted=True)))
+                flood_slot = (flood_slot + 1) % model.slot_count
             # the ring node sends one access at a time
             if rings and not ring_queue and max(rings[0][0], ring_free) <= cycle:
                 arrival, active, write = rings.popleft()
@@ -139,6 +163,13 @@ class Scheduler:
             while releases and releases[0][0] <= cycle:
                 credits[heapq.heappop(releases)[1]] -= 1
             self.most_waiting = max(self.most_waiting, sum(len(queue) for queue in waiting))
+
+            # the sweep holds both parameter SRAMs, so no grant or access starts
+            if cycle < self.sweep:
+                self.active.block(cycle)
+                self.pending.block(cycle)
+                cycle += 1
+                continue
 
             # grant, the refill register taking one refill at a time
             if refill is None:
@@ -162,6 +193,11 @@ class Scheduler:
                     ring_turn = not ring
                     access_free = cycle + ACCESS_CYCLES
                     self.access(cycle, ring_queue.popleft() if ring else inputs.popleft(), ring, write)
+                    if not ring and self.flood and self.flood[0] <= cycle < self.flood[1]:
+                        self.flood_words += 1
+                        if last_taken is not None:
+                            self.flood_gap = max(self.flood_gap, cycle - last_taken)
+                        last_taken = cycle
                     if ring:
                         ring_free = cycle + ACCESS_CYCLES
             elif lane is not None:
@@ -195,6 +231,7 @@ class Scheduler:
                 upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
                 upcoming += [words[0][0]] if words else []
                 upcoming += [max(rings[0][0], ring_free)] if rings else []
+                upcoming += [self.flood[0]] if self.flood and cycle < self.flood[0] else []
                 if not upcoming:
                     break
                 cycle = max(cycle + 1, min(upcoming))
@@ -320,12 +357,18 @@ class Scheduler:
               f"Pslot 128 and above served within {self.slow_wait / CHIP_CYCLES:.1f} chips, "
               f"input word done within {self.input_wait} cycles (limit {WORD_LIMIT}), "
               f"ring access within {self.ring_wait + RING_OVERHEAD} cycles (limit {RING_LIMIT}) [{seconds:.1f} s]")
+        if self.flood:
+            chips = (self.flood[1] - self.flood[0]) / CHIP_CYCLES
+            print(f"  port held valid for {chips:.0f} chips: {self.flood_words} words taken "
+                  f"({self.flood_words / chips:.1f} a chip), at most {self.flood_gap} cycles apart "
+                  f"(limit {CHIP_CYCLES})")
         for resume, (missed, rebuilt) in sorted(self.settling.items()):
             print(f"  resume at chip {resume}: {missed} refills missed their flip in the first {SETTLE_CHIPS} chips "
                   f"(resume settling), every record rebuilt within "
                   f"{(rebuilt - CHIP_CYCLES * resume) / CHIP_CYCLES:.1f} chips")
         return (self.late == 0 and self.unserved == 0 and self.input_wait <= WORD_LIMIT
-                and self.ring_wait + RING_OVERHEAD <= RING_LIMIT and self.settled())
+                and self.ring_wait + RING_OVERHEAD <= RING_LIMIT and self.settled()
+                and self.flood_gap <= CHIP_CYCLES)
 
 
 # scenarios
@@ -426,6 +469,33 @@ def swapped(lanes=LANES):
     return run_case(running_swaps(lanes), (1300, lambda case: arm_all(case, 1300, 5)))
 
 
+def sf4_spread(lanes=LANES):
+    # the 16 SF 4 codes dealt over every pair, latest slots first, with lane B
+    # of each slot taking a disabled set at chip 1280
+    case = simple_case(f"the 16 SF 4 codes spread over every pair with takes at chip 1280, {lanes} lanes", 1536,
+                       lanes=lanes)
+    pairs = case.model.pairs
+    for number in range(16):
+        pair = number % pairs
+        k = TIME_SLOTS - 1 - number // pairs
+        carrier = number % 4
+        parameters = cases.channel(4, number // 4, 1000, carrier, 1, 0, 1, 1)
+        case.arm(cases.slot_number(pair, 0, k), parameters, stream=cases.Stream(1))
+        case.arm(cases.slot_number(pair, 1, k), ParameterSet(0, 64 + k, carrier, 0, 0, 0, 5))
+    return run_case(case)
+
+
+def sweep_start(lanes=LANES):
+    # The strobe comes in the first cycle of the sweep with every carrier off,
+    # and the earliest carrier write follows the sweep, since the ring is
+    # refused until it ends.
+    case = cases.Case(f"start in the clearing sweep, carriers on at chip 18, {lanes} lanes", 1400, 1,
+                      outputs=False, lanes=lanes)
+    case.scramble([0, 0, 0, 0])
+    case.write(ADDRESS_CARRIER, 0xF, chip=18)
+    return run_case(case)
+
+
 SIZES = (12, 14, 16, 18, 20)
 
 
@@ -448,6 +518,27 @@ def size_scenarios(lanes):
 
     # four pairs of sf4_takes hold the 16 SF 4 codes of the four code trees
     yield "sf4_takes in pairs 0 to 3 (code-tree limit)", lambda: cases.sf4_pairs(False, lanes, 4, True).run()
+
+
+# port and ring held at full rate around the takes of chip 1280
+FLOOD = (CHIP_CYCLES * 1200, CHIP_CYCLES * 1400)
+
+
+def derivative_scenarios(lanes):
+    packed = lambda: cases.sf4_pairs(False, lanes, 4, True).run()
+    spread = lambda: sf4_spread(lanes)
+    yield "legal: 16 SF 4 codes packed in 4 pairs, takes", packed, {}
+    yield "legal: 16 SF 4 codes spread over all pairs, takes", spread, {}
+    yield "legal: running swaps", lambda: swapped(lanes), {}
+    yield "legal: packed, words at the port's full rate", packed, {"flood": FLOOD}
+    yield "legal: spread, words at the port's full rate", spread, {"flood": FLOOD}
+    yield "legal: packed, ring accesses at full rate", packed, {"ring_flood": FLOOD}
+    yield "legal: spread, ring accesses at full rate", spread, {"ring_flood": FLOOD}
+    yield "legal: packed, words and ring at full rate", packed, {"flood": FLOOD, "ring_flood": FLOOD}
+    yield "legal: spread, words and ring at full rate", spread, {"flood": FLOOD, "ring_flood": FLOOD}
+    yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
+    for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
+        yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
 
 
 def variants(lanes, models):
@@ -476,11 +567,12 @@ def print_table(title, table):
         print(f"{label:60} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
 
 
-def evaluate(label, build, missed):
+def evaluate(label, build, missed, options=None, title=None):
     began = time.time()
     case = build()
-    scheduler = Scheduler(case.model).run()
-    if not scheduler.report(label if label.startswith("case") else case.name, time.time() - began):
+    scheduler = Scheduler(case.model, **(options or {})).run()
+    title = title or (label if label.startswith("case") else case.name)
+    if not scheduler.report(title, time.time() - began):
         missed.append(label)
     settling = scheduler.settling.items()
     settle = sum(count for _, (count, _) in settling)
@@ -490,8 +582,26 @@ def evaluate(label, build, missed):
     return case.model, row
 
 
+def derivative(lanes):
+    missed = []
+    rows = [evaluate(label, build, missed, options, label)[1] for label, build, options in derivative_scenarios(lanes)]
+    print_table(f"{lanes} lanes, worst cases", rows)
+    legal = [label for label in missed if label.startswith("legal")]
+    beyond = [label for label in missed if not label.startswith("legal")]
+    if beyond:
+        print("missed beyond the code trees: " + ", ".join(beyond))
+    if legal:
+        print("missed: " + ", ".join(legal))
+        return 1
+    print("no deadline of a legal load missed")
+    return 0
+
+
 def main():
-    # the built lane count by default, every accepted lane count with --all-sizes
+    # the built lane count by default, every accepted lane count with --all-sizes,
+    # the worst cases at one lane count with --lanes
+    if "--lanes" in sys.argv[1:]:
+        return derivative(int(sys.argv[sys.argv.index("--lanes") + 1]))
     all_sizes = "--all-sizes" in sys.argv[1:]
     missed = []
     table = [evaluate(label, build, missed)[1] for label, build in scenarios()]
