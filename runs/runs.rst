@@ -265,6 +265,16 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      - 1,180,724
+   * - scheduler-16
+     - 40618f0
+     - scheduler model at 16 lanes, the legal burst missing with the symbol
+       port at full rate
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

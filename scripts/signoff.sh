@@ -106,6 +106,7 @@ fi
 # checks that need no parasitics
 step four-state make xcheck
 step scheduler_all_sizes python3 model/scheduler.py --all-sizes
+step scheduler_worst_cases python3 model/scheduler.py --lanes 12
 step lanes20 make lanes20
 step floorplan make flow-check
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
