@@ -325,6 +325,26 @@ writes it while the carrier is off.
 The core reset clears every register and, by the sweep, every parameter
 word. The ring reset clears only the ring node.
 
+``ID`` tells the builds and revisions apart. Software reads the lane count in
+bits 15:8 and the revision in bits 7:0.
+
+.. list-table:: ``ID`` values
+   :header-rows: 1
+
+   * - cell
+     - revision
+     - ``ID``
+   * - ``csum`` (12 lanes)
+     - base, ECO, metal
+     - 0x4353_0C01, 0x4353_0C02, 0x4353_0C03
+   * - ``csum16`` (16 lanes)
+     - base, ECO
+     - 0x4353_1001, 0x4353_1002
+
+In ``csum16`` every bit of ``ID`` is driven by a tie cell, with a tie-high
+and a tie-low cell beside each bit, so that a change in the metal layers
+alone can set any bit. ``csum`` keeps the constant of release 1.1.
+
 Underrun flags
 ~~~~~~~~~~~~~~
 

@@ -21,7 +21,8 @@ The lane count ``LANES`` (even, 12 to 20) sets the size. The plan called for
 16 lanes and the value nearest 32,000 cells after the first synthesis. That
 synthesis counted 68,846 cells at 16 lanes and 55,091 at 12 (buffers and
 ties left out), so the block is built with 12 lanes and this document gives
-the figures for 12. The RTL keeps ``LANES`` as a parameter.
+the figures for 12. The RTL keeps ``LANES`` as a parameter. The 16-lane
+derivative ``csum16`` is specified under *Derivative csum16*.
 
 .. list-table::
    :header-rows: 1
@@ -992,7 +993,9 @@ they need ``6 * LANES``.
 
 Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
 codes that the four code trees hold, also with takes beside them, so every
-code-tree-legal burst in the model's list fits. The per-pair limit allows
+code-tree-legal burst in the model's list fits. With the symbol port held at
+full rate through such a burst, the model misses by 4 cycles at 12 and at 16
+lanes (run record scheduler-16), which is open. The per-pair limit allows
 more. Combined with takes on the partner lanes, a full 4-chip burst fits only
 at 12 lanes, the built size. Above it such a load sets the refill-late flag at
 its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
@@ -1447,3 +1450,313 @@ Budgets
      - 3.6 ns from clock to pin, so they leave from flops at the east edge
    * - latency
      - 33 of 34 cycles
+
+Derivative csum16
+-----------------
+
+``csum16`` is the 16-lane build of the same RTL, with the memories that the
+requirements plan. Its top module ``csum16`` is also its hand-off cell, so
+that it can sit beside ``csum`` in one chip library. It instantiates ``csum``
+as ``u_csum`` with ``LANES = 16`` and ``ID_TIES = 1``, so every instance name
+in its netlist starts with ``u_csum.``. Ports, prefixes, clocks, modes and port
+budgets are those of ``csum``. It ships as a base revision and an ECO
+revision (``csum16-eco``), which is the released underrun patch applied
+unchanged on the routed base. The 12-lane revisions (``csum``, ``csum-eco``
+and ``csum-metal``) stay as released, and their synthesis gives the netlist
+of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at 16 lanes
+   * - lane pairs
+     - 8
+   * - channel slots
+     - 384
+   * - core scan chains
+     - 16, of about 700 flops each
+   * - ring scan chain
+     - 1, of 106 flops
+   * - macros
+     - 13
+
+Memories
+~~~~~~~~
+
+The three queues are exactly full, because 384 channels of 64 four-bit
+symbols take 3 x 512 words of 64 bits. Slot ``s`` uses queue ``s / 128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - role
+     - ``bist_sel``
+   * - 64x64
+     - 8
+     - context of lane pairs 0 to 7, current and next record copies
+     - 0 to 7
+   * - 512x64
+     - 3
+     - symbol queues of slots 0 to 127, 128 to 255 and 256 to 383
+     - 8 to 10
+   * - 512x64
+     - 1
+     - active parameter sets and queue read pointers
+     - 11
+   * - 512x64
+     - 1
+     - pending parameter sets and queue write pointers
+     - 12
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x4353_1001 in the base revision of ``csum16`` and 0x4353_1002
+in its ECO revision. Bits 15:8 hold the lane count (0x10), and software reads
+the lane count there, as it reads 0x0C in ``csum``. In ``csum16`` each of the
+32 bits comes from a tie cell inside the wrapper ``csum_id_ties``
+(``u_csum.u_regs.g_id_ties.u_id``), which synthesis keeps. A tie-high and a
+tie-low cell stand beside each bit, so that a change in the metal layers
+alone can set any bit. The ECO revision sets its value by moving those
+connections. ``csum`` keeps the constant of release 1.1.
+
+Scheduling at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler is that of ``csum``, with input words and ring accesses ahead
+of new refill reads. It must keep every deadline under every code-tree-legal
+load in which each lane pair stays within 3.84 Msym/s. The hardest such load
+in the model's list is the 16 SF 4 codes of four carriers, each with a take on its partner lane
+at the same flip. The run record *Scheduler at 16 lanes* (scheduler-16)
+gives the slack of the latest refill in the scheduler model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - slack (chips)
+   * - 16 SF 4 codes packed into 4 pairs, takes at one flip
+     - 0.87
+   * - 16 SF 4 codes spread over all 8 pairs, takes at one flip
+     - 0.87
+   * - running swaps of all 384 channels at one slot boundary
+     - 116.87
+   * - either placement, ring at full rate
+     - 0.87
+   * - either placement, symbol port at full rate
+     - -0.13 (2 or 3 refills late), open
+   * - start inside the clearing sweep
+     - 223.87
+   * - beyond the code trees, four SF 4 channels in every pair (32), takes at
+       one flip
+     - -0.13 (8 refills late)
+
+The last load keeps each pair within 3.84 Msym/s, but four carriers hold only
+16 SF 4 codes, so it lies outside the guarantee. It needs 96 cycles of the
+active SRAM in the 84 before the last write window, and sets the refill-late
+flag at its take. With the symbol port held at full rate through the legal
+burst, words take two of every four active SRAM cycles, and 2 or 3 of the
+16 refills miss their flip by 4 cycles. The model gives the same miss at 12
+lanes. It is open, and the run record states the figures. A start inside the
+sweep meets no refill, because the ring is refused until the sweep ends and
+no carrier can be switched on before that.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The clocks, modes and constraints are those of ``csum``. The synthesis has
+38 clock gates, four more than at 12 lanes (two for each added lane pair).
+The insertion delay must stay within 3.0 ns at the slow corner. The trunk
+from the north of the bus column reaches about 330 um farther than in
+``csum``, so the insertion is estimated at 2.4 to 2.5 ns against the 2.26 ns
+of release 1.1. The clock tree run gives the figure.
+
+The synthesis has 11,282 flops. The ring node is the same as in ``csum``, so
+the ring chain keeps its 106 flops, and the other 11,176 and the spare flops
+share the 16 core chains, about 700 flops each. A shift through every chain
+takes about 35 us at 20 MHz.
+
+Cells by unit at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cell-units LANES=16 SYNTH_DIR=build/synth16 UNITS_DIR=build/units16``
+at commit d06004c synthesizes ``csum`` at 16 lanes with the RTL of release
+1.1 and gives the counts below, attributed as for the 12-lane table. Area is
+the synthesized standard-cell area without buffers, ties and macros.
+``csum16`` adds the 64 tie cells of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan at 16 lanes
+     - cells
+     - flops
+     - area (um2)
+   * - timing
+     - 300
+     - 298
+     - 57
+     - 4,956
+   * - input
+     - 1,000
+     - 539
+     - 225
+     - 13,642
+   * - scheduler
+     - 3,000
+     - 3,428
+     - 1,082
+     - 74,793
+   * - lane pairs (8)
+     - 4,000
+     - 27,962
+     - 6,624
+     - 518,992
+   * - lanes (16)
+     - 8,800
+     - 6,961
+     - 880
+     - 103,035
+   * - trees (16)
+     - 16,800
+     - 18,890
+     - 784
+     - 217,377
+   * - accumulators
+     - 2,100
+     - 2,958
+     - 356
+     - 41,892
+   * - output
+     - 2,500
+     - 5,969
+     - 754
+     - 87,119
+   * - ring and registers
+     - 1,200
+     - 1,004
+     - 246
+     - 18,521
+   * - BIST
+     - 800
+     - 1,092
+     - 269
+     - 21,273
+   * - reset synchronizers
+     -
+     - 4
+     - 4
+     - 196
+   * - between units
+     -
+     - 1,306
+     - 1
+     - 9,141
+   * - all units
+     - 40,500
+     - 70,411
+     - 11,282
+     - 1,110,938
+   * - flat netlist
+     -
+     - 70,409
+     - 11,282
+     - 1,110,927
+   * - buffers and ties, flat netlist
+     -
+     - 3,208
+     -
+     -
+
+The flat netlist has 73,630 cells with buffers, ties and macros, and
+1,141,884 um2 of standard cells. Its worst setup slack with ideal clocks is
+-1.275 ns (-1.201 ns at 12 lanes), and the synthesis estimate of the layout
+meets the clock by 0.011 ns. The trees grow with the lanes that they sum, and
+the lane pairs and lanes with their count. The other units are nearly those
+of ``csum``.
+
+Floorplan at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``csum``. After scan insertion every flop
+gains 14.515 um2 (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), so the
+cells take 1,110,938 + 11,282 x 14.515 = 1,274,697 um2. With 1,154,425 um2 of
+macros the core at 46% starting utilization is 1,274,697 / 0.46 + 1,154,425
+= 3,925,506 um2, about 2,510 x 1,569 um at 1.6:1. The frozen outline is
+fixed at RTL freeze from the first placement:
+
+OUTLINE-TBD: core and die (um) and die area (um2) of ``csum16``, from the
+first placement at RTL freeze.
+
+The columns of ``csum`` are kept, and the lane channels continue east of
+the context memories. The west strip, the west column and the bus column
+keep their widths, because the wires that pass through them do not shrink
+with more pairs. The bus column carried about 525 wires at its busiest cut
+in ``csum`` and must carry more at 16 lanes. The eight context memories
+(515 um) and three 10 um gaps leave four lane channels of 256 um in the
+1,569 um height, each holding two lane pairs. The five 512x64 memories
+(957 um) and two 10 um gaps leave 592 um for the three west channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, from the west
+     - width (um)
+     - contents
+     - cells
+     - area after scan insertion (um2)
+     - local density
+   * - west strip
+     - 100
+     - wires between the west channels and their repeaters
+     -
+     -
+     -
+   * - west column
+     - 787
+     - the five 512x64 memories, scheduler, input, timing, ring, registers,
+       BIST and the cells between units in the west channels
+     - 7,671
+     - 169,869
+     - 36.5%
+   * - bus column
+     - 244
+     - vertical buses and their repeaters
+     -
+     -
+     -
+   * - context column
+     - 800
+     - four face-to-face context pairs around four lane channels, each pair
+       with its context port, request state, refill buffer, record capture
+       and write data at the memory pins
+     - 27,130
+     - 562,305
+     - 68.7%
+   * - lane extension
+     - about 180
+     - the lane channels continued east, each lane pair's two lanes (gain
+       products) and its 104 product registers in line with its channel
+     - 7,793
+     - 168,644
+     - 59.7%
+   * - east region
+     - about 400
+     - trees, accumulators, scrambling and output registers at the east pins
+     - 27,817
+     - 373,880
+     - 59.7%
+
+The densities divide each region's cells by its area less the memories. A
+lane pair gets 102,400 um2 in the context column and 35,300 um2 in the lane
+extension. The 579 um east of the context column are divided so that the
+lane extension and the east region have the same density. With its lanes
+left in the channel, a lane pair would fill 89% of its 102,400 um2.
+Measured in the same way from the 12-lane synthesis, ``csum`` has 44.9% in
+the west channels, 64.2% in the lane channels and 68.8% in the east region.
+The densities leave out the spare cells (0.5 points of utilization in
+``csum``) and repair buffers. The first placement checks them.
