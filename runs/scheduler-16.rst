@@ -156,7 +156,7 @@ grant order and not of the lane count. With the order used from 20 lanes on
 (4-chip refills ahead of words) both placements keep 0.87 chips at 12 and 16
 lanes, but the port then goes up to 64 cycles without taking a word, against
 the promise of one word every 30 cycles below 20 lanes. This miss stands in
-``signoff/pending`` as ``scheduler_port_full_rate``.
+``signoff/pending`` as ``scheduler_worst_cases``, the step of ``make signoff`` that runs the model at 12 lanes.
 
 Open and unchecked
 ------------------
