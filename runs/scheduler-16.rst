@@ -151,12 +151,13 @@ and its write cycle, two of every four. About 42 of the 84 cycles of the burst
 are then left against the 48 that the 16 refills with takes need. The load is
 legal, because the pacing rule lets software send words 0 to 2 of every armed
 slot at once, about 1,150 words at 16 lanes. The model gives the same miss at
-12 lanes (-0.13 chips, 2 and 3 refills late), so it is a property of the
+12 lanes (-0.13 chips, 2 or 3 refills late), so it is a property of the
 grant order and not of the lane count. With the order used from 20 lanes on
 (4-chip refills ahead of words) both placements keep 0.87 chips at 12 and 16
 lanes, but the port then goes up to 64 cycles without taking a word, against
 the promise of one word every 30 cycles below 20 lanes. This miss stands in
-``signoff/pending`` as ``scheduler_worst_cases``, the step of ``make signoff`` that runs the model at 12 lanes.
+``signoff/pending`` as ``scheduler_worst_cases``, the step of ``make
+signoff`` that runs the model at 12 lanes.
 
 Open and unchecked
 ------------------
