@@ -39,11 +39,13 @@ CREDIT_DELAY = 3
 ACCESS_CYCLES = 4
 ACCESS_WRITE = 3
 
-# From 20 lanes on, refills of the shortest slot period go ahead of input
-# words and ring accesses, because the hardest 4-chip burst needs the cycles
-# that its words would take. Below 20 lanes words go first, as before.
+# From 16 lanes on, refills of the shortest slot period go ahead of input
+# words and ring accesses, because the hardest 4-chip burst with the port at
+# full rate needs the cycles that its words would take. Below 16 lanes words
+# go first, as before. A word may then wait for the burst, up to three chips.
 URGENT_PSLOT = 4
-URGENT_LANES = 20
+URGENT_LANES = 16
+URGENT_WORD_GAP = 3 * CHIP_CYCLES
 
 # The clearing sweep holds both parameter SRAMs for its 512 cycles after a
 # core reset. A ring packet takes ten ring cycles with its gap, so the node
@@ -361,14 +363,14 @@ class Scheduler:
             chips = (self.flood[1] - self.flood[0]) / CHIP_CYCLES
             print(f"  port held valid for {chips:.0f} chips: {self.flood_words} words taken "
                   f"({self.flood_words / chips:.1f} a chip), at most {self.flood_gap} cycles apart "
-                  f"(limit {CHIP_CYCLES})")
+                  f"(limit {URGENT_WORD_GAP if self.urgent else CHIP_CYCLES})")
         for resume, (missed, rebuilt) in sorted(self.settling.items()):
             print(f"  resume at chip {resume}: {missed} refills missed their flip in the first {SETTLE_CHIPS} chips "
                   f"(resume settling), every record rebuilt within "
                   f"{(rebuilt - CHIP_CYCLES * resume) / CHIP_CYCLES:.1f} chips")
         return (self.late == 0 and self.unserved == 0 and self.input_wait <= WORD_LIMIT
                 and self.ring_wait + RING_OVERHEAD <= RING_LIMIT and self.settled()
-                and self.flood_gap <= CHIP_CYCLES)
+                and self.flood_gap <= (URGENT_WORD_GAP if self.urgent else CHIP_CYCLES))
 
 
 # scenarios
