@@ -175,8 +175,9 @@ taken. ``sym_ready`` is low during a core reset, during the clearing sweep,
 in BIST, and while the input buffer is full. It never depends on the state of
 one slot's queue: a word for a full queue is taken and discarded (overflow
 flag). Under any legal refill load the port takes at least one word every 30
-cycles. At 20 lanes it can instead hold a word while refills of 4-chip slots
-are served, for up to about three chips (*Parameter SRAMs*).
+cycles. From 16 lanes on (``csum16``) it can instead hold a word while
+refills of 4-chip slots are served, for up to about three chips (*Parameter
+SRAMs*).
 
 Words are written to the queues in the order they are taken.
 
@@ -417,7 +418,7 @@ serves, in this order of priority: the clearing sweep, the write edges that
 refills reserved when they started, the input unit and ring accesses in
 turn, and new refill reads. Input words go ahead of new refill reads, so
 that a word accepted before its deadline always reaches its queue before the
-refill that needs it reads the queue. At 20 lanes a new refill read of a slot
+refill that needs it reads the queue. From 16 lanes on a new refill read of a slot
 that flips every 4 chips goes ahead of the input unit and ring accesses. A
 word then waits at most for one burst of such refills, about three chips,
 which the 32 chips between its deadline and its use cover, so the order

@@ -938,9 +938,10 @@ in its write window. A full buffer holds back the scheduler's choice for that
 pair only.
 
 Input words and ring accesses go ahead of new refill reads in the parameter
-arbiter (*Mollet-CSUM interface*, parameter SRAMs). From 20 lanes on, a
+arbiter (*Mollet-CSUM interface*, parameter SRAMs). From 16 lanes on, a
 refill whose ``Pslot`` is 4 chips goes ahead of them, because the hardest
-4-chip burst at that size needs the cycles that its input words would take.
+4-chip burst with the symbol port at full rate needs the cycles that its input
+words would take.
 A word then waits at most for that burst, about three chips, well inside the
 32 chips of its deadline.
 
@@ -994,8 +995,10 @@ they need ``6 * LANES``.
 Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
 codes that the four code trees hold, also with takes beside them, so every
 code-tree-legal burst in the model's list fits. With the symbol port held at
-full rate through such a burst, the model misses by 4 cycles at 12 and at 16
-lanes (run record scheduler-16), which is open. The per-pair limit allows
+full rate through such a burst, the model misses by 4 cycles at 12 lanes,
+where input words go first (run record scheduler-16). The released 12-lane
+revisions keep that order, so the miss stays open for them. From 16 lanes on
+the 4-chip refills go first and the burst keeps 0.87 chips. The per-pair limit allows
 more. Combined with takes on the partner lanes, a full 4-chip burst fits only
 at 12 lanes, the built size. Above it such a load sets the refill-late flag at
 its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
@@ -1526,8 +1529,9 @@ connections. ``csum`` keeps the constant of release 1.1.
 Scheduling at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler is that of ``csum``, with input words and ring accesses ahead
-of new refill reads. It must keep every deadline under every code-tree-legal
+The scheduler is that of ``csum``, except that refills of 4-chip slots go
+ahead of input words and ring accesses, as in every build from 16 lanes on
+(Scheduling). It must keep every deadline under every code-tree-legal
 load in which each lane pair stays within 3.84 Msym/s. The hardest such load
 in the model's list is the 16 SF 4 codes of four carriers, each with a take on its partner lane
 at the same flip. The run record *Scheduler at 16 lanes* (scheduler-16)
@@ -1547,7 +1551,7 @@ gives the slack of the latest refill in the scheduler model.
    * - either placement, ring at full rate
      - 0.87
    * - either placement, symbol port at full rate
-     - -0.13 (2 or 3 refills late), open
+     - 0.87
    * - start inside the clearing sweep
      - 223.87
    * - beyond the code trees, four SF 4 channels in every pair (32), takes at
@@ -1558,11 +1562,12 @@ The last load keeps each pair within 3.84 Msym/s, but four carriers hold only
 16 SF 4 codes, so it lies outside the guarantee. It needs 96 cycles of the
 active SRAM in the 84 before the last write window, and sets the refill-late
 flag at its take. With the symbol port held at full rate through the legal
-burst, words take two of every four active SRAM cycles, and 2 or 3 of the
-16 refills miss their flip by 4 cycles. The model gives the same miss at 12
-lanes. It is open, and the run record states the figures. A start inside the
-sweep meets no refill, because the ring is refused until the sweep ends and
-no carrier can be switched on before that.
+burst, the port takes no word for up to 64 cycles while the 4-chip refills
+are served, and a word waits at most 74 cycles, within the three chips that
+the interface allows from 16 lanes on. With words ahead of refills, as at 12
+lanes, 2 or 3 of the 16 refills would miss their flip by 4 cycles. A start
+inside the sweep meets no refill, because the ring is refused until the sweep
+ends and no carrier can be switched on before that.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

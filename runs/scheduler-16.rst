@@ -155,16 +155,63 @@ slot at once, about 1,150 words at 16 lanes. The model gives the same miss at
 grant order and not of the lane count. With the order used from 20 lanes on
 (4-chip refills ahead of words) both placements keep 0.87 chips at 12 and 16
 lanes, but the port then goes up to 64 cycles without taking a word, against
-the promise of one word every 30 cycles below 20 lanes. This miss stands in
-``signoff/pending`` as ``scheduler_worst_cases``, the step of ``make
-signoff`` that runs the model at 12 lanes.
+the promise of one word every 30 cycles below 20 lanes. At 12 lanes this
+miss stands in ``signoff/pending`` as ``scheduler_worst_cases``, the step of
+``make signoff`` that runs the model at 12 lanes.
+
+Order from 16 lanes on
+----------------------
+
+The order that ``csum`` uses from 20 lanes on, with refills of 4-chip slots
+ahead of input words and ring accesses, was then taken from 16 lanes on (model
+commit e1c6b4e, with the RTL's threshold moved to match). The 12-lane build
+keeps words first, so its netlist stays that of release 1.1. Rerun with
+``python3 model/scheduler.py --lanes 16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - slack (chips)
+     - late
+     - word wait
+     - ring wait
+   * - packed, symbol port at full rate
+     - 0.87
+     - 0
+     - 66
+     - 127
+   * - spread, symbol port at full rate
+     - 0.87
+     - 0
+     - 66
+     - 74
+   * - packed, symbol port and ring at full rate
+     - 0.87
+     - 0
+     - 74
+     - 135
+   * - spread, symbol port and ring at full rate
+     - 0.87
+     - 0
+     - 74
+     - 113
+
+Every other row of the table above is unchanged. While the port is held
+valid, words are taken at most 64 cycles apart (4.8 to 5.5 a chip), within
+the three chips that the interface now allows from 16 lanes on, and no word
+waits longer than 74 cycles against its limit of 960. The load beyond the
+code trees (``sf4_takes``) still misses by 4 cycles with 8 refills late.
 
 Open and unchecked
 ------------------
 
-* The miss with the port at full rate was found in the model only. No RTL
-  simulation was run for it, and the bench has no case that holds the port at
-  full rate through a 4-chip burst.
+* At 12 lanes the miss with the port at full rate stays, because the released
+  revisions keep their order. It stands in ``signoff/pending`` as
+  ``scheduler_worst_cases``.
+* The misses were found in the model only. The 16-lane bench runs the legal
+  worst cases, but no RTL run holds the port at full rate through a 4-chip
+  burst.
 * The model's figures are estimates of the RTL's cycles, as the record
   scheduler-lanes states. Its verdicts matched the RTL's in the 30 runs
   compared there.
