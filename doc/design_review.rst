@@ -477,3 +477,134 @@ the same edge and across each reset were worked through in the same way and
 are stated in the specification. Both lanes of one broadcast are enabled by
 the bit of each lane's own carrier, so the four set lines can be gated after
 their OR. The zero symbol, ``STATUS`` and the refill-late flag do not change.
+
+Derivative csum16
+-----------------
+
+The 16-lane derivative was reviewed twice before its RTL changes. The plan's
+own review removed a second active memory and moved the lane pairs' products
+east of the context memories (rows 39 to 44). A second reviewer, who had no
+part in the derivative and read only the requirements, the specification and
+the interface, then worked concrete cases through the derivative's
+specification (rows 45 to 49).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - Two active parameter memories were justified by four SF 4 channels in
+       every pair with takes at one flip, 32 SF 4 channels at 16 lanes,
+       while four carriers hold only 16 SF 4 codes. The second memory adds a
+       fourteenth macro and a second grant for a load that the requirements
+       do not ask for.
+     - serious
+     - One active 512x64, the 13 memories of the requirements. The
+       specification states the guarantee (every code-tree-legal load, each
+       pair within 3.84 Msym/s) and the load beyond it that misses (-0.13
+       chips, 8 refills late).
+     - run scheduler-16, the 16-lane testbench's worst-case runs
+   * - 40
+     - Eight context memories and three gaps leave four lane channels of about
+       256 um, about 101,000 um2 a pair against 138,000 at 12 lanes, near 86%
+       local density for a lane pair.
+     - serious
+     - The lane channels continue east of the context memories with each
+       pair's products and product registers in line. The first placement
+       measures the densities against the specification's.
+     - first placement of run place16
+   * - 41
+     - The column heights did not add up: eight memories of 64.36 um, three
+       gaps of 10 um and four channels of 265 um make 1,605 um against a
+       1,575 um core.
+     - minor
+     - Channels of about 250 um, west channels of about 590 um with the five
+       512x64 memories.
+     - floorplan of run place16
+   * - 42
+     - Moving the shared ``ID`` into a tie-cell wrapper changes lines that the
+       released ECO and metal patches match, a lane-count field changes the
+       12-lane netlist, and one tie cell per bit cannot be flipped in metal.
+     - minor
+     - The 12-lane text that the patches match stays, ``csum16`` gets its own
+       ``ID`` values, the lane count is read in the existing field, and each
+       tie-driven bit has a tie-high and a tie-low cell.
+     - run netlist12 (the 12-lane netlists equal those of release 1.1, the
+       patches apply), run eco16 (bits moved in metal)
+   * - 43
+     - The cell ceiling of 148,000 cannot fail at any lane count (20 lanes
+       synthesized to about 90,000 cells).
+     - minor
+     - Kept, as twice the level's estimate, as for ``csum``. It bounds a
+       synthesis that runs away.
+     - sign-off's size check
+   * - 44
+     - Only ``csum16`` was named, while the requirements ship the underrun ECO
+       beside the base.
+     - minor
+     - ``csum16`` ships a base and an ECO revision (``csum16-eco``) on its
+       routed database, with the ECO's changed cells estimated against 250
+       before the patch.
+     - run eco16
+   * - 45
+     - The 16 SF 4 codes with partner takes at one flip, while the symbol
+       port runs at full rate (a legal load): the burst needs 48 cycles of the
+       active memory in about 84, words take 42 of them, and 2 or 3 refills
+       miss their flip by 4 cycles, at 12 lanes too.
+     - serious
+     - From 16 lanes on, refills of 4-chip slots go ahead of input words and
+       ring accesses, and a word may wait up to three chips (interface).
+       The burst then keeps 0.87 chips. The released 12-lane revisions keep
+       their order and their netlist, so the miss stays open for them.
+     - run scheduler-16, ``signoff/pending`` (12 lanes)
+   * - 46
+     - The released patch names 12-lane instances and six pairs' merge
+       logic. Applied unchanged, its edits would miss lane pairs 6 and 7 and
+       the ``u_csum`` names, and the ``ID`` constant gates no longer exist.
+       Replacing the merge cells of eight pairs would need 285 to 329 cells.
+     - serious
+     - The patch changes the RTL only. The ECO stage derives its edits from
+       the patched synthesis of ``csum16`` itself, so they cover all eight
+       pairs under their own names, and sets ``ID`` bits 0 and 1 by moving
+       their readers to the other tie cell. The changed cells are estimated
+       from the 12-lane ECO before the patch.
+     - run eco16
+   * - 47
+     - The outline counts the cells without synthesis buffers and ties and
+       without spares. With them, a 2,510 x 1,569 um core starts at 47.1%,
+       47.6% with spares.
+     - serious
+     - Kept as for ``csum``: synthesis buffers are removed at the floorplan
+       and placement rebuffers by place, so the starting utilization is
+       taken there, with scan flops and without synthesis buffers. The
+       frozen outline starts at 45.5%, and at 46.3% with the spare cells.
+     - floorplan check of run place16 (45% to 47%)
+   * - 48
+     - The context column was narrowed from 844 to 800 um, leaving 8 um beside
+       each 784 um memory, and the lane-channel density of 68.7% rests on that
+       width.
+     - minor
+     - The column keeps the memories, their 2 um side halos and the open west
+       ends of the lane channels, and the lane fences run on east to the
+       width that equal densities give. The densities are stated from the
+       first placement.
+     - first placement of run place16
+   * - 49
+     - Nothing keeps the 64 ``ID`` tie cells beside their bits through
+       layout, and the interface could be read as 96 tie cells.
+     - minor
+     - Both cells of each bit are held after global placement, the unread one
+       beside the read one, and the floorplan check counts the pairs. The
+       interface counts 64 cells.
+     - floorplan check of run place16, run eco16
+
+The derivative's memory sizes and addressing, the BIST select of 13
+memories, the ``ID`` values, the unit and region sums, the clock gates, the
+scan chains (about 700 flops, 35 us of shift), the insertion delay estimate,
+the latency of 33 of 34 cycles, the sweep, the resets and idle power were
+worked through and found to hold.

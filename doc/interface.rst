@@ -342,9 +342,9 @@ bits 15:8 and the revision in bits 7:0.
      - base, ECO
      - 0x4353_1001, 0x4353_1002
 
-In ``csum16`` every bit of ``ID`` is driven by a tie cell, with a tie-high
-and a tie-low cell beside each bit, so that a change in the metal layers
-alone can set any bit. ``csum`` keeps the constant of release 1.1.
+In ``csum16`` each of the 32 bits of ``ID`` has a tie-high and a tie-low cell
+side by side (64 cells), and the bit is read from one of them, so that a
+change in the metal layers alone can set any bit. ``csum`` keeps the constant of release 1.1.
 
 Underrun flags
 ~~~~~~~~~~~~~~
