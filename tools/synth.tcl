@@ -1,4 +1,8 @@
 lassign $argv lanes out threads sdc
+set top csum
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
 set sources [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
@@ -36,7 +40,12 @@ if {[info exists ::env(SYNTH_UNITS)]} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top csum -parameter LANES=$lanes {*}$sources
+# a top other than csum sets its own lane count
+if {$top eq "csum"} {
+    read_rtl -top csum -parameter LANES=$lanes {*}$sources
+} else {
+    read_rtl -top $top {*}$sources
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates
@@ -48,13 +57,19 @@ if {[llength $gates]} {
     flow_warning "no sg13g2_slgcp_1 clock gate found in the design"
 }
 
+# identification tie cells, kept in pairs so that a metal-only change can flip a bit
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/setup.txt
 report_estimate -path_count 4 > $out/estimate.txt
-write_netlist -flat -paths $out/csum.v
+write_netlist -flat -paths $out/$top.v
 
 # cell counts
 set counts [dict create cells 0 buffers 0 ties 0 macros 0 flops 0 latches 0 clock_gates 0]
