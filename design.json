@@ -22,6 +22,7 @@
     "rtl/csum_scrambler.sv",
     "rtl/csum_output.sv",
     "rtl/csum_ring_node.sv",
+    "rtl/csum_id_ties.sv",
     "rtl/csum_registers.sv",
     "rtl/csum_bist.sv",
     "rtl/csum.sv"

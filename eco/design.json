@@ -22,6 +22,7 @@
     "build/eco/src/rtl/csum_scrambler.sv",
     "build/eco/src/rtl/csum_output.sv",
     "build/eco/src/rtl/csum_ring_node.sv",
+    "build/eco/src/rtl/csum_id_ties.sv",
     "build/eco/src/rtl/csum_registers.sv",
     "build/eco/src/rtl/csum_bist.sv",
     "build/eco/src/rtl/csum.sv"

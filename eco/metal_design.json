@@ -22,6 +22,7 @@
     "build/metal/src/rtl/csum_scrambler.sv",
     "build/metal/src/rtl/csum_output.sv",
     "build/metal/src/rtl/csum_ring_node.sv",
+    "build/metal/src/rtl/csum_id_ties.sv",
     "build/metal/src/rtl/csum_registers.sv",
     "build/metal/src/rtl/csum_bist.sv",
     "build/metal/src/rtl/csum.sv"

@@ -1,5 +1,6 @@
 module csum #(
-    parameter int LANES = 12
+    parameter int LANES = 12,
+    parameter bit ID_TIES = 1'b0
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -368,7 +369,8 @@ module csum #(
     );
 
     csum_registers #(
-        .LANES (LANES)
+        .LANES   (LANES),
+        .ID_TIES (ID_TIES)
     ) u_regs (
         .clk              (core_clk),
         .rst_n            (core_rst_sync),

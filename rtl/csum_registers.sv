@@ -1,7 +1,8 @@
 module csum_registers
     import csum_pkg::*;
 #(
-    parameter int LANES = 12
+    parameter int LANES = 12,
+    parameter bit ID_TIES = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -184,6 +185,21 @@ module csum_registers
         end
     end
 
+    // identification word
+    // Where ID_TIES is set, each bit comes from a tie cell with its opposite placed beside it,
+    // so that a metal-only change can give a revision its own value.
+    logic [31:0] id_value;
+
+    if (ID_TIES) begin : g_id_ties
+        csum_id_ties #(
+            .VALUE ({ID_CODE, 8'(LANES), REVISION})
+        ) u_id (
+            .value (id_value)
+        );
+    end else begin : g_id_constant
+        assign id_value = {ID_CODE, 8'(LANES), REVISION};
+    end
+
     // address decode
     assign slot = held_address[11:1];
     assign parameter_hit = (held_address[15:12] == ADDR_PENDING[15:12]) | (held_address[15:12] == ADDR_ACTIVE[15:12]);
@@ -194,7 +210,7 @@ module csum_registers
         local_rdata = 32'd0;
         case (held_address)
             ADDR_ID: begin
-                local_rdata = {ID_CODE, 8'(LANES), REVISION};
+                local_rdata = id_value;
                 local_valid = !held_write;
             end
             ADDR_CARRIER: begin
