@@ -1,8 +1,8 @@
 # synthesis of the patched RTL with the base's settings
-$(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
+$(ECO_SYNTH)/$(TOP).v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
 	rm -rf $(ECO_SYNTH)/stages $@
 	@mkdir -p $(ECO_SYNTH)
-	$(GATESYN) tools/synth.tcl $(LANES) $(ECO_SYNTH) $(THREADS) $(FUNC_SDC) $$(cat $(ECO_RTL_LIST)) > $(ECO_SYNTH)/synth.log 2>&1 \
+	SYNTH_TOP=$(TOP) $(GATESYN) tools/synth.tcl $(LANES) $(ECO_SYNTH) $(THREADS) $(FUNC_SDC) $$(cat $(ECO_RTL_LIST)) > $(ECO_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH)/summary.txt
 
@@ -16,19 +16,19 @@ $(ECO_SYNTH)/csum.v: $(ECO_RTL_LIST) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/la
 ECO_EQ_DIR := $(shell readlink -m $(ECO_DIR))/eq
 
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO_FINAL)/csum.v $(ECO_SYNTH)/csum.v
-	$(call eq_run,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH)/csum.v,$$(cat $(ECO_RTL_LIST)),$(ECO_SYNTH)/stages)
+eco-equivalence: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH)/$(TOP).v
+	$(call eq_run,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH)/$(TOP).v,$$(cat $(ECO_RTL_LIST)),$(ECO_SYNTH)/stages)
 	rm -rf $(ECO_EQ_DIR)/netlist
 	mkdir -p $(ECO_EQ_DIR)/netlist/in
-	tclsh tools/drop_ports.tcl csum $(ECO_SYNTH)/csum.v $(ECO_EQ_DIR)/netlist/in/synth.v scan_out
-	tclsh tools/drop_ports.tcl csum $(ECO_FINAL)/csum.v $(ECO_EQ_DIR)/netlist/ports.v scan_out
+	tclsh tools/drop_ports.tcl $(TOP) $(ECO_SYNTH)/$(TOP).v $(ECO_EQ_DIR)/netlist/in/synth.v scan_out
+	tclsh tools/drop_ports.tcl $(TOP) $(ECO_FINAL)/$(TOP).v $(ECO_EQ_DIR)/netlist/ports.v scan_out
 	python3 scripts/drop_spares.py --prefix $(SPARE_PREFIX) $(ECO_EQ_DIR)/netlist/ports.v $(ECO_EQ_DIR)/netlist/in/csum.v
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/synth.v']" \
 		"  - ['in/csum.v']" \
-		"verilog_design1_top: 'csum'" \
-		"verilog_design2_top: 'csum'" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
 		"liberty_files: [$(EQ_LIBERTY_LIST)]" \
 		"registers: paired" \
 		"clock: ['core_clk', 'ring_clk']" \

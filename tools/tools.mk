@@ -14,10 +14,10 @@ $(SYNTH_DIR)/lanes: FORCE
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(SYNTH_DIR)/csum.v: $(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
+$(SYNTH_DIR)/$(TOP).v: $(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/lanes
 	@test -n "$(RTL)" || { echo "no sources under rtl/"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(TOP) $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
@@ -40,10 +40,10 @@ EQ_LIBERTY_LIST := $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBERTY),'$(realpa
 define eq_run
 rm -rf $(1)
 mkdir -p $(1)/in
-$(GATESYN) ref --top csum -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+$(GATESYN) ref --top $(TOP) $(if $(filter csum,$(TOP)),-G LANES=$(LANES)) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
 	--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
 	|| { tail -20 $(1)/ref.log; exit 1; }
-tclsh tools/drop_ports.tcl csum $(2) $(1)/in/csum.v scan_out
+tclsh tools/drop_ports.tcl $(TOP) $(2) $(1)/in/csum.v scan_out
 cp -r $(4) $(1)/in/stages
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
 echo "golden_x: $$golden_x"; \
@@ -51,8 +51,8 @@ printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/csum.v', 'in/ref.v.boxes']" \
-	"verilog_design1_top: 'csum'" \
-	"verilog_design2_top: 'csum'" \
+	"verilog_design1_top: '$(TOP)'" \
+	"verilog_design2_top: '$(TOP)'" \
 	"liberty_files: [$(EQ_LIBERTY_LIST)]" \
 	"mode: replace" \
 	"golden_x: $$golden_x" \
@@ -80,10 +80,10 @@ POPPY ?= poppy
 SIM_THREADS ?= 4
 SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v 512x64_c2_bm_bist.v)
-POPPY_SIM := $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -DFUNCTIONAL
+POPPY_SIM := $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -DFUNCTIONAL $(if $(filter csum16,$(TOP)),-DCSUM16)
 
 # four-state run of the RTL from unknown state, the cell models serving only the clock gate
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD_TOP)/xcheck
 XCHECK_RTL_LIST ?= $(RTL_LIST)
 
 .PHONY: xcheck
@@ -111,8 +111,8 @@ lanes-sim: lanes-case
 		echo "lanes-sim failed, simulator exit $$status"; exit 1; fi
 
 # every chain traced in the netlist, then shifted in test mode from unknown state
-SCAN_DIR ?= build/scancheck
-SCAN_NETLIST ?= build/flow/6_placed.v
+SCAN_DIR ?= $(BUILD_TOP)/scancheck
+SCAN_NETLIST ?= $(FLOW_DIR)/6_placed.v
 
 .PHONY: scan-check
 scan-check:
@@ -130,8 +130,8 @@ FORCE:
 .PHONY: FORCE
 
 # activity of the final netlist in idle and in a window of the workload, for the power check
-POWER_DIR := build/powercheck
-POWER_NETLIST ?= build/flow/final/csum.v
+POWER_DIR := $(BUILD_TOP)/powercheck
+POWER_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
 POWER_BENCH := $(sort $(wildcard tb/*.sv))
 POWER_SIM = $(POPPY_SIM) -nospecify $(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODELS) $(POWER_NETLIST)
 
