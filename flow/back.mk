@@ -15,13 +15,13 @@ $(FLOW_DIR)/9_final.odb: $(call flow_sums,$(FLOW_COMMON) flow/finish.tcl $(FLOW_
 	$(call flow_stage,finish)
 
 # written by the same stage
-$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v: $(FLOW_DIR)/9_final.odb ;
+$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_FINAL)/$(TOP).def $(FLOW_FINAL)/$(TOP).v: $(FLOW_DIR)/9_final.odb ;
 
 # the DEF streamed with the kit's layer map, the cells' and memories' own layouts merged in
-$(FLOW_FINAL)/csum.gds: $(call flow_sums,flow/gds.py $(FLOW_FINAL)/csum.def)
+$(FLOW_FINAL)/$(TOP).gds: $(call flow_sums,flow/gds.py $(FLOW_FINAL)/$(TOP).def)
 	@echo "flow: gds"
 	@rm -f $@
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FLOW_FINAL)/csum.def -rd output=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FLOW_FINAL)/$(TOP).def -rd output=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
@@ -33,17 +33,17 @@ $(FLOW_DIR)/reports/spares.txt: $(call flow_sums,flow/spares_report.tcl $(FLOW_D
 .PHONY: cts route final gds
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
-final: $(FLOW_FINAL)/csum.def $(FLOW_FINAL)/csum.v $(FLOW_DIR)/reports/spares.txt
-gds: $(FLOW_FINAL)/csum.gds $(FLOW_DIR)/reports/spares.txt
+final: $(FLOW_FINAL)/$(TOP).def $(FLOW_FINAL)/$(TOP).v $(FLOW_DIR)/reports/spares.txt
+gds: $(FLOW_FINAL)/$(TOP).gds $(FLOW_DIR)/reports/spares.txt
 
 # picture of the routed layout
 .PHONY: final-image
-final-image: $(FLOW_FINAL)/csum.def
-	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_final.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 \
+final-image: $(FLOW_FINAL)/$(TOP).def
+	@QT_QPA_PLATFORM=offscreen FLOW_TOP=$(TOP) FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_final.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/image_final.log; exit 1; }
 
 # the same layout with the spare clusters highlighted
 .PHONY: spares-image
-spares-image: $(FLOW_FINAL)/csum.def
-	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_spares.tcl > $(FLOW_DIR)/logs/image_spares.log 2>&1 \
+spares-image: $(FLOW_FINAL)/$(TOP).def
+	@QT_QPA_PLATFORM=offscreen FLOW_TOP=$(TOP) FLOW_RESULTS=$(FLOW_DIR) $(VIEWER) -exit flow/image_spares.tcl > $(FLOW_DIR)/logs/image_spares.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/image_spares.log; exit 1; }

@@ -126,9 +126,14 @@ set high [$block getMaxRoutingLayer]
 judge "signal routing from [[$tech findRoutingLayer $low] getName] to [[$tech findRoutingLayer $high] getName]" \
     {$low >= 1 && $high == [[$tech findLayer Metal5] getRoutingLevel]}
 
-# frozen outline
-set frozen_core [lmap value {10.08 11.34 2314.56 1451.52} { expr {round($value * $dbu)} }]
-set frozen_die [lmap value {0 0 2324.64 1462.86} { expr {round($value * $dbu)} }]
+# frozen outline of each top, core and die in um
+set outlines {
+    csum {{10.08 11.34 2314.56 1451.52} {0 0 2324.64 1462.86}}
+    csum16 {{10.08 11.34 2528.16 1583.82} {0 0 2538.24 1595.16}}
+}
+lassign [dict get $outlines [$block getName]] frozen_core frozen_die
+set frozen_core [lmap value $frozen_core { expr {round($value * $dbu)} }]
+set frozen_die [lmap value $frozen_die { expr {round($value * $dbu)} }]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 judge [format "outline %.2f x %.2f um core (%.3f:1), %.2f x %.2f um die (%.0f um2), as frozen" \

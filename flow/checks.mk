@@ -1,5 +1,5 @@
 CHECK_THREADS ?= 4
-SIGNOFF_OUT ?= build/signoff/csum
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 CHECK_DB ?= $(FLOW_DIR)/9_final.odb
 
@@ -11,13 +11,13 @@ sdc_func := $(FUNC_SDC)
 sdc_shift := constraints/csum_shift.sdc
 
 # parasitics extracted before the layout was last written would be read against other nets
-fresh = test -f $(1) && test $(1) -nt $(FLOW_FINAL)/csum.def \
-	|| { echo "$(1) is missing or older than $(FLOW_FINAL)/csum.def, run sign-off on this layout first"; exit 1; }
+fresh = test -f $(1) && test $(1) -nt $(FLOW_FINAL)/$(TOP).def \
+	|| { echo "$(1) is missing or older than $(FLOW_FINAL)/$(TOP).def, run sign-off on this layout first"; exit 1; }
 
 # insertion delay and skew at every corner and mode
-CLOCK_DIR := build/clockcheck
+CLOCK_DIR := $(BUILD_TOP)/clockcheck
 clock_run = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(sdc_$(1)) CLOCK_SPEF=$(spef_$(2)) CLOCK_DB=$(CHECK_DB) \
-	FLOW_THREADS=$(CHECK_THREADS) $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 || status=1; \
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_TOP=$(TOP) $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 || status=1; \
 	grep -E '^(latency|memories|pass|fail)' $(CLOCK_DIR)/$(1)_$(2).log || { tail -5 $(CLOCK_DIR)/$(1)_$(2).log; status=1; };
 
 .PHONY: clock-check
@@ -34,7 +34,7 @@ POWER_LIMIT ?= 15
 power_run = POWER_CORNER=$(1) POWER_LIMIT=$(POWER_LIMIT) POWER_SPEF=$(spef_$(1)) POWER_DB=$(CHECK_DB) POWER_SDC=$(sdc_func) \
 	POWER_IDLE=$(POWER_DIR)/idle.vcd POWER_IDLE_SCOPE=csum_idle_tb/dut \
 	POWER_LOAD=$(POWER_DIR)/load.vcd POWER_LOAD_SCOPE=csum_load_tb/csum_tb/dut \
-	FLOW_THREADS=$(CHECK_THREADS) $(PNR_RUN) flow/power_report.tcl > $(POWER_DIR)/power_$(1).log 2>&1 || status=1; \
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_TOP=$(TOP) $(PNR_RUN) flow/power_report.tcl > $(POWER_DIR)/power_$(1).log 2>&1 || status=1; \
 	grep -E '^(pass|fail|power|unit)' $(POWER_DIR)/power_$(1).log || { tail -5 $(POWER_DIR)/power_$(1).log; status=1; };
 
 .PHONY: power-check

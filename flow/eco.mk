@@ -6,7 +6,7 @@ ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
 ECO_BUDGET ?= 250
 
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD_TOP)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 ECO_SYNTH := $(ECO_DIR)/synth
@@ -23,7 +23,7 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 	cp -r rtl tb $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	$(if $(ECO_TB_PATCH),patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH))
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $@
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/$(RTL_LIST) > $@
 
 include tools/eco.mk
 
@@ -32,17 +32,17 @@ eco_cones = python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placemen
 
 # The base database must come from the RTL of this checkout, or its differences would join the
 # ECO's, so its netlist is first compared with the unpatched synthesis.
-$(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/csum.v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
+$(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/$(TOP).v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
 	@mkdir -p $(@D)
-	$(eco_cones) --patched $(SYNTH_DIR)/csum.v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
+	$(eco_cones) --patched $(SYNTH_DIR)/$(TOP).v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
 	mv $@.part $@
 
 # edits from the base's final netlist and the patched netlist
-$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_FLOW)/reports/base_cones.txt
-	$(eco_cones) --patched $(ECO_SYNTH)/csum.v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
+$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/$(TOP).v $(ECO_FLOW)/reports/base_cones.txt
+	$(eco_cones) --patched $(ECO_SYNTH)/$(TOP).v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
 
 # the new registers that the revision's sign-off configuration names, rewritten only when they change
-ECO_CONFIG := signoff/csum_eco.toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 $(ECO_FLOW)/new_registers.txt: $(ECO_CONFIG)
 	@mkdir -p $(@D)
 	@python3 -c 'import sys, tomllib; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["vars"]["new_registers"]))' $< > $@.part
@@ -61,25 +61,25 @@ $(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_FLOW)/edits.tcl $(ECO_FLOW)/new_regi
 $(ECO_FLOW)/9_final.odb: flow/finish.tcl $(ECO_FLOW)/8_route.odb $(FLOW_COMMON)
 	$(call flow_stage,finish)
 
-$(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v $(ECO_FINAL)/csum.def $(ECO_FINAL)/csum.v: $(ECO_FLOW)/9_final.odb ;
+$(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v: $(ECO_FLOW)/9_final.odb ;
 
-$(ECO_FINAL)/csum.gds: flow/gds.py $(ECO_FINAL)/csum.def
+$(ECO_FINAL)/$(TOP).gds: flow/gds.py $(ECO_FINAL)/$(TOP).def
 	@echo "flow: gds"
 	@rm -f $@
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(ECO_FINAL)/csum.def -rd output=$@ > $(ECO_FLOW)/logs/gds.log 2>&1 \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(ECO_FINAL)/$(TOP).def -rd output=$@ > $(ECO_FLOW)/logs/gds.log 2>&1 \
 		|| { rm -f $@; tail -20 $(ECO_FLOW)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO_FLOW)/logs/gds.log
 
 # scan chains of the revision, with the new flops stitched in
 .PHONY: eco eco-src eco-synth eco-edits eco-route eco-final eco-scan-check eco-clean
-eco: $(ECO_FINAL)/csum.gds eco-equivalence
+eco: $(ECO_FINAL)/$(TOP).gds eco-equivalence
 eco-src: $(ECO_RTL_LIST)
-eco-synth: $(ECO_SYNTH)/csum.v
+eco-synth: $(ECO_SYNTH)/$(TOP).v
 eco-edits: $(ECO_FLOW)/edits.tcl
 eco-route: $(ECO_FLOW)/8_route.odb
-eco-final: $(ECO_FINAL)/csum.def $(ECO_FINAL)/csum.v
-eco-scan-check: $(ECO_FINAL)/csum.v
-	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/csum.v SCAN_DIR=$(ECO_DIR)/scancheck
+eco-final: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v
+eco-scan-check: $(ECO_FINAL)/$(TOP).v
+	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_DIR=$(ECO_DIR)/scancheck
 eco-clean:
 	rm -rf $(ECO_DIR)
 
@@ -88,7 +88,7 @@ eco-clean:
 METAL_RTL_PATCH ?= eco/metal_rtl.patch
 METAL_TB_PATCH ?= eco/metal_tb.patch
 
-METAL_DIR := build/metal
+METAL_DIR := $(BUILD_TOP)/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_RTL_LIST := $(METAL_SRC)/files.f
 
@@ -100,7 +100,7 @@ $(METAL_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB
 	$(if $(ECO_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH))
 	patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_RTL_PATCH)
 	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_TB_PATCH))
-	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/rtl/files.f > $@
+	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/$(RTL_LIST) > $@
 
 .PHONY: metal-src metal-xcheck metal-clean
 metal-src: $(METAL_RTL_LIST)
@@ -109,8 +109,8 @@ metal-xcheck: $(METAL_RTL_LIST)
 metal-clean:
 	rm -rf $(METAL_DIR)
 
-# the project's own checks on the revision, sign-off's parasitics from build/signoff/csum_eco
-ECO_SIGNOFF_OUT ?= build/signoff/csum_eco
+# the project's own checks on the revision, with sign-off's parasitics of the revision
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 
 .PHONY: eco-xcheck eco-flow-check eco-clock-check eco-power-check
 eco-xcheck: $(ECO_RTL_LIST)
@@ -125,5 +125,5 @@ eco-clock-check: $(ECO_FLOW)/9_final.odb
 
 eco-power-check: $(ECO_FLOW)/9_final.odb
 	@$(MAKE) --no-print-directory power-check CHECK_DB=$(ECO_FLOW)/9_final.odb FLOW_FINAL=$(ECO_FINAL) \
-		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_DIR=$(ECO_DIR)/powercheck POWER_NETLIST=$(ECO_FINAL)/csum.v \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_DIR=$(ECO_DIR)/powercheck POWER_NETLIST=$(ECO_FINAL)/$(TOP).v \
 		POWER_BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))"

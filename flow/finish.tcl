@@ -29,5 +29,5 @@ file mkdir $final
 write_db $::env(FLOW_RESULTS)/9_final.odb
 write_def $::env(FLOW_RESULTS)/9_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_RESULTS)/9_final.v
-file copy -force $::env(FLOW_RESULTS)/9_final.def $final/csum.def
-file copy -force $::env(FLOW_RESULTS)/9_final.v $final/csum.v
+file copy -force $::env(FLOW_RESULTS)/9_final.def $final/$top.def
+file copy -force $::env(FLOW_RESULTS)/9_final.v $final/$top.v

@@ -69,9 +69,9 @@ proc cell_area {master} {
     expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
 }
 
-set patterns {{^u_(trees|accum|output)\.} east}
+set patterns [list "^${top_prefix}u_(trees|accum|output)\\." east]
 for {set pair 0} {$pair < [llength $context]} {incr pair} {
-    lappend patterns "^g_pair\\\\?\\\[$pair\\\\?\\\]\\." "channel[expr {$pair / 2}]"
+    lappend patterns "^${top_prefix}g_pair\\\\?\\\[$pair\\\\?\\\]\\." "channel[expr {$pair / 2}]"
 }
 set owner [owners $patterns]
 set scan_area 0.0
@@ -98,8 +98,13 @@ foreach inst [$block getInsts] {
 
 # The outline is frozen at the figures that 46 percent at 1.6 to 1 gave for the netlist at RTL
 # freeze, so a later netlist changes only the utilization.
-set core_width 2304.48
-set core_height 1440.18
+if {$top eq "csum"} {
+    set core_width 2304.48
+    set core_height 1440.18
+} else {
+    set core_width 2518.08
+    set core_height 1572.48
+}
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -148,7 +153,11 @@ set west_edge [snap_up [expr {$west_strip + $macro_width + $side_halo}] $site_wi
 # channel and of the queue channel and the BIST output (192), the counters (27), queue read words
 # and register access (about 80) and scan (20). Global routing counted about 525 wires across
 # that cut, and the column is sized for 560.
-set bus_bits 560
+# At 16 lanes the busiest cut lies between the two upper lane channels and the scheduler channel,
+# and passes the candidates and slot states of four lane pairs and the BIST read words of two lane
+# channels. The first placement at 16 lanes came about 30 tracks short there, so the column is
+# sized for 660.
+set bus_bits [expr {$top eq "csum" ? 560 : 660}]
 set bus_width [snap_up [expr {$bus_bits / 2.3}] $site_width]
 set bus_edge [expr {$west_edge + $bus_width}]
 

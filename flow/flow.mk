@@ -1,12 +1,12 @@
-FLOW_DIR ?= build/flow
-FLOW_NETLIST ?= $(SYNTH_DIR)/csum.v
+FLOW_DIR ?= $(BUILD_TOP)/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_THREADS ?= $(THREADS)
 VIEWER ?= openroad
 
 include tools/pnr.mk
 
-FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS)
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS)
 
 # a stage reruns only when the content of one of its inputs changes, because each input
 # has a checksum file that is rewritten only when the checksum differs

@@ -4,7 +4,8 @@ read_lef $platform_lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_lef $platform_lef/$master.lef
 }
-read_def $::env(FLOW_RESULTS)/final/csum.def
+set top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "csum"}]
+read_def $::env(FLOW_RESULTS)/final/$top.def
 
 # routed layout with the spare clusters highlighted, wiring left out so that they stand out
 gui::show {

@@ -6,6 +6,11 @@ set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 
 set_thread_count $::env(FLOW_THREADS)
 
+# The 16-lane top holds the block as one instance, so its instance paths start a level down.
+set top csum
+if {[info exists ::env(FLOW_TOP)]} { set top $::env(FLOW_TOP) }
+set top_prefix [expr {$top eq "csum" ? "" : "u_csum\\."}]
+
 # corners
 define_corners slow fast
 read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -9,10 +9,10 @@ set patterns {}
 foreach region [$block getRegions] {
     if {[regexp {^lane_channel_(\d+)$} [$region getName] -> channel]} {
         foreach pair [list [expr {2 * $channel}] [expr {2 * $channel + 1}]] {
-            lappend patterns "^g_pair\\\\?\\\[$pair\\\\?\\\]\\." $region
+            lappend patterns "^${top_prefix}g_pair\\\\?\\\[$pair\\\\?\\\]\\." $region
         }
     } elseif {[$region getName] eq "east"} {
-        lappend patterns {^u_(trees|accum|output)\.} $region
+        lappend patterns "^${top_prefix}u_(trees|accum|output)\\." $region
     }
 }
 set owner [owners $patterns]

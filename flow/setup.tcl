@@ -7,7 +7,7 @@ foreach master $macro_masters {
 }
 
 read_verilog $::env(FLOW_NETLIST)
-link_design csum
+link_design $top
 read_constraints
 
 report_design_area

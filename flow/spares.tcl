@@ -21,7 +21,7 @@ set logic_set {
 }
 
 # registers of the control logic and of the context write data, which draw the control clusters
-set control_pattern {^(u_regs|u_ring|u_sched|u_timing|u_input)\.|carrier|u_pair\.(mem_din|mem_addr|rmw_index|copy_select|entry_|state|due|sweep_addr)}
+set control_pattern "^${top_prefix}(u_regs|u_ring|u_sched|u_timing|u_input)\\.|carrier|u_pair\\.(mem_din|mem_addr|rmw_index|copy_select|entry_|state|due|sweep_addr)"
 set control_registers 64
 set logic_cells 300
 

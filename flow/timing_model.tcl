@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(HANDOFF_SPEF)
 report_parasitic_annotation
 
-write_timing_model -corner $corner -library_name csum_$corner $::env(HANDOFF_OUT)
+set top [[ord::get_db_block] getName]
+write_timing_model -corner $corner -library_name ${top}_$corner $::env(HANDOFF_OUT)
 
 # The model is written with the area of the cells and without leakage, so the outline's area
 # and the leakage of this corner are put in, as the chip's area and power reports need them.
@@ -31,7 +32,7 @@ set file [open $::env(HANDOFF_OUT)]
 set model [read $file]
 close $file
 if {![regexp {leakage_power_unit : 1pW;} $model]} { error "model has another leakage unit" }
-set cell [string first {cell ("csum")} $model]
+set cell [string first "cell (\"$top\")" $model]
 if {![regexp -start $cell -indices {\n(\s*)area : [0-9.]+;} $model match]} { error "model has no area" }
 set indent [string range $model [expr {[lindex $match 0] + 1}] [expr {[string first area $model [lindex $match 0]] - 1}]]
 set lines [format "\n%sarea : %.3f;\n%scell_leakage_power : %.1f;" $indent $area $indent [expr {$leakage * 1e12}]]

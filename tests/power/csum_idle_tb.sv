@@ -23,7 +23,11 @@ module csum_idle_tb;
   logic [63:0] bist_dout;
   logic [16:0] scan_out;
 
+  `ifdef CSUM16
+  csum16 dut (
+  `else
   csum dut (
+  `endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),

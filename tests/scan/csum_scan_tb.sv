@@ -19,7 +19,11 @@ module csum_scan_tb;
   logic ring_out_frame;
   logic [63:0] bist_dout;
 
+  `ifdef CSUM16
+  csum16 dut (
+  `else
   csum dut (
+  `endif
     .core_clk(core_clk),
     .core_rst_n(1'b1),
     .ring_clk(ring_clk),

@@ -59,7 +59,11 @@ module csum_xcheck_tb;
   logic [16:0] scan_in;
   logic [16:0] scan_out;
 
+  `ifdef CSUM16
+  csum16 dut (
+  `else
   csum dut (
+  `endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
