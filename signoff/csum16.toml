@@ -1,4 +1,4 @@
-include = ["signoff/csum16.limits.toml"]
+include = ["signoff/csum16.limits.toml", "signoff/csum16_sources.toml"]
 design = "designs/csum16.json"
 
 [files]
