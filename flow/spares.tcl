@@ -207,6 +207,35 @@ foreach cluster $clusters {
         set at [expr {$at + [[$inst getMaster] getWidth]}]
     }
 }
+
+# Each bit of a tie-driven identification word has a tie-high and a tie-low cell, one of them read.
+# Both are held, the unread one beside the other, so that a metal-only change can move the readers.
+set identification 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*\.g_bit\\?\[\d+\\?\]\.)u_high$} [$inst getName] -> bit]} continue
+    set low [$block findInst ${bit}u_low]
+    if {$low eq "NULL"} { error "identification bit $bit has no tie-low cell" }
+    set pair {}
+    foreach tie [list $inst $low] {
+        set net "NULL"
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+        set loads [expr {$net eq "NULL" ? 0 : [$net getITermCount] - 1}]
+        lappend pair [list $loads $tie $net]
+    }
+    lassign [lsort -integer -decreasing -index 0 $pair] read unread
+    if {[lindex $read 0] < 1 || [lindex $unread 0] > 0} { error "identification bit $bit: not exactly one tie read" }
+    lassign [[lindex $read 1] getLocation] x y
+    [lindex $unread 1] setLocation [expr {$x + [[[lindex $read 1] getMaster] getWidth]}] $y
+    [lindex $unread 1] setPlacementStatus PLACED
+    foreach entry [list $read $unread] {
+        [lindex $entry 1] setDoNotTouch 1
+        if {[lindex $entry 2] ne "NULL"} { [lindex $entry 2] setDoNotTouch 1 }
+    }
+    incr identification
+}
+if {$identification} { puts "identification ties: $identification pairs held" }
 global_connect
 
 # counts and utilization at insertion; the report of every spare is written from the final layout
