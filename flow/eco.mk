@@ -27,19 +27,39 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 
 include tools/eco.mk
 
-eco_cones = python3 scripts/eco_cones.py --base $(ECO_BASE)/9_final.v --placement $(ECO_BASE)/9_final.def \
+eco_cones = python3 scripts/eco_cones.py --placement $(ECO_BASE)/9_final.def \
 	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET)
 
 # The base database must come from the RTL of this checkout, or its differences would join the
 # ECO's, so its netlist is first compared with the unpatched synthesis.
 $(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/$(TOP).v $(ECO_BASE)/9_final.v $(ECO_BASE)/9_final.def
 	@mkdir -p $(@D)
-	$(eco_cones) --patched $(SYNTH_DIR)/$(TOP).v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
+	$(eco_cones) --base $(ECO_BASE)/9_final.v --patched $(SYNTH_DIR)/$(TOP).v --expect-unchanged \
+		--edits $(@D)/base_edits.tcl --report $@.part
 	mv $@.part $@
 
 # edits from the base's final netlist and the patched netlist
-$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/$(TOP).v $(ECO_FLOW)/reports/base_cones.txt
-	$(eco_cones) --patched $(ECO_SYNTH)/$(TOP).v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
+ECO_EDIT_BASE := $(ECO_BASE)/9_final.v
+ECO_EDITS := $(ECO_FLOW)/edits.tcl
+
+# A top whose identification word comes from tie cells gets its revision by moving the readers of
+# each changed bit to the other cell of its pair. The cones are then compared on the base with
+# those moves made, so that they hold no identification logic.
+ifneq ($(TOP),csum)
+ECO_EDIT_BASE := $(ECO_FLOW)/id_base.v
+ECO_EDITS := $(ECO_FLOW)/all_edits.tcl
+
+$(ECO_FLOW)/id_base.v $(ECO_FLOW)/id_edits.tcl: scripts/id_ties.py $(ECO_BASE)/9_final.v $(ECO_SYNTH)/$(TOP).v
+	@mkdir -p $(ECO_FLOW)/reports
+	python3 scripts/id_ties.py --base $(ECO_BASE)/9_final.v --patched $(ECO_SYNTH)/$(TOP).v \
+		--netlist $(ECO_FLOW)/id_base.v --edits $(ECO_FLOW)/id_edits.tcl --report $(ECO_FLOW)/reports/id_ties.txt
+
+$(ECO_FLOW)/all_edits.tcl: $(ECO_FLOW)/id_edits.tcl $(ECO_FLOW)/edits.tcl
+	cat $^ > $@
+endif
+
+$(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/$(TOP).v $(ECO_FLOW)/reports/base_cones.txt $(ECO_EDIT_BASE)
+	$(eco_cones) --base $(ECO_EDIT_BASE) --patched $(ECO_SYNTH)/$(TOP).v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
 
 # the new registers that the revision's sign-off configuration names, rewritten only when they change
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -51,9 +71,9 @@ $(ECO_FLOW)/new_registers.txt: $(ECO_CONFIG)
 # edits on the routed base, placed beside their cells and routed again, then fill and GDS as for the base
 $(ECO_FLOW)/8_route.odb $(ECO_FLOW)/9_final.odb: private FLOW_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/8_route.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) ECO_BASE_DB=$(ECO_BASE)/9_final.odb \
-	ECO_EDITS=$(ECO_FLOW)/edits.tcl ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_REGISTERS=$(ECO_FLOW)/new_registers.txt
+	ECO_EDITS=$(ECO_EDITS) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_REGISTERS=$(ECO_FLOW)/new_registers.txt
 
-$(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_FLOW)/edits.tcl $(ECO_FLOW)/new_registers.txt $(ECO_BASE)/9_final.odb \
+$(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_EDITS) $(ECO_FLOW)/new_registers.txt $(ECO_BASE)/9_final.odb \
 		$(FLOW_COMMON) $(PNR_SETTINGS)
 	$(call flow_stage,eco)
 	@cat $(ECO_FLOW)/reports/eco.txt
