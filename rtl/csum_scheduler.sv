@@ -64,7 +64,7 @@ module csum_scheduler
     localparam int PENDING = QUEUES + 1;
 
     // refills of 4-chip slots ahead of the access unit
-    localparam bit URGENT_FIRST = LANES >= 20;
+    localparam bit URGENT_FIRST = LANES >= 16;
 
     // pending write fields
     localparam int FIELD_SET = 0;
@@ -327,7 +327,7 @@ module csum_scheduler
     // refills hold each SRAM on its own, so that an idle lane reads its pending word beside an active write
     assign reserved = refill_reserve_active | refill_reserve_pending | access_reserve;
 
-    // From 20 lanes on a refill of a 4-chip slot goes ahead of the access unit, because the hardest burst of
+    // From 16 lanes on a refill of a 4-chip slot goes ahead of the access unit, because the hardest burst of
     // them needs the cycles that its input words would take. A word waits at most for that burst.
     assign refill_first = URGENT_FIRST & op_valid & op_urgent & op_fits;
 
