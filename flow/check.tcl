@@ -258,6 +258,25 @@ foreach inst $cells {
 judge "$spares spares clear of the west strip, the bus column, the memories and their keep-outs" \
     {$spares > 0 && ![llength $astray]} "[llength $astray] astray: [lrange $astray 0 9]"
 
+# identification tie cells of a tie-driven ID, both cells of each bit held and side by side
+set tie_pairs [dict get {csum 0 csum16 32} [$block getName]]
+set pairs 0
+set apart {}
+foreach inst $cells {
+    if {![regexp {^(.*\.g_bit\\?\[\d+\\?\]\.)u_high$} [$inst getName] -> bit]} continue
+    set low [$block findInst ${bit}u_low]
+    if {$low eq "NULL" || ![$inst isDoNotTouch] || ![$low isDoNotTouch]} {
+        lappend apart $bit
+        continue
+    }
+    lassign [location $inst] x1 y1
+    lassign [location $low] x2 y2
+    if {[microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]] > 20.0} { lappend apart $bit }
+    incr pairs
+}
+judge "$pairs identification bits with both tie cells held within 20 um, of $tie_pairs" \
+    {$pairs == $tie_pairs && ![llength $apart]} "[llength $apart] apart or unheld: [lrange $apart 0 5]"
+
 proc density {boxes cells} {
     set used 0.0
     set room 0.0

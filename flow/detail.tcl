@@ -7,6 +7,23 @@ load_stage $::env(FLOW_RESULTS)/5_place.odb
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
+
+# The unread tie cell of each identification bit goes back beside the read one, and both are
+# held there from now on.
+set identification {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*\.g_bit\\?\[\d+\\?\]\.)u_high$} [$inst getName] -> bit] || ![$inst isDoNotTouch]} continue
+    set low [[ord::get_db_block] findInst ${bit}u_low]
+    set net [[$inst findITerm L_HI] getNet]
+    lassign [expr {$net ne "NULL" && [$net getITermCount] > 1 ? [list $inst $low] : [list $low $inst]}] read unread
+    lassign [$read getLocation] x y
+    $unread setLocation [expr {$x + [[$read getMaster] getWidth]}] $y
+    lappend identification $inst $low
+}
+if {[llength $identification]} {
+    detailed_placement
+    foreach inst $identification { $inst setPlacementStatus LOCKED }
+}
 improve_placement
 
 # Repair keeps the logic and its pin order, because cones of logic that it rebuilds kept the

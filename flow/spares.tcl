@@ -33,7 +33,9 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} { lappend keepouts [$inst getBBox] }
 }
-set clearance [expr {round(20.0 * $dbu)}]
+# At 16 lanes legalization pushed a cell of a cluster 20 um from the bus column into it, so the
+# derivative keeps its clusters half a cluster row further off.
+set clearance [expr {round(($top eq "csum" ? 20.0 : 35.0) * $dbu)}]
 
 proc clear {x y} {
     global keepouts clearance core
