@@ -1584,6 +1584,28 @@ the ring chain keeps its 106 flops, and the other 11,176 and the spare flops
 share the 16 core chains, about 700 flops each. A shift through every chain
 takes about 35 us at 20 MHz.
 
+Underrun ECO at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``csum16-eco`` is made as ``csum-eco`` is made: the released underrun
+patches are applied unchanged to a copy of the RTL and bench, the copy is
+synthesized as ``csum16``, and the ECO stage copies the changed cones into
+the routed ``csum16`` database. The four flags join existing clock leaves and
+scan chains, the clock tree and the macros stay, and at most 250 cells may be
+added, removed, resized or moved. ``ID`` bits 0 and 1 change (0x4353_1001 to
+0x4353_1002). Their readers move from one tie cell of each pair to the other,
+which changes no cell, so the register block's read logic is not copied.
+
+The count was estimated from the 12-lane ECO of release 1.1 before the patch
+was applied. There the edits added 65 cells (36 in the register read data,
+which also took the new ``ID``, the four flags with 21 cells in their cones,
+and 4 at the merges of six lane pairs), repair added 63 buffers for the new
+nets, and 38 cells were left without loads, 166 in all. The merges and their repairs
+grow with the pairs, the flags and the read data do not, and the ``ID``
+logic is no longer edited. If every one of the 166 cells grew with the pairs
+the count would be 166 x 8 / 6 = 221, and if none did it would stay at 166,
+both within 250.
+
 Cells by unit at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
