@@ -28,7 +28,7 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 include tools/eco.mk
 
 eco_cones = python3 scripts/eco_cones.py --placement $(ECO_BASE)/9_final.def \
-	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET)
+	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET) $(ECO_HELD)
 
 # The base database must come from the RTL of this checkout, or its differences would join the
 # ECO's, so its netlist is first compared with the unpatched synthesis.
@@ -48,6 +48,7 @@ ECO_EDITS := $(ECO_FLOW)/edits.tcl
 ifneq ($(TOP),csum)
 ECO_EDIT_BASE := $(ECO_FLOW)/id_base.v
 ECO_EDITS := $(ECO_FLOW)/all_edits.tcl
+ECO_HELD := --held '.*\.g_bit\[[0-9]+\]\.u_(high|low)'
 
 $(ECO_FLOW)/id_base.v $(ECO_FLOW)/id_edits.tcl: scripts/id_ties.py $(ECO_BASE)/9_final.v $(ECO_SYNTH)/$(TOP).v
 	@mkdir -p $(ECO_FLOW)/reports

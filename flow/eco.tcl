@@ -83,7 +83,14 @@ close $file
 # edits
 remove_fillers
 global_route -start_incremental
+# nets held in the base, such as those of identification tie cells, may change their readers here
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
+foreach name $held_nets { [$block findNet $name] setDoNotTouch 0 }
 source $::env(ECO_EDITS)
+foreach name $held_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 set unplanned [unplanned_removals $block $base $eco_removed]
 if {[llength $unplanned]} {
     error "the edits removed [llength $unplanned] base cells that they do not list as left without loads: [join $unplanned {, }]"
@@ -256,7 +263,7 @@ record $summary "cells added, removed, resized and moved [expr {[llength $added]
 # the configuration are written here beside the removed cells, which follow from the base and the patch.
 set except [concat $named_registers $eco_removed]
 set frozen [open $reports/frozen.toml w]
-puts $frozen "# written by flow/eco.tcl from the new registers that signoff/csum_eco.toml names and the base cells that the edits left without loads"
+puts $frozen "# written by flow/eco.tcl from the new registers that the revision's sign-off configuration names and the base cells that the edits left without loads"
 puts $frozen "\[frozen\]"
 puts $frozen "except = \[[join [lmap name $except { format {"%s"} $name }] {, }]\]"
 close $frozen

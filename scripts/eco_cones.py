@@ -327,7 +327,7 @@ def random_value(key, seed):
     return value
 
 
-def simulate(netlist, masters, seed, cleared=()):
+def simulate(netlist, masters, seed, cleared=(), held=None):
     drivers, loads = netlist.drivers_and_loads(masters)
     signature = dict(CONSTANTS)
     for port, direction in netlist.ports.items():
@@ -340,7 +340,7 @@ def simulate(netlist, masters, seed, cleared=()):
             for pin, function in master.outputs.items():
                 if pin in pins:
                     signature[pins[pin]] = state if function in ("IQ", "IQ0") else MASK ^ state
-        elif master.kind == "macro":
+        elif master.kind == "macro" or (held and held.fullmatch(name)):
             for pin in master.outputs:
                 if pin in pins:
                     signature[pins[pin]] = random_value(f"macro:{name}/{pin}", seed)
@@ -459,10 +459,12 @@ class Patch:
                 if master_name not in masters:
                     raise SystemExit(f"no Liberty cell {master_name}")
         self.spare_flops, self.spares_used = self.pass_over_spares(args.spare_prefix) if args.spare_prefix else (set(), [])
+        # held cells, such as the tie cells of an identification word, are read as named sources
+        self.held = re.compile(args.held) if args.held else None
         self.base_signature, self.base_level, self.base_drivers, self.base_loads, base_undriven, base_loops = \
-            simulate(self.base, masters, args.seed)
+            simulate(self.base, masters, args.seed, held=self.held)
         self.signature, self.level, self.drivers, self.loads, undriven, loops = \
-            simulate(self.patched, masters, args.seed)
+            simulate(self.patched, masters, args.seed, held=self.held)
         self.notes = []
         if base_undriven or undriven:
             self.notes.append(f"undriven nets read as 0: base {len(base_undriven)}, patched {len(undriven)}")
@@ -1080,7 +1082,8 @@ class Patch:
         pending = {(name, pin): net for name, pin, net in changed}
         self.cleared_signature = {}
         if self.new_registers:
-            self.cleared_signature = simulate(self.patched, self.masters, self.args.seed, set(self.new_registers))[0]
+            self.cleared_signature = simulate(self.patched, self.masters, self.args.seed, set(self.new_registers),
+                                              held=self.held)[0]
         self.patched_cones = {}
         self.copy_costs = {}
         # lazy greedy: the cheapest substitution for each endpoint it mends goes first, checked again
@@ -1130,7 +1133,7 @@ class Patch:
                 continue
             master_name, pins = self.base.instances[name]
             master = self.masters[master_name]
-            if master.kind != "comb" or master_name == "assign":
+            if master.kind != "comb" or master_name == "assign" or (self.held and self.held.fullmatch(name)):
                 continue
             if not all(all(load in gone for load in self.live_loads.get(pins[pin], []))
                        for pin in master.outputs if pin in pins):
@@ -1718,6 +1721,7 @@ def options():
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports left out, as a regular expression")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--spare-prefix", help="name prefix of the base's spare cells, passed over while unused")
+    parser.add_argument("--held", help="cells read as named sources and never swept, as a regular expression")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--and-masters", nargs=3, default=["sg13g2_and2_1", "sg13g2_and3_1", "sg13g2_and4_1"])
     parser.add_argument("--condition-inputs", type=int, default=4)

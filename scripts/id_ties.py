@@ -98,8 +98,12 @@ def main():
         lines.append(f"set net [$block findNet {tcl_name(new_net)}]")
         lines.append('if {$net eq "NULL"} { set net [$block findNet ' + "{" + new_net + "}" + "] }")
         lines.append(f'if {{$net eq "NULL"}} {{ error "identification bit {bit}: no net {new_net}" }}')
+        # both tie nets are held in the base, and the ECO stage lifts the hold for its edits
+        lines.append("$net setDoNotTouch 0")
         for inst, pin in readers:
             lines.append(f"set iterm [[$block findInst {tcl_name(inst)}] findITerm {pin}]")
+            lines.append("set old [$iterm getNet]")
+            lines.append("$old setDoNotTouch 0")
             lines.append("$iterm disconnect")
             lines.append("$iterm connect $net")
             spans.append((base_instances[inst][2], pin, old_net, new_net))
