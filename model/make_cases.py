@@ -710,6 +710,74 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False):
+    case = Case("sf4_spread" if spread else "sf4_packed", 1536, 21 if spread else 20, outputs,
+                lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([31, 62, 124, 248])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+
+    # The 16 SF 4 codes that the four code trees hold, either four to a pair in
+    # the last four pairs, which the scheduler serves last, or spread over
+    # every pair. They sit on lane A of the last slots of each pair, which
+    # raise their requests last in the chip, and lane B of the same slots
+    # takes a disabled set at the flip of chip 1280. STTD is left out, because
+    # it gives the scheduler about one chip more slack here.
+    codes = [(carrier, code) for code in range(4) for carrier in range(4)]
+    places = []
+    for index in range(len(codes)):
+        if spread:
+            places.append((index % pairs, 23 - index // pairs))
+        else:
+            places.append((pairs - 4 + index // 4, 20 + index % 4))
+    for number, ((carrier, code), (pair, k)) in enumerate(zip(codes, places)):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1,
+                             1 + number % 3)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+        case.arm(slot_number(pair, 1, k), ParameterSet(0, 64 + number, carrier, 0, 0, 0, 5))
+
+    # parameter reads that meet the refill bursts
+    last = slot_number(places[-1][0], 0, places[-1][1])
+    for chip in range(509, case.chips - 4, 256):
+        case.read(ADDRESS_ACTIVE + 2 * last, chip=chip)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
+def every_sf(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("every_sf", 2304, 22, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([3, 130, 257, 384])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+
+    # Every pair carries one channel of each SF from 4 to 512. Channel j of
+    # pair p is on carrier (p + j) mod 4, so at eight pairs each carrier
+    # holds two channels of every SF, 0.996 symbols per chip, within its code
+    # tree.
+    spreads = [4 << shift for shift in range(8)]
+    trees = {carrier: [] for carrier in range(4)}
+    for pair in range(pairs):
+        for j, sf in enumerate(spreads):
+            trees[(pair + j) % 4].append(sf)
+    codes = {carrier: sorted(allocate_codes(sfs, rng)) for carrier, sfs in trees.items()}
+    for pair in range(pairs):
+        places = [(side, k) for side in (0, 1) for k in range(TIME_SLOTS)]
+        rng.shuffle(places)
+        for j, (sf, (side, k)) in enumerate(zip(spreads, places)):
+            carrier = (pair + j) % 4
+            free = [code for tree_sf, code in codes[carrier] if tree_sf == sf]
+            code = free[0]
+            codes[carrier].remove((sf, code))
+            sttd = int(sf <= 256 and rng.random() < 0.3)
+            parameters = channel(sf, code, rng.randint(1, 1023), carrier, int(rng.random() < 0.4), sttd, 1,
+                                 10 * rng.randrange(15) + rng.choice([1, 2, 3]))
+            case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 def carrier(outputs=True, lanes=LANES, revision=BASE):
     case = Case("carrier", 39300, 15, outputs, 0x123, lanes, revision)
     case.strobes.append(FRAME_CHIPS)
@@ -919,6 +987,9 @@ BUILDERS = {
     "sf4_pairs": sf4_pairs,
     "sf4_takes": lambda outputs=True, lanes=LANES, revision=BASE: sf4_pairs(outputs, lanes, takes=True,
                                                                            revision=revision),
+    "sf4_packed": sf4_codes,
+    "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
+    "every_sf": every_sf,
     "carrier": carrier,
     "resume": resume,
     "underrun_flags": underrun_flags,
@@ -930,6 +1001,14 @@ BUILDERS = {
 OWN_CASES = {BASE: [], ECO: ["underrun_flags"], METAL: ["request_flags"]}
 PREVIOUS = {ECO: BASE, METAL: ECO}
 
+# Cases built for another lane count, in tests/cases/lanes<N>, where a case
+# is kept only if its files differ from those at 12 lanes. At 16 lanes
+# sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
+# the scheduler misses that burst from 14 lanes on.
+LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
+                   "sf4_spread", "every_sf", "carrier", "resume"]}
+LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf"]
+
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
     return BUILDERS[name](outputs, lanes, revision=revision).run()
@@ -939,19 +1018,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--revision", choices=list(REVISIONS), default=BASE)
-    parser.add_argument("--output", help="default tests/cases, and tests/cases/REVISION for the ECO and metal revisions")
+    parser.add_argument("--output", help="default tests/cases, tests/cases/REVISION for the ECO and metal revisions, "
+                        "and lanes<N> below them at another lane count")
     parser.add_argument("--lanes", type=int, default=LANES)
     arguments = parser.parse_args()
     revision = arguments.revision
     revisions = list(REVISIONS)[:list(REVISIONS).index(revision) + 1]
     own = OWN_CASES[revision]
-    names = arguments.names or [name for name in BUILDERS if any(name in OWN_CASES[r] for r in revisions)
-                                or not any(name in cases for cases in OWN_CASES.values())]
-    output = arguments.output or (CASES if revision == BASE else os.path.join(CASES, revision))
+    lanes = arguments.lanes
+    if lanes == LANES:
+        names = [name for name in BUILDERS if (any(name in OWN_CASES[r] for r in revisions)
+                                               or not any(name in cases for cases in OWN_CASES.values()))
+                 and name not in LANE_ONLY]
+    else:
+        names = LANE_CASES.get(lanes, [])
+    names = arguments.names or names
+    output = arguments.output or os.path.join(CASES, *([revision] if revision != BASE else []),
+                                              *([f"lanes{lanes}"] if lanes != LANES else []))
     for name in names:
         case = build(name, lanes=arguments.lanes, revision=revision)
         folder = os.path.join(output, name)
         summary = case.summary()
+        if lanes != LANES and arguments.output is None and name not in LANE_ONLY:
+            if case.files() == build(name, revision=revision).files():
+                if os.path.isdir(folder):
+                    shutil.rmtree(folder)
+                print(f"{summary}, the same files as at {LANES} lanes")
+                continue
         if revision != BASE and name not in own:
             previous = PREVIOUS[revision]
             if case.files() == build(name, lanes=arguments.lanes, revision=previous).files():
