@@ -50,6 +50,23 @@ module csum_case_player;
   armed_t armed [$];
   carrier_write_t carrier_writes [$];
 
+  // The 16-lane build has its own folder, which keeps a case only where its
+  // files differ from those of the 12-lane case.
+`ifdef CSUM16
+  function automatic string case_folder(string name);
+    int file;
+    file = $fopen({"tests/cases/lanes16/", name, "/meta.hex"}, "r");
+    if (file == 0)
+      return name;
+    $fclose(file);
+    return {"lanes16/", name};
+  endfunction
+`else
+  function automatic string case_folder(string name);
+    return name;
+  endfunction
+`endif
+
   // a case counts its cycles from the last release of core_rst_n
   function automatic void clear();
     event_count = 0;
@@ -376,7 +393,7 @@ module csum_case_player;
     int accesses;
 
     clear();
-    load(name);
+    load(case_folder(name));
     taken = csum_tb.u_symbols.taken;
     stalls = csum_tb.u_symbols.stalls;
     accesses = csum_tb.u_ring.accesses;

@@ -28,6 +28,10 @@ module csum_constant_traffic;
     csum_tb.u_reference.add_channel(175, 512,   0, 1023, 3, 1'b0, 1'b0, 2, 4'b1111);
     csum_tb.u_reference.add_channel( 54, 512, 301,  600, 2, 1'b0, 1'b0, 1, 4'b0110);
     csum_tb.u_reference.add_channel( 78, 512, 510,  750, 0, 1'b1, 1'b0, 1, 4'b1001);
+`ifdef CSUM16
+    csum_tb.u_reference.add_channel(300, 256, 129,  650, 3, 1'b0, 1'b0, 3, 4'b1010);
+    csum_tb.u_reference.add_channel(383,  16,   3,  850, 2, 1'b1, 1'b1, 2, 4'b0101);
+`endif
     for (int c = 0; c < 4; c++)
       csum_tb.u_reference.scramble_code[c] = SCRAMBLE_CODE[c];
     csum_tb.u_reference.carrier_on = 4'hf;

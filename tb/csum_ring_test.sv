@@ -14,13 +14,14 @@ module csum_ring_test;
   // both lanes of its context slot carry SF 512 channels at offset 1
   localparam int ODD_PHASE_SLOT = 54;
 
-  localparam int SWEPT_SLOTS [4] = '{0, 1, 200, 287};
   localparam logic [7:0] HOPS [4] = '{8'h01, 8'h02, 8'h80, 8'hff};
   localparam logic [7:0] UNKNOWN_COMMANDS [4] = '{8'h00, 8'h04, 8'h7f, 8'hff};
-  localparam logic [15:0] UNKNOWN_ADDRESSES [12] = '{16'h0005, 16'h0006, 16'h0007, 16'h000c, 16'h0fff, 16'h1240,
-                                                    16'h1241, 16'h2240, 16'h2300, 16'h3000, 16'h8001, 16'hffff};
 
   typedef logic [15:0][7:0] packet_t;
+
+  // set from the slot count at run time
+  int swept_slots [4];
+  logic [15:0] unknown_addresses [12];
 
   function automatic logic [15:0] pending_low(int slot);
     return csum_tb.PENDING + 16'(2 * slot);
@@ -84,6 +85,7 @@ module csum_ring_test;
   endtask
 
   task automatic reset_values();
+    swept_slots = '{0, 1, 200, csum_tb.SLOTS - 1};
     csum_tb.u_ring.wait_ready(200);
     expect_fetch(8'h01, csum_tb.ID_VALUE, "second fetch of the same access");
     csum_tb.u_ring.read_expect(csum_tb.STATUS, csum_tb.CORE_READY, 32'hffffffff, "STATUS after reset");
@@ -92,9 +94,9 @@ module csum_ring_test;
     csum_tb.u_ring.read_expect(csum_tb.CARRIER, 32'h0, 32'hffffffff, "CARRIER after reset");
     for (int c = 0; c < 4; c++)
       csum_tb.u_ring.read_expect(csum_tb.SCRAMBLE + 16'(c), 32'h0, 32'hffffffff, "SCRAMBLE after reset");
-    foreach (SWEPT_SLOTS[i]) begin
+    foreach (swept_slots[i]) begin
       int slot;
-      slot = SWEPT_SLOTS[i];
+      slot = swept_slots[i];
       csum_tb.u_ring.read_expect(pending_low(slot), 32'h0, 32'hffffffff, "PENDING_LO after the sweep");
       csum_tb.u_ring.read_expect(pending_high(slot), 32'h0, 32'hffffffff, "PENDING_HI after the sweep");
       csum_tb.u_ring.read_expect(active_low(slot), 32'h0, 32'hffffffff, "ACTIVE_LO after the sweep");
@@ -130,17 +132,24 @@ module csum_ring_test;
     logic [15:0] read_only [4];
     read_only = '{csum_tb.ID, csum_tb.FRAME, active_low(7), active_high(7)};
 
+    // unknown registers, three of them just past the last slot
+    // The simulator reads a function call in an assignment pattern as 0, so
+    // these are written out as expressions.
+    unknown_addresses = '{16'h0005, 16'h0006, 16'h0007, 16'h000c, 16'h0fff, csum_tb.PENDING + 16'(2 * csum_tb.SLOTS),
+                          csum_tb.PENDING + 16'(2 * csum_tb.SLOTS + 1), csum_tb.ACTIVE + 16'(2 * csum_tb.SLOTS),
+                          16'h2300, 16'h3000, 16'h8001, 16'hffff};
+
     foreach (read_only[i])
       csum_tb.u_ring.write_expect(read_only[i], 32'h5a5a_5a5a, 8'h03);
     csum_tb.u_ring.read_expect(csum_tb.ID, csum_tb.ID_VALUE, 32'hffffffff, "ID after a write to it");
     csum_tb.u_ring.read_expect(active_low(7), 32'h0, 32'hffffffff, "ACTIVE_LO after a write to it");
 
-    foreach (UNKNOWN_ADDRESSES[i]) begin
-      csum_tb.u_ring.write_expect(UNKNOWN_ADDRESSES[i], 32'h1234_5678, 8'h03);
-      csum_tb.u_ring.read_status(UNKNOWN_ADDRESSES[i], status, data);
+    foreach (unknown_addresses[i]) begin
+      csum_tb.u_ring.write_expect(unknown_addresses[i], 32'h1234_5678, 8'h03);
+      csum_tb.u_ring.read_status(unknown_addresses[i], status, data);
       if (status != 8'h03)
         csum_tb.fail($sformatf("read of unknown register 0x%04h ended with 0x%02h, expected 0x03",
-                               UNKNOWN_ADDRESSES[i], status));
+                               unknown_addresses[i], status));
     end
 
     // unknown commands leave the last result in place

@@ -2,7 +2,13 @@
 
 module csum_tb;
 
-  localparam int LANES = `ifdef CSUM_LANES `CSUM_LANES `else 12 `endif;
+`ifdef CSUM16
+  localparam int LANES = 16;
+`elsif CSUM_LANES
+  localparam int LANES = `CSUM_LANES;
+`else
+  localparam int LANES = 12;
+`endif
   localparam int SLOTS = 24 * LANES;
   localparam int PAIRS = LANES / 2;
   localparam int MACROS = PAIRS + (96 * LANES + 511) / 512 + 2;
@@ -92,7 +98,11 @@ module csum_tb;
   longint zero_from_edge;
   longint chips_compared;
 
+`ifdef CSUM16
+  csum16 dut (
+`else
   csum dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
