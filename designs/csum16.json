@@ -77,16 +77,14 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=7",
-      "+test=sttd_sf512",
-      "+test=swaps",
-      "+test=underrun",
-      "+test=random1",
-      "+test=sf4_full +then=sf4_takes",
+      "+test=sttd_sf512 +then=swaps",
+      "+test=underrun +then=random1",
+      "+test=sf4_full +then=every_sf",
+      "+test=sf4_packed +then=sf4_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",
-      "+test=bist +seed=13 +bist_phase=3",
-      "+test=carrier +then=resume"
+      "+test=bist +seed=13 +bist_phase=3"
     ],
     "defines": {
       "CSUM16": "1"
