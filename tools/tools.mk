@@ -110,6 +110,20 @@ lanes-sim: lanes-case
 	if [ $$status -ne 0 ] || [ "$$(tail -1 bench.log)" != "BENCH PASS" ]; then \
 		echo "lanes-sim failed, simulator exit $$status"; exit 1; fi
 
+# the sign-off bench on the 16-lane build, for runs that its sign-off list leaves out
+BENCH16_DIR := build/bench16
+BENCH16_ARGS ?= +test=carrier +then=resume
+
+.PHONY: bench16-sim
+bench16-sim:
+	@mkdir -p $(BENCH16_DIR)
+	@echo "bench16-sim: $(BENCH16_ARGS)"
+	@$(POPPY_SIM) -DCSUM16 -f $(RTL_LIST) rtl/csum16.sv $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) \
+		$(sort $(wildcard tb/*.sv)) --top csum_tb $(BENCH16_ARGS) > $(BENCH16_DIR)/bench.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|BENCH)|chips compared' $(BENCH16_DIR)/bench.log | head -8; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(BENCH16_DIR)/bench.log)" != "BENCH PASS" ]; then \
+		echo "bench16-sim failed, simulator exit $$status"; exit 1; fi
+
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR ?= $(BUILD_TOP)/scancheck
 SCAN_NETLIST ?= $(FLOW_DIR)/6_placed.v
