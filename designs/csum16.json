@@ -83,6 +83,7 @@
       "+test=sf4_packed +then=sf4_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
+      "+test=resets +edges +seed=9",
       "+test=ring +seed=11",
       "+test=bist +seed=13 +bist_phase=3"
     ],

@@ -58,6 +58,14 @@ module csum_bist_driver #(
       known[m][a] = '0;
   endfunction
 
+  // every word of a macro that the clearing sweep wrote reads zero
+  function automatic void swept(int macro);
+    for (int a = 0; a < depth(macro); a++) begin
+      contents[macro][a] = '0;
+      known[macro][a] = 8'hff;
+    end
+  endfunction
+
   function automatic int depth(int macro);
     return macro < CONTEXTS ? 64 : 512;
   endfunction

@@ -371,6 +371,94 @@ module csum_reset_test;
       csum_tb.fail("bench error: no chips after the strobes at the core reset release");
   endtask
 
+  // Every word of the context, active and pending macros reads zero through
+  // the BIST port after the sweep of the first release, with no traffic since.
+  task automatic swept_macros();
+    longint entry;
+    csum_tb.note("macros read back after the sweep");
+    csum_tb.u_ring.wait_ready(200);
+    entry = csum_tb.edge_count + 2;
+    csum_tb.u_bist.enter(entry);
+    for (int m = 0; m < csum_tb.MACROS; m++)
+      if (m < csum_tb.PAIRS || m >= csum_tb.MACROS - 2)
+        csum_tb.u_bist.swept(m);
+    csum_tb.wait_edge(entry + 31);
+    for (int m = 0; m < csum_tb.MACROS; m++)
+      if (m < csum_tb.PAIRS || m >= csum_tb.MACROS - 2)
+        for (int a = 0; a < csum_tb.u_bist.depth(m); a++)
+          csum_tb.u_bist.read(m, a);
+    csum_tb.u_bist.drain();
+    csum_tb.u_bist.leave(csum_tb.edge_count + 3);
+    csum_tb.sweep_start_edge = csum_tb.edge_count;
+    csum_tb.sweep_start_time = $realtime;
+    csum_tb.u_ring.wait_ready(400);
+    csum_tb.note($sformatf("%0d BIST reads checked", csum_tb.u_bist.reads_checked));
+  endtask
+
+  // A core reset asserted one or two ring edges before the block samples the
+  // status byte of a read: the ring node must refuse the access although the
+  // synchronized core-ready flag has not fallen yet.
+  task automatic access_at_core_reset(input int edges_before, input int phase_percent);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    int number;
+    packet = csum_tb.u_ring.build(8'h00, READ, csum_tb.ID, 32'h0, 8'h00);
+    fork
+      csum_tb.u_ring.send(packet, 9, number);
+      begin
+        // the edge that samples byte 0, then the one that samples byte 8 - edges_before
+        do begin
+          @(posedge csum_tb.ring_clk);
+          #0.01;
+        end while (!(csum_tb.u_ring.in_frame && csum_tb.u_ring.position == 0));
+        repeat (8 - edges_before) @(posedge csum_tb.ring_clk);
+        csum_tb.wait_ps(longint'(csum_tb.RING_PERIOD * 10.0 * phase_percent));
+        csum_tb.core_reset_assert();
+        repeat (4) #(csum_tb.CORE_PERIOD);
+        csum_tb.core_reset_release();
+      end
+    join
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (answer_length != 9 || answer[8] != 8'h03)
+      csum_tb.fail($sformatf("read sampled %0d ring edges after a core reset was asserted: %0d bytes, status 0x%02h, expected 0x03",
+                             edges_before, answer_length, answer[8]));
+    csum_tb.u_ring.wait_ready(200);
+  endtask
+
+  // With test_mode high the reset synchronizers are bypassed. Each domain
+  // still comes out of its reset and works.
+  task automatic test_mode_resets();
+    packet_t answer;
+    int answer_length;
+    csum_tb.note("resets with test_mode high");
+    csum_tb.test_mode = 1'b1;
+    csum_tb.ring_reset(4);
+    csum_tb.u_ring.wait_edges(3);
+    csum_tb.u_ring.exchange(csum_tb.u_ring.build(8'h01, WRITE, csum_tb.SCRAMBLE, 32'h5, 8'h00), 9, answer,
+                            answer_length);
+    if (answer_length != 9 || answer[0] != 8'h00)
+      csum_tb.fail($sformatf("packet for another node after a ring reset in test mode: %0d bytes, hop count 0x%02h",
+                             answer_length, answer[0]));
+    csum_tb.u_ring.read_expect(csum_tb.ID, csum_tb.ID_VALUE, 32'hffffffff, "ID after a ring reset in test mode");
+    csum_tb.core_reset(4);
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_ring.read_expect(csum_tb.STATUS, csum_tb.CORE_READY, 32'hffffffff, "STATUS after a core reset in test mode");
+    csum_tb.test_mode = 1'b0;
+  endtask
+
+  task automatic run_edges();
+    swept_macros();
+    csum_tb.note("ring accesses at a core reset");
+    for (int edges = 1; edges <= 2; edges++)
+      for (int phase = 20; phase <= 80; phase += 30)
+        access_at_core_reset(edges, phase);
+    test_mode_resets();
+    csum_tb.u_traffic.bring_up(9);
+    csum_tb.u_traffic.wait_chips(900);
+    core_reset_in_traffic(BOTH, "both resets in traffic");
+  endtask
+
   task automatic run();
     csum_tb.u_traffic.bring_up(5);
     csum_tb.u_traffic.wait_chips(900);
@@ -411,7 +499,11 @@ module csum_reset_test;
 
   initial begin
     @(posedge csum_tb.started);
-    if (csum_tb.test == "resets") begin
+    if (csum_tb.test == "resets" && $test$plusargs("edges")) begin
+      csum_tb.limit(200_000);
+      run_edges();
+      csum_tb.pass();
+    end else if (csum_tb.test == "resets") begin
       csum_tb.limit(600_000);
       run();
       csum_tb.pass();

@@ -133,7 +133,7 @@ module csum_ring_test;
     read_only = '{csum_tb.ID, csum_tb.FRAME, active_low(7), active_high(7)};
 
     // unknown registers, three of them just past the last slot
-    // The simulator reads a function call in an assignment pattern as 0, so
+    // A function call in an assignment pattern reads as 0 in Verilator, so
     // these are written out as expressions.
     unknown_addresses = '{16'h0005, 16'h0006, 16'h0007, 16'h000c, 16'h0fff, csum_tb.PENDING + 16'(2 * csum_tb.SLOTS),
                           csum_tb.PENDING + 16'(2 * csum_tb.SLOTS + 1), csum_tb.ACTIVE + 16'(2 * csum_tb.SLOTS),
