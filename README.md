@@ -130,6 +130,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make clock-check`, `make eco-clock-check`, `make metal-clock-check` | insertion delay and skew at every corner and mode |
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
+| `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
 | `make cell-units` | cells and flops by unit, as the specification's size table |
 | `signoff run signoff/csum.toml` | sign-off of the base |
 | `signoff run signoff/csum_eco.toml` | sign-off of the ECO revision (after `make eco`) |
@@ -137,9 +138,11 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 
 `make check` runs the model's self-tests, the four-state checks of the three
 revisions, the scheduler model, the 20-lane load, `signoff run --only
-lock,design,bench,coverage,mutants`, synthesis, the flow through detailed
-placement, the floorplan check, the scan shift check, equivalence of the
-placed netlist with the RTL, and `signoff run --early` on the placed DEF.
+lock,design,bench,coverage,mutants`, the bench of `csum16` (`signoff run
+signoff/csum16.toml --only design,bench` and `make bench16-sim`), synthesis,
+the flow through detailed placement, the floorplan check, the scan shift
+check, equivalence of the placed netlist with the RTL, and `signoff run
+--early` on the placed DEF.
 
 A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
