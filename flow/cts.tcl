@@ -104,6 +104,7 @@ report_worst_slack -min
 # repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+mend_port_buffers
 detailed_placement
 check_placement
 global_connect

@@ -20,7 +20,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     $unread setLocation [expr {$x + [[$read getMaster] getWidth]}] $y
     lappend identification $inst $low
 }
-if {[llength $identification]} {
+
+# A memory's clock gate drives the memory's clock pins alone. Where legalization has put one far
+# from them, because the placer left it over a memory, it goes beside the pins again.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} { set pin $iterm }
+    }
+    if {$pin eq ""} continue
+    lassign [$pin getAvgXY] found x y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) < 100 * $dbu} continue
+    set side [expr {[[$pin getInst] getOrient] eq "R0" ? -15 : 15}]
+    $inst setLocation $x [expr {$y + $side * $dbu}]
+    puts "clock gate [$inst getName] put beside its memory's clock pins"
+    incr moved_gates
+}
+
+if {[llength $identification] || $moved_gates} {
     detailed_placement
     foreach inst $identification { $inst setPlacementStatus LOCKED }
 }

@@ -100,3 +100,32 @@ proc load_owner {inst owner} {
     }
     return $part
 }
+
+# Every input port drives buffers alone, as sign-off asks of a port that switches. Repair can take
+# a port's buffer out while it rebuffers the net behind it, so logic found on a port net gets a
+# buffer again, placed at the pin. The clocks have their trees, and test_mode is constant in
+# every mode.
+proc mend_port_buffers {} {
+    set block [ord::get_db_block]
+    set mended 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ring_clk test_mode}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set logic {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf_|dlygate|antennanp)} [$master getName]]} continue
+            lappend logic [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {![llength $logic]} continue
+        set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $logic -location $location \
+            -buffer_name port_buffer -net_name port_buffered
+        puts "port [$bterm getName]: buffer put back before [llength $logic] pins"
+        incr mended
+    }
+    return $mended
+}

@@ -39,6 +39,7 @@ report_tns
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+mend_port_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
