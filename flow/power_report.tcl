@@ -40,6 +40,7 @@ proc unit_of {instance} {
     global unit
     if {[info exists unit($instance)]} { return $unit($instance) }
     set name [get_full_name $instance]
+    regsub {^u_csum\.} $name {} name
     if {[regexp {^([^.]+)\.} $name -> level]} {
         regsub {\[\d+\]$} $level {} level
         return [set unit($instance) $level]

@@ -5,7 +5,7 @@ module csum_xcheck_tb;
   localparam real CORE_PERIOD = 8.68;
   localparam real RING_PERIOD = 40.0;
   localparam real RING_PHASE = 13.57;
-  localparam int LANES = 12;
+  localparam int LANES = `ifdef CSUM16 16 `else 12 `endif;
 
   localparam logic [7:0] WRITE = 8'h01;
   localparam logic [7:0] READ = 8'h02;
