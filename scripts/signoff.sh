@@ -3,8 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-revisions=${SIGNOFF_REVISIONS:-csum csum_eco csum_metal}
-jobs=${SIGNOFF_JOBS:-6}
+revisions=${SIGNOFF_REVISIONS:-csum csum_eco csum_metal csum16 csum16_eco}
+# five sign-offs run side by side, so each takes a fifth of the machine
+jobs=${SIGNOFF_JOBS:-3}
 logs=build/signoff-checks
 rm -rf "$logs"
 mkdir -p "$logs/status"
@@ -73,6 +74,10 @@ eco=0
 case " $revisions " in *" csum_eco "*) eco=1 ;; esac
 metal=0
 case " $revisions " in *" csum_metal "*) metal=1 ;; esac
+derivative=0
+case " $revisions " in *" csum16 "*) derivative=1 ;; esac
+derivative_eco=0
+case " $revisions " in *" csum16_eco "*) derivative_eco=1 ;; esac
 
 echo "signoff: commit $(git rev-parse --short HEAD), revisions $revisions"
 
@@ -103,6 +108,22 @@ if [ "$metal" -eq 1 ] && built eco-build; then
     fi
 fi
 
+# the 16-lane derivative and its ECO revision
+if [ "$derivative" -eq 1 ]; then
+    step csum16-build make TOP=csum16 synth flow gds final-image
+    if built csum16-build; then
+        background signoff-csum16 signoff run signoff/csum16.toml --record --out build/signoff/csum16 -j "$jobs"
+        waited+=(signoff-csum16)
+        if [ "$derivative_eco" -eq 1 ]; then
+            step csum16-eco-build make TOP=csum16 eco ECO_BASE_SPEF=
+            if built csum16-eco-build; then
+                background signoff-csum16_eco signoff run signoff/csum16_eco.toml --record --out build/signoff/csum16_eco -j "$jobs"
+                waited+=(signoff-csum16_eco)
+            fi
+        fi
+    fi
+fi
+
 # checks that need no parasitics
 step four-state make xcheck
 step scheduler_all_sizes python3 model/scheduler.py --all-sizes
@@ -120,6 +141,16 @@ if [ "$metal" -eq 1 ] && built metal-build; then
     step metal-floorplan make metal-flow-check
     step metal-scan-shift make metal-scan-check
 fi
+if [ "$derivative" -eq 1 ] && built csum16-build; then
+    step csum16-four-state make TOP=csum16 xcheck
+    step csum16-floorplan make TOP=csum16 flow-check
+    step csum16-scan-shift make TOP=csum16 scan-check SCAN_NETLIST=build/csum16/flow/final/csum16.v
+fi
+if [ "$derivative_eco" -eq 1 ] && built csum16-eco-build; then
+    step csum16-eco-four-state make TOP=csum16 eco-xcheck
+    step csum16-eco-floorplan make TOP=csum16 eco-flow-check
+    step csum16-eco-scan-shift make TOP=csum16 eco-scan-check
+fi
 
 # views for chip integration
 if [ "$eco" -eq 1 ]; then
@@ -129,6 +160,11 @@ else
 fi
 if [ "$metal" -eq 1 ] && built metal-build; then
     step handoff-metal make handoff-metal
+fi
+if [ "$derivative_eco" -eq 1 ] && built csum16-eco-build; then
+    step csum16-handoff make TOP=csum16 handoff
+elif [ "$derivative" -eq 1 ] && built csum16-build; then
+    step csum16-handoff make TOP=csum16 handoff-base
 fi
 
 finish "${waited[@]}"
@@ -146,6 +182,14 @@ fi
 if [ "$metal" -eq 1 ] && built metal-build; then
     step metal-clock make metal-clock-check
     step metal-power make metal-power-check
+fi
+if [ "$derivative" -eq 1 ] && built csum16-build; then
+    step csum16-clock make TOP=csum16 clock-check
+    step csum16-power make TOP=csum16 power-check
+fi
+if [ "$derivative_eco" -eq 1 ] && built csum16-eco-build; then
+    step csum16-eco-clock make TOP=csum16 eco-clock-check
+    step csum16-eco-power make TOP=csum16 eco-power-check
 fi
 
 passed=$(grep -l '^pass' "$logs"/status/* | wc -l)
