@@ -1709,81 +1709,101 @@ of ``csum``.
 Floorplan at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline follows the rule of ``csum``. After scan insertion every flop
-gains 14.515 um2 (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), so the
-cells take 1,110,938 + 11,282 x 14.515 = 1,274,697 um2. With 1,154,425 um2 of
-macros the core at 46% starting utilization is 1,274,697 / 0.46 + 1,154,425
-= 3,925,506 um2, about 2,510 x 1,569 um at 1.6:1. The frozen outline is
-fixed at RTL freeze from the first placement:
+The outline follows the rule of ``csum``. Synthesis buffers are removed at
+the floorplan and placement buffers each net by its places, so the starting
+utilization is taken there, on the cells with their scan flops. After scan
+insertion every flop gains 14.515 um2 (``sg13g2_sdfrbpq_1`` against
+``sg13g2_dfrbpq_1``), and the cells take 1,275,249 um2 in the netlist of RTL
+freeze. The spare cells join after global placement with about 14,000 um2.
+With 1,154,425 um2 of macros, 46% at 1.6:1 gives the outline below.
 
-OUTLINE-TBD: core and die (um) and die area (um2) of ``csum16``, from the
-first placement at RTL freeze.
+.. list-table:: Outline of ``csum16`` at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 2,518.08 x 1,572.48 um (1.601:1)
+   * - die
+     - 2,538.24 x 1,595.16 um
+   * - die area
+     - 4,048,899 um2
+   * - starting utilization
+     - 45.5%, 46.2% with the spare cells
+
+The RTL of ``csum16`` is frozen with this outline. The outline does not
+change after the freeze, and ``make flow-check`` fails on any other.
 
 The columns of ``csum`` are kept, and the lane channels continue east of
-the context memories. The west strip, the west column and the bus column
-keep their widths, because the wires that pass through them do not shrink
-with more pairs. The bus column carried about 525 wires at its busiest cut
-in ``csum`` and must carry more at 16 lanes. The eight context memories
-(515 um) and three 10 um gaps leave four lane channels of 256 um in the
-1,569 um height, each holding two lane pairs. The five 512x64 memories
-(957 um) and two 10 um gaps leave 592 um for the three west channels.
+the context memories. The eight context memories (515 um with their gaps)
+leave four lane channels of 249 um, each holding two lane pairs. The five
+512x64 memories leave 215, 252 and 110 um for the three west channels. The
+bus column carried about 525 wires at its busiest cut in ``csum``. At 16
+lanes that cut lies between the two upper lane channels and the scheduler
+channel, and passes the candidates and slot states of four lane pairs and the
+BIST read words of two lane channels. The first placement at 16 lanes with
+the column of ``csum`` (244 um, 560 wires) overflowed 438 tracks there,
+about 30 a row, so the column is sized for 660 wires.
 
 .. list-table::
    :header-rows: 1
 
    * - region, from the west
-     - width (um)
+     - x (um)
      - contents
-     - cells
-     - area after scan insertion (um2)
-     - local density
+     - density
    * - west strip
-     - 100
+     - 0 to 100
      - wires between the west channels and their repeaters
-     -
-     -
-     -
+     - repeaters only
    * - west column
-     - 787
+     - 100 to 887
      - the five 512x64 memories, scheduler, input, timing, ring, registers,
        BIST and the cells between units in the west channels
-     - 7,671
-     - 169,869
-     - 36.5%
+     - 27.0%
    * - bus column
-     - 244
+     - 887 to 1,174
      - vertical buses and their repeaters
-     -
-     -
-     -
-   * - context column
-     - 800
-     - four face-to-face context pairs around four lane channels, each pair
-       with its context port, request state, refill buffer, record capture
-       and write data at the memory pins
-     - 27,130
-     - 562,305
-     - 68.7%
-   * - lane extension
-     - about 180
-     - the lane channels continued east, each lane pair's two lanes (gain
-       products) and its 104 product registers in line with its channel
-     - 7,793
-     - 168,644
-     - 59.7%
+     - 1.7%
+   * - context column and lane extension
+     - 1,174 to 2,180
+     - four face-to-face context pairs around four lane channels, each lane
+       pair with its context port, request state, refill buffer, record
+       capture and write data at the memory pins, and east of the memories
+       its two lanes and product registers in line with its channel
+     - 68.4%
    * - east region
-     - about 400
+     - 2,180 to 2,518
      - trees, accumulators, scrambling and output registers at the east pins
-     - 27,817
-     - 373,880
-     - 59.7%
+     - 74.6%
 
-The densities divide each region's cells by its area less the memories. A
-lane pair gets 102,400 um2 in the context column and 35,300 um2 in the lane
-extension. The 579 um east of the context column are divided so that the
-lane extension and the east region have the same density. With its lanes
-left in the channel, a lane pair would fill 89% of its 102,400 um2.
-Measured in the same way from the 12-lane synthesis, ``csum`` has 44.9% in
-the west channels, 64.2% in the lane channels and 68.8% in the east region.
-The densities leave out the spare cells (0.5 points of utilization in
-``csum``) and repair buffers. The first placement checks them.
+The lane channels run east of the context memories as far as equal
+densities of the lane pairs and the east logic require (73% at the
+floorplan). The densities in the table are those of the placed layout with
+its repair buffers and spare cells (run place16). From the synthesized units
+the lane channels were expected at 68.7% and the east logic at 59.7%; the
+east region is narrower than the plan's 400 um because the bus column takes
+43 um more and the lane pairs take their share of the width.
+
+Spare cells at 16 lanes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare cells are derived as for ``csum``, from the same likely changes:
+the write data at the context memories, the register read data and the
+control registers. The same 12 x 8 grid of tiles gives 61 clusters at 16
+lanes, 32 control clusters and 29 logic clusters, with the contents of
+``csum``'s clusters: 846 gates and flops (64 ``sg13g2_sdfrbpq_1``) and 282
+tie cells, 13,775 um2. The clusters keep 35 um off the memories, the bus
+column and the west strip, because a cluster 20 um off the bus column was
+legalized into it. The two tie cells of each ``ID`` bit stand side by side
+and are held (``make flow-check`` counts the pairs).
+
+Clock tree at 16 lanes
+^^^^^^^^^^^^^^^^^^^^^^
+
+The tree is built as in ``csum``. The memories' clock gates hang on a branch
+of their own and lead the registers by about 1.0 ns at the slow corner. A
+memory clock gate that placement leaves far from its memory is put beside the
+memory's clock pins, which at 16 lanes moved the active memory's gate. The
+flow's estimate puts the registers' insertion at 2.30 to 2.41 ns at the slow
+corner, within 3.0 ns.
