@@ -460,11 +460,11 @@ class Patch:
                     raise SystemExit(f"no Liberty cell {master_name}")
         self.spare_flops, self.spares_used = self.pass_over_spares(args.spare_prefix) if args.spare_prefix else (set(), [])
         # held cells, such as the tie cells of an identification word, are read as named sources
-        self.held = re.compile(args.held) if args.held else None
+        self.held_cells = re.compile(args.held) if args.held else None
         self.base_signature, self.base_level, self.base_drivers, self.base_loads, base_undriven, base_loops = \
-            simulate(self.base, masters, args.seed, held=self.held)
+            simulate(self.base, masters, args.seed, held=self.held_cells)
         self.signature, self.level, self.drivers, self.loads, undriven, loops = \
-            simulate(self.patched, masters, args.seed, held=self.held)
+            simulate(self.patched, masters, args.seed, held=self.held_cells)
         self.notes = []
         if base_undriven or undriven:
             self.notes.append(f"undriven nets read as 0: base {len(base_undriven)}, patched {len(undriven)}")
@@ -1083,7 +1083,7 @@ class Patch:
         self.cleared_signature = {}
         if self.new_registers:
             self.cleared_signature = simulate(self.patched, self.masters, self.args.seed, set(self.new_registers),
-                                              held=self.held)[0]
+                                              held=self.held_cells)[0]
         self.patched_cones = {}
         self.copy_costs = {}
         # lazy greedy: the cheapest substitution for each endpoint it mends goes first, checked again
@@ -1133,7 +1133,9 @@ class Patch:
                 continue
             master_name, pins = self.base.instances[name]
             master = self.masters[master_name]
-            if master.kind != "comb" or master_name == "assign" or (self.held and self.held.fullmatch(name)):
+            if master.kind != "comb" or master_name == "assign":
+                continue
+            if self.held_cells and self.held_cells.fullmatch(name):
                 continue
             if not all(all(load in gone for load in self.live_loads.get(pins[pin], []))
                        for pin in master.outputs if pin in pins):
