@@ -1014,6 +1014,25 @@ def build(name, outputs=True, lanes=LANES, revision=BASE):
     return BUILDERS[name](outputs, lanes, revision=revision).run()
 
 
+# The files that the bench plays where a case has no folder of its own, and
+# whether a folder of its own would be found. At another lane count the
+# bench of a revision looks for lanes<N>/NAME below the revision's folder
+# only where tests/cases/lanes<N>/NAME holds a base case, and otherwise plays
+# the revision's 12-lane case.
+def fallback(name, lanes, revision):
+    if lanes == LANES:
+        if revision == BASE or name in OWN_CASES[revision]:
+            return None, None, True
+        return build(name, revision=PREVIOUS[revision]), f"the {PREVIOUS[revision]} revision", True
+    if revision == BASE:
+        if name in LANE_ONLY:
+            return None, None, True
+        return build(name), f"at {LANES} lanes", True
+    if os.path.isfile(os.path.join(CASES, f"lanes{lanes}", name, "meta.hex")):
+        return build(name, lanes=lanes, revision=PREVIOUS[revision]), f"the {PREVIOUS[revision]} revision", True
+    return build(name, revision=revision), f"the {revision} revision at {LANES} lanes", False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
@@ -1024,37 +1043,37 @@ def main():
     arguments = parser.parse_args()
     revision = arguments.revision
     revisions = list(REVISIONS)[:list(REVISIONS).index(revision) + 1]
-    own = OWN_CASES[revision]
     lanes = arguments.lanes
     if lanes == LANES:
         names = [name for name in BUILDERS if (any(name in OWN_CASES[r] for r in revisions)
                                                or not any(name in cases for cases in OWN_CASES.values()))
                  and name not in LANE_ONLY]
     else:
-        names = LANE_CASES.get(lanes, [])
+        names = LANE_CASES.get(lanes, []) + [name for r in revisions for name in OWN_CASES[r]]
     names = arguments.names or names
     output = arguments.output or os.path.join(CASES, *([revision] if revision != BASE else []),
                                               *([f"lanes{lanes}"] if lanes != LANES else []))
+    missed = 0
     for name in names:
         case = build(name, lanes=arguments.lanes, revision=revision)
         folder = os.path.join(output, name)
         summary = case.summary()
-        if lanes != LANES and arguments.output is None and name not in LANE_ONLY:
-            if case.files() == build(name, revision=revision).files():
-                if os.path.isdir(folder):
-                    shutil.rmtree(folder)
-                print(f"{summary}, the same files as at {LANES} lanes")
-                continue
-        if revision != BASE and name not in own:
-            previous = PREVIOUS[revision]
-            if case.files() == build(name, lanes=arguments.lanes, revision=previous).files():
-                if os.path.isdir(folder):
-                    shutil.rmtree(folder)
-                print(f"{summary}, the same files as the {previous} revision")
-                continue
+        reference, source, found = None, None, True
+        if lanes == LANES or arguments.output is None:
+            reference, source, found = fallback(name, lanes, revision)
+        if reference is not None and case.files() == reference.files():
+            if os.path.isdir(folder):
+                shutil.rmtree(folder)
+            print(f"{summary}, the same files as {source}")
+            continue
+        if not found:
+            print(f"{name}: differs from {source}, which the bench plays because lanes{lanes}/{name} holds no "
+                  f"base case, so nothing was written", file=sys.stderr)
+            missed += 1
+            continue
         case.write_files(folder)
         print(summary)
-    return 0
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":

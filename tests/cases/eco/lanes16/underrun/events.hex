@@ -1,0 +1,222 @@
+000007d0020000080000000000000064
+000008660200000900000000000000c8
+000008fc0200000a000000000000012c
+000009920200000b0000000000000190
+00000a2802001000000000000147d013
+00000abe020010010000000000000001
+00000b540200103000000000019e10a1
+00000bea020010310000000000000002
+00000c800200107400000000012af007
+00000c9e01000000ba783cce9e298873
+00000cbc01000000cc6820a3205854b8
+00000cda010000003389f6e86f35b33e
+00000cf801000000f9ec5fd23d503882
+00000d16020010750000000000000001
+00000dac020011180000000001fffc25
+00000dca01000018fd3dd7d3ffdc7f7f
+00000de8010000185f17d7557f5fdf5b
+00000e0601000018bddf7557e19577ff
+00000e2401000018f9f7f77d177ddddf
+00000e42020011190000000000000003
+00000ed80200112600000000014a020b
+00000ef60100003aff77dcffd774fd5d
+00000f140100003a5fdf6df7f777fd77
+00000f320100003a5fd17797d57dddf5
+00000f500100003adfdf779f55ff9d77
+00000f6e020011270000000000000005
+00001004020011be00000000015ca80e
+000010220100008c565d410f71ff3940
+000010400100008cd7023062aa14961c
+0000105e0100008c406d3010f0ddaa14
+0000107c0100008cf6df8975ae610a93
+0000109a020011bf0000000000000002
+00001130020011fe0000000001a4b049
+0000114e01000093ad55fac215f87f56
+0000116c01000093fa52a10071b10ad9
+0000118a0100009392b396cc436ca4cc
+000011a80100009392a3acc3c3e17e98
+000011c6020011ff0000000000000004
+0000125c0200123e00000000013fa163
+0000127a010000dff89a49981efa3697
+00001298010000df658244a8c908fe32
+000012b6010000dfc5d73af33adc8c6f
+000012d4010000dfe695ce88cdf9b80e
+000012f20200123f0000000000000001
+000013880200118800000000015fa055
+000013a6010000ff7f577d53777565fd
+000013c4010000ff77d5535cd57f5c37
+000013e2010000ffd5f57573d7ffcddd
+00001400010000fff437f7d77d9b5fdd
+0000141e020011890000000000000001
+000014b4020011b8000000000116400b
+000014d20100011ff3d77df7f577d5d5
+000014f00100011fc755d75d5ffdd5df
+0000150e0100011f5573f5d6fdddf557
+0000152c0100011fdd57dd7ddd7d77df
+0000154a020011b90000000000000001
+000015e0020010d200000000018ed872
+000015fe010000c4dc2aa406b038eb35
+00001676020010d30000000000000001
+0000170c020010b000000000016d4817
+0000172a010000dc7ddc37dddbf5f7ff
+00001748010000dc55715554f7ff5f7d
+00001766010000dcfd55d5f7defddd55
+00001784010000dc7fa77575ffd5dd55
+000017a2020010b10000000000000009
+00001838060000000000000000000000
+00001856010000695f77f7fd55fff7d7
+000019820100005850770553033856e9
+000019a00100005862a06ce3ed7e2f7e
+000019be0100005898eef06de7eafb13
+000019dc01000058cdbd06792069c7de
+00008b4202000001000000000000000f
+00008bd8060000000000000000000000
+00008f29030000000000000000000000
+0000b4ca0100003a5cdf55fd7ddfdf7d
+0000bc4a0100003afd7d55775d95d55f
+0000bc68010000dce5f9f55ffdd7dfd5
+0000c3ca0100003a57dc7fdddfffd7fd
+0000cb4a0100003a57dd75ded655d7dc
+0000cb68010000dcdbfdc35fd5f5fd4f
+0000cb8601000000b1669c1c8d6c92ca
+0000d2c9020010d20000000000caf132
+0000d2ca0100003adf7d7d577fffdf77
+0000d3f5020010d30000000000000007
+0000d57c01000058ffffffffffffffff
+0000d7d4010001805555555555555555
+0000da4a0100003a3df5f9755d55d774
+0000da68010000dc5f6ff75f55557777
+0000da86010000df6851ed12de21d34e
+0000e1ca0100003a577d75755557557d
+0000e94a0100003af5f5dd7d77df7554
+0000e968010000dcdd7fd7d74d5ffff7
+0000e986010000dff64b430e42a5d90d
+0000e9a4010000005500c4dd4ecfc1b5
+0000f0ca0100003a735fd57f7fcfdf55
+0000f84a0100003adf9ff7c555ddb5d5
+0000f868010000dc577755dd95c7f557
+0000f886010000dff7a9c403865fdfc9
+0000ffca0100003ad7dff757d7dddc55
+0001074a0100003adc7ddf7fe5b55cff
+00010768010000dcdd5657df7517e777
+00010786010000df5bf0b001350a67c0
+000107a4010000002618755dc4a8c268
+00010eca0100003a77e56935d7f7fd75
+0001164a0100003af5d5fffd7dd5df15
+00011668010000dcf557f5ff5f5dddd5
+00011686010000dfd47ec7ab2cb10b39
+00011dca0100003a55bd57d5f575f55f
+0001254a0100003afd7df55d75dff75d
+00012568010000dcf55d7575fdf75f57
+00012586010000dfc4588ffea47de49d
+000125a40100000079d69fdde052df1a
+000125c20100008c58321f5895f5801f
+00012cca0100003a5d7f5f5dd57ddd5d
+0001344a0100003a7dd52f55fdfdf75f
+00013468010000dcddf3d5d75777f6f7
+00013486010000df2d1f87cfb4f12052
+00013bca0100003a71fdf5755777dd56
+00013d8c010000c45c929b22fb47c97c
+00013daa010000c43aaed425be9a2757
+00013dc8010000c4a1254c23b0381cad
+0001434a0100003ad5df7f5dd75f5fdf
+00014368010000dc55f5f7d7df74cfcf
+00014386010000df6e1d7da6b0ee50a1
+000143a401000000a7849d421b4f9ab5
+000143c2010000c4cf8c0aa2965e8c27
+00014aca0100003af57fddb557dddffd
+0001524a0100003a715f7ffd57fc5d7d
+00015268010000dcfbc577fcf7f555e5
+00015286010000dff8351ceeecc347ef
+000159ca0100003a17d5d77d5f5fb7ff
+0001614a0100003af7ec5f7dd71b7777
+00016168010000dc16fd7ffd1dd77fd5
+00016186010000df71ddd4f03942dc62
+000161a4010000004f6d1ea6b76c3a51
+000161c20100008cfb2301863525eb3a
+000168ca0100003a7dffd73dfefde6fb
+0001704a0100003a775dfdf557f45e75
+00017068010000dc5575f75717545fd5
+00017086010000df498035bf9634f663
+000177ca0100003a55d75fff755ff575
+0001798b040020d3ffffffff00100007
+00017f4a0100003af59ff7f5bf7755d5
+00017f68010000dcdd74fd7ff5f5ff77
+00017f86010000dffc867382a843caca
+00017fa401000000088693f6c83b35d5
+00017fc2010000ff75d5dd7ddd7535d5
+000186ca0100003ad5dfdfdc55735f77
+00018e4a0100003ac55dd5e577c59f75
+00018e68010000dc59d55dd85d59df5e
+00018e86010000df4e6e28468bd8bccc
+000195ca0100003a5ff7fd5dd7df9ddf
+00019d4a0100003a5ed777dd73c1f57d
+00019d68010000dcd77575fd7f7ffd5d
+00019d86010000df01d62343ba9c0fe3
+00019da401000000435ddd86e6b71b3b
+00019dc20100008c04bf2e89396988e1
+0001a290010000695f5775fd55df5eb7
+0001a2ae01000069755c777f17f75557
+0001a2cc0100006975ef55c57d557ff7
+0001a4ca0100003a5fdf57d7fdf56545
+0001ac4a0100003a5f57ff77d7e6df57
+0001ac68010000dc7df5d57dd5f75779
+0001ac86010000dfc809e481da1aeb09
+0001b3ca0100003ad777775ff75dfddf
+0001bb4a0100003a7565d5df97df75d7
+0001bb68010000dcdfd157d7f7d7d5f7
+0001bb86010000df099d1f8312c4b9aa
+0001bba401000000a892fc9adc08b61b
+0001bbc2010000583bb80a217a9fc55c
+0001bbe0010000c45d5a94eb4eb07be1
+0001bbfe0100001877df7d55f7fdf5d7
+0001c2ca0100003ad5f77ddf7ff7755d
+0001ca4a0100003a757df75d7ffd7ced
+0001ca68010000dc5fd555dd5fd7ddfd
+0001ca86010000dfb40cbc2ac99caac5
+0001d1ca0100003af37d5f75575fdfdf
+0001d94a0100003af536f757d777dddd
+0001d968010000dcfc5df7ffdff5f7f5
+0001d986010000df08b87df055d516dd
+0001d9a401000000e4a3685621993087
+0001d9c20100005887c7a718c2f4a154
+0001d9e00100008cf818305bb2f1300c
+0001d9fe010000697dd7dddf775557d7
+0001e0ca0100003a5dfffdd55f77d7dd
+0001e84a0100003a55d7dfdef5d7fd5e
+0001e868010000dcfdf555d5f5fddddd
+0001e886010000dff63f8e9476282669
+0001eebb0400000200000f0f00000b06
+0001efca0100003ad5f7f5ff7d5d5975
+0001f11304000003ffffffff00000003
+0001f36b020000020000000000000006
+0001f5c30400000200000f0f00000b00
+0001f74a0100003a55fdddff55775ff5
+0001f768010000dcb755ff5df7f5fdf5
+0001f786010000df2d24c4c24942856a
+0001f7a401000000443b786ae4d3521f
+0001f7c201000058a415fb5d19faf35c
+0001f7e0010000ffd9ff3d7d5755e75d
+0001feca0100003af5f7657dd7f75fff
+0002064a0100003a7ff5d55ff4755f5f
+00020668010000dcf5fd5ffd7dddf559
+00020686010000df35929768b6647602
+00020dca0100003a5dddd75997f57d75
+0002154a0100003affe7fff751fd5b75
+00021568010000dcfdf5f7dfa5755577
+00021586010000df96aace46630ae799
+000215a401000000e399179b076b9f31
+000215c2010000581feecc7d3c1bda80
+000215e00100008c87712659c5fb01cd
+00021cca0100003afdf5dd7775df57df
+0002244a0100003a7f5ff75d77ffd777
+00022468010000dc3777757feff7f557
+00022486010000df16bba42b0ba44d0d
+00022bca0100003ad7d5775dff55d777
+0002334a0100003a77f66fd7fdff1ddd
+00023368010000dcfd5f7ddd7dff5f59
+00023386010000df2f542aff16599777
+000233a4010000006ec3e19851a85636
+000233c201000058140e70e582f61d83
+000233e0010000c49e601bc512362c3b
+0002350a05000e100000000000000000

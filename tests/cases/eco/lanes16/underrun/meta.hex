@@ -1,0 +1,3 @@
+00000000
+00000e10
+00000021

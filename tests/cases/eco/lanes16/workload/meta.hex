@@ -1,0 +1,3 @@
+00000000
+00000c00
+00000021
