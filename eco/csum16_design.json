@@ -77,14 +77,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sttd_sf512",
-      "+test=swaps",
-      "+test=underrun",
+      "+test=sttd_sf512 +then=swaps",
+      "+test=underrun +then=random1",
       "+test=underrun_flags",
-      "+test=random1",
-      "+test=sf4_full +then=sf4_takes",
+      "+test=sf4_full +then=every_sf",
+      "+test=sf4_packed +then=sf4_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
+      "+test=resets +edges +seed=9",
       "+test=ring +seed=11",
       "+test=bist +seed=13 +bist_phase=3",
       "+test=flags +seed=21"
