@@ -46,6 +46,11 @@ step floorplan-check make flow-check
 step scan-shift make scan-check
 step equivalence make equivalence EQ_NETLIST=build/flow/6_placed.v
 step early-signoff signoff_verdict build/signoff/ci-early --early build/flow/6_placed.def
+step csum16-four-state make TOP=csum16 xcheck
+step csum16-placement make TOP=csum16 flow
+step csum16-floorplan-check make TOP=csum16 flow-check
+step csum16-equivalence make TOP=csum16 equivalence EQ_NETLIST=build/csum16/flow/6_placed.v
+step csum16-early-signoff signoff run signoff/csum16.toml --out build/signoff/ci-early16 --early build/csum16/flow/6_placed.def
 
 echo "check: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
