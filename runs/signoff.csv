@@ -49,3 +49,19 @@ csum-metal,setup_slack_ns,0.282689
 csum-metal,synth_cells,63228
 csum-metal,timed_endpoints,44974
 csum-metal,wire_length_um,5.06169e+06
+csum16,bench_chip_cycles,30
+csum16,bench_latency_cycles,33
+csum16,bench_pair_symbol_rate,1
+csum16,cell_area_um2,1.45269e+06
+csum16,core_area_um2,3.95963e+06
+csum16,die_area_um2,4.0489e+06
+csum16,excepted_endpoints,340
+csum16,exceptions,15
+csum16,hold_slack_ns,0.068981
+csum16,max_delays_ns,8
+csum16,period_ns,8.68
+csum16,power_mw,110.346
+csum16,setup_slack_ns,0.877028
+csum16,synth_cells,73853
+csum16,timed_endpoints,53678
+csum16,wire_length_um,6.50103e+06
