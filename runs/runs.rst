@@ -275,6 +275,45 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - scheduler-16, order from 16 lanes
+     - e1c6b4e
+     - scheduler model at 16 lanes with refills of 4-chip slots first, every
+       legal burst kept
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place16
+     - 3ae021a
+     - first synthesis and placements of ``csum16``, the bus column widened,
+       identification ties, spare clusters and a memory clock gate held
+     - +0.29 (flow estimate)
+     - 0
+     - +0.09
+     - 120 (522 with the first bus column)
+     - 0
+     - 1,452,694
+   * - netlist12
+     - 7f298c2
+     - the 12-lane netlists and layouts of all three revisions compared with
+       release 1.1's, equal
+     -
+     -
+     -
+     -
+     -
+     -
+   * - csum16-1
+     - 3ae021a
+     - ``signoff run signoff/csum16.toml --record``, SIGNOFF PASS
+     - +0.877
+     - 0
+     - +0.069
+     - 120
+     - 0
+     - 1,452,694
 
 RTL freeze
 ----------
@@ -285,3 +324,8 @@ need a reason from a report, a review or a failing test. Coverage runs in the
 landing checks from then on. The scheduler's grant order changed after the
 freeze, in commit 6bae2b8, because the scheduler model showed the built block
 missing a legal load (record scheduler-lanes).
+
+The RTL of the derivative ``csum16`` is frozen with its outline by commit
+d9c0ea6 (specification, *Floorplan at 16 lanes*). Its last RTL change,
+edc46a7, the 4-chip order from 16 lanes on that the review asked for, came
+before the freeze.
