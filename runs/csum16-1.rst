@@ -41,6 +41,17 @@ layout with sign-off's parasitics.
    * - mutants
      - 28 of 30, 17 of 20 in control logic
 
+The worst paths at sign-off::
+
+    setup, slow, func  +0.877  u_csum.u_timing.gap_first[4] -> u_csum.u_timing.frame_start
+    setup, slow, func  +1.006  u_csum.u_sched.g_queue[1].u_queue.u_macro -> u_csum.u_sched.g_queue[1].capture[18]
+    hold, fast, func   +0.069  u_csum.u_sched.u_access.ring_pair[3] -> u_csum.u_sched.pending_data[35]
+    hold, fast, func   +0.089  u_csum.u_input.entry_data[1][16] -> u_csum.u_input.port_data[26]
+
+The worst setup path is the timing unit's frame-start compare, as in
+``csum``, and the next ones are BIST read captures of a queue memory. None
+of the lane-pair or tree paths, which grew with the lanes, is among them.
+
 Two earlier sign-offs of the derivative were stopped or superseded. The first
 (before the scheduler change and the held identification ties) failed one
 slew at a context memory's data pin. The second, on a layout with the ties
