@@ -4,7 +4,7 @@ import os
 import random
 import shutil
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
                         ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
@@ -778,6 +778,40 @@ def every_sf(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
+def rearm_sf512(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("rearm_sf512", 3072, 23, outputs, lanes=lanes, revision=revision)
+    case.scramble([12, 99, 205, 430])
+    case.write(ADDRESS_CARRIER, 0xF)
+
+    # Both lanes of two context slots run 512-chip records, at the odd phase
+    # from chip 256 and, after a gap, at the even phase from chip 1536. Each
+    # refill there finds the next flip from the slot's phase bit, and the sets
+    # armed while the lanes run are taken or start a gap only at that flip.
+    slots = [(6, 17), (4, 6)]
+    starts = [
+        [channel(512, 37, 880, 0, 1, 0, 1, 1), channel(512, 38, 610, 1, 0, 0, 1, 1)],
+        [channel(256, 91, 990, 2, 0, 1, 1, 1), channel(512, 300, 720, 3, 1, 0, 1, 21)],
+    ]
+    for (pair, k), sets in zip(slots, starts):
+        for side, parameters in enumerate(sets):
+            case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
+
+    # odd to even phase: idle from chip 1280, taken at chip 1536
+    gains = iter([450, 1010, 333, 777, 520, 260])
+    for (pair, k), sets in zip(slots, starts):
+        for side, old in enumerate(sets):
+            new = replace(old, gain=next(gains), start=0, offset=6)
+            case.arm(slot_number(pair, side, k), new, chip=330)
+
+    # even phase: a take at chip 2560, and a gap before the odd phase at chip 2816
+    (pair, k), old = slots[0], starts[0][0]
+    case.arm(slot_number(pair, 0, k), replace(old, gain=next(gains), start=0, offset=10), chip=1610, lead=900)
+    (pair, k), old = slots[1], starts[1][1]
+    case.arm(slot_number(pair, 1, k), replace(old, gain=next(gains), start=0, offset=11), chip=1610)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 def carrier(outputs=True, lanes=LANES, revision=BASE):
     case = Case("carrier", 39300, 15, outputs, 0x123, lanes, revision)
     case.strobes.append(FRAME_CHIPS)
@@ -990,6 +1024,7 @@ BUILDERS = {
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
     "every_sf": every_sf,
+    "rearm_sf512": rearm_sf512,
     "carrier": carrier,
     "resume": resume,
     "underrun_flags": underrun_flags,
@@ -1006,8 +1041,8 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
-                   "sf4_spread", "every_sf", "carrier", "resume"]}
-LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf"]
+                   "sf4_spread", "every_sf", "rearm_sf512", "carrier", "resume"]}
+LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_sf512"]
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
