@@ -4,7 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 revisions=${SIGNOFF_REVISIONS:-csum csum_eco csum_metal csum16 csum16_eco}
-# five sign-offs run side by side, so each takes a fifth of the machine
+# At most three sign-offs run side by side, each on three workers. Five at once ran the machine
+# out of memory in their DRC steps, and the kernel stopped two of them.
+parallel=${SIGNOFF_PARALLEL:-3}
 jobs=${SIGNOFF_JOBS:-3}
 logs=build/signoff-checks
 rm -rf "$logs"
@@ -49,8 +51,11 @@ step() {
     report "$1"
 }
 
-# in the background, reported by finish
+# in the background, reported by finish, once fewer than $parallel run
 background() {
+    while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+        wait -n
+    done
     echo "== $1 (background)"
     run_step "$@" &
 }
