@@ -189,8 +189,8 @@ if [ "$metal" -eq 1 ] && built metal-build; then
     step metal-power make metal-power-check
 fi
 if [ "$derivative" -eq 1 ] && built csum16-build; then
-    step csum16-clock make TOP=csum16 clock-check
-    step csum16-power make TOP=csum16 power-check
+    step csum16-clock make TOP=csum16 clock-check SIGNOFF_OUT=build/signoff/csum16
+    step csum16-power make TOP=csum16 power-check SIGNOFF_OUT=build/signoff/csum16
 fi
 if [ "$derivative_eco" -eq 1 ] && built csum16-eco-build; then
     step csum16-eco-clock make TOP=csum16 eco-clock-check
