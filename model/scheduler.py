@@ -509,7 +509,10 @@ def scenarios():
     yield "idle slots with armed sets", lambda: run_case(idle_armed())
     yield "running swaps", swapped
     yield "SF 256 everywhere, resume 24 chips before a flip", lambda: run_case(resume_probe())
+    # cases built for another lane count only are left out at the built size
     for name in cases.BUILDERS:
+        if name in cases.LANE_ONLY:
+            continue
         yield f"case {name}", lambda name=name: cases.build(name, outputs=False)
 
 
