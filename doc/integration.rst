@@ -627,3 +627,114 @@ registers at the slow corner (0.84 to 0.99 ns of insertion) in all three
 revisions, since neither change rebuilt the clock tree. The views of the
 three revisions are written by the same rules from the layouts that
 release-1.1 signed off.
+
+The 16-lane cell csum16
+-----------------------
+
+``csum16`` is the same block built with 16 lanes, 384 channel slots and the
+13 memories that the requirements plan (eight 64x64 context memories, three
+512x64 queues, the pending and the active 512x64 memories). It is a cell of
+its own, so that both can sit in one chip library. Its ports, their edges
+and budgets, the clocks, modes, resets, scan ports and constraint files are
+those of ``csum``, and the notes above hold for it except where this section
+says otherwise. Its constraints are the same files (``csum16_func.sdc`` and
+``csum16_shift.sdc`` are written from them on its own layout).
+
+``csum16`` ships in two revisions, a base and an ECO revision made on the
+base's routed layout. There is no metal revision of ``csum16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - on a queue underrun
+     - ``UNDERRUN`` register
+   * - base
+     - 0x4353_1001
+     - the symbol in use is repeated for one more record period
+     - reads 0
+   * - ECO
+     - 0x4353_1002
+     - the zero symbol is sent for one record period
+     - four sticky flags, as in ``csum``'s ECO revision
+
+Software reads the lane count in bits 15:8 of ``ID`` (0x10 here, 0x0C in
+``csum``). Each bit of ``csum16``'s ``ID`` is read from one of a pair of tie
+cells that stand side by side, so that a later revision can change any bit
+in the metal layers alone. The ECO revision set bits 0 and 1 that way, and
+its logic changed 166 cells (120 added, 46 removed) and routed 510 nets again.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``csum16``
+     - ``csum``
+   * - die
+     - 2,538.24 x 1,595.16 um (4,048,899 um2)
+     - 2,324.64 x 1,462.86 um (3,400,623 um2)
+   * - core
+     - 2,518.08 x 1,572.48 um
+     - 2,304.48 x 1,440.18 um
+   * - symbol input pins
+     - west edge, facing the scheduler channel
+     - the same
+   * - chip output pins
+     - east edge, spread over the core height
+     - the same
+   * - north pins
+     - over the bus column (x about 900 to 1,180 um), the eastern scan
+       pins over the east region
+     - over the bus column (x about 900 to 1,135 um)
+
+The supply grid reaches the block on TopMetal1 straps, and nothing of the
+block is drawn on TopMetal2, as in ``csum``. The drop analysis assumes the
+same 100 um TopMetal2 grid of the chip (feed points in
+``signoff/csum16_sources.toml``).
+
+Clocks, scan and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree reaches more registers over a wider die. Its insertion delay is
+2.517 ns at the slow corner (2.389 ns mean), and the memories' clock pins
+lead the registers by 1.06 ns. The 16 core scan chains hold 702 or 703 flops
+each and the ring chain 106, so a full shift takes 703 cycles, 35.2 us at
+20 MHz. Idle power is 10.75% of full load at the slow corner and 10.73% at
+the typical one. The workload takes 110.35 mW at the typical corner, 23.39 mW
+of it in the memories, against 85.84 mW for ``csum``.
+
+Figures of csum16
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup slack (ns)
+     - hold slack (ns)
+     - core insertion delay, slow (ns)
+     - idle power, slow
+     - static drop
+   * - base
+     - +0.877
+     - +0.069
+     - 2.517 max, 2.389 mean
+     - 10.75%
+     - 0.21% (2.55 mV)
+   * - ECO
+     - +0.775
+     - +0.054
+     - 2.543 max, 2.391 mean
+     - 10.77%
+     - 0.21% (2.55 mV)
+
+The figures are those of run derivative-1, which built and signed off all
+five revisions from one ``make signoff`` on a fresh clone. The views of both revisions are
+written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and
+``build/handoff/csum16_eco`` with the names ``csum16.gds``, ``csum16.lef``,
+``csum16.v``, ``csum16_func.sdc``, ``csum16_shift.sdc`` and
+``csum16_{slow,typ,fast}.spef`` and ``.lib``.

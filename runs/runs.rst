@@ -314,6 +314,44 @@ scripts that were changed in between and never committed on their own.
      - 120
      - 0
      - 1,452,694
+   * - eco16
+     - edc311f
+     - ``make TOP=csum16 eco`` on csum16's base, 166 cells changed, both
+       equivalence steps passed
+     - +0.276 (flow estimate)
+     - 0
+     - +0.081 (flow estimate)
+     -
+     - 0
+     - 1,453,681
+   * - derivative-1, csum16
+     - edc311f
+     - ``make signoff`` of five revisions on a fresh clone, SIGNOFF PASS
+     - +0.877
+     - 0
+     - +0.069
+     - 120
+     - 0
+     - 1,452,694
+   * - derivative-1, csum16-eco
+     - edc311f
+     - the same run, SIGNOFF PASS
+     - +0.775
+     - 0
+     - +0.054
+     -
+     - 0
+     - 1,453,681
+   * - derivative-1, csum, csum-eco, csum-metal
+     - edc311f
+     - the same run, SIGNOFF PASS on each (two sign-offs run again after
+       the kernel stopped them for memory), figures of release 1.1
+     - +1.055, +0.485, +0.283
+     - 0
+     - +0.085
+     - 5
+     - 0
+     - 1,179,716 to 1,180,724
 
 RTL freeze
 ----------

@@ -65,3 +65,20 @@ csum16,setup_slack_ns,0.877028
 csum16,synth_cells,73853
 csum16,timed_endpoints,53678
 csum16,wire_length_um,6.50103e+06
+csum16-eco,bench_chip_cycles,30
+csum16-eco,bench_latency_cycles,33
+csum16-eco,bench_pair_symbol_rate,1
+csum16-eco,cell_area_um2,1.45368e+06
+csum16-eco,core_area_um2,3.95963e+06
+csum16-eco,die_area_um2,4.0489e+06
+csum16-eco,eco_cells,166
+csum16-eco,excepted_endpoints,340
+csum16-eco,exceptions,15
+csum16-eco,hold_slack_ns,0.053552
+csum16-eco,max_delays_ns,8
+csum16-eco,period_ns,8.68
+csum16-eco,power_mw,110.403
+csum16-eco,setup_slack_ns,0.774464
+csum16-eco,synth_cells,73862
+csum16-eco,timed_endpoints,53698
+csum16-eco,wire_length_um,6.53033e+06

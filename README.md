@@ -7,7 +7,8 @@ onto eight carrier-antenna streams (four cell carriers on two antennas, STTD
 on antenna 2), scramble each carrier with its primary scrambling code and
 deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 59,000 standard cells, 708 spare cells and 11 SRAM macros, in a die of
-2324.64 x 1462.86 um.
+2324.64 x 1462.86 um. The same RTL also builds `csum16`, a 16-lane cell
+with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
 
 ![routed base of release 1.1, spare clusters in yellow](runs/spares-1-layout.png)
 
@@ -105,6 +106,68 @@ Open, in `signoff/pending` and the run records:
   the unused spare flops, which only scan data pins read, out of their copy
   of the netlist.
 
+## Derivative csum16
+
+`csum16` is the 16-lane build of the same RTL with the 13 memories that the
+requirements plan: 8 lane pairs, 384 channel slots, eight context memories,
+three queues, the pending and the active memory, in a die of 2538.24 x
+1595.16 um. Its top `rtl/csum16.sv` instantiates `csum` with 16 lanes and an
+identification word read from pairs of tie cells; `make TOP=csum16 ...` builds
+it in `build/csum16`. It ships as a base (`ID` 0x4353_1001) and an ECO
+revision (0x4353_1002) made by `make TOP=csum16 eco` on the routed base with
+the released underrun patches. The 12-lane revisions are unchanged: their
+netlists and layouts equal release 1.1's byte for byte (run netlist12).
+
+![routed csum16](runs/csum16-layout.png)
+
+| target | specification | csum16 | csum16-eco |
+|---|---|---|---|
+| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.877 ns | +0.775 ns |
+| hold slack, 50 ps, slow and fast corners | >= 0 | +0.069 ns | +0.054 ns |
+| cycles per chip | 30 | 30 | 30 |
+| strobe to output | at most 34 cycles | 33 | 33 |
+| symbols per chip per lane pair | at least 1.0 | 1.0 | 1.0 |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.517 ns; memories 1.06 ns early | 2.543 ns |
+| idle standard-cell power, slow and typical corners | at most 15% of full load | 10.75% and 10.73% | 10.77% and 10.75% |
+| static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.21% (2.55 mV) | 0.21% (2.55 mV) |
+| die area (frozen at RTL freeze) | goal to be added to the limits | 4,048,899 um2 | 4,048,899 um2 |
+| starting utilization, aspect | 46%, near 1.6:1 | 45.5% (46.2% with spares), 1.601:1 | same outline |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | same |
+| DRC (main and extra rules), LVS, antennas | clean | clean | clean |
+| cells | at most 148,000; planned about 74,000 | 73,853 synthesized | 73,862 synthesized |
+| cells changed | ECO at most 250 | | 166 (120 added, 46 removed), estimated at 166 to 221 |
+| equivalence | proven | synthesis and final netlist against the RTL | final netlist against the patched RTL |
+| steady-state workload power, typical | | 110.35 mW, 23.39 mW of it in the memories | 110.40 mW |
+
+The figures are those of run derivative-1, one `make signoff` of all five
+revisions on a fresh clone of commit edc311f (runs/derivative-1.rst), which
+gave the same base layout as run csum16-1. Both revisions' sign-offs ended in
+**SIGNOFF PASS** (29 and 30 checks), and the 12-lane revisions came out with
+the figures of release 1.1.
+
+Closed for `csum16`: the specification of the derivative and its review
+(findings 39 to 49), the scheduler guarantee at 16 lanes with the symbol port
+at full rate (refills of 4-chip slots go first from 16 lanes on), the
+16-lane bench and reference model with the legal worst cases, every spreading
+factor in every pair, BIST of the 13 memories and the resets at their
+minimum length, the floorplan from the data flow with the outline frozen at
+RTL freeze, SIGNOFF PASS of the base and every own check, the ECO within 250
+cells and proven equal to the patched RTL, the hand-off views of both.
+
+Open for `csum16`:
+
+- The outline's goal is not yet among the specification's limits, so the
+  derivative has not been released with `--release`.
+- Mutants 14, 17 and 99 of the 16-lane draw survive in both revisions, with
+  reasons in `tb/README.rst` (none reachable by a short run). The run
+  `rearm_sf512` catches 92 and 106 in the two slots that the draw chose; a
+  draw in another slot would need its own re-arm.
+- The frame-start pair of runs (`carrier`, `resume`) runs outside the
+  sign-off list (`make bench16-sim`), because the list would exceed 40 s.
+- At 12 lanes the legal burst with the symbol port at full rate misses by 4
+  cycles in the scheduler model (listed as `scheduler_worst_cases`); the
+  released revisions keep their order.
+
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis,
@@ -115,7 +178,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | command | what it does |
 |---|---|
 | `make check` | the landing checks that CI runs, closing with a pass and fail count |
-| `make signoff` | the three revisions to GDS, `signoff run --record` on each, every own check, the hand-off views |
+| `make signoff` | all five revisions (`csum`, `csum-eco`, `csum-metal`, `csum16`, `csum16-eco`) to GDS, `signoff run --record` on each, every own check, the hand-off views |
 | `make synth` | synthesis into `build/synth` (`LANES=12` by default) |
 | `make flow` | floorplan, scan, power grid, placement and repair into `build/flow` |
 | `make gds` | clock tree, routing, fill and GDS of the base into `build/flow/final`, with the spare report in `build/flow/reports/spares.txt` |
@@ -131,10 +194,12 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
-| `make cell-units` | cells and flops by unit, as the specification's size table |
+| `make cell-units` | cells, flops and area by unit, as the specification's size tables |
+| `make TOP=csum16 TARGET` | any target above for the 16-lane derivative, in `build/csum16` (`synth`, `flow`, `gds`, `eco`, `handoff`, `flow-check`, `eco-flow-check`, `xcheck`, `eco-xcheck`, `scan-check`, `eco-scan-check`, `clock-check`, `eco-clock-check`, `power-check`, `eco-power-check`) |
 | `signoff run signoff/csum.toml` | sign-off of the base |
 | `signoff run signoff/csum_eco.toml` | sign-off of the ECO revision (after `make eco`) |
 | `signoff run signoff/csum_metal.toml` | sign-off of the metal revision (after `make metal`) |
+| `signoff run signoff/csum16.toml`, `signoff/csum16_eco.toml` | sign-off of the derivative and its ECO revision (after `make TOP=csum16 gds` and `make TOP=csum16 eco`) |
 
 `make check` runs the model's self-tests, the four-state checks of the three
 revisions, the scheduler model, the 20-lane load, `signoff run --only
@@ -142,7 +207,9 @@ lock,design,bench,coverage,mutants`, the bench of `csum16` (`signoff run
 signoff/csum16.toml --only design,bench` and `make bench16-sim`), synthesis,
 the flow through detailed placement, the floorplan check, the scan shift
 check, equivalence of the placed netlist with the RTL, and `signoff run
---early` on the placed DEF.
+--early` on the placed DEF, then for `csum16` the four-state check, the flow
+through detailed placement, the floorplan check, equivalence of the placed
+netlist and `signoff run --early`.
 
 A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
@@ -155,7 +222,8 @@ from the commit titled for it.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog of the base, one module per file, listed in `rtl/files.f` |
+| `rtl/` | SystemVerilog of the base, one module per file, listed in `rtl/files.f`, and the 16-lane top listed in `rtl/csum16.f` |
+| `designs/` | the design description of `csum16` for sign-off |
 | `eco/` | the RTL and testbench patches of the ECO and metal revisions, their generators and design files |
 | `tb/` | self-checking testbench, written from the specification |
 | `model/` | reference model, scheduler model and case generator (Python) |
