@@ -1576,13 +1576,14 @@ The clocks, modes and constraints are those of ``csum``. The synthesis has
 38 clock gates, four more than at 12 lanes (two for each added lane pair).
 The insertion delay must stay within 3.0 ns at the slow corner. The trunk
 from the north of the bus column reaches about 330 um farther than in
-``csum``, so the insertion is estimated at 2.4 to 2.5 ns against the 2.26 ns
-of release 1.1. The clock tree run gives the figure.
+``csum``, so the insertion was estimated at 2.4 to 2.5 ns against the 2.26
+ns of release 1.1. On the routed layout it is 2.517 ns at the slow corner
+(run derivative-1).
 
 The synthesis has 11,282 flops. The ring node is the same as in ``csum``, so
 the ring chain keeps its 106 flops, and the other 11,176 and the spare flops
-share the 16 core chains, about 700 flops each. A shift through every chain
-takes about 35 us at 20 MHz.
+share the 16 core chains, 702 or 703 flops each in the routed layout. A
+shift through every chain takes 703 cycles, 35.2 us at 20 MHz.
 
 Underrun ECO at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
