@@ -1733,7 +1733,8 @@ With 1,154,425 um2 of macros, 46% at 1.6:1 gives the outline below.
      - 45.5%, 46.2% with the spare cells
 
 The RTL of ``csum16`` is frozen with this outline. The outline does not
-change after the freeze, and ``make flow-check`` fails on any other.
+change after the freeze, and ``make flow-check`` fails on any other. The
+limits of ``csum16`` hold the die area as a goal of at most 4,049,000 um2.
 
 The columns of ``csum`` are kept, and the lane channels continue east of
 the context memories. The eight context memories (515 um with their gaps)
