@@ -81,7 +81,7 @@
       "+test=underrun +then=random1",
       "+test=sf4_full +then=every_sf",
       "+test=sf4_packed +then=sf4_spread",
-      "+test=rearm_sf512",
+      "+test=rearm_odd +then=rearm_even",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=resets +edges +seed=9",

@@ -78,8 +78,8 @@
     "plusargs": [
       "+test=workload",
       "+test=sttd_sf512 +then=swaps",
-      "+test=underrun +then=random1",
-      "+test=underrun_flags +then=rearm_sf512",
+      "+test=underrun +then=rearm_even",
+      "+test=underrun_flags +then=rearm_odd",
       "+test=sf4_full +then=every_sf",
       "+test=sf4_packed +then=sf4_spread",
       "+test=realign +seed=3",

@@ -778,39 +778,46 @@ def every_sf(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def rearm_sf512(outputs=True, lanes=LANES, revision=BASE):
-    case = Case("rearm_sf512", 3072, 23, outputs, lanes=lanes, revision=revision)
+def rearm(outputs=True, lanes=LANES, revision=BASE, phase=1):
+    name = "rearm_odd" if phase else "rearm_even"
+    first = 256 if phase else 512
+    case = Case(name, 4700, 23 + phase, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
     case.scramble([12, 99, 205, 430])
     case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
 
-    # Both lanes of two context slots run 512-chip records, at the odd phase
-    # from chip 256 and, after a gap, at the even phase from chip 1536. Each
-    # refill there finds the next flip from the slot's phase bit, and the sets
-    # armed while the lanes run are taken or start a gap only at that flip.
-    slots = [(6, 17), (4, 6)]
-    starts = [
-        [channel(512, 37, 880, 0, 1, 0, 1, 1), channel(512, 38, 610, 1, 0, 0, 1, 1)],
-        [channel(256, 91, 990, 2, 0, 1, 1, 1), channel(512, 300, 720, 3, 1, 0, 1, 21)],
-    ]
-    for (pair, k), sets in zip(slots, starts):
-        for side, parameters in enumerate(sets):
-            case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
+    # Both lanes of every context slot run 512-chip records (SF 512, or SF 256
+    # with STTD) at one phase, from chip 256 at the odd phase or chip 512 at
+    # the even phase. The start bit stays 0, so that a new offset alone, one
+    # write to PENDING_HI, moves a lane to the other phase.
+    contexts = [(pair, k) for pair in range(pairs) for k in range(TIME_SLOTS)]
+    codes = {}
+    for carrier in range(4):
+        chosen = [number for number in range(2 * len(contexts)) if number % 4 == carrier]
+        sfs = [512 if rng.random() < 0.7 else 256 for _ in chosen]
+        codes.update(zip(chosen, allocate_codes(sfs, rng)))
+    for number, ((pair, k), side) in enumerate((context, side) for context in contexts for side in (0, 1)):
+        sf, code = codes[number]
+        parameters = channel(sf, code, rng.randint(1, 1023), number % 4, int(rng.random() < 0.4),
+                             int(sf == 256), 0, 10 * rng.randrange(15) + first // 256)
+        case.arm(slot_number(pair, side, k), parameters, stream=Stream(parameters.qam))
 
-    # odd to even phase: idle from chip 1280, taken at chip 1536
-    gains = iter([450, 1010, 333, 777, 520, 260])
-    for (pair, k), sets in zip(slots, starts):
-        for side, old in enumerate(sets):
-            new = replace(old, gain=next(gains), start=0, offset=6)
-            case.arm(slot_number(pair, side, k), new, chip=330)
-
-    # even phase: a take at chip 2560, and a gap before the odd phase at chip 2816
-    (pair, k), old = slots[0], starts[0][0]
-    case.arm(slot_number(pair, 0, k), replace(old, gain=next(gains), start=0, offset=10), chip=1610, lead=900)
-    (pair, k), old = slots[1], starts[1][1]
-    case.arm(slot_number(pair, 1, k), replace(old, gain=next(gains), start=0, offset=11), chip=1610)
+    # One lane of each context slot is moved to the other phase while both
+    # run. The refill that ends its last record before the take, one
+    # record period ahead of the new set's boundary, reads the slot's phase
+    # bit, and a wrong bit moves the gap and the take by 256 chips. The writes
+    # go out about one every 12 chips, and each boundary lies at least 1,000
+    # chips after its estimated write.
+    begin = first + 80
+    for index, (pair, k) in enumerate(contexts):
+        side = (pair + k) % 2
+        estimate = begin + 12 * index + 1100
+        boundary = estimate + ((1 - phase) * 256 - estimate) % 512
+        case.write(ADDRESS_PENDING + 2 * slot_number(pair, side, k) + 1, 10 * rng.randrange(15) + boundary // 256 % 10,
+                   chip=begin + index, slot=slot_number(pair, side, k))
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
     return case
-
 
 def carrier(outputs=True, lanes=LANES, revision=BASE):
     case = Case("carrier", 39300, 15, outputs, 0x123, lanes, revision)
@@ -1024,7 +1031,8 @@ BUILDERS = {
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
     "every_sf": every_sf,
-    "rearm_sf512": rearm_sf512,
+    "rearm_odd": rearm,
+    "rearm_even": lambda outputs=True, lanes=LANES, revision=BASE: rearm(outputs, lanes, revision, phase=0),
     "carrier": carrier,
     "resume": resume,
     "underrun_flags": underrun_flags,
@@ -1041,8 +1049,8 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
-                   "sf4_spread", "every_sf", "rearm_sf512", "carrier", "resume"]}
-LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_sf512"]
+                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume"]}
+LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):

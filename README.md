@@ -159,9 +159,9 @@ Open for `csum16`:
 - The outline's goal is not yet among the specification's limits, so the
   derivative has not been released with `--release`.
 - Mutants 14, 17 and 99 of the 16-lane draw survive in both revisions, with
-  reasons in `tb/README.rst` (none reachable by a short run). The run
-  `rearm_sf512` catches 92 and 106 in the two slots that the draw chose; a
-  draw in another slot would need its own re-arm.
+  reasons in `tb/README.rst` (none reachable by a short run). The runs
+  `rearm_odd` and `rearm_even` move a lane of every context slot to the other
+  phase, so the phase bit of any slot held at either value fails them.
 - The frame-start pair of runs (`carrier`, `resume`) runs outside the
   sign-off list (`make bench16-sim`), because the list would exceed 40 s.
 - At 12 lanes the legal burst with the symbol port at full rate misses by 4
