@@ -355,6 +355,16 @@ scripts that were changed in between and never committed on their own.
 
 RTL freeze
 ----------
+   * - rearm16, csum16 and csum16-eco
+     - a8c9833
+     - function sign-off with the re-arm cases of every context slot, 384
+       injected phase-bit faults caught
+     -
+     -
+     -
+     -
+     -
+     -
 
 The RTL is frozen at commit d42b9a0, the last change to ``rtl/``, made after
 the bench found the ring crossing and BIST entry faults. Later RTL changes
