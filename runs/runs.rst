@@ -352,9 +352,6 @@ scripts that were changed in between and never committed on their own.
      - 5
      - 0
      - 1,179,716 to 1,180,724
-
-RTL freeze
-----------
    * - rearm16, csum16 and csum16-eco
      - a8c9833
      - function sign-off with the re-arm cases of every context slot, 384
@@ -365,6 +362,9 @@ RTL freeze
      -
      -
      -
+
+RTL freeze
+----------
 
 The RTL is frozen at commit d42b9a0, the last change to ``rtl/``, made after
 the bench found the ring crossing and BIST entry faults. Later RTL changes
