@@ -39,13 +39,14 @@ CREDIT_DELAY = 3
 ACCESS_CYCLES = 4
 ACCESS_WRITE = 3
 
-# From 16 lanes on, refills of the shortest slot period go ahead of input
-# words and ring accesses, because the hardest 4-chip burst with the port at
-# full rate needs the cycles that its words would take. Below 16 lanes words
-# go first, as before. A word may then wait for the burst, up to three chips.
+# Refills of the shortest slot period go ahead of input words and ring
+# accesses at every lane count, because the hardest 4-chip burst with the
+# port at full rate needs the cycles that its words would take. A word may
+# then wait for the burst, up to three chips. With --words-first the builds
+# below 16 lanes serve words first, the order of release 1.1.
 URGENT_PSLOT = 4
-URGENT_LANES = 16
 URGENT_WORD_GAP = 3 * CHIP_CYCLES
+WORDS_FIRST_BELOW = 16
 
 # The clearing sweep holds both parameter SRAMs for its 512 cycles after a
 # core reset. A ring packet takes ten ring cycles with its gap, so the node
@@ -85,14 +86,16 @@ class Port:
 
 class Scheduler:
     def __init__(self, model, idle_active=0, order="deadline", urgent=None, flood=None, ring_flood=None,
-                 sweep=False):
+                 sweep=False, words_first=False):
         self.model = model
         self.flood = flood
         self.ring_flood = ring_flood
         self.sweep = SWEEP_CYCLES if sweep else 0
         self.idle_active = idle_active
         self.order = order
-        self.urgent = order == "deadline" and model.lanes >= URGENT_LANES if urgent is None else urgent
+        if urgent is None:
+            urgent = order == "deadline" and not (words_first and model.lanes < WORDS_FIRST_BELOW)
+        self.urgent = urgent
         self.pairs = model.pairs
         self.active = Port("active")
         self.pending = Port("pending")
@@ -546,7 +549,7 @@ def derivative_scenarios(lanes):
         yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
 
 
-def variants(lanes, models):
+def variants(lanes, models, words_first):
     global BUFFER_ENTRIES
     rules = [("frozen order", 3, 0, "pair", False), ("input words first", 3, 0, "deadline", False),
              ("4-chip refills first", 3, 0, "deadline", True), ("2 buffer entries", 2, 0, "deadline", None),
@@ -557,7 +560,7 @@ def variants(lanes, models):
             if rule != "frozen order" and label != "case sf4_pairs":
                 continue
             BUFFER_ENTRIES = entries
-            scheduler = Scheduler(model, idle, order, urgent).run()
+            scheduler = Scheduler(model, idle, order, urgent, words_first=words_first).run()
             rows.append((f"{label}, {rule}", scheduler.worst[0], scheduler.late))
     BUFFER_ENTRIES = 3
     print(f"{f'{lanes} lanes, other rules':60} {'worst slack':>11} {'late':>5}")
@@ -587,9 +590,10 @@ def evaluate(label, build, missed, options=None, title=None):
     return case.model, row
 
 
-def derivative(lanes):
+def derivative(lanes, words_first):
     missed = []
-    rows = [evaluate(label, build, missed, options, label)[1] for label, build, options in derivative_scenarios(lanes)]
+    rows = [evaluate(label, build, missed, dict(options, words_first=words_first), label)[1]
+            for label, build, options in derivative_scenarios(lanes)]
     print_table(f"{lanes} lanes, worst cases", rows)
     legal = [label for label in missed if label.startswith("legal")]
     beyond = [label for label in missed if not label.startswith("legal")]
@@ -604,15 +608,17 @@ def derivative(lanes):
 
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes,
-    # the worst cases at one lane count with --lanes
+    # the worst cases at one lane count with --lanes, release 1.1's order with --words-first
+    words_first = "--words-first" in sys.argv[1:]
     if "--lanes" in sys.argv[1:]:
-        return derivative(int(sys.argv[sys.argv.index("--lanes") + 1]))
+        return derivative(int(sys.argv[sys.argv.index("--lanes") + 1]), words_first)
     all_sizes = "--all-sizes" in sys.argv[1:]
+    options = {"words_first": words_first}
     missed = []
-    table = [evaluate(label, build, missed)[1] for label, build in scenarios()]
+    table = [evaluate(label, build, missed, options)[1] for label, build in scenarios()]
     tables = []
     for lanes in SIZES if all_sizes else ():
-        results = [evaluate(label, build, missed if lanes == LANES else [])
+        results = [evaluate(label, build, missed if lanes == LANES else [], options)
                    for label, build in size_scenarios(lanes)]
         if lanes != LANES:
             missed += [f"{lanes} lanes: {row[0]}" for _, row in results if row[2] or row[5] > WORD_LIMIT]
@@ -622,7 +628,7 @@ def main():
     for lanes, models, rows in tables:
         print()
         print_table(f"{lanes} lanes", rows)
-        variants(lanes, models)
+        variants(lanes, models, words_first)
     if missed:
         print("missed: " + ", ".join(missed))
         return 1
