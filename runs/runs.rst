@@ -352,6 +352,16 @@ scripts that were changed in between and never committed on their own.
      - 5
      - 0
      - 1,179,716 to 1,180,724
+   * - scheduler-12
+     - 159a995
+     - scheduler model at 12 lanes with refills of 4-chip slots first, every
+       legal burst kept, the RTL unchanged
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
