@@ -197,7 +197,10 @@ keeps words first, so its netlist stays that of release 1.1. Rerun with
      - 74
      - 113
 
-Every other row of the table above is unchanged. While the port is held
+The slack and late counts of every other row of the table above are
+unchanged. Their word and ring waits rise where 4-chip refills now go first
+(22 and 126 cycles for the packed codes with takes, for example), and record
+scheduler-12 lists them all. While the port is held
 valid, words are taken at most 64 cycles apart (4.8 to 5.5 a chip), within
 the three chips that the interface now allows from 16 lanes on, and no word
 waits longer than 74 cycles against its limit of 960. The load beyond the
