@@ -477,13 +477,12 @@ stays, and a symbol that arrives later is used from the next period on, one
 period late.
 
 The block has three revisions that differ only in what an underrun does and
-in the revision number.
-The base revision (revision 0x01 in ``ID``) repeats the symbol in use. The
-ECO revision (revision 0x02) sends the zero symbol and sets a sticky flag for
-the carrier, as the next section states. The metal revision (revision 0x03)
-is the ECO revision with the flag set only while the carrier is requested,
-as *Underrun in the metal revision* states. It is made from the routed ECO
-revision, which stays as released.
+in the revision number. The base revision (revision 1 in ``ID`` bits 3:0)
+repeats the symbol in use. The ECO revision (revision 2) sends the zero
+symbol and sets a sticky flag for the carrier, as the next section states.
+The metal revision (revision 3) is the ECO revision with the flag set only
+while the carrier is requested, as *Underrun in the metal revision* states.
+It is made from the routed ECO revision, which stays as released.
 
 In the base revision the new record is rebuilt from the active set, but its
 symbol bits and map bit are those of the record in use, so the symbol (for
@@ -659,7 +658,7 @@ count is recorded in the run of the ECO. The change lies in three places.
    * - register block
      - Four flags on the core clock, set from the broadcast registers (valid,
        the two underrun bits and bits 31:30 of each lane's record), read and
-       cleared at ``UNDERRUN``. ``ID`` reads revision 0x02.
+       cleared at ``UNDERRUN``. ``ID`` reads revision 2.
 
 The zero symbol is made at the merge because the base already brings the
 underrun bit there. The ECO revision writes 0 exactly where the base writes
@@ -938,12 +937,13 @@ in its write window. A full buffer holds back the scheduler's choice for that
 pair only.
 
 Input words and ring accesses go ahead of new refill reads in the parameter
-arbiter (*Mollet-CSUM interface*, parameter SRAMs). From 16 lanes on, a
-refill whose ``Pslot`` is 4 chips goes ahead of them, because the hardest
-4-chip burst with the symbol port at full rate needs the cycles that its input
-words would take.
-A word then waits at most for that burst, about three chips, well inside the
-32 chips of its deadline.
+arbiter (*Mollet-CSUM interface*, parameter SRAMs), except that a refill
+whose ``Pslot`` is 4 chips goes ahead of them. The order is the same at every
+lane count, because the hardest 4-chip burst with the symbol port at full
+rate needs the cycles that its input words would take. A word then waits at
+most for that burst, about three chips, well inside the 32 chips of its
+deadline. The 12-lane revisions of release 1.1 serve words ahead of every
+refill (*Identification* tells the releases apart).
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
@@ -958,7 +958,7 @@ window ahead of its flip. Four SF 4 channels in slots 20 to 23 of every pair
 lane B of the same slots takes a set at the same flip (case ``sf4_takes``)
 they need ``6 * LANES``.
 
-.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit 397040e)
+.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit 159a995)
    :header-rows: 1
 
    * - lanes
@@ -968,7 +968,7 @@ they need ``6 * LANES``.
      - ``sf4_takes`` in pairs 0 to 3
    * - 12
      - 0.87
-     - 0.80
+     - 0.83
      - 0.87
      - 0.87
    * - 14
@@ -994,16 +994,117 @@ they need ``6 * LANES``.
 
 Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
 codes that the four code trees hold, also with takes beside them, so every
-code-tree-legal burst in the model's list fits. With the symbol port held at
-full rate through such a burst, the model misses by 4 cycles at 12 lanes,
-where input words go first (run record scheduler-16). The released 12-lane
-revisions keep that order, so the miss stays open for them. From 16 lanes on
-the 4-chip refills go first and the burst keeps 0.87 chips. The per-pair limit allows
+code-tree-legal burst in the model's list fits. The per-pair limit allows
 more. Combined with takes on the partner lanes, a full 4-chip burst fits only
 at 12 lanes, the built size. Above it such a load sets the refill-late flag at
 its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
 result for each case and size (``make lanes-sim``). The model counts every
 SRAM and context cycle for the cases in its test list.
+
+The 12-lane worst cases are those of ``csum16`` (*Scheduling at 16 lanes*).
+The 16 SF 4 codes are packed into slots 20 to 23 of pairs 0 to 3 or spread
+over all six pairs, each with a take on its partner lane at chip 1280, and
+the symbol port, the ring or both are held at full rate from chip 1200 to
+chip 1400. The run record *Scheduler at 12 lanes* (scheduler-12, model commit
+159a995) gives the slack of the latest refill and the longest wait of an
+input word from its acceptance to its queue write.
+
+.. list-table:: Scheduler model at 12 lanes, worst cases
+   :header-rows: 1
+
+   * - load
+     - slack (chips)
+     - word wait (cycles)
+   * - 16 SF 4 codes packed into 4 pairs, takes at one flip
+     - 0.87
+     - 22
+   * - 16 SF 4 codes spread over all 6 pairs, takes at one flip
+     - 0.87
+     - 31
+   * - running swaps of all 288 channels at one slot boundary
+     - 119.83
+     - 4
+   * - packed, symbol port at full rate
+     - 0.87
+     - 66
+   * - spread, symbol port at full rate
+     - 0.87
+     - 66
+   * - packed, ring at full rate
+     - 0.87
+     - 26
+   * - spread, ring at full rate
+     - 0.87
+     - 35
+   * - packed, symbol port and ring at full rate
+     - 0.87
+     - 74
+   * - spread, symbol port and ring at full rate
+     - 0.87
+     - 74
+   * - start inside the clearing sweep
+     - 225.87
+     - 0
+   * - beyond the code trees, four SF 4 channels in every pair (24)
+     - 0.87
+     - 46
+   * - beyond the code trees, ``sf4_full``
+     - 0.87
+     - 43
+   * - beyond the code trees, four SF 4 channels in every pair, takes at
+       one flip
+     - 0.83
+     - 46
+
+No refill is late in any of them. The longest wait of a word in a legal load
+is 74 cycles, with the symbol port and the ring at full rate through the
+burst, the same as in ``csum16``. It is far inside the 960 cycles (32 chips)
+that the deadline allows. While the port is held valid, words are taken at
+most 64 cycles apart. With words ahead of every refill, the order of release
+1.1, the bursts with the port at full rate miss their flip by 4 cycles (2 or
+3 refills late), while words wait at most 20 cycles and are taken at most 10
+cycles apart.
+
+The scenarios and test cases of the built size (``python3
+model/scheduler.py``, the same run) also keep every deadline:
+
+.. list-table:: Scheduler model at 12 lanes, other scenarios
+   :header-rows: 1
+
+   * - scenario
+     - slack (chips)
+   * - four SF 4 channels in one pair
+     - 1.83
+   * - sixteen SF 4 channels, four per pair
+     - 1.83
+   * - a pair of mixed SFs at full rate
+     - 2.10
+   * - odd and even SF 512 offsets in every slot
+     - 241.80
+   * - idle slots with armed sets
+     - 241.87
+   * - SF 256 everywhere, resume 24 chips before a flip
+     - 12.87
+   * - case ``workload``
+     - 2.23
+   * - case ``sttd_sf512``
+     - 3.27
+   * - case ``swaps``
+     - 119.87
+   * - case ``underrun``
+     - 2.43
+   * - case ``random1``
+     - 2.30
+   * - case ``random2``
+     - 6.50
+   * - case ``carrier``
+     - 3.10
+   * - case ``resume``
+     - 2.73
+   * - case ``underrun_flags``
+     - 6.43
+   * - case ``request_flags``
+     - 6.47
 
 A refill that misses its deadline sets the sticky refill-late flag. It must
 never happen in a legal load, and the testbench fails on it.
@@ -1464,9 +1565,11 @@ as ``u_csum`` with ``LANES = 16`` and ``ID_TIES = 1``, so every instance name
 in its netlist starts with ``u_csum.``. Ports, prefixes, clocks, modes and port
 budgets are those of ``csum``. It ships as a base revision and an ECO
 revision (``csum16-eco``), which is the released underrun patch applied
-unchanged on the routed base. The 12-lane revisions (``csum``, ``csum-eco``
-and ``csum-metal``) stay as released, and their synthesis gives the netlist
-of release 1.1.
+unchanged on the routed base. From release 1.3 the 12-lane revisions
+(``csum``, ``csum-eco`` and ``csum-metal``) take the refill order and the
+identification ties of ``csum16`` (*Scheduling*, *Identification*), so their
+netlists change and they are rebuilt in their frozen outline. The netlists
+of ``csum16`` and ``csum16-eco`` do not change.
 
 .. list-table::
    :header-rows: 1
@@ -1517,25 +1620,53 @@ symbols take 3 x 512 words of 64 bits. Slot ``s`` uses queue ``s / 128``.
 Identification
 ~~~~~~~~~~~~~~
 
-``ID`` reads 0x4353_1001 in the base revision of ``csum16`` and 0x4353_1002
-in its ECO revision. Bits 15:8 hold the lane count (0x10), and software reads
-the lane count there, as it reads 0x0C in ``csum``. In ``csum16`` each of the
-32 bits comes from a tie cell inside the wrapper ``csum_id_ties``
-(``u_csum.u_regs.g_id_ties.u_id``), which synthesis keeps. A tie-high and a
-tie-low cell stand beside each bit, so that a change in the metal layers
-alone can set any bit. The ECO revision sets its value by moving those
-connections. ``csum`` keeps the constant of release 1.1.
+Bits 15:8 of ``ID`` hold the lane count (0x0C or 0x10) and bits 3:0 the
+revision (1 base, 2 ECO, 3 metal). Bits 7:4 read 1 in a 12-lane build that
+serves 4-chip refills first, and 0 otherwise. Every 16-lane build serves them
+first, so its bits 7:4 stay 0 and ``csum16``, whose netlist does not change,
+keeps its values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - base
+     - ECO
+     - metal
+   * - ``csum``, release 1.3
+     - 0x4353_0C11
+     - 0x4353_0C12
+     - 0x4353_0C13
+   * - ``csum``, release 1.1
+     - 0x4353_0C01
+     - 0x4353_0C02
+     - 0x4353_0C03
+   * - ``csum16``
+     - 0x4353_1001
+     - 0x4353_1002
+     -
+
+Each of the 32 bits comes from a tie cell inside the wrapper
+``csum_id_ties`` (``u_regs.g_id_ties.u_id``, below ``u_csum`` in
+``csum16``), which synthesis keeps. A tie-high and a tie-low cell stand
+beside each bit, so that a change in the metal layers alone can set any bit.
+A revision sets its value by moving the bit's reader to the other cell of
+the pair, which changes no cell and needs no spare gate. The ECO revisions
+change bits 1:0 in this way, and the metal revision bit 0 of the ECO
+revision's value. The 12-lane revisions of release 1.1 read a constant that
+synthesis merged into the register block's read logic, so their ECO and
+metal revisions edited that logic.
 
 Scheduling at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler is that of ``csum``, except that refills of 4-chip slots go
-ahead of input words and ring accesses, as in every build from 16 lanes on
-(Scheduling). It must keep every deadline under every code-tree-legal
-load in which each lane pair stays within 3.84 Msym/s. The hardest such load
-in the model's list is the 16 SF 4 codes of four carriers, each with a take on its partner lane
-at the same flip. The run record *Scheduler at 16 lanes* (scheduler-16)
-gives the slack of the latest refill in the scheduler model.
+The scheduler and its order are those of ``csum`` (*Scheduling*), which
+``csum16`` has used from its first build. It must keep every deadline under
+every code-tree-legal load in which each lane pair stays within 3.84 Msym/s.
+The hardest such load in the model's list is the 16 SF 4 codes of four
+carriers, each with a take on its partner lane at the same flip. The run
+record *Scheduler at 16 lanes* (scheduler-16) gives the slack of the latest
+refill in the scheduler model.
 
 .. list-table::
    :header-rows: 1
@@ -1564,10 +1695,10 @@ active SRAM in the 84 before the last write window, and sets the refill-late
 flag at its take. With the symbol port held at full rate through the legal
 burst, the port takes no word for up to 64 cycles while the 4-chip refills
 are served, and a word waits at most 74 cycles, within the three chips that
-the interface allows from 16 lanes on. With words ahead of refills, as at 12
-lanes, 2 or 3 of the 16 refills would miss their flip by 4 cycles. A start
-inside the sweep meets no refill, because the ring is refused until the sweep
-ends and no carrier can be switched on before that.
+the interface allows. With words ahead of refills, the order of release 1.1
+at 12 lanes, 2 or 3 of the 16 refills would miss their flip by 4 cycles. A
+start inside the sweep meets no refill, because the ring is refused until the
+sweep ends and no carrier can be switched on before that.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
