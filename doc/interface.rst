@@ -174,10 +174,37 @@ high and ``sym_ready`` low, and ``sym_valid`` must not fall before the word is
 taken. ``sym_ready`` is low during a core reset, during the clearing sweep,
 in BIST, and while the input buffer is full. It never depends on the state of
 one slot's queue: a word for a full queue is taken and discarded (overflow
-flag). Under any legal refill load the port takes at least one word every 30
-cycles. From 16 lanes on (``csum16``) it can instead hold a word while
-refills of 4-chip slots are served, for up to about three chips (*Parameter
-SRAMs*).
+flag). Under any legal refill load, with ``sym_valid`` held high, the port
+takes at least one word every 90 cycles (three chips) at every lane count,
+because the input unit waits at most for one burst of refills of 4-chip slots
+(*Parameter SRAMs*). The 12-lane revisions of release 1.1 serve words first
+and take one at least every 30 cycles. With ``sym_valid`` held high the gap
+between two taken words is the run of ``sym_ready`` low plus one cycle.
+
+.. list-table:: Longest gap between taken words, ``sym_valid`` held high
+   :header-rows: 1
+
+   * - build
+     - refill order
+     - bound (cycles)
+     - scheduler model, legal worst case (cycles)
+   * - ``csum`` (12 lanes), release 1.3
+     - 4-chip refills first
+     - 90
+     - 64
+   * - ``csum16`` (16 lanes)
+     - 4-chip refills first
+     - 90
+     - 64
+   * - ``csum`` (12 lanes), release 1.1
+     - words first
+     - 30
+     - 10
+
+The model's figures come from the 16 SF 4 codes of four carriers with takes
+at one flip while the port and the ring run at full rate (run records
+scheduler-12 and scheduler-16). In that load the model has release 1.1 miss
+the flip of 2 or 3 refills by 4 cycles.
 
 Words are written to the queues in the order they are taken.
 
@@ -270,8 +297,9 @@ Reserved bits read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - read
-     - [31:16] 0x4353, [15:8] ``LANES``, [7:0] revision, 0x01 in the base
-       revision, 0x02 in the ECO revision and 0x03 in the metal revision
+     - [31:16] 0x4353, [15:8] ``LANES``, [7:4] 1 in a 12-lane build that
+       serves 4-chip refills first, [3:0] revision, 1 in the base revision,
+       2 in the ECO revision and 3 in the metal revision
    * - 0x0001
      - ``CARRIER``
      - read, write
@@ -326,25 +354,36 @@ writes it while the carrier is off.
 The core reset clears every register and, by the sweep, every parameter
 word. The ring reset clears only the ring node.
 
-``ID`` tells the builds and revisions apart. Software reads the lane count in
-bits 15:8 and the revision in bits 7:0.
+``ID`` tells the builds, releases and revisions apart. Software reads the
+lane count in bits 15:8 and the revision in bits 3:0. At 12 lanes bits 7:4
+give the release, and with it the refill order and the port's bound above:
+0 for release 1.1 (words first), 1 from release 1.3 on (4-chip refills
+first). Every 16-lane build serves 4-chip refills first and reads 0 there.
 
 .. list-table:: ``ID`` values
    :header-rows: 1
 
    * - cell
+     - release
      - revision
      - ``ID``
    * - ``csum`` (12 lanes)
+     - 1.3
+     - base, ECO, metal
+     - 0x4353_0C11, 0x4353_0C12, 0x4353_0C13
+   * - ``csum`` (12 lanes)
+     - 1.1
      - base, ECO, metal
      - 0x4353_0C01, 0x4353_0C02, 0x4353_0C03
    * - ``csum16`` (16 lanes)
+     -
      - base, ECO
      - 0x4353_1001, 0x4353_1002
 
-In ``csum16`` each of the 32 bits of ``ID`` has a tie-high and a tie-low cell
-side by side (64 cells), and the bit is read from one of them, so that a
-change in the metal layers alone can set any bit. ``csum`` keeps the constant of release 1.1.
+In ``csum16`` and in the 12-lane revisions of release 1.3 each of the 32 bits
+of ``ID`` has a tie-high and a tie-low cell side by side (64 cells), and the
+bit is read from one of them, so that a change in the metal layers alone can
+set any bit. The 12-lane revisions of release 1.1 read a constant.
 
 Underrun flags
 ~~~~~~~~~~~~~~
@@ -418,9 +457,10 @@ serves, in this order of priority: the clearing sweep, the write edges that
 refills reserved when they started, the input unit and ring accesses in
 turn, and new refill reads. Input words go ahead of new refill reads, so
 that a word accepted before its deadline always reaches its queue before the
-refill that needs it reads the queue. From 16 lanes on a new refill read of a slot
-that flips every 4 chips goes ahead of the input unit and ring accesses. A
-word then waits at most for one burst of such refills, about three chips,
+refill that needs it reads the queue. At every lane count a new refill read
+of a slot that flips every 4 chips goes ahead of the input unit and ring
+accesses (in the 12-lane revisions of release 1.1 it does not). A word then
+waits at most for one burst of such refills, about three chips,
 which the 32 chips between its deadline and its use cover, so the order
 still holds. A read-modify-write of one word is atomic in the arbiter. Each
 field has one writer (the scheduler the active word, the arm bit's clearing
