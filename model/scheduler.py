@@ -43,7 +43,7 @@ ACCESS_WRITE = 3
 # accesses at every lane count, because the hardest 4-chip burst with the
 # port at full rate needs the cycles that its words would take. A word may
 # then wait for the burst, up to three chips. With --words-first the builds
-# below 16 lanes serve words first, the order of release 1.1.
+# below 16 lanes serve words first, as the 12-lane revisions of release 1.1 do.
 URGENT_PSLOT = 4
 URGENT_WORD_GAP = 3 * CHIP_CYCLES
 WORDS_FIRST_BELOW = 16
@@ -608,7 +608,7 @@ def derivative(lanes, words_first):
 
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes,
-    # the worst cases at one lane count with --lanes, release 1.1's order with --words-first
+    # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first
     words_first = "--words-first" in sys.argv[1:]
     if "--lanes" in sys.argv[1:]:
         return derivative(int(sys.argv[sys.argv.index("--lanes") + 1]), words_first)
