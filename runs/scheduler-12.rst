@@ -6,9 +6,9 @@ reads, and with the symbol port held at full rate through the legal 4-chip
 burst 2 or 3 refills missed their flip by 4 cycles (record scheduler-16).
 From release 1.3 on, refills of 4-chip slots go ahead of words and ring
 accesses at every lane count, as in ``csum16``. The scheduler model was
-changed to that order at model commit 159a995. Release 1.1's order, with
-words first below 16 lanes, stays available as ``--words-first`` for
-comparison. The RTL was not changed for this run.
+changed to that order at model commit 159a995. The order of the 12-lane
+revisions of release 1.1, words first, stays available as ``--words-first``
+(below 16 lanes) for comparison. The RTL was not changed for this run.
 
 Runs
 ----
