@@ -1,6 +1,6 @@
 module csum #(
     parameter int LANES = 12,
-    parameter bit ID_TIES = 1'b0
+    parameter bit ID_TIES = 1'b1
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

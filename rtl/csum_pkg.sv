@@ -34,7 +34,7 @@ package csum_pkg;
     localparam logic [15:0] ADDR_ACTIVE = 16'h2000;
 
     localparam logic [15:0] ID_CODE = 16'h4353;
-    localparam logic [7:0] REVISION = 8'h01;
+    localparam logic [3:0] REVISION = 4'h1;
 
     // ring packet
     localparam logic [7:0] CMD_WRITE = 8'h01;

@@ -63,9 +63,6 @@ module csum_scheduler
     localparam int ACTIVE = QUEUES;
     localparam int PENDING = QUEUES + 1;
 
-    // refills of 4-chip slots ahead of the access unit
-    localparam bit URGENT_FIRST = LANES >= 16;
-
     // pending write fields
     localparam int FIELD_SET = 0;
     localparam int FIELD_OFFSET = 1;
@@ -323,13 +320,12 @@ module csum_scheduler
 
     // parameter SRAM arbiter
     // the sweep first, then writes on edges reserved at their reads, then the access unit, then new refill reads
-    // input words go ahead of refills, so that a word is written within a few cycles even in a refill burst
     // refills hold each SRAM on its own, so that an idle lane reads its pending word beside an active write
     assign reserved = refill_reserve_active | refill_reserve_pending | access_reserve;
 
-    // From 16 lanes on a refill of a 4-chip slot goes ahead of the access unit, because the hardest burst of
-    // them needs the cycles that its input words would take. A word waits at most for that burst.
-    assign refill_first = URGENT_FIRST & op_valid & op_urgent & op_fits;
+    // A refill of a 4-chip slot goes ahead of the access unit, because the hardest burst of them needs the
+    // cycles that its input words would take. A word waits at most for that burst, about three chips.
+    assign refill_first = op_valid & op_urgent & op_fits;
 
     // a read-modify-write of the access unit also needs its write edge, which a refill in stage 1 would take
     assign access_go = access_request & !sweeping & !reserved & !(access_request_modify & refill_reserve_soon) & !refill_first;
