@@ -26,7 +26,7 @@ SLOT_WORDS = 4
 BASE = "base"
 ECO = "eco"
 METAL = "metal"
-REVISIONS = {BASE: 0x01, ECO: 0x02, METAL: 0x03}
+REVISIONS = {BASE: 0x1, ECO: 0x2, METAL: 0x3}
 FLAG_REVISIONS = (ECO, METAL)
 
 # How far the bench may be from the nominal cycle of an event. The model
@@ -303,6 +303,11 @@ class Model:
             raise ValueError(f"revision {revision}: one of {', '.join(REVISIONS)}")
         self.revision = revision
         self.lanes = lanes
+
+        # ID bits 7:4 read 1 at 12 lanes only, where they tell the order with
+        # 4-chip refills first from the words-first order of release 1.1.
+        self.order_release = int(lanes == 12)
+
         self.pairs = lanes // 2
         self.slot_count = TIME_SLOTS * lanes
         self.queue_srams = -(-self.slot_count * SLOT_WORDS // QUEUE_WORDS)
@@ -467,7 +472,7 @@ class Model:
 
     def register(self, address, time):
         if address == ADDRESS_ID:
-            return 0x4353 << 16 | self.lanes << 8 | REVISIONS[self.revision]
+            return 0x4353 << 16 | self.lanes << 8 | self.order_release << 4 | REVISIONS[self.revision]
         if address == ADDRESS_CARRIER:
             return self.requested_mask | self.applied_mask << 4
         if address == ADDRESS_STATUS:
