@@ -105,7 +105,7 @@ module csum_xcheck_tb;
   int nonzero_chips;
 
   // ID revision, 2 in the ECO revision and 3 in the metal revision
-  logic [7:0] revision = 8'h01;
+  logic [3:0] revision = 4'h1;
   initial void'($value$plusargs("revision=%h", revision));
 
   function automatic void fail(string message);
@@ -325,7 +325,7 @@ module csum_xcheck_tb;
 
     // the core answers with error until the sweep ends
     access(READ, ID, 32'h0, rdata);
-    if (rdata !== {16'h4353, 8'(LANES), revision})
+    if (rdata !== {16'h4353, 8'(LANES), 4'(LANES == 12), revision})
       fail($sformatf("ID read 0x%08h", rdata));
     access(WRITE, CARRIER, 32'h1, rdata);
     access(WRITE, PENDING, PENDING_LOW, rdata);
