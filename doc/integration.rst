@@ -17,19 +17,19 @@ metal and via layers alone.
    :header-rows: 1
 
    * - revision
-     - ``ID`` [7:0]
+     - ``ID``
      - on a queue underrun
      - ``UNDERRUN`` register
    * - base
-     - 0x01
+     - 0x4353_0C11
      - the symbol in use is repeated for one more record period
      - reads 0, writes complete and change nothing
    * - ECO
-     - 0x02
+     - 0x4353_0C12
      - the zero symbol is sent for one record period
      - four sticky flags, one for each carrier, write 1 to clear
    * - metal
-     - 0x03
+     - 0x4353_0C13
      - the zero symbol is sent for one record period
      - as in the ECO revision, but a flag is set only while its carrier is
        requested and, from the mask sample to the frame start, also sampled
@@ -544,8 +544,10 @@ addresses a copy by the hop count of the packet. The first node after the
 ring master is reached with hop count 0, the next with 1, and so on. Each
 copy has its own frame timing input and symbol port.
 
-Software tells the revisions apart by ``ID`` [7:0], which reads 0x01 in the
-base, 0x02 in the ECO and 0x03 in the metal revision. In the base revision
+Software tells the revisions apart by ``ID`` bits 3:0, which read 1 in the
+base, 2 in the ECO and 3 in the metal revision. Bits 7:4 read 1, because
+these revisions serve refills of 4-chip slots ahead of input words, and the
+12-lane revisions of release 1.1 read 0 there. In the base revision
 ``UNDERRUN`` (address 0x0003) reads 0, and a write to it completes with
 status 0x01 and changes nothing. In the ECO and metal revisions bit ``c`` is
 the sticky underrun flag of carrier ``c``, set by hardware only and cleared

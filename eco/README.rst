@@ -18,7 +18,7 @@ that copy in ``build/eco/src/``.
        record, the scheduler's underrun bit also covers a set taken with too
        few symbols, the register block sets, reads and clears the four
        ``UNDERRUN`` flags and asserts the same-edge and read rules, and
-       ``ID`` reads revision 0x02
+       ``ID`` reads revision 2
    * - ``tb.patch``
      - the ``ID`` value, the case folder ``tests/cases/eco/`` where the ECO
        revision has its own files, and the ``flags`` run
@@ -48,7 +48,7 @@ Metal revision
 The metal revision is the ECO revision with one rule changed: an underrun
 sets the flag of its carrier only while the carrier's bit of the requested
 mask is 1, as the *Mollet-CSUM specification* states under *Underrun in the
-metal revision*. ``ID`` reads revision 0x03. The zero symbol goes out as in
+metal revision*. ``ID`` reads revision 3. The zero symbol goes out as in
 the ECO revision. The revision is built in metal alone, from the spare cells
 of the routed ECO revision.
 
@@ -64,7 +64,7 @@ on top of the underrun patches. The metal flow makes that copy in
    * - ``metal_rtl.patch``
      - the register block sets flag ``c`` only where the underrun of carrier
        ``c`` and bit ``c`` of the requested mask are both 1 at the edge, and
-       asserts that rule, ``ID`` reads revision 0x03
+       asserts that rule, ``ID`` reads revision 3
    * - ``metal_tb.patch``
      - the ``ID`` value, the case folder ``tests/cases/metal/``, the
        ``requests`` run (``tb/csum_request_test.sv``) and the metal

@@ -115,8 +115,10 @@ three queues, the pending and the active memory, in a die of 2538.24 x
 identification word read from pairs of tie cells; `make TOP=csum16 ...` builds
 it in `build/csum16`. It ships as a base (`ID` 0x4353_1001) and an ECO
 revision (0x4353_1002) made by `make TOP=csum16 eco` on the routed base with
-the released underrun patches. The 12-lane revisions are unchanged: their
-netlists and layouts equal release 1.1's byte for byte (run netlist12).
+the released underrun patches. From release 1.3 the 12-lane revisions take
+its refill order and its identification ties (`ID` 0x4353_0C11, 0C12 and
+0C13), so their netlists change, while the netlists of `csum16` and
+`csum16-eco` stay byte for byte as before.
 
 ![routed csum16](runs/csum16-layout.png)
 
@@ -164,9 +166,9 @@ Open for `csum16`:
   draw in another slot would need its own re-arm.
 - The frame-start pair of runs (`carrier`, `resume`) runs outside the
   sign-off list (`make bench16-sim`), because the list would exceed 40 s.
-- At 12 lanes the legal burst with the symbol port at full rate misses by 4
-  cycles in the scheduler model (listed as `scheduler_worst_cases`); the
-  released revisions keep their order.
+- The 12-lane revisions of release 1.3 serve refills of 4-chip slots first,
+  as `csum16` does, which closes the 4-cycle miss of the legal burst with the
+  symbol port at full rate. Their layouts are not yet rebuilt from that RTL.
 
 ## Use
 
