@@ -23,6 +23,8 @@ RING_PITCH = 300
 SETUP_PITCH = 150
 RING_START = 2000
 WORD_PITCH = 30
+PORT_CYCLES = 4
+PORT_BACKLOG = 6
 START_MARGIN = 1000 * CHIP_CYCLES
 CARRIER_LEAD = 1000
 
@@ -100,6 +102,7 @@ class Case:
         self.late_words = 0
         self.load = {}
         self.first = 0
+        self.held = None
 
     # plan
 
@@ -131,6 +134,9 @@ class Case:
 
     def word(self, chip, slot, data, discard=False):
         self.specials.append((chip, slot, data, discard))
+
+    def hold_port(self, chip, streams, count=4):
+        self.held = (chip, streams, count)
 
     # symbols
 
@@ -337,8 +343,23 @@ class Case:
             self.post_word(time, slot, self.symbols(stream), stream, late=late)
             self.word_free = time + WORD_PITCH
 
+    def post_held(self):
+        # A few words wait at the first cycle and one more follows every 4
+        # cycles, the access unit's fastest rate, so that the port always has
+        # a word offered until the last one is taken.
+        if self.held is None:
+            return
+        chip, streams, count = self.held
+        number = 0
+        for slot, stream in streams:
+            for _ in range(count):
+                time = CHIP_CYCLES * chip + PORT_CYCLES * max(0, number - PORT_BACKLOG)
+                self.post_word(time, slot, self.symbols(stream), stream)
+                number += 1
+
     def run(self):
         self.prestart()
+        self.post_held()
         model = self.model
         model.start()
         for chip in range(self.chips):
@@ -710,9 +731,9 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False):
-    case = Case("sf4_spread" if spread else "sf4_packed", 1536, 21 if spread else 20, outputs,
-                lanes=lanes, revision=revision)
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False):
+    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed")
+    case = Case(name, 1536, (21 if spread else 20) + 4 * port, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([31, 62, 124, 248])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -742,7 +763,35 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False):
     for chip in range(509, case.chips - 4, 256):
         case.read(ADDRESS_ACTIVE + 2 * last, chip=chip)
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    if port:
+        sf4_port(case, places)
     return case
+
+
+# Sets for SF 512 channels that start at chip 2,048, after the case, are armed
+# on 96 idle slots of the pairs with room below their limit. Words 0 to 3 of
+# such a set may go at once, which queues 384 words from chip 1,240 on and
+# keeps the symbol port at full rate through the burst of chip 1,280 until
+# chip 1,292.
+PORT_CHIP = 1240
+PORT_SLOTS = 96
+
+
+def sf4_port(case, places):
+    streams = []
+    for pair in range(case.model.pairs):
+        room = 512 - 128 * sum(1 for used, _ in places if used == pair)
+        for k in range(TIME_SLOTS):
+            for side in (0, 1):
+                if (pair, k) in places or room == 0 or len(streams) == PORT_SLOTS:
+                    continue
+                number = len(streams)
+                slot = slot_number(pair, side, k)
+                stream = Stream(side)
+                stream.opener = case.arm(slot, channel(512, number, 600, number % 4, side, 0, 1, 8))
+                streams.append((slot, stream))
+                room -= 1
+    case.hold_port(PORT_CHIP, streams)
 
 
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
@@ -1023,6 +1072,10 @@ BUILDERS = {
                                                                            revision=revision),
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
+    "sf4_port_packed": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                port=True),
+    "sf4_port_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                spread=True, port=True),
     "every_sf": every_sf,
     "rearm_sf512": rearm_sf512,
     "carrier": carrier,
