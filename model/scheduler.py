@@ -512,9 +512,10 @@ def scenarios():
     yield "idle slots with armed sets", lambda: run_case(idle_armed())
     yield "running swaps", swapped
     yield "SF 256 everywhere, resume 24 chips before a flip", lambda: run_case(resume_probe())
-    # cases built for another lane count only are left out at the built size
+    # cases built for another lane count only are left out at the built size,
+    # and the worst-case list runs the bursts with the port at full rate
     for name in cases.BUILDERS:
-        if name in cases.LANE_ONLY:
+        if name in cases.LANE_ONLY or name in PORT_CASES:
             continue
         yield f"case {name}", lambda name=name: cases.build(name, outputs=False)
 
@@ -531,6 +532,9 @@ def size_scenarios(lanes):
 # port and ring held at full rate around the takes of chip 1280
 FLOOD = (CHIP_CYCLES * 1200, CHIP_CYCLES * 1400)
 
+# the same bursts as cases, with real words for sets that the pacing rule lets go at once
+PORT_CASES = ("sf4_port_packed", "sf4_port_spread")
+
 
 def derivative_scenarios(lanes):
     packed = lambda: cases.sf4_pairs(False, lanes, 4, True).run()
@@ -545,6 +549,8 @@ def derivative_scenarios(lanes):
     yield "legal: packed, words and ring at full rate", packed, {"flood": FLOOD, "ring_flood": FLOOD}
     yield "legal: spread, words and ring at full rate", spread, {"flood": FLOOD, "ring_flood": FLOOD}
     yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
+    for name in PORT_CASES:
+        yield f"legal: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
     for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
         yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
 
