@@ -76,11 +76,11 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=7",
-      "+test=sttd_sf512",
-      "+test=swaps",
+      "+test=sttd_sf512 +then=swaps",
       "+test=underrun",
       "+test=random1",
       "+test=sf4_full +then=sf4_takes",
+      "+test=sf4_port_packed +then=sf4_port_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",

@@ -76,12 +76,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sttd_sf512",
-      "+test=swaps",
+      "+test=sttd_sf512 +then=swaps",
       "+test=underrun",
       "+test=underrun_flags",
       "+test=random1",
       "+test=sf4_full +then=sf4_takes",
+      "+test=sf4_port_packed +then=sf4_port_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",

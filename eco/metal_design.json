@@ -77,11 +77,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=swaps",
+      "+test=swaps +then=request_flags",
       "+test=underrun +then=underrun_flags",
-      "+test=request_flags",
       "+test=sttd_sf512 +then=random1",
       "+test=sf4_full +then=sf4_takes",
+      "+test=sf4_port_packed +then=sf4_port_spread",
       "+test=realign +seed=3",
       "+test=resets +seed=5",
       "+test=ring +seed=11",
