@@ -362,6 +362,17 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - order12-fail
+     - 9f72547
+     - sign-off bench of ``csum``, ``csum-eco`` and ``csum-metal`` with the
+       legal 4-chip burst at full port rate, which fails at chip 1,280 in
+       each (2 and 3 refills late)
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
