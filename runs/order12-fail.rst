@@ -119,7 +119,7 @@ metal revision. The failing run takes about 0.6 s, as it stops at chip 1,280
 of its first case. Run to their ends, the two cases take about 1.0 s and
 0.6 s. The times below are the sums of the runs' simulator times that
 sign-off reports (``--only design,bench``), two rounds of each list taken in
-turn with the other, on a machine shared with other jobs, where they vary by
+turn with the other, on a busy machine, where they vary by
 several seconds. The change stays within that spread. Under this load the
 base list comes near the 40 s that sign-off allows with or without the new
 run, and on a quieter machine it took 24.5 s before the change.
