@@ -557,11 +557,12 @@ specification (rows 45 to 49).
        active memory in about 84, words take 42 of them, and 2 or 3 refills
        miss their flip by 4 cycles, at 12 lanes too.
      - serious
-     - From 16 lanes on, refills of 4-chip slots go ahead of input words and
-       ring accesses, and a word may wait up to three chips (interface).
-       The burst then keeps 0.87 chips. The released 12-lane revisions keep
-       their order and their netlist, so the miss stays open for them.
-     - run scheduler-16, ``signoff/pending`` (12 lanes)
+     - Refills of 4-chip slots go ahead of input words and ring accesses,
+       from 16 lanes on and, from release 1.3, at 12 lanes too, and a word
+       may wait up to three chips (interface). The burst then keeps 0.87
+       chips.
+     - runs scheduler-16 and scheduler-12, cases ``sf4_port_packed`` and
+       ``sf4_port_spread`` (runs order12-fail and order12-function)
    * - 46
      - The released patch names 12-lane instances and six pairs' merge
        logic. Applied unchanged, its edits would miss lane pairs 6 and 7 and

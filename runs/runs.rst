@@ -373,6 +373,38 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - order12-netlist
+     - fcc1a77
+     - synthesis of ``csum16`` and ``csum16-eco`` after the 12-lane order
+       change, equal byte for byte to those of 5b83e7d, and of the 12-lane
+       base with its identification ties
+     - -1.26 (ideal clocks, 12 lanes)
+     -
+     -
+     -
+     -
+     - 929,895 (12 lanes)
+   * - order12-function
+     - 69ad05d
+     - function sign-off of ``csum``, ``csum-eco`` and ``csum-metal`` with
+       4-chip refills first, the port cases passing (order12-eco-function and
+       order12-metal-function in the same record)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - order12-csum16-function
+     - 02c6f5e
+     - function sign-off of ``csum16`` and ``csum16-eco`` after the change,
+       figures as before (order12-csum16-eco-function in the same record)
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
@@ -388,3 +420,9 @@ The RTL of the derivative ``csum16`` is frozen with its outline by commit
 d9c0ea6 (specification, *Floorplan at 16 lanes*). Its last RTL change,
 edc46a7, the 4-chip order from 16 lanes on that the review asked for, came
 before the freeze.
+
+The 12-lane scheduler took the 4-chip order of ``csum16`` in commit fcc1a77,
+after the freeze, because row 45 of the derivative's review and run
+order12-fail showed the 12-lane RTL missing a legal burst with the symbol
+port at full rate. The same commit gave the 12-lane ``ID`` its tie cells and
+bits 7:4 (records order12-netlist and order12-function).
