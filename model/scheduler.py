@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
+import bisect
 import heapq
 import math
+import random
 import sys
 import time
 from collections import deque
+from concurrent.futures import ProcessPoolExecutor
 
 import make_cases as cases
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_PENDING, CHIP_CYCLES, LANES, QUEUE_WORDS,
@@ -56,6 +59,9 @@ SWEEP_CYCLES = 512
 RING_FULL_PITCH = math.ceil(10 * 40.0 / 8.68)
 INPUT_ENTRIES = 2
 
+# the port's sustained rate is counted in windows of one 4-chip period
+WINDOW_CYCLES = 4 * CHIP_CYCLES
+
 
 class Port:
     def __init__(self, name):
@@ -86,9 +92,11 @@ class Port:
 
 class Scheduler:
     def __init__(self, model, idle_active=0, order="deadline", urgent=None, flood=None, ring_flood=None,
-                 sweep=False, words_first=False):
+                 sweep=False, words_first=False, flood_pitch=1, flood_seed=None):
         self.model = model
         self.flood = flood
+        self.flood_pitch = flood_pitch
+        self.flood_random = None if flood_seed is None else random.Random(flood_seed)
         self.ring_flood = ring_flood
         self.sweep = SWEEP_CYCLES if sweep else 0
         self.idle_active = idle_active
@@ -140,8 +148,10 @@ class Scheduler:
         self.slow_wait = 0
         self.flood_words = 0
         self.flood_gap = 0
+        self.flood_taken = []
         self.writes = set()
         flood_slot = 0
+        flood_next = 0
         last_taken = None
         next_request = 0
         cycle = 0
@@ -158,9 +168,15 @@ class Scheduler:
                 next_request += 1
             while words and words[0][0] <= cycle:
                 inputs.append(words.popleft())
-            if self.flood and self.flood[0] <= cycle < self.flood[1] and len(inputs) < INPUT_ENTRIES:
+            # sender at full rate, or held to one word every flood_pitch cycles and,
+            # with a seed, up to JITTER cycles more at random
+            if (self.flood and self.flood[0] <= cycle < self.flood[1] and len(inputs) < INPUT_ENTRIES
+                    and cycle >= flood_next):
                 inputs.append((cycle, Word(cycle, flood_slot, 0, accepted=True)))
                 flood_slot = (flood_slot + 1) % model.slot_count
+                flood_next = cycle + self.flood_pitch
+                if self.flood_random:
+                    flood_next += self.flood_random.randrange(JITTER + 1)
             # the ring node sends one access at a time
             if rings and not ring_queue and max(rings[0][0], ring_free) <= cycle:
                 arrival, active, write = rings.popleft()
@@ -200,6 +216,7 @@ class Scheduler:
                     self.access(cycle, ring_queue.popleft() if ring else inputs.popleft(), ring, write)
                     if not ring and self.flood and self.flood[0] <= cycle < self.flood[1]:
                         self.flood_words += 1
+                        self.flood_taken.append(cycle)
                         if last_taken is not None:
                             self.flood_gap = max(self.flood_gap, cycle - last_taken)
                         last_taken = cycle
@@ -364,16 +381,31 @@ class Scheduler:
               f"ring access within {self.ring_wait + RING_OVERHEAD} cycles (limit {RING_LIMIT}) [{seconds:.1f} s]")
         if self.flood:
             chips = (self.flood[1] - self.flood[0]) / CHIP_CYCLES
-            print(f"  port held valid for {chips:.0f} chips: {self.flood_words} words taken "
+            held = "held valid" if self.flood_pitch == 1 else f"offered a word every {self.flood_pitch} cycles"
+            print(f"  port {held} for {chips:.0f} chips: {self.flood_words} words taken "
                   f"({self.flood_words / chips:.1f} a chip), at most {self.flood_gap} cycles apart "
-                  f"(limit {URGENT_WORD_GAP if self.urgent else CHIP_CYCLES})")
+                  f"(limit {self.gap_limit()}), at least {self.fewest_words()} in any {WINDOW_CYCLES} cycles")
         for resume, (missed, rebuilt) in sorted(self.settling.items()):
             print(f"  resume at chip {resume}: {missed} refills missed their flip in the first {SETTLE_CHIPS} chips "
                   f"(resume settling), every record rebuilt within "
                   f"{(rebuilt - CHIP_CYCLES * resume) / CHIP_CYCLES:.1f} chips")
         return (self.late == 0 and self.unserved == 0 and self.input_wait <= WORD_LIMIT
                 and self.ring_wait + RING_OVERHEAD <= RING_LIMIT and self.settled()
-                and self.flood_gap <= (URGENT_WORD_GAP if self.urgent else CHIP_CYCLES))
+                and (self.flood_pitch > 1 or self.flood_gap <= self.gap_limit()))
+
+    def gap_limit(self):
+        return URGENT_WORD_GAP if self.urgent else CHIP_CYCLES
+
+    def fewest_words(self):
+        # words taken in every window of WINDOW_CYCLES that lies inside the flood
+        if not self.flood or self.flood[1] - self.flood[0] < WINDOW_CYCLES:
+            return None
+        taken = self.flood_taken
+        fewest = None
+        for start in range(self.flood[0], self.flood[1] - WINDOW_CYCLES + 1):
+            count = bisect.bisect_left(taken, start + WINDOW_CYCLES) - bisect.bisect_left(taken, start)
+            fewest = count if fewest is None else min(fewest, count)
+        return fewest
 
 
 # scenarios
@@ -490,6 +522,61 @@ def sf4_spread(lanes=LANES):
     return run_case(case)
 
 
+def tree_use(case):
+    # Every channel's OVSF node must have no armed ancestor or descendant on
+    # its carrier. Returns each carrier's share of its code tree.
+    nodes = {}
+    for action in case.actions:
+        if ADDRESS_PENDING <= action.address < ADDRESS_ACTIVE and action.address % 2 == 0:
+            parameters = ParameterSet().with_low_word(action.data)
+            if parameters.enabled:
+                nodes.setdefault(parameters.carrier, []).append(parameters.node)
+    shares = {}
+    for carrier, armed in nodes.items():
+        taken = set(armed)
+        assert len(taken) == len(armed), f"carrier {carrier}: a code is used twice"
+        for node in armed:
+            assert not any(node >> shift in taken for shift in range(1, node.bit_length() - 2)), \
+                f"carrier {carrier}: node {node} lies below another code in use"
+        shares[carrier] = sum(1 / ParameterSet(node).sf for node in armed)
+    return shares
+
+
+def partners(sf, lanes=LANES, spread=False):
+    # The codes of one SF that four carriers hold, the last carrier short of
+    # enough of them that its free subtree gives every one a running SF 512
+    # partner on lane B of its own slot. Both lanes of every such slot are
+    # rebuilt at each flip on a multiple of 512, the largest burst of one slot
+    # period that the code trees allow. A pair holds as many of these slots as
+    # one symbol per chip allows, packed into the fewest pairs or spread over
+    # all of them, in the pairs' last slots.
+    below = SPREADS // sf
+    short = next(count for count in range(1, sf) if count * below >= 4 * sf - count)
+    codes = [(carrier, code) for code in range(sf) for carrier in range(4) if carrier < 3 or code < sf - short]
+    free = range((sf - short) * below, SPREADS)
+    fit = SPREADS // (SPREADS // sf + 1)
+    placement = "spread over all pairs" if spread else "packed"
+    case = simple_case(f"{len(codes)} SF {sf} codes with running SF 512 partners, {placement}, {lanes} lanes",
+                       PARTNER_CHIPS, lanes=lanes)
+    pairs = case.model.pairs
+    places = []
+    for index in range(len(codes)):
+        if spread:
+            places.append((index % pairs, TIME_SLOTS - 1 - index // pairs))
+        else:
+            places.append((index // fit, TIME_SLOTS - 1 - index % fit))
+    assert max(pair for pair, _ in places) < pairs, f"{len(codes)} SF {sf} slots need more than {pairs} pairs"
+    for number, ((carrier, code), (pair, k), partner) in enumerate(zip(codes, places, free)):
+        parameters = cases.channel(sf, code, 300 + 7 * number, carrier, number % 2, 0, 1, 1 + number % 3)
+        case.arm(cases.slot_number(pair, 0, k), parameters, stream=cases.Stream(parameters.qam))
+        # an even offset puts the partner's boundaries on multiples of 512
+        parameters = cases.channel(512, partner, 500 + 3 * number, 3, 0, 0, 1, 2)
+        case.arm(cases.slot_number(pair, 1, k), parameters, stream=cases.Stream(0))
+    shares = tree_use(case)
+    assert max(shares.values()) <= 1, shares
+    return run_case(case)
+
+
 def sweep_start(lanes=LANES):
     # The strobe comes in the first cycle of the sweep with every carrier off,
     # and the earliest carrier write follows the sweep, since the ring is
@@ -526,15 +613,37 @@ def size_scenarios(lanes):
 
     # four pairs of sf4_takes hold the 16 SF 4 codes of the four code trees
     yield "sf4_takes in pairs 0 to 3 (code-tree limit)", lambda: cases.sf4_pairs(False, lanes, 4, True).run()
+    for sf in (4, 8, 16):
+        for placement in ("packed", "spread"):
+            yield f"SF {sf} partners {placement}", lambda sf=sf, placement=placement: partners(
+                sf, lanes, placement == "spread")
 
 
-# port and ring held at full rate around the takes of chip 1280
+# port and ring held at full rate around the takes of chip 1280, and around
+# the flip of chip 1536 where every partner slot rebuilds both lanes
 FLOOD = (CHIP_CYCLES * 1200, CHIP_CYCLES * 1400)
+PARTNER_FLOOD = (CHIP_CYCLES * 1456, CHIP_CYCLES * 1656)
+PARTNER_CHIPS = 1800
+SPREADS = 512
+
+# the port held valid from the first flip on which every channel runs to
+# beyond the flip of chip 1536, over 238 periods of 4 chips
+SUSTAINED_FLOOD = (CHIP_CYCLES * 784, CHIP_CYCLES * 1736)
+
+
+def once(build):
+    built = []
+
+    def cached():
+        if not built:
+            built.append(build())
+        return built[0]
+    return cached
 
 
 def derivative_scenarios(lanes):
-    packed = lambda: cases.sf4_pairs(False, lanes, 4, True).run()
-    spread = lambda: sf4_spread(lanes)
+    packed = once(lambda: cases.sf4_pairs(False, lanes, 4, True).run())
+    spread = once(lambda: sf4_spread(lanes))
     yield "legal: 16 SF 4 codes packed in 4 pairs, takes", packed, {}
     yield "legal: 16 SF 4 codes spread over all pairs, takes", spread, {}
     yield "legal: running swaps", lambda: swapped(lanes), {}
@@ -544,9 +653,32 @@ def derivative_scenarios(lanes):
     yield "legal: spread, ring accesses at full rate", spread, {"ring_flood": FLOOD}
     yield "legal: packed, words and ring at full rate", packed, {"flood": FLOOD, "ring_flood": FLOOD}
     yield "legal: spread, words and ring at full rate", spread, {"flood": FLOOD, "ring_flood": FLOOD}
+
+    # running partners beside the codes of one SF, flip at chip 1536
+    for sf, floods in ((4, ("", "words", "ring", "words and ring")), (8, ("", "words", "words and ring")),
+                       (16, ("", "words", "words and ring"))):
+        for placement in ("packed", "spread"):
+            build = once(lambda sf=sf, placement=placement: partners(sf, lanes, placement == "spread"))
+            for flood in floods:
+                options = {}
+                if "words" in flood:
+                    options["flood"] = PARTNER_FLOOD
+                if "ring" in flood:
+                    options["ring_flood"] = PARTNER_FLOOD
+                rate = f", {flood} at full rate" if flood else ""
+                yield f"legal: SF {sf} partners {placement}{rate}", build, options
+
+    # the port held valid over many 4-chip periods, the ring idle or at full rate
+    for placement in ("packed", "spread"):
+        build = once(lambda placement=placement: partners(4, lanes, placement == "spread"))
+        yield f"legal: SF 4 partners {placement}, port held 952 chips", build, {"flood": SUSTAINED_FLOOD}
+        yield (f"legal: SF 4 partners {placement}, port and ring held", build,
+               {"flood": SUSTAINED_FLOOD, "ring_flood": SUSTAINED_FLOOD})
     yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
     for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
         yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
+    takes = lambda: cases.build("sf4_takes", outputs=False, lanes=lanes)
+    yield "beyond: case sf4_takes, words at the port's full rate", takes, {"flood": FLOOD}
 
 
 def variants(lanes, models, words_first):
@@ -568,11 +700,15 @@ def variants(lanes, models, words_first):
         print(f"{label:60} {slack:11.2f} {late:5}")
 
 
-def print_table(title, table):
-    print(f"{title:60} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}")
-    for label, slack, late, settle, rebuilt, word, ring in table:
+def print_table(title, table, port=False):
+    heading = f"{title:60} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}"
+    print(heading + (f" {'gap':>5} {'fewest':>6}" if port else ""))
+    for label, slack, late, settle, rebuilt, word, ring, gap, fewest in table:
         rebuilt = "-" if rebuilt is None else f"{rebuilt:.1f}"
-        print(f"{label:60} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}")
+        line = f"{label:60} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}"
+        if port:
+            line += f" {'-' if gap is None else gap:>5} {'-' if fewest is None else fewest:>6}"
+        print(line)
 
 
 def evaluate(label, build, missed, options=None, title=None):
@@ -585,8 +721,9 @@ def evaluate(label, build, missed, options=None, title=None):
     settling = scheduler.settling.items()
     settle = sum(count for _, (count, _) in settling)
     rebuilt = max(((done - CHIP_CYCLES * resume) / CHIP_CYCLES for resume, (_, done) in settling), default=None)
+    gap = scheduler.flood_gap if scheduler.flood else None
     row = (label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
-           scheduler.ring_wait + RING_OVERHEAD)
+           scheduler.ring_wait + RING_OVERHEAD, gap, scheduler.fewest_words())
     return case.model, row
 
 
@@ -594,7 +731,7 @@ def derivative(lanes, words_first):
     missed = []
     rows = [evaluate(label, build, missed, dict(options, words_first=words_first), label)[1]
             for label, build, options in derivative_scenarios(lanes)]
-    print_table(f"{lanes} lanes, worst cases", rows)
+    print_table(f"{lanes} lanes, worst cases", rows, port=True)
     legal = [label for label in missed if label.startswith("legal")]
     beyond = [label for label in missed if not label.startswith("legal")]
     if beyond:
@@ -606,12 +743,89 @@ def derivative(lanes, words_first):
     return 0
 
 
+SWEEP_PITCHES = list(range(4, 17)) + [18, 20, 24, 30, 40]
+SWEEP_WORKERS = 4
+SWEEP_SEEDS = 20
+JITTER = 3
+built_loads = {}
+
+
+def sweep_loads(lanes):
+    # the 16 SF 4 codes with takes, then the codes of each SF with partners
+    yield "takes packed", lambda: cases.sf4_pairs(False, lanes, 4, True).run(), FLOOD
+    yield "takes spread", lambda: sf4_spread(lanes), FLOOD
+    for sf in (4, 8, 16):
+        for placement in ("packed", "spread"):
+            build = lambda sf=sf, placement=placement: partners(sf, lanes, placement == "spread")
+            yield f"SF {sf} {placement}", build, PARTNER_FLOOD
+
+
+def sweep_run(lanes, words_first, index, pitch, ring, seeds=None):
+    # Every phase of the first word against the burst is tried, since the
+    # refills lost to one word depend on where it falls between lane operations.
+    _, build, flood = list(sweep_loads(lanes))[index]
+    if (lanes, index) not in built_loads:
+        built_loads[lanes, index] = build().model
+    late, slack = 0, math.inf
+    trials = [(phase, None) for phase in range(pitch)] if seeds is None else [(seed % pitch, seed) for seed in seeds]
+    for phase, seed in trials:
+        scheduler = Scheduler(built_loads[lanes, index], flood=(flood[0] + phase, flood[1]),
+                              ring_flood=flood if ring else None, words_first=words_first,
+                              flood_pitch=pitch, flood_seed=seed).run()
+        late, slack = max(late, scheduler.late), min(slack, scheduler.worst[0])
+    return late, slack
+
+
+def port_sweep(lanes, words_first):
+    # A sender that leaves at least PITCH cycles between two words taken at
+    # the port, through each legal burst, with the ring idle and at full rate.
+    # The rate kept is the highest from which every slower rate misses no flip.
+    labels = [label for label, _, _ in sweep_loads(lanes)]
+    jobs = [(pitch, index, ring) for pitch in SWEEP_PITCHES for index in range(len(labels)) for ring in (False, True)]
+    with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
+        results = pool.map(sweep_run, *zip(*[(lanes, words_first, index, pitch, ring) for pitch, index, ring in jobs]))
+        late = dict(zip(jobs, results))
+    order = "words first" if words_first and lanes < WORDS_FIRST_BELOW else "4-chip refills first"
+    print(f"{lanes} lanes, {order}: refills late with a word at most every PITCH cycles, ring idle / at full rate")
+    print(f"{'pitch':>5} {'words a chip':>12} " + " ".join(f"{label:>13}" for label in labels))
+    for pitch in SWEEP_PITCHES:
+        cells = " ".join(f"{f'{late[pitch, index, False][0]} / {late[pitch, index, True][0]}':>13}"
+                         for index in range(len(labels)))
+        print(f"{pitch:5} {CHIP_CYCLES / pitch:12.2f} {cells}")
+    kept = None
+    for pitch in reversed(SWEEP_PITCHES):
+        if any(late[pitch, index, ring][0] for index in range(len(labels)) for ring in (False, True)):
+            break
+        kept = pitch
+    if kept is None:
+        print("every rate in the sweep misses a flip")
+        return 1
+    slack = min(late[kept, index, ring][1] for index in range(len(labels)) for ring in (False, True))
+    print(f"no refill late from one word every {kept} cycles ({CHIP_CYCLES / kept:.2f} words a chip) down, "
+          f"worst slack there {slack:.2f} chips")
+
+    # senders that leave kept to kept + JITTER cycles between words at random
+    checks = [(index, ring) for index in range(len(labels)) for ring in (False, True)]
+    with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
+        results = list(pool.map(sweep_run, *zip(*[(lanes, words_first, index, kept, ring, range(SWEEP_SEEDS))
+                                                 for index, ring in checks])))
+    missed = sum(late for late, _ in results)
+    slack = min(slack for _, slack in results)
+    print(f"{SWEEP_SEEDS} senders on each load with {kept} to {kept + JITTER} cycles between words at random: "
+          f"{missed} refills late, worst slack {slack:.2f} chips")
+    return 1 if missed else 0
+
+
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes,
-    # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first
+    # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first,
+    # and with --port-sweep the highest word rate at which the legal bursts at that lane count keep their flips
     words_first = "--words-first" in sys.argv[1:]
     if "--lanes" in sys.argv[1:]:
-        return derivative(int(sys.argv[sys.argv.index("--lanes") + 1]), words_first)
+        lanes = int(sys.argv[sys.argv.index("--lanes") + 1])
+        if "--port-sweep" in sys.argv[1:]:
+            return port_sweep(lanes, words_first)
+        return derivative(lanes, words_first)
     all_sizes = "--all-sizes" in sys.argv[1:]
     options = {"words_first": words_first}
     missed = []
