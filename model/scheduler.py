@@ -253,7 +253,7 @@ class Scheduler:
                 upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
                 upcoming += [words[0][0]] if words else []
                 upcoming += [max(rings[0][0], ring_free)] if rings else []
-                upcoming += [self.flood[0]] if self.flood and cycle < self.flood[0] else []
+                upcoming += [max(self.flood[0], flood_next)] if self.flood and cycle < self.flood[1] else []
                 if not upcoming:
                     break
                 cycle = max(cycle + 1, min(upcoming))
@@ -630,6 +630,15 @@ SPREADS = 512
 # beyond the flip of chip 1536, over 238 periods of 4 chips
 SUSTAINED_FLOOD = (CHIP_CYCLES * 784, CHIP_CYCLES * 1736)
 
+# A sender must leave this many cycles between two words, the least at which
+# no legal burst misses in --port-sweep. Words first needs one cycle more.
+SENDER_PITCH = 8
+SENDER_PITCH_WORDS_FIRST = 9
+
+
+def sender_pitch(lanes, words_first):
+    return SENDER_PITCH_WORDS_FIRST if words_first and lanes < WORDS_FIRST_BELOW else SENDER_PITCH
+
 
 def once(build):
     built = []
@@ -641,7 +650,7 @@ def once(build):
     return cached
 
 
-def derivative_scenarios(lanes):
+def derivative_scenarios(lanes, words_first=False):
     packed = once(lambda: cases.sf4_pairs(False, lanes, 4, True).run())
     spread = once(lambda: sf4_spread(lanes))
     yield "legal: 16 SF 4 codes packed in 4 pairs, takes", packed, {}
@@ -674,6 +683,20 @@ def derivative_scenarios(lanes):
         yield f"legal: SF 4 partners {placement}, port held 952 chips", build, {"flood": SUSTAINED_FLOOD}
         yield (f"legal: SF 4 partners {placement}, port and ring held", build,
                {"flood": SUSTAINED_FLOOD, "ring_flood": SUSTAINED_FLOOD})
+
+    # words paced as the sender rule allows, with the ring at full rate
+    pitch = sender_pitch(lanes, words_first)
+    paced = [("16 SF 4 codes packed", packed, FLOOD), ("16 SF 4 codes spread", spread, FLOOD)]
+    for sf in (4, 8, 16):
+        for placement in ("packed", "spread"):
+            build = once(lambda sf=sf, placement=placement: partners(sf, lanes, placement == "spread"))
+            paced.append((f"SF {sf} partners {placement}", build, PARTNER_FLOOD))
+    for label, build, flood in paced:
+        yield f"legal: {label}, paced words and ring", build, {"flood": flood, "ring_flood": flood,
+                                                               "flood_pitch": pitch}
+    for label, build, _ in paced[2:4]:
+        yield f"legal: {label}, paced and ring held", build, {"flood": SUSTAINED_FLOOD,
+                                                              "ring_flood": SUSTAINED_FLOOD, "flood_pitch": pitch}
     yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
     for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
         yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
@@ -730,8 +753,9 @@ def evaluate(label, build, missed, options=None, title=None):
 def derivative(lanes, words_first):
     missed = []
     rows = [evaluate(label, build, missed, dict(options, words_first=words_first), label)[1]
-            for label, build, options in derivative_scenarios(lanes)]
+            for label, build, options in derivative_scenarios(lanes, words_first)]
     print_table(f"{lanes} lanes, worst cases", rows, port=True)
+    print(f"paced: one word every {sender_pitch(lanes, words_first)} cycles")
     legal = [label for label in missed if label.startswith("legal")]
     beyond = [label for label in missed if not label.startswith("legal")]
     if beyond:
