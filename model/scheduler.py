@@ -631,9 +631,9 @@ SPREADS = 512
 SUSTAINED_FLOOD = (CHIP_CYCLES * 784, CHIP_CYCLES * 1736)
 
 # A sender must leave this many cycles between two words, the least at which
-# no legal burst misses in --port-sweep. Words first needs one cycle more.
+# no legal burst misses in --port-sweep. Words first needs two cycles more.
 SENDER_PITCH = 8
-SENDER_PITCH_WORDS_FIRST = 9
+SENDER_PITCH_WORDS_FIRST = 10
 
 
 def sender_pitch(lanes, words_first):
