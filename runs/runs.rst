@@ -362,6 +362,18 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - scheduler-review
+     - bdefefd
+     - scheduler model with the partner loads of SF 4, 8 and 16 at 12 to 20
+       lanes, the SF 8 and SF 16 bursts late with the port at full rate in
+       both orders, every legal burst kept with taken words 8 cycles apart
+       (10 in release 1.1), the RTL unchanged
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
