@@ -564,13 +564,15 @@ that a read returns, are therefore stated as assertions in the register block
 of the ECO revision and checked there in every simulation.
 
 A new channel whose set is armed late can underrun at its take. Word 0 of the
-channel may be sent only after the arm and must be accepted before chip
-``N - P - 32`` (*Symbol pacing and deadline*). A set armed at least ``P + 32``
-chips before its boundary ``N``, with word 0 sent at once, is taken with its
-first symbol. One armed later, but before its cutoff at chip ``N - Pslot``, is
-still taken at ``N``, and whether its first period is zero and its flag set
-then depends on the scheduler's load. A take that must not set a flag needs
-the lead of ``P + 32`` chips.
+channel may be sent only after the arm and must be accepted before cycle 0 of
+chip ``N - P - 32`` (*Symbol pacing and deadline*). The port can hold a word
+for up to 90 cycles (three chips) behind a burst of 4-chip refills, so a set
+armed at least ``P + 35`` chips before its boundary ``N``, with word 0 offered
+at once, is taken with its first symbol. One armed later, but before its
+cutoff at chip ``N - Pslot``, is still taken at ``N``, and whether its first
+period is zero and its flag set then depends on the load of the port and the
+scheduler. A take that must not set a flag needs word 0 accepted before
+cycle 0 of chip ``N - P - 32``, which the lead of ``P + 35`` chips ensures.
 
 Flags against other events
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -711,8 +713,9 @@ registers that it added differ from these.
        ``STATUS`` and four bits of the read multiplexer
      - about 16
    * - ``ID`` revision
-     - bits 1:0 of the constant
-     - about 2
+     - bits 1:0 of the constant in release 1.1. From release 1.3 their
+       readers move between tie cells, which changes no cell.
+     - about 2 (0 from release 1.3)
    * - set line repeaters
      - one for each carrier where needed
      - 0 to 4
@@ -720,7 +723,7 @@ registers that it added differ from these.
      - one for each carrier
      - 4
    * - total
-     -
+     - release 1.1, about 2 fewer from release 1.3
      - 130 to 149
 
 The total lies above the requirements' estimate of about 60 to 120 gates and
@@ -834,7 +837,9 @@ The enable needs no new flop. It is made in the register block from the
 requested mask, the sampled mask and the flag that the sample has been taken,
 which already select the mask for the next frame start. Each flag's set term
 gains the enable of its carrier after the OR of the two lanes, and bit 0 of
-the ``ID`` revision changes from 0 to 1, about 10 cells in all. The revision
+the ``ID`` revision changes from 0 to 1, about 10 cells in all where ``ID``
+is a constant (release 1.1). From release 1.3 the bit is set by moving its
+reader to the other tie cell, which changes no cell. The revision
 is built in metal alone on the routed ECO revision, from spare cells, which
 the layout must provide beside the register block. The cells changed against the
 routed ECO revision are counted by the rule of the ECO revision's
@@ -937,28 +942,58 @@ in its write window. A full buffer holds back the scheduler's choice for that
 pair only.
 
 Input words and ring accesses go ahead of new refill reads in the parameter
-arbiter (*Mollet-CSUM interface*, parameter SRAMs), except that a refill
-whose ``Pslot`` is 4 chips goes ahead of them. The order is the same at every
+arbiter (*Mollet-CSUM interface*, parameter SRAMs), except refills whose
+``Pslot`` is 4 chips, which go ahead of them. The order is the same at every
 lane count, because the hardest 4-chip burst with the symbol port at full
-rate needs the cycles that its input words would take. A word then waits at
-most for that burst, about three chips, well inside the 32 chips of its
-deadline. The 12-lane revisions of release 1.1 serve words ahead of every
-refill (*Identification* tells the releases apart).
+rate needs the cycles that its input words would take. A word can then wait
+for one such burst, about three chips, well inside the 32 chips of its
+deadline. The 12-lane revisions of releases 1.0 and 1.1 serve words ahead of
+every refill (*Identification* tells the two orders apart).
+
+Words still go ahead of refills whose ``Pslot`` is 8 chips or more. The
+input unit can start one word every 4 cycles, and each word holds the active
+SRAM in its read and its write cycle, so at that rate the lane operations of
+those refills get about one cycle in four. The sender must therefore leave at
+least 8 cycles between two words, and 10 in the 12-lane revisions of
+releases 1.0 and 1.1, as the interface states for the symbol port. With a
+word every 4 cycles the model has the SF 8 and SF 16 partner loads below miss
+their flip by 1.13 and 9.13 chips (5 or 6 refills late) in both orders, at 12
+and at 16 lanes.
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
 refills per chip including idle lanes, against three. The binding resource is
 the active SRAM. A rebuilt lane that is not idle reads and writes its active
-word, an idle lane that takes a set writes it, and an input word blocks it
-for two cycles. A request can start 7 cycles after its slot read, and a
-refill reaches its pair's buffer 9 cycles after its last lane operation, so a
-request raised in slots 20 to 23 has about 84 cycles before the last write
-window ahead of its flip. Four SF 4 channels in slots 20 to 23 of every pair
-(case ``sf4_pairs``) need ``4 * LANES`` active cycles in that time. Where
-lane B of the same slots takes a set at the same flip (case ``sf4_takes``)
-they need ``6 * LANES``.
+word, an idle lane that takes a set writes it, and an input word holds it for
+two cycles.
 
-.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit 159a995)
+A burst of 4-chip refills has about 80 cycles of the active SRAM. The read of
+slot ``k`` in chip ``N - 4`` raises the request for the flip ``N``, and its
+first lane operation can start 7 cycles later. The refill reaches its pair's
+buffer 9 cycles after its last lane operation and must be there by the last
+window read of chip ``N - 1`` (cycle 26). From slot 20 that leaves cycle 27
+of chip ``N - 4`` to cycle 17 of chip ``N - 1``, 81 cycles. Four SF 4
+channels in slots 20 to 23 of every pair (case ``sf4_pairs``) need ``4 *
+LANES`` active cycles in that time. Where lane B of the same slots takes a set
+at the same flip (case ``sf4_takes``) they need ``6 * LANES``, 72 at 12 lanes
+and 84 at 14, so that case fits only at 12 lanes.
+
+The code trees bound the legal bursts. A slot that flips every 4 chips holds
+an SF 4 code on at least one lane, and at one flip it needs at most 4 active
+cycles, when both lanes run and are rebuilt together. The four trees hold 16
+SF 4 codes. With all 16 in use no code is left for a partner, so the partner
+lanes can only take sets, 3 cycles a slot and 48 in all. With 15 in use, the
+free quarter of one tree holds 128 SF 512 codes, and each of the 15 slots can
+carry a running SF 512 partner (tree use 15/4 + 15/512 = 3.78). At a flip on
+a multiple of 512 every slot then needs 4 cycles, 60 in all, and fewer SF 4
+codes give fewer (56 with 14). The hardest legal 4-chip burst is therefore
+the 15 SF 4 codes with running SF 512 partners. Each such slot carries 1/4 +
+1/512 symbols per chip, so a pair holds at most three of them and the burst
+spans at least five pairs. The same construction gives 31 SF 8 codes with
+partners (124 cycles, at most seven slots in a pair) and 62 SF 16 codes with
+partners (248 cycles, at most 15 in a pair), which the model also runs.
+
+.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit bdefefd)
    :header-rows: 1
 
    * - lanes
@@ -966,107 +1001,200 @@ they need ``6 * LANES``.
      - ``sf4_takes``
      - ``sf4_full``
      - ``sf4_takes`` in pairs 0 to 3
+     - partner loads of SF 4, 8 and 16
    * - 12
      - 0.87
      - 0.83
      - 0.87
      - 0.87
+     - 0.87, 2.87, 6.87
    * - 14
      - 0.87
      - -0.13 (4 late)
      - 0.87
      - 0.87
+     - 0.87, 2.87, 6.87
    * - 16
      - 0.87
      - -0.13 (8 late)
      - 0.83
      - 0.87
+     - 0.87, 2.87, 6.87
    * - 18
      - 0.83
      - -1.13 (12 late)
      - -0.13 (1 late)
      - 0.87
+     - 0.87, 2.87, 6.87
    * - 20
      - 0.83
      - -4.13 (19 late)
      - -0.13 (4 late)
      - 0.87
+     - 0.87, 2.87, 6.87
 
-Every lane count schedules four SF 4 channels in every pair and the 16 SF 4
-codes that the four code trees hold, also with takes beside them, so every
-code-tree-legal burst in the model's list fits. The per-pair limit allows
-more. Combined with takes on the partner lanes, a full 4-chip burst fits only
-at 12 lanes, the built size. Above it such a load sets the refill-late flag at
-its take, and ``sf4_full`` does from 18 lanes on. The RTL gives the same
-result for each case and size (``make lanes-sim``). The model counts every
-SRAM and context cycle for the cases in its test list.
+At every lane count the model schedules four SF 4 channels in every pair, the
+16 SF 4 codes with takes beside them in four pairs, and the partner loads of
+SF 4, 8 and 16, packed into the fewest pairs or spread over all of them, so
+every code-tree-legal burst in the model's list fits at every size when the
+port is quiet. The per-pair limit allows two loads beyond the code trees.
+``sf4_takes`` (four SF 4 channels in slots 20 to 23 of every pair, with lane
+B of those slots taking a set at one flip) fits only at 12 lanes, the built
+size, and sets the refill-late flag at its take from 14 lanes on.
+``sf4_full`` (four SF 4 channels in every pair at mixed slots, some with
+STTD, each idle partner lane taking a set at one flip) fits up to 16 lanes
+and misses from 18 lanes on. The RTL gives the same result as the model for
+the cases and sizes that ``make lanes-sim`` runs. The model counts every SRAM
+and context cycle for the cases in its test list.
 
-The 12-lane worst cases are those of ``csum16`` (*Scheduling at 16 lanes*).
-The 16 SF 4 codes are packed into slots 20 to 23 of pairs 0 to 3 or spread
-over all six pairs, each with a take on its partner lane at chip 1280, and
-the symbol port, the ring or both are held at full rate from chip 1200 to
-chip 1400. The run record *Scheduler at 12 lanes* (scheduler-12, model commit
-159a995) gives the slack of the latest refill and the longest wait of an
-input word from its acceptance to its queue write.
+The worst cases are the same at 12 and 16 lanes. The 16 SF 4 codes are
+packed into slots 20 to 23 of pairs 0 to 3 or spread over all pairs, each
+with a take on its partner lane at chip 1280, and the symbol port, the ring
+or both run at full rate from chip 1200 to chip 1400. The partner loads are
+packed into the fewest pairs or spread over all pairs, in the last slots of
+each pair, and the flip of chip 1536 rebuilds both lanes of every slot. Their
+port and ring run from chip 1456 to chip 1656, or from chip 784 to chip
+1736 (952 chips) where the table says held. Paced words come one every 8
+cycles, the sender's limit. The run record *Scheduler review cases*
+(scheduler-review, model commit bdefefd) gives every row at both lane counts
+and placements. Slack is the margin of the latest refill to its flip. The
+word wait runs from a word's acceptance at the port to its queue write, and
+the gap is the longest time between two taken words while a word waits on
+the port. Where the placements or the lane counts differ, the table gives the
+longer wait and gap.
 
-.. list-table:: Scheduler model at 12 lanes, worst cases
+.. list-table:: Scheduler model at 12 and 16 lanes, worst cases
    :header-rows: 1
 
    * - load
-     - slack (chips)
+     - slack at 12 lanes (chips)
+     - slack at 16 lanes (chips)
      - word wait (cycles)
-   * - 16 SF 4 codes packed into 4 pairs, takes at one flip
+     - gap (cycles)
+   * - 16 SF 4 codes, takes at one flip
      - 0.87
-     - 22
-   * - 16 SF 4 codes spread over all 6 pairs, takes at one flip
      - 0.87
-     - 31
-   * - running swaps of all 288 channels at one slot boundary
-     - 119.83
-     - 4
-   * - packed, symbol port at full rate
+     - 32
+     -
+   * - the same, ring at full rate
+     - 0.87
+     - 0.87
+     - 36
+     -
+   * - the same, symbol port at full rate
+     - 0.87
      - 0.87
      - 66
-   * - spread, symbol port at full rate
+     - 60
+   * - the same, symbol port and ring at full rate
      - 0.87
-     - 66
-   * - packed, ring at full rate
      - 0.87
-     - 26
-   * - spread, ring at full rate
+     - 74
+     - 64
+   * - 15 SF 4 codes with running SF 512 partners
+     - 0.87
+     - 0.87
+     - 32
+     -
+   * - the same, ring at full rate
+     - 0.87
      - 0.87
      - 35
-   * - packed, symbol port and ring at full rate
+     -
+   * - the same, symbol port at full rate
      - 0.87
-     - 74
-   * - spread, symbol port and ring at full rate
      - 0.87
-     - 74
+     - 69
+     - 63
+   * - the same, symbol port and ring at full rate, also held
+     - 0.87
+     - 0.87
+     - 77
+     - 67
+   * - 31 SF 8 codes with running SF 512 partners
+     - 2.87
+     - 2.87
+     - 7
+     -
+   * - the same, symbol port at full rate, ring idle or at full rate
+     - -1.13 (5 late)
+     - -1.13 (6 late)
+     - 17
+     - 8
+   * - 62 SF 16 codes with running SF 512 partners
+     - 6.87
+     - 6.87
+     - 7
+     -
+   * - the same, symbol port at full rate, ring idle or at full rate
+     - -9.13 (6 late)
+     - -9.13 (6 late)
+     - 17
+     - 8
+   * - each legal load above, paced words and ring at full rate, also
+       held
+     - 0.87
+     - 0.87
+     - 64
+     - 69
+   * - running swaps of every channel at one slot boundary
+     - 119.83
+     - 116.87
+     - 4
+     -
    * - start inside the clearing sweep
      - 225.87
+     - 223.87
      - 0
-   * - beyond the code trees, four SF 4 channels in every pair (24)
+     -
+   * - beyond the code trees, ``sf4_pairs``
      - 0.87
-     - 46
+     - 0.87
+     - 63
+     -
    * - beyond the code trees, ``sf4_full``
      - 0.87
-     - 43
-   * - beyond the code trees, four SF 4 channels in every pair, takes at
-       one flip
      - 0.83
-     - 46
+     - 54
+     -
+   * - beyond the code trees, ``sf4_takes``
+     - 0.83
+     - -0.13 (8 late)
+     - 63
+     -
+   * - the same, symbol port at full rate
+     - 0.80
+     - -0.13 (8 late)
+     - 123
+     - 117
 
-No refill is late in any of them. The longest wait of a word in a legal load
-is 74 cycles, with the symbol port and the ring at full rate through the
-burst, the same as in ``csum16``. It is far inside the 960 cycles (32 chips)
-that the deadline allows. While the port is held valid, words are taken at
-most 64 cycles apart. With words ahead of every refill, the order of release
-1.1, the bursts with the port at full rate miss their flip by 4 cycles (2 or
-3 refills late), while words wait at most 20 cycles and are taken at most 10
-cycles apart.
+With the sender at its limit every legal load keeps its flips at both lane
+counts, a word waits at most 64 cycles, far inside the 960 cycles (32 chips)
+of its deadline, and the gap is at most 69 cycles. At full rate the port
+keeps the 4-chip bursts and their gap of at most 67 cycles, but the SF 8 and
+SF 16 partner bursts miss their flips. Over the 952 chips held, the port
+takes at least 7 words in every 120 cycles with paced words and the ring at
+full rate, and at least 12 at full rate, against the 1.5 words that one
+symbol per chip in every pair needs at 12 lanes (2 at 16 lanes, 2.5 at 20).
+A ring access waits at most 66 core cycles in the arbiter (140 with the ring
+node and the crossing, against the limit of 1,200).
+
+The sender's limit comes from ``python3 model/scheduler.py --lanes N
+--port-sweep``, which runs every legal burst of the table with the port held
+to one word every 4 to 40 cycles, at every start phase, with the ring idle
+and at full rate. No refill is late from 8 cycles on at 12 and at 16 lanes,
+also for 20 senders that add up to 3 cycles at random to each spacing. At 7
+cycles the SF 8 burst misses again. In the words-first order of releases 1.0
+and 1.1 (``--words-first``) the limit is 10 cycles, and at 9 cycles the packed
+16 SF 4 codes miss with the ring at full rate. With words at full rate that
+order misses every burst of the table, the 16 SF 4 codes by 0.13 chips (2 or
+3 refills late, the case of release 1.1) and the partner loads by 1.13 to
+9.13 chips. With paced words and the ring at full rate it keeps at least 0.83
+chips, words wait at most 13 cycles and the gap is at most 18 cycles.
 
 The scenarios and test cases of the built size (``python3
-model/scheduler.py``, the same run) also keep every deadline:
+model/scheduler.py``, unchanged at model commit bdefefd) also keep every
+deadline:
 
 .. list-table:: Scheduler model at 12 lanes, other scenarios
    :header-rows: 1
@@ -1151,6 +1279,23 @@ transfer: the ring side sees either the completed result or no result, and
 a core reset during an access leaves the access answered with the error
 status. A write that was accepted in the four ring cycles before a ring
 reset may or may not be executed.
+
+A ring reset does not stop an access that the core has started. The core
+starts an access once the request has passed its two-stage synchronizer,
+within four core cycles of the acceptance, and keeps its own copy of the
+address and data. It then executes the access to the end, also where the
+access waits in the parameter arbiter behind a burst of 4-chip refills (at
+most 66 core cycles in the scheduler model, run scheduler-review). The ring
+reset clears the ring side's request, so the core does not acknowledge that
+access, and a fetch after the reset returns the error status although the
+write was made. The ring node accepts a new access from the first packet after the reset, and
+the core starts it only once the old access is done. Under a ring reset of
+the minimum length the new packet is accepted about 14 ring cycles (64 core
+cycles) after the reset is asserted, so the new access waits a few core
+cycles at most and then completes normally. A write is therefore lost only
+where the reset is asserted before its request reaches the core, or before
+an older access that the core still serves after an earlier ring reset is
+done. Both cases lie within the four ring cycles above.
 
 BIST
 ----
@@ -1621,10 +1766,14 @@ Identification
 ~~~~~~~~~~~~~~
 
 Bits 15:8 of ``ID`` hold the lane count (0x0C or 0x10) and bits 3:0 the
-revision (1 base, 2 ECO, 3 metal). Bits 7:4 read 1 in a 12-lane build that
-serves 4-chip refills first, and 0 otherwise. Every 16-lane build serves them
-first, so its bits 7:4 stay 0 and ``csum16``, whose netlist does not change,
-keeps its values.
+revision (1 base, 2 ECO, 3 metal). Bits 7:4 are the refill-order field. A
+12-lane build reads 1 there when it serves 4-chip refills first (release 1.3
+and later releases) and 0 when it serves input words first (releases 1.0 and
+1.1), so the field tells the order and not the release. Every 16-lane build
+serves 4-chip refills first and reads 0 in the field, so that ``csum16``,
+whose netlist does not change, keeps its values. Release 1.0 has no metal
+revision, and its base and ECO revision read the values of release 1.1, with
+the same order.
 
 .. list-table::
    :header-rows: 1
@@ -1641,6 +1790,10 @@ keeps its values.
      - 0x4353_0C01
      - 0x4353_0C02
      - 0x4353_0C03
+   * - ``csum``, release 1.0
+     - 0x4353_0C01
+     - 0x4353_0C02
+     -
    * - ``csum16``
      - 0x4353_1001
      - 0x4353_1002
@@ -1653,52 +1806,39 @@ beside each bit, so that a change in the metal layers alone can set any bit.
 A revision sets its value by moving the bit's reader to the other cell of
 the pair, which changes no cell and needs no spare gate. The ECO revisions
 change bits 1:0 in this way, and the metal revision bit 0 of the ECO
-revision's value. The 12-lane revisions of release 1.1 read a constant that
-synthesis merged into the register block's read logic, so their ECO and
-metal revisions edited that logic.
+revision's value. The 12-lane revisions of releases 1.0 and 1.1 read a
+constant that synthesis merged into the register block's read logic, so their
+ECO and metal revisions edited that logic.
 
 Scheduling at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The scheduler and its order are those of ``csum`` (*Scheduling*), which
 ``csum16`` has used from its first build. It must keep every deadline under
-every code-tree-legal load in which each lane pair stays within 3.84 Msym/s.
-The hardest such load in the model's list is the 16 SF 4 codes of four
-carriers, each with a take on its partner lane at the same flip. The run
-record *Scheduler at 16 lanes* (scheduler-16) gives the slack of the latest
-refill in the scheduler model.
+every legal load, one whose channels fit the four code trees and in which
+each lane pair stays within 3.84 Msym/s, while the sender keeps the spacing
+of the symbol port. The table of worst cases in *Scheduling* gives the slack
+at 16 lanes beside that at 12, and its word waits and gaps cover both
+sizes (run records scheduler-16 and scheduler-review). As at 12 lanes the
+hardest legal 4-chip burst is the 15 SF 4 codes with running SF 512
+partners, which keeps 0.87 chips. The SF 8 and SF 16 partner bursts miss
+their flips when the port runs at full rate, so ``csum16`` as released also
+needs the sender's spacing of 8 cycles.
 
-.. list-table::
-   :header-rows: 1
+Four SF 4 channels in every pair (32) with takes on their partner lanes keep
+each pair within 3.84 Msym/s, but four carriers hold only 16 SF 4 codes, so
+the load lies outside the guarantee. It needs 96 active cycles against the
+budget of about 80, and sets the refill-late flag at its take. With the port
+at full rate through that load the port takes no word for up to 117 cycles.
+With words ahead of 4-chip refills, the order of releases 1.0 and 1.1 at 12
+lanes, 2 or 3 of the 16 SF 4 refills would miss their flip by 4 cycles.
 
-   * - load
-     - slack (chips)
-   * - 16 SF 4 codes packed into 4 pairs, takes at one flip
-     - 0.87
-   * - 16 SF 4 codes spread over all 8 pairs, takes at one flip
-     - 0.87
-   * - running swaps of all 384 channels at one slot boundary
-     - 116.87
-   * - either placement, ring at full rate
-     - 0.87
-   * - either placement, symbol port at full rate
-     - 0.87
-   * - start inside the clearing sweep
-     - 223.87
-   * - beyond the code trees, four SF 4 channels in every pair (32), takes at
-       one flip
-     - -0.13 (8 refills late)
-
-The last load keeps each pair within 3.84 Msym/s, but four carriers hold only
-16 SF 4 codes, so it lies outside the guarantee. It needs 96 cycles of the
-active SRAM in the 84 before the last write window, and sets the refill-late
-flag at its take. With the symbol port held at full rate through the legal
-burst, the port takes no word for up to 64 cycles while the 4-chip refills
-are served, and a word waits at most 74 cycles, within the three chips that
-the interface allows. With words ahead of refills, the order of release 1.1
-at 12 lanes, 2 or 3 of the 16 refills would miss their flip by 4 cycles. A
-start inside the sweep meets no refill, because the ring is refused until the
-sweep ends and no carrier can be switched on before that.
+A start inside the sweep meets no refill, because the ring is refused until
+the sweep ends and no carrier can be switched on before that. The first
+requests after the resume are those of idle slots, whose first flip is at
+chip 256, and their slack (223.87 chips at 16 lanes, 225.87 at 12) is that
+margin. Every record is rebuilt within 13.9 chips of the resume at 16 lanes
+and within 11.9 at 12.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
