@@ -171,40 +171,74 @@ Symbol port
 A word is taken at every edge at which ``sym_valid`` and ``sym_ready`` are
 both high. ``sym_data`` and ``sym_slot`` must be stable while ``sym_valid`` is
 high and ``sym_ready`` low, and ``sym_valid`` must not fall before the word is
-taken. ``sym_ready`` is low during a core reset, during the clearing sweep,
-in BIST, and while the input buffer is full. It never depends on the state of
-one slot's queue: a word for a full queue is taken and discarded (overflow
-flag). Under any legal refill load, with ``sym_valid`` held high, the port
-takes at least one word every 90 cycles (three chips) at every lane count,
-because the input unit waits at most for one burst of refills of 4-chip slots
-(*Parameter SRAMs*). The 12-lane revisions of release 1.1 serve words first
-and take one at least every 30 cycles. With ``sym_valid`` held high the gap
-between two taken words is the run of ``sym_ready`` low plus one cycle.
+taken. ``sym_ready`` is low during a core reset and after it for the two
+synchronizer cycles and the 512 cycles of the clearing sweep, in BIST and its
+exit sweep, and while the input buffer is full. It never depends on the
+state of one slot's queue: a word for a full queue is taken and discarded
+(overflow flag). While a word waits on the port, the gap between two taken
+words is the run of ``sym_ready`` low plus one cycle.
 
-.. list-table:: Longest gap between taken words, ``sym_valid`` held high
+Two taken words must be at least 8 cycles apart (at most 3.75 words a chip),
+and at least 10 cycles apart (3 words a chip) in the 12-lane builds whose
+``ID`` bits 7:4 read 0. A legal load needs far fewer, one word in 16 chips for
+every pair at one symbol per chip (6/16 words a chip at 12 lanes, 8/16 at 16
+lanes). With a faster sender, such as one that holds ``sym_valid`` high, the
+scheduler can miss refill deadlines under a legal load, because input words
+go ahead of refills of 8-chip and longer slots in every build, and of every
+refill in the 12-lane builds whose bits 7:4 read 0. The lane then sends a
+wrong record for one period and the refill-late flag is set.
+
+A legal load is one in which the channels of each carrier fit its code tree
+(no code in use lies below another one in use, so that four carriers hold at
+most 16 SF 4 codes) and every lane pair carries at most one symbol per chip
+(3.84 Msym/s). Under a legal load, with the sender keeping its spacing and
+outside a core reset, the clearing sweeps and BIST, a word that waits on the
+port is taken at most 90 cycles (three chips) after the previous taken word,
+because the input unit waits at most for one burst of refills of 4-chip slots
+(*Parameter SRAMs*). In the 12-lane builds whose bits 7:4 read 0 it is taken
+within 30 cycles. A sender that offers every word as early as its spacing
+allows has at least 7 words taken in every 120 cycles (one 4-chip period).
+Beyond the code trees the gap can exceed 90 cycles and refills can be late.
+
+.. list-table:: Symbol port under the hardest legal loads
    :header-rows: 1
 
    * - build
      - refill order
-     - bound (cycles)
-     - scheduler model, legal worst case (cycles)
+     - spacing of taken words (cycles)
+     - bound on the gap (cycles)
+     - scheduler model, longest gap (cycles)
+     - scheduler model, fewest words in 120 cycles
    * - ``csum`` (12 lanes), release 1.3
      - 4-chip refills first
+     - 8
      - 90
-     - 64
+     - 69
+     - 7
    * - ``csum16`` (16 lanes)
      - 4-chip refills first
+     - 8
      - 90
-     - 64
-   * - ``csum`` (12 lanes), release 1.1
+     - 69
+     - 7
+   * - ``csum`` (12 lanes), releases 1.0 and 1.1
      - words first
-     - 30
      - 10
+     - 30
+     - 18
+     - 11
 
-The model's figures come from the 16 SF 4 codes of four carriers with takes
-at one flip while the port and the ring run at full rate (run records
-scheduler-12 and scheduler-16). In that load the model has release 1.1 miss
-the flip of 2 or 3 refills by 4 cycles.
+The model's figures come from the 16 SF 4 codes with takes at one flip and
+from the SF 4, SF 8 and SF 16 codes with running SF 512 partners, with the
+sender at its spacing and the ring at full rate (run record
+scheduler-review). The spacing is the least at which no legal load in the
+model misses a refill deadline. In the 12-lane builds of releases 1.0 and 1.1
+a sender that holds ``sym_valid`` high makes 2 or 3 refills of the 16 SF 4
+codes miss their flip by 4 cycles, and in every build it makes the SF 8 and
+SF 16 partner loads miss theirs by up to 9 chips. Four SF 4 channels in every
+pair of ``csum16`` with takes on their partner lanes lie beyond the code
+trees, and at full rate the model has the port take no word for 117 cycles
+and 8 refills late there.
 
 Words are written to the queues in the order they are taken.
 
@@ -297,9 +331,9 @@ Reserved bits read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - read
-     - [31:16] 0x4353, [15:8] ``LANES``, [7:4] 1 in a 12-lane build that
-       serves 4-chip refills first, [3:0] revision, 1 in the base revision,
-       2 in the ECO revision and 3 in the metal revision
+     - [31:16] 0x4353, [15:8] ``LANES``, [7:4] refill order, 1 in a
+       12-lane build that serves 4-chip refills first, [3:0] revision, 1 in
+       the base revision, 2 in the ECO revision and 3 in the metal revision
    * - 0x0001
      - ``CARRIER``
      - read, write
@@ -354,11 +388,13 @@ writes it while the carrier is off.
 The core reset clears every register and, by the sweep, every parameter
 word. The ring reset clears only the ring node.
 
-``ID`` tells the builds, releases and revisions apart. Software reads the
-lane count in bits 15:8 and the revision in bits 3:0. At 12 lanes bits 7:4
-give the release, and with it the refill order and the port's bound above:
-0 for release 1.1 (words first), 1 from release 1.3 on (4-chip refills
-first). Every 16-lane build serves 4-chip refills first and reads 0 there.
+``ID`` tells the builds, refill orders and revisions apart. Software reads
+the lane count in bits 15:8 and the revision in bits 3:0. At 12 lanes bits
+7:4 give the refill order, and with it the sender's spacing and the port's
+bound (*Symbol port*): 0 for input words first (releases 1.0 and 1.1), 1 for
+4-chip refills first (release 1.3 and every later release). The field does
+not tell releases of one order apart. Every 16-lane build serves 4-chip
+refills first and reads 0 there.
 
 .. list-table:: ``ID`` values
    :header-rows: 1
@@ -375,6 +411,10 @@ first). Every 16-lane build serves 4-chip refills first and reads 0 there.
      - 1.1
      - base, ECO, metal
      - 0x4353_0C01, 0x4353_0C02, 0x4353_0C03
+   * - ``csum`` (12 lanes)
+     - 1.0
+     - base, ECO
+     - 0x4353_0C01, 0x4353_0C02
    * - ``csum16`` (16 lanes)
      -
      - base, ECO
@@ -383,7 +423,7 @@ first). Every 16-lane build serves 4-chip refills first and reads 0 there.
 In ``csum16`` and in the 12-lane revisions of release 1.3 each of the 32 bits
 of ``ID`` has a tie-high and a tie-low cell side by side (64 cells), and the
 bit is read from one of them, so that a change in the metal layers alone can
-set any bit. The 12-lane revisions of release 1.1 read a constant.
+set any bit. The 12-lane revisions of releases 1.0 and 1.1 read a constant.
 
 Underrun flags
 ~~~~~~~~~~~~~~
@@ -453,17 +493,21 @@ Parameter SRAMs
 ~~~~~~~~~~~~~~~
 
 The active and pending SRAMs are single-port. One arbiter in the scheduler
-serves, in this order of priority: the clearing sweep, the write edges that
-refills reserved when they started, the input unit and ring accesses in
-turn, and new refill reads. Input words go ahead of new refill reads, so
-that a word accepted before its deadline always reaches its queue before the
-refill that needs it reads the queue. At every lane count a new refill read
-of a slot that flips every 4 chips goes ahead of the input unit and ring
-accesses (in the 12-lane revisions of release 1.1 it does not). A word then
-waits at most for one burst of such refills, about three chips,
-which the 32 chips between its deadline and its use cover, so the order
-still holds. A read-modify-write of one word is atomic in the arbiter. Each
-field has one writer (the scheduler the active word, the arm bit's clearing
+serves, in this order of priority:
+
+#. the clearing sweep,
+#. the write edges that refills reserved when they started,
+#. new refill reads of slots that flip every 4 chips (``Pslot`` 4), except
+   in the 12-lane revisions of releases 1.0 and 1.1,
+#. the input unit and ring accesses in turn,
+#. the other new refill reads.
+
+Input words go ahead of the other refill reads, so that a word accepted
+before its deadline always reaches its queue before the refill that needs it
+reads the queue. A word can wait behind one burst of 4-chip refills, about
+three chips, which the 32 chips between its deadline and its use cover, so
+the order still holds. A read-modify-write of one word is atomic in the
+arbiter. Each field has one writer (the scheduler the active word, the arm bit's clearing
 and a copy of the read pointer in the pending word, the input unit the write
 pointer, the ring the pending fields and the arm bit's setting), and writes
 use the SRAM bit mask. The read pointer's copy lets the
@@ -493,8 +537,10 @@ status 0x04, nothing written) while the set is armed or while the slot's
 refill request is waiting. Otherwise it is written. An arming write before the
 cutoff is taken at the boundary, and no write lands between the cutoff and
 the take. Whether a write close to the cutoff is executed before it or
-refused depends on the ring crossing and is free, and the fetch status tells
-which.
+refused depends on the ring crossing and on the write's wait in the
+parameter arbiter, which can last one burst of 4-chip refills (66 core
+cycles in the scheduler model, run scheduler-review). It is free, and the
+fetch status tells which.
 
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -550,7 +596,11 @@ Reset against traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
 No port takes a transfer while the logic behind it is in reset. A word offered
-in the first cycle after ``core_rst_n`` rises is not taken, because the sweep
-runs. A packet that starts in the first cycle after ``ring_rst_n`` is
-synchronized high is handled normally. One that was in flight during the ring
-reset is not forwarded.
+in the first cycle after ``core_rst_n`` rises is not taken, because the
+synchronized reset is still asserted there and the clearing sweep follows
+it. A packet that starts in the first cycle after ``ring_rst_n`` is
+synchronized high is handled normally, also while the core still executes an
+access accepted before the reset. One that was in flight during the ring
+reset is not forwarded. An access that the core started before a ring reset
+is executed, but a fetch after the reset answers 0x03 for it, as the
+*Mollet-CSUM specification* states under *Resets*.
