@@ -608,3 +608,198 @@ memories, the ``ID`` values, the unit and region sums, the clock gates, the
 scan chains (about 700 flops, 35 us of shift), the insertion delay estimate,
 the latency of 33 of 34 cycles, the sweep, the resets and idle power were
 worked through and found to hold.
+
+Refill order from release 1.3
+-----------------------------
+
+The change that serves refills of 4-chip slots ahead of input words and ring
+accesses at every lane count was reviewed by a reviewer who had no part in
+it and read only the requirements and the changed sections of the
+specification and the interface. The model figures below come from the
+scheduler model at commit bdefefd (run record scheduler-review). Where a
+covering testbench case does not exist yet, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 50
+     - A sender that works from the interface alone is promised one word
+       every 90 cycles (0.33 words a chip), while one symbol per chip in
+       every pair needs 0.375 words a chip at 12 lanes and 0.5 at 16, so it
+       cannot show that it meets the symbol deadlines.
+     - serious
+     - The interface adds a sustained figure beside the 90-cycle gap: a
+       sender that offers every word as early as its spacing allows has at
+       least 7 words taken in every 120 cycles (model, paced words and the
+       ring at full rate over 952 chips of the hardest load).
+     - model rows held over 952 chips at 12 and 16 lanes. Open: a testbench
+       run that holds the port over many 4-chip periods of that load and
+       counts the words of each 120-cycle window.
+   * - 51
+     - ``csum16`` with four SF 4 channels in slots 20 to 23 of all eight
+       pairs and takes on their partner lanes keeps every pair within one
+       symbol per chip, yet its 96 active cycles hold the input unit off for
+       more than 90 cycles and make 8 refills late. The interface promised
+       the bound under any legal load without saying what legal means.
+     - serious
+     - The interface defines a legal load (the code trees and the per-pair
+       rate) and states that beyond the code trees the gap can exceed 90
+       cycles and refills can be late (117 cycles and 8 refills in the
+       model).
+     - model case ``sf4_takes`` with the port at full rate at 16 lanes.
+       Open: a testbench case that expects the refill-late flag there and
+       makes no claim on the gap.
+   * - 52
+     - 15 SF 4 codes, each with a running SF 512 partner from the free
+       quarter of one carrier's tree, need 60 active cycles at a flip on a
+       multiple of 512, against the 48 of the 16 codes with takes on which
+       the slack, the wait and the gap rested.
+     - serious
+     - The specification derives 60 cycles as the most that the code trees
+       allow and names this load the hardest. It keeps 0.87 chips packed into
+       five pairs and spread, alone and with the port, the ring or both at
+       full rate, and words wait at most 77 cycles with a gap of at most 67.
+     - model partner loads at every lane count (``--all-sizes``,
+       ``--lanes 12``, ``--lanes 16``). Open: the same load in ``make
+       lanes-sim`` and in the testbench.
+   * - 53
+     - An SF 4 channel armed exactly ``P + 32`` chips before its boundary,
+       word 0 sent at once: its deadline (acceptance before cycle 0 of chip
+       ``N - P - 32``) is already missed, and behind a 4-chip burst the word
+       is taken up to three chips later, while the text promised a take with
+       its first symbol.
+     - serious
+     - Word 0 must be accepted before cycle 0 of chip ``N - P - 32``. A
+       sender that offers it right after the arm needs the lead of
+       ``P + 35`` chips, which covers the 90-cycle gap.
+     - Open: an ECO testbench case that arms at ``N - P - 33`` and
+       ``N - P - 36`` during a 4-chip burst with the input buffer full,
+       expects no flag for the longer lead and accepts either outcome for
+       the shorter one.
+   * - 54
+     - A ``PENDING_HI`` write waits in the arbiter behind a 4-chip burst
+       when a ring reset of minimum length clears its request, and a packet
+       follows in the first cycle after the reset. The text said neither
+       whether the core still executes the write nor whether the new access
+       can enter before it is done.
+     - serious
+     - Stated from the RTL of the crossing, which needs no change: the core
+       starts an access within four core cycles of its acceptance, keeps its
+       own copy and executes it whatever the ring reset does, without an
+       acknowledge, so a fetch after the reset answers 0x03. The ring node
+       accepts the next packet at once, and the core starts it after the
+       old access. A ring access waits at most 66 core cycles in the
+       arbiter (model), so the four-ring-cycle window still covers the
+       loss.
+     - model ring waits at 12 and 16 lanes. Open: a testbench case at 12
+       and 16 lanes with that write held behind the 16-code burst, a ring
+       reset of 4 ring cycles at each ring cycle from 0 to 20 after the
+       acceptance and an access in the first cycle after it, which checks
+       that the write is made once and the new access completes. The
+       existing ring-reset case accepts either outcome for the write.
+   * - 55
+     - A 12-lane block of release 1.1 (``ID`` bits 7:4 = 0) running the 16
+       SF 4 codes with takes while the port is held valid misses 2 or 3
+       flips by 4 cycles, a legal load, and the interface gave no
+       restriction that avoids it.
+     - serious
+     - The interface holds the sender of those builds to taken words at
+       least 10 cycles apart, the least at which the model's port sweep
+       finds no late refill in that order (at 9 cycles the packed codes miss
+       with the ring at full rate). Every legal load then keeps at least
+       0.83 chips, with a gap of at most 18 cycles.
+     - ``--lanes 12 --words-first --port-sweep``. Open: a testbench run of
+       release 1.1 with the sender at that spacing.
+   * - 56
+     - 31 SF 8 codes with running SF 512 partners need 124 active cycles at
+       a flip on a multiple of 512, and words still go ahead of their
+       refills. The model shows the miss: with a word every 4 cycles this
+       burst is 1.13 chips late and 62 SF 16 codes with partners 9.13
+       chips, 5 or 6 refills, in both orders at 12 and 16 lanes, so the
+       released ``csum16`` misses too.
+     - serious
+     - The input unit's share is stated (a word every 4 cycles, holding the
+       active SRAM in two of them), and the interface requires taken words
+       at least 8 cycles apart in every build of the new order, the least
+       at which the port sweep finds no late refill at 12 and 16 lanes,
+       also with up to 3 cycles of random extra spacing. The arbiter is not
+       changed.
+     - model partner loads and ``--port-sweep`` at 12 and 16 lanes. Open:
+       those loads in the testbench with the sender at 8 cycles, a bench
+       check of the spacing, and a decision on spacing the words in the
+       arbiter instead.
+   * - 57
+     - The priority list of the parameter SRAMs gave the order of release
+       1.1, with the 4-chip exception in a separate sentence.
+     - minor
+     - The list puts new refill reads of 4-chip slots between the reserved
+       write edges and the input unit, except in the 12-lane revisions of
+       releases 1.0 and 1.1.
+     - Open: an arbiter assertion that no input or ring grant is given while
+       a 4-chip refill read is eligible (release 1.3).
+   * - 58
+     - The 16-lane text called 74 cycles a wait within the three chips that
+       the interface allows, mixing a word's wait with the gap between taken
+       words, and its table had neither column nor the case with the port
+       and the ring at full rate.
+     - minor
+     - Both documents define the word wait and the gap apart, and one table
+       gives the slack at 12 and 16 lanes with both columns, also with the
+       port and the ring at full rate.
+     - ``--lanes 16``
+   * - 59
+     - ``sf4_takes`` at 14 lanes needs 84 active cycles, the stated budget,
+       yet 4 refills are late, because the budget started at slot 23 and
+       left out the 9 cycles to the buffer.
+     - minor
+     - The budget is derived from the first lane operation of slot 20 to 9
+       cycles before the last window read of chip ``N - 1``, 81 cycles.
+     - ``--all-sizes``
+   * - 60
+     - The ECO and metal size texts counted the ``ID`` constant for release
+       1.3 too, bits 7:4 were called the release although every release
+       from 1.3 on reads 1, and release 1.0 had no ``ID`` entry.
+     - minor
+     - The counts are marked as those of release 1.1 (no ``ID`` cell from
+       release 1.3), bits 7:4 are the refill-order field, and release 1.0
+       reads the base and ECO values of release 1.1.
+     - Open: the frozen-cell counts of the release 1.3 ECO and metal runs,
+       and a register test that reads ``ID`` in every build.
+   * - 61
+     - After ``core_rst_n`` rises, ``sym_ready`` stays low for the
+       synchronizer and the 512-cycle sweep, far beyond the 90-cycle bound,
+       which did not exclude it. The first-cycle word was said to be refused
+       because the sweep runs, while the synchronized reset is still
+       asserted there.
+     - minor
+     - The bound holds outside a core reset, the sweeps and BIST, and the
+       reason names the synchronized reset followed by the sweep.
+     - the testbench check at every core reset that ``sym_ready`` stays low
+       for 512 cycles after the release. Open: the same check over the two
+       synchronizer cycles as well.
+   * - 62
+     - ``sf4_full`` was not defined, one sentence read as if ``sf4_takes``
+       fit at every lane count, the slack of the start inside the sweep did
+       not say what it measured, and a ring write near a cutoff was said to
+       depend on the ring crossing alone.
+     - minor
+     - ``sf4_full`` is defined, what fits at every size is told apart from
+       what fits only at 12 lanes, the sweep-start slack is that of the
+       idle slots' first requests, and the cutoff text adds the wait of up
+       to one 4-chip burst in the arbiter.
+     - ``--all-sizes``, ``--lanes 16``
+
+The other cases worked through held: a word accepted before its deadline
+reaches its queue before the refill that reads it, the earliest legal word is
+not discarded, a core reset and both resets clear the flags and leave every
+slot disabled, the sweep grants no refill and sets no flag, the ECO's zero
+symbol and flag and the metal revision's enable keep their outcomes under the
+new order, and the burst and reset arithmetic and the ``ID`` values agree.
+The model commands above are ``python3 model/scheduler.py`` with the options
+named.
