@@ -146,9 +146,9 @@ gave the same base layout as run csum16-1. Both revisions' sign-offs ended in
 the figures of release 1.1.
 
 Closed for `csum16`: the specification of the derivative and its review
-(findings 39 to 49), the scheduler guarantee at 16 lanes with the symbol port
-at full rate (refills of 4-chip slots go first from 16 lanes on), the
-16-lane bench and reference model with the legal worst cases, every spreading
+(findings 39 to 49), the scheduler guarantee at 16 lanes for 4-chip bursts
+with the symbol port at full rate (refills of 4-chip slots go first from 16
+lanes on), the 16-lane bench and reference model with the legal worst cases, every spreading
 factor in every pair, BIST of the 13 memories and the resets at their
 minimum length, the floorplan from the data flow with the outline frozen at
 RTL freeze, SIGNOFF PASS of the base and every own check, the ECO within 250
@@ -167,6 +167,11 @@ Open for `csum16`:
 - At 12 lanes the legal burst with the symbol port at full rate misses by 4
   cycles in the scheduler model (listed as `scheduler_worst_cases`); the
   released revisions keep their order.
+- In every build the SF 8 and SF 16 bursts with running partners, legal
+  loads, miss their flips by 1.13 and 9.13 chips in the scheduler model when
+  the symbol port runs at full rate (run scheduler-review). The interface now
+  requires taken words at least 8 cycles apart (10 in the 12-lane releases
+  1.0 and 1.1), which no testbench run checks yet.
 
 ## Use
 
