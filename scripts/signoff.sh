@@ -133,6 +133,7 @@ fi
 step four-state make xcheck
 step scheduler_all_sizes python3 model/scheduler.py --all-sizes
 step scheduler_worst_cases python3 model/scheduler.py --lanes 12
+step scheduler_worst_cases16 python3 model/scheduler.py --lanes 16
 step lanes20 make lanes20
 step floorplan make flow-check
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
