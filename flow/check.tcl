@@ -258,8 +258,8 @@ foreach inst $cells {
 judge "$spares spares clear of the west strip, the bus column, the memories and their keep-outs" \
     {$spares > 0 && ![llength $astray]} "[llength $astray] astray: [lrange $astray 0 9]"
 
-# identification tie cells of a tie-driven ID, both cells of each bit held and side by side
-set tie_pairs [dict get {csum 0 csum16 32} [$block getName]]
+# identification tie cells, both cells of each of the 32 bits held and side by side
+set tie_pairs 32
 set pairs 0
 set apart {}
 foreach inst $cells {
