@@ -28,7 +28,7 @@ $(ECO_RTL_LIST): $(RTL_LIST) $(RTL) $(wildcard tb/*) $(ECO_RTL_PATCH) $(ECO_TB_P
 include tools/eco.mk
 
 eco_cones = python3 scripts/eco_cones.py --placement $(ECO_BASE)/9_final.def \
-	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET) $(ECO_HELD)
+	$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --spare-prefix spare_ --budget $(ECO_BUDGET) $(ID_HELD)
 
 # The base database must come from the RTL of this checkout, or its differences would join the
 # ECO's, so its netlist is first compared with the unpatched synthesis.
@@ -38,17 +38,12 @@ $(ECO_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(SYNTH_DIR)/$(TOP).v $
 		--edits $(@D)/base_edits.tcl --report $@.part
 	mv $@.part $@
 
-# edits from the base's final netlist and the patched netlist
-ECO_EDIT_BASE := $(ECO_BASE)/9_final.v
-ECO_EDITS := $(ECO_FLOW)/edits.tcl
-
-# A top whose identification word comes from tie cells gets its revision by moving the readers of
-# each changed bit to the other cell of its pair. The cones are then compared on the base with
-# those moves made, so that they hold no identification logic.
-ifneq ($(TOP),csum)
+# The identification word comes from tie cells, so a revision changes a bit by moving its readers
+# to the other cell of the bit's pair. The cones are then compared on the base with those moves
+# made, so that they hold no identification logic, and the tie cells are read as named sources.
+ID_HELD := --held '.*\.g_bit\[[0-9]+\]\.u_(high|low)'
 ECO_EDIT_BASE := $(ECO_FLOW)/id_base.v
 ECO_EDITS := $(ECO_FLOW)/all_edits.tcl
-ECO_HELD := --held '.*\.g_bit\[[0-9]+\]\.u_(high|low)'
 
 $(ECO_FLOW)/id_base.v $(ECO_FLOW)/id_edits.tcl: scripts/id_ties.py $(ECO_BASE)/9_final.v $(ECO_SYNTH)/$(TOP).v
 	@mkdir -p $(ECO_FLOW)/reports
@@ -57,7 +52,6 @@ $(ECO_FLOW)/id_base.v $(ECO_FLOW)/id_edits.tcl: scripts/id_ties.py $(ECO_BASE)/9
 
 $(ECO_FLOW)/all_edits.tcl: $(ECO_FLOW)/id_edits.tcl $(ECO_FLOW)/edits.tcl
 	cat $^ > $@
-endif
 
 $(ECO_FLOW)/edits.tcl: scripts/eco_cones.py $(ECO_SYNTH)/$(TOP).v $(ECO_FLOW)/reports/base_cones.txt $(ECO_EDIT_BASE)
 	$(eco_cones) --base $(ECO_EDIT_BASE) --patched $(ECO_SYNTH)/$(TOP).v --edits $@ --report $(ECO_FLOW)/reports/eco_cones.txt
