@@ -19,24 +19,35 @@ include tools/metal.mk
 $(METAL_FLOW)/reports/base_cones.txt: scripts/eco_cones.py $(ECO_SYNTH)/csum.v $(ECO_FLOW)/9_final.v $(ECO_FLOW)/9_final.def
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --base $(ECO_FLOW)/9_final.v --placement $(ECO_FLOW)/9_final.def \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' $(ID_HELD) \
 		--patched $(ECO_SYNTH)/csum.v --expect-unchanged --edits $(@D)/base_edits.tcl --report $@.part
 	mv $@.part $@
 
-# edits from the ECO revision's netlist and the twice-patched synthesis, on free spares
-$(METAL_FLOW)/edits.tcl: scripts/metal_edits.py scripts/eco_cones.py $(METAL_SYNTH)/csum.v $(METAL_FLOW)/reports/base_cones.txt
-	python3 scripts/metal_edits.py --base $(ECO_FLOW)/9_final.v --placement $(ECO_FLOW)/9_final.def \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' --patched $(METAL_SYNTH)/csum.v \
+# Bits of the identification word change by moving their readers to the other tie cell of each
+# pair, as in the ECO stage, so that the spares take only the rest of the change.
+$(METAL_FLOW)/id_base.v $(METAL_FLOW)/id_edits.tcl: scripts/id_ties.py $(ECO_FLOW)/9_final.v $(METAL_SYNTH)/csum.v
+	@mkdir -p $(METAL_FLOW)/reports
+	python3 scripts/id_ties.py --base $(ECO_FLOW)/9_final.v --patched $(METAL_SYNTH)/csum.v \
+		--netlist $(METAL_FLOW)/id_base.v --edits $(METAL_FLOW)/id_edits.tcl --report $(METAL_FLOW)/reports/id_ties.txt
+
+# edits from the ECO revision's netlist with those moves made and the twice-patched synthesis, on free spares
+$(METAL_FLOW)/edits.tcl: scripts/metal_edits.py scripts/eco_cones.py $(METAL_SYNTH)/csum.v $(METAL_FLOW)/reports/base_cones.txt \
+		$(METAL_FLOW)/id_base.v
+	python3 scripts/metal_edits.py --base $(METAL_FLOW)/id_base.v --placement $(ECO_FLOW)/9_final.def \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port 'scan_out\[\d+\]' $(ID_HELD) --patched $(METAL_SYNTH)/csum.v \
 		--prefix metal --spare-prefix $(SPARE_PREFIX) --reach $(METAL_REACH) $(METAL_EDIT_ARGS) \
 		--edits $@.part --report $(METAL_FLOW)/reports/metal_cones.txt
 	mv $@.part $@
 
+$(METAL_FLOW)/all_edits.tcl: $(METAL_FLOW)/id_edits.tcl $(METAL_FLOW)/edits.tcl
+	cat $^ > $@
+
 # the edits on the ECO revision's final database, routed on metal and via layers alone
 $(METAL_FLOW)/9_final.odb: private FLOW_DIR = $(METAL_FLOW)
 $(METAL_FLOW)/9_final.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) METAL_COMMANDS=$(METAL_COMMANDS) \
-	METAL_BASE_DB=$(ECO_FLOW)/9_final.odb METAL_EDITS=$(METAL_FLOW)/edits.tcl
+	METAL_BASE_DB=$(ECO_FLOW)/9_final.odb METAL_EDITS=$(METAL_FLOW)/all_edits.tcl
 
-$(METAL_FLOW)/9_final.odb: flow/metal.tcl $(METAL_FLOW)/edits.tcl $(ECO_FLOW)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS) \
+$(METAL_FLOW)/9_final.odb: flow/metal.tcl $(METAL_FLOW)/all_edits.tcl $(ECO_FLOW)/9_final.odb $(FLOW_COMMON) $(PNR_SETTINGS) \
 		$(METAL_COMMANDS)
 	$(call flow_stage,metal)
 	@cat $(METAL_FLOW)/reports/metal.txt

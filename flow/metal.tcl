@@ -46,12 +46,16 @@ record $summary "routing faults at the start $start_faults"
 slacks $summary "start, extracted"
 
 # spares take the edits, and every net whose pins changed loses its wire
-# the spares carry the dont_touch mark of the base, which forbids any change of their pins
+# The spares and the nets of the identification tie cells carry the dont_touch mark of the base,
+# which forbids any change of their pins, so the mark is lifted for the edits alone.
 set marked [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
 foreach inst $marked { $inst setDoNotTouch false }
+foreach name $held_nets { [$block findNet $name] setDoNotTouch false }
 global_route -start_incremental
 source $::env(METAL_EDITS)
 foreach inst $marked { $inst setDoNotTouch true }
+foreach name $held_nets { [$block findNet $name] setDoNotTouch true }
 set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -33,10 +33,12 @@ class MetalPatch(cones.Patch):
             master = self.masters[master_name]
             if name not in self.base.instances and master.kind == "comb" and master.inputs and master.outputs:
                 self.spares[name] = master_name
+        # the tie cells of the identification word stay its own, each read by its bit alone
+        held = re.compile(self.args.held) if self.args.held else None
         ties = {self.args.tie_high: cones.MASK, self.args.tie_low: 0}
         self.tie_nets = {0: [], cones.MASK: []}
         for name, (master_name, pins) in self.base.instances.items():
-            if master_name in ties:
+            if master_name in ties and not (held and held.fullmatch(name)):
                 self.tie_nets[ties[master_name]] += list(pins.values())
         return result
 
