@@ -254,9 +254,13 @@ for {set channel 0} {$channel <= $last} {incr channel} {
     set need [expr {[dict get $part_area channel$channel] / $density}]
     set extension [expr {max($extension, ($need - $inside) / ($band_high - $band_low))}]
 }
-set context_edge [snap_up [expr {$context_right + $extension}] $site_width]
-puts [format "columns: west to %.1f, bus to %.1f, context to %.1f, east to %.1f um; lane pairs and east logic at %.0f%%" \
-    $west_edge $bus_edge $context_edge $core_width [expr {100 * $density}]]
+
+# The east region starts where the netlist at RTL freeze put it, as the outline does, because the
+# scan ports of the eastern chains are spaced over it and a later netlist must leave the pins alone.
+set needed_edge [snap_up [expr {$context_right + $extension}] $site_width]
+set context_edge [snap [dict get {csum 1974.24 csum16 2180.16} $top] $site_width]
+puts [format "columns: west to %.1f, bus to %.1f, context to %.2f (%.2f for this netlist), east to %.1f um;\
+    lane pairs and east logic at %.0f%%" $west_edge $bus_edge $context_edge $needed_edge $core_width [expr {100 * $density}]]
 
 proc microns_to_dbu {args} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
