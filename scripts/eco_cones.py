@@ -908,10 +908,26 @@ class Patch:
                 or re.search(r"_(1|2)$", self.base.instances[driver[0]][0]) is not None
             distance = abs(position[0] - anchor[0]) + abs(position[1] - anchor[1]) if anchor else 0
             candidates.append((full, distance + (200 * self.units if weak else 0), base_name))
-        for _, _, base_name in sorted(candidates):
-            if self.internal(self.scan_source(self.base.instances[base_name][1]["SCD"])):
-                return base_name
-        raise SystemExit(f"no flop of the same clock as {name} in the base")
+        # A predecessor that reads ports or other clocks, gated ones included, but is no first stage
+        # of a synchronizer also serves. It counts as 250 um further than one that reads its own
+        # clock alone, the kind that every signed-off revision took. Where the register block's
+        # chains ran through the first kind only, that kind alone put the flags 500 um from their logic.
+        best = None
+        for full, distance, base_name in sorted(candidates):
+            if best is not None and (full, distance) >= best[0]:
+                break
+            source = self.scan_source(self.base.instances[base_name][1]["SCD"])
+            if self.internal(source):
+                key = (full, distance)
+            elif self.not_synchronizer(source):
+                key = (full, distance + 250 * self.units)
+            else:
+                continue
+            if best is None or key < best[0]:
+                best = (key, base_name)
+        if best is None:
+            raise SystemExit(f"no flop of the same clock as {name} in the base")
+        return best[1]
 
     def scan_source(self, net):
         for _ in range(100):
@@ -955,6 +971,61 @@ class Patch:
             elif kind != "macro":
                 return False
         return registers > 0
+
+    # The first stage of a synchronizer takes its data straight, through buffers and inverters
+    # alone, from a register of another clock domain or from a port, or holds a constant as a reset
+    # synchronizer does. A clock gate starts no domain of its own.
+    def not_synchronizer(self, name):
+        if name is None:
+            return False
+        pins = self.base.instances[name][1]
+        domain = self.base_domain(pins["CLK"])
+        net = pins["D"]
+        for _ in range(100):
+            if net in CONSTANTS:
+                return False
+            driver = self.base_drivers.get(net)
+            if driver is None or driver[0] is None:
+                return False
+            source_master, source_pins = self.base.instances[driver[0]]
+            master = self.masters[source_master]
+            if master.kind == "register":
+                return self.base_domain(source_pins["CLK"]) == domain
+            if not (master.is_buffer() or master.is_inverter() or source_master == "assign"):
+                break
+            net = source_pins[master.inputs[0]]
+        pending = [net]
+        seen = set()
+        while pending and len(seen) < 5000:
+            net = pending.pop()
+            if net in seen or net in CONSTANTS:
+                continue
+            seen.add(net)
+            driver = self.base_drivers.get(net)
+            if driver is None or driver[0] is None:
+                continue
+            source_master, source_pins = self.base.instances[driver[0]]
+            kind = self.masters[source_master].kind
+            if kind in ("register", "macro"):
+                return True
+            if kind == "comb":
+                pending += [source_pins[pin] for pin in self.masters[source_master].inputs if pin in source_pins]
+        return False
+
+    def base_domain(self, net):
+        for _ in range(100):
+            driver = self.base_drivers.get(net)
+            if driver is None or driver[0] is None:
+                return net
+            master_name, pins = self.base.instances[driver[0]]
+            master = self.masters[master_name]
+            if master.kind == "gate":
+                net = pins[next(iter(master.clock_pins))]
+            elif master.is_buffer() or master.is_inverter() or master_name == "assign":
+                net = pins[master.inputs[0]]
+            else:
+                return "logic:" + net
+        return "loop:" + net
 
     # endpoints
     def compare(self):
