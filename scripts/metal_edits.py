@@ -397,6 +397,8 @@ class MetalPatch(cones.Patch):
             self.buffers.append((net, spares[0], output))
             return output
 
+        # the longest wires take the nearest buffers first
+        wires = []
         for name in list(self.new_cells):
             cell = self.new_cells[name]
             if cell["master"] == master_name:
@@ -407,9 +409,7 @@ class MetalPatch(cones.Patch):
                 source, weak = source_of(net)
                 if source is None or not weak or self.span_to_point(sink, source) <= limit:
                     continue
-                output = buffered(net, source, sink)
-                if output:
-                    cell["pins"][pin] = output
+                wires.append((self.span_to_point(sink, source), name, pin, net, source, sink))
         for index, (base_name, pin, net) in enumerate(self.connections):
             source, weak = source_of(net)
             if net not in drivers or base_name not in self.positions or self.new_cells[drivers[net]]["master"] == master_name:
@@ -417,9 +417,15 @@ class MetalPatch(cones.Patch):
             sink = self.positions[base_name]
             if self.span_to_point(sink, source) <= limit:
                 continue
+            wires.append((self.span_to_point(sink, source), index, pin, net, source, sink))
+        for _, owner, pin, net, source, sink in sorted(wires, key=lambda wire: (-wire[0], str(wire[1]), wire[2])):
             output = buffered(net, source, sink)
-            if output:
-                self.connections[index] = (base_name, pin, output)
+            if not output:
+                continue
+            if isinstance(owner, int):
+                self.connections[owner] = (self.connections[owner][0], pin, output)
+            else:
+                self.new_cells[owner]["pins"][pin] = output
 
     def wire(self, mapped):
         drivers = {}
