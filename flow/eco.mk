@@ -6,6 +6,9 @@ ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
 ECO_BUDGET ?= 250
 
+# taps farther than this (um) from a weak base driver get a buffer beside it, at 12 lanes only
+ECO_TAP_DISTANCE := $(if $(filter csum,$(TOP)),150)
+
 ECO_DIR := $(BUILD_TOP)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_LIST := $(ECO_SRC)/files.f
@@ -66,7 +69,8 @@ $(ECO_FLOW)/new_registers.txt: $(ECO_CONFIG)
 # edits on the routed base, placed beside their cells and routed again, then fill and GDS as for the base
 $(ECO_FLOW)/8_route.odb $(ECO_FLOW)/9_final.odb: private FLOW_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/8_route.odb: private FLOW_ENV += PNR_SETTINGS=$(PNR_SETTINGS) ECO_BASE_DB=$(ECO_BASE)/9_final.odb \
-	ECO_EDITS=$(ECO_EDITS) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_REGISTERS=$(ECO_FLOW)/new_registers.txt
+	ECO_EDITS=$(ECO_EDITS) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_REGISTERS=$(ECO_FLOW)/new_registers.txt \
+	$(if $(ECO_TAP_DISTANCE),ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE))
 
 $(ECO_FLOW)/8_route.odb: flow/eco.tcl $(ECO_EDITS) $(ECO_FLOW)/new_registers.txt $(ECO_BASE)/9_final.odb \
 		$(FLOW_COMMON) $(PNR_SETTINGS)

@@ -111,36 +111,40 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # A weak base cell whose net the edits tap far from it drives the new loads through a buffer
-# beside it, because a long branch on its net would slow the base's own paths through it.
-set dbu [$block getDbUnitsPerMicron]
-set taps 0
-foreach name $eco_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![dict exists $base_pins $name] || [$net isDoNotTouch]} continue
-    set driver ""
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "" || ![dict exists $base [[$driver getInst] getName]]
-        || ![regexp {_(1|2)$} [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        if {$pin in [dict get $base_pins $name]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
-            lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# beside it, because a long branch on its net would slow the base's own paths through it. The
+# distance comes from ECO_TAP_DISTANCE; csum16-eco was released without these buffers, so its
+# build leaves the variable unset and rebuilds as released.
+if {[info exists ::env(ECO_TAP_DISTANCE)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set taps 0
+    foreach name $eco_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $base_pins $name] || [$net isDoNotTouch]} continue
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
         }
+        if {$driver eq "" || ![dict exists $base [[$driver getInst] getName]]
+            || ![regexp {_(1|2)$} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            if {$pin in [dict get $base_pins $name]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(ECO_TAP_DISTANCE) * $dbu} {
+                lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $far]} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far -location [list [expr {double($driver_x) / $dbu}] \
+            [expr {double($driver_y) / $dbu}]] -buffer_name eco_tap -net_name eco_tap
+        incr taps
     }
-    if {![llength $far]} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far -location [list [expr {double($driver_x) / $dbu}] \
-        [expr {double($driver_y) / $dbu}]] -buffer_name eco_tap -net_name eco_tap
-    incr taps
+    record $summary "base nets tapped far from a weak driver, given a buffer: $taps"
+    detailed_placement
 }
-record $summary "base nets tapped far from a weak driver, given a buffer: $taps"
-detailed_placement
 
 # New cells that drive a long net take their largest drive. The estimate on the incremental
 # global routes has read such nets far shorter than sign-off's extraction does.
