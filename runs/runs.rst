@@ -405,6 +405,49 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - order12-place
+     - d9960fe
+     - 12-lane base on the RTL of fcc1a77 to GDS, sign-off without DRC, LVS
+       and antennas, failed on the record alone (a first placement, whose
+       abstract moved 8 pins, rebuilt with the east region's edge frozen)
+     - +0.561
+     - 0
+     - +0.081
+     - 105 (estimate)
+     - 0 after detailed routing
+     - 1,189,100
+   * - order12-eco
+     - ff1819f
+     - ``make eco`` on order12-place, ``ID`` 0x4353_0C12 from moved tie
+       readers, 197 cells changed, both equivalence steps passed, sign-off
+       without the decks failed on the record alone
+     - +0.729
+     - 0
+     - +0.081
+     -
+     - 0 after detailed routing
+     - 1,190,400
+   * - order12-metal
+     - 6f4102e
+     - ``make metal`` on order12-eco, ``ID`` 0x4353_0C13 from a moved tie
+       reader, 18 spares, no cell changed, both equivalence steps passed,
+       sign-off without the decks passed (27 checks)
+     - +0.196
+     - 0
+     - +0.081
+     -
+     - 0 after detailed routing
+     - 1,190,400
+   * - lef12
+     - 6f4102e
+     - abstracts of the three 12-lane revisions against release 1.1's: size,
+       pins and obstructions equal
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
