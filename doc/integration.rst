@@ -74,6 +74,18 @@ from the base revision to either other one needs new base layers as well.
 The cell and net counts are those of sign-off's frozen check in
 release-1.1, and the count of spares that of the metal stage's report.
 
+Release 1.3 changes the 12-lane revisions for the chip in three ways. The
+symbol port can hold ``sym_ready`` low for up to 90 cycles under a legal
+load, against 30 before, because refills of 4-chip slots now go ahead of
+input words, and the coder must keep taken words at least 8 cycles apart.
+``ID`` reads the values in the table above. The views keep release 1.1's
+size, pins and obstructions (run lef12), so the chip's floorplan stays, while
+the netlist, parasitics and timing models are new. The rebuilt ECO revision
+changes 197 cells and the metal revision rewires 18 spares, with ``ID`` set
+by moving tie connections (runs order12-eco and order12-metal). Until the
+release run of 1.3, the figures and views in these notes are those of
+release 1.2, which equal release 1.1's for the 12-lane revisions.
+
 Views
 -----
 

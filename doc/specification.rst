@@ -1503,6 +1503,16 @@ has lost or gained a lane pair, or whose cell area has changed by about 2%
 or more, falls outside it, and the outline would then have to be derived
 again.
 
+The 12-lane RTL was frozen at commit d42b9a0 and is frozen again at commit
+fcc1a77, which serves new refill reads of 4-chip slots first at every lane
+count and reads ``ID`` from identification ties. The change was made because
+the released order misses a code-tree-legal burst with the symbol port at
+full rate (design review finding 45, run order12-fail). The outline is kept,
+and so is the west edge of the east region (1,974.24 um), which the
+floorplan would otherwise derive again from the new netlist's cell area and
+which places the eastern scan pins. The abstract of each 12-lane revision
+therefore keeps release 1.1's size, pins and obstructions (run lef12).
+
 Macros keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic
 channels, and their backs meet with a 10 um gap. Signals route on Metal1 to
 Metal5. Over a macro only Metal5 is free, and it runs across, so every
