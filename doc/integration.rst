@@ -585,7 +585,8 @@ Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
 off and the counters running, against full load. Every figure comes from the
 release run release-1.1, which built and signed off all three revisions
-from one ``make signoff``. Slack and static drop are those of each
+from one ``make signoff``, and the release run release-1.2 gave the same
+figures for all three. Slack and static drop are those of each
 revision's sign-off report, insertion delay that of its clock check and idle
 power that of its power check, both on sign-off's parasitics.
 
@@ -641,7 +642,8 @@ says otherwise. Its constraints are the same files (``csum16_func.sdc`` and
 ``csum16_shift.sdc`` are written from them on its own layout).
 
 ``csum16`` ships in two revisions, a base and an ECO revision made on the
-base's routed layout. There is no metal revision of ``csum16``.
+base's routed layout, both released in release 1.2. There is no metal
+revision of ``csum16``.
 
 .. list-table::
    :header-rows: 1
@@ -732,8 +734,12 @@ Figures of csum16
      - 10.77%
      - 0.21% (2.55 mV)
 
-The figures are those of run derivative-1, which built and signed off all
-five revisions from one ``make signoff`` on a fresh clone. The views of both revisions are
+The figures are those of run release-1.2, which built and signed off all
+five revisions from one ``make signoff`` on a fresh clone of commit 5b83e7d
+and then passed ``signoff run --release`` on each; they equal those of run
+derivative-1, which first built the derivative. The die area meets the goal
+of the limits of ``csum16`` (at most 4,049,000 um2). The views of both
+revisions are
 written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and
 ``build/handoff/csum16_eco`` with the names ``csum16.gds``, ``csum16.lef``,
 ``csum16.v``, ``csum16_func.sdc``, ``csum16_shift.sdc`` and

@@ -362,6 +362,26 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - release-1.2, csum, csum-eco, csum-metal
+     - 5b83e7d
+     - ``make signoff`` of all five revisions on a fresh clone, SIGNOFF PASS
+       on each, then ``--release`` on each, figures of release 1.1
+     - +1.055, +0.485, +0.283
+     - 0
+     - +0.085
+     - 5
+     - 0
+     - 1,179,716 to 1,180,724
+   * - release-1.2, csum16, csum16-eco
+     - 5b83e7d
+     - the same run, SIGNOFF PASS and ``--release``, die area within its
+       goal, figures of derivative-1
+     - +0.877, +0.774
+     - 0
+     - +0.069, +0.054
+     - 120
+     - 0
+     - 1,452,694 and 1,453,681
 
 RTL freeze
 ----------

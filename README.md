@@ -9,21 +9,34 @@ deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 59,000 standard cells, 708 spare cells and 11 SRAM macros, in a die of
 2324.64 x 1462.86 um. The same RTL also builds `csum16`, a 16-lane cell
 with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
+Release 1.2 ships all five revisions, three of `csum` and two of `csum16`,
+from one sign-off run.
 
 ![routed base of release 1.1, spare clusters in yellow](runs/spares-1-layout.png)
 
 The picture is the routed base of release 1.1 (run spares-1, the same layout
-that the release run rebuilt): the west column with the queue, pending and
+that the release runs of 1.1 and 1.2 rebuilt): the west column with the queue, pending and
 active memories and the scheduler's channels, the bus column, the six
 context memories around three lane channels, and the east region with the
 trees and the output. The 53 spare clusters are drawn in yellow.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit titled for it. Its design and flow are those of
-commit 0d5d657, on which the release run release-1.1 was made; later commits
-changed only records and documents. It ships three revisions that share one
-outline, one pin placement and one clock tree.
+Release 1.2 is the commit titled for it. Its design and flow are those of
+commit 5b83e7d, on which the release run release-1.2 was made; later commits
+changed only records and documents. One `make signoff` on a fresh clone
+beside the working copy, with an empty build folder and an empty home folder
+(189 min), built the five revisions to GDS, ran `signoff run --record` on
+each, every own check and the hand-off views, and ended in **SIGNOFF PASS**
+for `csum`, `csum-eco`, `csum-metal`, `csum16` and `csum16-eco`, with the lock
+check passing on each. `signoff run --release` then passed on all five
+configurations, with the lock check passing in each. The
+12-lane revisions are those of release 1.1: their netlists and layouts are
+the same (run netlist12), and so are their figures below. Release 1.1 is the
+commit titled for it (design and flow of 0d5d657, run release-1.1).
+
+The 12-lane revisions share one outline, one pin placement and one clock
+tree.
 
 | revision | `ID` [7:0] | on a queue underrun | made by |
 |---|---|---|---|
@@ -38,13 +51,7 @@ alone. The specification's floorplan section derives the set. The metal
 revision uses 29 of them and changes no cell, fill included: only wires and
 vias on Metal2 to Metal5 differ from the ECO revision.
 
-One `make signoff` on a fresh clone beside the working copy, with an empty
-build folder (run release-1.1, 63 min 48 s), built the three revisions to
-GDS, ran `signoff run --record` on each, every own check and the hand-off
-views, and ended in **SIGNOFF PASS** for `csum`, `csum-eco` and
-`csum-metal`, with the lock check passing on each. `signoff run --release`
-then passed on all three configurations. The figures below are those of that
-run.
+The figures below are those of run release-1.2, equal to release 1.1's.
 
 | target | specification | base | ECO revision | metal revision |
 |---|---|---|---|---|
@@ -74,11 +81,17 @@ mode; the lock check inside the release record.
 
 Open, in `signoff/pending` and the run records:
 
-- At 14 to 20 lanes a burst of four SF 4 channels in every pair with the
-  partner lanes taking sets at the same flip misses its refill deadline
-  (worst -4.13 chips at 20 lanes); every code-tree-legal load schedules at
-  every size, and the built 12 lanes schedule every load (record
-  scheduler-lanes).
+- In the scheduler model the 12-lane order, input words ahead of new refill
+  reads, lets the legal burst of the 16 SF 4 codes with partner takes miss
+  its flip by 4 cycles while the symbol port runs at full rate
+  (`scheduler_worst_cases`, design review finding 45). Beyond the code trees
+  a burst of four SF 4 channels in every pair with partner takes misses from
+  14 lanes on (`scheduler_all_sizes`).
+- Found after the run (record scheduler-review): bursts of 31 SF 8 or 62
+  SF 16 codes beside running SF 512 partners, legal loads, miss their flips
+  in the model in every build while the symbol port runs at full rate. Every
+  legal load keeps its deadline in the 12-lane order once taken words are at
+  least 10 cycles apart (8 in `csum16`).
 - The metal revision's rule is wider than first asked for. A carrier
   requested off before the mask sample and on again after it would still
   flag its last underruns, so from the sample to the frame start the flag
@@ -115,14 +128,13 @@ three queues, the pending and the active memory, in a die of 2538.24 x
 identification word read from pairs of tie cells; `make TOP=csum16 ...` builds
 it in `build/csum16`. It ships as a base (`ID` 0x4353_1001) and an ECO
 revision (0x4353_1002) made by `make TOP=csum16 eco` on the routed base with
-the released underrun patches. The 12-lane revisions are unchanged: their
-netlists and layouts equal release 1.1's byte for byte (run netlist12).
+the released underrun patches.
 
 ![routed csum16](runs/csum16-layout.png)
 
 | target | specification | csum16 | csum16-eco |
 |---|---|---|---|
-| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.877 ns | +0.775 ns |
+| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.877 ns | +0.774 ns |
 | hold slack, 50 ps, slow and fast corners | >= 0 | +0.069 ns | +0.054 ns |
 | cycles per chip | 30 | 30 | 30 |
 | strobe to output | at most 34 cycles | 33 | 33 |
@@ -130,7 +142,7 @@ netlists and layouts equal release 1.1's byte for byte (run netlist12).
 | clock insertion delay, slow corner | at most 3.0 ns | 2.517 ns; memories 1.06 ns early | 2.543 ns |
 | idle standard-cell power, slow and typical corners | at most 15% of full load | 10.75% and 10.73% | 10.77% and 10.75% |
 | static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.21% (2.55 mV) | 0.21% (2.55 mV) |
-| die area (frozen at RTL freeze) | goal to be added to the limits | 4,048,899 um2 | 4,048,899 um2 |
+| die area (frozen at RTL freeze) | at most 4,049,000 um2 | 4,048,899 um2 | 4,048,899 um2 |
 | starting utilization, aspect | 46%, near 1.6:1 | 45.5% (46.2% with spares), 1.601:1 | same outline |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | same |
 | DRC (main and extra rules), LVS, antennas | clean | clean | clean |
@@ -139,34 +151,37 @@ netlists and layouts equal release 1.1's byte for byte (run netlist12).
 | equivalence | proven | synthesis and final netlist against the RTL | final netlist against the patched RTL |
 | steady-state workload power, typical | | 110.35 mW, 23.39 mW of it in the memories | 110.40 mW |
 
-The figures are those of run derivative-1, one `make signoff` of all five
-revisions on a fresh clone of commit edc311f (runs/derivative-1.rst), which
-gave the same base layout as run csum16-1. Both revisions' sign-offs ended in
-**SIGNOFF PASS** (29 and 30 checks), and the 12-lane revisions came out with
-the figures of release 1.1.
+The figures are those of run release-1.2 (runs/release-1.2.rst), equal to
+those of run derivative-1, which first built the derivative. Both sign-offs
+ended in **SIGNOFF PASS** (29 and 30 checks), the goal on the die area
+included, and `signoff run --release` passed on both.
 
 Closed for `csum16`: the specification of the derivative and its review
-(findings 39 to 49), the scheduler guarantee at 16 lanes with the symbol port
-at full rate (refills of 4-chip slots go first from 16 lanes on), the
-16-lane bench and reference model with the legal worst cases, every spreading
-factor in every pair, BIST of the 13 memories and the resets at their
-minimum length, the floorplan from the data flow with the outline frozen at
-RTL freeze, SIGNOFF PASS of the base and every own check, the ECO within 250
-cells and proven equal to the patched RTL, the hand-off views of both.
+(findings 39 to 49), the outline frozen at RTL freeze and held to its goal in
+the limits, the scheduler guarantee at 16 lanes for the 4-chip bursts with the
+symbol port at full rate (refills of 4-chip slots go first), the 16-lane bench
+and reference model with the legal worst cases, every spreading factor in
+every pair, the phase bit of every context slot re-armed at both phases, BIST
+of the 13 memories and the resets at their minimum length, SIGNOFF PASS and
+`--release` of both revisions with every own check, the ECO within 250 cells
+and proven equal to the patched RTL, the hand-off views of both.
 
 Open for `csum16`:
 
-- The outline's goal is not yet among the specification's limits, so the
-  derivative has not been released with `--release`.
+- Found after the run (record scheduler-review): bursts of 31 SF 8 or 62
+  SF 16 codes beside running SF 512 partners, legal loads, miss their flips
+  by 1.13 and 9.13 chips in the scheduler model while the symbol port runs at
+  full rate, because input words still go ahead of refills of 8-chip and
+  longer slots. Every legal load keeps its deadline once taken words are at
+  least 8 cycles apart. No RTL run has checked the miss or the spacing.
 - Mutants 14, 17 and 99 of the 16-lane draw survive in both revisions, with
   reasons in `tb/README.rst` (none reachable by a short run). The runs
   `rearm_odd` and `rearm_even` move a lane of every context slot to the other
   phase, so the phase bit of any slot held at either value fails them.
 - The frame-start pair of runs (`carrier`, `resume`) runs outside the
   sign-off list (`make bench16-sim`), because the list would exceed 40 s.
-- At 12 lanes the legal burst with the symbol port at full rate misses by 4
-  cycles in the scheduler model (listed as `scheduler_worst_cases`); the
-  released revisions keep their order.
+- Beyond the code trees, four SF 4 channels in every pair with partner takes
+  (32 channels) miss their flip by 4 cycles at 16 lanes (`scheduler_all_sizes`).
 
 ## Use
 
@@ -214,8 +229,10 @@ netlist and `signoff run --early`.
 A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
 clone, then `signoff run signoff/NAME.toml --release` for each configuration,
-and the clone's `runs/signoff.csv` is committed. Release 1.0 still builds
-from the commit titled for it.
+and the clone's `runs/signoff.csv` is committed. Each release is the commit
+titled for it; release 1.2 was built from its commit by its release run, and
+the 12-lane layouts that it builds equal those of release 1.1 (run
+netlist12).
 
 ## Contents
 
