@@ -100,6 +100,11 @@ at commit 02c6f5e, whose RTL and bench sources are the same.
      - 28 of 30, 19 of 20 (one more proved equivalent)
      - 32.9
 
+The two 16-lane runs were made before the merge with the re-arm cases of
+every context slot. After that merge (commit 172df2f) both were run again
+with the lists of record rearm16: the same coverage, mutants and survivors,
+in 33.3 s and 36.7 s.
+
 Every check passed in every run, each ending in ``SIGNOFF PARTIAL`` for the
 checks that ``--only`` left out. The base run printed::
 
