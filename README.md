@@ -191,8 +191,8 @@ and ring accesses at every lane count, as `csum16` always did, because the
 released 12-lane order misses a code-tree-legal burst with the symbol port at
 full rate (design review finding 45). The 12-lane `ID` reads 0x4353_0C11,
 0C12 and 0C13 from identification ties, so that software can tell the fixed
-blocks from those of release 1.1, the ECO revision sets its value by moving
-tie readers and the metal revision by moving one tie connection. The 12-lane
+blocks from those of release 1.1. The ECO revision sets its value by moving
+tie readers, and the metal revision by moving one tie connection. The 12-lane
 RTL is frozen again at commit fcc1a77 (specification, *Floorplan*). The new
 run `sf4_port_packed` then `sf4_port_spread` of the three 12-lane benches
 failed at chip 1,280 on release 1.2's RTL (run order12-fail) and passes now
@@ -202,8 +202,8 @@ and order12-eco).
 
 The three 12-lane revisions were rebuilt in the frozen outline by the same
 scripts, and their abstracts keep release 1.1's size, pins and obstructions
-(run lef12). Their sign-off ran first without DRC, LVS and antennas, which then ran on
-the same layouts (record order12-decks):
+(run lef12). Their sign-off ran first without DRC, LVS and antennas, which
+then ran on the same layouts (record order12-decks):
 
 | figure | base | ECO revision | metal revision |
 |---|---|---|---|
