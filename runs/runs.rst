@@ -490,6 +490,16 @@ scripts that were changed in between and never committed on their own.
      - 120
      - 0
      - 1,452,694 and 1,453,681
+   * - order12-decks
+     - f5d4368
+     - DRC (main and extra rules), LVS and antennas of the three rebuilt
+       12-lane revisions, all clean
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 RTL freeze
 ----------
