@@ -63,28 +63,29 @@ from the base revision to either other one needs new base layers as well.
      -
    * - ECO
      - the base's routed layout, with ``eco/rtl.patch``
-     - 166 (128 added, 38 removed)
-     - 448
+     - 197 (154 added, 43 removed)
+     - 545
    * - metal
      - the ECO revision's routed layout, with ``eco/metal_rtl.patch`` on
        the ECO revision's RTL
-     - none, 29 spares connected
-     - 113
+     - none, 18 spares connected
+     - 67
 
 The cell and net counts are those of sign-off's frozen check in
-release-1.1, and the count of spares that of the metal stage's report.
+release-1.3, and the count of spares that of the metal stage's report.
 
 Release 1.3 changes the 12-lane revisions for the chip in three ways. The
 symbol port can hold ``sym_ready`` low for up to 90 cycles under a legal
 load, against 30 before, because refills of 4-chip slots now go ahead of
 input words, and the coder must keep taken words at least 8 cycles apart.
 ``ID`` reads the values in the table above. The views keep release 1.1's
-size, pins and obstructions (run lef12), so the chip's floorplan stays, while
-the netlist, parasitics and timing models are new. The rebuilt ECO revision
-changes 197 cells and the metal revision rewires 18 spares, with ``ID`` set
-by moving tie connections (runs order12-eco and order12-metal). Until the
-release run of 1.3, the figures and views in these notes are those of
-release 1.2, which equal release 1.1's for the 12-lane revisions.
+size, pins and obstructions (runs lef12 and release-1.3), so the chip's
+floorplan stays, while the netlist, parasitics and timing models are new.
+The rebuilt ECO revision changes 197 cells and the metal revision rewires 18
+spares, with ``ID`` set by moving tie connections. The figures and views in
+these notes are those of release 1.3 (run release-1.3) unless a section
+names another run. ``csum16`` and ``csum16-eco`` are unchanged from release
+1.2.
 
 Views
 -----
@@ -142,10 +143,10 @@ database as it is. All three folders hold the same files.
        port delays tied to a register clock pin of the layout
 
 Neither the ECO nor the metal change alters a pin or a constraint. The
-abstracts of the three revisions have the same outline, pins and blockages.
-In release-1.1 the ECO revision's differed from the base's only in the
-antenna data of ``ring_in_data[0]``, whose net the ECO routed again, and the
-metal revision's was the same as the ECO revision's. The SDCs give the same
+abstracts of the three revisions have the same outline, pins and blockages,
+and in release-1.3 the three files are the same byte for byte. Each keeps
+the size, pins and obstructions of release 1.1's abstract and differs from
+it only in the antenna data of 311 pins (runs lef12 and release-1.3). The SDCs give the same
 delays in all three, and each names the reference pins found on its own
 layout. The abstract contains the outline, every signal
 pin with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
@@ -453,9 +454,10 @@ Spare cells
 -----------
 
 The base holds spare cells for changes in the metal layers alone, and the
-other two revisions keep them. They stand in 53 clusters: 26 control clusters among the register ring, status,
-scheduler and carrier logic and the context write data, and 27 logic
-clusters in the other tiles with logic. The specification's floorplan
+other two revisions keep them. They stand in 55 clusters: 28 control
+clusters among the register ring, status, scheduler and carrier logic and
+the context write data, and 27 logic clusters in the other tiles with
+logic. The specification's floorplan
 section derives the set. Every spare is named ``spare_<cluster>_<kind>_<index>``
 (``spare_c0003_flop_0``), and ``build/flow/reports/spares.txt`` lists each
 with its master, place and cluster.
@@ -468,14 +470,14 @@ with its master, place and cluster.
      - when unused
    * - gates (``inv_1``, ``nand2_1``, ``nor2_1``, ``o21ai_1``, ``xor2_1``,
        ``buf_4`` and eight other masters)
-     - 656
+     - 694
      - inputs tied, output open, dont_touch
    * - scan flops (``sdfrbpq_1``)
-     - 52
+     - 56
      - clock pin on ``core_clk``, D tied low, RESET_B tied high, SCE on
        ``scan_en``, in a core chain
    * - tie cells (``tielo``, ``tiehi``)
-     - 210, 26
+     - 222, 28
      - dont_touch
 
 The flops are not marked dont_touch, because the clock tree builder stops
@@ -490,13 +492,15 @@ contain it like any other cell:
   data inputs.
 * In test they shift like any other chain flop and capture 0.
 * Their clock pins toggle in every mode, so the power figures include them
-  (0.174 mW of idle power at the slow corner in run spares-1).
+  (0.174 mW of idle power at the slow corner in run spares-1, on release
+  1.1's set).
 
-The ECO revision uses no spare. In the metal revision 29 spares carry the
-new flag and ``ID`` logic and are part of the function, although their
-names still begin with ``spare_``. They are listed with their places in
-``build/metal/flow/reports/metal_cones.txt``, and 15 cells of the ECO
-revision's flag logic drive no load there.
+The ECO revision uses no spare. In the metal revision 18 spares carry the
+new flag logic and are part of the function, although their names still
+begin with ``spare_``, and its ``ID`` value comes from one moved tie
+connection. The spares are listed with their places in
+``build/metal/flow/reports/metal_cones.txt``, and 4 cells of the ECO
+revision's flag logic drive no load there (run order12-metal).
 
 Scan
 ----
@@ -527,7 +531,7 @@ chain ahead of a flop of its own clock leaf, so the chain count and the ring
 chain stay as they are. The metal revision adds no flop and keeps the ECO
 revision's chains. ``make scan-check``, ``make eco-scan-check`` and ``make
 metal-scan-check`` trace the chains of each revision and shift a pattern
-through every one. The lengths come from these checks in release-1.1.
+through every one. The lengths come from these checks in release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +543,8 @@ through every one. The lengths come from these checks in release-1.1.
      - flops, metal revision
    * - 0 to 15 (core)
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 584, and 585 in chains 7 and 15
-     - 584, and 585 in chains 0, 1, 7 and 15, 586 in chain 2
+     - 584, and 585 in chains 2, 5, 7, 10, 13 and 15
+     - as in the base, but 589 in chain 2
      - as in the ECO revision
    * - 16 (ring)
      - ``scan_in[16]`` to ``scan_out[16]``
@@ -549,9 +553,9 @@ through every one. The lengths come from these checks in release-1.1.
      - 106
    * - all
      -
-     - 9,452
      - 9,456
-     - 9,456
+     - 9,460
+     - 9,460
 
 Register ring
 -------------
@@ -564,7 +568,7 @@ copy has its own frame timing input and symbol port.
 Software tells the revisions apart by ``ID`` bits 3:0, which read 1 in the
 base, 2 in the ECO and 3 in the metal revision. Bits 7:4 read 1, because
 these revisions serve refills of 4-chip slots ahead of input words, and the
-12-lane revisions of release 1.1 read 0 there. In the base revision
+12-lane revisions of releases 1.1 and 1.2 read 0 there. In the base revision
 ``UNDERRUN`` (address 0x0003) reads 0, and a write to it completes with
 status 0x01 and changes nothing. In the ECO and metal revisions bit ``c`` is
 the sticky underrun flag of carrier ``c``, set by hardware only and cleared
@@ -603,11 +607,10 @@ Figures
 Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
 off and the counters running, against full load. Every figure comes from the
-release run release-1.1, which built and signed off all three revisions
-from one ``make signoff``, and the release run release-1.2 gave the same
-figures for all three. Slack and static drop are those of each
-revision's sign-off report, insertion delay that of its clock check and idle
-power that of its power check, both on sign-off's parasitics.
+release run release-1.3, which built and signed off all five revisions from
+one ``make signoff``. Slack and static drop are those of each revision's
+sign-off report, insertion delay that of its clock check and idle power that
+of its power check, both on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -620,33 +623,33 @@ power that of its power check, both on sign-off's parasitics.
      - idle power, typical
      - static drop
    * - base
-     - +1.055
-     - +0.085
-     - 2.260 max, 2.164 mean
-     - 5.185 of 43.142 mW (12.02%)
-     - 6.334 of 52.657 mW (12.03%)
-     - 0.17% (1.98 mV)
+     - +0.561
+     - +0.081
+     - 2.329 max, 2.198 mean
+     - 5.548 of 44.154 mW (12.56%)
+     - 6.767 of 53.876 mW (12.56%)
+     - 0.16% (1.94 mV)
    * - ECO
-     - +0.485
-     - +0.085
-     - 2.269 max, 2.165 mean
-     - 5.197 of 43.170 mW (12.04%)
-     - 6.349 of 52.690 mW (12.05%)
-     - 0.17% (1.98 mV)
+     - +0.729
+     - +0.081
+     - 2.351 max, 2.200 mean
+     - 5.564 of 44.194 mW (12.59%)
+     - 6.786 of 53.922 mW (12.58%)
+     - 0.16% (1.94 mV)
    * - metal
-     - +0.283
-     - +0.085
-     - 2.274 max, 2.166 mean
-     - 5.201 of 43.200 mW (12.04%)
-     - 6.354 of 52.724 mW (12.05%)
-     - 0.17% (1.99 mV)
+     - +0.196
+     - +0.081
+     - 2.353 max, 2.201 mean
+     - 5.567 of 44.208 mW (12.59%)
+     - 6.790 of 53.938 mW (12.59%)
+     - 0.16% (1.94 mV)
 
 The limit for idle power is 15% of full load, and for the drop 3% of the
-supply on each rail. The SRAMs' clock pins are reached 1.22 ns before the
-registers at the slow corner (0.84 to 0.99 ns of insertion) in all three
+supply on each rail. The SRAMs' clock pins are reached 1.17 ns before the
+registers at the slow corner (0.93 to 1.10 ns of insertion) in all three
 revisions, since neither change rebuilt the clock tree. The views of the
 three revisions are written by the same rules from the layouts that
-release-1.1 signed off.
+release-1.3 signed off.
 
 The 16-lane cell csum16
 -----------------------
@@ -661,8 +664,8 @@ says otherwise. Its constraints are the same files (``csum16_func.sdc`` and
 ``csum16_shift.sdc`` are written from them on its own layout).
 
 ``csum16`` ships in two revisions, a base and an ECO revision made on the
-base's routed layout, both released in release 1.2. There is no metal
-revision of ``csum16``.
+base's routed layout, both released in release 1.2 and again, unchanged,
+in release 1.3. There is no metal revision of ``csum16``.
 
 .. list-table::
    :header-rows: 1
@@ -753,10 +756,10 @@ Figures of csum16
      - 10.77%
      - 0.21% (2.55 mV)
 
-The figures are those of run release-1.2, which built and signed off all
-five revisions from one ``make signoff`` on a fresh clone of commit 5b83e7d
+The figures are those of run release-1.3, which built and signed off all
+five revisions from one ``make signoff`` on a fresh clone of commit 9d618f3
 and then passed ``signoff run --release`` on each; they equal those of run
-derivative-1, which first built the derivative. The die area meets the goal
+release-1.2 and of run derivative-1, which first built the derivative. The die area meets the goal
 of the limits of ``csum16`` (at most 4,049,000 um2). The views of both
 revisions are
 written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and

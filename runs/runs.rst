@@ -500,6 +500,27 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      -
+   * - release-1.3, csum, csum-eco, csum-metal
+     - 9d618f3
+     - ``make signoff`` of all five revisions on a fresh clone, SIGNOFF PASS
+       on each, then ``--release`` on each, the 12-lane layouts of runs
+       order12-place, order12-eco and order12-metal
+     - +0.561, +0.729, +0.196
+     - 0
+     - +0.081
+     - 105
+     - 0
+     - 1,189,118 to 1,190,352
+   * - release-1.3, csum16, csum16-eco
+     - 9d618f3
+     - the same run, SIGNOFF PASS and ``--release``, die area within its
+       goal, figures of release 1.2
+     - +0.877, +0.774
+     - 0
+     - +0.069, +0.054
+     - 120
+     - 0
+     - 1,452,694 and 1,453,681
 
 RTL freeze
 ----------

@@ -6,92 +6,111 @@ clock, in which twelve lanes spread, weight and sum up to 288 code channels
 onto eight carrier-antenna streams (four cell carriers on two antennas, STTD
 on antenna 2), scramble each carrier with its primary scrambling code and
 deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
-59,000 standard cells, 708 spare cells and 11 SRAM macros, in a die of
+59,000 standard cells, 750 spare gates and flops and 11 SRAM macros, in a die of
 2324.64 x 1462.86 um. The same RTL also builds `csum16`, a 16-lane cell
 with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
-Release 1.2 ships all five revisions, three of `csum` and two of `csum16`,
+Release 1.3 ships all five revisions, three of `csum` and two of `csum16`,
 from one sign-off run.
 
-![routed base of release 1.1, spare clusters in yellow](runs/spares-1-layout.png)
+![routed base of release 1.3, spare clusters in yellow](runs/release-1.3-layout.png)
 
-The picture is the routed base of release 1.1 (run spares-1, the same layout
-that the release runs of 1.1 and 1.2 rebuilt): the west column with the queue, pending and
-active memories and the scheduler's channels, the bus column, the six
-context memories around three lane channels, and the east region with the
-trees and the output. The 53 spare clusters are drawn in yellow.
+The picture is the routed base of release 1.3 (run release-1.3): the west
+column with the queue, pending and active memories and the scheduler's
+channels, the bus column, the six context memories around three lane
+channels, and the east region with the trees and the output. The 55 spare
+clusters are drawn in yellow.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit titled for it. Its design and flow are those of
-commit 5b83e7d, on which the release run release-1.2 was made; later commits
-changed only records and documents. One `make signoff` on a fresh clone
-beside the working copy, with an empty build folder and an empty home folder
-(189 min), built the five revisions to GDS, ran `signoff run --record` on
-each, every own check and the hand-off views, and ended in **SIGNOFF PASS**
-for `csum`, `csum-eco`, `csum-metal`, `csum16` and `csum16-eco`, with the lock
-check passing on each. `signoff run --release` then passed on all five
-configurations, with the lock check passing in each. The
-12-lane revisions are those of release 1.1: their netlists and layouts are
-the same (run netlist12), and so are their figures below. Release 1.1 is the
-commit titled for it (design and flow of 0d5d657, run release-1.1).
+Release 1.3 is the commit titled for it. Its design and flow are those of
+commit 9d618f3, on which the release run release-1.3 was made. One `make
+signoff` on a fresh clone beside the working copy, with an empty build
+folder and an empty home folder (188 min), built the five revisions to
+GDS, ran `signoff run --record` on each, every own check and the hand-off
+views, and ended in **SIGNOFF PASS** for `csum`, `csum-eco`, `csum-metal`,
+`csum16` and `csum16-eco`, with the lock check passing on each. `signoff run
+--release` then passed on all five configurations, with the lock check
+passing in each.
+
+The release changes the three 12-lane revisions. Their scheduler now serves
+new refill reads of 4-chip slots ahead of input words and ring accesses, as
+`csum16` always did, because the order of releases 1.1 and 1.2 misses a
+code-tree-legal burst of 4-chip refills while the symbol port runs at full
+rate (design review finding 45). The run `sf4_port_packed` then
+`sf4_port_spread`, in all three 12-lane sign-off lists, failed at chip 1,280
+on release 1.2's RTL (run order12-fail) and passes now. The 12-lane RTL was
+frozen again at commit fcc1a77 (specification, *Floorplan*), and the three
+layouts were rebuilt in the frozen outline by the same scripts. Their
+abstracts keep release 1.1's size, pins and obstructions (runs lef12 and
+release-1.3), so the chip keeps its floorplan. `csum16` and `csum16-eco` are
+those of release 1.2, byte for byte in synthesis, DEF and netlist (runs
+order12-netlist and order12-eco).
 
 The 12-lane revisions share one outline, one pin placement and one clock
 tree.
 
-| revision | `ID` [7:0] | on a queue underrun | made by |
+| revision | `ID` | on a queue underrun | made by |
 |---|---|---|---|
-| base | 0x01 | the symbol in use is repeated | the flow, with a designed set of spare cells |
-| ECO | 0x02 | the zero symbol is sent, and the carrier's sticky flag in `UNDERRUN` is set | `make eco`, an ECO on the routed base |
-| metal | 0x03 | as the ECO revision, but the flag is set only while the carrier is requested and, from the mask sample to the frame start, sampled | `make metal`, a metal-only change of the ECO revision's layout on spare cells |
+| base | 0x4353_0C11 | the symbol in use is repeated | the flow, with a designed set of spare cells |
+| ECO | 0x4353_0C12 | the zero symbol is sent, and the carrier's sticky flag in `UNDERRUN` is set | `make eco`, an ECO on the routed base |
+| metal | 0x4353_0C13 | as the ECO revision, but the flag is set only while the carrier is requested and, from the mask sample to the frame start, sampled | `make metal`, a metal-only change of the ECO revision's layout on spare cells |
 
-The base carries 708 spare gates and flops in 53 clusters, placed after
-global placement over the logic regions and denser beside the register
-block and the context write paths, for changes that must be made in metal
-alone. The specification's floorplan section derives the set. The metal
-revision uses 29 of them and changes no cell, fill included: only wires and
-vias on Metal2 to Metal5 differ from the ECO revision.
+`ID` bits 7:4 read 1 in these revisions and 0 in those of release 1.1 and
+1.2, so that software can tell the refill orders apart. Each `ID` bit comes
+from a tie cell with its opposite beside it. The ECO revision sets its value
+by moving tie readers, and the metal revision by moving one tie connection,
+with no spare gate. The base carries 750 spare gates and flops in 55 clusters
+placed after global placement over the logic regions, denser beside the
+register block and the context write paths. The specification's floorplan
+section derives the set. The metal revision uses 18 of them and changes no
+cell, fill included: only wires and vias on Metal2 to Metal5 differ from the
+ECO revision.
 
-The figures below are those of run release-1.2, equal to release 1.1's.
+The figures below are those of run release-1.3.
 
 | target | specification | base | ECO revision | metal revision |
 |---|---|---|---|---|
-| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +1.055 ns | +0.485 ns | +0.283 ns |
-| hold slack, 50 ps, slow and fast corners | >= 0 | +0.085 ns | +0.085 ns | +0.085 ns |
+| setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.561 ns | +0.729 ns | +0.196 ns |
+| hold slack, 50 ps, slow and fast corners | >= 0 | +0.081 ns | +0.081 ns | +0.081 ns |
 | cycles per chip | 30 | 30 | 30 | 30 |
 | strobe to output | at most 34 cycles | 33 | 33 | 33 |
 | symbols per chip per lane pair | at least 1.0 | 1.0 | 1.0 | 1.0 |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.260 ns; memories 1.22 ns early | 2.269 ns | 2.274 ns |
-| idle standard-cell power, slow and typical corners | at most 15% of full load | 12.02% and 12.03% | 12.04% and 12.05% | 12.04% and 12.05% |
-| static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.17% (1.98 mV) | 0.17% (1.98 mV) | 0.17% (1.99 mV) |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.329 ns; memories 1.17 ns early | 2.351 ns | 2.353 ns |
+| idle standard-cell power, slow and typical corners | at most 15% of full load | 12.56% and 12.56% | 12.59% and 12.58% | 12.59% and 12.59% |
+| static drop, each rail, assumed 100 um TopMetal2 grid | at most 3% | 0.16% (1.94 mV) | 0.16% (1.94 mV) | 0.16% (1.94 mV) |
 | die area (frozen outline) | at most 3,401,000 um2 | 3,400,623 um2 | 3,400,623 um2 | 3,400,623 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | same | same |
 | DRC (main and extra rules), LVS, antennas | clean | clean | clean | clean |
-| cells | at most 64,000; planned about 32,000, corrected to about 59,000 | 58,895 synthesized | 59,226 synthesized | 63,228 in the synthesis limited to the spares' functions |
-| cells changed | ECO at most 250; metal revision none | | 166 (128 added, 38 removed) | 0; 29 spares rewired, 113 nets rerouted |
+| cells | at most 64,000; planned about 32,000, corrected to about 59,000 | 59,204 synthesized | 59,399 synthesized | 63,379 in the synthesis limited to the spares' functions |
+| cells changed | ECO at most 250; metal revision none | | 197 (154 added, 43 removed) | 0; 18 spares rewired, 67 nets rerouted |
 | base layers, ports, clock tree, pins, outline kept (frozen check) | | | clock tree gains the four flags | every base layer, with no exception |
 | equivalence | proven | placed and final netlists against the RTL | final netlist against the patched RTL | final netlist against the twice-patched RTL |
-| steady-state workload power, typical | | 85.84 mW, 17.27 mW of it in the memories | 85.88 mW | 85.91 mW |
+| steady-state workload power, typical | | 87.09 mW, 17.28 mW of it in the memories | 87.14 mW | 87.16 mW |
 
-Closed: timing, DRC, LVS, antennas, drop and power of the three revisions;
-the spare set in the frozen outline, with the idle power of the unused spare
-flops inside the limit at both corners; the underrun ECO rebuilt unchanged on
-the new base within 250 changed cells; the metal revision in metal only,
-proven equal to its RTL; self-contained hand-off SDCs for every revision and
-mode; the lock check inside the release record.
+Closed in release 1.3: the 12-lane refill order, with the burst of 4-chip
+refills kept while the symbol port runs at full rate; `ID` from tie cells,
+set in the ECO and metal revisions without a spare gate; the three 12-lane
+revisions rebuilt, signed off and released in the frozen outline with
+release 1.1's abstract; `csum16` released again unchanged. From release 1.1
+and 1.2 stay closed: timing, DRC, LVS, antennas, drop and power of every
+revision; the underrun ECO within 250 changed cells; the metal revision in
+metal only, proven equal to its RTL; self-contained hand-off SDCs for every
+revision and mode; the lock check inside the release record.
 
 Open, in `signoff/pending` and the run records:
 
-- In the scheduler model the 12-lane order, input words ahead of new refill
-  reads, lets the legal burst of the 16 SF 4 codes with partner takes miss
-  its flip by 4 cycles while the symbol port runs at full rate
-  (`scheduler_worst_cases`, design review finding 45). Beyond the code trees
-  a burst of four SF 4 channels in every pair with partner takes misses from
-  14 lanes on (`scheduler_all_sizes`).
-- Found after the run (record scheduler-review): bursts of 31 SF 8 or 62
-  SF 16 codes beside running SF 512 partners, legal loads, miss their flips
-  in the model in every build while the symbol port runs at full rate. Every
-  legal load keeps its deadline in the 12-lane order once taken words are at
-  least 10 cycles apart (8 in `csum16`).
+- Bursts of 31 SF 8 or 62 SF 16 codes beside running SF 512 partners, legal
+  loads, miss their flip by 1.13 and 9.13 chips in every build while the
+  symbol port runs at full rate, because input words still go ahead of
+  refills of 8-chip and longer slots (`scheduler_worst_cases`,
+  `scheduler_worst_cases16`, record scheduler-review). No RTL run of this
+  release checks the miss. Every legal load keeps its deadline once taken
+  words are at least 8 cycles apart, which the interface asks of the coder. The
+  arbiter change that would keep every load (one word per 8 cycles while a
+  refill waits) is not made, since it would change `csum16`'s netlist and the
+  frozen 12-lane RTL.
+- Beyond the code trees, four SF 4 channels in every pair with partner takes
+  miss their flip from 14 lanes on (`scheduler_all_sizes`).
 - The metal revision's rule is wider than first asked for. A carrier
   requested off before the mask sample and on again after it would still
   flag its last underruns, so from the sample to the frame start the flag
@@ -99,25 +118,29 @@ Open, in `signoff/pending` and the run records:
   withdrawn before the sample, or written off after it, leaves a carrier on
   the air whose underruns set no flag; fixing that takes a flop per carrier,
   which a metal-only change cannot add. The interface states both outcomes.
-- The revision value of `ID` is not driven by tie cells, because synthesis
-  folds the constant into the read-data logic. The metal revision changes it
-  with one spare OR gate on the read data of bit 0 (run metal-1).
-- The ECO revision's setup slack fell from +0.908 to +0.485 ns on the new
-  base, and the metal revision's is +0.283 ns, both on paths to the
-  `UNDERRUN` flags. The metal change leaves 15 cells of the ECO's flag logic
-  without loads, which only a respin can remove.
+- The rebuilt base's route estimate overflows by 105 tracks, against 5 in
+  release 1.1, mostly in the east region. Detailed routing is clean (run
+  order12-place). The metal revision's setup slack is +0.196 ns, on paths
+  from `bist_en` to the `UNDERRUN` flags, and its change leaves 4 cells of
+  the ECO's flag logic without loads, which only a respin can remove (run
+  order12-metal).
 - The hand-off SDCs carry one reference pin a clock for all corners, where
-  sign-off picks one a corner; port slacks differ by up to 0.076 ns (run
-  handoff-1). The timing models leave out the clock-gating margins, the
+  sign-off picks one a corner; port slacks differed by up to 0.076 ns in run
+  handoff-1. The timing models leave out the clock-gating margins, the
   bounds between the two clocks and scan shift; `doc/integration.rst` says
   what the chip uses instead.
-- Four mutants of the sign-off draw survive in every revision;
-  `tb/README.rst` gives the reason for each.
+- Mutants 16, 24, 98 and 101 of the 12-lane draws survive, with reasons in
+  `tb/README.rst`.
+- The test cases that the review of the refill order marks as open in its
+  last column (design review, rows 50 to 61) are not written in this
+  release.
 - The edit generators of both changes find their edits from random
   signatures, so their correctness rests on the equivalence checks that
   `make eco` and `make metal` run after them. Both equivalence checks leave
   the unused spare flops, which only scan data pins read, out of their copy
   of the netlist.
+- The kit's antenna deck in the stricter form that counts a driver joined
+  only on a higher metal, and the density rules, were not run.
 
 ## Derivative csum16
 
@@ -151,10 +174,10 @@ the released underrun patches.
 | equivalence | proven | synthesis and final netlist against the RTL | final netlist against the patched RTL |
 | steady-state workload power, typical | | 110.35 mW, 23.39 mW of it in the memories | 110.40 mW |
 
-The figures are those of run release-1.2 (runs/release-1.2.rst), equal to
-those of run derivative-1, which first built the derivative. Both sign-offs
-ended in **SIGNOFF PASS** (29 and 30 checks), the goal on the die area
-included, and `signoff run --release` passed on both.
+The figures are those of run release-1.3 (runs/release-1.3.rst), equal to
+those of release 1.2 and of run derivative-1, which first built the
+derivative. Both sign-offs ended in **SIGNOFF PASS** (29 and 30 checks), the
+goal on the die area included, and `signoff run --release` passed on both.
 
 Closed for `csum16`: the specification of the derivative and its review
 (findings 39 to 49), the outline frozen at RTL freeze and held to its goal in
@@ -168,12 +191,9 @@ and proven equal to the patched RTL, the hand-off views of both.
 
 Open for `csum16`:
 
-- Found after the run (record scheduler-review): bursts of 31 SF 8 or 62
-  SF 16 codes beside running SF 512 partners, legal loads, miss their flips
-  by 1.13 and 9.13 chips in the scheduler model while the symbol port runs at
-  full rate, because input words still go ahead of refills of 8-chip and
-  longer slots. Every legal load keeps its deadline once taken words are at
-  least 8 cycles apart. No RTL run has checked the miss or the spacing.
+- The SF 8 and SF 16 partner bursts with the symbol port at full rate miss
+  their flips at 16 lanes as at 12 (`scheduler_worst_cases16`, see the open
+  items of release 1.3 above).
 - Mutants 14, 17 and 99 of the 16-lane draw survive in both revisions, with
   reasons in `tb/README.rst` (none reachable by a short run). The runs
   `rearm_odd` and `rearm_even` move a lane of every context slot to the other
@@ -183,45 +203,15 @@ Open for `csum16`:
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   (32 channels) miss their flip by 4 cycles at 16 lanes (`scheduler_all_sizes`).
 
-## After release 1.2
+## Earlier releases
 
-The working copy holds the 12-lane change that leads to release 1.3. The
-scheduler now serves new refill reads of 4-chip slots ahead of input words
-and ring accesses at every lane count, as `csum16` always did, because the
-released 12-lane order misses a code-tree-legal burst with the symbol port at
-full rate (design review finding 45). The 12-lane `ID` reads 0x4353_0C11,
-0C12 and 0C13 from identification ties, so that software can tell the fixed
-blocks from those of release 1.1. The ECO revision sets its value by moving
-tie readers, and the metal revision by moving one tie connection. The 12-lane
-RTL is frozen again at commit fcc1a77 (specification, *Floorplan*). The new
-run `sf4_port_packed` then `sf4_port_spread` of the three 12-lane benches
-failed at chip 1,280 on release 1.2's RTL (run order12-fail) and passes now
-(run order12-function). `csum16` and `csum16-eco` rebuild byte for byte as
-released in 1.2 (synthesis, DEF and netlist compared, runs order12-netlist
-and order12-eco).
-
-The three 12-lane revisions were rebuilt in the frozen outline by the same
-scripts, and their abstracts keep release 1.1's size, pins and obstructions
-(run lef12). Their sign-off ran first without DRC, LVS and antennas, which
-then ran on the same layouts (record order12-decks):
-
-| figure | base | ECO revision | metal revision |
-|---|---|---|---|
-| `ID` | 0x4353_0C11 | 0x4353_0C12 | 0x4353_0C13 |
-| setup and hold slack (ns) | +0.561, +0.081 | +0.729, +0.081 | +0.196, +0.082 |
-| cells changed | | 197 (154 added, 43 removed) | 0; 18 spares rewired, 63 nets rerouted |
-| core insertion, slow (ns) | 2.329 | 2.351 | 2.353 |
-| idle power, slow corner | 12.56% | 12.59% | 12.59% |
-| route estimate overflow (tracks) | 105 (5 in release 1.1), routed clean | | |
-| records | order12-place | order12-eco | order12-metal |
-
-Open before release 1.3: the release run of all five revisions with
-`--record` and `--release` (the record check fails on the new 12-lane
-figures until then), and the figures of the README's 12-lane table, which
-are still release 1.2's. The scheduler model's SF 8 and SF 16 partner
-bursts at full port rate stay open in every build (`scheduler_worst_cases`,
-`scheduler_worst_cases16`), and the interface asks the coder to keep taken
-words at least 8 cycles apart.
+Release 1.2 is the commit titled for it (design and flow of commit 5b83e7d,
+run release-1.2). It shipped the 12-lane revisions of release 1.1 unchanged
+and `csum16` and `csum16-eco` as they are now. Release 1.1 is the commit
+titled for it (design and flow of commit 0d5d657, run release-1.1). The
+12-lane revisions of both read 0 in `ID` bits 7:4 and serve input words
+ahead of refills of 4-chip slots, and the interface holds their coder to
+taken words at least 10 cycles apart.
 
 ## Use
 
@@ -270,9 +260,10 @@ A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
 clone, then `signoff run signoff/NAME.toml --release` for each configuration,
 and the clone's `runs/signoff.csv` is committed. Each release is the commit
-titled for it; release 1.2 was built from its commit by its release run, and
-the 12-lane layouts that it builds equal those of release 1.1 (run
-netlist12).
+titled for it and was built from that commit by its release run. The
+12-lane layouts of release 1.2 equal those of release 1.1 (run netlist12),
+and those of release 1.3 equal the layouts of runs order12-place,
+order12-eco and order12-metal (run release-1.3).
 
 ## Contents
 
