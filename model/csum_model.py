@@ -256,6 +256,7 @@ class Word:
     index: int = 0
     absolute: int = None
     accepted: bool = None
+    fill: bool = False
 
 
 @dataclass

@@ -9,8 +9,8 @@ from dataclasses import dataclass, replace
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
                         ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
                         ECO, FRAME_CHIPS, LANES, LATENCY, METAL, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
-                        RING_REFUSED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
-                        RingWrite, Word)
+                        RING_REFUSED, RING_SPREAD, SLOT_WORDS, TIME_SLOTS, CaseError, Model, ParameterSet,
+                        RingRead, RingWrite, Word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -25,6 +25,7 @@ RING_START = 2000
 WORD_PITCH = 30
 PORT_CYCLES = 4
 PORT_BACKLOG = 6
+FILL_DATA = 0xA5A5_5A5A_0F0F_F0F0
 START_MARGIN = 1000 * CHIP_CYCLES
 CARRIER_LEAD = 1000
 
@@ -34,6 +35,7 @@ KIND_STROBE = 3
 KIND_READ = 4
 KIND_END = 5
 KIND_BARRIER = 6
+KIND_FILL = 7
 
 
 @dataclass
@@ -103,6 +105,8 @@ class Case:
         self.load = {}
         self.first = 0
         self.held = None
+        self.filled = None
+        self.spacing = 0
 
     # plan
 
@@ -137,6 +141,10 @@ class Case:
 
     def hold_port(self, chip, streams, count=4):
         self.held = (chip, streams, count)
+
+    def fill_port(self, chip, slots, count, spacing=0):
+        self.filled = (chip, slots, count)
+        self.spacing = spacing
 
     # symbols
 
@@ -212,10 +220,10 @@ class Case:
                 b |= 0x04 << 56 | action.status << 32
             self.emit(action.cycle, KIND_WRITE, action.address, b)
 
-    def post_word(self, time, slot, data, stream=None, discard=False, late=False):
-        word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0)
+    def post_word(self, time, slot, data, stream=None, discard=False, late=False, fill=False):
+        word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0, fill=fill)
         self.model.post(word)
-        self.emit(self.start_cycle + time, KIND_WORD, slot, data)
+        self.emit(self.start_cycle + time, KIND_FILL if fill else KIND_WORD, slot, data)
         if stream is not None:
             if stream.base is None:
                 stream.base = self.sent.get(slot, 0)
@@ -357,9 +365,23 @@ class Case:
                 self.post_word(time, slot, self.symbols(stream), stream)
                 number += 1
 
+    def post_fills(self):
+        # Fill words are offered only while no other word is due, so that the
+        # sender keeps the port busy as its spacing allows. Their slots carry no
+        # channel and their queues are never read, so each takes four words and
+        # discards the rest, which costs the access unit the same cycles.
+        if self.filled is None:
+            return
+        chip, slots, count = self.filled
+        for number in range(count):
+            slot = slots[number % len(slots)]
+            discard = number >= SLOT_WORDS * len(slots)
+            self.post_word(CHIP_CYCLES * chip, slot, FILL_DATA, discard=discard, fill=True)
+
     def run(self):
         self.prestart()
         self.post_held()
+        self.post_fills()
         model = self.model
         model.start()
         for chip in range(self.chips):
@@ -404,7 +426,8 @@ class Case:
         return {
             "events.hex": "".join(f"{cycle:08x}{kind:02x}{a:06x}{b:016x}\n" for cycle, kind, a, b in self.events),
             "chips.hex": "\n".join(self.model.chip_lines()[self.first:]) + "\n",
-            "meta.hex": f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n",
+            "meta.hex": f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n"
+                        + (f"{self.spacing:08x}\n" if self.spacing else ""),
         }
 
     def write_files(self, folder):
@@ -418,8 +441,9 @@ class Case:
         kinds = {}
         for event in self.events:
             kinds[event[1]] = kinds.get(event[1], 0) + 1
+        fills = f", {kinds[KIND_FILL]} fill words" if KIND_FILL in kinds else ""
         return (f"{self.name}: {self.chips} chips, {kinds.get(KIND_WORD, 0)} words "
-                f"({self.late_words} late by design), {kinds.get(KIND_WRITE, 0)} writes, "
+                f"({self.late_words} late by design){fills}, {kinds.get(KIND_WRITE, 0)} writes, "
                 f"{kinds.get(KIND_READ, 0)} reads, {len(model.takes)} takes, "
                 f"{len(model.underruns)} underruns, strobe at cycle {self.start_cycle - 1}")
 
@@ -794,6 +818,76 @@ def sf4_port(case, places):
     case.hold_port(PORT_CHIP, streams)
 
 
+# The codes of one SF that the four code trees hold with a running SF 512
+# partner beside each, the hardest burst of that slot period: both lanes of
+# every slot are rebuilt at each flip on a multiple of 512 chips.
+PARTNER_CHIPS = 1800
+PARTNER_SPREADS = 512
+
+# The port is loaded around the flip of chip 1536, and for the SF 4 codes
+# over 238 periods of 4 chips that also hold the flip of chip 1024.
+PARTNER_PORT = (1456, 1656)
+HELD_PORT = (784, 1736)
+SENDER_SPACING = 8
+FILL_SLOTS = 8
+
+
+def partner_load(case, sf, spread=False):
+    # The last carrier is short of enough codes that its free subtree gives
+    # every one a partner on lane B of its own slot. A pair holds as many of
+    # these slots as one symbol per chip allows, packed into the fewest pairs
+    # or spread over all of them, in the pairs' last slots.
+    below = PARTNER_SPREADS // sf
+    short = next(count for count in range(1, sf) if count * below >= 4 * sf - count)
+    codes = [(carrier, code) for code in range(sf) for carrier in range(4) if carrier < 3 or code < sf - short]
+    free = range((sf - short) * below, PARTNER_SPREADS)
+    fit = PARTNER_SPREADS // (PARTNER_SPREADS // sf + 1)
+    pairs = case.model.pairs
+    places = []
+    for index in range(len(codes)):
+        if spread:
+            places.append((index % pairs, TIME_SLOTS - 1 - index // pairs))
+        else:
+            places.append((index // fit, TIME_SLOTS - 1 - index % fit))
+    assert max(pair for pair, _ in places) < pairs, f"{len(codes)} SF {sf} slots need more than {pairs} pairs"
+    for number, ((carrier, code), (pair, k), partner) in enumerate(zip(codes, places, free)):
+        parameters = channel(sf, code, 300 + 7 * number, carrier, number % 2, 0, 1, 1 + number % 3)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+        # an even offset puts the partner's boundaries on multiples of 512
+        parameters = channel(PARTNER_SPREADS, partner, 500 + 3 * number, 3, 0, 0, 1, 2)
+        case.arm(slot_number(pair, 1, k), parameters, stream=Stream(0))
+    return len(codes)
+
+
+def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None):
+    name = f"sf{sf}_partners" + ("_full" if full else "")
+    case = Case(name, PARTNER_CHIPS, 1, outputs, lanes=lanes, revision=revision)
+    case.scramble([60, 121, 242, 484])
+    case.write(ADDRESS_CARRIER, 0xF)
+    partner_load(case, sf)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+
+    # fill words for eight channel slots of the first lane pair without a channel
+    idle = min(pair for pair in range(case.model.pairs)
+               if not any(slot // (2 * TIME_SLOTS) == pair for slot in case.load))
+    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
+    first, last = HELD_PORT if sf == 4 else PARTNER_PORT
+    spacing = 0 if full else SENDER_SPACING
+    if fills is None:
+        fills = port_fills(lanes, revision, sf, full, first, last)
+    case.fill_port(first, slots, fills, spacing)
+    return case
+
+
+def port_fills(lanes, revision, sf, full, first, last):
+    # As many fill words as the scheduler model's sender takes before the end
+    # of the port load, found on a copy of the case with more than enough.
+    import scheduler
+    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES).run()
+    run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
+    return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+
+
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
     case = Case("every_sf", 2304, 22, outputs, lanes=lanes, revision=revision)
     rng = case.rng
@@ -1083,6 +1177,13 @@ BUILDERS = {
                                                                                 port=True),
     "sf4_port_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
                                                                                 spread=True, port=True),
+    "sf4_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4),
+    "sf8_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8),
+    "sf16_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16),
+    "sf8_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
+                                                                                  full=True),
+    "sf16_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
+                                                                                   full=True),
     "every_sf": every_sf,
     "rearm_odd": rearm,
     "rearm_even": lambda outputs=True, lanes=LANES, revision=BASE: rearm(outputs, lanes, revision, phase=0),
@@ -1102,7 +1203,8 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
-                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume"]}
+                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
+                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 

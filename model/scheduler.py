@@ -92,9 +92,10 @@ class Port:
 
 class Scheduler:
     def __init__(self, model, idle_active=0, order="deadline", urgent=None, flood=None, ring_flood=None,
-                 sweep=False, words_first=False, flood_pitch=1, flood_seed=None):
+                 sweep=False, words_first=False, flood_pitch=1, flood_seed=None, spacing=0):
         self.model = model
         self.flood = flood
+        self.spacing = spacing
         self.flood_pitch = flood_pitch
         self.flood_random = None if flood_seed is None else random.Random(flood_seed)
         self.ring_flood = ring_flood
@@ -120,6 +121,16 @@ class Scheduler:
         words = deque(sorted(((word.time, word) for word in model.words
                               if 0 <= word.time < end and word.slot < model.slot_count),
                              key=lambda item: item[0]))
+
+        # A case with fill words or a spacing has one sender, as in the bench:
+        # every word waits for room in the input buffer and for the spacing,
+        # and fill words go only where no other word is due.
+        sending = self.spacing > 0 or any(word.fill for _, word in words)
+        fills = deque(item for item in words if item[1].fill)
+        words = deque(item for item in words if not item[1].fill)
+        sender_next = 0
+        self.port_taken = []
+        self.fill_start = fills[0][0] if fills else None
         rings = deque(sorted(((event.time, event.address >= ADDRESS_ACTIVE, isinstance(event, RingWrite))
                               for event in model.ring_events
                               if 0 <= event.time < end
@@ -139,6 +150,9 @@ class Scheduler:
         ring_queue = deque()
         self.worst = None
         self.late = 0
+        self.late_refills = []
+        self.flood_offered = []
+        self.arrivals = []
         self.served = 0
         self.settling = {chip: [0, CHIP_CYCLES * chip] for chip in model.resumes}
         self.deepest = [0] * self.pairs
@@ -166,13 +180,23 @@ class Scheduler:
                 request = requests[next_request][2]
                 heapq.heappush(waiting[request.pair], (request.pslot, request.time_slot, next_request, request))
                 next_request += 1
-            while words and words[0][0] <= cycle:
-                inputs.append(words.popleft())
+            if not sending:
+                while words and words[0][0] <= cycle:
+                    inputs.append(words.popleft())
+                    self.arrivals.append(cycle)
+            elif len(inputs) < INPUT_ENTRIES and cycle >= sender_next:
+                source = words if words and words[0][0] <= cycle else fills if fills and fills[0][0] <= cycle else None
+                if source:
+                    word = source.popleft()[1]
+                    inputs.append((cycle, word))
+                    sender_next = cycle + max(self.spacing, 1)
+                    self.port_taken.append((cycle, word.fill))
             # sender at full rate, or held to one word every flood_pitch cycles and,
             # with a seed, up to JITTER cycles more at random
             if (self.flood and self.flood[0] <= cycle < self.flood[1] and len(inputs) < INPUT_ENTRIES
                     and cycle >= flood_next):
                 inputs.append((cycle, Word(cycle, flood_slot, 0, accepted=True)))
+                self.flood_offered.append(cycle)
                 flood_slot = (flood_slot + 1) % model.slot_count
                 flood_next = cycle + self.flood_pitch
                 if self.flood_random:
@@ -251,7 +275,8 @@ class Scheduler:
                     and not inputs and not ring_queue and cycle >= access_free)
             if idle:
                 upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
-                upcoming += [words[0][0]] if words else []
+                upcoming += [max(words[0][0], sender_next)] if words else []
+                upcoming += [max(fills[0][0], sender_next)] if fills else []
                 upcoming += [max(rings[0][0], ring_free)] if rings else []
                 upcoming += [max(self.flood[0], flood_next)] if self.flood and cycle < self.flood[1] else []
                 if not upcoming:
@@ -354,6 +379,7 @@ class Scheduler:
                 settle[1] = max(settle[1], done)
         if done >= deadline:
             self.late += 1
+            self.late_refills.append((refill.pair, refill.time_slot, refill.flip, done - deadline))
         if refill.flip < self.model.chips and (self.worst is None or slack < self.worst[0]):
             self.worst = (slack, refill)
 
@@ -385,6 +411,14 @@ class Scheduler:
             print(f"  port {held} for {chips:.0f} chips: {self.flood_words} words taken "
                   f"({self.flood_words / chips:.1f} a chip), at most {self.flood_gap} cycles apart "
                   f"(limit {self.gap_limit()}), at least {self.fewest_words()} in any {WINDOW_CYCLES} cycles")
+        gap, fewest = self.port_figures()
+        if fewest is not None:
+            first, last = self.fill_span()
+            count = sum(1 for cycle, _ in self.port_taken if first <= cycle <= last)
+            sender = f"at least {self.spacing} cycles apart" if self.spacing else "at full rate"
+            print(f"  sender {sender}, fill words from chip {first / CHIP_CYCLES:.0f} "
+                  f"to {last / CHIP_CYCLES:.0f}: {count} words taken, at most {gap} cycles apart, "
+                  f"at least {fewest} in any {WINDOW_CYCLES} cycles")
         for resume, (missed, rebuilt) in sorted(self.settling.items()):
             print(f"  resume at chip {resume}: {missed} refills missed their flip in the first {SETTLE_CHIPS} chips "
                   f"(resume settling), every record rebuilt within "
@@ -406,6 +440,24 @@ class Scheduler:
             count = bisect.bisect_left(taken, start + WINDOW_CYCLES) - bisect.bisect_left(taken, start)
             fewest = count if fewest is None else min(fewest, count)
         return fewest
+
+    def fill_span(self):
+        taken = [cycle for cycle, fill in self.port_taken if fill]
+        return (self.fill_start, taken[-1]) if taken else None
+
+    def port_figures(self):
+        # Words taken at the port from the first fill word's cycle to the take
+        # of the last one, while the sender always has a word to offer: the
+        # longest gap and the fewest in any window of WINDOW_CYCLES.
+        span = self.fill_span()
+        if span is None or span[1] - span[0] < WINDOW_CYCLES:
+            return None, None
+        first, last = span
+        taken = [cycle for cycle, _ in self.port_taken if first <= cycle <= last]
+        gap = max(later - earlier for earlier, later in zip(taken, taken[1:]))
+        fewest = min(bisect.bisect_left(taken, start + WINDOW_CYCLES) - bisect.bisect_left(taken, start)
+                     for start in range(first, last - WINDOW_CYCLES + 2))
+        return gap, fewest
 
 
 # scenarios
@@ -543,35 +595,13 @@ def tree_use(case):
 
 
 def partners(sf, lanes=LANES, spread=False):
-    # The codes of one SF that four carriers hold, the last carrier short of
-    # enough of them that its free subtree gives every one a running SF 512
-    # partner on lane B of its own slot. Both lanes of every such slot are
-    # rebuilt at each flip on a multiple of 512, the largest burst of one slot
-    # period that the code trees allow. A pair holds as many of these slots as
-    # one symbol per chip allows, packed into the fewest pairs or spread over
-    # all of them, in the pairs' last slots.
-    below = SPREADS // sf
-    short = next(count for count in range(1, sf) if count * below >= 4 * sf - count)
-    codes = [(carrier, code) for code in range(sf) for carrier in range(4) if carrier < 3 or code < sf - short]
-    free = range((sf - short) * below, SPREADS)
-    fit = SPREADS // (SPREADS // sf + 1)
+    # The codes of one SF that four carriers hold with running SF 512
+    # partners (cases.partner_load), packed into the fewest pairs or spread
+    # over all of them.
     placement = "spread over all pairs" if spread else "packed"
-    case = simple_case(f"{len(codes)} SF {sf} codes with running SF 512 partners, {placement}, {lanes} lanes",
-                       PARTNER_CHIPS, lanes=lanes)
-    pairs = case.model.pairs
-    places = []
-    for index in range(len(codes)):
-        if spread:
-            places.append((index % pairs, TIME_SLOTS - 1 - index // pairs))
-        else:
-            places.append((index // fit, TIME_SLOTS - 1 - index % fit))
-    assert max(pair for pair, _ in places) < pairs, f"{len(codes)} SF {sf} slots need more than {pairs} pairs"
-    for number, ((carrier, code), (pair, k), partner) in enumerate(zip(codes, places, free)):
-        parameters = cases.channel(sf, code, 300 + 7 * number, carrier, number % 2, 0, 1, 1 + number % 3)
-        case.arm(cases.slot_number(pair, 0, k), parameters, stream=cases.Stream(parameters.qam))
-        # an even offset puts the partner's boundaries on multiples of 512
-        parameters = cases.channel(512, partner, 500 + 3 * number, 3, 0, 0, 1, 2)
-        case.arm(cases.slot_number(pair, 1, k), parameters, stream=cases.Stream(0))
+    case = simple_case("", cases.PARTNER_CHIPS, lanes=lanes)
+    count = cases.partner_load(case, sf, spread)
+    case.name = f"{count} SF {sf} codes with running SF 512 partners, {placement}, {lanes} lanes"
     shares = tree_use(case)
     assert max(shares.values()) <= 1, shares
     return run_case(case)
@@ -602,7 +632,7 @@ def scenarios():
     # cases built for another lane count only are left out at the built size,
     # and the worst-case list runs the bursts with the port at full rate
     for name in cases.BUILDERS:
-        if name in cases.LANE_ONLY or name in PORT_CASES:
+        if name in cases.LANE_ONLY or name in PORT_CASES or name in PARTNER_CASES:
             continue
         yield f"case {name}", lambda name=name: cases.build(name, outputs=False)
 
@@ -623,13 +653,11 @@ def size_scenarios(lanes):
 # port and ring held at full rate around the takes of chip 1280, and around
 # the flip of chip 1536 where every partner slot rebuilds both lanes
 FLOOD = (CHIP_CYCLES * 1200, CHIP_CYCLES * 1400)
-PARTNER_FLOOD = (CHIP_CYCLES * 1456, CHIP_CYCLES * 1656)
-PARTNER_CHIPS = 1800
-SPREADS = 512
+PARTNER_FLOOD = tuple(CHIP_CYCLES * chip for chip in cases.PARTNER_PORT)
 
 # the port held valid from the first flip on which every channel runs to
 # beyond the flip of chip 1536, over 238 periods of 4 chips
-SUSTAINED_FLOOD = (CHIP_CYCLES * 784, CHIP_CYCLES * 1736)
+SUSTAINED_FLOOD = tuple(CHIP_CYCLES * chip for chip in cases.HELD_PORT)
 
 # A sender must leave this many cycles between two words, the least at which
 # no legal burst misses in --port-sweep. Words first needs two cycles more.
@@ -638,6 +666,9 @@ SENDER_PITCH_WORDS_FIRST = 10
 
 # the same bursts as cases, with real words for sets that the pacing rule lets go at once
 PORT_CASES = ("sf4_port_packed", "sf4_port_spread")
+
+# the partner loads as cases, with a sender that fills the port as its spacing allows
+PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full")
 
 
 def sender_pitch(lanes, words_first):
@@ -702,7 +733,7 @@ def derivative_scenarios(lanes, words_first=False):
         yield f"legal: {label}, paced and ring held", build, {"flood": SUSTAINED_FLOOD,
                                                               "ring_flood": SUSTAINED_FLOOD, "flood_pitch": pitch}
     yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
-    for name in PORT_CASES:
+    for name in PORT_CASES + PARTNER_CASES:
         yield f"legal: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
     for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
         yield f"beyond: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
@@ -743,7 +774,7 @@ def print_table(title, table, port=False):
 def evaluate(label, build, missed, options=None, title=None):
     began = time.time()
     case = build()
-    scheduler = Scheduler(case.model, **(options or {})).run()
+    scheduler = Scheduler(case.model, spacing=case.spacing, **(options or {})).run()
     title = title or (label if label.startswith("case") else case.name)
     if not scheduler.report(title, time.time() - began):
         missed.append(label)
@@ -751,8 +782,11 @@ def evaluate(label, build, missed, options=None, title=None):
     settle = sum(count for _, (count, _) in settling)
     rebuilt = max(((done - CHIP_CYCLES * resume) / CHIP_CYCLES for resume, (_, done) in settling), default=None)
     gap = scheduler.flood_gap if scheduler.flood else None
+    fewest = scheduler.fewest_words()
+    if scheduler.port_figures()[1] is not None:
+        gap, fewest = scheduler.port_figures()
     row = (label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
-           scheduler.ring_wait + RING_OVERHEAD, gap, scheduler.fewest_words())
+           scheduler.ring_wait + RING_OVERHEAD, gap, fewest)
     return case.model, row
 
 
@@ -846,6 +880,65 @@ def port_sweep(lanes, words_first):
     return 1 if missed else 0
 
 
+def window_figures(taken, first, last):
+    # words taken from cycle first to cycle last, the longest gap between two
+    # of them and the fewest in any window of WINDOW_CYCLES
+    taken = sorted(cycle for cycle in taken if first <= cycle <= last)
+    gap = max(later - earlier for earlier, later in zip(taken, taken[1:]))
+    fewest = min(bisect.bisect_left(taken, start + WINDOW_CYCLES) - bisect.bisect_left(taken, start)
+                 for start in range(first, last - WINDOW_CYCLES + 2))
+    return taken, gap, fewest
+
+
+def partner_cases(lanes):
+    # Each partner case against the model's partner load with the port held
+    # as in the worst cases: the same sets, the same refills and flips, the
+    # same late refills, and the words taken at the port over the load.
+    print(f"{lanes} lanes: partner cases against the model's loads (case / load)")
+    print(f"{'case':20} {'sets':>5} {'refills':>8} {'late':>7} {'worst slack':>13} {'words':>11} "
+          f"{'same cycle':>10} {'apart':>6} {'fewest':>7} {'gap':>9}")
+    differ = []
+    for name in PARTNER_CASES:
+        sf = int(name[2:].split("_")[0])
+        full = name.endswith("_full")
+        case = cases.build(name, outputs=False, lanes=lanes)
+        played = Scheduler(case.model, spacing=case.spacing).run()
+        load = partners(sf, lanes)
+        flood = SUSTAINED_FLOOD if sf == 4 else PARTNER_FLOOD
+        judged = Scheduler(load.model, flood=flood, flood_pitch=1 if full else SENDER_PITCH).run()
+
+        def sets(built):
+            return [(action.address, action.data) for action in built.actions
+                    if ADDRESS_PENDING <= action.address < ADDRESS_ACTIVE]
+        same_sets = sets(case) == sets(load)
+        same_refills = case.model.refills == load.model.refills
+        same_late = played.late_refills == judged.late_refills and played.worst[0] == judged.worst[0]
+        first, last = played.fill_span()
+        last = min(last, flood[1] - 1)
+        taken, gap, fewest = window_figures([cycle for cycle, _ in played.port_taken], first, last)
+        expected, expected_gap, expected_fewest = window_figures(judged.flood_offered + judged.arrivals, first, last)
+        same = len(set(taken) & set(expected))
+        apart = max(min(abs(cycle - other) for other in expected[max(0, index - 1):index + 2])
+                    for cycle in taken for index in [bisect.bisect_left(expected, cycle)])
+        print(f"{name:20} {'same' if same_sets else 'differ':>5} {'same' if same_refills else 'differ':>8} "
+              f"{played.late:>3} / {judged.late:<1} {played.worst[0]:6.2f} / {judged.worst[0]:<5.2f} "
+              f"{len(taken):>5} / {len(expected):<4} {same:>10} {apart:>6} {fewest:>3} / {expected_fewest:<2} "
+              f"{gap:>4} / {expected_gap:<3}")
+        if played.late_refills:
+            print("  late (pair, slot, flip, cycles): " + ", ".join(f"{pair} {slot} {flip} {cycles}"
+                                                               for pair, slot, flip, cycles in played.late_refills))
+        if not (same_sets and same_refills and same_late):
+            differ.append(name)
+    print("words taken at the port from the first fill word's cycle to the end of the load's port run, "
+          "same cycle counting the case's words taken in a cycle where the load takes one, apart the farthest "
+          "of them from the nearest word of the load")
+    if differ:
+        print("differ from the model's loads: " + ", ".join(differ))
+        return 1
+    print("every case has the sets, refills, late refills and worst slack of its load")
+    return 0
+
+
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes,
     # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first,
@@ -853,6 +946,8 @@ def main():
     words_first = "--words-first" in sys.argv[1:]
     if "--lanes" in sys.argv[1:]:
         lanes = int(sys.argv[sys.argv.index("--lanes") + 1])
+        if "--cases" in sys.argv[1:]:
+            return partner_cases(lanes)
         if "--port-sweep" in sys.argv[1:]:
             return port_sweep(lanes, words_first)
         return derivative(lanes, words_first)
