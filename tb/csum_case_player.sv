@@ -11,6 +11,7 @@ module csum_case_player;
   localparam int RING_READ = 4;
   localparam int END = 5;
   localparam int RING_BARRIER = 6;
+  localparam int FILL_WORD = 7;
 
   logic [127:0] events [EVENT_LIMIT];
   logic [255:0] chips [CHIP_LIMIT];
@@ -150,10 +151,13 @@ module csum_case_player;
 
   task automatic play_symbols();
     for (int i = 0; i < event_count; i++) begin
-      if (event_kind(i) != SYMBOL_WORD)
+      if (!(event_kind(i) inside {SYMBOL_WORD, FILL_WORD}))
         continue;
       wait_barriers(i);
-      csum_tb.u_symbols.push(event_a(i), event_b(i), event_cycle(i));
+      if (event_kind(i) == FILL_WORD)
+        csum_tb.u_symbols.push_fill(event_a(i), event_b(i), event_cycle(i));
+      else
+        csum_tb.u_symbols.push(event_a(i), event_b(i), event_cycle(i));
     end
     csum_tb.u_symbols.wait_idle(4_000_000);
     symbols_done = 1'b1;
@@ -397,6 +401,8 @@ module csum_case_player;
     taken = csum_tb.u_symbols.taken;
     stalls = csum_tb.u_symbols.stalls;
     accesses = csum_tb.u_ring.accesses;
+    csum_tb.u_symbols.spacing = int'(meta[3]);
+    csum_tb.u_symbols.clear_windows();
     if (gaps) begin
       csum_tb.u_symbols.gap_percent = 30;
       csum_tb.u_symbols.gap_limit = 400;
@@ -434,6 +440,15 @@ module csum_case_player;
     csum_tb.note($sformatf("%0d chips compared, %0d words taken, %0d cycles with a word held back, %0d ring accesses",
                            compared, csum_tb.u_symbols.taken - taken, csum_tb.u_symbols.stalls - stalls,
                            csum_tb.u_ring.accesses - accesses));
+    if (csum_tb.u_symbols.loaded_cycles > 0)
+      csum_tb.note($sformatf("sender %s: %0d words taken in %0d cycles with fill words waiting, at most %0d cycles apart, at least %0d in any 120 cycles (%0d windows)",
+                             csum_tb.u_symbols.spacing > 0 ? $sformatf("at least %0d cycles apart", csum_tb.u_symbols.spacing)
+                                                           : "at full rate",
+                             csum_tb.u_symbols.loaded_taken,
+                             csum_tb.u_symbols.loaded_cycles, csum_tb.u_symbols.longest_gap,
+                             csum_tb.u_symbols.fewest, csum_tb.u_symbols.windows));
+    if (csum_tb.u_symbols.window_words > 0 && csum_tb.u_symbols.windows == 0)
+      csum_tb.fail("no window of 120 cycles with fill words waiting, so the rate of the symbol port was not measured");
   endtask
 
   // +then=NAME plays a second case after a core reset

@@ -16,6 +16,7 @@ module csum_symbol_driver (
   } word_t;
 
   word_t words [$];
+  word_t fills [$];
 
   // random gaps hold back a word that is due, which lets later words pile up
   // and reach the port back to back. A word already late by gap_limit cycles
@@ -25,6 +26,8 @@ module csum_symbol_driver (
   int gap_left;
 
   bit paused;
+  int spacing;
+  bit offered_fill;
   longint offered;
   longint taken;
   longint last_taken_edge;
@@ -36,6 +39,21 @@ module csum_symbol_driver (
   logic [63:0] held_data;
   logic [8:0] held_slot;
 
+  // words taken in every window of 120 cycles while fill words wait
+  localparam int WINDOW_CYCLES = 120;
+  localparam int WINDOW_WORDS = 7;
+
+  int window_words;
+  bit [WINDOW_CYCLES-1:0] history;
+  int window_count;
+  longint loaded_run;
+  longint loaded_cycles;
+  longint loaded_taken;
+  longint last_loaded_take;
+  longint longest_gap;
+  longint windows;
+  int fewest;
+
   initial begin
     sym_valid = 1'b0;
     sym_data = '0;
@@ -44,6 +62,8 @@ module csum_symbol_driver (
     gap_limit = 0;
     gap_left = -1;
     paused = 1'b0;
+    spacing = 0;
+    offered_fill = 1'b0;
     offered = 0;
     taken = 0;
     last_taken_edge = -1;
@@ -52,6 +72,9 @@ module csum_symbol_driver (
     held_ready = 1'b0;
     foreach (taken_per_slot[s])
       taken_per_slot[s] = 0;
+    if ($test$plusargs("window_words") && !$value$plusargs("window_words=%d", window_words))
+      window_words = WINDOW_WORDS;
+    clear_windows();
   end
 
   function automatic void push(int slot, logic [63:0] data, longint earliest);
@@ -62,8 +85,29 @@ module csum_symbol_driver (
     words.push_back(word);
   endfunction
 
+  // fill words go out only while no other word is due
+  function automatic void push_fill(int slot, logic [63:0] data, longint earliest);
+    word_t word;
+    word.earliest = earliest;
+    word.slot = 9'(slot);
+    word.data = data;
+    fills.push_back(word);
+  endfunction
+
   function automatic bit idle();
-    return words.size() == 0 && !sym_valid;
+    return words.size() == 0 && fills.size() == 0 && !sym_valid;
+  endfunction
+
+  function automatic void clear_windows();
+    history = '0;
+    window_count = 0;
+    loaded_run = 0;
+    loaded_cycles = 0;
+    loaded_taken = 0;
+    last_loaded_take = -1;
+    longest_gap = 0;
+    windows = 0;
+    fewest = -1;
   endfunction
 
   function automatic void clear_counts();
@@ -74,6 +118,7 @@ module csum_symbol_driver (
   // drops every queued word and withdraws an offer that was not taken.
   function automatic void flush();
     words.delete();
+    fills.delete();
     sym_valid = 1'b0;
     offered = taken;
   endfunction
@@ -112,25 +157,66 @@ module csum_symbol_driver (
     held_slot <= sym_slot;
   end
 
+  // The sender is loaded while a fill word is offered or due. Each window
+  // that it spends loaded must take at least window_words words.
+  always @(posedge core_clk) begin
+    bit take;
+    take = sym_valid && sym_ready;
+    window_count = window_count + int'(take) - int'(history[WINDOW_CYCLES-1]);
+    history = {history[WINDOW_CYCLES-2:0], take};
+    if ((sym_valid && offered_fill) || (fills.size() > 0 && fills[0].earliest <= edge_count - 1)) begin
+      loaded_run++;
+      loaded_cycles++;
+      if (take) begin
+        loaded_taken++;
+        if (last_loaded_take >= 0 && edge_count - last_loaded_take > longest_gap)
+          longest_gap = edge_count - last_loaded_take;
+        last_loaded_take = edge_count;
+      end
+      if (loaded_run >= WINDOW_CYCLES) begin
+        windows++;
+        if (fewest < 0 || window_count < fewest)
+          fewest = window_count;
+        if (window_words > 0 && window_count < window_words)
+          csum_tb.fail($sformatf("symbol port took %0d words in the %0d cycles to edge %0d with fill words waiting, fewer than %0d",
+                                 window_count, WINDOW_CYCLES, edge_count, window_words));
+      end
+    end else begin
+      loaded_run = 0;
+      last_loaded_take = -1;
+    end
+  end
+
   // the ready value seen at a falling edge is the one that the next rising
   // edge samples, because the block drives it from a register.
   always @(negedge core_clk) begin
     if (sym_valid && taken == offered)
       sym_valid = 1'b0;
-    if (!sym_valid && !paused && words.size() > 0 && words[0].earliest <= edge_count - 1) begin
-      if (gap_left < 0)
-        gap_left = gap_percent > 0 && $urandom_range(99) < gap_percent
-                   && words[0].earliest > edge_count - gap_limit ? $urandom_range(gap_limit, 1) : 0;
-      if (gap_left > 0) begin
-        gap_left--;
-      end else begin
+    if (!sym_valid && !paused && (spacing == 0 || edge_count >= last_taken_edge + spacing)) begin
+      if (words.size() > 0 && words[0].earliest <= edge_count - 1) begin
+        if (gap_left < 0)
+          gap_left = gap_percent > 0 && $urandom_range(99) < gap_percent
+                     && words[0].earliest > edge_count - gap_limit ? $urandom_range(gap_limit, 1) : 0;
+        if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          word_t word;
+          word = words.pop_front();
+          sym_valid = 1'b1;
+          sym_data = word.data;
+          sym_slot = word.slot;
+          offered_fill = 1'b0;
+          offered++;
+          gap_left = -1;
+        end
+      end else if (fills.size() > 0 && fills[0].earliest <= edge_count - 1) begin
         word_t word;
-        word = words.pop_front();
+        word = fills.pop_front();
         sym_valid = 1'b1;
         sym_data = word.data;
         sym_slot = word.slot;
+        offered_fill = 1'b1;
         offered++;
-        gap_left = -1;
       end
     end
   end
