@@ -124,6 +124,39 @@ bench16-sim:
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(BENCH16_DIR)/bench.log)" != "BENCH PASS" ]; then \
 		echo "bench16-sim failed, simulator exit $$status"; exit 1; fi
 
+# runs beside the sign-off lists, one a line of their list, where a line that starts with miss is a
+# listed miss and must end in BENCH FAIL, because its pending row would be wrong if it passed
+# $(call extra_runs,FOLDER,LIST,SOURCES)
+define extra_runs
+@mkdir -p $(1)
+@test -s $(2) || { echo "no runs in $(2)"; exit 1; }
+@status=0; \
+while read -r first rest; do \
+	[ -n "$$first" ] || continue; \
+	if [ "$$first" = miss ]; then expected="BENCH FAIL"; plusargs="$$rest"; else expected="BENCH PASS"; plusargs="$$first$${rest:+ $$rest}"; fi; \
+	name=$$(echo "$$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	start=$$(date +%s%N); \
+	$(POPPY_SIM) $(3) $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) $(sort $(wildcard tb/*.sv)) \
+		--top csum_tb $$plusargs < /dev/null > $(1)/$$name.log 2>&1; simulator=$$?; \
+	seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	last=$$(tail -1 $(1)/$$name.log); \
+	if [ $$simulator -eq 0 ] && [ "$$last" = "$$expected" ]; then verdict=pass; else verdict=fail; status=1; fi; \
+	echo "$$verdict: $$plusargs: $$last, expected $$expected, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
+	grep -E '^ERROR|chips compared|] sender ' $(1)/$$name.log | head -4; \
+done < $(2); \
+exit $$status
+endef
+
+EXTRA_RUNS ?= tb/extra_runs.txt
+EXTRA16_RUNS ?= tb/extra_runs16.txt
+
+.PHONY: bench-extra bench16-extra
+bench-extra:
+	$(call extra_runs,build/extra,$(EXTRA_RUNS),-f $(RTL_LIST))
+
+bench16-extra:
+	$(call extra_runs,build/extra16,$(EXTRA16_RUNS),-DCSUM16 -f $(RTL_LIST) rtl/csum16.sv)
+
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR ?= $(BUILD_TOP)/scancheck
 SCAN_NETLIST ?= $(FLOW_DIR)/6_placed.v
