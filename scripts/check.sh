@@ -34,10 +34,14 @@ signoff_verdict() {
 step model-tests python3 model/test_model.py
 step four-state make xcheck
 step scheduler-model python3 model/scheduler.py
+step partner-cases python3 model/scheduler.py --lanes 12 --cases
+step csum16-partner-cases python3 model/scheduler.py --lanes 16 --cases
 step lanes20 make lanes20
 step eco-four-state make eco-xcheck
 step metal-four-state make metal-xcheck
 step function signoff_verdict build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+step partner-runs make bench-extra
+step csum16-partner-runs make bench16-extra
 step bench16 signoff run signoff/csum16.toml --out build/signoff/ci-bench16 --only design,bench -j 8
 step bench16-frame make bench16-sim
 step synthesis make synth

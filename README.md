@@ -173,7 +173,9 @@ Open for `csum16`:
   by 1.13 and 9.13 chips in the scheduler model while the symbol port runs at
   full rate, because input words still go ahead of refills of 8-chip and
   longer slots. Every legal load keeps its deadline once taken words are at
-  least 8 cycles apart. No RTL run has checked the miss or the spacing.
+  least 8 cycles apart. Run partner-bursts later played both bursts on the
+  RTL of `csum16`, which misses them at chip 1,536 with the model's late
+  refills at full rate and keeps them with the sender 8 cycles apart.
 - Mutants 14, 17 and 99 of the 16-lane draw survive in both revisions, with
   reasons in `tb/README.rst` (none reachable by a short run). The runs
   `rearm_odd` and `rearm_even` move a lane of every context slot to the other
@@ -221,7 +223,12 @@ figures until then), and the figures of the README's 12-lane table, which
 are still release 1.2's. The scheduler model's SF 8 and SF 16 partner
 bursts at full port rate stay open in every build (`scheduler_worst_cases`,
 `scheduler_worst_cases16`), and the interface asks the coder to keep taken
-words at least 8 cycles apart.
+words at least 8 cycles apart. Run partner-bursts played the partner loads
+on the RTL of both builds, from run lists beside the sign-off lists (`make
+bench-extra`, `make bench16-extra`). With the port at full rate the SF 8 and
+SF 16 bursts fail at chip 1,536 with the refills late that the model names,
+and with the sender 8 cycles apart they and the 15 SF 4 codes with partners
+keep every chip, the port taking at least 9 words in every 120 cycles.
 
 ## Use
 
@@ -249,6 +256,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
+| `make bench-extra`, `make bench16-extra` | the partner loads of the 12-lane and 16-lane builds from `tb/extra_runs.txt` and `tb/extra_runs16.txt`, listed misses included |
 | `make cell-units` | cells, flops and area by unit, as the specification's size tables |
 | `make TOP=csum16 TARGET` | any target above for the 16-lane derivative, in `build/csum16` (`synth`, `flow`, `gds`, `eco`, `handoff`, `flow-check`, `eco-flow-check`, `xcheck`, `eco-xcheck`, `scan-check`, `eco-scan-check`, `clock-check`, `eco-clock-check`, `power-check`, `eco-power-check`) |
 | `signoff run signoff/csum.toml` | sign-off of the base |
@@ -257,9 +265,11 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `signoff run signoff/csum16.toml`, `signoff/csum16_eco.toml` | sign-off of the derivative and its ECO revision (after `make TOP=csum16 gds` and `make TOP=csum16 eco`) |
 
 `make check` runs the model's self-tests, the four-state checks of the three
-revisions, the scheduler model, the 20-lane load, `signoff run --only
-lock,design,bench,coverage,mutants`, the bench of `csum16` (`signoff run
-signoff/csum16.toml --only design,bench` and `make bench16-sim`), synthesis,
+revisions, the scheduler model with its comparison of the partner cases, the
+20-lane load, `signoff run --only lock,design,bench,coverage,mutants`, the
+partner runs of both builds (`make bench-extra`, `make bench16-extra`), the
+bench of `csum16` (`signoff run signoff/csum16.toml --only design,bench` and
+`make bench16-sim`), synthesis,
 the flow through detailed placement, the floorplan check, the scan shift
 check, equivalence of the placed netlist with the RTL, and `signoff run
 --early` on the placed DEF, then for `csum16` the four-state check, the flow
