@@ -639,9 +639,11 @@ covering testbench case does not exist yet, the last column says so.
        sender that offers every word as early as its spacing allows has at
        least 7 words taken in every 120 cycles (model, paced words and the
        ring at full rate over 952 chips of the hardest load).
-     - model rows held over 952 chips at 12 and 16 lanes. Open: a testbench
-       run that holds the port over many 4-chip periods of that load and
-       counts the words of each 120-cycle window.
+     - model rows held over 952 chips at 12 and 16 lanes, and the bench run
+       of ``sf4_partners`` with ``+window_words`` at 12 and 16 lanes, which
+       holds the sender at 8 cycles over 238 periods of 4 chips of that load
+       and takes at least 9 words in every 120-cycle window (run
+       partner-bursts). Open: the same with the ring at full rate.
    * - 51
      - ``csum16`` with four SF 4 channels in slots 20 to 23 of all eight
        pairs and takes on their partner lanes keeps every pair within one
@@ -667,8 +669,11 @@ covering testbench case does not exist yet, the last column says so.
        five pairs and spread, alone and with the port, the ring or both at
        full rate, and words wait at most 77 cycles with a gap of at most 67.
      - model partner loads at every lane count (``--all-sizes``,
-       ``--lanes 12``, ``--lanes 16``). Open: the same load in ``make
-       lanes-sim`` and in the testbench.
+       ``--lanes 12``, ``--lanes 16``), and the testbench case
+       ``sf4_partners``, packed into five pairs with the sender at 8 cycles,
+       at 12 and 16 lanes (run partner-bursts). Open: the same load in
+       ``make lanes-sim``, spread over all pairs, and with the port or the
+       ring at full rate in the testbench.
    * - 53
      - An SF 4 channel armed exactly ``P + 32`` chips before its boundary,
        word 0 sent at once: its deadline (acceptance before cycle 0 of chip
@@ -731,10 +736,13 @@ covering testbench case does not exist yet, the last column says so.
        at which the port sweep finds no late refill at 12 and 16 lanes,
        also with up to 3 cycles of random extra spacing. The arbiter is not
        changed.
-     - model partner loads and ``--port-sweep`` at 12 and 16 lanes. Open:
-       those loads in the testbench with the sender at 8 cycles, a bench
-       check of the spacing, and a decision on spacing the words in the
-       arbiter instead.
+     - model partner loads and ``--port-sweep`` at 12 and 16 lanes, and the
+       testbench cases at 12 and 16 lanes (run partner-bursts):
+       ``sf8_partners`` and ``sf16_partners`` pass with the sender held to 8
+       cycles, and ``sf8_partners_full`` and ``sf16_partners_full`` fail at
+       chip 1,536 as listed misses, with the refills late that the model
+       names. Open: the loads spread over all pairs, and a decision on
+       spacing the words in the arbiter instead.
    * - 57
      - The priority list of the parameter SRAMs gave the order of release
        1.1, with the 4-chip exception in a separate sentence.

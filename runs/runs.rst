@@ -500,6 +500,18 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      -
+   * - partner-bursts
+     - d732e62
+     - bench runs of the SF 4, SF 8 and SF 16 partner loads at 12 and 16
+       lanes beside the sign-off lists: with the sender 8 cycles apart every
+       chip kept, at full rate the SF 8 and SF 16 bursts fail at chip 1,536
+       with the model's late refills
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
