@@ -240,8 +240,10 @@ Open and unchecked
   partners with the port at full rate, and the ring at full rate beside the
   port, which the interface's figure of 7 words assumes, were not run on the
   RTL. The bench's fewest of 9 words is with the ring idle.
-* The ECO, metal and ``csum16-eco`` revisions were not run on these cases.
-  Their files are the same as the base's, and their benches are patched
-  copies of this one.
+* A copy with the ECO and metal patches on the RTL and the bench, the metal
+  revision, ran ``sf8_partners`` (pass) and ``sf16_partners_full`` (fails
+  at chip 1,536, stream 0, as the base) once with the simulator. The other
+  cases there and the ECO and ``csum16-eco`` revisions were not run. The
+  case files are the same in every revision.
 * The late refills were found with a probe in a copy of the bench.
 * ``make lanes-sim`` does not run the partner loads at 14, 18 or 20 lanes.
