@@ -123,8 +123,7 @@ module csum_bist_test;
       csum_tb.fail($sformatf("a symbol word was taken after edge %0d in BIST", csum_tb.u_symbols.last_taken_edge));
     exit_edge = csum_tb.edge_count + 3;
     csum_tb.u_bist.leave(exit_edge);
-    csum_tb.sweep_start_edge = exit_edge;
-    csum_tb.sweep_start_time = $realtime;
+    csum_tb.bist_sweep_start(exit_edge);
     csum_tb.u_ring.wait_ready(400);
     csum_tb.u_symbols.wait_idle(200);
 
@@ -166,8 +165,7 @@ module csum_bist_test;
     csum_tb.u_bist.drain();
     exit_edge = csum_tb.edge_count + 3;
     csum_tb.u_bist.leave(exit_edge);
-    csum_tb.sweep_start_edge = exit_edge;
-    csum_tb.sweep_start_time = $realtime;
+    csum_tb.bist_sweep_start(exit_edge);
     csum_tb.u_ring.wait_ready(400);
   endtask
 

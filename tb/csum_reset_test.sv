@@ -389,8 +389,7 @@ module csum_reset_test;
           csum_tb.u_bist.read(m, a);
     csum_tb.u_bist.drain();
     csum_tb.u_bist.leave(csum_tb.edge_count + 3);
-    csum_tb.sweep_start_edge = csum_tb.edge_count;
-    csum_tb.sweep_start_time = $realtime;
+    csum_tb.bist_sweep_start(csum_tb.edge_count);
     csum_tb.u_ring.wait_ready(400);
     csum_tb.note($sformatf("%0d BIST reads checked", csum_tb.u_bist.reads_checked));
   endtask

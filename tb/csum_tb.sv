@@ -14,6 +14,7 @@ module csum_tb;
   localparam int MACROS = PAIRS + (96 * LANES + 511) / 512 + 2;
   localparam logic [31:0] ID_VALUE = {16'h4353, 8'(LANES), 4'(LANES == 12), 4'h1};
   localparam int SWEEP_CYCLES = 512;
+  localparam int SYNC_CYCLES = 2;
 
   // registers
   localparam logic [15:0] ID = 16'h0000;
@@ -90,6 +91,11 @@ module csum_tb;
   longint sweep_start_edge;
   longint ready_edge;
   int core_reset_edges;
+  realtime core_assert_time;
+
+  // cycles between the release and the first sweep edge: the reset
+  // synchronizer's two stages, none in test mode and none after a BIST exit
+  int sweep_lead;
 
   // chip checking: 0 none, 1 case, 2 constant reference, 3 zero
   int chip_mode;
@@ -292,6 +298,8 @@ module csum_tb;
     core_release_edge = -1;
     sweep_start_edge = -1;
     ready_edge = -1;
+    core_assert_time = 0.0;
+    sweep_lead = SYNC_CYCLES;
     chip_mode = 0;
     compare_from = 0;
     reference_skip_until = 0;
@@ -314,7 +322,14 @@ module csum_tb;
     core_release_time = $realtime;
     sweep_start_time = $realtime;
     sweep_start_edge = edge_count;
+    sweep_lead = test_mode ? 0 : SYNC_CYCLES;
     ready_edge = -1;
+  endtask
+
+  task automatic bist_sweep_start(input longint exit_edge);
+    sweep_start_edge = exit_edge;
+    sweep_start_time = $realtime;
+    sweep_lead = 0;
   endtask
 
   // core reset at a random phase, held exactly length core periods.
@@ -341,10 +356,17 @@ module csum_tb;
     core_reset_release();
   endtask
 
+  always @(negedge core_rst_n)
+    core_assert_time = $realtime;
+
   // outputs in core reset and during the sweep
+  // sym_ready is checked from the first edge after the assertion, except in
+  // the reset at time 0, which finds the flops in any state
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_edges++;
+      if (core_release_edge >= 0 && $realtime > core_assert_time && sym_ready !== 1'b0)
+        fail($sformatf("sym_ready %b at edge %0d of a core reset", sym_ready, core_reset_edges));
       if (core_reset_edges >= 2) begin
         if (sym_ready !== 1'b0 || chip_stb !== 1'b0 || chip_data !== '0 || bist_dout !== '0)
           fail($sformatf("outputs not zero in core reset: sym_ready %b chip_stb %b chip_data %0h bist_dout %0h",
@@ -355,9 +377,9 @@ module csum_tb;
     end
 
     if (core_rst_n && sweep_start_edge >= 0 && sym_ready) begin
-      if (edge_count - sweep_start_edge <= SWEEP_CYCLES)
-        fail($sformatf("sym_ready high %0d cycles after the sweep started, before the %0d-cycle sweep ended",
-                       edge_count - sweep_start_edge, SWEEP_CYCLES));
+      if (edge_count - sweep_start_edge <= sweep_lead + SWEEP_CYCLES)
+        fail($sformatf("sym_ready high %0d cycles after the release, before the %0d synchronizer and %0d sweep cycles ended",
+                       edge_count - sweep_start_edge, sweep_lead, SWEEP_CYCLES));
       if (ready_edge < 0)
         ready_edge = edge_count;
       sweep_start_edge = -1;
