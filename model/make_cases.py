@@ -28,12 +28,19 @@ PORT_BACKLOG = 6
 START_MARGIN = 1000 * CHIP_CYCLES
 CARRIER_LEAD = 1000
 
+# A write cut by a ring reset, with the read that follows the reset, takes up
+# to 66 ring cycles (304 core cycles), and must start exactly at its cycle.
+CUT_PITCH = 340
+CUT_READ = 250
+CUT_LEAD = 250
+
 KIND_WORD = 1
 KIND_WRITE = 2
 KIND_STROBE = 3
 KIND_READ = 4
 KIND_END = 5
 KIND_BARRIER = 6
+KIND_CUT = 7
 
 
 @dataclass
@@ -61,6 +68,9 @@ class Action:
     event: object = None
     cycle: int = None
     lead: int = ARM_LEAD
+    phase: int = 1
+    cut: int = None
+    read_event: object = None
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -113,6 +123,16 @@ class Case:
 
     def read(self, address, chip=None, mask=0xFFFFFFFF):
         action = Action(address, read=True, mask=mask, chip=chip)
+        self.actions.append(action)
+        return action
+
+    # an arming write started in a given cycle of a chip, cut by a ring reset
+    # that many ring cycles after its acceptance, and read back right after it
+    def cut(self, slot, offset, chip, phase, ring_cycles):
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, offset, chip=chip, slot=slot)
+        action.phase = phase
+        action.cut = ring_cycles
+        action.lead = CUT_LEAD
         self.actions.append(action)
         return action
 
@@ -201,7 +221,11 @@ class Case:
 
     def post_action(self, action, time):
         action.cycle = self.start_cycle + time
-        if action.read:
+        if action.cut is not None:
+            action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead))
+            action.read_event = self.model.post(RingRead(time + CUT_READ, action.address))
+            action.record = self.emit(action.cycle, KIND_CUT, action.address | action.cut << 16, action.data)
+        elif action.read:
             action.event = self.model.post(RingRead(time, action.address, action.mask))
             action.record = self.emit(action.cycle, KIND_READ, action.address)
         else:
@@ -310,8 +334,13 @@ class Case:
             if chosen is None or action.urgent and not self.running[chosen].urgent:
                 chosen = index
         if chosen is not None:
-            self.post_action(self.running.pop(chosen), time)
-            self.ring_free = time + RING_PITCH
+            action = self.running.pop(chosen)
+            if action.cut is not None:
+                if action.chip != chip:
+                    raise CaseError(f"{self.name}: ring cut planned for chip {action.chip} found room at chip {chip}")
+                time = CHIP_CYCLES * chip + action.phase
+            self.post_action(action, time)
+            self.ring_free = time + (RING_PITCH if action.cut is None else CUT_PITCH)
 
     def emit_word(self, chip):
         time = CHIP_CYCLES * chip + 2
@@ -372,6 +401,8 @@ class Case:
         for action in self.actions:
             if action.read:
                 action.record[3] = action.event.value & action.mask | action.mask << 32
+            if action.cut is not None:
+                action.record[3] = action.read_event.value << 32 | action.data
         self.check_pacing()
         self.emit(self.start_cycle + CHIP_CYCLES * self.chips, KIND_END, self.chips - self.first)
         return self
@@ -794,6 +825,40 @@ def sf4_port(case, places):
     case.hold_port(PORT_CHIP, streams)
 
 
+# Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
+# reset. Each goes to PENDING_HI of an idle slot of pair 0 or 1, far from the
+# slot's refill requests, and starts in cycle CUT_PHASE of a chip before a
+# 4-chip flip, so that it reaches the parameter arbiter as the burst starts.
+# The sets of the first block are taken at chip 768 and those of the second
+# at chip 1,024, and each is read back after its take.
+CUT_BLOCKS = ((323, 14, 3, 790), (579, 7, 4, 1045))
+CUT_CHIP_PITCH = 12
+CUT_PHASE = 15
+
+
+def ring_cuts(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("ring_cuts", 1200, 26, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([40, 80, 160, 320])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+    codes = [(carrier, code) for code in range(4) for carrier in range(4)]
+    for number, (carrier, code) in enumerate(codes):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pairs - 4 + number // 4, 0, 20 + number % 4), parameters,
+                 stream=Stream(parameters.qam))
+    trial = 0
+    for first, count, offset, read_chip in CUT_BLOCKS:
+        for index in range(count):
+            slot = slot_number(trial % 2, trial // 2 % 2, trial // 4)
+            case.write(ADDRESS_PENDING + 2 * slot, ParameterSet(0, 64 + trial, trial % 4).low_word())
+            case.cut(slot, offset, first + CUT_CHIP_PITCH * index, CUT_PHASE, trial)
+            case.read(ADDRESS_PENDING + 2 * slot + 1, chip=read_chip)
+            trial += 1
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
     case = Case("every_sf", 2304, 22, outputs, lanes=lanes, revision=revision)
     rng = case.rng
@@ -1090,6 +1155,7 @@ BUILDERS = {
     "resume": resume,
     "underrun_flags": underrun_flags,
     "request_flags": request_flags,
+    "ring_cuts": ring_cuts,
 }
 
 # Cases that a revision adds. Every other case is written for a revision only
@@ -1102,7 +1168,7 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
-                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume"]}
+                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "ring_cuts"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 
