@@ -11,6 +11,9 @@ module csum_case_player;
   localparam int RING_READ = 4;
   localparam int END = 5;
   localparam int RING_BARRIER = 6;
+  localparam int RING_CUT = 7;
+
+  typedef logic [15:0][7:0] packet_t;
 
   logic [127:0] events [EVENT_LIMIT];
   logic [255:0] chips [CHIP_LIMIT];
@@ -30,6 +33,9 @@ module csum_case_player;
 
   // ring barriers, by event index
   int barrier_passed;
+
+  // writes cut by a ring reset
+  int cuts;
 
   // parameter writes seen, for the symbol rate
   typedef struct {
@@ -77,6 +83,7 @@ module csum_case_player;
     strobes_done = 1'b0;
     flags_expected = '0;
     barrier_passed = -1;
+    cuts = 0;
     foreach (pending_low[s])
       pending_low[s] = '0;
     armed.delete();
@@ -177,12 +184,15 @@ module csum_case_player;
     for (int i = 0; i < event_count; i++) begin
       int kind;
       kind = event_kind(i);
-      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER}))
+      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER, RING_CUT}))
         continue;
+      if (kind == RING_CUT && csum_tb.edge_count > event_cycle(i) + 1)
+        csum_tb.fail($sformatf("case error: ring cut of event %0d starts after its cycle", i));
       csum_tb.wait_edge(event_cycle(i) + 1);
       case (kind)
         RING_WRITE: ring_write(i);
         RING_READ: ring_read(i);
+        RING_CUT: ring_cut(i);
         default: barrier_passed = i;
       endcase
     end
@@ -223,6 +233,65 @@ module csum_case_player;
                              index, address, data, expected, mask));
     if (address == csum_tb.STATUS)
       flags_expected |= mask[3:0] & expected[3:0];
+  endtask
+
+  // write cut by a ring reset, then a read of the same register
+  // The reset comes 36 ns into its ring cycle, after the four core cycles
+  // (34.7 ns) in which the core starts an access, so the write must be made
+  // before the read.
+  task automatic ring_cut(input int index);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    int number;
+    int ring_cycles;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] status;
+    logic [31:0] read_data;
+    longint accepted;
+
+    address = 16'(event_a(index));
+    ring_cycles = event_a(index) >> 16;
+    data = event_b(index)[31:0];
+    expected = event_b(index)[63:32];
+    packet = csum_tb.u_ring.build(8'h00, 8'h01, address, data, 8'h00);
+    accepted = csum_tb.u_ring.status_edge;
+    fork
+      csum_tb.u_ring.send(packet, 9, number);
+      begin
+        while (csum_tb.u_ring.status_edge == accepted) begin
+          @(posedge csum_tb.ring_clk);
+          #0.01;
+        end
+        repeat (ring_cycles) @(posedge csum_tb.ring_clk);
+        #36;
+        csum_tb.ring_rst_n = 1'b0;
+        #(csum_tb.RING_PERIOD * 4);
+        csum_tb.ring_rst_n = 1'b1;
+      end
+    join
+    cuts++;
+
+    // the reply of the write may be cut
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (answer_length != 0 && (answer_length != 9 || answer[8] != 8'h01))
+      csum_tb.fail($sformatf("write of event %0d cut by a ring reset %0d ring cycles after its acceptance: %0d bytes back, status 0x%02h",
+                             index, ring_cycles, answer_length, answer[8]));
+
+    // the second edge after the release synchronizes it, the third samples the first byte
+    @(posedge csum_tb.ring_clk);
+    @(posedge csum_tb.ring_clk);
+    packet = csum_tb.u_ring.build(8'h00, 8'h02, address, 32'h0, 8'h00);
+    csum_tb.u_ring.exchange(packet, 9, answer, answer_length);
+    if (answer_length != 9 || answer[8] != 8'h01)
+      csum_tb.fail($sformatf("read right after a ring reset %0d ring cycles after a write: %0d bytes back, status 0x%02h, expected 0x01",
+                             ring_cycles, answer_length, answer[8]));
+    csum_tb.u_ring.fetch(status, read_data);
+    if (status != 8'h01 || read_data != expected)
+      csum_tb.fail($sformatf("read of 0x%04h after a write cut by a ring reset %0d ring cycles after its acceptance: status 0x%02h data 0x%08h, expected 0x01 and 0x%08h",
+                             address, ring_cycles, status, read_data, expected));
   endtask
 
   function automatic void record_write(logic [15:0] address, logic [31:0] data, longint written, longint done);
@@ -434,6 +503,8 @@ module csum_case_player;
     csum_tb.note($sformatf("%0d chips compared, %0d words taken, %0d cycles with a word held back, %0d ring accesses",
                            compared, csum_tb.u_symbols.taken - taken, csum_tb.u_symbols.stalls - stalls,
                            csum_tb.u_ring.accesses - accesses));
+    if (cuts > 0)
+      csum_tb.note($sformatf("%0d writes cut by a ring reset", cuts));
   endtask
 
   // +then=NAME plays a second case after a core reset
