@@ -228,6 +228,7 @@ class Slot:
         self.armed = False
         self.arm_time = None
         self.arm_lead = ARM_LEAD
+        self.arm_spread = RING_SPREAD
         # symbols read and words written since reset, the registers show them modulo 128 and 8
         self.read = 0
         self.written = 0
@@ -258,6 +259,8 @@ class Word:
     accepted: bool = None
 
 
+# A write that the bench places at an exact cycle executes within spread
+# cycles of its time, and keeps its own distances from refill requests.
 @dataclass
 class RingWrite:
     time: int
@@ -266,6 +269,9 @@ class RingWrite:
     status: int = RING_OK
     queued: int = None
     lead: int = ARM_LEAD
+    spread: int = RING_SPREAD
+    wait: int = REFILL_WAIT
+    ahead: int = REFILL_AHEAD
 
 
 @dataclass
@@ -439,27 +445,28 @@ class Model:
                             f"refused write to slot {number} meets its take")
             return RING_REFUSED
         if self.chip is not None:
-            self.check_refill_distance(number, event.time)
+            self.check_refill_distance(number, event.time, event.spread, event.wait, event.ahead)
         if event.address & 1:
             slot.pending.offset = event.data & 0xFF
             slot.armed = True
             slot.arm_time = event.time
             slot.arm_lead = event.lead
+            slot.arm_spread = event.spread
             event.queued = 16 * slot.written - slot.read
         else:
             slot.pending = slot.pending.with_low_word(event.data)
         return RING_OK
 
-    def check_refill_distance(self, number, time):
+    def check_refill_distance(self, number, time, spread=RING_SPREAD, wait=REFILL_WAIT, ahead=REFILL_AHEAD):
         lane, k = divmod(number, TIME_SLOTS)
         pair_slot = self.pair_slots[lane // 2][k]
         last = pair_slot.last_raise
-        if last is not None and time < last + REFILL_WAIT:
+        if last is not None and time < last + wait:
             self.fail(f"pending write to slot {number} at {time} is {time - last} cycles after a refill request")
         if self.stopped:
             return
         coming = CHIP_CYCLES * (pair_slot.flip or 0) + k
-        if time + RING_SPREAD + REFILL_AHEAD > coming:
+        if time + spread + ahead > coming:
             self.fail(f"pending write to slot {number} at {time} is {coming - time} cycles before a refill request")
 
     def post_check(self, time, condition, message):
@@ -812,7 +819,7 @@ class Model:
         if CHIP_CYCLES * flip - slot.arm_time < slot.arm_lead * CHIP_CYCLES:
             self.fail(f"slot {number} armed at {slot.arm_time} is taken at chip {flip}, "
                       f"less than {slot.arm_lead} chips later")
-        if time - slot.arm_time < RING_SPREAD:
+        if time - slot.arm_time < slot.arm_spread:
             self.fail(f"slot {number} is armed too close to its cutoff")
         slot.active = replace(slot.pending)
         if slot.active.start:

@@ -34,6 +34,14 @@ CUT_PITCH = 340
 CUT_READ = 250
 CUT_LEAD = 250
 
+# An arming write placed at an exact cycle executes 44 to 60 cycles after it
+# starts (nine ring cycles to its status byte, the crossing and a quiet
+# arbiter). A refill request of its slot is granted within 73 cycles, the
+# 7 cycles to the first lane operation and a burst of 4-chip refills.
+EXACT_DELAY = 44
+EXACT_SPREAD = 16
+EXACT_WAIT = 73
+
 KIND_WORD = 1
 KIND_WRITE = 2
 KIND_STROBE = 3
@@ -71,6 +79,7 @@ class Action:
     phase: int = 1
     cut: int = None
     read_event: object = None
+    exact: bool = False
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -113,6 +122,8 @@ class Case:
         self.load = {}
         self.first = 0
         self.held = None
+        self.offers = []
+        self.planned = set()
 
     # plan
 
@@ -135,6 +146,23 @@ class Case:
         action.lead = CUT_LEAD
         self.actions.append(action)
         return action
+
+    # an arming write started in a given cycle of a chip, for a set whose
+    # PENDING_LO is written in the setup
+    def arm_at(self, slot, parameters, chip, phase, stream):
+        self.load[slot] = max(self.load.get(slot, 0), 512 // parameters.sf)
+        self.write(ADDRESS_PENDING + 2 * slot, parameters.low_word(), slot=slot)
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, parameters.offset, chip=chip, slot=slot, phase=phase,
+                        exact=True, lead=0)
+        self.actions.append(action)
+        stream.opener = action
+        self.streams.setdefault(slot, []).append(stream)
+        return action
+
+    # words offered one a cycle from a given cycle of a chip, without the
+    # pacing rules
+    def offer(self, chip, phase, words):
+        self.offers.append((chip, phase, words))
 
     def scramble(self, codes):
         for carrier, number in enumerate(codes):
@@ -221,7 +249,11 @@ class Case:
 
     def post_action(self, action, time):
         action.cycle = self.start_cycle + time
-        if action.cut is not None:
+        if action.exact:
+            action.event = self.model.post(RingWrite(time + EXACT_DELAY, action.address, action.data, lead=action.lead,
+                                                     spread=EXACT_SPREAD, wait=EXACT_WAIT, ahead=0))
+            self.emit(action.cycle, KIND_WRITE, action.address, action.data)
+        elif action.cut is not None:
             action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead))
             action.read_event = self.model.post(RingRead(time + CUT_READ, action.address))
             action.record = self.emit(action.cycle, KIND_CUT, action.address | action.cut << 16, action.data)
@@ -236,8 +268,10 @@ class Case:
                 b |= 0x04 << 56 | action.status << 32
             self.emit(action.cycle, KIND_WRITE, action.address, b)
 
-    def post_word(self, time, slot, data, stream=None, discard=False, late=False):
+    def post_word(self, time, slot, data, stream=None, discard=False, late=False, planned=False):
         word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0)
+        if planned:
+            self.planned.add(id(word))
         self.model.post(word)
         self.emit(self.start_cycle + time, KIND_WORD, slot, data)
         if stream is not None:
@@ -329,15 +363,15 @@ class Case:
                 if action.slot in waiting:
                     continue
                 waiting.add(action.slot)
-                if not self.write_allowed(action, time):
+                if not action.exact and not self.write_allowed(action, time):
                     continue
             if chosen is None or action.urgent and not self.running[chosen].urgent:
                 chosen = index
         if chosen is not None:
             action = self.running.pop(chosen)
-            if action.cut is not None:
+            if action.cut is not None or action.exact:
                 if action.chip != chip:
-                    raise CaseError(f"{self.name}: ring cut planned for chip {action.chip} found room at chip {chip}")
+                    raise CaseError(f"{self.name}: ring access planned for chip {action.chip} found room at chip {chip}")
                 time = CHIP_CYCLES * chip + action.phase
             self.post_action(action, time)
             self.ring_free = time + (RING_PITCH if action.cut is None else CUT_PITCH)
@@ -386,6 +420,15 @@ class Case:
                 self.post_word(time, slot, self.symbols(stream), stream)
                 number += 1
 
+    def post_offers(self, chip):
+        for planned_chip, phase, words in self.offers:
+            if planned_chip != chip:
+                continue
+            time = CHIP_CYCLES * chip + phase
+            for number, (slot, stream) in enumerate(words):
+                self.post_word(time + number, slot, self.symbols(stream), stream, planned=True)
+            self.word_free = max(self.word_free, time + len(words) + WORD_PITCH)
+
     def run(self):
         self.prestart()
         self.post_held()
@@ -393,6 +436,7 @@ class Case:
         model.start()
         for chip in range(self.chips):
             self.emit_ring(chip)
+            self.post_offers(chip)
             self.emit_word(chip)
             model.step()
         if self.running:
@@ -409,7 +453,7 @@ class Case:
 
     def check_pacing(self):
         for word, stream in self.word_events:
-            if word.late or not word.accepted:
+            if word.late or not word.accepted or id(word) in self.planned:
                 continue
             consumed = self.model.consumed[word.slot]
             first = consumed.get(16 * word.absolute)
@@ -859,6 +903,59 @@ def ring_cuts(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
+# Two SF 4 channels armed late, each on lane B of a slot whose lane A runs an
+# SF 4 code, so that the slot flips every 4 chips and its cutoff lies 4 chips
+# before the boundary. The arm of the first executes in chip N - P - 36 and
+# that of the second in chip N - P - 33 (P = 4). Two filler words take the
+# port register and the input buffer as the burst of 4-chip refills of the
+# first one's chip starts, and words 0 to 2 of the channel follow them, so
+# that word 0 waits at the port until the burst lets the input unit go on.
+# The second channel has gain 0, so that its chips are the same whether its
+# take underruns or not, and its flag is not compared. Each row: boundary,
+# chip and cycle of the arming write, chip and cycle of the fillers, pair,
+# lane and time slot, carrier, gain.
+ARM_LEADS = ((768, 726, 15, 728, 28, (2, 1, 22), 0, 800),
+             (1024, 985, 25, 987, 26, (3, 1, 22), 1, 0))
+FILLERS = 2
+
+
+def arm_lead(outputs=True, lanes=LANES, revision=ECO):
+    case = Case("arm_lead", 1200, 27, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([11, 22, 33, 44])
+    case.write(ADDRESS_CARRIER, 0xF)
+
+    # 14 SF 4 codes on lane A of slots 20 to 23 of pairs 2 to 5, which leave
+    # code 3 of carriers 0 and 1 and a quarter of pairs 2 and 3 free. The case
+    # uses pairs 0 to 5 only, so that its files are the same at 16 lanes.
+    codes = [(carrier, code) for carrier in range(4) for code in range(4) if not (carrier < 2 and code == 3)]
+    places = [(pair, k) for pair in range(2, 6) for k in range(20, 24) if not (pair < 4 and k == 23)]
+    for (carrier, code), (pair, k) in zip(codes, places):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+
+    # fillers: words 0 of SF 512 sets on idle slots of pairs 0 and 1, taken after the case
+    fillers = []
+    for number in range(FILLERS * len(ARM_LEADS)):
+        slot = slot_number(number % 2, 0, number // 2)
+        stream = Stream(0)
+        stream.opener = case.arm(slot, channel(512, number, 500, 2, 0, 0, 1, 8))
+        fillers.append((slot, stream))
+
+    for index, (boundary, arm_chip, arm_phase, word_chip, word_phase, place, carrier, gain) in enumerate(ARM_LEADS):
+        parameters = channel(4, 3, gain, carrier, index, 0, 1, boundary // 256 % 10)
+        slot = slot_number(*place)
+        stream = Stream(parameters.qam)
+        case.arm_at(slot, parameters, arm_chip, arm_phase, stream)
+        case.offer(word_chip, word_phase, fillers[FILLERS * index:FILLERS * (index + 1)] + [(slot, stream)] * 3)
+
+    # flags of carriers 0, 2 and 3 after each take
+    case.read(ADDRESS_UNDERRUN, chip=800, mask=0xD)
+    case.read(ADDRESS_UNDERRUN, chip=1060, mask=0xD)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
     case = Case("every_sf", 2304, 22, outputs, lanes=lanes, revision=revision)
     rng = case.rng
@@ -1156,11 +1253,12 @@ BUILDERS = {
     "underrun_flags": underrun_flags,
     "request_flags": request_flags,
     "ring_cuts": ring_cuts,
+    "arm_lead": arm_lead,
 }
 
 # Cases that a revision adds. Every other case is written for a revision only
 # where its files differ from those of the revision before it.
-OWN_CASES = {BASE: [], ECO: ["underrun_flags"], METAL: ["request_flags"]}
+OWN_CASES = {BASE: [], ECO: ["underrun_flags", "arm_lead"], METAL: ["request_flags"]}
 PREVIOUS = {ECO: BASE, METAL: ECO}
 
 # Cases built for another lane count, in tests/cases/lanes<N>, where a case

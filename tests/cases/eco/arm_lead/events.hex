@@ -1,0 +1,324 @@
+000007d002000008000000000000000b
+00000866020000090000000000000016
+000008fc0200000a0000000000000021
+000009920200000b000000000000002c
+00000a28020010e800000000014f1004
+00000abe020010e90000000000000001
+00000b54020010ea0000000001091c05
+00000bea020010eb0000000000000001
+00000c80020010ec000000000147d406
+00000c9e0100007405184e5219c347a4
+00000cbc01000074bf585b0bee92db4e
+00000cda0100007492893ac1aa2f6571
+00000cf8010000741396b103f69039ee
+00000d16020010ed0000000000000001
+00000dac02001148000000000118c004
+00000dca010000755755dd9f757f7f5d
+00000de801000075f57557ff57f7f557
+00000e060100007575ddd7ff5dd77f7d
+00000e2401000075dd7d7ff5f55fdd4f
+00000e42020011490000000000000001
+00000ed80200114a00000000015a0405
+00000ef60100007632a85acf946d4325
+00000f1401000076df3f90f85000d5f2
+00000f3201000076d71c5d0e0807aacc
+00000f500100007665c26fef06f44681
+00000f6e0200114b0000000000000001
+000010040200114c00000000015b2006
+00001022010000a4ffd5f5ff5f7579df
+00001040010000a4f7ffff77fddf557d
+0000105e010000a4477575d35ff77975
+0000107c010000a47d775f5575ddfdf5
+0000109a0200114d0000000000000001
+00001130020011a80000000001688404
+0000114e010000a50004fb5d7d345e74
+0000116c010000a5e6ac3899696cf529
+0000118a010000a54100ccf510e7c53e
+000011a8010000a5f3fa127355677a6d
+000011c6020011a90000000000000001
+0000125c020011aa000000000125d405
+0000127a010000a627f4676ddd14479e
+00001298010000a6c5df3adc2f62d96b
+000012b6010000a6e3da5b15fb78a766
+000012d4010000a64b173b920dd99e41
+000012f2020011ab0000000000000001
+00001388020011ac00000000012ee006
+000013a6010000d411726e4d512ffe09
+000013c4010000d47e87830d37087d70
+000013e2010000d48b6c70a0fb2f574f
+00001400010000d450a4632372964b51
+0000141e020011ad0000000000000001
+000014b4020011ae000000000125f007
+000014d2010000d5d5fd57767557f757
+000014f0010000d5e5d55bf777f7fdff
+0000150e010000d5655f5ff75757fd5d
+0000152c010000d5ffffd75d5757f7dd
+0000154a020011af0000000000000001
+000015e00200120800000000013b7c04
+000015fe010000d6ddd7577557d7d5fd
+0000161c010000d6dd9dfdd7dd7f6fdf
+0000163a010000d617d6dff777f7bd77
+00001658010000d6f5555f7dfdf97f75
+00001676020012090000000000000001
+0000170c0200120a0000000001358405
+0000172a010000d7ff57f7f5755d7fd5
+00001748010000d7f7f57d77d7fdd5d9
+00001766010000d7f17fd57df5f7777e
+00001784010000d79fd5f5d57f77d775
+000017a20200120b0000000000000001
+000018380200120c00000000017a4806
+0000185601000104dfef977757773f7d
+0000187401000104e7f5ff7c5fdd57b5
+000018920100010477573d5ffff5777c
+000018b0010001045fd7d5f79d7d55e1
+000018ce0200120d0000000000000001
+000019640200120e00000000017ef807
+0000198201000105e55fddd75ff7dff7
+000019a001000105f75fd5fdfd7fddd4
+000019be01000105773efdfff77f575f
+000019dc01000105c753f7f5ed57dff5
+000019fa0200120f0000000000000001
+00001a9002001000000000000127d200
+00001aae01000106df566b52ea5da6b3
+00001acc0100010646797851d9ee602a
+00001aea010001060c250a3c6566303c
+00001b0801000106e62b49e96acd22f8
+00001b26020010010000000000000008
+00001bbc02001060000000000127d201
+00001bda0100010767686930f4e6a2cd
+00001bf8010001077e7ee1da82900a41
+00001c1601000107057f9aa93a199f1b
+00001c3401000107094d8bc20b1274fc
+00001c52020010610000000000000008
+00001ce802001002000000000127d202
+00001d7e020010030000000000000008
+00001e1402001062000000000127d203
+00001eaa020010630000000000000008
+00001f400200111c00000000010c8007
+00001fd60200117c0000000001500007
+0000206c060000000000000000000000
+000091b402000001000000000000000f
+0000924a060000000000000000000000
+0000959b030000000000000000000000
+0000bb3c01000074fd098ad7e4dd89fb
+0000bb5a01000075d7dd675f77fd5d6d
+0000bb7801000076bfafef06b79c9a2f
+0000bb96010000a49dd7575d7775de5f
+0000bbb4010000a5f52756f154143399
+0000bbd2010000a685e4731ffad55374
+0000bbf0010000d4f5f171cf5977a032
+0000bc0e010000d5f7f7fff71f77fdf1
+0000bc2c010000d6fdd7f7dd75df57f7
+0000bc4a010000d776d1dd7ddd7fd5f7
+0000bc68010001045dff0dd95f55f57f
+0000bc8601000105dd7f77755f6f7f5d
+0000bca401000106d58f7ea83577187c
+0000bcc20100010737e8268cf940818f
+0000c2bc010000749e35813ea34d652b
+0000c2da010000757fdd55f157fd519f
+0000c2f801000076bfacad80b412ffbe
+0000c316010000a4d7d17dd777777757
+0000c334010000a5182aac54c3e5aa79
+0000c352010000a6ff0004763730ceac
+0000c370010000d43b916e46e2ecc875
+0000c38e010000d57d7f7d555d557737
+0000c3ac010000d67977957774db75dd
+0000c3ca010000d7d155f776d7f757d1
+0000c3e801000104dd5dd5d75dfddfdf
+0000c40601000105f7477dfdd7775f75
+0000c42401000106d45628603c0d0332
+0000c44201000107ca4da0fe078bf0b8
+0000ca3c01000074a30b87d2c2d6125f
+0000ca5a0100007575d5f7f77d7d1d7d
+0000ca78010000763b6e88ab843badb8
+0000ca96010000a4d7df574df5f59755
+0000cab4010000a573481fe8250725df
+0000cad2010000a6592342cb48c75242
+0000caf0010000d42e1f18dc05c02e96
+0000cb0e010000d577fd5e7f767ffedf
+0000cb2c010000d6f7b7d57dfffff7d5
+0000cb4a010000d7555f5ddffdd7f7fd
+0000cb6801000104ffddc7d5756577dd
+0000cb8601000105fffdd5df7fffdfdf
+0000cba4010001063c2a894ef9b4c4d8
+0000cbc201000107ac23f862586c8b4d
+0000d1bc01000074511a9d8cc7f38ed3
+0000d1da0100007535175d7ffffd5cdf
+0000d1f8010000763f6c1e2c19383844
+0000d216010000a4dc5dd57f75ddf5dd
+0000d234010000a5ef7c6c01ed0c36a3
+0000d252010000a652a7f8b7709fde3b
+0000d270010000d42a9ab02e7c7aabeb
+0000d28e010000d5fd715555c3fddd4d
+0000d2ac010000d6fec7f55dd7fc7fd5
+0000d2ca010000d7d7f7677dedd7f577
+0000d2e801000104f555547b5f55df5d
+0000d306010001055dd57577dd7d7df5
+0000d324010001065aeed2d4572554fa
+0000d3420100010728d96ea4887b0d33
+0000d93c01000074de6976fa14f22397
+0000d95a010000757775f5d7fec7ddde
+0000d978010000761bd2fe8ce3282e01
+0000d996010000a4dd76d5df7f7dfdff
+0000d9b4010000a53429c03ad6c9381c
+0000d9d2010000a6166473ed36dc820c
+0000d9f0010000d4a5eca546cc90ed26
+0000da0e010000d5755f57d7773db557
+0000da2c010000d65d4977f7fffdd575
+0000da4a010000d775c57dddf77d5555
+0000da680100010437dffdff5d5ddd94
+0000da86010001057dd777f555ddf7f5
+0000daa401000106b4a8b7e7217aaa49
+0000dac201000107e1ed6c1230bcd461
+0000e0bc01000074f34ee11a33f38048
+0000e0da0100007574ff5ddf57ff757f
+0000e0f8010000766ba87b2430d3b8bb
+0000e116010000a4ffd5f177fd75d5f5
+0000e134010000a526cf84837c46fab1
+0000e152010000a67151008ba7c3508b
+0000e170010000d434ad12cb62d0ae81
+0000e18e010000d5dd5d575f5797f577
+0000e1ac010000d65775f55fd5ff7955
+0000e1ca010000d775f5df5ffd5575dd
+0000e1e8010001047f7fdfddf5dd5557
+0000e20601000105df57d5fdd7ddf7d3
+0000e22401000106deed18bd7e4b5b86
+0000e24201000107a29d0d19cecc7e79
+0000e83c010000747d866377120d3d73
+0000e85a0100007555dd5d77f5555f75
+0000e8780100007652dbaa6f0283e307
+0000e896010000a47757ff757d9fd7ff
+0000e8b4010000a5b8c5fef3958a20d8
+0000e8d2010000a64eb39dd80b04d1d9
+0000e8f0010000d4e255c92a2e9708c7
+0000e90e010000d5fd7ff55fff5d557f
+0000e92c010000d65fe75f77fd55fd55
+0000e94a010000d75f5df5575dd7e74d
+0000e968010001047fdf55d775fd77fb
+0000e98601000105d7d7557fd5fc65f5
+0000e9a4010001065bb93f693cd82f3e
+0000e9c201000107025781f67a981b3f
+0000eabf0200111d0000000000000003
+0000eb08010000007df7f75d5dbd75c7
+0000eb090100003077d77fdcdf5c51dd
+0000eb0a0100008eff75d557fd5d7dff
+0000eb0b0100008eff7d5e7fcfd77375
+0000eb0c0100008ef75d7d5d775fdbdf
+0000ecce0100008ef5fdddf5fff5feff
+0000efbc01000074c416c54e19dbd072
+0000efda010000751df53fd75dfd55f6
+0000eff801000076e2439d56639060bc
+0000f016010000a47fd7d5e7f557ddd5
+0000f034010000a5cc3309a84635d117
+0000f052010000a63509140c12ce26a9
+0000f070010000d416083dc86cb996a3
+0000f08e010000d5f5df5dff77f5dc55
+0000f0ac010000d6fd755ddf7dd577f5
+0000f0ca010000d77dbd555f77f57797
+0000f0e801000104d7dd7577d757fb55
+0000f10601000105ff7f79dd7757f577
+0000f12401000106c201b1671cfecabe
+0000f14201000107c52e8edf99bacd0a
+0000f35d040000030000000d00000000
+0000f73c010000743287a75975f15c69
+0000f75a01000075ded7d57d5c537477
+0000f77801000076dc1a717be5da8b6c
+0000f7960100008ef7def75f77fdfd5c
+0000f7b4010000a4d77f7b5f4ff5d5f7
+0000f7d2010000a5e42ab96a4b4f44c6
+0000f7f0010000a6b1fa9bc229510eb8
+0000f80e010000d47c0063ccb9c47123
+0000f82c010000d5dd754dddff5f17f7
+0000f84a010000d6f75f5d55f74f73d5
+0000f868010000d7fff5fdfd67f5b75d
+0000f88601000104f77775d7d5f7d555
+0000f8a401000105ff5f57dfffd5575f
+0000f8c201000106a38188d0a85220f8
+0000f8e00100010772ccd74eb84b733e
+0000febc01000074fde837fdd5811516
+0000feda0100007555d55eff155f17d7
+0000fef801000076bb21226b57a6b616
+0000ff160100008e4d5ff7d5777555fd
+0000ff34010000a45f7f57f5d7d7d9d5
+0000ff52010000a5f5f8de695839c323
+0000ff70010000a69990ae055fdf6469
+0000ff8e010000d4abd427f978cd1c9c
+0000ffac010000d5f6fddde4fb7f777d
+0000ffca010000d67f5df5b53fdd7515
+0000ffe8010000d7d7577dfd55dd7375
+0001000601000104ddf7cd5fd75f5755
+0001002401000105e55dddd7fd55f5f5
+000100420100010618d8b178f36a89a2
+000100600100010766d33b9ec9a6e2ff
+0001063c010000745875f856f89f760b
+0001065a01000075ed5ff577dd7459ff
+0001067801000076dbc4260cff70c28d
+000106960100008e7d7dff575ddf7575
+000106b4010000a4dfdf7d757fd17573
+000106d2010000a50de7686cec87dbf9
+000106f0010000a6789c04a80c5f21ac
+0001070e010000d4dcd12898a5e4220f
+0001072c010000d5fff5ff5d55d1f777
+0001074a010000d6dd55fdfdfd75f53d
+00010768010000d7f5ddc7ff57f7f55d
+0001078601000104f5ff7d76555f5b7e
+000107a4010001055f5bf5f5dd9d57d5
+000107c2010001067ac16fc6fca8b29f
+000107e0010001079bcd0ad3d010ed43
+000109230200117d0000000000000004
+0001096001000001f7fbfdde5d787f45
+0001096101000031d7f75d5ffd777715
+00010962010000be62785cf281ffe4ed
+00010963010000be548e2041729c8efc
+00010964010000bec5d2eae56d31fd6e
+00010b46010000bed4df1a7200b15b0d
+00010dbc010000745d6994a03984a101
+00010dda01000075dd5755d555dd5f55
+00010df8010000765ad3cd410fd5f3f4
+00010e160100008e755f5fd7f5f3df39
+00010e34010000a47fd575751dd1ff67
+00010e52010000a5ef2c5c6eccf26a5f
+00010e70010000a641c5788246bf9bba
+00010e8e010000d43947c26a799c6ae6
+00010eac010000d5df7ff5ddfdf5ffd7
+00010eca010000d65fffdf57e775b595
+00010ee8010000d7755dddf7755f7545
+00010f0601000104d7757d1dff57f5f5
+00010f24010001054fffdddfd77f57dd
+00010f4201000106bbc08876c6135aa7
+00010f60010001075cdef3591846ea05
+000111d5040000030000000d00000000
+0001153c0100007469cc8b4e1da37868
+0001155a01000075775df755d5f57775
+000115780100007633a26a8d45db6c93
+000115960100008efe5ff5ffd7df7dfd
+000115b4010000a4f7955d55dd575fff
+000115d2010000a5e9014740724b6818
+000115f0010000a6d90c7323ab7f082a
+0001160e010000be94b8d988c06fdcda
+0001162c010000d49e9d9523bf348b5f
+0001164a010000d57f75d55f75fddd9d
+00011668010000d657df77557ded5d75
+000116850400000200000f0f00000b00
+00011686010000d7747fe775755df7ff
+000116a401000104d79ff55577dd75df
+000116c20100010577755f77f5ff19f7
+000116e001000106063007e2c72335d9
+000116fe0100010741dee95a413c84c3
+00011cbc0100007483fbcdcaa376c9b3
+00011cda01000075dd7fe5555dfd1d75
+00011cf8010000767626e7221f247a30
+00011d160100008ed7757ddf5fdffd75
+00011d34010000a45d757751557d77fd
+00011d52010000a569a02dc28e12a5de
+00011d70010000a6dbc2bd08502fc35f
+00011d8e010000be54692235957b128d
+00011dac010000d4673290918ea6b206
+00011dca010000d5957f5fcddddf45f1
+00011de8010000d695f3d5ec755f5dff
+00011e06010000d755f7d5feffdf55df
+00011e24010001045f9e55f7fd5fd756
+00011e42010001055d55f7ef3e7d7df5
+00011e60010001060f4b2e80714048a2
+00011e7e01000107e15e3b9f9ad750bf
+0001223c050004b00000000000000000

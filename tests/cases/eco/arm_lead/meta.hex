@@ -1,0 +1,3 @@
+00000000
+000004b0
+00000021
