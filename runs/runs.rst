@@ -500,6 +500,18 @@ scripts that were changed in between and never committed on their own.
      -
      - 0
      -
+   * - control-cases
+     - 7c40284
+     - bench cases for review rows 53, 54, 60 and 61: the reset check over
+       the synchronizer cycles, ``ring_cuts`` at 12 and 16 lanes and the ECO
+       case ``arm_lead`` outside the sign-off lists, every build's sign-off
+       bench passing
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
