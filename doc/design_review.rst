@@ -679,10 +679,11 @@ covering testbench case does not exist yet, the last column says so.
      - Word 0 must be accepted before cycle 0 of chip ``N - P - 32``. A
        sender that offers it right after the arm needs the lead of
        ``P + 35`` chips, which covers the 90-cycle gap.
-     - Open: an ECO testbench case that arms at ``N - P - 33`` and
-       ``N - P - 36`` during a 4-chip burst with the input buffer full,
-       expects no flag for the longer lead and accepts either outcome for
-       the shorter one.
+     - ECO case ``arm_lead``, run outside the sign-off lists: arms that
+       execute in chips ``N - P - 36`` and ``N - P - 33``, word 0 held 25
+       cycles at the port by a full input buffer and a 4-chip burst, no flag
+       for the longer lead and the shorter one's flag not compared (run
+       control-cases).
    * - 54
      - A ``PENDING_HI`` write waits in the arbiter behind a 4-chip burst
        when a ring reset of minimum length clears its request, and a packet
@@ -698,12 +699,13 @@ covering testbench case does not exist yet, the last column says so.
        old access. A ring access waits at most 66 core cycles in the
        arbiter (model), so the four-ring-cycle window still covers the
        loss.
-     - model ring waits at 12 and 16 lanes. Open: a testbench case at 12
-       and 16 lanes with that write held behind the 16-code burst, a ring
-       reset of 4 ring cycles at each ring cycle from 0 to 20 after the
-       acceptance and an access in the first cycle after it, which checks
-       that the write is made once and the new access completes. The
-       existing ring-reset case accepts either outcome for the write.
+     - model ring waits at 12 and 16 lanes. Case ``ring_cuts`` at 12 and
+       16 lanes, run outside the sign-off lists: 21 ``PENDING_HI`` writes
+       held 22 to 30 cycles behind the 16-code burst, each cut by a ring
+       reset of 4 ring cycles in ring cycle 0 to 20 after its acceptance and
+       followed by a read in the first cycle after it, which finds the write
+       made, and every set taken once (run control-cases). Open: a burst
+       that still holds the write when the new access reaches the core.
    * - 55
      - A 12-lane block of release 1.1 (``ID`` bits 7:4 = 0) running the 16
        SF 4 codes with takes while the port is held valid misses 2 or 3
@@ -770,8 +772,11 @@ covering testbench case does not exist yet, the last column says so.
      - The counts are marked as those of release 1.1 (no ``ID`` cell from
        release 1.3), bits 7:4 are the refill-order field, and release 1.0
        reads the base and ECO values of release 1.1.
-     - Open: the frozen-cell counts of the release 1.3 ECO and metal runs,
-       and a register test that reads ``ID`` in every build.
+     - run ``ring`` of every build's sign-off list, which compares ``ID``
+       with the build's value, as does every wait for core ready after a
+       sweep (run control-cases). The release 1.3 ECO changed 197 cells by
+       the frozen check's count (run order12-eco) and the metal revision
+       none, with 18 spares (run order12-metal).
    * - 61
      - After ``core_rst_n`` rises, ``sym_ready`` stays low for the
        synchronizer and the 512-cycle sweep, far beyond the 90-cycle bound,
@@ -781,9 +786,10 @@ covering testbench case does not exist yet, the last column says so.
      - minor
      - The bound holds outside a core reset, the sweeps and BIST, and the
        reason names the synchronized reset followed by the sweep.
-     - the testbench check at every core reset that ``sym_ready`` stays low
-       for 512 cycles after the release. Open: the same check over the two
-       synchronizer cycles as well.
+     - the testbench check in every run of every build that ``sym_ready``
+       is low at every edge of a core reset but the one at time 0, and at
+       edges 0 to 514 after each release, the two synchronizer cycles and
+       the sweep (run control-cases)
    * - 62
      - ``sf4_full`` was not defined, one sentence read as if ``sf4_takes``
        fit at every lane count, the slack of the start inside the sweep did
