@@ -29,6 +29,20 @@ FILL_DATA = 0xA5A5_5A5A_0F0F_F0F0
 START_MARGIN = 1000 * CHIP_CYCLES
 CARRIER_LEAD = 1000
 
+# A write cut by a ring reset, with the read that follows the reset, takes up
+# to 66 ring cycles (304 core cycles), and must start exactly at its cycle.
+CUT_PITCH = 340
+CUT_READ = 250
+CUT_LEAD = 250
+
+# An arming write placed at an exact cycle executes 44 to 60 cycles after it
+# starts (nine ring cycles to its status byte, the crossing and a quiet
+# arbiter). A refill request of its slot is granted within 73 cycles, the
+# 7 cycles to the first lane operation and a burst of 4-chip refills.
+EXACT_DELAY = 44
+EXACT_SPREAD = 16
+EXACT_WAIT = 73
+
 KIND_WORD = 1
 KIND_WRITE = 2
 KIND_STROBE = 3
@@ -36,6 +50,7 @@ KIND_READ = 4
 KIND_END = 5
 KIND_BARRIER = 6
 KIND_FILL = 7
+KIND_CUT = 8
 
 
 @dataclass
@@ -63,6 +78,10 @@ class Action:
     event: object = None
     cycle: int = None
     lead: int = ARM_LEAD
+    phase: int = 1
+    cut: int = None
+    read_event: object = None
+    exact: bool = False
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -107,6 +126,8 @@ class Case:
         self.held = None
         self.filled = None
         self.spacing = 0
+        self.offers = []
+        self.planned = set()
 
     # plan
 
@@ -119,6 +140,33 @@ class Case:
         action = Action(address, read=True, mask=mask, chip=chip)
         self.actions.append(action)
         return action
+
+    # an arming write started in a given cycle of a chip, cut by a ring reset
+    # that many ring cycles after its acceptance, and read back right after it
+    def cut(self, slot, offset, chip, phase, ring_cycles):
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, offset, chip=chip, slot=slot)
+        action.phase = phase
+        action.cut = ring_cycles
+        action.lead = CUT_LEAD
+        self.actions.append(action)
+        return action
+
+    # an arming write started in a given cycle of a chip, for a set whose
+    # PENDING_LO is written in the setup
+    def arm_at(self, slot, parameters, chip, phase, stream):
+        self.load[slot] = max(self.load.get(slot, 0), 512 // parameters.sf)
+        self.write(ADDRESS_PENDING + 2 * slot, parameters.low_word(), slot=slot)
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, parameters.offset, chip=chip, slot=slot, phase=phase,
+                        exact=True, lead=0)
+        self.actions.append(action)
+        stream.opener = action
+        self.streams.setdefault(slot, []).append(stream)
+        return action
+
+    # words offered one a cycle from a given cycle of a chip, without the
+    # pacing rules
+    def offer(self, chip, phase, words):
+        self.offers.append((chip, phase, words))
 
     def scramble(self, codes):
         for carrier, number in enumerate(codes):
@@ -209,7 +257,15 @@ class Case:
 
     def post_action(self, action, time):
         action.cycle = self.start_cycle + time
-        if action.read:
+        if action.exact:
+            action.event = self.model.post(RingWrite(time + EXACT_DELAY, action.address, action.data, lead=action.lead,
+                                                     spread=EXACT_SPREAD, wait=EXACT_WAIT, ahead=0))
+            self.emit(action.cycle, KIND_WRITE, action.address, action.data)
+        elif action.cut is not None:
+            action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead))
+            action.read_event = self.model.post(RingRead(time + CUT_READ, action.address))
+            action.record = self.emit(action.cycle, KIND_CUT, action.address | action.cut << 16, action.data)
+        elif action.read:
             action.event = self.model.post(RingRead(time, action.address, action.mask))
             action.record = self.emit(action.cycle, KIND_READ, action.address)
         else:
@@ -220,8 +276,10 @@ class Case:
                 b |= 0x04 << 56 | action.status << 32
             self.emit(action.cycle, KIND_WRITE, action.address, b)
 
-    def post_word(self, time, slot, data, stream=None, discard=False, late=False, fill=False):
+    def post_word(self, time, slot, data, stream=None, discard=False, late=False, fill=False, planned=False):
         word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0, fill=fill)
+        if planned:
+            self.planned.add(id(word))
         self.model.post(word)
         self.emit(self.start_cycle + time, KIND_FILL if fill else KIND_WORD, slot, data)
         if stream is not None:
@@ -313,13 +371,18 @@ class Case:
                 if action.slot in waiting:
                     continue
                 waiting.add(action.slot)
-                if not self.write_allowed(action, time):
+                if not action.exact and not self.write_allowed(action, time):
                     continue
             if chosen is None or action.urgent and not self.running[chosen].urgent:
                 chosen = index
         if chosen is not None:
-            self.post_action(self.running.pop(chosen), time)
-            self.ring_free = time + RING_PITCH
+            action = self.running.pop(chosen)
+            if action.cut is not None or action.exact:
+                if action.chip != chip:
+                    raise CaseError(f"{self.name}: ring access planned for chip {action.chip} found room at chip {chip}")
+                time = CHIP_CYCLES * chip + action.phase
+            self.post_action(action, time)
+            self.ring_free = time + (RING_PITCH if action.cut is None else CUT_PITCH)
 
     def emit_word(self, chip):
         time = CHIP_CYCLES * chip + 2
@@ -377,6 +440,14 @@ class Case:
             slot = slots[number % len(slots)]
             discard = number >= SLOT_WORDS * len(slots)
             self.post_word(CHIP_CYCLES * chip, slot, FILL_DATA, discard=discard, fill=True)
+    def post_offers(self, chip):
+        for planned_chip, phase, words in self.offers:
+            if planned_chip != chip:
+                continue
+            time = CHIP_CYCLES * chip + phase
+            for number, (slot, stream) in enumerate(words):
+                self.post_word(time + number, slot, self.symbols(stream), stream, planned=True)
+            self.word_free = max(self.word_free, time + len(words) + WORD_PITCH)
 
     def run(self):
         self.prestart()
@@ -386,6 +457,7 @@ class Case:
         model.start()
         for chip in range(self.chips):
             self.emit_ring(chip)
+            self.post_offers(chip)
             self.emit_word(chip)
             model.step()
         if self.running:
@@ -394,13 +466,15 @@ class Case:
         for action in self.actions:
             if action.read:
                 action.record[3] = action.event.value & action.mask | action.mask << 32
+            if action.cut is not None:
+                action.record[3] = action.read_event.value << 32 | action.data
         self.check_pacing()
         self.emit(self.start_cycle + CHIP_CYCLES * self.chips, KIND_END, self.chips - self.first)
         return self
 
     def check_pacing(self):
         for word, stream in self.word_events:
-            if word.late or not word.accepted:
+            if word.late or not word.accepted or id(word) in self.planned:
                 continue
             consumed = self.model.consumed[word.slot]
             first = consumed.get(16 * word.absolute)
@@ -886,6 +960,91 @@ def port_fills(lanes, revision, sf, full, first, last):
     probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES).run()
     run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
     return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+# Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
+# reset. Each goes to PENDING_HI of an idle slot of pair 0 or 1, far from the
+# slot's refill requests, and starts in cycle CUT_PHASE of a chip before a
+# 4-chip flip, so that it reaches the parameter arbiter as the burst starts.
+# The sets of the first block are taken at chip 768 and those of the second
+# at chip 1,024, and each is read back after its take.
+CUT_BLOCKS = ((323, 14, 3, 790), (579, 7, 4, 1045))
+CUT_CHIP_PITCH = 12
+CUT_PHASE = 15
+
+
+def ring_cuts(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("ring_cuts", 1200, 26, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([40, 80, 160, 320])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+    codes = [(carrier, code) for code in range(4) for carrier in range(4)]
+    for number, (carrier, code) in enumerate(codes):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pairs - 4 + number // 4, 0, 20 + number % 4), parameters,
+                 stream=Stream(parameters.qam))
+    trial = 0
+    for first, count, offset, read_chip in CUT_BLOCKS:
+        for index in range(count):
+            slot = slot_number(trial % 2, trial // 2 % 2, trial // 4)
+            case.write(ADDRESS_PENDING + 2 * slot, ParameterSet(0, 64 + trial, trial % 4).low_word())
+            case.cut(slot, offset, first + CUT_CHIP_PITCH * index, CUT_PHASE, trial)
+            case.read(ADDRESS_PENDING + 2 * slot + 1, chip=read_chip)
+            trial += 1
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
+# Two SF 4 channels armed late, each on lane B of a slot whose lane A runs an
+# SF 4 code, so that the slot flips every 4 chips and its cutoff lies 4 chips
+# before the boundary. The arm of the first executes in chip N - P - 36 and
+# that of the second in chip N - P - 33 (P = 4). Two filler words take the
+# port register and the input buffer as the burst of 4-chip refills of the
+# first one's chip starts, and words 0 to 2 of the channel follow them, so
+# that word 0 waits at the port until the burst lets the input unit go on.
+# The second channel has gain 0, so that its chips are the same whether its
+# take underruns or not, and its flag is not compared. Each row: boundary,
+# chip and cycle of the arming write, chip and cycle of the fillers, pair,
+# lane and time slot, carrier, gain.
+ARM_LEADS = ((768, 726, 15, 728, 28, (2, 1, 22), 0, 800),
+             (1024, 985, 25, 987, 26, (3, 1, 22), 1, 0))
+FILLERS = 2
+
+
+def arm_lead(outputs=True, lanes=LANES, revision=ECO):
+    case = Case("arm_lead", 1200, 27, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([11, 22, 33, 44])
+    case.write(ADDRESS_CARRIER, 0xF)
+
+    # 14 SF 4 codes on lane A of slots 20 to 23 of pairs 2 to 5, which leave
+    # code 3 of carriers 0 and 1 and a quarter of pairs 2 and 3 free. The case
+    # uses pairs 0 to 5 only, so that its files are the same at 16 lanes.
+    codes = [(carrier, code) for carrier in range(4) for code in range(4) if not (carrier < 2 and code == 3)]
+    places = [(pair, k) for pair in range(2, 6) for k in range(20, 24) if not (pair < 4 and k == 23)]
+    for (carrier, code), (pair, k) in zip(codes, places):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+
+    # fillers: words 0 of SF 512 sets on idle slots of pairs 0 and 1, taken after the case
+    fillers = []
+    for number in range(FILLERS * len(ARM_LEADS)):
+        slot = slot_number(number % 2, 0, number // 2)
+        stream = Stream(0)
+        stream.opener = case.arm(slot, channel(512, number, 500, 2, 0, 0, 1, 8))
+        fillers.append((slot, stream))
+
+    for index, (boundary, arm_chip, arm_phase, word_chip, word_phase, place, carrier, gain) in enumerate(ARM_LEADS):
+        parameters = channel(4, 3, gain, carrier, index, 0, 1, boundary // 256 % 10)
+        slot = slot_number(*place)
+        stream = Stream(parameters.qam)
+        case.arm_at(slot, parameters, arm_chip, arm_phase, stream)
+        case.offer(word_chip, word_phase, fillers[FILLERS * index:FILLERS * (index + 1)] + [(slot, stream)] * 3)
+
+    # flags of carriers 0, 2 and 3 after each take
+    case.read(ADDRESS_UNDERRUN, chip=800, mask=0xD)
+    case.read(ADDRESS_UNDERRUN, chip=1060, mask=0xD)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
 
 
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
@@ -1191,11 +1350,13 @@ BUILDERS = {
     "resume": resume,
     "underrun_flags": underrun_flags,
     "request_flags": request_flags,
+    "ring_cuts": ring_cuts,
+    "arm_lead": arm_lead,
 }
 
 # Cases that a revision adds. Every other case is written for a revision only
 # where its files differ from those of the revision before it.
-OWN_CASES = {BASE: [], ECO: ["underrun_flags"], METAL: ["request_flags"]}
+OWN_CASES = {BASE: [], ECO: ["underrun_flags", "arm_lead"], METAL: ["request_flags"]}
 PREVIOUS = {ECO: BASE, METAL: ECO}
 
 # Cases built for another lane count, in tests/cases/lanes<N>, where a case
@@ -1204,7 +1365,7 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
                    "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
-                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full"]}
+                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 
