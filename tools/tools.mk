@@ -126,7 +126,7 @@ bench16-sim:
 
 # runs beside the sign-off lists, one a line of their list, where a line that starts with miss is a
 # listed miss and must end in BENCH FAIL, because its pending row would be wrong if it passed
-# $(call extra_runs,FOLDER,LIST,SOURCES)
+# $(call extra_runs,FOLDER,LIST,SOURCES,BENCH FOLDER)
 define extra_runs
 @mkdir -p $(1)
 @test -s $(2) || { echo "no runs in $(2)"; exit 1; }
@@ -136,7 +136,7 @@ while read -r first rest; do \
 	if [ "$$first" = miss ]; then expected="BENCH FAIL"; plusargs="$$rest"; else expected="BENCH PASS"; plusargs="$$first$${rest:+ $$rest}"; fi; \
 	name=$$(echo "$$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
 	start=$$(date +%s%N); \
-	$(POPPY_SIM) $(3) $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) $(sort $(wildcard tb/*.sv)) \
+	$(POPPY_SIM) $(3) $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) $(sort $(wildcard $(4)/*.sv)) \
 		--top csum_tb $$plusargs < /dev/null > $(1)/$$name.log 2>&1; simulator=$$?; \
 	seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	last=$$(tail -1 $(1)/$$name.log); \
@@ -149,13 +149,24 @@ endef
 
 EXTRA_RUNS ?= tb/extra_runs.txt
 EXTRA16_RUNS ?= tb/extra_runs16.txt
+EXTRA_ECO_RUNS ?= tb/extra_runs_eco.txt
 
-.PHONY: bench-extra bench16-extra
+.PHONY: bench-extra bench16-extra bench-eco-extra
 bench-extra:
-	$(call extra_runs,build/extra,$(EXTRA_RUNS),-f $(RTL_LIST))
+	$(call extra_runs,build/extra,$(EXTRA_RUNS),-f $(RTL_LIST),tb)
 
 bench16-extra:
-	$(call extra_runs,build/extra16,$(EXTRA16_RUNS),-DCSUM16 -f $(RTL_LIST) rtl/csum16.sv)
+	$(call extra_runs,build/extra16,$(EXTRA16_RUNS),-DCSUM16 -f $(RTL_LIST) rtl/csum16.sv,tb)
+
+# the ECO revision's runs, on its patched copy of the RTL and the bench, whose files
+# are listed by a second make once the copy exists
+.PHONY: bench-eco-extra-runs
+bench-eco-extra:
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory bench-eco-extra-runs
+
+bench-eco-extra-runs:
+	$(call extra_runs,build/extra-eco,$(EXTRA_ECO_RUNS),-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
 
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR ?= $(BUILD_TOP)/scancheck
