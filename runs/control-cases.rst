@@ -161,11 +161,14 @@ after in turn, and the best of each summed.
      - 16 of 16
      - 38.6
 
-The extra runs of ``tb/extra_control.txt`` passed with the same command on a
+The extra runs passed first with the same command on a
 copy of each design file that lists them alone: ``ring_cuts`` in 0.4 s at
 12 lanes and 1.2 s at 16, ``arm_lead`` in 0.8 s in ``csum-eco``. The case
 ``arm_lead`` also passed in the benches of ``csum-metal`` and
-``csum16-eco``.
+``csum16-eco``. After the merge with the partner runs they moved into the
+lists of ``make bench-extra``, ``make bench16-extra`` and ``make
+bench-eco-extra``, where the ring cut became event kind 8, and passed there
+in 1.6 s, 2.3 s and 1.9 s (simulator, build included).
 
 Mutants
 -------

@@ -40,8 +40,9 @@ step lanes20 make lanes20
 step eco-four-state make eco-xcheck
 step metal-four-state make metal-xcheck
 step function signoff_verdict build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
-step partner-runs make bench-extra
-step csum16-partner-runs make bench16-extra
+step extra-runs make bench-extra
+step csum16-extra-runs make bench16-extra
+step eco-extra-runs make bench-eco-extra
 step bench16 signoff run signoff/csum16.toml --out build/signoff/ci-bench16 --only design,bench -j 8
 step bench16-frame make bench16-sim
 step synthesis make synth

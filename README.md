@@ -256,7 +256,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
-| `make bench-extra`, `make bench16-extra` | the partner loads of the 12-lane and 16-lane builds from `tb/extra_runs.txt` and `tb/extra_runs16.txt`, listed misses included |
+| `make bench-extra`, `make bench16-extra`, `make bench-eco-extra` | the runs beside the sign-off lists (partner loads, listed misses included, and ring resets during a held write) of the 12-lane and 16-lane builds and of the ECO revision, from `tb/extra_runs.txt`, `tb/extra_runs16.txt` and `tb/extra_runs_eco.txt` |
 | `make cell-units` | cells, flops and area by unit, as the specification's size tables |
 | `make TOP=csum16 TARGET` | any target above for the 16-lane derivative, in `build/csum16` (`synth`, `flow`, `gds`, `eco`, `handoff`, `flow-check`, `eco-flow-check`, `xcheck`, `eco-xcheck`, `scan-check`, `eco-scan-check`, `clock-check`, `eco-clock-check`, `power-check`, `eco-power-check`) |
 | `signoff run signoff/csum.toml` | sign-off of the base |
@@ -267,7 +267,8 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 `make check` runs the model's self-tests, the four-state checks of the three
 revisions, the scheduler model with its comparison of the partner cases, the
 20-lane load, `signoff run --only lock,design,bench,coverage,mutants`, the
-partner runs of both builds (`make bench-extra`, `make bench16-extra`), the
+runs beside the sign-off lists (`make bench-extra`, `make bench16-extra`,
+`make bench-eco-extra`), the
 bench of `csum16` (`signoff run signoff/csum16.toml --only design,bench` and
 `make bench16-sim`), synthesis,
 the flow through detailed placement, the floorplan check, the scan shift
