@@ -506,6 +506,12 @@ scripts that were changed in between and never committed on their own.
        lanes beside the sign-off lists: with the sender 8 cycles apart every
        chip kept, at full rate the SF 8 and SF 16 bursts fail at chip 1,536
        with the model's late refills
+     -
+     -
+     -
+     -
+     -
+     -
    * - control-cases
      - 7c40284
      - bench cases for review rows 53, 54, 60 and 61: the reset check over
