@@ -13,6 +13,7 @@ module csum_case_player;
   localparam int RING_BARRIER = 6;
   localparam int FILL_WORD = 7;
   localparam int RING_CUT = 8;
+  localparam int RING_STREAM = 9;
 
   typedef logic [15:0][7:0] packet_t;
 
@@ -188,7 +189,7 @@ module csum_case_player;
     for (int i = 0; i < event_count; i++) begin
       int kind;
       kind = event_kind(i);
-      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER, RING_CUT}))
+      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER, RING_CUT, RING_STREAM}))
         continue;
       if (kind == RING_CUT && csum_tb.edge_count > event_cycle(i) + 1)
         csum_tb.fail($sformatf("case error: ring cut of event %0d starts after its cycle", i));
@@ -197,6 +198,7 @@ module csum_case_player;
         RING_WRITE: ring_write(i);
         RING_READ: ring_read(i);
         RING_CUT: ring_cut(i);
+        RING_STREAM: ring_stream(i);
         default: barrier_passed = i;
       endcase
     end
@@ -237,6 +239,32 @@ module csum_case_player;
                              index, address, data, expected, mask));
     if (address == csum_tb.STATUS)
       flags_expected |= mask[3:0] & expected[3:0];
+  endtask
+
+  // Write packets back to back to one register, then fetches until the last
+  // accepted write is done. A write to a pending set whose refill waits is
+  // refused (0x04) and takes the same access cycles, so either ends it.
+  task automatic ring_stream(input int index);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [7:0] status;
+    logic [31:0] ignored;
+    int count;
+    longint first;
+    address = 16'(event_a(index));
+    data = event_b(index)[31:0];
+    count = int'(event_b(index)[63:32]);
+    if (csum_tb.edge_count > event_cycle(index) + 1)
+      csum_tb.fail($sformatf("case error: ring stream of event %0d starts after its cycle", index));
+    first = csum_tb.edge_count;
+    csum_tb.u_ring.write_stream(address, data, count);
+    csum_tb.u_ring.fetch(status, ignored);
+    if (csum_tb.u_ring.stream_accepted == 0 || !(status inside {8'h01, 8'h04}))
+      csum_tb.fail($sformatf("ring stream of event %0d: %0d of %0d packets accepted, last fetch status 0x%02h",
+                             index, csum_tb.u_ring.stream_accepted, count, status));
+    csum_tb.note($sformatf("ring stream to 0x%04h: %0d write packets in %0d cycles, %0d accepted, %0d busy",
+                           address, count, csum_tb.edge_count - first, csum_tb.u_ring.stream_accepted,
+                           csum_tb.u_ring.stream_busy));
   endtask
 
   // write cut by a ring reset, then a read of the same register

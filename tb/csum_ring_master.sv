@@ -48,6 +48,8 @@ module csum_ring_master (
   longint ring_edges;
   int busy_seen;
   int accesses;
+  int stream_accepted;
+  int stream_busy;
 
   // last status byte sampled by the block
   longint status_edge;
@@ -356,6 +358,38 @@ module csum_ring_master (
     run_fetch(status, data);
   endtask
 
+  // write packets back to back, each reply taken while the next packet is
+  // driven. A packet that finds an access in flight is answered busy.
+  task automatic run_stream(input logic [15:0] address, input logic [31:0] data, input int count);
+    packet_t packet;
+    packet_t answer;
+    int length;
+    int number;
+    int previous;
+    stream_accepted = 0;
+    stream_busy = 0;
+    packet = build(8'd0, WRITE, address, data, UNTAKEN);
+    for (int i = 0; i <= count; i++) begin
+      if (i < count)
+        send(packet, 9, number);
+      if (i > 0) begin
+        collect(previous, answer, length);
+        accesses++;
+        if (length != 9 || answer[0] != 8'hff || {answer[7], answer[6], answer[5], answer[4]} != data)
+          csum_tb.fail($sformatf("streamed write %0d to 0x%04h came back with %0d bytes, hop count 0x%02h",
+                                 i - 1, address, length, answer[0]));
+        else if (answer[8] == OK)
+          stream_accepted++;
+        else if (answer[8] == BUSY)
+          stream_busy++;
+        else
+          csum_tb.fail($sformatf("streamed write %0d to 0x%04h answered with status 0x%02h", i - 1, address,
+                                 answer[8]));
+      end
+      previous = number;
+    end
+  endtask
+
   task automatic run_ready(input int limit);
     logic [7:0] status;
     logic [31:0] data;
@@ -378,7 +412,7 @@ module csum_ring_master (
 
   // requests are carried out one at a time by a single process, so that the
   // packet code exists once and not at every call.
-  typedef enum int {EXCHANGE, ACCESS, FETCH_LOOP, WRITE_FETCH, READ_FETCH, READY} operation_t;
+  typedef enum int {EXCHANGE, ACCESS, FETCH_LOOP, WRITE_FETCH, READ_FETCH, READY, STREAM} operation_t;
 
   typedef struct {
     operation_t operation;
@@ -422,6 +456,7 @@ module csum_ring_master (
         FETCH_LOOP: run_fetch(status, data);
         WRITE_FETCH: run_write(request.address, request.data, status);
         READ_FETCH: run_read(request.address, status, data);
+        STREAM: run_stream(request.address, request.data, request.length);
         default: run_ready(request.length);
       endcase
       result_status[completed + 1] = status;
@@ -498,6 +533,17 @@ module csum_ring_master (
     packet_t answer;
     int length;
     serve(make(READ_FETCH, READ, address, 32'h0), status, data, answer, length);
+  endtask
+
+  task automatic write_stream(input logic [15:0] address, input logic [31:0] data, input int count);
+    request_t request;
+    logic [7:0] status;
+    logic [31:0] ignored;
+    packet_t answer;
+    int length;
+    request = make(STREAM, WRITE, address, data);
+    request.length = count;
+    serve(request, status, ignored, answer, length);
   endtask
 
   // polls the identification register until the core takes accesses.
