@@ -51,6 +51,10 @@ KIND_END = 5
 KIND_BARRIER = 6
 KIND_FILL = 7
 KIND_CUT = 8
+KIND_STREAM = 9
+
+# A ring packet takes nine bytes and one idle byte at 25 MHz.
+RING_PACKET_CYCLES = 10 * 40.0 / 8.68
 
 
 @dataclass
@@ -128,6 +132,7 @@ class Case:
         self.spacing = 0
         self.offers = []
         self.planned = set()
+        self.stream = None
 
     # plan
 
@@ -167,6 +172,10 @@ class Case:
     # pacing rules
     def offer(self, chip, phase, words):
         self.offers.append((chip, phase, words))
+
+    # write packets sent back to back over a span of chips, the ring at full rate
+    def ring_stream(self, chip, chips, address, data):
+        self.stream = (chip, chips, address, data)
 
     def scramble(self, codes):
         for carrier, number in enumerate(codes):
@@ -440,6 +449,19 @@ class Case:
             slot = slots[number % len(slots)]
             discard = number >= SLOT_WORDS * len(slots)
             self.post_word(CHIP_CYCLES * chip, slot, FILL_DATA, discard=discard, fill=True)
+    def post_stream(self):
+        # Every packet counts as an access in the scheduler model, although the
+        # node refuses one that comes while its previous access is in flight.
+        # The set of the slot is never armed, so the model leaves it alone.
+        if self.stream is None:
+            return
+        chip, chips, address, data = self.stream
+        start = CHIP_CYCLES * chip
+        count = int(CHIP_CYCLES * chips / RING_PACKET_CYCLES)
+        for number in range(count):
+            self.model.ring_events.append(RingWrite(start + round(number * RING_PACKET_CYCLES), address, data))
+        self.emit(self.start_cycle + start, KIND_STREAM, address, count << 32 | data)
+
     def post_offers(self, chip):
         for planned_chip, phase, words in self.offers:
             if planned_chip != chip:
@@ -453,6 +475,7 @@ class Case:
         self.prestart()
         self.post_held()
         self.post_fills()
+        self.post_stream()
         model = self.model
         model.start()
         for chip in range(self.chips):
@@ -829,8 +852,8 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False):
-    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed")
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0):
+    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
     case = Case(name, 1536, (21 if spread else 20) + 4 * port, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([31, 62, 124, 248])
@@ -863,6 +886,7 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
     if port:
         sf4_port(case, places)
+    case.spacing = spacing
     return case
 
 
@@ -873,6 +897,9 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
 # chip 1,292.
 PORT_CHIP = 1240
 PORT_SLOTS = 96
+
+# least spacing of taken words for the 12-lane builds that serve words first
+WORDS_FIRST_SPACING = 10
 
 
 def sf4_port(case, places):
@@ -933,33 +960,44 @@ def partner_load(case, sf, spread=False):
     return len(codes)
 
 
-def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None):
-    name = f"sf{sf}_partners" + ("_full" if full else "")
+def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None, spread=False, ring=False):
+    name = f"sf{sf}_partners" + ("_spread" if spread else "") + ("_full" if full else "") + ("_ring" if ring else "")
     case = Case(name, PARTNER_CHIPS, 1, outputs, lanes=lanes, revision=revision)
     case.scramble([60, 121, 242, 484])
     case.write(ADDRESS_CARRIER, 0xF)
-    partner_load(case, sf)
+    partner_load(case, sf, spread)
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
 
-    # fill words for eight channel slots of the first lane pair without a channel
-    idle = min(pair for pair in range(case.model.pairs)
-               if not any(slot // (2 * TIME_SLOTS) == pair for slot in case.load))
+    # fill words for eight channel slots of the first lane pair without a
+    # channel, or of the last pair's first slots where every pair has one
+    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
+    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
     slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
+    assert not any(slot in case.load for slot in slots)
     first, last = HELD_PORT if sf == 4 else PARTNER_PORT
     spacing = 0 if full else SENDER_SPACING
     if fills is None:
-        fills = port_fills(lanes, revision, sf, full, first, last)
+        fills = port_fills(lanes, revision, sf, full, first, last, spread, ring)
     case.fill_port(first, slots, fills, spacing)
+
+    # PENDING_LO of an idle slot, written back to back while the port is loaded
+    if ring:
+        stream_slot = slot_number(idle, 1, 0)
+        assert stream_slot not in case.load
+        case.ring_stream(first, last - first, ADDRESS_PENDING + 2 * stream_slot, 0x1F_0000 + stream_slot)
     return case
 
 
-def port_fills(lanes, revision, sf, full, first, last):
+def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
     # As many fill words as the scheduler model's sender takes before the end
     # of the port load, found on a copy of the case with more than enough.
     import scheduler
-    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES).run()
+    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES, spread,
+                     ring).run()
     run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
     return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+
+
 # Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
 # reset. Each goes to PENDING_HI of an idle slot of pair 0 or 1, far from the
 # slot's refill requests, and starts in cycle CUT_PHASE of a chip before a
@@ -1343,6 +1381,24 @@ BUILDERS = {
                                                                                   full=True),
     "sf16_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
                                                                                    full=True),
+    "sf4_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                    spread=True),
+    "sf8_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
+                                                                                    spread=True),
+    "sf16_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
+                                                                                     spread=True),
+    "sf4_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 4, full=True, spread=True),
+    "sf8_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 8, full=True, spread=True),
+    "sf16_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 16, full=True, spread=True),
+    "sf4_partners_ring": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                  ring=True),
+    "sf4_port_packed_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
+        outputs, lanes, revision, port=True, spacing=WORDS_FIRST_SPACING),
+    "sf4_port_spread_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
+        outputs, lanes, revision, spread=True, port=True, spacing=WORDS_FIRST_SPACING),
     "every_sf": every_sf,
     "rearm_odd": rearm,
     "rearm_even": lambda outputs=True, lanes=LANES, revision=BASE: rearm(outputs, lanes, revision, phase=0),
@@ -1365,7 +1421,9 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
                    "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
-                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts"]}
+                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts",
+                   "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
+                   "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 

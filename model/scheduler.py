@@ -665,10 +665,12 @@ SENDER_PITCH = 8
 SENDER_PITCH_WORDS_FIRST = 10
 
 # the same bursts as cases, with real words for sets that the pacing rule lets go at once
-PORT_CASES = ("sf4_port_packed", "sf4_port_spread")
+PORT_CASES = ("sf4_port_packed", "sf4_port_spread", "sf4_port_packed_spaced", "sf4_port_spread_spaced")
 
 # the partner loads as cases, with a sender that fills the port as its spacing allows
-PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full")
+PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full",
+                 "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
+                 "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring")
 
 
 def sender_pitch(lanes, words_first):
@@ -895,17 +897,19 @@ def partner_cases(lanes):
     # as in the worst cases: the same sets, the same refills and flips, the
     # same late refills, and the words taken at the port over the load.
     print(f"{lanes} lanes: partner cases against the model's loads (case / load)")
-    print(f"{'case':20} {'sets':>5} {'refills':>8} {'late':>7} {'worst slack':>13} {'words':>11} "
+    print(f"{'case':26} {'sets':>5} {'refills':>8} {'late':>7} {'worst slack':>13} {'words':>11} "
           f"{'same cycle':>10} {'apart':>6} {'fewest':>7} {'gap':>9}")
     differ = []
     for name in PARTNER_CASES:
         sf = int(name[2:].split("_")[0])
-        full = name.endswith("_full")
+        full = "_full" in name
+        ring = name.endswith("_ring")
         case = cases.build(name, outputs=False, lanes=lanes)
         played = Scheduler(case.model, spacing=case.spacing).run()
-        load = partners(sf, lanes)
+        load = partners(sf, lanes, "_spread" in name)
         flood = SUSTAINED_FLOOD if sf == 4 else PARTNER_FLOOD
-        judged = Scheduler(load.model, flood=flood, flood_pitch=1 if full else SENDER_PITCH).run()
+        judged = Scheduler(load.model, flood=flood, flood_pitch=1 if full else SENDER_PITCH,
+                           ring_flood=flood if ring else None).run()
 
         def sets(built):
             return [(action.address, action.data) for action in built.actions
@@ -920,7 +924,7 @@ def partner_cases(lanes):
         same = len(set(taken) & set(expected))
         apart = max(min(abs(cycle - other) for other in expected[max(0, index - 1):index + 2])
                     for cycle in taken for index in [bisect.bisect_left(expected, cycle)])
-        print(f"{name:20} {'same' if same_sets else 'differ':>5} {'same' if same_refills else 'differ':>8} "
+        print(f"{name:26} {'same' if same_sets else 'differ':>5} {'same' if same_refills else 'differ':>8} "
               f"{played.late:>3} / {judged.late:<1} {played.worst[0]:6.2f} / {judged.worst[0]:<5.2f} "
               f"{len(taken):>5} / {len(expected):<4} {same:>10} {apart:>6} {fewest:>3} / {expected_fewest:<2} "
               f"{gap:>4} / {expected_gap:<3}")
