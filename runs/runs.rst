@@ -545,3 +545,16 @@ after the freeze, because row 45 of the derivative's review and run
 order12-fail showed the 12-lane RTL missing a legal burst with the symbol
 port at full rate. The same commit gave the 12-lane ``ID`` its tie cells and
 bits 7:4 (records order12-netlist and order12-function).
+   * - partner-spread
+     - c5081d2
+     - bench runs beside the sign-off lists: the partner loads spread over
+       all pairs keep every chip with the sender 8 cycles apart, the spread
+       SF 8 and SF 16 bursts fail at full rate, the SF 4 load with the ring
+       stream takes at least 9 words in 120 cycles, and release 1.1 keeps the
+       16 SF 4 codes with words 10 cycles apart
+     -
+     -
+     -
+     -
+     -
+     -
