@@ -643,7 +643,11 @@ covering testbench case does not exist yet, the last column says so.
        of ``sf4_partners`` with ``+window_words`` at 12 and 16 lanes, which
        holds the sender at 8 cycles over 238 periods of 4 chips of that load
        and takes at least 9 words in every 120-cycle window (run
-       partner-bursts). Open: the same with the ring at full rate.
+       partner-bursts). ``sf4_partners_ring`` adds a ring stream through
+       that load at 12 and 16 lanes, a write packet every 10 ring cycles, of
+       which the node takes about half (an access every 95 cycles), and still
+       takes at least 9 words in every window (run partner-spread). Open: a
+       ring that starts an access every 47 cycles, which only the model has.
    * - 51
      - ``csum16`` with four SF 4 channels in slots 20 to 23 of all eight
        pairs and takes on their partner lanes keeps every pair within one
@@ -671,9 +675,11 @@ covering testbench case does not exist yet, the last column says so.
      - model partner loads at every lane count (``--all-sizes``,
        ``--lanes 12``, ``--lanes 16``), and the testbench case
        ``sf4_partners``, packed into five pairs with the sender at 8 cycles,
-       at 12 and 16 lanes (run partner-bursts). Open: the same load in
-       ``make lanes-sim``, spread over all pairs, and with the port or the
-       ring at full rate in the testbench.
+       at 12 and 16 lanes (run partner-bursts). ``sf4_partners_spread``
+       with the sender at 8 cycles and at full rate, and
+       ``sf4_partners_ring`` with the ring stream, keep every chip at 12 and
+       16 lanes (run partner-spread). Open: the same load in ``make
+       lanes-sim``, and the packed load with the port at full rate.
    * - 53
      - An SF 4 channel armed exactly ``P + 32`` chips before its boundary,
        word 0 sent at once: its deadline (acceptance before cycle 0 of chip
@@ -722,8 +728,12 @@ covering testbench case does not exist yet, the last column says so.
        finds no late refill in that order (at 9 cycles the packed codes miss
        with the ring at full rate). Every legal load then keeps at least
        0.83 chips, with a gap of at most 18 cycles.
-     - ``--lanes 12 --words-first --port-sweep``. Open: a testbench run of
-       release 1.1 with the sender at that spacing.
+     - ``--lanes 12 --words-first --port-sweep``, and the testbench cases
+       ``sf4_port_packed_spaced`` and ``sf4_port_spread_spaced`` (sender 10
+       cycles apart), which pass on the RTL of release 1.1 and the current
+       RTL, while their full-rate forms fail on release 1.1 at chip 1,280
+       (run partner-spread). The SF 4 partner load with the ring stream and
+       the sender at 8 cycles fails on release 1.1 at chip 1,536.
    * - 56
      - 31 SF 8 codes with running SF 512 partners need 124 active cycles at
        a flip on a multiple of 512, and words still go ahead of their
@@ -743,8 +753,11 @@ covering testbench case does not exist yet, the last column says so.
        ``sf8_partners`` and ``sf16_partners`` pass with the sender held to 8
        cycles, and ``sf8_partners_full`` and ``sf16_partners_full`` fail at
        chip 1,536 as listed misses, with the refills late that the model
-       names. Open: the loads spread over all pairs, and a decision on
-       spacing the words in the arbiter instead.
+       names. Spread over all pairs the same holds at 12 and 16 lanes:
+       ``sf8_partners_spread`` and ``sf16_partners_spread`` pass, and their
+       full-rate forms fail at chip 1,536 as listed misses (run
+       partner-spread). Open: a decision on spacing the words in the arbiter
+       instead.
    * - 57
      - The priority list of the parameter SRAMs gave the order of release
        1.1, with the 4-chip exception in a separate sentence.
