@@ -241,6 +241,9 @@ Open and unchecked
   carries fewer accesses than the model's held ring. A faster ring load
   cannot be made from the outside.
 * The spread loads at 14, 18 and 20 lanes (``make lanes-sim``) were not run.
-* The sign-off lists, mutants and coverage were not run again. The bench
-  change adds a task and an event kind that no sign-off run uses.
+* With the changed bench, ``signoff run signoff/csum.toml --only
+  design,bench -j 4`` passed 16 of 16 items, the runs taking 48 s on a
+  machine loaded by other runs. The other builds' lists, mutants and
+  coverage were not run again. The bench change adds a task and an event
+  kind that no sign-off run uses.
 * The ECO and metal revisions did not run the new cases.
