@@ -639,9 +639,15 @@ covering testbench case does not exist yet, the last column says so.
        sender that offers every word as early as its spacing allows has at
        least 7 words taken in every 120 cycles (model, paced words and the
        ring at full rate over 952 chips of the hardest load).
-     - model rows held over 952 chips at 12 and 16 lanes. Open: a testbench
-       run that holds the port over many 4-chip periods of that load and
-       counts the words of each 120-cycle window.
+     - model rows held over 952 chips at 12 and 16 lanes, and the bench run
+       of ``sf4_partners`` with ``+window_words`` at 12 and 16 lanes, which
+       holds the sender at 8 cycles over 238 periods of 4 chips of that load
+       and takes at least 9 words in every 120-cycle window (run
+       partner-bursts). ``sf4_partners_ring`` adds a ring stream through
+       that load at 12 and 16 lanes, a write packet every 10 ring cycles, of
+       which the node takes about half (an access every 95 cycles), and still
+       takes at least 9 words in every window (run partner-spread). Open: a
+       ring that starts an access every 47 cycles, which only the model has.
    * - 51
      - ``csum16`` with four SF 4 channels in slots 20 to 23 of all eight
        pairs and takes on their partner lanes keeps every pair within one
@@ -667,8 +673,13 @@ covering testbench case does not exist yet, the last column says so.
        five pairs and spread, alone and with the port, the ring or both at
        full rate, and words wait at most 77 cycles with a gap of at most 67.
      - model partner loads at every lane count (``--all-sizes``,
-       ``--lanes 12``, ``--lanes 16``). Open: the same load in ``make
-       lanes-sim`` and in the testbench.
+       ``--lanes 12``, ``--lanes 16``), and the testbench case
+       ``sf4_partners``, packed into five pairs with the sender at 8 cycles,
+       at 12 and 16 lanes (run partner-bursts). ``sf4_partners_spread``
+       with the sender at 8 cycles and at full rate, and
+       ``sf4_partners_ring`` with the ring stream, keep every chip at 12 and
+       16 lanes (run partner-spread). Open: the same load in ``make
+       lanes-sim``, and the packed load with the port at full rate.
    * - 53
      - An SF 4 channel armed exactly ``P + 32`` chips before its boundary,
        word 0 sent at once: its deadline (acceptance before cycle 0 of chip
@@ -679,10 +690,11 @@ covering testbench case does not exist yet, the last column says so.
      - Word 0 must be accepted before cycle 0 of chip ``N - P - 32``. A
        sender that offers it right after the arm needs the lead of
        ``P + 35`` chips, which covers the 90-cycle gap.
-     - Open: an ECO testbench case that arms at ``N - P - 33`` and
-       ``N - P - 36`` during a 4-chip burst with the input buffer full,
-       expects no flag for the longer lead and accepts either outcome for
-       the shorter one.
+     - ECO case ``arm_lead``, run outside the sign-off lists: arms that
+       execute in chips ``N - P - 36`` and ``N - P - 33``, word 0 held 25
+       cycles at the port by a full input buffer and a 4-chip burst, no flag
+       for the longer lead and the shorter one's flag not compared (run
+       control-cases).
    * - 54
      - A ``PENDING_HI`` write waits in the arbiter behind a 4-chip burst
        when a ring reset of minimum length clears its request, and a packet
@@ -698,12 +710,13 @@ covering testbench case does not exist yet, the last column says so.
        old access. A ring access waits at most 66 core cycles in the
        arbiter (model), so the four-ring-cycle window still covers the
        loss.
-     - model ring waits at 12 and 16 lanes. Open: a testbench case at 12
-       and 16 lanes with that write held behind the 16-code burst, a ring
-       reset of 4 ring cycles at each ring cycle from 0 to 20 after the
-       acceptance and an access in the first cycle after it, which checks
-       that the write is made once and the new access completes. The
-       existing ring-reset case accepts either outcome for the write.
+     - model ring waits at 12 and 16 lanes. Case ``ring_cuts`` at 12 and
+       16 lanes, run outside the sign-off lists: 21 ``PENDING_HI`` writes
+       held 22 to 30 cycles behind the 16-code burst, each cut by a ring
+       reset of 4 ring cycles in ring cycle 0 to 20 after its acceptance and
+       followed by a read in the first cycle after it, which finds the write
+       made, and every set taken once (run control-cases). Open: a burst
+       that still holds the write when the new access reaches the core.
    * - 55
      - A 12-lane block of release 1.1 (``ID`` bits 7:4 = 0) running the 16
        SF 4 codes with takes while the port is held valid misses 2 or 3
@@ -715,8 +728,12 @@ covering testbench case does not exist yet, the last column says so.
        finds no late refill in that order (at 9 cycles the packed codes miss
        with the ring at full rate). Every legal load then keeps at least
        0.83 chips, with a gap of at most 18 cycles.
-     - ``--lanes 12 --words-first --port-sweep``. Open: a testbench run of
-       release 1.1 with the sender at that spacing.
+     - ``--lanes 12 --words-first --port-sweep``, and the testbench cases
+       ``sf4_port_packed_spaced`` and ``sf4_port_spread_spaced`` (sender 10
+       cycles apart), which pass on the RTL of release 1.1 and the current
+       RTL, while their full-rate forms fail on release 1.1 at chip 1,280
+       (run partner-spread). The SF 4 partner load with the ring stream and
+       the sender at 8 cycles fails on release 1.1 at chip 1,536.
    * - 56
      - 31 SF 8 codes with running SF 512 partners need 124 active cycles at
        a flip on a multiple of 512, and words still go ahead of their
@@ -731,10 +748,16 @@ covering testbench case does not exist yet, the last column says so.
        at which the port sweep finds no late refill at 12 and 16 lanes,
        also with up to 3 cycles of random extra spacing. The arbiter is not
        changed.
-     - model partner loads and ``--port-sweep`` at 12 and 16 lanes. Open:
-       those loads in the testbench with the sender at 8 cycles, a bench
-       check of the spacing, and a decision on spacing the words in the
-       arbiter instead.
+     - model partner loads and ``--port-sweep`` at 12 and 16 lanes, and the
+       testbench cases at 12 and 16 lanes (run partner-bursts):
+       ``sf8_partners`` and ``sf16_partners`` pass with the sender held to 8
+       cycles, and ``sf8_partners_full`` and ``sf16_partners_full`` fail at
+       chip 1,536 as listed misses, with the refills late that the model
+       names. Spread over all pairs the same holds at 12 and 16 lanes:
+       ``sf8_partners_spread`` and ``sf16_partners_spread`` pass, and their
+       full-rate forms fail at chip 1,536 as listed misses (run
+       partner-spread). Open: a decision on spacing the words in the arbiter
+       instead.
    * - 57
      - The priority list of the parameter SRAMs gave the order of release
        1.1, with the 4-chip exception in a separate sentence.
@@ -770,8 +793,11 @@ covering testbench case does not exist yet, the last column says so.
      - The counts are marked as those of release 1.1 (no ``ID`` cell from
        release 1.3), bits 7:4 are the refill-order field, and release 1.0
        reads the base and ECO values of release 1.1.
-     - Open: the frozen-cell counts of the release 1.3 ECO and metal runs,
-       and a register test that reads ``ID`` in every build.
+     - run ``ring`` of every build's sign-off list, which compares ``ID``
+       with the build's value, as does every wait for core ready after a
+       sweep (run control-cases). The release 1.3 ECO changed 197 cells by
+       the frozen check's count (run order12-eco) and the metal revision
+       none, with 18 spares (run order12-metal).
    * - 61
      - After ``core_rst_n`` rises, ``sym_ready`` stays low for the
        synchronizer and the 512-cycle sweep, far beyond the 90-cycle bound,
@@ -781,9 +807,10 @@ covering testbench case does not exist yet, the last column says so.
      - minor
      - The bound holds outside a core reset, the sweeps and BIST, and the
        reason names the synchronized reset followed by the sweep.
-     - the testbench check at every core reset that ``sym_ready`` stays low
-       for 512 cycles after the release. Open: the same check over the two
-       synchronizer cycles as well.
+     - the testbench check in every run of every build that ``sym_ready``
+       is low at every edge of a core reset but the one at time 0, and at
+       edges 0 to 514 after each release, the two synchronizer cycles and
+       the sweep (run control-cases)
    * - 62
      - ``sf4_full`` was not defined, one sentence read as if ``sf4_takes``
        fit at every lane count, the slack of the start inside the sweep did

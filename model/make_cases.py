@@ -9,8 +9,8 @@ from dataclasses import dataclass, replace
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
                         ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
                         ECO, FRAME_CHIPS, LANES, LATENCY, METAL, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
-                        RING_REFUSED, RING_SPREAD, TIME_SLOTS, CaseError, Model, ParameterSet, RingRead,
-                        RingWrite, Word)
+                        RING_REFUSED, RING_SPREAD, SLOT_WORDS, TIME_SLOTS, CaseError, Model, ParameterSet,
+                        RingRead, RingWrite, Word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -25,8 +25,23 @@ RING_START = 2000
 WORD_PITCH = 30
 PORT_CYCLES = 4
 PORT_BACKLOG = 6
+FILL_DATA = 0xA5A5_5A5A_0F0F_F0F0
 START_MARGIN = 1000 * CHIP_CYCLES
 CARRIER_LEAD = 1000
+
+# A write cut by a ring reset, with the read that follows the reset, takes up
+# to 66 ring cycles (304 core cycles), and must start exactly at its cycle.
+CUT_PITCH = 340
+CUT_READ = 250
+CUT_LEAD = 250
+
+# An arming write placed at an exact cycle executes 44 to 60 cycles after it
+# starts (nine ring cycles to its status byte, the crossing and a quiet
+# arbiter). A refill request of its slot is granted within 73 cycles, the
+# 7 cycles to the first lane operation and a burst of 4-chip refills.
+EXACT_DELAY = 44
+EXACT_SPREAD = 16
+EXACT_WAIT = 73
 
 KIND_WORD = 1
 KIND_WRITE = 2
@@ -34,6 +49,12 @@ KIND_STROBE = 3
 KIND_READ = 4
 KIND_END = 5
 KIND_BARRIER = 6
+KIND_FILL = 7
+KIND_CUT = 8
+KIND_STREAM = 9
+
+# A ring packet takes nine bytes and one idle byte at 25 MHz.
+RING_PACKET_CYCLES = 10 * 40.0 / 8.68
 
 
 @dataclass
@@ -61,6 +82,10 @@ class Action:
     event: object = None
     cycle: int = None
     lead: int = ARM_LEAD
+    phase: int = 1
+    cut: int = None
+    read_event: object = None
+    exact: bool = False
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -103,6 +128,11 @@ class Case:
         self.load = {}
         self.first = 0
         self.held = None
+        self.filled = None
+        self.spacing = 0
+        self.offers = []
+        self.planned = set()
+        self.stream = None
 
     # plan
 
@@ -115,6 +145,37 @@ class Case:
         action = Action(address, read=True, mask=mask, chip=chip)
         self.actions.append(action)
         return action
+
+    # an arming write started in a given cycle of a chip, cut by a ring reset
+    # that many ring cycles after its acceptance, and read back right after it
+    def cut(self, slot, offset, chip, phase, ring_cycles):
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, offset, chip=chip, slot=slot)
+        action.phase = phase
+        action.cut = ring_cycles
+        action.lead = CUT_LEAD
+        self.actions.append(action)
+        return action
+
+    # an arming write started in a given cycle of a chip, for a set whose
+    # PENDING_LO is written in the setup
+    def arm_at(self, slot, parameters, chip, phase, stream):
+        self.load[slot] = max(self.load.get(slot, 0), 512 // parameters.sf)
+        self.write(ADDRESS_PENDING + 2 * slot, parameters.low_word(), slot=slot)
+        action = Action(ADDRESS_PENDING + 2 * slot + 1, parameters.offset, chip=chip, slot=slot, phase=phase,
+                        exact=True, lead=0)
+        self.actions.append(action)
+        stream.opener = action
+        self.streams.setdefault(slot, []).append(stream)
+        return action
+
+    # words offered one a cycle from a given cycle of a chip, without the
+    # pacing rules
+    def offer(self, chip, phase, words):
+        self.offers.append((chip, phase, words))
+
+    # write packets sent back to back over a span of chips, the ring at full rate
+    def ring_stream(self, chip, chips, address, data):
+        self.stream = (chip, chips, address, data)
 
     def scramble(self, codes):
         for carrier, number in enumerate(codes):
@@ -137,6 +198,10 @@ class Case:
 
     def hold_port(self, chip, streams, count=4):
         self.held = (chip, streams, count)
+
+    def fill_port(self, chip, slots, count, spacing=0):
+        self.filled = (chip, slots, count)
+        self.spacing = spacing
 
     # symbols
 
@@ -201,7 +266,15 @@ class Case:
 
     def post_action(self, action, time):
         action.cycle = self.start_cycle + time
-        if action.read:
+        if action.exact:
+            action.event = self.model.post(RingWrite(time + EXACT_DELAY, action.address, action.data, lead=action.lead,
+                                                     spread=EXACT_SPREAD, wait=EXACT_WAIT, ahead=0))
+            self.emit(action.cycle, KIND_WRITE, action.address, action.data)
+        elif action.cut is not None:
+            action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead))
+            action.read_event = self.model.post(RingRead(time + CUT_READ, action.address))
+            action.record = self.emit(action.cycle, KIND_CUT, action.address | action.cut << 16, action.data)
+        elif action.read:
             action.event = self.model.post(RingRead(time, action.address, action.mask))
             action.record = self.emit(action.cycle, KIND_READ, action.address)
         else:
@@ -212,10 +285,12 @@ class Case:
                 b |= 0x04 << 56 | action.status << 32
             self.emit(action.cycle, KIND_WRITE, action.address, b)
 
-    def post_word(self, time, slot, data, stream=None, discard=False, late=False):
-        word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0)
+    def post_word(self, time, slot, data, stream=None, discard=False, late=False, fill=False, planned=False):
+        word = Word(time, slot, data, late=late, discard=discard, index=stream.sent if stream else 0, fill=fill)
+        if planned:
+            self.planned.add(id(word))
         self.model.post(word)
-        self.emit(self.start_cycle + time, KIND_WORD, slot, data)
+        self.emit(self.start_cycle + time, KIND_FILL if fill else KIND_WORD, slot, data)
         if stream is not None:
             if stream.base is None:
                 stream.base = self.sent.get(slot, 0)
@@ -305,13 +380,18 @@ class Case:
                 if action.slot in waiting:
                     continue
                 waiting.add(action.slot)
-                if not self.write_allowed(action, time):
+                if not action.exact and not self.write_allowed(action, time):
                     continue
             if chosen is None or action.urgent and not self.running[chosen].urgent:
                 chosen = index
         if chosen is not None:
-            self.post_action(self.running.pop(chosen), time)
-            self.ring_free = time + RING_PITCH
+            action = self.running.pop(chosen)
+            if action.cut is not None or action.exact:
+                if action.chip != chip:
+                    raise CaseError(f"{self.name}: ring access planned for chip {action.chip} found room at chip {chip}")
+                time = CHIP_CYCLES * chip + action.phase
+            self.post_action(action, time)
+            self.ring_free = time + (RING_PITCH if action.cut is None else CUT_PITCH)
 
     def emit_word(self, chip):
         time = CHIP_CYCLES * chip + 2
@@ -357,13 +437,50 @@ class Case:
                 self.post_word(time, slot, self.symbols(stream), stream)
                 number += 1
 
+    def post_fills(self):
+        # Fill words are offered only while no other word is due, so that the
+        # sender keeps the port busy as its spacing allows. Their slots carry no
+        # channel and their queues are never read, so each takes four words and
+        # discards the rest, which costs the access unit the same cycles.
+        if self.filled is None:
+            return
+        chip, slots, count = self.filled
+        for number in range(count):
+            slot = slots[number % len(slots)]
+            discard = number >= SLOT_WORDS * len(slots)
+            self.post_word(CHIP_CYCLES * chip, slot, FILL_DATA, discard=discard, fill=True)
+    def post_stream(self):
+        # Every packet counts as an access in the scheduler model, although the
+        # node refuses one that comes while its previous access is in flight.
+        # The set of the slot is never armed, so the model leaves it alone.
+        if self.stream is None:
+            return
+        chip, chips, address, data = self.stream
+        start = CHIP_CYCLES * chip
+        count = int(CHIP_CYCLES * chips / RING_PACKET_CYCLES)
+        for number in range(count):
+            self.model.ring_events.append(RingWrite(start + round(number * RING_PACKET_CYCLES), address, data))
+        self.emit(self.start_cycle + start, KIND_STREAM, address, count << 32 | data)
+
+    def post_offers(self, chip):
+        for planned_chip, phase, words in self.offers:
+            if planned_chip != chip:
+                continue
+            time = CHIP_CYCLES * chip + phase
+            for number, (slot, stream) in enumerate(words):
+                self.post_word(time + number, slot, self.symbols(stream), stream, planned=True)
+            self.word_free = max(self.word_free, time + len(words) + WORD_PITCH)
+
     def run(self):
         self.prestart()
         self.post_held()
+        self.post_fills()
+        self.post_stream()
         model = self.model
         model.start()
         for chip in range(self.chips):
             self.emit_ring(chip)
+            self.post_offers(chip)
             self.emit_word(chip)
             model.step()
         if self.running:
@@ -372,13 +489,15 @@ class Case:
         for action in self.actions:
             if action.read:
                 action.record[3] = action.event.value & action.mask | action.mask << 32
+            if action.cut is not None:
+                action.record[3] = action.read_event.value << 32 | action.data
         self.check_pacing()
         self.emit(self.start_cycle + CHIP_CYCLES * self.chips, KIND_END, self.chips - self.first)
         return self
 
     def check_pacing(self):
         for word, stream in self.word_events:
-            if word.late or not word.accepted:
+            if word.late or not word.accepted or id(word) in self.planned:
                 continue
             consumed = self.model.consumed[word.slot]
             first = consumed.get(16 * word.absolute)
@@ -404,7 +523,8 @@ class Case:
         return {
             "events.hex": "".join(f"{cycle:08x}{kind:02x}{a:06x}{b:016x}\n" for cycle, kind, a, b in self.events),
             "chips.hex": "\n".join(self.model.chip_lines()[self.first:]) + "\n",
-            "meta.hex": f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n",
+            "meta.hex": f"{self.first:08x}\n{self.chips - self.first:08x}\n{LATENCY:08x}\n"
+                        + (f"{self.spacing:08x}\n" if self.spacing else ""),
         }
 
     def write_files(self, folder):
@@ -418,8 +538,9 @@ class Case:
         kinds = {}
         for event in self.events:
             kinds[event[1]] = kinds.get(event[1], 0) + 1
+        fills = f", {kinds[KIND_FILL]} fill words" if KIND_FILL in kinds else ""
         return (f"{self.name}: {self.chips} chips, {kinds.get(KIND_WORD, 0)} words "
-                f"({self.late_words} late by design), {kinds.get(KIND_WRITE, 0)} writes, "
+                f"({self.late_words} late by design){fills}, {kinds.get(KIND_WRITE, 0)} writes, "
                 f"{kinds.get(KIND_READ, 0)} reads, {len(model.takes)} takes, "
                 f"{len(model.underruns)} underruns, strobe at cycle {self.start_cycle - 1}")
 
@@ -731,8 +852,8 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False):
-    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed")
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0):
+    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
     case = Case(name, 1536, (21 if spread else 20) + 4 * port, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([31, 62, 124, 248])
@@ -765,6 +886,7 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
     if port:
         sf4_port(case, places)
+    case.spacing = spacing
     return case
 
 
@@ -775,6 +897,9 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
 # chip 1,292.
 PORT_CHIP = 1240
 PORT_SLOTS = 96
+
+# least spacing of taken words for the 12-lane builds that serve words first
+WORDS_FIRST_SPACING = 10
 
 
 def sf4_port(case, places):
@@ -792,6 +917,172 @@ def sf4_port(case, places):
                 streams.append((slot, stream))
                 room -= 1
     case.hold_port(PORT_CHIP, streams)
+
+
+# The codes of one SF that the four code trees hold with a running SF 512
+# partner beside each, the hardest burst of that slot period: both lanes of
+# every slot are rebuilt at each flip on a multiple of 512 chips.
+PARTNER_CHIPS = 1800
+PARTNER_SPREADS = 512
+
+# The port is loaded around the flip of chip 1536, and for the SF 4 codes
+# over 238 periods of 4 chips that also hold the flip of chip 1024.
+PARTNER_PORT = (1456, 1656)
+HELD_PORT = (784, 1736)
+SENDER_SPACING = 8
+FILL_SLOTS = 8
+
+
+def partner_load(case, sf, spread=False):
+    # The last carrier is short of enough codes that its free subtree gives
+    # every one a partner on lane B of its own slot. A pair holds as many of
+    # these slots as one symbol per chip allows, packed into the fewest pairs
+    # or spread over all of them, in the pairs' last slots.
+    below = PARTNER_SPREADS // sf
+    short = next(count for count in range(1, sf) if count * below >= 4 * sf - count)
+    codes = [(carrier, code) for code in range(sf) for carrier in range(4) if carrier < 3 or code < sf - short]
+    free = range((sf - short) * below, PARTNER_SPREADS)
+    fit = PARTNER_SPREADS // (PARTNER_SPREADS // sf + 1)
+    pairs = case.model.pairs
+    places = []
+    for index in range(len(codes)):
+        if spread:
+            places.append((index % pairs, TIME_SLOTS - 1 - index // pairs))
+        else:
+            places.append((index // fit, TIME_SLOTS - 1 - index % fit))
+    assert max(pair for pair, _ in places) < pairs, f"{len(codes)} SF {sf} slots need more than {pairs} pairs"
+    for number, ((carrier, code), (pair, k), partner) in enumerate(zip(codes, places, free)):
+        parameters = channel(sf, code, 300 + 7 * number, carrier, number % 2, 0, 1, 1 + number % 3)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+        # an even offset puts the partner's boundaries on multiples of 512
+        parameters = channel(PARTNER_SPREADS, partner, 500 + 3 * number, 3, 0, 0, 1, 2)
+        case.arm(slot_number(pair, 1, k), parameters, stream=Stream(0))
+    return len(codes)
+
+
+def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None, spread=False, ring=False):
+    name = f"sf{sf}_partners" + ("_spread" if spread else "") + ("_full" if full else "") + ("_ring" if ring else "")
+    case = Case(name, PARTNER_CHIPS, 1, outputs, lanes=lanes, revision=revision)
+    case.scramble([60, 121, 242, 484])
+    case.write(ADDRESS_CARRIER, 0xF)
+    partner_load(case, sf, spread)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+
+    # fill words for eight channel slots of the first lane pair without a
+    # channel, or of the last pair's first slots where every pair has one
+    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
+    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
+    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
+    assert not any(slot in case.load for slot in slots)
+    first, last = HELD_PORT if sf == 4 else PARTNER_PORT
+    spacing = 0 if full else SENDER_SPACING
+    if fills is None:
+        fills = port_fills(lanes, revision, sf, full, first, last, spread, ring)
+    case.fill_port(first, slots, fills, spacing)
+
+    # PENDING_LO of an idle slot, written back to back while the port is loaded
+    if ring:
+        stream_slot = slot_number(idle, 1, 0)
+        assert stream_slot not in case.load
+        case.ring_stream(first, last - first, ADDRESS_PENDING + 2 * stream_slot, 0x1F_0000 + stream_slot)
+    return case
+
+
+def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
+    # As many fill words as the scheduler model's sender takes before the end
+    # of the port load, found on a copy of the case with more than enough.
+    import scheduler
+    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES, spread,
+                     ring).run()
+    run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
+    return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+
+
+# Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
+# reset. Each goes to PENDING_HI of an idle slot of pair 0 or 1, far from the
+# slot's refill requests, and starts in cycle CUT_PHASE of a chip before a
+# 4-chip flip, so that it reaches the parameter arbiter as the burst starts.
+# The sets of the first block are taken at chip 768 and those of the second
+# at chip 1,024, and each is read back after its take.
+CUT_BLOCKS = ((323, 14, 3, 790), (579, 7, 4, 1045))
+CUT_CHIP_PITCH = 12
+CUT_PHASE = 15
+
+
+def ring_cuts(outputs=True, lanes=LANES, revision=BASE):
+    case = Case("ring_cuts", 1200, 26, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([40, 80, 160, 320])
+    case.write(ADDRESS_CARRIER, 0xF)
+    pairs = case.model.pairs
+    codes = [(carrier, code) for code in range(4) for carrier in range(4)]
+    for number, (carrier, code) in enumerate(codes):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pairs - 4 + number // 4, 0, 20 + number % 4), parameters,
+                 stream=Stream(parameters.qam))
+    trial = 0
+    for first, count, offset, read_chip in CUT_BLOCKS:
+        for index in range(count):
+            slot = slot_number(trial % 2, trial // 2 % 2, trial // 4)
+            case.write(ADDRESS_PENDING + 2 * slot, ParameterSet(0, 64 + trial, trial % 4).low_word())
+            case.cut(slot, offset, first + CUT_CHIP_PITCH * index, CUT_PHASE, trial)
+            case.read(ADDRESS_PENDING + 2 * slot + 1, chip=read_chip)
+            trial += 1
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
+# Two SF 4 channels armed late, each on lane B of a slot whose lane A runs an
+# SF 4 code, so that the slot flips every 4 chips and its cutoff lies 4 chips
+# before the boundary. The arm of the first executes in chip N - P - 36 and
+# that of the second in chip N - P - 33 (P = 4). Two filler words take the
+# port register and the input buffer as the burst of 4-chip refills of the
+# first one's chip starts, and words 0 to 2 of the channel follow them, so
+# that word 0 waits at the port until the burst lets the input unit go on.
+# The second channel has gain 0, so that its chips are the same whether its
+# take underruns or not, and its flag is not compared. Each row: boundary,
+# chip and cycle of the arming write, chip and cycle of the fillers, pair,
+# lane and time slot, carrier, gain.
+ARM_LEADS = ((768, 726, 15, 728, 28, (2, 1, 22), 0, 800),
+             (1024, 985, 25, 987, 26, (3, 1, 22), 1, 0))
+FILLERS = 2
+
+
+def arm_lead(outputs=True, lanes=LANES, revision=ECO):
+    case = Case("arm_lead", 1200, 27, outputs, lanes=lanes, revision=revision)
+    rng = case.rng
+    case.scramble([11, 22, 33, 44])
+    case.write(ADDRESS_CARRIER, 0xF)
+
+    # 14 SF 4 codes on lane A of slots 20 to 23 of pairs 2 to 5, which leave
+    # code 3 of carriers 0 and 1 and a quarter of pairs 2 and 3 free. The case
+    # uses pairs 0 to 5 only, so that its files are the same at 16 lanes.
+    codes = [(carrier, code) for carrier in range(4) for code in range(4) if not (carrier < 2 and code == 3)]
+    places = [(pair, k) for pair in range(2, 6) for k in range(20, 24) if not (pair < 4 and k == 23)]
+    for (carrier, code), (pair, k) in zip(codes, places):
+        parameters = channel(4, code, rng.randint(300, 1023), carrier, int(rng.random() < 0.5), 0, 1, 1)
+        case.arm(slot_number(pair, 0, k), parameters, stream=Stream(parameters.qam))
+
+    # fillers: words 0 of SF 512 sets on idle slots of pairs 0 and 1, taken after the case
+    fillers = []
+    for number in range(FILLERS * len(ARM_LEADS)):
+        slot = slot_number(number % 2, 0, number // 2)
+        stream = Stream(0)
+        stream.opener = case.arm(slot, channel(512, number, 500, 2, 0, 0, 1, 8))
+        fillers.append((slot, stream))
+
+    for index, (boundary, arm_chip, arm_phase, word_chip, word_phase, place, carrier, gain) in enumerate(ARM_LEADS):
+        parameters = channel(4, 3, gain, carrier, index, 0, 1, boundary // 256 % 10)
+        slot = slot_number(*place)
+        stream = Stream(parameters.qam)
+        case.arm_at(slot, parameters, arm_chip, arm_phase, stream)
+        case.offer(word_chip, word_phase, fillers[FILLERS * index:FILLERS * (index + 1)] + [(slot, stream)] * 3)
+
+    # flags of carriers 0, 2 and 3 after each take
+    case.read(ADDRESS_UNDERRUN, chip=800, mask=0xD)
+    case.read(ADDRESS_UNDERRUN, chip=1060, mask=0xD)
+    case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
 
 
 def every_sf(outputs=True, lanes=LANES, revision=BASE):
@@ -1083,6 +1374,31 @@ BUILDERS = {
                                                                                 port=True),
     "sf4_port_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
                                                                                 spread=True, port=True),
+    "sf4_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4),
+    "sf8_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8),
+    "sf16_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16),
+    "sf8_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
+                                                                                  full=True),
+    "sf16_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
+                                                                                   full=True),
+    "sf4_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                    spread=True),
+    "sf8_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
+                                                                                    spread=True),
+    "sf16_partners_spread": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
+                                                                                     spread=True),
+    "sf4_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 4, full=True, spread=True),
+    "sf8_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 8, full=True, spread=True),
+    "sf16_partners_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(
+        outputs, lanes, revision, 16, full=True, spread=True),
+    "sf4_partners_ring": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                  ring=True),
+    "sf4_port_packed_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
+        outputs, lanes, revision, port=True, spacing=WORDS_FIRST_SPACING),
+    "sf4_port_spread_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
+        outputs, lanes, revision, spread=True, port=True, spacing=WORDS_FIRST_SPACING),
     "every_sf": every_sf,
     "rearm_odd": rearm,
     "rearm_even": lambda outputs=True, lanes=LANES, revision=BASE: rearm(outputs, lanes, revision, phase=0),
@@ -1090,11 +1406,13 @@ BUILDERS = {
     "resume": resume,
     "underrun_flags": underrun_flags,
     "request_flags": request_flags,
+    "ring_cuts": ring_cuts,
+    "arm_lead": arm_lead,
 }
 
 # Cases that a revision adds. Every other case is written for a revision only
 # where its files differ from those of the revision before it.
-OWN_CASES = {BASE: [], ECO: ["underrun_flags"], METAL: ["request_flags"]}
+OWN_CASES = {BASE: [], ECO: ["underrun_flags", "arm_lead"], METAL: ["request_flags"]}
 PREVIOUS = {ECO: BASE, METAL: ECO}
 
 # Cases built for another lane count, in tests/cases/lanes<N>, where a case
@@ -1102,7 +1420,10 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
-                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume"]}
+                   "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
+                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts",
+                   "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
+                   "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 

@@ -521,6 +521,43 @@ scripts that were changed in between and never committed on their own.
      - 120
      - 0
      - 1,452,694 and 1,453,681
+   * - partner-bursts
+     - d732e62
+     - bench runs of the SF 4, SF 8 and SF 16 partner loads at 12 and 16
+       lanes beside the sign-off lists: with the sender 8 cycles apart every
+       chip kept, at full rate the SF 8 and SF 16 bursts fail at chip 1,536
+       with the model's late refills
+     -
+     -
+     -
+     -
+     -
+     -
+   * - control-cases
+     - 7c40284
+     - bench cases for review rows 53, 54, 60 and 61: the reset check over
+       the synchronizer cycles, ``ring_cuts`` at 12 and 16 lanes and the ECO
+       case ``arm_lead`` outside the sign-off lists, every build's sign-off
+       bench passing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partner-spread
+     - c5081d2
+     - bench runs beside the sign-off lists: the partner loads spread over
+       all pairs keep every chip with the sender 8 cycles apart, the spread
+       SF 8 and SF 16 bursts fail at full rate, the SF 4 load with the ring
+       stream takes at least 9 words in 120 cycles, and release 1.1 keeps the
+       16 SF 4 codes with words 10 cycles apart
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

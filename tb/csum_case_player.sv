@@ -11,6 +11,11 @@ module csum_case_player;
   localparam int RING_READ = 4;
   localparam int END = 5;
   localparam int RING_BARRIER = 6;
+  localparam int FILL_WORD = 7;
+  localparam int RING_CUT = 8;
+  localparam int RING_STREAM = 9;
+
+  typedef logic [15:0][7:0] packet_t;
 
   logic [127:0] events [EVENT_LIMIT];
   logic [255:0] chips [CHIP_LIMIT];
@@ -30,6 +35,9 @@ module csum_case_player;
 
   // ring barriers, by event index
   int barrier_passed;
+
+  // writes cut by a ring reset
+  int cuts;
 
   // parameter writes seen, for the symbol rate
   typedef struct {
@@ -77,6 +85,7 @@ module csum_case_player;
     strobes_done = 1'b0;
     flags_expected = '0;
     barrier_passed = -1;
+    cuts = 0;
     foreach (pending_low[s])
       pending_low[s] = '0;
     armed.delete();
@@ -150,10 +159,13 @@ module csum_case_player;
 
   task automatic play_symbols();
     for (int i = 0; i < event_count; i++) begin
-      if (event_kind(i) != SYMBOL_WORD)
+      if (!(event_kind(i) inside {SYMBOL_WORD, FILL_WORD}))
         continue;
       wait_barriers(i);
-      csum_tb.u_symbols.push(event_a(i), event_b(i), event_cycle(i));
+      if (event_kind(i) == FILL_WORD)
+        csum_tb.u_symbols.push_fill(event_a(i), event_b(i), event_cycle(i));
+      else
+        csum_tb.u_symbols.push(event_a(i), event_b(i), event_cycle(i));
     end
     csum_tb.u_symbols.wait_idle(4_000_000);
     symbols_done = 1'b1;
@@ -177,12 +189,16 @@ module csum_case_player;
     for (int i = 0; i < event_count; i++) begin
       int kind;
       kind = event_kind(i);
-      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER}))
+      if (!(kind inside {RING_WRITE, RING_READ, RING_BARRIER, RING_CUT, RING_STREAM}))
         continue;
+      if (kind == RING_CUT && csum_tb.edge_count > event_cycle(i) + 1)
+        csum_tb.fail($sformatf("case error: ring cut of event %0d starts after its cycle", i));
       csum_tb.wait_edge(event_cycle(i) + 1);
       case (kind)
         RING_WRITE: ring_write(i);
         RING_READ: ring_read(i);
+        RING_CUT: ring_cut(i);
+        RING_STREAM: ring_stream(i);
         default: barrier_passed = i;
       endcase
     end
@@ -223,6 +239,91 @@ module csum_case_player;
                              index, address, data, expected, mask));
     if (address == csum_tb.STATUS)
       flags_expected |= mask[3:0] & expected[3:0];
+  endtask
+
+  // Write packets back to back to one register, then fetches until the last
+  // accepted write is done. A write to a pending set whose refill waits is
+  // refused (0x04) and takes the same access cycles, so either ends it.
+  task automatic ring_stream(input int index);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [7:0] status;
+    logic [31:0] ignored;
+    int count;
+    longint first;
+    address = 16'(event_a(index));
+    data = event_b(index)[31:0];
+    count = int'(event_b(index)[63:32]);
+    if (csum_tb.edge_count > event_cycle(index) + 1)
+      csum_tb.fail($sformatf("case error: ring stream of event %0d starts after its cycle", index));
+    first = csum_tb.edge_count;
+    csum_tb.u_ring.write_stream(address, data, count);
+    csum_tb.u_ring.fetch(status, ignored);
+    if (csum_tb.u_ring.stream_accepted == 0 || !(status inside {8'h01, 8'h04}))
+      csum_tb.fail($sformatf("ring stream of event %0d: %0d of %0d packets accepted, last fetch status 0x%02h",
+                             index, csum_tb.u_ring.stream_accepted, count, status));
+    csum_tb.note($sformatf("ring stream to 0x%04h: %0d write packets in %0d cycles, %0d accepted, %0d busy",
+                           address, count, csum_tb.edge_count - first, csum_tb.u_ring.stream_accepted,
+                           csum_tb.u_ring.stream_busy));
+  endtask
+
+  // write cut by a ring reset, then a read of the same register
+  // The reset comes 36 ns into its ring cycle, after the four core cycles
+  // (34.7 ns) in which the core starts an access, so the write must be made
+  // before the read.
+  task automatic ring_cut(input int index);
+    packet_t packet;
+    packet_t answer;
+    int answer_length;
+    int number;
+    int ring_cycles;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] status;
+    logic [31:0] read_data;
+    longint accepted;
+
+    address = 16'(event_a(index));
+    ring_cycles = event_a(index) >> 16;
+    data = event_b(index)[31:0];
+    expected = event_b(index)[63:32];
+    packet = csum_tb.u_ring.build(8'h00, 8'h01, address, data, 8'h00);
+    accepted = csum_tb.u_ring.status_edge;
+    fork
+      csum_tb.u_ring.send(packet, 9, number);
+      begin
+        while (csum_tb.u_ring.status_edge == accepted) begin
+          @(posedge csum_tb.ring_clk);
+          #0.01;
+        end
+        repeat (ring_cycles) @(posedge csum_tb.ring_clk);
+        #36;
+        csum_tb.ring_rst_n = 1'b0;
+        #(csum_tb.RING_PERIOD * 4);
+        csum_tb.ring_rst_n = 1'b1;
+      end
+    join
+    cuts++;
+
+    // the reply of the write may be cut
+    csum_tb.u_ring.collect(number, answer, answer_length);
+    if (answer_length != 0 && (answer_length != 9 || answer[8] != 8'h01))
+      csum_tb.fail($sformatf("write of event %0d cut by a ring reset %0d ring cycles after its acceptance: %0d bytes back, status 0x%02h",
+                             index, ring_cycles, answer_length, answer[8]));
+
+    // the second edge after the release synchronizes it, the third samples the first byte
+    @(posedge csum_tb.ring_clk);
+    @(posedge csum_tb.ring_clk);
+    packet = csum_tb.u_ring.build(8'h00, 8'h02, address, 32'h0, 8'h00);
+    csum_tb.u_ring.exchange(packet, 9, answer, answer_length);
+    if (answer_length != 9 || answer[8] != 8'h01)
+      csum_tb.fail($sformatf("read right after a ring reset %0d ring cycles after a write: %0d bytes back, status 0x%02h, expected 0x01",
+                             ring_cycles, answer_length, answer[8]));
+    csum_tb.u_ring.fetch(status, read_data);
+    if (status != 8'h01 || read_data != expected)
+      csum_tb.fail($sformatf("read of 0x%04h after a write cut by a ring reset %0d ring cycles after its acceptance: status 0x%02h data 0x%08h, expected 0x01 and 0x%08h",
+                             address, ring_cycles, status, read_data, expected));
   endtask
 
   function automatic void record_write(logic [15:0] address, logic [31:0] data, longint written, longint done);
@@ -397,6 +498,8 @@ module csum_case_player;
     taken = csum_tb.u_symbols.taken;
     stalls = csum_tb.u_symbols.stalls;
     accesses = csum_tb.u_ring.accesses;
+    csum_tb.u_symbols.spacing = int'(meta[3]);
+    csum_tb.u_symbols.clear_windows();
     if (gaps) begin
       csum_tb.u_symbols.gap_percent = 30;
       csum_tb.u_symbols.gap_limit = 400;
@@ -434,6 +537,17 @@ module csum_case_player;
     csum_tb.note($sformatf("%0d chips compared, %0d words taken, %0d cycles with a word held back, %0d ring accesses",
                            compared, csum_tb.u_symbols.taken - taken, csum_tb.u_symbols.stalls - stalls,
                            csum_tb.u_ring.accesses - accesses));
+    if (csum_tb.u_symbols.loaded_cycles > 0)
+      csum_tb.note($sformatf("sender %s: %0d words taken in %0d cycles with fill words waiting, at most %0d cycles apart, at least %0d in any 120 cycles (%0d windows)",
+                             csum_tb.u_symbols.spacing > 0 ? $sformatf("at least %0d cycles apart", csum_tb.u_symbols.spacing)
+                                                           : "at full rate",
+                             csum_tb.u_symbols.loaded_taken,
+                             csum_tb.u_symbols.loaded_cycles, csum_tb.u_symbols.longest_gap,
+                             csum_tb.u_symbols.fewest, csum_tb.u_symbols.windows));
+    if (csum_tb.u_symbols.window_words > 0 && csum_tb.u_symbols.windows == 0)
+      csum_tb.fail("no window of 120 cycles with fill words waiting, so the rate of the symbol port was not measured");
+    if (cuts > 0)
+      csum_tb.note($sformatf("%0d writes cut by a ring reset", cuts));
   endtask
 
   // +then=NAME plays a second case after a core reset

@@ -103,9 +103,11 @@ Open, in `signoff/pending` and the run records:
   loads, miss their flip by 1.13 and 9.13 chips in every build while the
   symbol port runs at full rate, because input words still go ahead of
   refills of 8-chip and longer slots (`scheduler_worst_cases`,
-  `scheduler_worst_cases16`, record scheduler-review). No RTL run of this
-  release checks the miss. Every legal load keeps its deadline once taken
-  words are at least 8 cycles apart, which the interface asks of the coder. The
+  `scheduler_worst_cases16`, record scheduler-review). The RTL of both
+  builds fails the same chips with the same late refills, packed and spread
+  over all pairs (runs partner-bursts and partner-spread, made after the
+  release run). Every legal load keeps its deadline once taken words are at
+  least 8 cycles apart, which the interface asks of the coder. The
   arbiter change that would keep every load (one word per 8 cycles while a
   refill waits) is not made, since it would change `csum16`'s netlist and the
   frozen 12-lane RTL.
@@ -131,9 +133,14 @@ Open, in `signoff/pending` and the run records:
   what the chip uses instead.
 - Mutants 16, 24, 98 and 101 of the 12-lane draws survive, with reasons in
   `tb/README.rst`.
-- The test cases that the review of the refill order marks as open in its
-  last column (design review, rows 50 to 61) are not written in this
-  release.
+- Test cases that the review of the refill order asks for and that are
+  still not written (design review, rows 50 to 57): an arbiter assertion
+  that no input or ring grant is given while a 4-chip refill read is
+  eligible, which needs a change of the frozen RTL; the refill-late case of
+  `csum16` beyond the code trees; a ring access that reaches the core while
+  an earlier write still waits; the partner loads at other lane counts and
+  the packed SF 4 load at full port rate; the ring at the model's rate of
+  one access in 47 cycles, which the bench's ring master cannot reach.
 - The edit generators of both changes find their edits from random
   signatures, so their correctness rests on the equivalence checks that
   `make eco` and `make metal` run after them. Both equivalence checks leave
@@ -203,6 +210,23 @@ Open for `csum16`:
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   (32 channels) miss their flip by 4 cycles at 16 lanes (`scheduler_all_sizes`).
 
+## After release 1.3
+
+Later commits add bench runs beside the sign-off lists, which are full, for
+the test cases of the review of the refill order. `make bench-extra`, `make
+bench16-extra` and `make bench-eco-extra` run them, and CI runs all three.
+They play the SF 4, SF 8 and SF 16 partner loads packed and spread with the
+sender 8 cycles apart (every chip kept, at least 9 words taken in every 120
+cycles), the SF 8 and SF 16 bursts at full port rate as listed misses that
+must fail at chip 1,536 (runs partner-bursts and partner-spread), ring
+resets that cut a write held behind the 4-chip burst (`ring_cuts`), and an
+ECO case that arms an SF 4 channel 36 chips plus the pipeline lead ahead of
+its boundary (`arm_lead`, run control-cases). Every sign-off run now also
+checks that `sym_ready` stays low through a core reset, its two synchronizer
+cycles and the 512-cycle sweep. Release 1.1's RTL, run with the same bench,
+keeps the 16 SF 4 codes with partner takes once taken words are 10 cycles
+apart (run partner-spread). None of this changes the RTL or a layout.
+
 ## Earlier releases
 
 Release 1.2 is the commit titled for it (design and flow of commit 5b83e7d,
@@ -239,6 +263,7 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
+| `make bench-extra`, `make bench16-extra`, `make bench-eco-extra` | the runs beside the sign-off lists (partner loads, listed misses included, and ring resets during a held write) of the 12-lane and 16-lane builds and of the ECO revision, from `tb/extra_runs.txt`, `tb/extra_runs16.txt` and `tb/extra_runs_eco.txt` |
 | `make cell-units` | cells, flops and area by unit, as the specification's size tables |
 | `make TOP=csum16 TARGET` | any target above for the 16-lane derivative, in `build/csum16` (`synth`, `flow`, `gds`, `eco`, `handoff`, `flow-check`, `eco-flow-check`, `xcheck`, `eco-xcheck`, `scan-check`, `eco-scan-check`, `clock-check`, `eco-clock-check`, `power-check`, `eco-power-check`) |
 | `signoff run signoff/csum.toml` | sign-off of the base |
@@ -247,14 +272,16 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `signoff run signoff/csum16.toml`, `signoff/csum16_eco.toml` | sign-off of the derivative and its ECO revision (after `make TOP=csum16 gds` and `make TOP=csum16 eco`) |
 
 `make check` runs the model's self-tests, the four-state checks of the three
-revisions, the scheduler model, the 20-lane load, `signoff run --only
-lock,design,bench,coverage,mutants`, the bench of `csum16` (`signoff run
-signoff/csum16.toml --only design,bench` and `make bench16-sim`), synthesis,
-the flow through detailed placement, the floorplan check, the scan shift
-check, equivalence of the placed netlist with the RTL, and `signoff run
---early` on the placed DEF, then for `csum16` the four-state check, the flow
-through detailed placement, the floorplan check, equivalence of the placed
-netlist and `signoff run --early`.
+revisions, the scheduler model with its comparison of the partner cases, the
+20-lane load, `signoff run --only lock,design,bench,coverage,mutants`, the
+runs beside the sign-off lists (`make bench-extra`, `make bench16-extra`,
+`make bench-eco-extra`), the bench of `csum16` (`signoff run
+signoff/csum16.toml --only design,bench` and `make bench16-sim`),
+synthesis, the flow through detailed placement, the floorplan check, the
+scan shift check, equivalence of the placed netlist with the RTL, and
+`signoff run --early` on the placed DEF, then for `csum16` the four-state
+check, the flow through detailed placement, the floorplan check,
+equivalence of the placed netlist and `signoff run --early`.
 
 A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
