@@ -220,7 +220,7 @@ sender 8 cycles apart (every chip kept, at least 9 words taken in every 120
 cycles), the SF 8 and SF 16 bursts at full port rate as listed misses that
 must fail at chip 1,536 (runs partner-bursts and partner-spread), ring
 resets that cut a write held behind the 4-chip burst (`ring_cuts`), and an
-ECO case that arms an SF 4 channel 36 chips plus the pipeline lead ahead of
+ECO case that arms an SF 4 channel `P + 36` chips ahead of
 its boundary (`arm_lead`, run control-cases). Every sign-off run now also
 checks that `sym_ready` stays low through a core reset, its two synchronizer
 cycles and the 512-cycle sweep. Release 1.1's RTL, run with the same bench,
