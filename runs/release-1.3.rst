@@ -92,9 +92,10 @@ Layouts and views
 
 The final DEF and netlist of each 12-lane revision are byte for byte those
 of the layouts that runs order12-place, order12-eco and order12-metal built
-and order12-decks checked. The GDS files differ only in their time stamps,
-and ``strmcmp`` found no difference in their content (it reported the
-base's GDS against the metal revision's as different). The three abstracts
+and order12-decks checked. The GDS files differ byte for byte, but
+``strmcmp`` found no difference in their content (it reported the base's
+GDS against the metal revision's as different, as a check of the
+comparison). The three abstracts
 are the same file, and ``scripts/compare_abstracts.py`` passed each against
 release 1.1's abstract of the same revision::
 
