@@ -1,6 +1,5 @@
 module csum #(
-    parameter int LANES = 12,
-    parameter bit ID_TIES = 1'b1
+    parameter int LANES = 12
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -369,8 +368,7 @@ module csum #(
     );
 
     csum_registers #(
-        .LANES   (LANES),
-        .ID_TIES (ID_TIES)
+        .LANES (LANES)
     ) u_regs (
         .clk              (core_clk),
         .rst_n            (core_rst_sync),

@@ -35,8 +35,7 @@ module csum16 (
 
     // the 16-lane build, with its identification bits from tie cells
     csum #(
-        .LANES   (16),
-        .ID_TIES (1'b1)
+        .LANES (16)
     ) u_csum (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),

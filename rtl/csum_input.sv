@@ -1,4 +1,6 @@
-module csum_input (
+module csum_input
+    import csum_pkg::*;
+(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -15,6 +17,7 @@ module csum_input (
 );
 
     logic        taken;
+    logic [2:0]  pace;
     logic        port_valid;
     logic [63:0] port_data;
     logic [8:0]  port_slot;
@@ -43,14 +46,26 @@ module csum_input (
         port_slot <= sym_slot;
     end
 
-    // a word taken now still needs room after the next edge, because ready is registered
+    // pacing, one taken word per PORT_SPACING cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pace <= 3'd0;
+        end else if (taken) begin
+            pace <= 3'(PORT_SPACING - 1);
+        end else if (pace != 3'd0) begin
+            pace <= pace - 3'd1;
+        end
+    end
+
+    // Ready is registered, so it falls in the cycle after a take and rises again in the one in
+    // which the spacing ends, if the buffer then has room for the word.
     assign count_next = count + {1'b0, port_valid} - {1'b0, in_ack};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_ready <= 1'b0;
         end else begin
-            sym_ready <= accept_enable & ((count_next + {1'b0, taken}) <= 2'd1);
+            sym_ready <= accept_enable & !taken & (pace <= 3'd1) & (count_next <= 2'd1);
         end
     end
 

@@ -36,6 +36,12 @@ package csum_pkg;
     localparam logic [15:0] ID_CODE = 16'h4353;
     localparam logic [3:0] REVISION = 4'h1;
 
+    // refill-order field of ID: 0 words first (release 1.1 at 12 lanes), 1 4-chip refills first, 2 paced port
+    localparam logic [3:0] REFILL_ORDER = 4'h2;
+
+    // least spacing of taken words at the symbol port, in core cycles
+    localparam int PORT_SPACING = 8;
+
     // ring packet
     localparam logic [7:0] CMD_WRITE = 8'h01;
     localparam logic [7:0] CMD_READ = 8'h02;

@@ -1,8 +1,7 @@
 module csum_registers
     import csum_pkg::*;
 #(
-    parameter int LANES = 12,
-    parameter bit ID_TIES = 1'b1
+    parameter int LANES = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -186,23 +185,17 @@ module csum_registers
     end
 
     // identification word
-    // Bits 7:4 read 1 at 12 lanes only, where they tell this refill order from the words-first order of release 1.1.
-    // Where ID_TIES is set, each bit comes from a tie cell with its opposite placed beside it,
-    // so that a metal-only change can give a revision its own value.
-    localparam logic [3:0] ORDER_RELEASE = 4'(LANES == 12);
-    localparam logic [31:0] ID_WORD = {ID_CODE, 8'(LANES), ORDER_RELEASE, REVISION};
+    // Each bit comes from a tie cell with its opposite placed beside it, so that a metal-only
+    // change can give a revision its own value.
+    localparam logic [31:0] ID_WORD = {ID_CODE, 8'(LANES), REFILL_ORDER, REVISION};
 
     logic [31:0] id_value;
 
-    if (ID_TIES) begin : g_id_ties
-        csum_id_ties #(
-            .VALUE (ID_WORD)
-        ) u_id (
-            .value (id_value)
-        );
-    end else begin : g_id_constant
-        assign id_value = ID_WORD;
-    end
+    csum_id_ties #(
+        .VALUE (ID_WORD)
+    ) u_id (
+        .value (id_value)
+    );
 
     // address decode
     assign slot = held_address[11:1];

@@ -12,7 +12,7 @@ module csum_tb;
   localparam int SLOTS = 24 * LANES;
   localparam int PAIRS = LANES / 2;
   localparam int MACROS = PAIRS + (96 * LANES + 511) / 512 + 2;
-  localparam logic [31:0] ID_VALUE = {16'h4353, 8'(LANES), 4'(LANES == 12), 4'h1};
+  localparam logic [31:0] ID_VALUE = {16'h4353, 8'(LANES), 4'h2, 4'h1};
   localparam int SWEEP_CYCLES = 512;
   localparam int SYNC_CYCLES = 2;
 
