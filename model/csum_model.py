@@ -27,6 +27,7 @@ BASE = "base"
 ECO = "eco"
 METAL = "metal"
 REVISIONS = {BASE: 0x1, ECO: 0x2, METAL: 0x3}
+REFILL_ORDER = 0x2
 FLAG_REVISIONS = (ECO, METAL)
 
 # How far the bench may be from the nominal cycle of an event. The model
@@ -311,9 +312,9 @@ class Model:
         self.revision = revision
         self.lanes = lanes
 
-        # ID bits 7:4 read 1 at 12 lanes only, where they tell the order with
-        # 4-chip refills first from the words-first order of release 1.1.
-        self.order_release = int(lanes == 12)
+        # ID bits 7:4 tell the paced symbol port (2) from the unpaced orders of
+        # earlier releases (0 words first, 1 4-chip refills first)
+        self.refill_order = REFILL_ORDER
 
         self.pairs = lanes // 2
         self.slot_count = TIME_SLOTS * lanes
@@ -480,7 +481,7 @@ class Model:
 
     def register(self, address, time):
         if address == ADDRESS_ID:
-            return 0x4353 << 16 | self.lanes << 8 | self.order_release << 4 | REVISIONS[self.revision]
+            return 0x4353 << 16 | self.lanes << 8 | self.refill_order << 4 | REVISIONS[self.revision]
         if address == ADDRESS_CARRIER:
             return self.requested_mask | self.applied_mask << 4
         if address == ADDRESS_STATUS:

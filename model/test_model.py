@@ -171,7 +171,7 @@ def test_underrun_flags():
     model, events = starved_model(ECO, 600, reads=[raised - RING_SPREAD - 1, flip + 1, CHIP_CYCLES * 500])
     run(model)
     assert [event.value for event in events] == [0, 0x2, 0x2]
-    assert model.register(ADDRESS_ID, 0) == 0x43530C12
+    assert model.register(ADDRESS_ID, 0) == 0x43530C22
 
     # the read's spread reaches the request, or the window of the set
     for time in (raised - RING_SPREAD + 1, raised + 1, flip - 1):
@@ -197,7 +197,7 @@ def test_underrun_flags_metal():
     flip = CHIP_CYCLES * 384
     model, events = starved_model(METAL, 600, reads=[CHIP_CYCLES * 500])
     run(model)
-    assert events[0].value == 0x2 and model.register(ADDRESS_ID, 0) == 0x43530C13
+    assert events[0].value == 0x2 and model.register(ADDRESS_ID, 0) == 0x43530C23
 
     # carrier 1 requested off before the first request: zero symbols as in the
     # ECO revision, no flag, and the applied mask keeps the carrier on
@@ -365,8 +365,8 @@ def test_stop_and_resume():
 
 def test_sizes():
     import scheduler
-    sizes = ((LANES, 6, 288, 3, 0x43530C11), (16, 8, 384, 3, 0x43531001), (18, 9, 432, 4, 0x43531201),
-             (20, 10, 480, 4, 0x43531401))
+    sizes = ((LANES, 6, 288, 3, 0x43530C21), (16, 8, 384, 3, 0x43531021), (18, 9, 432, 4, 0x43531221),
+             (20, 10, 480, 4, 0x43531421))
     for lanes, pairs, slots, queues, identifier in sizes:
         model = Model(1, lanes, outputs=False)
         assert (model.pairs, model.slot_count, model.queue_srams) == (pairs, slots, queues)
