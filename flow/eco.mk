@@ -6,8 +6,8 @@ ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
 ECO_BUDGET ?= 250
 
-# taps farther than this (um) from a weak base driver get a buffer beside it, at 12 lanes only
-ECO_TAP_DISTANCE := $(if $(filter csum,$(TOP)),150)
+# taps farther than this (um) from a weak base driver get a buffer beside it
+ECO_TAP_DISTANCE := 150
 
 ECO_DIR := $(BUILD_TOP)/eco
 ECO_SRC := $(ECO_DIR)/src

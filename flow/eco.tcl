@@ -112,8 +112,7 @@ detailed_placement
 
 # A weak base cell whose net the edits tap far from it drives the new loads through a buffer
 # beside it, because a long branch on its net would slow the base's own paths through it. The
-# distance comes from ECO_TAP_DISTANCE; csum16-eco was released without these buffers, so its
-# build leaves the variable unset and rebuilds as released.
+# distance comes from ECO_TAP_DISTANCE.
 if {[info exists ::env(ECO_TAP_DISTANCE)]} {
     set dbu [$block getDbUnitsPerMicron]
     set taps 0
