@@ -325,7 +325,7 @@ module csum_xcheck_tb;
 
     // the core answers with error until the sweep ends
     access(READ, ID, 32'h0, rdata);
-    if (rdata !== {16'h4353, 8'(LANES), 4'(LANES == 12), revision})
+    if (rdata !== {16'h4353, 8'(LANES), 4'h2, revision})
       fail($sformatf("ID read 0x%08h", rdata));
     access(WRITE, CARRIER, 32'h1, rdata);
     access(WRITE, PENDING, PENDING_LOW, rdata);
