@@ -16,8 +16,10 @@ module csum_input
     output logic        idle
 );
 
+    localparam int PACE_BITS = $clog2(PORT_SPACING);
+
     logic        taken;
-    logic [2:0]  pace;
+    logic [PACE_BITS-1:0] pace;
     logic        port_valid;
     logic [63:0] port_data;
     logic [8:0]  port_slot;
@@ -46,14 +48,18 @@ module csum_input
         port_slot <= sym_slot;
     end
 
+    if (PORT_SPACING < 2) begin : g_spacing_check
+        $error("PORT_SPACING %0d: the port's pacing needs at least 2 cycles", PORT_SPACING);
+    end
+
     // pacing, one taken word per PORT_SPACING cycles
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pace <= 3'd0;
+            pace <= '0;
         end else if (taken) begin
-            pace <= 3'(PORT_SPACING - 1);
-        end else if (pace != 3'd0) begin
-            pace <= pace - 3'd1;
+            pace <= PACE_BITS'(PORT_SPACING - 1);
+        end else if (pace != '0) begin
+            pace <= pace - 1'b1;
         end
     end
 
@@ -65,7 +71,7 @@ module csum_input
         if (!rst_n) begin
             sym_ready <= 1'b0;
         end else begin
-            sym_ready <= accept_enable & !taken & (pace <= 3'd1) & (count_next <= 2'd1);
+            sym_ready <= accept_enable & !taken & (pace <= PACE_BITS'(1)) & (count_next <= 2'd1);
         end
     end
 
