@@ -831,3 +831,161 @@ symbol and flag and the metal revision's enable keep their outcomes under the
 new order, and the burst and reset arithmetic and the ``ID`` values agree.
 The model commands above are ``python3 model/scheduler.py`` with the options
 named.
+
+Symbol port paced by the block
+------------------------------
+
+The change in which the block paces its own symbol port was reviewed by a
+reviewer who had no part in it and read only the requirements and the plan,
+then the change at commit 7ef4a5e, the RTL that it touches, the arbiter, and
+the symbol port and register text of the interface. The testbench, its cases
+and the reference model were read only to find why a run failed. The rows
+continue the numbering of the table above. Every figure comes from run
+paced-review, on the RTL of commit 7ef4a5e or on copies of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 63
+     - The reference model, the cases written from it and the four-state run
+       still expect ``ID`` bits 7:4 to read 1 at 12 lanes and 0 at 16, while
+       the change reads 2 in every build. The sign-off bench passes 14 of 16
+       runs at both lane counts, because ``workload`` and ``backpressure``
+       stop at their first ``ID`` read (0x4353_0C21 against 0x4353_0C11, and
+       0x4353_1021 against 0x4353_1001 at 16 lanes), and the four-state run
+       fails on its ``ID`` read, so the change cannot land.
+     - serious
+     - The model gives bits 7:4 the value 2 in every build and revision, the
+       cases that read ``ID`` are written again for every build and
+       revision, and the four-state run takes the field's value from the
+       package.
+     - the sign-off bench of ``csum`` and ``csum16`` and the four-state run,
+       which fail on it at 7ef4a5e (run paced-review)
+   * - 64
+     - The ECO and metal patches were not written again on the new RTL. The
+       bench patch of each revision no longer applies, because its hunk
+       holds the old ``ID_VALUE`` line of the testbench as context, and the
+       package hunk of each RTL patch applies only with fuzz 2. The ECO copy
+       stops at its second patch, so ``csum-eco``, ``csum-metal`` and
+       ``csum16-eco`` cannot be built, simulated or signed off.
+     - serious
+     - The ECO and metal branches are rebased on the change and both pairs
+       of patches are generated again by their scripts, which gives
+       0x4353_0C22 and 0x4353_0C23 at 12 lanes and 0x4353_1022 at 16.
+     - the ECO revision's extra runs and the sign-off of every ECO and metal
+       revision, which stop at the bench patch at 7ef4a5e (run paced-review)
+   * - 65
+     - The full-rate partner bursts, which the change is made for, are still
+       listed misses and now pass. ``sf8_partners_full``,
+       ``sf16_partners_full`` and their spread forms keep every chip at 12
+       and 16 lanes, with taken words 8 cycles apart and at least 15 in
+       every 120 cycles, so the extra runs fail on the four lines of each
+       lane count that expect BENCH FAIL. No full-rate run is in a sign-off
+       list or in the ECO revision's list, while the plan asks that they
+       pass in every revision's checks.
+     - serious
+     - The four runs become passing lines, and they join the sign-off list
+       of every revision at 12 and 16 lanes together with
+       ``sf4_partners_spread_full``. The pending rows of the scheduler name
+       the new result.
+     - the extra runs at 12 and 16 lanes, which fail on the four lines at
+       7ef4a5e (run paced-review), then the sign-off bench of every revision
+   * - 66
+     - None of the three arbiter assertions of the plan exists, and the
+       bench cannot tell the paced port from a weaker one. A copy of the RTL
+       whose ``sym_ready`` rises two cycles early (taken words 6 cycles
+       apart) gives the same result as the change in every run of the
+       sign-off list and in the five full-rate partner runs, which keep
+       every chip. Only a copy with words 4 cycles apart, as released, fails
+       them, at chip 1,536. A mutant of the spacing therefore survives, and
+       the 8 cycles rest on the scheduler model alone.
+     - serious
+     - Assertions bound to the design, each seen to fail on a copy of the RTL
+       that breaks it: taken words at least ``PORT_SPACING`` cycles apart,
+       no access started in a cycle in which the refill stage holds a 4-chip
+       refill whose lane operation fits, and the model's bound on the
+       accesses granted while a 4-chip request waits behind a longer
+       refill. The load with which the model misses at 7 cycles becomes a
+       bench case, which must fail on the 6-cycle copy.
+     - Open: the three assertions and the 7-cycle case.
+   * - 67
+     - The interface still describes the released port. *Symbol port* asks
+       every sender for 8 or 10 cycles between taken words and warns that a
+       sender that holds ``sym_valid`` high can make refills late. Its list
+       of the causes of ``sym_ready`` low lacks the 7 cycles after each
+       taken word. *Registers* gives bits 7:4 only the values 0 and 1 and
+       says that every 16-lane build reads 0, and the ``ID`` table has none
+       of the new values. The port's least spacing, the longest wait of an
+       offered word and the fewest words taken in 120 cycles are not stated
+       at either lane count. Software that reads 2 in bits 7:4 finds no rule
+       for its sender.
+     - serious
+     - *Symbol port* states the port's own pacing (``sym_ready`` low for the
+       7 cycles after each taken word, so taken words are at least 8 cycles
+       apart) and the longest wait and the fewest words in 120 cycles at 12
+       and 16 lanes from the model and the bench. The sender's rule is kept
+       for the released values only (10 cycles for field 0 at 12 lanes, 8
+       for the other released values). *Registers* gives field value 2 and
+       the new ``ID`` values, and the tie cells are stated for every build.
+     - Open: the new text, with the bench figures of the full-rate runs of
+       row 65.
+   * - 68
+     - The other documents were not changed with the RTL. The specification
+       (*Derivative csum16*, *Identification*) names the parameter
+       ``ID_TIES`` and the instance ``u_regs.g_id_ties.u_id``, which the
+       change removed, so that the tie cells now lie under ``u_regs.u_id``.
+       *Scheduling at 16 lanes* in the specification and the integration
+       notes (*Layouts of the revisions*, *Ports and budgets*) ask the coder
+       for 8 or 10 cycles between taken words, and the README says that
+       bits 7:4 read 1.
+     - minor
+     - The three documents follow the interface of row 67 and give the new
+       instance name of the tie cells.
+     - Open: the new text.
+   * - 69
+     - ``pace`` is 3 bits wide whatever ``PORT_SPACING`` is, and is loaded
+       with ``3'(PORT_SPACING - 1)``. A spacing above 8, such as the 10
+       cycles of release 1.1 or a value that another lane count may need,
+       wraps without a warning. With ``PORT_SPACING = 10`` the counter loads
+       1, and the input unit alone, with a sender that holds ``sym_valid``
+       high, takes 25 words in 100 cycles, 2 cycles apart.
+     - minor
+     - The counter is sized from ``$clog2(PORT_SPACING)``, and elaboration
+       stops for a spacing below 2.
+     - Open: the spacing assertion of row 66, run once with another
+       ``PORT_SPACING``.
+   * - 70
+     - ``PORT_SPACING`` is one value for every lane count, while the model
+       shows 8 cycles at 12 and 16 lanes only. At 14, 18 and 20 lanes, which
+       the requirements accept, no run shows that 8 cycles keep every legal
+       load with a sender that holds ``sym_valid`` high.
+     - minor
+     - The model's port sweep runs at 14, 18 and 20 lanes. Where a lane
+       count needs more, ``PORT_SPACING`` becomes a function of ``LANES``,
+       once row 69 is fixed.
+     - Open: the pending row ``scheduler_all_sizes``.
+
+The other cases worked through held. ``sym_ready`` stays a flop output, and
+after a taken word it is low for 7 cycles, so that a sender that holds
+``sym_valid`` high has its words taken 8 cycles apart (least spacing 8 in
+every run that measured it). A core reset clears the counter with ``sym_ready``, no word is
+taken while the reset or the sweep lasts, and the first word after the sweep is
+taken in the first cycle that ``sym_ready`` is high (run ``resets`` of both
+sign-off lists passes). The input buffer never holds more than its two words,
+because ``sym_ready`` rises only where the next count is at most 1 and no word
+was taken in the cycle before. BIST entry and the exit sweep lower
+``sym_ready`` through the core-ready flag as before, and a word taken in the
+cycle in which ``bist_en`` rises still drains before the macros change mode.
+The three new flops are scan flops on the core reset, and in idle they hold 0
+on the ungated clock. Pacing holds at the port only: after a wait of the
+access unit, its two buffered words reach the parameter SRAMs 4 cycles apart,
+as before the change (1,257 of 5,593 input accesses in
+``sf4_partners_spread_full``, at most 5 in 24 cycles), which the scheduler
+model's two words behind the port register follow. The new ``ID`` values
+differ from every released value.

@@ -558,6 +558,19 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - paced-review
+     - 7ef4a5e
+     - bench runs for the review of the paced symbol port: the sign-off
+       bench fails 14 of 16 at 12 and 16 lanes on the ``ID`` read, the ECO
+       copy stops at its bench patch, the full-rate partner bursts pass
+       where they are listed misses, and a copy with words 6 cycles apart
+       gives the change's result in every run
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
