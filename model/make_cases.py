@@ -852,8 +852,9 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0):
-    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0, full=False, fills=None):
+    name = (("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
+            + ("_full" if full else ""))
     case = Case(name, 1536, (21 if spread else 20) + 4 * port, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([31, 62, 124, 248])
@@ -887,6 +888,14 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
     if port:
         sf4_port(case, places)
     case.spacing = spacing
+
+    # fill words at full rate around the takes
+    if full:
+        first, last = TAKES_PORT
+        if fills is None:
+            fills = count_fills(lambda count: sf4_codes(False, lanes, revision, spread, full=True, fills=count),
+                                first, last)
+        case.fill_port(first, fill_slots(case)[1], fills)
     return case
 
 
@@ -900,6 +909,10 @@ PORT_SLOTS = 96
 
 # least spacing of taken words for the 12-lane builds that serve words first
 WORDS_FIRST_SPACING = 10
+
+# the port held by fill words from 80 chips before the takes of chip 1280 to
+# 120 chips after them
+TAKES_PORT = (1200, 1400)
 
 
 def sf4_port(case, places):
@@ -968,12 +981,7 @@ def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=N
     partner_load(case, sf, spread)
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
 
-    # fill words for eight channel slots of the first lane pair without a
-    # channel, or of the last pair's first slots where every pair has one
-    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
-    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
-    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
-    assert not any(slot in case.load for slot in slots)
+    idle, slots = fill_slots(case)
     first, last = HELD_PORT if sf == 4 else PARTNER_PORT
     spacing = 0 if full else SENDER_SPACING
     if fills is None:
@@ -988,14 +996,27 @@ def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=N
     return case
 
 
-def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
+# fill words for eight channel slots of the first lane pair without a
+# channel, or of the last pair's first slots where every pair has one
+def fill_slots(case):
+    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
+    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
+    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
+    assert not any(slot in case.load for slot in slots)
+    return idle, slots
+
+
+def count_fills(build, first, last):
     # As many fill words as the scheduler model's sender takes before the end
     # of the port load, found on a copy of the case with more than enough.
     import scheduler
-    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES, spread,
-                     ring).run()
+    probe = build(CHIP_CYCLES * (last - first) // PORT_CYCLES).run()
     run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
     return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+
+
+def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
+    return count_fills(lambda count: partners(False, lanes, revision, sf, full, count, spread, ring), first, last)
 
 
 # Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
@@ -1370,6 +1391,10 @@ BUILDERS = {
                                                                            revision=revision),
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
+    "sf4_packed_full": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                full=True),
+    "sf4_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                spread=True, full=True),
     "sf4_port_packed": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
                                                                                 port=True),
     "sf4_port_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
@@ -1377,6 +1402,8 @@ BUILDERS = {
     "sf4_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4),
     "sf8_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8),
     "sf16_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16),
+    "sf4_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                  full=True),
     "sf8_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
                                                                                   full=True),
     "sf16_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
@@ -1421,9 +1448,10 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # the scheduler misses that burst from 14 lanes on.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
                    "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
-                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts",
-                   "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
-                   "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring"]}
+                   "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full", "sf16_partners_full",
+                   "ring_cuts", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
+                   "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
+                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
 
 
