@@ -668,9 +668,10 @@ SENDER_PITCH_WORDS_FIRST = 10
 PORT_CASES = ("sf4_port_packed", "sf4_port_spread", "sf4_port_packed_spaced", "sf4_port_spread_spaced")
 
 # the partner loads as cases, with a sender that fills the port as its spacing allows
-PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full",
-                 "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
-                 "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring")
+PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full",
+                 "sf16_partners_full", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
+                 "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
+                 "sf4_partners_ring")
 
 
 def sender_pitch(lanes, words_first):
