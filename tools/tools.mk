@@ -124,13 +124,13 @@ bench16-sim:
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(BENCH16_DIR)/bench.log)" != "BENCH PASS" ]; then \
 		echo "bench16-sim failed, simulator exit $$status"; exit 1; fi
 
-# runs beside the sign-off lists, one a line of their list, where a line that starts with miss is a
+# runs beside the sign-off lists, one a line of their lists, where a line that starts with miss is a
 # listed miss and must end in BENCH FAIL, because its pending row would be wrong if it passed
-# $(call extra_runs,FOLDER,LIST,SOURCES,BENCH FOLDER)
+# $(call extra_runs,FOLDER,LISTS,SOURCES,BENCH FOLDER)
 define extra_runs
 @mkdir -p $(1)
-@test -s $(2) || { echo "no runs in $(2)"; exit 1; }
-@status=0; \
+@for list in $(2); do test -s $$list || { echo "no runs in $$list"; exit 1; }; done
+@cat $(2) | { status=0; runs=0; failed=0; begin=$$(date +%s); \
 while read -r first rest; do \
 	[ -n "$$first" ] || continue; \
 	if [ "$$first" = miss ]; then expected="BENCH FAIL"; plusargs="$$rest"; else expected="BENCH PASS"; plusargs="$$first$${rest:+ $$rest}"; fi; \
@@ -140,33 +140,50 @@ while read -r first rest; do \
 		--top csum_tb $$plusargs < /dev/null > $(1)/$$name.log 2>&1; simulator=$$?; \
 	seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	last=$$(tail -1 $(1)/$$name.log); \
-	if [ $$simulator -eq 0 ] && [ "$$last" = "$$expected" ]; then verdict=pass; else verdict=fail; status=1; fi; \
+	runs=$$((runs + 1)); \
+	if [ $$simulator -eq 0 ] && [ "$$last" = "$$expected" ]; then verdict=pass; else verdict=fail; status=1; failed=$$((failed + 1)); fi; \
 	echo "$$verdict: $$plusargs: $$last, expected $$expected, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
 	grep -E '^ERROR|chips compared|] sender ' $(1)/$$name.log | head -4; \
-done < $(2); \
-exit $$status
+done; \
+echo "$(1): $$runs runs, $$failed not as listed, $$(( $$(date +%s) - begin )) s"; \
+exit $$status; }
 endef
 
 EXTRA_RUNS ?= tb/extra_runs.txt
 EXTRA16_RUNS ?= tb/extra_runs16.txt
 EXTRA_ECO_RUNS ?= tb/extra_runs_eco.txt
 
-.PHONY: bench-extra bench16-extra bench-eco-extra
+.PHONY: bench-extra bench16-extra bench-eco-extra bench-metal-extra bench16-eco-extra
 bench-extra:
 	$(call extra_runs,build/extra,$(EXTRA_RUNS),-f $(RTL_LIST),tb)
 
 bench16-extra:
 	$(call extra_runs,build/extra16,$(EXTRA16_RUNS),-DCSUM16 -f $(RTL_LIST) rtl/csum16.sv,tb)
 
-# the ECO revision's runs, on its patched copy of the RTL and the bench, whose files
-# are listed by a second make once the copy exists
-.PHONY: bench-eco-extra-runs
+# The derived revisions run the list of their lane count and the ECO's own list, on their
+# patched copies of the RTL and the bench, whose files are listed by a second make once the
+# copy exists.
+.PHONY: bench-eco-extra-runs bench-metal-extra-runs bench16-eco-extra-runs
 bench-eco-extra:
 	@$(MAKE) --no-print-directory eco-src
 	@$(MAKE) --no-print-directory bench-eco-extra-runs
 
 bench-eco-extra-runs:
-	$(call extra_runs,build/extra-eco,$(EXTRA_ECO_RUNS),-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
+	$(call extra_runs,build/extra-eco,$(EXTRA_RUNS) $(EXTRA_ECO_RUNS),-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
+
+bench-metal-extra:
+	@$(MAKE) --no-print-directory metal-src
+	@$(MAKE) --no-print-directory bench-metal-extra-runs
+
+bench-metal-extra-runs:
+	$(call extra_runs,build/extra-metal,$(EXTRA_RUNS) $(EXTRA_ECO_RUNS),-f $(METAL_RTL_LIST),$(METAL_SRC)/tb)
+
+bench16-eco-extra:
+	@$(MAKE) --no-print-directory TOP=csum16 eco-src
+	@$(MAKE) --no-print-directory TOP=csum16 bench16-eco-extra-runs
+
+bench16-eco-extra-runs:
+	$(call extra_runs,build/extra16-eco,$(EXTRA16_RUNS) $(EXTRA_ECO_RUNS),-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
 
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR ?= $(BUILD_TOP)/scancheck
