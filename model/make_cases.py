@@ -86,6 +86,7 @@ class Action:
     cut: int = None
     read_event: object = None
     exact: bool = False
+    expect: int = 0
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -141,8 +142,8 @@ class Case:
         self.actions.append(action)
         return action
 
-    def read(self, address, chip=None, mask=0xFFFFFFFF):
-        action = Action(address, read=True, mask=mask, chip=chip)
+    def read(self, address, chip=None, mask=0xFFFFFFFF, expect=0):
+        action = Action(address, read=True, mask=mask, chip=chip, expect=expect)
         self.actions.append(action)
         return action
 
@@ -488,7 +489,7 @@ class Case:
         model.run_events(CHIP_CYCLES * self.chips + RING_SPREAD + 1)
         for action in self.actions:
             if action.read:
-                action.record[3] = action.event.value & action.mask | action.mask << 32
+                action.record[3] = (action.event.value | action.expect) & action.mask | action.mask << 32
             if action.cut is not None:
                 action.record[3] = action.read_event.value << 32 | action.data
         self.check_pacing()
@@ -803,6 +804,38 @@ def sf4_pairs(outputs=True, lanes=LANES, pairs=None, takes=False, revision=BASE)
     for chip in range(509, case.chips - 4, 256):
         case.read(ADDRESS_ACTIVE + 2 * slot_number(pairs - 1, 0, 23), chip=chip)
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
+    return case
+
+
+# sf4_takes with the port at full rate around the takes, beyond the code
+# trees. Where the scheduler model finds refills late at the flip, the case
+# expects the refill-late flag after it, clears the flag, and compares the
+# chips from the next 4-chip period on, since a late lane sends a wrong record
+# for one period. No claim is made on the symbol port there.
+REFILL_LATE = 0x8
+
+
+def sf4_takes_full(outputs=True, lanes=LANES, revision=BASE, fills=None):
+    case = sf4_pairs(outputs, lanes, takes=True, revision=revision)
+    case.name = "sf4_takes_full"
+    first, last = TAKES_PORT
+    if fills is not None:
+        case.fill_port(first, fill_slots(case)[1], fills)
+        return case
+    fills = count_fills(lambda count: sf4_takes_full(False, lanes, revision, count), first, last)
+    case.fill_port(first, fill_slots(case)[1], fills)
+
+    import scheduler
+    probe = sf4_takes_full(False, lanes, revision, fills).run()
+    late = scheduler.Scheduler(probe.model, spacing=probe.spacing).run().late_refills
+    if not late:
+        raise CaseError(f"sf4_takes_full: no refill late at {lanes} lanes, so the flag would stay clear")
+    flip = max(flip for _, _, flip, _ in late)
+    if any(other != flip for _, _, other, _ in late):
+        raise CaseError(f"sf4_takes_full: refills late at more than one flip at {lanes} lanes")
+    case.read(ADDRESS_STATUS, chip=flip + 10, mask=REFILL_LATE, expect=REFILL_LATE)
+    case.write(ADDRESS_STATUS, REFILL_LATE, chip=flip + 20)
+    case.first = flip + 4
     return case
 
 
@@ -1389,6 +1422,7 @@ BUILDERS = {
     "sf4_pairs": sf4_pairs,
     "sf4_takes": lambda outputs=True, lanes=LANES, revision=BASE: sf4_pairs(outputs, lanes, takes=True,
                                                                            revision=revision),
+    "sf4_takes_full": sf4_takes_full,
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
     "sf4_packed_full": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
@@ -1445,14 +1479,15 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # Cases built for another lane count, in tests/cases/lanes<N>, where a case
 # is kept only if its files differ from those at 12 lanes. At 16 lanes
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
-# the scheduler misses that burst from 14 lanes on.
+# the scheduler misses that burst from 14 lanes on. sf4_takes_full is the
+# same load built to expect that miss.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
                    "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
                    "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full", "sf16_partners_full",
                    "ring_cuts", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
                    "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
-                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full"]}
-LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
+                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full", "sf4_takes_full"]}
+LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "sf4_takes_full"]
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
