@@ -43,6 +43,8 @@ step function signoff_verdict build/signoff/ci-function --only lock,design,bench
 step extra-runs make bench-extra
 step csum16-extra-runs make bench16-extra
 step eco-extra-runs make bench-eco-extra
+step metal-extra-runs make bench-metal-extra
+step csum16-eco-extra-runs make bench16-eco-extra
 step bench16 signoff run signoff/csum16.toml --out build/signoff/ci-bench16 --only design,bench -j 8
 step bench16-frame make bench16-sim
 step synthesis make synth

@@ -135,8 +135,21 @@ step scheduler_all_sizes python3 model/scheduler.py --all-sizes
 step scheduler_worst_cases python3 model/scheduler.py --lanes 12
 step scheduler_worst_cases16 python3 model/scheduler.py --lanes 16
 step lanes20 make lanes20
+step extra-runs make bench-extra
 step floorplan make flow-check
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
+if [ "$eco" -eq 1 ]; then
+    step eco-extra-runs make bench-eco-extra
+fi
+if [ "$metal" -eq 1 ]; then
+    step metal-extra-runs make bench-metal-extra
+fi
+if [ "$derivative" -eq 1 ]; then
+    step csum16-extra-runs make bench16-extra
+fi
+if [ "$derivative_eco" -eq 1 ]; then
+    step csum16-eco-extra-runs make bench16-eco-extra
+fi
 if [ "$eco" -eq 1 ] && grep -q '^pass' "$logs/status/eco-build"; then
     step eco-four-state make eco-xcheck
     step eco-floorplan make eco-flow-check
