@@ -86,6 +86,18 @@ case " $revisions " in *" csum16_eco "*) derivative_eco=1 ;; esac
 
 echo "signoff: commit $(git rev-parse --short HEAD), revisions $revisions"
 
+# the partner loads at full port rate at the other accepted lane counts
+lanes_partners() {
+    local status=0 lanes name
+    for lanes in 14 18 20; do
+        for name in sf4_partners_full sf8_partners_full sf16_partners_full sf4_partners_spread_full \
+                sf8_partners_spread_full sf16_partners_spread_full; do
+            make lanes-sim LANES_RUN="$lanes" LANES_CASE="$name" || status=1
+        done
+    done
+    return $status
+}
+
 # base build
 step build make synth flow gds final-image
 if grep -q '^fail' "$logs/status/build"; then
@@ -135,6 +147,7 @@ step scheduler_all_sizes python3 model/scheduler.py --all-sizes
 step scheduler_worst_cases python3 model/scheduler.py --lanes 12
 step scheduler_worst_cases16 python3 model/scheduler.py --lanes 16
 step lanes20 make lanes20
+step lanes-partners lanes_partners
 step extra-runs make bench-extra
 step floorplan make flow-check
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
