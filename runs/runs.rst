@@ -558,6 +558,18 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - paced-cases
+     - 07078cd
+     - bench runs beside the sign-off lists in all five revisions: every
+       full-rate case keeps every chip on the paced port, where release 1.3
+       fails the SF 8 and SF 16 loads at chip 1,536; ``sf4_takes_full``
+       expects the refill-late flag at 16 lanes
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
