@@ -86,6 +86,7 @@ class Action:
     cut: int = None
     read_event: object = None
     exact: bool = False
+    expect: int = 0
 
 
 def channel(sf, code, gain, carrier=0, qam=0, sttd=0, start=1, offset=1):
@@ -141,8 +142,8 @@ class Case:
         self.actions.append(action)
         return action
 
-    def read(self, address, chip=None, mask=0xFFFFFFFF):
-        action = Action(address, read=True, mask=mask, chip=chip)
+    def read(self, address, chip=None, mask=0xFFFFFFFF, expect=0):
+        action = Action(address, read=True, mask=mask, chip=chip, expect=expect)
         self.actions.append(action)
         return action
 
@@ -488,7 +489,7 @@ class Case:
         model.run_events(CHIP_CYCLES * self.chips + RING_SPREAD + 1)
         for action in self.actions:
             if action.read:
-                action.record[3] = action.event.value & action.mask | action.mask << 32
+                action.record[3] = (action.event.value | action.expect) & action.mask | action.mask << 32
             if action.cut is not None:
                 action.record[3] = action.read_event.value << 32 | action.data
         self.check_pacing()
@@ -806,6 +807,38 @@ def sf4_pairs(outputs=True, lanes=LANES, pairs=None, takes=False, revision=BASE)
     return case
 
 
+# sf4_takes with the port at full rate around the takes, beyond the code
+# trees. Where the scheduler model finds refills late at the flip, the case
+# expects the refill-late flag after it, clears the flag, and compares the
+# chips from the next 4-chip period on, since a late lane sends a wrong record
+# for one period. No claim is made on the symbol port there.
+REFILL_LATE = 0x8
+
+
+def sf4_takes_full(outputs=True, lanes=LANES, revision=BASE, fills=None):
+    case = sf4_pairs(outputs, lanes, takes=True, revision=revision)
+    case.name = "sf4_takes_full"
+    first, last = TAKES_PORT
+    if fills is not None:
+        case.fill_port(first, fill_slots(case)[1], fills)
+        return case
+    fills = count_fills(lambda count: sf4_takes_full(False, lanes, revision, count), first, last)
+    case.fill_port(first, fill_slots(case)[1], fills)
+
+    import scheduler
+    probe = sf4_takes_full(False, lanes, revision, fills).run()
+    late = scheduler.Scheduler(probe.model, spacing=probe.spacing).run().late_refills
+    if not late:
+        raise CaseError(f"sf4_takes_full: no refill late at {lanes} lanes, so the flag would stay clear")
+    flip = max(flip for _, _, flip, _ in late)
+    if any(other != flip for _, _, other, _ in late):
+        raise CaseError(f"sf4_takes_full: refills late at more than one flip at {lanes} lanes")
+    case.read(ADDRESS_STATUS, chip=flip + 10, mask=REFILL_LATE, expect=REFILL_LATE)
+    case.write(ADDRESS_STATUS, REFILL_LATE, chip=flip + 20)
+    case.first = flip + 4
+    return case
+
+
 # lane and time slot of the four SF 4 channels of each pair but the last
 SF4_PLACES = [
     [(0, 20), (1, 20), (0, 21), (1, 21)],
@@ -852,8 +885,9 @@ def sf4_full(outputs=True, lanes=LANES, revision=BASE):
     return case
 
 
-def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0):
-    name = ("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
+def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False, spacing=0, full=False, fills=None):
+    name = (("sf4_port_" if port else "sf4_") + ("spread" if spread else "packed") + ("_spaced" if spacing else "")
+            + ("_full" if full else ""))
     case = Case(name, 1536, (21 if spread else 20) + 4 * port, outputs, lanes=lanes, revision=revision)
     rng = case.rng
     case.scramble([31, 62, 124, 248])
@@ -887,6 +921,14 @@ def sf4_codes(outputs=True, lanes=LANES, revision=BASE, spread=False, port=False
     if port:
         sf4_port(case, places)
     case.spacing = spacing
+
+    # fill words at full rate around the takes
+    if full:
+        first, last = TAKES_PORT
+        if fills is None:
+            fills = count_fills(lambda count: sf4_codes(False, lanes, revision, spread, full=True, fills=count),
+                                first, last)
+        case.fill_port(first, fill_slots(case)[1], fills)
     return case
 
 
@@ -900,6 +942,10 @@ PORT_SLOTS = 96
 
 # least spacing of taken words for the 12-lane builds that serve words first
 WORDS_FIRST_SPACING = 10
+
+# the port held by fill words from 80 chips before the takes of chip 1280 to
+# 120 chips after them
+TAKES_PORT = (1200, 1400)
 
 
 def sf4_port(case, places):
@@ -968,12 +1014,7 @@ def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=N
     partner_load(case, sf, spread)
     case.read(ADDRESS_STATUS, chip=case.chips - 100, mask=0xF0F)
 
-    # fill words for eight channel slots of the first lane pair without a
-    # channel, or of the last pair's first slots where every pair has one
-    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
-    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
-    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
-    assert not any(slot in case.load for slot in slots)
+    idle, slots = fill_slots(case)
     first, last = HELD_PORT if sf == 4 else PARTNER_PORT
     spacing = 0 if full else SENDER_SPACING
     if fills is None:
@@ -988,14 +1029,27 @@ def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=N
     return case
 
 
-def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
+# fill words for eight channel slots of the first lane pair without a
+# channel, or of the last pair's first slots where every pair has one
+def fill_slots(case):
+    used = {slot // (2 * TIME_SLOTS) for slot in case.load}
+    idle = min((pair for pair in range(case.model.pairs) if pair not in used), default=case.model.pairs - 1)
+    slots = [slot_number(idle, 0, k) for k in range(FILL_SLOTS)]
+    assert not any(slot in case.load for slot in slots)
+    return idle, slots
+
+
+def count_fills(build, first, last):
     # As many fill words as the scheduler model's sender takes before the end
     # of the port load, found on a copy of the case with more than enough.
     import scheduler
-    probe = partners(False, lanes, revision, sf, full, CHIP_CYCLES * (last - first) // PORT_CYCLES, spread,
-                     ring).run()
+    probe = build(CHIP_CYCLES * (last - first) // PORT_CYCLES).run()
     run = scheduler.Scheduler(probe.model, spacing=probe.spacing).run()
     return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
+
+
+def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
+    return count_fills(lambda count: partners(False, lanes, revision, sf, full, count, spread, ring), first, last)
 
 
 # Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
@@ -1368,8 +1422,13 @@ BUILDERS = {
     "sf4_pairs": sf4_pairs,
     "sf4_takes": lambda outputs=True, lanes=LANES, revision=BASE: sf4_pairs(outputs, lanes, takes=True,
                                                                            revision=revision),
+    "sf4_takes_full": sf4_takes_full,
     "sf4_packed": sf4_codes,
     "sf4_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision, spread=True),
+    "sf4_packed_full": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                full=True),
+    "sf4_spread_full": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
+                                                                                spread=True, full=True),
     "sf4_port_packed": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
                                                                                 port=True),
     "sf4_port_spread": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(outputs, lanes, revision,
@@ -1377,6 +1436,8 @@ BUILDERS = {
     "sf4_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4),
     "sf8_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8),
     "sf16_partners": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16),
+    "sf4_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
+                                                                                  full=True),
     "sf8_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
                                                                                   full=True),
     "sf16_partners_full": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 16,
@@ -1418,13 +1479,15 @@ PREVIOUS = {ECO: BASE, METAL: ECO}
 # Cases built for another lane count, in tests/cases/lanes<N>, where a case
 # is kept only if its files differ from those at 12 lanes. At 16 lanes
 # sf4_takes is left out: its 32 SF 4 channels lie beyond the code trees, and
-# the scheduler misses that burst from 14 lanes on.
+# the scheduler misses that burst from 14 lanes on. sf4_takes_full is the
+# same load built to expect that miss.
 LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf4_full", "sf4_packed",
                    "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "carrier", "resume", "sf4_partners",
-                   "sf8_partners", "sf16_partners", "sf8_partners_full", "sf16_partners_full", "ring_cuts",
-                   "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread", "sf4_partners_spread_full",
-                   "sf8_partners_spread_full", "sf16_partners_spread_full", "sf4_partners_ring"]}
-LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even"]
+                   "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full", "sf16_partners_full",
+                   "ring_cuts", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
+                   "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
+                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full", "sf4_takes_full"]}
+LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "sf4_takes_full"]
 
 
 def build(name, outputs=True, lanes=LANES, revision=BASE):
