@@ -104,6 +104,19 @@ module csum_tb;
   longint zero_from_edge;
   longint chips_compared;
 
+  // symbol port spacing, from the pins
+  localparam int PORT_SPACING = 8;
+  longint since_take;
+  longint words_taken;
+  longint least_spacing;
+
+  // filled in by the arbiter checks where they are bound into the block
+  int checks_bound = 0;
+  int behind_bound = -1;
+  longint behind_waits = 0;
+  longint behind_grants = 0;
+  longint behind_most = 0;
+
 `ifdef CSUM16
   csum16 dut (
 `else
@@ -236,12 +249,28 @@ module csum_tb;
     $finish;
   endfunction
 
+  function automatic void report_checks();
+    $display("port_spacing: %0d words taken, least spacing %0d cycles", words_taken, least_spacing);
+    if (checks_bound == 0) begin
+      $display("arbiter checks: not bound");
+      return;
+    end
+    if (behind_bound < 0)
+      $display("behind_longer_refill: at most %0d accesses in one wait, %0d in %0d waits, no bound at %0d lanes",
+               behind_most, behind_grants, behind_waits, LANES);
+    else
+      $display("behind_longer_refill: at most %0d accesses in one wait, %0d in %0d waits, bound %0d",
+               behind_most, behind_grants, behind_waits, behind_bound);
+    $display("FIGURE behind_grants %0d", behind_most);
+  endfunction
+
   function automatic void note(string message);
     $display("[%0d] %s", edge_count, message);
   endfunction
 
   task automatic pass();
     u_ring.check_collected();
+    report_checks();
     if (errors > 0)
       $display("BENCH FAIL");
     else
@@ -383,6 +412,31 @@ module csum_tb;
       if (ready_edge < 0)
         ready_edge = edge_count;
       sweep_start_edge = -1;
+    end
+  end
+
+  // taken words at least PORT_SPACING cycles apart, counted again from a core reset
+  initial begin
+    since_take = -1;
+    words_taken = 0;
+    least_spacing = -1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      since_take = -1;
+    end else begin
+      if (since_take >= 0)
+        since_take++;
+      if (sym_valid && sym_ready) begin
+        words_taken++;
+        if (since_take >= 0 && (least_spacing < 0 || since_take < least_spacing))
+          least_spacing = since_take;
+        if (since_take >= 0 && since_take < PORT_SPACING)
+          fail($sformatf("port_spacing: words taken at edges %0d and %0d, %0d cycles apart, at least %0d required",
+                         edge_count - since_take, edge_count, since_take, PORT_SPACING));
+        since_take = 0;
+      end
     end
   end
 
