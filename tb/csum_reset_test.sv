@@ -9,11 +9,23 @@ module csum_reset_test;
   localparam int PROBE_SLOT = 110;
   localparam int FIRST_WORD_SLOT = 111;
 
+  // The sweep end reaches sym_ready through the core-ready flag and the
+  // ready register, so the first edge that sees it high is the 517th after
+  // the release: 2 synchronizer edges, 512 sweep edges and 3 more.
+  localparam int READY_EDGES = 517;
+
   typedef enum int {CORE, RING, BOTH} reset_kind_t;
 
   typedef logic [15:0][7:0] packet_t;
 
   logic [31:0] probe_value;
+
+  // edges of the words taken since the last clear
+  longint takes [$];
+
+  always @(posedge csum_tb.core_clk)
+    if (csum_tb.sym_valid && csum_tb.sym_ready)
+      takes.push_back(csum_tb.edge_count);
 
   function automatic logic [15:0] probe_address();
     return csum_tb.PENDING + 16'(2 * PROBE_SLOT);
@@ -48,11 +60,49 @@ module csum_reset_test;
     end
   endtask
 
-  // a core reset of minimum length in traffic. A word is offered from before
-  // the release on, so it sits on the port in the first cycle after it, and
-  // must be taken once after the sweep.
-  task automatic core_reset_in_traffic(input reset_kind_t kind, input string what);
+  task automatic wait_takes(input int count, input longint limit, input string what);
+    longint last_edge;
+    last_edge = csum_tb.edge_count + limit;
+    while (takes.size() < count && csum_tb.edge_count < last_edge)
+      @(negedge csum_tb.core_clk);
+    if (takes.size() < count)
+      csum_tb.fail($sformatf("first_words (%s): %0d of %0d words taken in %0d cycles", what, takes.size(), count, limit));
+  endtask
+
+  // Two words wait on the port from the first cycle after a core reset
+  // release. The first must be taken at the first edge that sees sym_ready,
+  // and the second exactly PORT_SPACING edges later, since nothing else
+  // holds the input unit.
+  task automatic check_first_words(input string what);
+    wait_takes(2, READY_EDGES + 100, what);
+    if (takes.size() < 2)
+      return;
+    if (takes[0] != csum_tb.ready_edge || takes[0] != csum_tb.core_release_edge + READY_EDGES)
+      csum_tb.fail($sformatf("first_words (%s): first word taken %0d edges after the release, sym_ready first seen at %0d, expected both at %0d",
+                             what, takes[0] - csum_tb.core_release_edge, csum_tb.ready_edge - csum_tb.core_release_edge,
+                             READY_EDGES));
+    if (takes[1] != takes[0] + csum_tb.PORT_SPACING)
+      csum_tb.fail($sformatf("first_words (%s): second word taken %0d cycles after the first, expected %0d",
+                             what, takes[1] - takes[0], csum_tb.PORT_SPACING));
+  endtask
+
+  // the sweep, every register and the words of the slot that took the
+  // words offered at the release
+  task automatic check_after_release(input string what);
     logic [31:0] data;
+    csum_tb.u_ring.wait_ready(200);
+    csum_tb.u_symbols.wait_idle(200);
+    check_cleared(what);
+    csum_tb.u_ring.read(csum_tb.PENDING + 16'(2 * FIRST_WORD_SLOT + 1), data);
+    if (data != 32'h0200_0000)
+      csum_tb.fail($sformatf("%s: PENDING_HI of the slot of the words offered at release reads 0x%08h, expected two words",
+                             what, data));
+  endtask
+
+  // a core reset of minimum length at a random time in traffic. Two words
+  // are offered from before the release on, so they sit on the port in the
+  // first cycle after it.
+  task automatic core_reset_in_traffic(input reset_kind_t kind, input string what);
     csum_tb.note($sformatf("%s", what));
     fork
       apply(kind);
@@ -63,17 +113,76 @@ module csum_reset_test;
         csum_tb.u_bist.bist_en = 1'b0;
         csum_tb.u_symbols.clear_counts();
         csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h9}}, 0);
+        csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h6}}, 0);
+        takes.delete();
       end
     join
-    csum_tb.u_ring.wait_ready(200);
-    csum_tb.u_symbols.wait_idle(200);
-    if (csum_tb.u_symbols.last_taken_edge <= csum_tb.core_release_edge + csum_tb.SWEEP_CYCLES)
-      csum_tb.fail("the word offered at the core reset release was taken during the sweep");
-    check_cleared(what);
-    csum_tb.u_ring.read(csum_tb.PENDING + 16'(2 * FIRST_WORD_SLOT + 1), data);
-    if (data != 32'h0100_0000)
-      csum_tb.fail($sformatf("%s: PENDING_HI of the slot of the word offered at release reads 0x%08h, expected one word",
-                             what, data));
+    check_first_words(what);
+    check_after_release(what);
+    restart();
+  endtask
+
+  // Stops the constant traffic's words without withdrawing an offered one.
+  // The channels keep running on the words already queued.
+  task automatic quiet_port();
+    csum_tb.u_traffic.feeding = 1'b0;
+    csum_tb.u_symbols.wait_idle(2000);
+    csum_tb.u_traffic.stop();
+  endtask
+
+  // A reset asserted at the falling edge phase cycles after a taken word,
+  // while the pace counter runs (phase 0 to 6) or in the cycle in which
+  // sym_ready has risen again (phase 7). Where a word waits, it stays offered
+  // through the reset; otherwise the two words are raised in the first cycle
+  // after the release.
+  task automatic paced_reset(input reset_kind_t kind, input int phase, input bit waiting, input string what);
+    longint taken_edge;
+    string name;
+    name = $sformatf("%s, phase %0d, %s", what, phase, waiting ? "word waiting" : "port idle");
+    takes.delete();
+    csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h3}}, 0);
+    if (waiting) begin
+      csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h9}}, 0);
+      csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h6}}, 0);
+    end
+    wait_takes(1, 100, name);
+    taken_edge = takes[0];
+    csum_tb.wait_edge(taken_edge + phase + 1);
+    if (csum_tb.edge_count != taken_edge + phase + 1 || takes.size() != 1)
+      csum_tb.fail($sformatf("bench error: %s starts at edge %0d", name, csum_tb.edge_count));
+
+    takes.delete();
+    csum_tb.chip_mode = 0;
+    csum_tb.u_symbols.clear_counts();
+    if (kind == CORE) begin
+      csum_tb.core_reset_assert();
+      csum_tb.cycles(4);
+      csum_tb.core_reset_release();
+    end else begin
+      csum_tb.core_rst_n = 1'b0;
+      csum_tb.ring_rst_n = 1'b0;
+      #(csum_tb.RING_PERIOD * 4);
+      csum_tb.ring_rst_n = 1'b1;
+      csum_tb.core_reset_release();
+    end
+    if (!waiting) begin
+      csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h9}}, csum_tb.core_release_edge);
+      csum_tb.u_symbols.push(FIRST_WORD_SLOT, {16{4'h6}}, csum_tb.core_release_edge);
+    end
+    check_first_words(name);
+  endtask
+
+  // A core reset in traffic at a random phase of the pacing, then at each
+  // other phase in turn, the port idle and a word waiting by turns. Chips are
+  // compared again after the last one.
+  task automatic pace_resets(input reset_kind_t kind, input string what);
+    int first;
+    csum_tb.note($sformatf("%s", what));
+    quiet_port();
+    first = $urandom_range(7);
+    for (int i = 0; i < 8; i++)
+      paced_reset(kind, (first + i) % 8, i % 2 == 0, what);
+    check_after_release(what);
     restart();
   endtask
 
@@ -455,7 +564,7 @@ module csum_reset_test;
     test_mode_resets();
     csum_tb.u_traffic.bring_up(9);
     csum_tb.u_traffic.wait_chips(900);
-    core_reset_in_traffic(BOTH, "both resets in traffic");
+    pace_resets(BOTH, "both resets in traffic");
   endtask
 
   task automatic run();
@@ -477,7 +586,7 @@ module csum_reset_test;
       ring_reset_in_parameter_access(trial);
     csum_tb.u_traffic.check_flags('0);
 
-    core_reset_in_traffic(CORE, "core reset in traffic");
+    pace_resets(CORE, "core resets in traffic at the port's pacing");
 
     csum_tb.note("resets across a ring transfer");
     csum_tb.u_traffic.stop();
