@@ -142,7 +142,7 @@ while read -r first rest; do \
 	last=$$(tail -1 $(1)/$$name.log); \
 	if [ $$simulator -eq 0 ] && [ "$$last" = "$$expected" ]; then verdict=pass; else verdict=fail; status=1; fi; \
 	echo "$$verdict: $$plusargs: $$last, expected $$expected, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
-	grep -E '^ERROR|chips compared|] sender ' $(1)/$$name.log | head -4; \
+	grep -E '^ERROR|chips compared|] sender |^FIGURE behind_grants' $(1)/$$name.log | head -5; \
 done < $(2); \
 exit $$status
 endef
@@ -167,6 +167,66 @@ bench-eco-extra:
 
 bench-eco-extra-runs:
 	$(call extra_runs,build/extra-eco,$(EXTRA_ECO_RUNS),-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
+
+# The sign-off lists again in the simulator, where the arbiter checks of the bench are bound into
+# the scheduler, which the sign-off bench may not do. TOP=csum16 takes its own list and build.
+CHECK_DESIGN := $(if $(filter csum,$(TOP)),design.json,designs/$(TOP).json)
+ECO_CHECK_DESIGN := $(if $(filter csum,$(TOP)),eco/design.json,eco/$(TOP)_design.json)
+list_plusargs = python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")'
+
+.PHONY: bench-checks bench-eco-checks bench-eco-checks-runs
+bench-checks:
+	@mkdir -p $(BUILD_TOP)/checks
+	@$(list_plusargs) $(CHECK_DESIGN) > $(BUILD_TOP)/checks/runs.txt
+	$(call extra_runs,$(BUILD_TOP)/checks,$(BUILD_TOP)/checks/runs.txt,-f $(RTL_LIST),tb)
+
+bench-eco-checks:
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory bench-eco-checks-runs
+
+bench-eco-checks-runs:
+	@mkdir -p $(BUILD_TOP)/checks-eco
+	@$(list_plusargs) $(ECO_CHECK_DESIGN) > $(BUILD_TOP)/checks-eco/runs.txt
+	$(call extra_runs,$(BUILD_TOP)/checks-eco,$(BUILD_TOP)/checks-eco/runs.txt,-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
+
+# Each check of the bench on a copy of the RTL with one edit that breaks its rule. A line passes
+# only where the run fails and its first error is that check's message.
+BROKEN_DIR := build/broken
+BROKEN_RUNS ?= tests/broken/runs.txt
+
+.PHONY: broken-rtl
+broken-rtl:
+	@test -s $(BROKEN_RUNS) || { echo "no runs in $(BROKEN_RUNS)"; exit 1; }
+	@status=0; \
+	while read -r check build plusargs; do \
+		case "$$check" in ''|'#'*) continue ;; esac; \
+		dir=$(BROKEN_DIR)/$$check-$$build; \
+		rm -rf $$dir; \
+		mkdir -p $$dir; \
+		cp -r rtl $$dir/; \
+		if ! test -f tests/broken/$$check.patch || ! patch -s -p1 -d $$dir --no-backup-if-mismatch < tests/broken/$$check.patch > $$dir/patch.log 2>&1; then \
+			echo "fail: $$check ($$build): tests/broken/$$check.patch is missing or does not apply"; status=1; continue; \
+		fi; \
+		case "$$build" in \
+			csum) list=files.f; defines= ;; \
+			csum16) list=csum16.f; defines=-DCSUM16 ;; \
+			*) echo "fail: $$check: unknown build $$build"; status=1; continue ;; \
+		esac; \
+		sed "s|^rtl/|$$dir/rtl/|" rtl/$$list > $$dir/files.f; \
+		start=$$(date +%s%N); \
+		$(POPPY_SIM) $$defines -f $$dir/files.f $(SRAM_MODELS) $(addprefix -v ,$(SIM_MODELS)) $(sort $(wildcard tb/*.sv)) \
+			--top csum_tb $$plusargs < /dev/null > $$dir/bench.log 2>&1; simulator=$$?; \
+		seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		first=$$(grep -m1 '^ERROR' $$dir/bench.log); \
+		last=$$(tail -1 $$dir/bench.log); \
+		if [ $$simulator -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=fail; why="the run passed"; \
+		elif echo "$$first" | grep -qE " $$check[ :]"; then verdict=pass; why="the run failed on $$check"; \
+		else verdict=fail; why="the run failed, but not first on $$check"; fi; \
+		[ $$verdict = pass ] || status=1; \
+		echo "$$verdict: $$check ($$build, $$plusargs): $$why, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
+		[ -z "$$first" ] || echo "  $$first"; \
+	done < $(BROKEN_RUNS); \
+	exit $$status
 
 # every chain traced in the netlist, then shifted in test mode from unknown state
 SCAN_DIR ?= $(BUILD_TOP)/scancheck
