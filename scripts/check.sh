@@ -43,6 +43,10 @@ step function signoff_verdict build/signoff/ci-function --only lock,design,bench
 step extra-runs make bench-extra
 step csum16-extra-runs make bench16-extra
 step eco-extra-runs make bench-eco-extra
+step arbiter-checks make bench-checks
+step csum16-arbiter-checks make TOP=csum16 bench-checks
+step eco-arbiter-checks make bench-eco-checks
+step broken-rtl make broken-rtl
 step bench16 signoff run signoff/csum16.toml --out build/signoff/ci-bench16 --only design,bench -j 8
 step bench16-frame make bench16-sim
 step synthesis make synth
