@@ -558,6 +558,19 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - paced-checks
+     - 0246824
+     - bench with the pacing and arbiter checks: at most 1 access while a
+       4-chip request waits behind a longer refill at 12 and 16 lanes, 5 of
+       5 broken-RTL runs fail on their check, first words at edge 517 and 8
+       edges apart after every core reset; 98.8% lines, 97.8% branches, 28
+       of 30 and 18 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
