@@ -149,16 +149,20 @@ step scheduler_worst_cases16 python3 model/scheduler.py --lanes 16
 step lanes20 make lanes20
 step lanes-partners lanes_partners
 step extra-runs make bench-extra
+step arbiter-checks make bench-checks
+step broken-rtl make broken-rtl
 step floorplan make flow-check
 step scan-shift make scan-check SCAN_NETLIST=build/flow/final/csum.v
 if [ "$eco" -eq 1 ]; then
     step eco-extra-runs make bench-eco-extra
+    step eco-arbiter-checks make bench-eco-checks
 fi
 if [ "$metal" -eq 1 ]; then
     step metal-extra-runs make bench-metal-extra
 fi
 if [ "$derivative" -eq 1 ]; then
     step csum16-extra-runs make bench16-extra
+    step csum16-arbiter-checks make TOP=csum16 bench-checks
 fi
 if [ "$derivative_eco" -eq 1 ]; then
     step csum16-eco-extra-runs make bench16-eco-extra
