@@ -178,67 +178,85 @@ state of one slot's queue: a word for a full queue is taken and discarded
 (overflow flag). While a word waits on the port, the gap between two taken
 words is the run of ``sym_ready`` low plus one cycle.
 
-Two taken words must be at least 8 cycles apart (at most 3.75 words a chip),
-and at least 10 cycles apart (3 words a chip) in the 12-lane builds whose
-``ID`` bits 7:4 read 0. A legal load needs far fewer, one word in 16 chips for
-every pair at one symbol per chip (6/16 words a chip at 12 lanes, 8/16 at 16
-lanes). With a faster sender, such as one that holds ``sym_valid`` high, the
-scheduler can miss refill deadlines under a legal load, because input words
-go ahead of refills of 8-chip and longer slots in every build, and of every
-refill in the 12-lane builds whose bits 7:4 read 0. The lane then sends a
-wrong record for one period and the refill-late flag is set.
+The input unit paces the port. After every taken word ``sym_ready`` is low
+for at least 7 cycles, so that two taken words are at least 8 cycles apart
+(at most 3.75 words a chip) at every lane count. The sender needs no spacing
+of its own and may hold ``sym_valid`` high. A core reset clears the pacing,
+and the first word after the reset is taken as soon as ``sym_ready`` rises.
+A legal load needs far fewer words, about one word in 16 chips for every
+pair at one symbol per chip, a little more where channels are swapped with
+the start bit (0.41 words a chip at 12 lanes and 0.55 at 16 lanes).
 
 A legal load is one in which the channels of each carrier fit its code tree
 (no code in use lies below another one in use, so that four carriers hold at
 most 16 SF 4 codes) and every lane pair carries at most one symbol per chip
-(3.84 Msym/s). Under a legal load, with the sender keeping its spacing and
-outside a core reset, the clearing sweeps and BIST, a word that waits on the
-port is taken at most 90 cycles (three chips) after the previous taken word,
-because the input unit waits at most for one burst of refills of 4-chip slots
-(*Parameter SRAMs*). In the 12-lane builds whose bits 7:4 read 0 it is taken
-within 30 cycles. A sender that offers every word as early as its spacing
-allows has at least 7 words taken in every 120 cycles (one 4-chip period).
-Beyond the code trees the gap can exceed 90 cycles and refills can be late.
+(3.84 Msym/s). Under a legal load, outside a core reset, the clearing sweeps
+and BIST, a word that waits on the port is taken at most 90 cycles (three
+chips) after the previous taken word, because the input unit waits at most
+for one burst of refills of 4-chip slots (*Parameter SRAMs*), and every
+refill keeps its deadline with the sender at full rate. Beyond the code trees
+the gap can exceed 90 cycles and refills can be late.
 
-.. list-table:: Symbol port under the hardest legal loads
+.. list-table:: Symbol port under the hardest legal loads, sender at full rate
    :header-rows: 1
 
-   * - build
-     - refill order
-     - spacing of taken words (cycles)
-     - bound on the gap (cycles)
-     - scheduler model, longest gap (cycles)
-     - scheduler model, fewest words in 120 cycles
-   * - ``csum`` (12 lanes), release 1.3
-     - 4-chip refills first
+   * - figure
+     - ``csum`` (12 lanes)
+     - ``csum16`` (16 lanes)
+   * - least spacing of taken words (cycles)
      - 8
-     - 90
-     - 69
-     - 7
-   * - ``csum16`` (16 lanes)
-     - 4-chip refills first
      - 8
+   * - bound on the gap (cycles)
      - 90
-     - 69
-     - 7
-   * - ``csum`` (12 lanes), releases 1.0 and 1.1
-     - words first
-     - 10
-     - 30
-     - 18
-     - 11
+     - 90
+   * - longest wait of an offered word, ring idle (cycles)
+     - 53
+     - 53
+   * - longest wait of an offered word, ring at full rate (cycles)
+     - 57
+     - 57
+   * - longest gap while a word waits, ring idle (cycles)
+     - 54
+     - 54
+   * - longest gap while a word waits, ring at full rate (cycles)
+     - 60
+     - 60
+   * - fewest words taken in any 120 cycles, ring idle
+     - 9
+     - 9
+   * - fewest words taken in any 120 cycles, ring at full rate
+     - 8
+     - 8
+   * - fill of every queue after a core reset (words)
+     - 1,152
+     - 1,536
+   * - fill time from the start of the clearing sweep (chips)
+     - 324.2
+     - 426.6
 
-The model's figures come from the 16 SF 4 codes with takes at one flip and
-from the SF 4, SF 8 and SF 16 codes with running SF 512 partners, with the
-sender at its spacing and the ring at full rate (run record
-scheduler-review). The spacing is the least at which no legal load in the
-model misses a refill deadline. In the 12-lane builds of releases 1.0 and 1.1
-a sender that holds ``sym_valid`` high makes 2 or 3 refills of the 16 SF 4
-codes miss their flip by 4 cycles, and in every build it makes the SF 8 and
-SF 16 partner loads miss theirs by up to 9 chips. Four SF 4 channels in every
-pair of ``csum16`` with takes on their partner lanes lie beyond the code
-trees, and at full rate the model has the port take no word for 117 cycles
-and 8 refills late there.
+The figures come from the scheduler model paced as the input unit, with the
+sender holding ``sym_valid`` high through the 16 SF 4 codes with takes at one
+flip and the SF 4, SF 8 and SF 16 codes with running SF 512 partners (run
+record scheduler-paced). The ring at full rate starts an access every 47
+cycles, which only the model reaches, since the testbench's ring master gets
+about one access in 95 cycles. With the ring idle the testbench agrees: at
+least 9 words in every 120 cycles, and a longest gap of 53 cycles at 12 lanes
+and 54 at 16 (runs paced-cases and scheduler-paced). The fill time is 514
+cycles of synchronizer and sweep plus 8 cycles a word, with the last word in
+its queue 5 cycles after its take.
+
+Builds released before release 1.4 leave the spacing to the sender (``ID``
+bits 7:4 read 0 or 1, *Identification*). Their sender must keep taken words
+at least 8 cycles apart, and at least 10 cycles apart (3 words a chip) in the
+12-lane builds whose bits 7:4 read 0 (releases 1.0 and 1.1). With a faster
+sender those builds can miss refill deadlines under a legal load, because
+input words go ahead of refills of 8-chip and longer slots, and of every
+refill in the 12-lane builds whose bits 7:4 read 0: the SF 8 and SF 16
+partner loads miss their flip by up to 9 chips, and in releases 1.0 and 1.1
+the 16 SF 4 codes with takes miss 2 or 3 flips by 4 cycles. The lane then
+sends a wrong record for one period and the refill-late flag is set. Held to
+their spacing, those builds take a waiting word within 90 cycles (30 in the
+words-first order of releases 1.0 and 1.1, run record scheduler-review).
 
 Words are written to the queues in the order they are taken.
 
@@ -389,12 +407,14 @@ The core reset clears every register and, by the sweep, every parameter
 word. The ring reset clears only the ring node.
 
 ``ID`` tells the builds, refill orders and revisions apart. Software reads
-the lane count in bits 15:8 and the revision in bits 3:0. At 12 lanes bits
-7:4 give the refill order, and with it the sender's spacing and the port's
-bound (*Symbol port*): 0 for input words first (releases 1.0 and 1.1), 1 for
-4-chip refills first (release 1.3 and every later release). The field does
-not tell releases of one order apart. Every 16-lane build serves 4-chip
-refills first and reads 0 there.
+the lane count in bits 15:8 and the revision in bits 3:0. Bits 7:4 give the
+refill order, and with it the sender's duty and the port's bound (*Symbol
+port*): 2 where the input unit paces its port (release 1.4 and later, at
+every lane count), 1 for 4-chip refills first with the spacing left to the
+sender (12 lanes, release 1.3), and 0 for the builds before (input words
+first at 12 lanes in releases 1.0 and 1.1, 4-chip refills first at 16 lanes
+in releases 1.2 and 1.3). The field does not tell releases of one order
+apart.
 
 .. list-table:: ``ID`` values
    :header-rows: 1
@@ -403,6 +423,10 @@ refills first and reads 0 there.
      - release
      - revision
      - ``ID``
+   * - ``csum`` (12 lanes)
+     - 1.4
+     - base, ECO, metal
+     - 0x4353_0C21, 0x4353_0C22, 0x4353_0C23
    * - ``csum`` (12 lanes)
      - 1.3
      - base, ECO, metal
@@ -416,11 +440,15 @@ refills first and reads 0 there.
      - base, ECO
      - 0x4353_0C01, 0x4353_0C02
    * - ``csum16`` (16 lanes)
-     -
+     - 1.4
+     - base, ECO
+     - 0x4353_1021, 0x4353_1022
+   * - ``csum16`` (16 lanes)
+     - 1.2, 1.3
      - base, ECO
      - 0x4353_1001, 0x4353_1002
 
-In ``csum16`` and in the 12-lane revisions of release 1.3 each of the 32 bits
+In ``csum16`` and in the 12-lane revisions from release 1.3 on each of the 32 bits
 of ``ID`` has a tie-high and a tie-low cell side by side (64 cells), and the
 bit is read from one of them, so that a change in the metal layers alone can
 set any bit. The 12-lane revisions of releases 1.0 and 1.1 read a constant.

@@ -951,14 +951,23 @@ deadline. The 12-lane revisions of releases 1.0 and 1.1 serve words ahead of
 every refill (*Identification* tells the two orders apart).
 
 Words still go ahead of refills whose ``Pslot`` is 8 chips or more. The
-input unit can start one word every 4 cycles, and each word holds the active
-SRAM in its read and its write cycle, so at that rate the lane operations of
-those refills get about one cycle in four. The sender must therefore leave at
-least 8 cycles between two words, and 10 in the 12-lane revisions of
-releases 1.0 and 1.1, as the interface states for the symbol port. With a
-word every 4 cycles the model has the SF 8 and SF 16 partner loads below miss
-their flip by 1.13 and 9.13 chips (5 or 6 refills late) in both orders, at 12
-and at 16 lanes.
+input unit paces its own port: after a taken word ``sym_ready`` stays low for
+``PORT_SPACING`` (8) cycles, so that two taken words are at least 8 cycles
+apart at every lane count, whatever the sender does. Each word holds the
+active SRAM in its read and its write cycle, so input words take at most two
+of every eight cycles of it. Without the pacing the access unit
+could start a word every 4 cycles, and with a sender that holds
+``sym_valid`` high the SF 8 and SF 16 partner loads below missed their flip
+by 1.13 and 9.13 chips (5 or 6 refills late) in the builds of releases 1.0 to
+1.3, which left the spacing to the sender (8 cycles, and 10 in the 12-lane
+revisions of releases 1.0 and 1.1).
+
+The pacing counter is cleared by the core reset. ``sym_ready`` is low through
+the reset, its two synchronizer cycles and the clearing sweep, so the first
+word after a reset is taken as soon as ``sym_ready`` rises, with no spacing
+left over from a word taken before the reset. A reset that comes while the
+counter runs ends the spacing with it. BIST entry and exit leave the counter
+to run out, since ``sym_ready`` is low for far longer than 8 cycles there.
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
@@ -1784,12 +1793,13 @@ Identification
 ~~~~~~~~~~~~~~
 
 Bits 15:8 of ``ID`` hold the lane count (0x0C or 0x10) and bits 3:0 the
-revision (1 base, 2 ECO, 3 metal). Bits 7:4 are the refill-order field. A
-12-lane build reads 1 there when it serves 4-chip refills first (release 1.3
-and later releases) and 0 when it serves input words first (releases 1.0 and
-1.1), so the field tells the order and not the release. Every 16-lane build
-serves 4-chip refills first and reads 0 in the field, so that ``csum16``,
-whose netlist does not change, keeps its values. Release 1.0 has no metal
+revision (1 base, 2 ECO, 3 metal). Bits 7:4 are the refill-order field. It
+reads 2 in every build whose input unit paces its port (release 1.4 and later
+releases, at every lane count). Earlier builds left the spacing to the
+sender: a 12-lane build reads 1 there when it serves 4-chip refills first
+(release 1.3) and 0 when it serves input words first (releases 1.0 and 1.1),
+and the 16-lane builds of releases 1.2 and 1.3 read 0. The field tells the
+order and the sender's duty, not the release. Release 1.0 has no metal
 revision, and its base and ECO revision read the values of release 1.1, with
 the same order.
 
@@ -1800,6 +1810,10 @@ the same order.
      - base
      - ECO
      - metal
+   * - ``csum``, release 1.4
+     - 0x4353_0C21
+     - 0x4353_0C22
+     - 0x4353_0C23
    * - ``csum``, release 1.3
      - 0x4353_0C11
      - 0x4353_0C12
@@ -1812,21 +1826,25 @@ the same order.
      - 0x4353_0C01
      - 0x4353_0C02
      -
-   * - ``csum16``
+   * - ``csum16``, release 1.4
+     - 0x4353_1021
+     - 0x4353_1022
+     -
+   * - ``csum16``, releases 1.2 and 1.3
      - 0x4353_1001
      - 0x4353_1002
      -
 
 Each of the 32 bits comes from a tie cell inside the wrapper
-``csum_id_ties`` (``u_regs.g_id_ties.u_id``, below ``u_csum`` in
-``csum16``), which synthesis keeps. A tie-high and a tie-low cell stand
-beside each bit, so that a change in the metal layers alone can set any bit.
-A revision sets its value by moving the bit's reader to the other cell of
-the pair, which changes no cell and needs no spare gate. The ECO revisions
-change bits 1:0 in this way, and the metal revision bit 0 of the ECO
-revision's value. The 12-lane revisions of releases 1.0 and 1.1 read a
-constant that synthesis merged into the register block's read logic, so their
-ECO and metal revisions edited that logic.
+``csum_id_ties`` (``u_regs.u_id``, below ``u_csum`` in ``csum16``; in
+releases 1.2 and 1.3 ``u_regs.g_id_ties.u_id``), which synthesis keeps. A
+tie-high and a tie-low cell stand beside each bit, so that a change in the
+metal layers alone can set any bit. A revision sets its value by moving the
+bit's reader to the other cell of the pair, which changes no cell and needs
+no spare gate. The ECO revisions change bits 1:0 in this way, and the metal
+revision bit 0 of the ECO revision's value. The 12-lane revisions of
+releases 1.0 and 1.1 read a constant that synthesis merged into the register
+block's read logic, so their ECO and metal revisions edited that logic.
 
 Scheduling at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
