@@ -62,6 +62,15 @@ INPUT_ENTRIES = 2
 # the port's sustained rate is counted in windows of one 4-chip period
 WINDOW_CYCLES = 4 * CHIP_CYCLES
 
+# The input unit holds sym_ready low for PORT_SPACING cycles after each taken
+# word. A taken word passes the port register and reaches the input buffer
+# PORT_DELAY cycles later, and its entry is freed only ACCESS_WRITE cycles
+# after its access starts. Ready is a flop, so it rises READY_DELAY cycles
+# after the clearing sweep ends.
+PORT_SPACING = 8
+PORT_DELAY = 2
+READY_DELAY = 2
+
 
 class Port:
     def __init__(self, name):
@@ -92,10 +101,11 @@ class Port:
 
 class Scheduler:
     def __init__(self, model, idle_active=0, order="deadline", urgent=None, flood=None, ring_flood=None,
-                 sweep=False, words_first=False, flood_pitch=1, flood_seed=None, spacing=0):
+                 sweep=False, words_first=False, flood_pitch=1, flood_seed=None, spacing=0, pacing=PORT_SPACING):
         self.model = model
         self.flood = flood
         self.spacing = spacing
+        self.pacing = pacing
         self.flood_pitch = flood_pitch
         self.flood_random = None if flood_seed is None else random.Random(flood_seed)
         self.ring_flood = ring_flood
@@ -164,6 +174,20 @@ class Scheduler:
         self.flood_gap = 0
         self.flood_taken = []
         self.writes = set()
+        self.offer_wait = 0
+        self.words_written = None
+        self.behind_grants = 0
+        self.behind_bursts = 0
+        self.behind_shown = 0
+        self.behind_longest = None
+        burst_grants = 0
+        shown_grants = 0
+        shown_start = None
+        offer = None
+        arriving = deque()
+        port_next = 0
+        ready_from = self.sweep + READY_DELAY if self.sweep else 0
+        last_word_access = -ACCESS_CYCLES
         flood_slot = 0
         flood_next = 0
         last_taken = None
@@ -180,7 +204,39 @@ class Scheduler:
                 request = requests[next_request][2]
                 heapq.heappush(waiting[request.pair], (request.pslot, request.time_slot, next_request, request))
                 next_request += 1
-            if not sending:
+            if self.pacing:
+                while arriving and arriving[0][0] <= cycle:
+                    inputs.append(arriving.popleft()[1])
+
+                # one sender, whose offer stays on the port until it is taken:
+                # due words first, then fill words, then words of the flood
+                if offer is None and cycle >= sender_next:
+                    if words and words[0][0] <= cycle:
+                        offer = (cycle, words.popleft()[1])
+                    elif fills and fills[0][0] <= cycle:
+                        offer = (cycle, fills.popleft()[1])
+                    elif self.flood and self.flood[0] <= cycle < self.flood[1]:
+                        offer = (cycle, Word(cycle, flood_slot, 0, accepted=True))
+                        flood_slot = (flood_slot + 1) % model.slot_count
+                held = len(inputs) + len(arriving) + (last_word_access >= cycle - ACCESS_WRITE)
+                if (offer is not None and cycle >= port_next and cycle >= ready_from
+                        and held < INPUT_ENTRIES):
+                    offered, word = offer
+                    offer = None
+                    arriving.append((cycle + PORT_DELAY, (cycle, word)))
+                    port_next = cycle + self.pacing
+                    sender_next = cycle + max(self.spacing, self.flood_pitch if self.flood else 0)
+                    if self.flood_random:
+                        sender_next += self.flood_random.randrange(JITTER + 1)
+                    self.port_taken.append((cycle, word.fill))
+                    self.offer_wait = max(self.offer_wait, cycle - max(offered, ready_from))
+                    if self.flood and self.flood[0] <= cycle < self.flood[1]:
+                        self.flood_words += 1
+                        self.flood_taken.append(cycle)
+                        if last_taken is not None:
+                            self.flood_gap = max(self.flood_gap, cycle - last_taken)
+                        last_taken = cycle
+            elif not sending:
                 while words and words[0][0] <= cycle:
                     inputs.append(words.popleft())
                     self.arrivals.append(cycle)
@@ -193,8 +249,8 @@ class Scheduler:
                     self.port_taken.append((cycle, word.fill))
             # sender at full rate, or held to one word every flood_pitch cycles and,
             # with a seed, up to JITTER cycles more at random
-            if (self.flood and self.flood[0] <= cycle < self.flood[1] and len(inputs) < INPUT_ENTRIES
-                    and cycle >= flood_next):
+            if (not self.pacing and self.flood and self.flood[0] <= cycle < self.flood[1]
+                    and len(inputs) < INPUT_ENTRIES and cycle >= flood_next):
                 inputs.append((cycle, Word(cycle, flood_slot, 0, accepted=True)))
                 self.flood_offered.append(cycle)
                 flood_slot = (flood_slot + 1) % model.slot_count
@@ -230,6 +286,22 @@ class Scheduler:
             # lane operation or access, one of them per cycle
             lane = self.next_lane(lanes, cycle) if refill is not None else None
             urgent = lane is not None and self.urgent and refill.pslot <= URGENT_PSLOT
+
+            # A pair shows a 4-chip candidate while a 4-chip request heads its
+            # waiting requests, it has a free buffer entry and it sits out no
+            # grant. The request waits behind a longer refill while the refill
+            # register holds one. Accesses granted then are counted until no
+            # 4-chip request waits, and until no pair shows one.
+            shown_urgent = any(queue and queue[0][0] <= URGENT_PSLOT and credits[pair] < BUFFER_ENTRIES
+                               and shown[pair] <= cycle for pair, queue in enumerate(waiting))
+            behind = shown_urgent and refill is not None and refill.pslot > URGENT_PSLOT
+            if not any(queue and queue[0][0] <= URGENT_PSLOT for queue in waiting):
+                burst_grants = 0
+            if not shown_urgent:
+                shown_grants = 0
+                shown_start = None
+            elif shown_start is None:
+                shown_start = cycle
             requested = cycle >= access_free and (inputs or ring_queue)
             if requested and not urgent:
                 ring = ring_queue and (ring_turn or not inputs)
@@ -238,7 +310,18 @@ class Scheduler:
                     ring_turn = not ring
                     access_free = cycle + ACCESS_CYCLES
                     self.access(cycle, ring_queue.popleft() if ring else inputs.popleft(), ring, write)
-                    if not ring and self.flood and self.flood[0] <= cycle < self.flood[1]:
+                    if not ring:
+                        last_word_access = cycle
+                    if behind:
+                        self.behind_grants += 1
+                        burst_grants += 1
+                        self.behind_bursts = max(self.behind_bursts, burst_grants)
+                        shown_grants += 1
+                        if shown_grants > self.behind_shown:
+                            self.behind_shown = shown_grants
+                            self.behind_longest = (shown_start, cycle, refill.pslot)
+                    if (not self.pacing and not ring and self.flood
+                            and self.flood[0] <= cycle < self.flood[1]):
                         self.flood_words += 1
                         self.flood_taken.append(cycle)
                         if last_taken is not None:
@@ -272,7 +355,8 @@ class Scheduler:
                     port.prune(cycle)
                 self.writes = {edge for edge in self.writes if edge >= cycle}
             idle = (refill is None and not any(waiting) and not any(buffers) and not releases
-                    and not inputs and not ring_queue and cycle >= access_free)
+                    and not inputs and not ring_queue and cycle >= access_free
+                    and offer is None and not arriving)
             if idle:
                 upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
                 upcoming += [max(words[0][0], sender_next)] if words else []
@@ -350,6 +434,7 @@ class Scheduler:
             if word.accepted:
                 self.queues[word.slot // QUEUE_SLOTS].book(cycle + ACCESS_WRITE)
             self.input_wait = max(self.input_wait, cycle + ACCESS_WRITE - arrival)
+            self.words_written = cycle + ACCESS_WRITE
         if write:
             self.writes.add(cycle + ACCESS_WRITE)
             self.active.block(cycle + ACCESS_WRITE)
@@ -410,7 +495,8 @@ class Scheduler:
             held = "held valid" if self.flood_pitch == 1 else f"offered a word every {self.flood_pitch} cycles"
             print(f"  port {held} for {chips:.0f} chips: {self.flood_words} words taken "
                   f"({self.flood_words / chips:.1f} a chip), at most {self.flood_gap} cycles apart "
-                  f"(limit {self.gap_limit()}), at least {self.fewest_words()} in any {WINDOW_CYCLES} cycles")
+                  f"(limit {self.gap_limit()}), at least {self.fewest_words()} in any {WINDOW_CYCLES} cycles"
+                  + (f", an offered word taken within {self.offer_wait} cycles" if self.pacing else ""))
         gap, fewest = self.port_figures()
         if fewest is not None:
             first, last = self.fill_span()
@@ -419,6 +505,16 @@ class Scheduler:
             print(f"  sender {sender}, fill words from chip {first / CHIP_CYCLES:.0f} "
                   f"to {last / CHIP_CYCLES:.0f}: {count} words taken, at most {gap} cycles apart, "
                   f"at least {fewest} in any {WINDOW_CYCLES} cycles")
+        if self.sweep and self.words_written is not None:
+            print(f"  last word written in its queue in cycle {self.words_written} from the start of the sweep "
+                  f"({self.words_written / CHIP_CYCLES:.1f} chips)")
+        if self.behind_grants:
+            first, last, pslot = self.behind_longest
+            print(f"  accesses granted behind a longer refill while a 4-chip candidate was shown: "
+                  f"{self.behind_grants}, at most {self.behind_bursts} while 4-chip requests waited and "
+                  f"{self.behind_shown} while candidates were shown without a break (chip "
+                  f"{first // CHIP_CYCLES} cycle {first % CHIP_CYCLES} to chip {last // CHIP_CYCLES} cycle "
+                  f"{last % CHIP_CYCLES}, behind a Pslot {pslot} refill)")
         for resume, (missed, rebuilt) in sorted(self.settling.items()):
             print(f"  resume at chip {resume}: {missed} refills missed their flip in the first {SETTLE_CHIPS} chips "
                   f"(resume settling), every record rebuilt within "
@@ -440,6 +536,16 @@ class Scheduler:
             count = bisect.bisect_left(taken, start + WINDOW_CYCLES) - bisect.bisect_left(taken, start)
             fewest = count if fewest is None else min(fewest, count)
         return fewest
+
+    def least_spacing(self):
+        taken = [cycle for cycle, _ in self.port_taken]
+        return min((later - earlier for earlier, later in zip(taken, taken[1:])), default=None)
+
+    def port_takes(self):
+        # without pacing a load's words are taken as they reach the input buffer
+        if self.pacing:
+            return [cycle for cycle, _ in self.port_taken]
+        return self.flood_offered + self.arrivals
 
     def fill_span(self):
         taken = [cycle for cycle, fill in self.port_taken if fill]
@@ -618,6 +724,16 @@ def sweep_start(lanes=LANES):
     return run_case(case)
 
 
+def queue_fill(lanes=LANES):
+    # every queue filled after a core reset by a sender that holds sym_valid
+    # high from the first cycle of the clearing sweep
+    case = sweep_start(lanes)
+    model = case.model
+    model.words += [Word(0, slot, 0, accepted=True) for _ in range(SLOT_WORDS) for slot in range(model.slot_count)]
+    case.name = f"every queue filled from the start of the clearing sweep, {len(model.words)} words, {lanes} lanes"
+    return case
+
+
 SIZES = (12, 14, 16, 18, 20)
 
 
@@ -735,6 +851,9 @@ def derivative_scenarios(lanes, words_first=False):
         yield f"legal: {label}, paced and ring held", build, {"flood": SUSTAINED_FLOOD,
                                                               "ring_flood": SUSTAINED_FLOOD, "flood_pitch": pitch}
     yield "legal: start in the clearing sweep", lambda: sweep_start(lanes), {"sweep": True}
+    yield "legal: every queue filled after reset", lambda: queue_fill(lanes), {"sweep": True}
+    yield ("legal: every queue filled after reset, ring at full rate", lambda: queue_fill(lanes),
+           {"sweep": True, "ring_flood": (SWEEP_CYCLES, CHIP_CYCLES * 600)})
     for name in PORT_CASES + PARTNER_CASES:
         yield f"legal: case {name}", lambda name=name: cases.build(name, outputs=False, lanes=lanes), {}
     for name in ("sf4_pairs", "sf4_full", "sf4_takes"):
@@ -743,7 +862,7 @@ def derivative_scenarios(lanes, words_first=False):
     yield "beyond: case sf4_takes, words at the port's full rate", takes, {"flood": FLOOD}
 
 
-def variants(lanes, models, words_first):
+def variants(lanes, models, words_first, pacing):
     global BUFFER_ENTRIES
     rules = [("frozen order", 3, 0, "pair", False), ("input words first", 3, 0, "deadline", False),
              ("4-chip refills first", 3, 0, "deadline", True), ("2 buffer entries", 2, 0, "deadline", None),
@@ -754,7 +873,7 @@ def variants(lanes, models, words_first):
             if rule != "frozen order" and label != "case sf4_pairs":
                 continue
             BUFFER_ENTRIES = entries
-            scheduler = Scheduler(model, idle, order, urgent, words_first=words_first).run()
+            scheduler = Scheduler(model, idle, order, urgent, words_first=words_first, pacing=pacing).run()
             rows.append((f"{label}, {rule}", scheduler.worst[0], scheduler.late))
     BUFFER_ENTRIES = 3
     print(f"{f'{lanes} lanes, other rules':60} {'worst slack':>11} {'late':>5}")
@@ -764,12 +883,13 @@ def variants(lanes, models, words_first):
 
 def print_table(title, table, port=False):
     heading = f"{title:60} {'worst slack':>11} {'late':>5} {'settle':>6} {'rebuilt':>7} {'word':>5} {'ring':>5}"
-    print(heading + (f" {'gap':>5} {'fewest':>6}" if port else ""))
-    for label, slack, late, settle, rebuilt, word, ring, gap, fewest in table:
+    print(heading + (f" {'gap':>5} {'fewest':>6} {'offer':>5} {'least':>5} {'behind':>6}" if port else ""))
+    for label, slack, late, settle, rebuilt, word, ring, gap, fewest, offer, least, behind in table:
         rebuilt = "-" if rebuilt is None else f"{rebuilt:.1f}"
         line = f"{label:60} {slack:11.2f} {late:5} {settle:6} {rebuilt:>7} {word:5} {ring:5}"
         if port:
-            line += f" {'-' if gap is None else gap:>5} {'-' if fewest is None else fewest:>6}"
+            line += " ".join(f" {'-' if value is None else value:>{width}}"
+                             for value, width in ((gap, 4), (fewest, 5), (offer, 4), (least, 4), (behind[0], 5)))
         print(line)
 
 
@@ -787,17 +907,26 @@ def evaluate(label, build, missed, options=None, title=None):
     fewest = scheduler.fewest_words()
     if scheduler.port_figures()[1] is not None:
         gap, fewest = scheduler.port_figures()
+    offer = scheduler.offer_wait if scheduler.pacing and scheduler.port_taken else None
     row = (label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
-           scheduler.ring_wait + RING_OVERHEAD, gap, fewest)
+           scheduler.ring_wait + RING_OVERHEAD, gap, fewest, offer, scheduler.least_spacing(),
+           (scheduler.behind_bursts, scheduler.behind_shown))
     return case.model, row
 
 
-def derivative(lanes, words_first):
+def derivative(lanes, words_first, pacing):
     missed = []
-    rows = [evaluate(label, build, missed, dict(options, words_first=words_first), label)[1]
+    rows = [evaluate(label, build, missed, dict(options, words_first=words_first, pacing=pacing), label)[1]
             for label, build, options in derivative_scenarios(lanes, words_first)]
     print_table(f"{lanes} lanes, worst cases", rows, port=True)
-    print(f"paced: one word every {sender_pitch(lanes, words_first)} cycles")
+    print(f"paced: a sender leaving {sender_pitch(lanes, words_first)} cycles between words; "
+          + (f"the port takes one word in {pacing} cycles at most" if pacing else "the port unpaced"))
+    print("offer: longest wait of an offered word at the port; least: least spacing of taken words; "
+          "behind: most accesses granted behind a longer refill while 4-chip requests wait")
+    counted = [row[11] for row in rows if row[0].startswith("legal") or "sf4_takes" in row[0]]
+    print(f"accesses granted behind a longer refill, legal loads and sf4_takes: at most "
+          f"{max(burst for burst, _ in counted)} while 4-chip requests wait, "
+          f"{max(shown for _, shown in counted)} while 4-chip candidates are shown without a break")
     legal = [label for label in missed if label.startswith("legal")]
     beyond = [label for label in missed if not label.startswith("legal")]
     if beyond:
@@ -826,7 +955,7 @@ def sweep_loads(lanes):
             yield f"SF {sf} {placement}", build, PARTNER_FLOOD
 
 
-def sweep_run(lanes, words_first, index, pitch, ring, seeds=None):
+def sweep_run(lanes, words_first, pacing, index, pitch, ring, seeds=None):
     # Every phase of the first word against the burst is tried, since the
     # refills lost to one word depend on where it falls between lane operations.
     _, build, flood = list(sweep_loads(lanes))[index]
@@ -837,27 +966,30 @@ def sweep_run(lanes, words_first, index, pitch, ring, seeds=None):
     for phase, seed in trials:
         scheduler = Scheduler(built_loads[lanes, index], flood=(flood[0] + phase, flood[1]),
                               ring_flood=flood if ring else None, words_first=words_first,
-                              flood_pitch=pitch, flood_seed=seed).run()
+                              flood_pitch=pitch, flood_seed=seed, pacing=pacing).run()
         late, slack = max(late, scheduler.late), min(slack, scheduler.worst[0])
     return late, slack
 
 
-def port_sweep(lanes, words_first):
+def port_sweep(lanes, words_first, pacing):
     # A sender that leaves at least PITCH cycles between two words taken at
     # the port, through each legal burst, with the ring idle and at full rate.
     # The rate kept is the highest from which every slower rate misses no flip.
     labels = [label for label, _, _ in sweep_loads(lanes)]
     jobs = [(pitch, index, ring) for pitch in SWEEP_PITCHES for index in range(len(labels)) for ring in (False, True)]
     with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
-        results = pool.map(sweep_run, *zip(*[(lanes, words_first, index, pitch, ring) for pitch, index, ring in jobs]))
+        results = pool.map(sweep_run, *zip(*[(lanes, words_first, pacing, index, pitch, ring)
+                                             for pitch, index, ring in jobs]))
         late = dict(zip(jobs, results))
     order = "words first" if words_first and lanes < WORDS_FIRST_BELOW else "4-chip refills first"
-    print(f"{lanes} lanes, {order}: refills late with a word at most every PITCH cycles, ring idle / at full rate")
+    port = f"port paced to one word in {pacing} cycles" if pacing else "port unpaced"
+    print(f"{lanes} lanes, {order}, {port}: refills late with a sender leaving PITCH cycles between words, "
+          f"ring idle / at full rate")
     print(f"{'pitch':>5} {'words a chip':>12} " + " ".join(f"{label:>13}" for label in labels))
     for pitch in SWEEP_PITCHES:
         cells = " ".join(f"{f'{late[pitch, index, False][0]} / {late[pitch, index, True][0]}':>13}"
                          for index in range(len(labels)))
-        print(f"{pitch:5} {CHIP_CYCLES / pitch:12.2f} {cells}")
+        print(f"{pitch:5} {CHIP_CYCLES / max(pitch, pacing):12.2f} {cells}")
     kept = None
     for pitch in reversed(SWEEP_PITCHES):
         if any(late[pitch, index, ring][0] for index in range(len(labels)) for ring in (False, True)):
@@ -867,13 +999,13 @@ def port_sweep(lanes, words_first):
         print("every rate in the sweep misses a flip")
         return 1
     slack = min(late[kept, index, ring][1] for index in range(len(labels)) for ring in (False, True))
-    print(f"no refill late from one word every {kept} cycles ({CHIP_CYCLES / kept:.2f} words a chip) down, "
-          f"worst slack there {slack:.2f} chips")
+    print(f"no refill late from a sender leaving {kept} cycles between words "
+          f"({CHIP_CYCLES / max(kept, pacing):.2f} words a chip taken) down, worst slack there {slack:.2f} chips")
 
     # senders that leave kept to kept + JITTER cycles between words at random
     checks = [(index, ring) for index in range(len(labels)) for ring in (False, True)]
     with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
-        results = list(pool.map(sweep_run, *zip(*[(lanes, words_first, index, kept, ring, range(SWEEP_SEEDS))
+        results = list(pool.map(sweep_run, *zip(*[(lanes, words_first, pacing, index, kept, ring, range(SWEEP_SEEDS))
                                                  for index, ring in checks])))
     missed = sum(late for late, _ in results)
     slack = min(slack for _, slack in results)
@@ -892,7 +1024,7 @@ def window_figures(taken, first, last):
     return taken, gap, fewest
 
 
-def partner_cases(lanes):
+def partner_cases(lanes, pacing):
     # Each partner case against the model's partner load with the port held
     # as in the worst cases: the same sets, the same refills and flips, the
     # same late refills, and the words taken at the port over the load.
@@ -905,11 +1037,11 @@ def partner_cases(lanes):
         full = "_full" in name
         ring = name.endswith("_ring")
         case = cases.build(name, outputs=False, lanes=lanes)
-        played = Scheduler(case.model, spacing=case.spacing).run()
+        played = Scheduler(case.model, spacing=case.spacing, pacing=pacing).run()
         load = partners(sf, lanes, "_spread" in name)
         flood = SUSTAINED_FLOOD if sf == 4 else PARTNER_FLOOD
         judged = Scheduler(load.model, flood=flood, flood_pitch=1 if full else SENDER_PITCH,
-                           ring_flood=flood if ring else None).run()
+                           ring_flood=flood if ring else None, pacing=pacing).run()
 
         def sets(built):
             return [(action.address, action.data) for action in built.actions
@@ -920,7 +1052,7 @@ def partner_cases(lanes):
         first, last = played.fill_span()
         last = min(last, flood[1] - 1)
         taken, gap, fewest = window_figures([cycle for cycle, _ in played.port_taken], first, last)
-        expected, expected_gap, expected_fewest = window_figures(judged.flood_offered + judged.arrivals, first, last)
+        expected, expected_gap, expected_fewest = window_figures(judged.port_takes(), first, last)
         same = len(set(taken) & set(expected))
         apart = max(min(abs(cycle - other) for other in expected[max(0, index - 1):index + 2])
                     for cycle in taken for index in [bisect.bisect_left(expected, cycle)])
@@ -946,17 +1078,24 @@ def partner_cases(lanes):
 def main():
     # the built lane count by default, every accepted lane count with --all-sizes,
     # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first,
-    # and with --port-sweep the highest word rate at which the legal bursts at that lane count keep their flips
+    # and with --port-sweep the highest word rate at which the legal bursts at that lane count keep their flips;
+    # --unpaced gives the port of release 1.3, which takes a word whenever the input buffer has room,
+    # and --pacing N another spacing of taken words
     words_first = "--words-first" in sys.argv[1:]
+    pacing = PORT_SPACING
+    if "--pacing" in sys.argv[1:]:
+        pacing = int(sys.argv[sys.argv.index("--pacing") + 1])
+    if "--unpaced" in sys.argv[1:]:
+        pacing = 0
     if "--lanes" in sys.argv[1:]:
         lanes = int(sys.argv[sys.argv.index("--lanes") + 1])
         if "--cases" in sys.argv[1:]:
-            return partner_cases(lanes)
+            return partner_cases(lanes, pacing)
         if "--port-sweep" in sys.argv[1:]:
-            return port_sweep(lanes, words_first)
-        return derivative(lanes, words_first)
+            return port_sweep(lanes, words_first, pacing)
+        return derivative(lanes, words_first, pacing)
     all_sizes = "--all-sizes" in sys.argv[1:]
-    options = {"words_first": words_first}
+    options = {"words_first": words_first, "pacing": pacing}
     missed = []
     table = [evaluate(label, build, missed, options)[1] for label, build in scenarios()]
     tables = []
@@ -971,7 +1110,7 @@ def main():
     for lanes, models, rows in tables:
         print()
         print_table(f"{lanes} lanes", rows)
-        variants(lanes, models, words_first)
+        variants(lanes, models, words_first, pacing)
     if missed:
         print("missed: " + ", ".join(missed))
         return 1
