@@ -342,6 +342,69 @@ def test_resume_settling():
     assert settle.settling[1000][0] == 3 and not settle.settled()
 
 
+def test_port_pacing():
+    import scheduler
+    model = Model(400, outputs=False)
+    flood = (CHIP_CYCLES * 100, CHIP_CYCLES * 300)
+    paced = scheduler.Scheduler(model, flood=flood).run()
+    # the last word offered inside the flood stays on the port until it is taken
+    taken = [cycle for cycle, _ in paced.port_taken]
+    assert taken == list(range(flood[0], flood[1] + 1, scheduler.PORT_SPACING))
+    assert paced.input_wait == scheduler.PORT_DELAY + scheduler.ACCESS_WRITE
+
+    # release 1.3's port takes a word whenever the access unit frees a buffer entry
+    unpaced = scheduler.Scheduler(model, flood=flood, pacing=0).run()
+    assert unpaced.flood_words == (flood[1] - flood[0]) // scheduler.ACCESS_CYCLES and unpaced.flood_gap == 4
+
+
+def test_port_offer_held():
+    # A word that falls due while a flood word waits on the port goes after
+    # it, and words due in the clearing sweep wait for ready to rise.
+    import scheduler
+    model = Model(200, outputs=False)
+    start = CHIP_CYCLES * 100
+    model.words = [Word(start + 3, 5, 0, accepted=True), Word(start + 4, 6, 0, accepted=True)]
+    run = scheduler.Scheduler(model, flood=(start, start + 10)).run()
+    assert [cycle - start for cycle, _ in run.port_taken] == [0, 8, 16, 24]
+    assert run.offer_wait == scheduler.PORT_SPACING - 1
+
+    model.words = [Word(0, 5, 0, accepted=True), Word(1, 6, 0, accepted=True)]
+    sweep = scheduler.Scheduler(model, sweep=True).run()
+    first = scheduler.SWEEP_CYCLES + scheduler.READY_DELAY
+    assert [cycle for cycle, _ in sweep.port_taken] == [first, first + scheduler.PORT_SPACING]
+
+
+def test_fill_after_reset():
+    import scheduler
+    case = scheduler.queue_fill()
+    run = scheduler.Scheduler(case.model, sweep=True).run()
+    taken = [cycle for cycle, _ in run.port_taken]
+    first = scheduler.SWEEP_CYCLES + scheduler.READY_DELAY
+    assert taken == list(range(first, first + 4 * 288 * scheduler.PORT_SPACING, scheduler.PORT_SPACING))
+    assert run.words_written == taken[-1] + scheduler.PORT_DELAY + scheduler.ACCESS_WRITE
+
+
+def test_paced_partner_burst():
+    # The SF 8 burst with running partners that release 1.3 misses with the
+    # port at full rate keeps its flip once taken words are 8 cycles apart.
+    import scheduler
+    load = scheduler.partners(8).model
+    paced = scheduler.Scheduler(load, flood=scheduler.PARTNER_FLOOD).run()
+    assert paced.late == 0 and paced.least_spacing() == scheduler.PORT_SPACING
+    unpaced = scheduler.Scheduler(load, flood=scheduler.PARTNER_FLOOD, pacing=0).run()
+    assert unpaced.late == 5 and round(unpaced.worst[0], 2) == -1.13
+    fast = scheduler.Scheduler(load, flood=scheduler.PARTNER_FLOOD, pacing=4).run()
+    assert fast.late > 0
+
+
+def test_grants_behind_longer_refill():
+    import make_cases
+    import scheduler
+    load = make_cases.sf4_pairs(False, LANES, 4, True).run().model
+    run = scheduler.Scheduler(load, flood=scheduler.FLOOD).run()
+    assert run.behind_grants > 0 and 0 < run.behind_bursts <= 2
+
+
 def test_stop_and_resume():
     model = Model(3200, outputs=False, strict=False)
     base = -40000
