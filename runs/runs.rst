@@ -558,6 +558,19 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - scheduler-paced
+     - fb6bae5
+     - scheduler model with the port paced as the RTL, every take in the
+       RTL's cycle in 12 of 14 bench cases, every legal load kept at 12 to 20
+       lanes with the port held valid (0.87 chips), at least 9 words in 120
+       cycles (8 with the ring at full rate), every queue filled 324.2 and
+       426.6 chips after a reset, at most 2 accesses behind a longer refill
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
