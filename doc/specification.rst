@@ -951,14 +951,19 @@ deadline. The 12-lane revisions of releases 1.0 and 1.1 serve words ahead of
 every refill (*Identification* tells the two orders apart).
 
 Words still go ahead of refills whose ``Pslot`` is 8 chips or more. The
-input unit can start one word every 4 cycles, and each word holds the active
+access unit can start one word every 4 cycles, and each word holds the active
 SRAM in its read and its write cycle, so at that rate the lane operations of
-those refills get about one cycle in four. The sender must therefore leave at
-least 8 cycles between two words, and 10 in the 12-lane revisions of
-releases 1.0 and 1.1, as the interface states for the symbol port. With a
-word every 4 cycles the model has the SF 8 and SF 16 partner loads below miss
-their flip by 1.13 and 9.13 chips (5 or 6 refills late) in both orders, at 12
-and at 16 lanes.
+those refills would get about one cycle in four. The input unit therefore
+paces the symbol port itself. After a taken word ``sym_ready`` stays low so
+that two taken words are at least 8 cycles apart at every lane count, and a
+sender may hold ``sym_valid`` high. Release 1.3 and earlier took a word
+whenever the input buffer had room and asked the sender for the spacing
+instead (8 cycles, 10 in the 12-lane revisions of releases 1.0 and 1.1).
+With such a port and a sender at full rate the model has the SF 8 and SF 16
+partner loads below miss their flip by 1.13 and 9.13 chips (5 or 6 refills
+late) in both orders, at 12 and at 16 lanes. With the paced port and a
+sender that holds ``sym_valid`` high they keep 1.87 and 3.87 chips (run
+scheduler-paced).
 
 Capacity: software holds each lane pair to one symbol per chip (sum of
 ``1 / SF`` over its 48 lanes at most 1), so a pair needs at most about 1.2
@@ -993,7 +998,7 @@ spans at least five pairs. The same construction gives 31 SF 8 codes with
 partners (124 cycles, at most seven slots in a pair) and 62 SF 16 codes with
 partners (248 cycles, at most 15 in a pair), which the model also runs.
 
-.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit bdefefd)
+.. list-table:: Scheduler model, worst slack in chips (``python3 model/scheduler.py --all-sizes``, commit fb6bae5)
    :header-rows: 1
 
    * - lanes
@@ -1037,7 +1042,11 @@ At every lane count the model schedules four SF 4 channels in every pair, the
 16 SF 4 codes with takes beside them in four pairs, and the partner loads of
 SF 4, 8 and 16, packed into the fewest pairs or spread over all of them, so
 every code-tree-legal burst in the model's list fits at every size when the
-port is quiet. The per-pair limit allows two loads beyond the code trees.
+port is quiet. The table is the same on the paced port as on the unpaced
+port of release 1.3 (run scheduler-paced). With the port held valid
+(``--lanes 14``, ``18`` and ``20``) every legal load of the worst-case list
+below also keeps at least 0.87 chips at those sizes. The per-pair limit
+allows two loads beyond the code trees.
 ``sf4_takes`` (four SF 4 channels in slots 20 to 23 of every pair, with lane
 B of those slots taking a set at one flip) fits only at 12 lanes, the built
 size, and sets the refill-late flag at its take from 14 lanes on.
@@ -1054,14 +1063,18 @@ or both run at full rate from chip 1200 to chip 1400. The partner loads are
 packed into the fewest pairs or spread over all pairs, in the last slots of
 each pair, and the flip of chip 1536 rebuilds both lanes of every slot. Their
 port and ring run from chip 1456 to chip 1656, or from chip 784 to chip
-1736 (952 chips) where the table says held. Paced words come one every 8
-cycles, the sender's limit. The run record *Scheduler review cases*
-(scheduler-review, model commit bdefefd) gives every row at both lane counts
-and placements. Slack is the margin of the latest refill to its flip. The
-word wait runs from a word's acceptance at the port to its queue write, and
+1736 (952 chips) where the table says held. A port held valid has a sender
+that offers a word in every cycle in which it has none on the port, and a
+paced sender leaves 8 cycles between its words. The model's port takes
+words as the input unit does (*Symbol port in the model* below). The run
+record *Scheduler model with the paced port* (scheduler-paced, model commit
+fb6bae5) gives every row at both lane counts and placements, and the record
+*Scheduler review cases* (scheduler-review) the same loads on the unpaced
+port of release 1.3. Slack is the margin of the latest refill to its flip.
+The word wait runs from a word's take at the port to its queue write, and
 the gap is the longest time between two taken words while a word waits on
 the port. Where the placements or the lane counts differ, the table gives the
-longer wait and gap.
+smaller slack and the longer wait and gap.
 
 .. list-table:: Scheduler model at 12 and 16 lanes, worst cases
    :header-rows: 1
@@ -1081,16 +1094,16 @@ longer wait and gap.
      - 0.87
      - 36
      -
-   * - the same, symbol port at full rate
-     - 0.87
-     - 0.87
-     - 66
-     - 60
-   * - the same, symbol port and ring at full rate
-     - 0.87
-     - 0.87
-     - 74
-     - 64
+   * - the same, symbol port held valid
+     - 1.80
+     - 1.80
+     - 51
+     - 44
+   * - the same, symbol port held valid and ring at full rate
+     - 1.80
+     - 1.80
+     - 55
+     - 48
    * - 15 SF 4 codes with running SF 512 partners
      - 0.87
      - 0.87
@@ -1101,52 +1114,68 @@ longer wait and gap.
      - 0.87
      - 35
      -
-   * - the same, symbol port at full rate
+   * - the same, symbol port held valid for 200 or 952 chips
      - 0.87
      - 0.87
-     - 69
-     - 63
-   * - the same, symbol port and ring at full rate, also held
+     - 61
+     - 54
+   * - the same, symbol port held valid and ring at full rate for 200 or
+       952 chips
      - 0.87
      - 0.87
-     - 77
-     - 67
+     - 65
+     - 58
    * - 31 SF 8 codes with running SF 512 partners
      - 2.87
      - 2.87
-     - 7
+     - 9
      -
-   * - the same, symbol port at full rate, ring idle or at full rate
-     - -1.13 (5 late)
-     - -1.13 (6 late)
-     - 17
+   * - the same, symbol port held valid
+     - 1.87
+     - 1.87
+     - 9
+     - 8
+   * - the same, symbol port held valid and ring at full rate
+     - 0.87
+     - 0.87
+     - 13
      - 8
    * - 62 SF 16 codes with running SF 512 partners
      - 6.87
      - 6.87
-     - 7
+     - 9
      -
-   * - the same, symbol port at full rate, ring idle or at full rate
-     - -9.13 (6 late)
-     - -9.13 (6 late)
-     - 17
+   * - the same, symbol port held valid
+     - 4.83
+     - 3.87
+     - 9
      - 8
-   * - each legal load above, paced words and ring at full rate, also
-       held
+   * - the same, symbol port held valid and ring at full rate
+     - 3.87
+     - 3.87
+     - 13
+     - 8
+   * - each legal load above, sender 8 cycles apart and ring at full rate
+       for 200 or 952 chips
      - 0.87
      - 0.87
-     - 64
-     - 69
+     - 65
+     - 58
    * - running swaps of every channel at one slot boundary
      - 119.83
      - 116.87
-     - 4
+     - 9
      -
    * - start inside the clearing sweep
      - 225.87
      - 223.87
      - 0
      -
+   * - every queue filled after a core reset, ring idle or at full rate
+     - 220.87
+     - 215.87
+     - 10
+     - 8
    * - beyond the code trees, ``sf4_pairs``
      - 0.87
      - 0.87
@@ -1162,39 +1191,121 @@ longer wait and gap.
      - -0.13 (8 late)
      - 63
      -
-   * - the same, symbol port at full rate
-     - 0.80
-     - -0.13 (8 late)
-     - 123
-     - 117
+   * - the same, symbol port held valid
+     - 0.83
+     - -0.13 (5 late)
+     - 99
+     - 92
 
-With the sender at its limit every legal load keeps its flips at both lane
-counts, a word waits at most 64 cycles, far inside the 960 cycles (32 chips)
-of its deadline, and the gap is at most 69 cycles. At full rate the port
-keeps the 4-chip bursts and their gap of at most 67 cycles, but the SF 8 and
-SF 16 partner bursts miss their flips. Over the 952 chips held, the port
-takes at least 7 words in every 120 cycles with paced words and the ring at
-full rate, and at least 12 at full rate, against the 1.5 words that one
-symbol per chip in every pair needs at 12 lanes (2 at 16 lanes, 2.5 at 20).
-A ring access waits at most 66 core cycles in the arbiter (140 with the ring
-node and the crossing, against the limit of 1,200).
+With the port paced every legal load keeps its flips at both lane counts, also
+with a sender that holds ``sym_valid`` high. A word waits at most 65 cycles,
+far inside the 960 cycles (32 chips) of its deadline, and the gap is at most
+58 cycles (67 and 60 in case ``sf4_partners_ring``, whose ring stream the
+model serves in full). A held port lowers the slack of the SF 8 and SF 16
+partner bursts from 2.87 and 6.87 chips to 1.87 and 3.87, and that of the SF 8
+burst to 0.87 with the ring at full rate beside it. Over the 952 chips held
+the port takes at least 9 words in every 120 cycles with the ring idle and at
+least 8 with the ring at full rate, against the 1.5 words that one symbol per
+chip in every pair needs at 12 lanes (2 at 16 lanes, 2.5 at 20). A ring access
+waits at most 52 core cycles in the arbiter (126 with the ring node and the
+crossing, against the limit of 1,200).
 
-The sender's limit comes from ``python3 model/scheduler.py --lanes N
---port-sweep``, which runs every legal burst of the table with the port held
-to one word every 4 to 40 cycles, at every start phase, with the ring idle
-and at full rate. No refill is late from 8 cycles on at 12 and at 16 lanes,
-also for 20 senders that add up to 3 cycles at random to each spacing. At 7
-cycles the SF 8 burst misses again. In the words-first order of releases 1.0
-and 1.1 (``--words-first``) the limit is 10 cycles, and at 9 cycles the packed
-16 SF 4 codes miss with the ring at full rate. With words at full rate that
-order misses every burst of the table, the 16 SF 4 codes by 0.13 chips (2 or
-3 refills late, the case of release 1.1) and the partner loads by 1.13 to
-9.13 chips. With paced words and the ring at full rate it keeps at least 0.83
-chips, words wait at most 13 cycles and the gap is at most 18 cycles.
+The spacing of 8 cycles comes from ``python3 model/scheduler.py --lanes N
+--port-sweep --unpaced``, which runs every legal burst of the table on the
+unpaced port of release 1.3 with a sender that leaves 4 to 40 cycles between
+its words, at every start phase, with the ring idle and at full rate. No
+refill is late from 8 cycles on at 12 and at 16 lanes, also for 20 senders
+that add up to 3 cycles at random to each spacing, and at 7 cycles the SF 8
+burst misses again (run scheduler-review). The same sweep on the paced port
+(without ``--unpaced``) has no refill late for any sender, down to one that
+leaves 4 cycles and so holds ``sym_valid`` high, with a worst slack of 0.87
+chips at both lane counts (run scheduler-paced). In the words-first order of
+releases 1.0 and 1.1 (``--words-first``) the unpaced limit is 10 cycles, and
+at 9 cycles the packed 16 SF 4 codes miss with the ring at full rate. With
+words at full rate that order misses every burst of the table, the 16 SF 4
+codes by 0.13 chips (2 or 3 refills late, the case of release 1.1) and the
+partner loads by 1.13 to 9.13 chips. With paced words and the ring at full
+rate it keeps at least 0.83 chips, words wait at most 13 cycles and the gap
+is at most 18 cycles (run scheduler-review).
+
+**Symbol port in the model.** The model has one sender. Its offer stays on the
+port until it is taken, and a word that falls due while another is offered
+waits behind it. A word is taken in a cycle at least 8 after the previous
+take, when ready is high (2 cycles after the clearing sweep ends) and the
+input buffer holds at most one word. The word enters the buffer 2 cycles after
+its take, and its entry is freed 3 cycles after its access starts, when the
+access unit acknowledges it. ``--unpaced`` gives the port of release 1.3 and
+``--pacing N`` another spacing. The port figures under the hardest legal loads
+are the same at 12 and 16 lanes (run scheduler-paced):
+
+.. list-table:: Symbol port in the scheduler model, hardest legal loads
+   :header-rows: 1
+
+   * - figure
+     - ring idle
+     - ring at full rate
+   * - least spacing of taken words (cycles)
+     - 8
+     - 8
+   * - longest wait of an offered word (cycles)
+     - 53
+     - 57
+   * - longest gap between taken words while a word waits (cycles)
+     - 54
+     - 60
+   * - fewest words taken in any 120 cycles
+     - 9
+     - 8
+
+The loads are the legal loads of the worst-case table and the partner cases,
+with the port held valid or the sender 8 cycles apart. The ring at full rate
+starts an access every 47 core cycles, which the bench's ring master cannot
+reach (its node takes about one access in 95 cycles), so the figures with the
+ring at full rate come from the model alone. With the ring idle the bench
+gives the same figures on the RTL (9 words in any 120 cycles, and a gap of 53
+cycles at 12 lanes and 54 at 16, for the spread SF 4 partner load held valid).
+
+A port held valid from the start of the clearing sweep fills every queue
+(288 channel slots and 1,152 words at 12 lanes, 384 and 1,536 at 16) by the
+queue write of the last word in cycle 9,727 after the sweep starts (324.2
+chips) at 12 lanes and 12,799 (426.6 chips) at 16. Ready rises 514 cycles
+after the sweep starts, the words are taken 8 cycles apart, and the last one
+reaches its queue 5 cycles after its take, so the fill takes 519 + 8 (W - 1)
+cycles for W words. The two synchronizer cycles of ``core_rst_n`` come before
+the sweep. The ring at full rate adds at most 4 cycles. The plan's estimate
+of about 307 and 410 chips counted only the 8 cycles a word.
+
+The port's takes were compared with the RTL cycle by cycle on a copy of the
+bench that prints every taken word (run scheduler-paced). Every take of
+``sf8_partners_full``, ``sf16_partners_full``, ``sf8_partners``,
+``sf4_partners_spread_full``, ``sf4_port_packed_spaced`` and ``sf4_takes`` at
+12 lanes, and of six partner and SF 4 cases at 16 lanes, falls in the cycle of
+the RTL's take. ``sf4_port_packed`` follows the RTL for its first 312 takes,
+until a ring write reaches the model's access unit a few cycles before the
+RTL's and is served ahead of a word. The model's ring timing is that
+approximate, and in ``sf4_partners_ring`` the model serves every packet of the
+ring stream, where the node answers about half of them busy.
+
+**Accesses granted behind a longer refill.** The parameter arbiter holds the
+access unit off only while the refill stage holds a 4-chip refill whose lane
+operation fits, so an input word or a ring access can start while a 4-chip
+request waits behind a longer refill in the stage. The model counts these
+accesses. A pair shows a 4-chip candidate while a request of a 4-chip slot
+heads its waiting requests, it has a free refill buffer entry and it is not
+sitting out the cycles after a grant to it. An access is counted when it
+starts in a cycle in which some pair shows a 4-chip candidate and the refill
+stage holds a refill of a longer slot period. The count restarts whenever no
+4-chip request waits in any pair. Over every legal load of the worst-case
+table and ``sf4_takes``, on the paced port at 12 to 20 lanes and on the
+unpaced port at 12 and 16, at most 2 such accesses are counted between two
+restarts, and at most 1 within a run of cycles in which a pair shows a 4-chip
+candidate. The bound on these accesses is therefore 2. No legal load has a
+refill late.
 
 The scenarios and test cases of the built size (``python3
-model/scheduler.py``, unchanged at model commit bdefefd) also keep every
-deadline:
+model/scheduler.py``, model commit fb6bae5, run scheduler-paced) also keep
+every deadline. The paced port moves only case ``workload``, from 2.23 chips
+on the unpaced port to 1.77:
 
 .. list-table:: Scheduler model at 12 lanes, other scenarios
    :header-rows: 1
@@ -1214,7 +1325,7 @@ deadline:
    * - SF 256 everywhere, resume 24 chips before a flip
      - 12.87
    * - case ``workload``
-     - 2.23
+     - 1.77
    * - case ``sttd_sf512``
      - 3.27
    * - case ``swaps``
@@ -1834,20 +1945,23 @@ Scheduling at 16 lanes
 The scheduler and its order are those of ``csum`` (*Scheduling*), which
 ``csum16`` has used from its first build. It must keep every deadline under
 every legal load, one whose channels fit the four code trees and in which
-each lane pair stays within 3.84 Msym/s, while the sender keeps the spacing
-of the symbol port. The table of worst cases in *Scheduling* gives the slack
-at 16 lanes beside that at 12, and its word waits and gaps cover both
-sizes (run records scheduler-16 and scheduler-review). As at 12 lanes the
-hardest legal 4-chip burst is the 15 SF 4 codes with running SF 512
-partners, which keeps 0.87 chips. The SF 8 and SF 16 partner bursts miss
-their flips when the port runs at full rate, so ``csum16`` as released also
-needs the sender's spacing of 8 cycles.
+each lane pair stays within 3.84 Msym/s, with any sender on the paced symbol
+port. The table of worst cases in *Scheduling* gives the slack at 16 lanes
+beside that at 12, and its word waits and gaps cover both sizes (run
+records scheduler-16, scheduler-review and scheduler-paced). As at 12 lanes
+the hardest legal 4-chip burst is the 15 SF 4 codes with running SF 512
+partners, which keeps 0.87 chips. On the unpaced port of releases 1.2 and
+1.3 the SF 8 and SF 16 partner bursts miss their flips when the sender runs
+at full rate, so ``csum16`` as released there needs the sender's spacing of
+8 cycles. The paced port keeps them at 1.87 and 3.87 chips.
 
 Four SF 4 channels in every pair (32) with takes on their partner lanes keep
 each pair within 3.84 Msym/s, but four carriers hold only 16 SF 4 codes, so
 the load lies outside the guarantee. It needs 96 active cycles against the
 budget of about 80, and sets the refill-late flag at its take. With the port
-at full rate through that load the port takes no word for up to 117 cycles.
+held valid through that load the paced port takes no word for up to 92
+cycles and 5 refills are late (117 cycles and 8 refills on the unpaced
+port).
 With words ahead of 4-chip refills, the order of releases 1.0 and 1.1 at 12
 lanes, 2 or 3 of the 16 SF 4 refills would miss their flip by 4 cycles.
 
