@@ -178,7 +178,11 @@ and the SF 8 burst is late as on release 1.3::
       refills 5988, late 5, unserved 0, worst slack -1.13 chips (pair 3 slot 23 flip 1536 Pslot 8)
 
 The test ``test_paced_partner_burst`` checks the same load paced (no refill
-late), unpaced (5 late, -1.13 chips) and at 4 cycles (late).
+late), unpaced (5 late, -1.13 chips) and at 4 cycles (late). On a copy of
+the model in the build folder with ``PORT_SPACING = 4`` the tests end with
+``22 passed, 2 failed`` (``test_paced_partner_burst`` and
+``test_port_offer_held``), and with ``PORT_DELAY = 0`` also with ``22 passed,
+2 failed`` (``test_fill_after_reset`` and ``test_port_pacing``).
 
 Worst cases before and after
 ----------------------------
