@@ -1631,6 +1631,17 @@ floorplan would otherwise derive again from the new netlist's cell area and
 which places the eastern scan pins. The abstract of each 12-lane revision
 therefore keeps release 1.1's size, pins and obstructions (run lef12).
 
+The RTL of every build is frozen again at commit c17ecca, in which the input
+unit paces the symbol port (8 cycles between taken words), ``ID`` reads the
+refill-order field 2 and the unused constant ``ID`` branch is removed. The
+change was made because with a sender that holds ``sym_valid`` high the SF 8
+and SF 16 partner loads, which are code-tree-legal, miss their flips in every
+earlier build (design review finding 56, runs partner-bursts and
+paced-cases). It adds three flops and a few gates in the input unit at the
+west edge. The 12-lane and 16-lane layouts are rebuilt in their frozen
+outlines by the same scripts, and their abstracts keep their size, pins and
+obstructions (release 1.1's at 12 lanes, release 1.2's at 16).
+
 Macros keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic
 channels, and their backs meet with a 10 um gap. Signals route on Metal1 to
 Metal5. Over a macro only Metal5 is free, and it runs across, so every

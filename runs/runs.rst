@@ -630,3 +630,10 @@ after the freeze, because row 45 of the derivative's review and run
 order12-fail showed the 12-lane RTL missing a legal burst with the symbol
 port at full rate. The same commit gave the 12-lane ``ID`` its tie cells and
 bits 7:4 (records order12-netlist and order12-function).
+
+Every build's RTL is frozen again at commit c17ecca, which paces the symbol
+port in the input unit, because the SF 8 and SF 16 partner loads with a
+sender at full rate missed their flips in every earlier build (design review
+finding 56, runs partner-bursts, scheduler-paced and paced-cases). The
+design review of the paced port (rows 63 to 70) found the counter's width,
+which c17ecca sizes from the spacing.
