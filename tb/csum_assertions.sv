@@ -1,7 +1,52 @@
 `timescale 1ns / 1ps
 
+// lane pairs with a 4-chip request counted as waiting, by pair index
+package csum_checks_pkg;
+  bit urgent_waiting [16];
+endpackage
+
+// A request counts as waiting from two cycles after it enters the waiting
+// state until the cycle of its grant, which is when the scheduler model holds
+// it in the pair's queue.
+module csum_pair_waits #(
+  parameter int INDEX = 0
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [23:0][1:0] state,
+  input logic [23:0][2:0] slot_class,
+  input logic             granted,
+  input logic [4:0]       shown_slot
+);
+
+  logic [23:0] waiting;
+  logic [23:0] leaving;
+  logic [23:0] waited;
+  logic [23:0] waited_before;
+
+  always_comb
+    for (int k = 0; k < 24; k++) begin
+      waiting[k] = state[k] == 2'd1 && slot_class[k] == 3'd0;
+      leaving[k] = granted && shown_slot == 5'(k);
+    end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      waited <= '0;
+      waited_before <= '0;
+    end else begin
+      waited <= waiting;
+      waited_before <= waited;
+    end
+
+  always @*
+    csum_checks_pkg::urgent_waiting[INDEX] = |(waited_before & waiting & ~leaving);
+
+endmodule
+
 module csum_arbiter_checks #(
   parameter int LANES = 12,
+  parameter int BEHIND_BOUND = 2,
   localparam int PAIRS = LANES / 2
 ) (
   input logic                  clk,
@@ -16,20 +61,21 @@ module csum_arbiter_checks #(
   input logic                  access_go
 );
 
-  // most accesses started while one longer refill holds the stage and a
-  // 4-chip request waits behind it, by lane count (negative: no bound)
-  localparam int BEHIND_BOUND = LANES == 12 ? 1 : LANES == 16 ? 1 : -1;
-
   logic [PAIRS-1:0] granted;
-  bit waiting;
+  logic [PAIRS-1:0] eligible;
+  logic [PAIRS-1:0] was_eligible;
+  bit shown;
+  bit requests;
   bit behind;
-  bit was_behind;
   bit started;
+  bit trace;
   longint grants;
+  longint restart_edge;
 
   initial begin
     grants = 0;
-    was_behind = 1'b0;
+    restart_edge = 0;
+    trace = $test$plusargs("behind_trace");
     csum_tb.behind_bound = BEHIND_BOUND;
     csum_tb.checks_bound++;
   end
@@ -41,16 +87,26 @@ module csum_arbiter_checks #(
     else
       granted <= grant;
 
+  always_comb
+    for (int p = 0; p < PAIRS; p++)
+      eligible[p] = cand_valid[p] && !grant[p] && !granted[p] && cand_class[p] == 3'd0;
+
+  // A pair shows a 4-chip candidate in the scheduler model's sense when the
+  // grant unit could have loaded it into the refill stage for this cycle: it
+  // was eligible in the cycle before, and it is not granted now.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grants = 0;
-      was_behind = 1'b0;
+      was_eligible = '0;
+      restart_edge = csum_tb.edge_count;
     end else begin
-      waiting = 1'b0;
+      shown = (was_eligible & ~grant) != '0;
+      was_eligible = eligible;
+      requests = 1'b0;
       for (int p = 0; p < PAIRS; p++)
-        if (cand_valid[p] && !grant[p] && !granted[p] && cand_class[p] == 3'd0)
-          waiting = 1'b1;
-      behind = op_valid && !op_urgent && waiting;
+        if (csum_checks_pkg::urgent_waiting[p])
+          requests = 1'b1;
+      behind = shown && op_valid && !op_urgent;
       started = access_request && access_go;
 
       // no access while a 4-chip refill in the stage can make its lane operation
@@ -60,25 +116,28 @@ module csum_arbiter_checks #(
         csum_tb.fail("fitting_refill_hold: access started beside a fitting 4-chip refill");
       end
 
-      // accesses granted while a 4-chip request waits behind a longer refill
-      if (behind) begin
-        if (!was_behind)
-          csum_tb.behind_waits++;
-        if (started) begin
-          grants++;
-          csum_tb.behind_grants++;
-        end
+      // accesses granted behind a longer refill, counted until no 4-chip request waits in any pair
+      if (!requests) begin
+        if (grants > 0 && trace)
+          csum_tb.note($sformatf("behind_longer_refill: restart after %0d", grants));
+        grants = 0;
+        restart_edge = csum_tb.edge_count;
+      end
+      if (behind && started) begin
+        if (grants == 0)
+          csum_tb.behind_stretches++;
+        grants++;
+        csum_tb.behind_grants++;
         if (grants > csum_tb.behind_most)
           csum_tb.behind_most = grants;
-        if (BEHIND_BOUND >= 0 && grants > BEHIND_BOUND) begin
-          $error("behind_longer_refill: %0d accesses started by core edge %0d while a 4-chip request waits behind a longer refill, bound %0d at %0d lanes",
-                 grants, csum_tb.edge_count, BEHIND_BOUND, LANES);
+        if (trace)
+          csum_tb.note($sformatf("behind_longer_refill: access %0d, 4-chip requests waiting since edge %0d", grants, restart_edge + 1));
+        if (grants > BEHIND_BOUND) begin
+          $error("behind_longer_refill: %0d accesses started behind a longer refill by core edge %0d, with 4-chip requests waiting since edge %0d, bound %0d",
+                 grants, csum_tb.edge_count, restart_edge + 1, BEHIND_BOUND);
           csum_tb.fail($sformatf("behind_longer_refill: %0d accesses, bound %0d", grants, BEHIND_BOUND));
         end
-      end else begin
-        grants = 0;
       end
-      was_behind = behind;
     end
   end
 
@@ -89,7 +148,7 @@ endmodule
 bind csum_scheduler csum_arbiter_checks #(
   .LANES (LANES)
 ) u_arbiter_checks (
-  .clk            (logic_clock),
+  .clk            (clk),
   .rst_n          (rst_n),
   .cand_valid     (cand_valid),
   .cand_class     (cand_class),
@@ -99,4 +158,15 @@ bind csum_scheduler csum_arbiter_checks #(
   .op_fits        (op_fits),
   .access_request (access_request),
   .access_go      (access_go)
+);
+
+bind csum_lane_pair csum_pair_waits #(
+  .INDEX (INDEX)
+) u_pair_waits (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .state      (state),
+  .slot_class (slot_class),
+  .granted    (granted),
+  .shown_slot (shown_slot)
 );

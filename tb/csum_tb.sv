@@ -113,7 +113,7 @@ module csum_tb;
   // filled in by the arbiter checks where they are bound into the block
   int checks_bound = 0;
   int behind_bound = -1;
-  longint behind_waits = 0;
+  longint behind_stretches = 0;
   longint behind_grants = 0;
   longint behind_most = 0;
 
@@ -255,12 +255,8 @@ module csum_tb;
       $display("arbiter checks: not bound");
       return;
     end
-    if (behind_bound < 0)
-      $display("behind_longer_refill: at most %0d accesses in one wait, %0d in %0d waits, no bound at %0d lanes",
-               behind_most, behind_grants, behind_waits, LANES);
-    else
-      $display("behind_longer_refill: at most %0d accesses in one wait, %0d in %0d waits, bound %0d",
-               behind_most, behind_grants, behind_waits, behind_bound);
+    $display("behind_longer_refill: at most %0d accesses between two restarts, bound %0d, %0d in all in %0d stretches",
+             behind_most, behind_bound, behind_grants, behind_stretches);
     $display("FIGURE behind_grants %0d", behind_most);
   endfunction
 
