@@ -609,6 +609,20 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - behind-bound
+     - 253d92c
+     - bench check of the accesses behind a longer refill counted as the
+       scheduler model counts, its terms one cycle later than the RTL's
+       candidate register: the model's counts on the bench's edges in 14 of
+       19 cases, at most 2 between two restarts at 12, 14 and 16 lanes and
+       1 at 18 and 20 (bound 2), every list passing, 5 of 5 broken-RTL runs
+       failing on their check
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
