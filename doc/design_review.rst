@@ -866,7 +866,9 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        revision, and the four-state run takes the field's value from the
        package.
      - the sign-off bench of ``csum`` and ``csum16`` and the four-state run,
-       which fail on it at 7ef4a5e (run paced-review)
+       which fail on it at 7ef4a5e (run paced-review) and pass from commit
+       059ff67 on, where the model reads field 2 and the cases that read
+       ``ID`` are generated again
    * - 64
      - The ECO and metal patches were not written again on the new RTL. The
        bench patch of each revision no longer applies, because its hunk
@@ -879,7 +881,10 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        of patches are generated again by their scripts, which gives
        0x4353_0C22 and 0x4353_0C23 at 12 lanes and 0x4353_1022 at 16.
      - the ECO revision's extra runs and the sign-off of every ECO and metal
-       revision, which stop at the bench patch at 7ef4a5e (run paced-review)
+       revision, which stop at the bench patch at 7ef4a5e (run paced-review);
+       the patches written again in commit ad3d80d apply, and the extra runs
+       of ``csum-eco``, ``csum-metal`` and ``csum16-eco`` pass (run
+       paced-cases)
    * - 65
      - The full-rate partner bursts, which the change is made for, are still
        listed misses and now pass. ``sf8_partners_full``,
@@ -895,7 +900,11 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        ``sf4_partners_spread_full``. The pending rows of the scheduler name
        the new result.
      - the extra runs at 12 and 16 lanes, which fail on the four lines at
-       7ef4a5e (run paced-review), then the sign-off bench of every revision
+       7ef4a5e (run paced-review). The runs are passing lines from run
+       paced-cases on, with ``sf4_partners_full``, ``sf4_packed_full`` and
+       ``sf4_spread_full``, in the extra lists of all five revisions, which
+       ``make check`` and ``make signoff`` run. They stay beside the
+       sign-off lists, which are full (12 runs in 40 s).
    * - 66
      - None of the three arbiter assertions of the plan exists, and the
        bench cannot tell the paced port from a weaker one. A copy of the RTL
@@ -913,7 +922,14 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        accesses granted while a 4-chip request waits behind a longer
        refill. The load with which the model misses at 7 cycles becomes a
        bench case, which must fail on the 6-cycle copy.
-     - Open: the three assertions and the 7-cycle case.
+     - ``port_spacing`` at the pins in every bench build, the sign-off lists
+       included, and ``fitting_refill_hold`` and ``behind_longer_refill``
+       (bound 2, the model's count) bound into the scheduler in the
+       simulator's runs of the sign-off lists and the extra lists, since the
+       sign-off bench may not reach inside the design. Each fails on its own
+       broken copy of the RTL (``make broken-rtl``; runs paced-checks and
+       behind-bound). Open: a load case that the model misses with a 7-cycle
+       pacing.
    * - 67
      - The interface still describes the released port. *Symbol port* asks
        every sender for 8 or 10 cycles between taken words and warns that a
@@ -933,8 +949,9 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        for the released values only (10 cycles for field 0 at 12 lanes, 8
        for the other released values). *Registers* gives field value 2 and
        the new ``ID`` values, and the tie cells are stated for every build.
-     - Open: the new text, with the bench figures of the full-rate runs of
-       row 65.
+     - the interface's *Symbol port* and *Registers* text of release 1.4,
+       with the model's figures (run scheduler-paced) and the bench's
+       (run paced-cases)
    * - 68
      - The other documents were not changed with the RTL. The specification
        (*Derivative csum16*, *Identification*) names the parameter
@@ -947,7 +964,8 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
      - minor
      - The three documents follow the interface of row 67 and give the new
        instance name of the tie cells.
-     - Open: the new text.
+     - the specification's *Scheduling* and *Identification* text, and the
+       integration notes and README of release 1.4
    * - 69
      - ``pace`` is 3 bits wide whatever ``PORT_SPACING`` is, and is loaded
        with ``3'(PORT_SPACING - 1)``. A spacing above 8, such as the 10
@@ -958,8 +976,8 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
      - minor
      - The counter is sized from ``$clog2(PORT_SPACING)``, and elaboration
        stops for a spacing below 2.
-     - Open: the spacing assertion of row 66, run once with another
-       ``PORT_SPACING``.
+     - commit c17ecca; elaboration stopped at ``PORT_SPACING`` 1 and passed
+       at 10 in a lint run, and the 16-lane netlist is byte-identical at 8
    * - 70
      - ``PORT_SPACING`` is one value for every lane count, while the model
        shows 8 cycles at 12 and 16 lanes only. At 14, 18 and 20 lanes, which
@@ -969,7 +987,11 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
      - The model's port sweep runs at 14, 18 and 20 lanes. Where a lane
        count needs more, ``PORT_SPACING`` becomes a function of ``LANES``,
        once row 69 is fixed.
-     - Open: the pending row ``scheduler_all_sizes``.
+     - ``--lanes 14``, ``--lanes 18`` and ``--lanes 20`` with the paced
+       port keep every legal load with the sender at full rate and the ring
+       at full rate (run scheduler-paced), and the six full-rate partner
+       cases pass in ``make lanes-sim`` at 14, 18 and 20 lanes in ``make
+       signoff`` (run paced-cases). The spacing stays one value.
 
 The other cases worked through held. ``sym_ready`` stays a flop output, and
 after a taken word it is low for 7 cycles, so that a sender that holds
