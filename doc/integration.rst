@@ -290,10 +290,13 @@ between the west and context columns. Signal pins are on Metal3 and Metal4.
 The block routes signals on Metal1 to Metal5 and leaves TopMetal2 to the
 chip.
 
-The coder that drives the symbol port must keep two taken words at least 8
-cycles apart, and 10 cycles apart for the 12-lane builds of releases 1.0 and
-1.1, as the *Mollet-CSUM interface* states. A coder that holds ``sym_valid``
-high can make refills of a legal load late.
+The block paces its symbol port from release 1.4 on: taken words are at
+least 8 cycles apart, and the coder may hold ``sym_valid`` high (``ID`` bits
+7:4 read 2). With the builds of earlier releases the coder must keep two
+taken words at least 8 cycles apart, and 10 cycles apart for the 12-lane
+builds of releases 1.0 and 1.1, as the *Mollet-CSUM interface* states, since
+a coder that holds ``sym_valid`` high there can make refills of a legal load
+late.
 
 The delays outside the block are given in ``csum_func.sdc`` against the
 clock's arrival at the reference pin, which is the block's mean clock
