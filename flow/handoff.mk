@@ -39,32 +39,46 @@ $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/
 	@rm -f $@
 	@tclsh flow/spef_scale.tcl $* $(HANDOFF_DIR)/$(TOP)_typ.spef $@.part && mv $@.part $@
 
-# Each mode's constraints are written with the reference pins that the sign-off helper finds on
-# this layout at every corner, so that the chip can read them without the helper. The written file
-# is then read alone in a fresh session and must give the slack that the project's SDC gave.
+# Each mode's constraints are written for every corner, with the reference pins that the
+# sign-off helper picks in a session of that corner alone, as sign-off does, so that the chip can
+# read them without the helper. The written file is then read alone in a fresh session and must
+# give the slack that the project's SDC gave.
+HANDOFF_MODES := func shift
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-handoff_sdc_env = HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_%s.spef HANDOFF_SLACKS=$(HANDOFF_DIR)/logs/$(@F).slack
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_TIMER = openroad -exit -no_init -threads $(HANDOFF_THREADS)
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(call handoff_sums,flow/handoff_timing.tcl \
-		flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl constraints/csum_%.sdc $(HANDOFF_DB) $(HANDOFF_SPEFS))
-	$(call handoff_session,handoff_sdc,HANDOFF_CONSTRAINTS=constraints/csum_$*.sdc $(handoff_sdc_env))
-	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CHECKED=$@ $(handoff_sdc_env) \
-		$(call pnr_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_DIR)/logs/$(@F).check.log)
+# $(call handoff_timing,SCRIPT,MODE_CORNER,LOG) runs a timing session of the views at one corner
+handoff_timing = HANDOFF_CORNER=$(call handoff_corner,$(2)) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_TOP=$(TOP) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(call handoff_corner,$(2)).spef HANDOFF_SLACKS=$(HANDOFF_DIR)/logs/$(TOP)_$(2).slack \
+	$(HANDOFF_TIMER) flow/$(1).tcl > $(3) 2>&1
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(call handoff_sums,flow/handoff_timing.tcl flow/handoff_sdc.tcl \
+		flow/handoff_sdc_check.tcl $(foreach mode,$(HANDOFF_MODES),constraints/csum_$(mode).sdc) \
+		$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS))
+	@mkdir -p $(HANDOFF_DIR)/logs && rm -f $@ && echo "handoff: $(@F)"
+	@HANDOFF_CONSTRAINTS=constraints/csum_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+		$(call handoff_timing,handoff_sdc,$*,$(HANDOFF_DIR)/logs/$(@F).log) || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/$(@F).log; exit 1; }
+	@grep '^reference' $(HANDOFF_DIR)/logs/$(@F).log
+	@HANDOFF_CHECKED=$@ $(call handoff_timing,handoff_sdc_check,$*,$(HANDOFF_DIR)/logs/$(@F).check.log) \
+		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/$(@F).check.log; exit 1; }
 	@grep -E '^(pass|corner)' $(HANDOFF_DIR)/logs/$(@F).check.log
 
-# timing models, functional mode, one corner a session
-HANDOFF_SDC := $(HANDOFF_DIR)/model/$(TOP)_func.sdc
-
-# the clock port's driving cell would count into every arc of the model, so it is left out
-$(HANDOFF_SDC): $(call handoff_sums,$(HANDOFF_DIR)/$(TOP)_func.sdc)
+# timing models, functional mode, one corner a session, each from its own corner's SDC; the
+# clock port's driving cell would count into every arc of the model, so it is left out
+HANDOFF_MODEL_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model/$(TOP)_func_$(corner).sdc)
+$(HANDOFF_MODEL_SDCS): $(HANDOFF_DIR)/model/$(TOP)_func_%.sdc: $(call handoff_sums,$(HANDOFF_DIR)/$(TOP)_func_%.sdc)
 	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_DIR)/$(TOP)_func.sdc > $@
+	@sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_DIR)/$(TOP)_func_$*.sdc > $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib): $(HANDOFF_DIR)/$(TOP)_%.lib: \
-		$(call handoff_sums,flow/timing_model.tcl $(HANDOFF_DB) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef)
-	$(call handoff_session,timing_model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef)
+		$(call handoff_sums,flow/timing_model.tcl $(HANDOFF_DB) $(HANDOFF_DIR)/model/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_%.spef)
+	$(call handoff_session,timing_model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/$(TOP)_func_$*.sdc \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(notdir $(HANDOFF_SDCS)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib))
 
 # both revisions, the ECO revision's views written by the same rules from its own layout
@@ -81,3 +95,25 @@ handoff-metal: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).v
 handoff-clean:
 	rm -rf build/handoff
 handoff-inputs:
+
+# Port slacks of the views against sign-off's, in every mode and at every corner: each port's
+# worst path in sign-off's report is timed again on the netlist, SPEF and SDC of the hand-off.
+# Sign-off's reports must be newer than the layout of the views.
+HANDOFF_SIGNOFF ?= build/signoff/$(notdir $(HANDOFF_DIR))
+HANDOFF_TOLERANCE ?= 0.010
+handoff_signoff_slow := slow_1p08V_125C
+handoff_signoff_typ := typ_1p20V_25C
+handoff_signoff_fast := fast_1p32V_m40C
+HANDOFF_COMPARES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare/$(mode)_$(corner).log))
+
+$(HANDOFF_COMPARES): $(HANDOFF_DIR)/compare/%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP).v handoff-inputs
+	@mkdir -p $(@D)
+	@facts=$(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$*)/$(handoff_signoff_$(call handoff_corner,$*))/sta.tsv; \
+	test -f $$facts -a $$facts -nt $(HANDOFF_FINAL)/$(TOP).def || { echo "fail: $$facts is missing or older than the layout"; exit 1; }; \
+	HANDOFF_CHECKED=$(HANDOFF_DIR)/$(TOP)_$*.sdc HANDOFF_FACTS=$$facts HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+		HANDOFF_OUT=$(@D)/$*.txt $(call handoff_timing,handoff_compare,$*,$@); status=$$?; \
+	grep -E '^(reference|largest|pass|fail)' $@ | sed 's/^/$(notdir $(HANDOFF_DIR)) $*: /' || { tail -5 $@; status=1; }; \
+	exit $$status
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_COMPARES)

@@ -20,8 +20,8 @@ foreach name $helper {
     if {[info commands ::$name] ne "" || [namespace exists ::$name]} { error "$::env(HANDOFF_CHECKED) defines $name" }
 }
 
-# slack as with the project's SDC, read in the usual order
-set_propagated_clock [all_clocks]
+# slack as with the project's SDC, with the parasitics read after the constraints
+set_analysis
 read_parasitics
 set file [open $::env(HANDOFF_SLACKS)]
 set expected [split [string trimright [read $file] \n] \n]
@@ -36,5 +36,5 @@ if {[llength $differ]} {
     puts [join [lrange $differ 0 9] \n]
     exit 1
 }
-puts "pass: [llength $found] slacks equal to the project's SDC ([llength $::corners] corners, [expr {[llength $found] - [llength $::corners]}] ports)"
-puts [join [lrange $found 0 [expr {[llength $::corners] - 1}]] \n]
+puts "pass: [llength $found] slacks equal to the project's SDC ([expr {[llength $found] - 1}] ports)"
+puts [lindex $found 0]
