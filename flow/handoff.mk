@@ -4,6 +4,9 @@ HANDOFF_THREADS ?= 4
 HANDOFF_DB ?= $(FLOW_DIR)/9_final.odb
 HANDOFF_CORNERS := slow typ fast
 
+# timing and extraction as in sign-off, in OpenROAD
+HANDOFF_TIMER = openroad -exit -no_init -threads $(HANDOFF_THREADS)
+
 # checksums as the flow keeps them, in a folder of their own
 HANDOFF_SUMS := $(HANDOFF_DIR)/sums
 handoff_sums = $(patsubst %,$(HANDOFF_SUMS)/%.sha256,$(1))
@@ -29,9 +32,12 @@ $(HANDOFF_DIR)/$(TOP).v: $(call handoff_sums,$(HANDOFF_FINAL)/$(TOP).v)
 $(HANDOFF_DIR)/$(TOP).lef: $(call handoff_sums,flow/abstract.tcl $(HANDOFF_DB))
 	$(call handoff_session,abstract)
 
-# parasitics, nominal from the extraction and scaled for slow and fast
-$(HANDOFF_DIR)/$(TOP)_typ.spef: $(call handoff_sums,flow/parasitics.tcl $(HANDOFF_DB))
-	$(call handoff_session,parasitics)
+# parasitics as sign-off extracts them, nominal from the final DEF and scaled for slow and fast
+$(HANDOFF_DIR)/$(TOP)_typ.spef: $(call handoff_sums,flow/handoff_parasitics.tcl $(HANDOFF_FINAL)/$(TOP).def)
+	@mkdir -p $(HANDOFF_DIR)/logs && rm -f $@ && echo "handoff: $(@F)"
+	@HANDOFF_DEF=$(HANDOFF_FINAL)/$(TOP).def HANDOFF_OUT=$@.part $(HANDOFF_TIMER) flow/handoff_parasitics.tcl \
+		> $(HANDOFF_DIR)/logs/$(@F).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(@F).log; exit 1; }
+	@mv $@.part $@
 
 $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_%.spef: \
 		$(call handoff_sums,flow/spef_scale.tcl $(HANDOFF_DIR)/$(TOP)_typ.spef)
@@ -46,7 +52,6 @@ $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/
 HANDOFF_MODES := func shift
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
-HANDOFF_TIMER = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -100,7 +105,7 @@ handoff-inputs:
 # worst path in sign-off's report is timed again on the netlist, SPEF and SDC of the hand-off.
 # Sign-off's reports must be newer than the layout of the views.
 HANDOFF_SIGNOFF ?= build/signoff/$(notdir $(HANDOFF_DIR))
-HANDOFF_TOLERANCE ?= 0.010
+HANDOFF_TOLERANCE ?= 0.001
 handoff_signoff_slow := slow_1p08V_125C
 handoff_signoff_typ := typ_1p20V_25C
 handoff_signoff_fast := fast_1p32V_m40C

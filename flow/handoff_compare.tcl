@@ -66,7 +66,7 @@ foreach {- clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_p
 }
 
 lassign $largest difference item
-puts [format "largest %+.4f ns at %s, %d paths" $difference $item $count]
+puts [format "largest %+.6f ns at %s, %d paths" $difference $item $count]
 if {$over} {
     puts [format "fail: %d of %d port paths differ from sign-off by more than %.3f ns" $over $count $tolerance]
     exit 1
