@@ -1,13 +1,16 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(HANDOFF_THREADS)
 
-# one corner a session, because with several loaded every model takes the slow clock-to-output
+# One corner a session, because with several loaded every model takes the slow clock-to-output.
+# The standard cells come from the flow platform's copy of the library, which sign-off reads,
+# so that the chip times the block with the tables that signed it off.
 set voltages {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_voltages {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $voltages $corner].lib
+read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $voltages $corner].lib
 foreach master $macro_masters {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $macro_voltages $corner].lib
 }
