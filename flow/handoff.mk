@@ -117,8 +117,18 @@ $(HANDOFF_COMPARES): $(HANDOFF_DIR)/compare/%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $
 	test -f $$facts -a $$facts -nt $(HANDOFF_FINAL)/$(TOP).def || { echo "fail: $$facts is missing or older than the layout"; exit 1; }; \
 	HANDOFF_CHECKED=$(HANDOFF_DIR)/$(TOP)_$*.sdc HANDOFF_FACTS=$$facts HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
 		HANDOFF_OUT=$(@D)/$*.txt $(call handoff_timing,handoff_compare,$*,$@); status=$$?; \
-	grep -E '^(reference|largest|pass|fail)' $@ | sed 's/^/$(notdir $(HANDOFF_DIR)) $*: /' || { tail -5 $@; status=1; }; \
+	grep -E '^(reference|largest|pass|fail|Error)' $@ | sed 's/^/$(notdir $(HANDOFF_DIR)) $*: /'; \
+	grep -q '^pass' $@ || status=1; \
+	test $$status -eq 0 || echo "$(notdir $(HANDOFF_DIR)) $*: see $@"; \
 	exit $$status
 
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_COMPARES)
+
+.PHONY: handoff-eco-compare handoff-metal-compare
+handoff-eco-compare:
+	@$(MAKE) --no-print-directory handoff-compare HANDOFF_DIR=build/handoff/$(TOP)_eco \
+		HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_DB=$(ECO_FLOW)/9_final.odb
+handoff-metal-compare:
+	@$(MAKE) --no-print-directory handoff-compare HANDOFF_DIR=build/handoff/$(TOP)_metal \
+		HANDOFF_FINAL=$(METAL_FINAL) HANDOFF_DB=$(METAL_FLOW)/9_final.odb

@@ -24,13 +24,18 @@ foreach line $facts {
     lassign $words - side role is_port signoff end start
     if {$is_port} {
         set item "$end $role"
-        set paths [find_timing_paths -to [get_ports $end] -path_delay $side]
+        set to [get_ports -quiet $end]
+        set from {}
     } elseif {![string match */* $start]} {
         set item "$start to $end $role"
-        set paths [find_timing_paths -from [get_ports $start] -to [get_pins $end] -path_delay $side]
+        set to [get_pins -quiet $end]
+        set from [get_ports -quiet $start]
+        if {![llength $from]} { error "sign-off's start point $start is not in the netlist" }
     } else {
         continue
     }
+    if {![llength $to]} { error "sign-off's end point $end is not in the netlist" }
+    set paths [find_timing_paths {*}[expr {[llength $from] ? [list -from $from] : {}}] -to $to -path_delay $side]
     if {![llength $paths]} { error "no path for $item, which sign-off times" }
     set view [get_property [lindex $paths 0] slack]
     set difference [expr {$view - $signoff}]
