@@ -39,7 +39,7 @@ foreach line $facts {
     if {![llength $paths]} { error "no path for $item, which sign-off times" }
     set view [get_property [lindex $paths 0] slack]
     set difference [expr {$view - $signoff}]
-    puts $out [format "%+.4f %.4f %.4f %s" $difference $view $signoff $item]
+    puts $out [format "%+.6f %.6f %.6f %s" $difference $view $signoff $item]
     incr count
     if {abs($difference) > $tolerance} { incr over }
     if {![llength $largest] || abs($difference) > abs([lindex $largest 0])} { set largest [list $difference $item] }
