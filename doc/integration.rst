@@ -92,7 +92,9 @@ Views
 
 Each revision's views are written from its own final layout. A view is
 written again only when the content of one of its inputs changes. None of
-them is committed.
+them is committed. The rules below are those of run handoff-2. Release 1.3
+shipped views of the earlier rules, with one SDC for each mode and
+parasitics from the platform's extraction rules.
 
 .. list-table::
    :header-rows: 1
@@ -139,24 +141,32 @@ database as it is. All three folders hold the same files.
    * - timing models
      - ``csum_slow.lib``, ``csum_typ.lib``, ``csum_fast.lib``
    * - constraints
-     - ``csum_func.sdc``, ``csum_shift.sdc``, the block's own, with the
-       port delays tied to a register clock pin of the layout
+     - ``csum_func_slow.sdc``, ``csum_func_typ.sdc``, ``csum_func_fast.sdc``,
+       ``csum_shift_slow.sdc``, ``csum_shift_typ.sdc``,
+       ``csum_shift_fast.sdc``, the block's own for each mode and corner,
+       with the port delays tied to a register clock pin of the layout
 
 Neither the ECO nor the metal change alters a pin or a constraint. The
 abstracts of the three revisions have the same outline, pins and blockages,
 and in release-1.3 the three files are the same byte for byte. Each keeps
 the size, pins and obstructions of release 1.1's abstract and differs from
-it only in the antenna data of 311 pins (runs lef12 and release-1.3). The SDCs give the same
-delays in all three, and each names the reference pins found on its own
-layout. The abstract contains the outline, every signal
-pin with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
+it only in the antenna data of 311 pins (runs lef12 and release-1.3). The
+SDCs give the same delays in all three, and each names the reference pins
+found on its own layout. The abstract contains the outline, every signal pin
+with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
 Every layer from Metal1 to TopMetal1 is blocked over the whole block, so the
 chip can cross it on TopMetal2 only.
 
-The parasitics are extracted once, with the rules of the OpenROAD flow's
-IHP SG13G2 platform, which are nominal. The slow and fast files scale every
-capacitance of that extraction by the factors below, which give the maximum
-and minimum RC of sign-off, and keep its resistance.
+The parasitics are extracted once in OpenROAD as sign-off extracts them,
+from the final DEF read with the flow platform's LEFs, with the kit's
+extraction rules (``libs.tech/librelane/openrcx``) and the cut resistances
+of the kit's technology LEF. Those are ten times the values in the
+platform's technology LEF (20 ohms against 2 on ``Via1`` to ``Via4``). With
+the platform's values and rules, a net's resistance came out at a median of
+0.16 times sign-off's. ``csum_typ.spef`` is that extraction, and it equals
+sign-off's typical SPEF except for its date. The slow and fast files scale
+every capacitance by the factors below, as sign-off does, and keep the
+resistance.
 
 .. list-table::
    :header-rows: 1
@@ -178,49 +188,87 @@ and minimum RC of sign-off, and keep its resistance.
      - 1.32 V, -55 °C
      - 0.88 times nominal
 
+Sign-off reads the standard cells from the OpenROAD flow platform's copy of
+the kit's Liberty (revision 0.1.3), and the layout flow from the kit itself
+(revision 0.1.4), whose tables differ. On one slow-corner path of the base
+the kit's tables gave 0.16 ns less slack. Every view is timed with the
+platform's copy, and the chip should time the block with it too.
+
 Constraints
 ~~~~~~~~~~~
 
 The project's SDCs in ``constraints/`` set the port delays against the
 block's mean clock arrival through a helper of the sign-off installation,
-which the chip does not have. The hand-off SDCs are written without it by
-``flow/handoff_sdc.tcl``, one session for each mode, from the revision's
-final database and its slow, typical and fast SPEF. In that session the
-helper picks, for each clock, the register clock pin whose arrival lies
-nearest the mean of the clock's registers at every corner. The hand-off SDC
-keeps the project's text and comments, and names that pin instead of the
-call, in the lines that set ``core`` and ``ring``. Every input and output
-delay of the clock is given with ``-reference_pin`` at that pin.
+which the chip does not have. Sign-off reads them in one session for each
+mode and corner, so that the helper picks the register clock pin nearest
+the mean at that corner. The hand-off SDCs are written in the same way by
+``flow/handoff_sdc.tcl``, in one OpenROAD session for each mode and corner,
+on the revision's netlist with that corner's SPEF and cell tables. The
+helper then picks the pin that sign-off picks. Each file keeps the project's
+text and comments, and names that pin instead of the call in the lines that
+set ``core`` and ``ring``. Every input and output delay of the clock is
+given with ``-reference_pin`` at that pin.
 
 A delay with a reference pin counts from the clock's arrival at that pin,
 so it holds only where the block's clock tree is timed with propagated
-clocks, as in the block's own sign-off. The pins are pins of the block's
-netlist ``csum.v``. At the chip, the models below carry the same budgets as
-arcs, and the SDCs serve flat timing of the block's netlist and SPEF.
+clocks, as in the block's own sign-off. Each file is read with the Liberty
+and the SPEF of its own corner, one corner a session. The pins are pins of
+the block's netlist ``csum.v``. At the chip, the models below carry the same
+budgets as arcs, and the SDCs serve flat timing of the block's netlist and
+SPEF.
 
 Each written SDC is then read alone in a fresh session, with the same
-database, parasitics and corners and with propagated clocks. ``make`` fails
+netlist, parasitics and corner and with propagated clocks. ``make`` fails
 and removes the file where it holds a ``source`` line or a call of the
 helper, or where the worst setup slack, total negative slack or worst hold
-slack of a corner, or the setup or hold slack of a port, differs from that
-of the project's SDC, both rounded to 0.1 ps.
+slack, or the setup or hold slack of a port, differs from that of the
+project's SDC, both rounded to 0.1 ps.
 
-Sign-off reads the project's SDC in one session for each corner, in which
-the helper may pick another pin. Against such readings, on the hand-off
-SPEF, a port's slack with the hand-off SDC was up to 0.076 ns lower at the
-slow corner (setup of the core scan outputs) and up to 0.024 ns higher at
-the typical corner (setup of the ring outputs), in the base and ECO
-revisions and both modes (run handoff-1).
+``make handoff-compare`` (``handoff-eco-compare``, ``handoff-metal-compare``)
+holds the views to sign-off's own timing reports of the same layout. In one
+session for each mode and corner it reads the netlist, the SPEF and the SDC
+of the hand-off, with sign-off's analysis settings, and times again every
+port path of sign-off's report: the check at each output port, and for each
+input the path to every endpoint whose worst path starts there, about 1,200
+paths a session. It fails where one slack differs from sign-off's by more
+than ``HANDOFF_TOLERANCE``, 0.001 ns, where a path is missing, or where
+sign-off's report is missing or older than the layout. It also prints each
+reference pin's clock arrival in sign-off against sign-off's mean.
+
+In release 1.3 the SDCs named one reference pin for all corners and the
+SPEF came from the platform's rules, and the views differed from sign-off
+as the table shows, optimistic where positive. On release 1.3's layouts of
+all five revisions, in both modes, the views of these rules agree with
+sign-off to a few millionths of a nanosecond and name sign-off's reference
+pins (run handoff-2).
+
+.. list-table:: Port path slack of the views minus sign-off's (ns), over
+   all five revisions and both modes
+   :header-rows: 1
+
+   * - views
+     - slow
+     - typ
+     - fast
+   * - release 1.3
+     - -0.0641 to +0.1073
+     - -0.0645 to +0.1232
+     - -0.0533 to +0.1279
+   * - run handoff-2
+     - within 0.000011
+     - within 0.000003
+     - within 0.000008
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session that has only its own corner's Liberty
 and parasitics loaded, because with several corners loaded every model
-takes the slow corner's clock-to-output delays. The models describe
-functional mode and are written from a copy of the hand-off ``csum_func.sdc`` without its
-``set_driving_cell`` line, so that the driver of ``core_clk`` is not counted
-into every arc. Their arcs include the block's own clock tree.
+takes the slow corner's clock-to-output delays (at ``chip_stb``, 0.96 ns in
+the fast model against 2.27 ns in the slow one). The models describe
+functional mode. Each is written from a copy of its corner's functional SDC
+without its ``set_driving_cell`` line, so that the driver of ``core_clk`` is
+not counted into every arc. Their arcs include the block's own clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +313,19 @@ the table says.
      - what the integrator uses instead
    * - clock gating checks (0.1 ns setup, 0.05 ns hold)
      - nothing at the chip, because every gate is inside the block and is
-       checked by the block's sign-off, or flat timing with
-       ``csum_func.sdc``
+       checked by the block's sign-off, or flat timing with the
+       functional SDC of each corner
    * - the bounds of 8.0 ns and the hold exceptions between ``core_clk`` and
        ``ring_clk``
      - ``core_clk`` and ``ring_clk`` kept asynchronous at the chip, and flat
-       timing of the block's netlist and SPEF with ``csum_func.sdc`` for
-       the crossing itself
+       timing of the block's netlist and SPEF with the functional SDC of
+       each corner for the crossing itself
    * - the reset bound of 8.0 ns from ``core_rst_n`` and ``ring_rst_n``
      - the same flat timing, since each reset reaches only reset
        synchronizers
    * - scan shift mode
-     - shift-mode timing of ``csum.v`` with the SPEF of each corner and
-       ``csum_shift.sdc``
+     - shift-mode timing of ``csum.v`` with the SPEF and the shift SDC of
+       each corner (``csum_shift_slow.sdc`` and so on)
    * - internal and switching power
      - the power figures below
 

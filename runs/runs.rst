@@ -558,6 +558,17 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - handoff-2
+     - 0103e45
+     - hand-off views of all five revisions on the layouts of release 1.3,
+       each port path within 0.000011 ns of sign-off's reports (release
+       1.3's views: -0.0645 to +0.1279 ns)
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
