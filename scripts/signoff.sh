@@ -208,6 +208,21 @@ for name in "${waited[@]}"; do
     echo "$name: $(verdict "$name")"
 done
 
+# the views' port slacks against sign-off's reports, once these exist
+step handoff-compare make handoff-compare
+if [ "$eco" -eq 1 ] && built eco-build; then
+    step handoff-eco-compare make handoff-eco-compare
+fi
+if [ "$metal" -eq 1 ] && built metal-build; then
+    step handoff-metal-compare make handoff-metal-compare
+fi
+if [ "$derivative" -eq 1 ] && built csum16-build; then
+    step csum16-handoff-compare make TOP=csum16 handoff-compare
+fi
+if [ "$derivative_eco" -eq 1 ] && built csum16-eco-build; then
+    step csum16-handoff-eco-compare make TOP=csum16 handoff-eco-compare
+fi
+
 # checks on sign-off's parasitics
 step clock make clock-check SIGNOFF_OUT=build/signoff/csum
 step power make power-check SIGNOFF_OUT=build/signoff/csum
