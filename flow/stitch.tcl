@@ -190,13 +190,60 @@ proc buffer_tree {root leaf trunk fanout} {
     }
 }
 
+# A constant needs no tree, so each group of a tie cell's loads gets a tie cell of its own at its
+# centre. The reset pins of the registers without a reset shared one tie cell, whose tree of about
+# 1,200 buffers crossed every channel and the busiest cuts between the lane channels.
+proc local_ties {root fanout} {
+    set block [ord::get_db_block]
+    set prefix [regsub -all {[^A-Za-z0-9]+} [$root getName] _]
+    set driver ""
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lappend sinks [list $iterm {*}[location [$iterm getInst]]]
+    }
+    set master [[$driver getInst] getMaster]
+    set pin [[$driver getMTerm] getName]
+    set index 0
+    foreach group [split_groups $sinks $fanout] {
+        set name "${prefix}_tie_$index"
+        set inst [odb::dbInst_create $block $master ${name}_cell]
+        set net [odb::dbNet_create $block $name]
+        [$inst findITerm $pin] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set xs [lmap sink $group { lindex $sink 1 }]
+        set ys [lmap sink $group { lindex $sink 2 }]
+        $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $root
+    puts "$prefix: $index tie cells"
+}
+
 buffer_tree [port_net scan_en] sg13g2_buf_4 sg13g2_buf_8 8
 foreach net [$block getNets] {
     set resets 0
+    set tied 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
     }
-    if {$resets > 64} { buffer_tree $net sg13g2_buf_4 sg13g2_buf_8 8 }
+    if {$resets <= 64} continue
+    if {$tied} {
+        local_ties $net 8
+    } else {
+        buffer_tree $net sg13g2_buf_4 sg13g2_buf_8 8
+    }
 }
 
 global_connect
