@@ -138,9 +138,53 @@ foreach {clock count} $domains {
     }
 }
 
+# Over a memory no vertical track is free, so a group of sinks on both sides of a back-to-back
+# pair of memories would wire round its corners, where the wires between the channels already
+# pass. Each column of memories is therefore cut into bands at the middle of its back gaps, and a
+# group takes sinks of one band only.
+set memory_columns {}
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    set boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set cuts {}
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        if {[lindex $upper 1] - [lindex $lower 3] < 20 * [$block getDbUnitsPerMicron]} {
+            lappend cuts [expr {([lindex $upper 1] + [lindex $lower 3]) / 2}]
+        }
+    }
+    lappend memory_columns [list [lindex [lindex $boxes 0] 0] [lindex [lindex $boxes 0] 2] $cuts]
+}
+lassign $memory_columns west_column context_column
+set column_split [expr {([lindex $west_column 1] + [lindex $context_column 0]) / 2}]
+
+proc band {x y} {
+    global west_column context_column column_split
+    set column [expr {$x < $column_split ? "west" : "context"}]
+    set cuts [lindex [expr {$column eq "west" ? $west_column : $context_column}] 2]
+    set band 0
+    foreach cut $cuts {
+        if {$y > $cut} { incr band }
+    }
+    return $column$band
+}
+
 # trees by location, fanout eight at most, for the scan enable and the synchronized resets.
 # Repair leaves the scan enable alone because the functional mode holds it by case analysis.
 proc split_groups {sinks fanout} {
+    set bands [dict create]
+    foreach sink $sinks {
+        dict lappend bands [band [lindex $sink 1] [lindex $sink 2]] $sink
+    }
+    if {[dict size $bands] > 1} {
+        set groups {}
+        dict for {name members} $bands {
+            lappend groups {*}[split_groups $members $fanout]
+        }
+        return $groups
+    }
     set groups [expr {([llength $sinks] + $fanout - 1) / $fanout}]
     if {$groups <= 1} { return [list $sinks] }
     set xs [lmap sink $sinks { lindex $sink 1 }]
