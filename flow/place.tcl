@@ -82,6 +82,39 @@ dict for {inst region} $owner {
     if {$group eq ""} { set group [odb::dbGroup_create $region [$region getName]] }
     $group addInst $inst
 }
+
+# Each capture register of a west memory's read word stays in a band in front of its pin edge, as the
+# read budget asks. Left free, the BIST read multiplexer drew those of the bottom queue up into the
+# channel below the top one, and their words crowded its mouth at the bus column.
+set dbu [$block getDbUnitsPerMicron]
+set pin_halo [expr {round(10.0 * $dbu)}]
+set depth [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    set captures {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+                lappend captures [$load getInst]
+            }
+        }
+    }
+    if {![llength $captures]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set band [list [$box xMin] [expr {[$box yMin] - $pin_halo - $depth}] [$box xMax] [expr {[$box yMin] - $pin_halo}]]
+    } else {
+        set band [list [$box xMin] [expr {[$box yMax] + $pin_halo}] [$box xMax] [expr {[$box yMax] + $pin_halo + $depth}]]
+    }
+    set name "capture_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$band
+    set group [odb::dbGroup_create $region $name]
+    foreach capture [lsort -unique $captures] { $group addInst $capture }
+}
+
 foreach region [$block getRegions] {
     puts "[$region getName]: [llength [[lindex [$region getGroups] 0] getInsts]] cells"
 }
