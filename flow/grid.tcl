@@ -74,6 +74,80 @@ foreach inst [$block getInsts] {
 }
 
 pdngen
+
+# Every stack of vias from a rail up to a TopMetal1 strap takes tracks on Metal2 to Metal5, and in
+# the lane channels those columns ran out of horizontal tracks first. A rail carries well under a
+# milliampere, so it keeps the stack at every fourth strap of its net, shifted by one strap from
+# one rail to the next, which leaves its own drop under a millivolt. A rail that a memory cuts
+# short keeps at least the stack nearest its middle.
+set stride 4
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set rails {}
+    set straps {}
+    set vias {}
+    set patches [dict create]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                lappend vias $sbox
+                continue
+            }
+            set layer [[$sbox getTechLayer] getName]
+            if {[$sbox getWireShapeType] eq "DRCFILL"} {
+                dict lappend patches [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] $sbox
+            } elseif {$layer eq "Metal1" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox xMin] [$sbox xMax]]
+            } elseif {$layer eq "TopMetal1"} {
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+    set rows [lsort -integer -unique [lmap rail $rails { lindex $rail 0 }]]
+    set straps [lsort -integer -index 0 -unique $straps]
+    set stacks [dict create]
+    set by_row [dict create]
+    foreach sbox $vias {
+        lassign [$sbox getViaXY] x y
+        set row [lsearch -integer -sorted $rows $y]
+        if {$row < 0} continue
+        set column -1
+        for {set index 0} {$index < [llength $straps]} {incr index} {
+            lassign [lindex $straps $index] low high
+            if {$x >= $low && $x <= $high} { set column $index }
+        }
+        if {$column < 0} continue
+        set key [list $x $y $row $column]
+        if {![dict exists $stacks $key]} { dict lappend by_row $y $key }
+        dict lappend stacks $key $sbox
+    }
+    set keep [dict create]
+    foreach key [dict keys $stacks] {
+        lassign $key x y row column
+        if {($row + $column) % $stride == 0} { dict set keep $key 1 }
+    }
+    foreach rail $rails {
+        lassign $rail y low high
+        set on {}
+        if {[dict exists $by_row $y]} {
+            foreach key [dict get $by_row $y] {
+                if {[lindex $key 0] >= $low && [lindex $key 0] <= $high} { lappend on $key }
+            }
+        }
+        if {![llength $on] || [llength [lmap key $on { expr {[dict exists $keep $key] ? $key : [continue]} }]]} continue
+        set middle [expr {($low + $high) / 2}]
+        dict set keep [lindex [lsort -integer -index 0 [lmap key $on { list [expr {abs([lindex $key 0] - $middle)}] $key }]] 0 1] 1
+    }
+    # the small Metal3 patches that pdngen adds at a stack go with it
+    dict for {key boxes} $stacks {
+        if {[dict exists $keep $key]} continue
+        lassign $key x y
+        if {[dict exists $patches [list $x $y]]} { lappend boxes {*}[dict get $patches [list $x $y]] }
+        foreach sbox $boxes { odb::dbSBox_destroy $sbox }
+    }
+    puts "$name: [dict size $keep] of [dict size $stacks] rail stacks kept"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
