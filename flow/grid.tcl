@@ -75,12 +75,21 @@ foreach inst [$block getInsts] {
 
 pdngen
 
-# Every stack of vias from a rail up to a TopMetal1 strap takes tracks on Metal2 to Metal5, and in
-# the lane channels those columns ran out of horizontal tracks first. A rail carries well under a
-# milliampere, so it keeps the stack at every fourth strap of its net, shifted by one strap from
-# one rail to the next, which leaves its own drop under a millivolt. A rail that a memory cuts
-# short keeps at least the stack nearest its middle.
+# Every stack of vias from a rail up to a TopMetal1 strap takes a horizontal track on Metal3 and
+# Metal5 in its gcell, so a strap column of a lane channel has about 3 tracks fewer than its
+# neighbours, and the busiest rows of the channels ran 1 to 2 tracks over there. Between the
+# context memories a rail therefore keeps the stack at every fourth strap of its net, shifted by
+# one strap from rail to rail, which leaves a strap column under one track short. Outside them
+# every stack stays, because the east region draws the most current and the rails' ends at the
+# die's edges are fed from one side, and thinned there the drop came out several times the limit.
 set stride 4
+
+# lane channels between the context memories' west and east ends
+set context [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist" ? [$inst getBBox] : [continue]}
+}]
+set lanes_west [tcl::mathfunc::min {*}[lmap box $context { $box xMin }]]
+set lanes_east [tcl::mathfunc::max {*}[lmap box $context { $box xMax }]]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set rails {}
@@ -124,8 +133,9 @@ foreach name {VDD VSS} {
     set keep [dict create]
     foreach key [dict keys $stacks] {
         lassign $key x y row column
-        if {($row + $column) % $stride == 0} { dict set keep $key 1 }
+        if {$x < $lanes_west || $x > $lanes_east || ($row + $column) % $stride == 0} { dict set keep $key 1 }
     }
+    # a rail that a memory cuts short keeps the stack nearest its middle
     foreach rail $rails {
         lassign $rail y low high
         set on {}
