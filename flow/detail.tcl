@@ -50,48 +50,54 @@ proc channel_of {y} {
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set entry_buffers {}
 set entry_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getBTermCount] > 0 || [$net isDoNotTouch]} continue
-    set driver ""
-    set loads [dict create]
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {[$iterm isOutputSignal]} {
-            if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} { set driver [list $x $y] }
-            continue
+
+# At 16 lanes the east region is 470 um wide and the lane channels run on 340 um past the
+# memories, so the wires between the channels find room east of them, while the bus column is
+# the busier cut. There the nets keep their own trees.
+if {$top eq "csum"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getBTermCount] > 0 || [$net isDoNotTouch]} continue
+        set driver ""
+        set loads [dict create]
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {[$iterm isOutputSignal]} {
+                if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} { set driver [list $x $y] }
+                continue
+            }
+            if {$x < $lane_west || $x > $east_edge || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
+            dict lappend loads [channel_of $y] [list $iterm $x]
         }
-        if {$x < $lane_west || $x > $east_edge || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
-        dict lappend loads [channel_of $y] [list $iterm $x]
-    }
-    if {$driver eq "" || [lindex $driver 0] >= $lane_west} continue
-    set own [channel_of [lindex $driver 1]]
-    if {$own >= 0} {
-        lassign [lindex $channels $own] low high open_low open_high
-        if {[lindex $driver 1] < $open_low || [lindex $driver 1] > $open_high} { set own -1 }
-    }
-    set prefix [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
-    set split 0
-    dict for {channel entries} $loads {
-        set xs [lmap entry $entries { lindex $entry 1 }]
-        if {$channel == $own || $channel < 0 || [tcl::mathfunc::min {*}$xs] < $context_middle} continue
-        set iterms [lmap entry $entries { lindex $entry 0 }]
-        set name ${prefix}_lane_entry_$channel
-        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-        set entry [odb::dbNet_create $block $name]
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $entry
+        if {$driver eq "" || [lindex $driver 0] >= $lane_west} continue
+        set own [channel_of [lindex $driver 1]]
+        if {$own >= 0} {
+            lassign [lindex $channels $own] low high open_low open_high
+            if {[lindex $driver 1] < $open_low || [lindex $driver 1] > $open_high} { set own -1 }
         }
-        [$buffer findITerm X] connect $entry
-        [$buffer findITerm A] connect $net
-        lassign [lindex $channels $channel] low high open_low open_high
-        $buffer setLocation [expr {($west_right + $context_left) / 2}] [expr {($open_low + $open_high) / 2}]
-        $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        lappend entry_buffers $buffer
-        set split 1
+        set prefix [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+        set split 0
+        dict for {channel entries} $loads {
+            set xs [lmap entry $entries { lindex $entry 1 }]
+            if {$channel == $own || $channel < 0 || [tcl::mathfunc::min {*}$xs] < $context_middle} continue
+            set iterms [lmap entry $entries { lindex $entry 0 }]
+            set name ${prefix}_lane_entry_$channel
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+            set entry [odb::dbNet_create $block $name]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $entry
+            }
+            [$buffer findITerm X] connect $entry
+            [$buffer findITerm A] connect $net
+            lassign [lindex $channels $channel] low high open_low open_high
+            $buffer setLocation [expr {($west_right + $context_left) / 2}] [expr {($open_low + $open_high) / 2}]
+            $buffer setPlacementStatus PLACED
+            $buffer setDoNotTouch 1
+            lappend entry_buffers $buffer
+            set split 1
+        }
+        incr entry_nets $split
     }
-    incr entry_nets $split
 }
 puts "lane channel entries: [llength $entry_buffers] buffers on $entry_nets nets"
 
