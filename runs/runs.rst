@@ -558,6 +558,19 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - paced-base
+     - 919f015
+     - 12-lane base on the paced RTL of 7ef4a5e to GDS, with entry buffers
+       for the buses in the bus column, tie groups, trees within memory
+       bands, capture bands and thinned rail stacks in the lane channels;
+       sign-off's slack, electrical and layout checks passed, its power and
+       drop checks could not run
+     - +1.255
+     - 0
+     - +0.050
+     - 4 (estimate), 90 with the flow of release 1.3
+     - 0 after detailed routing
+     - 1,171,554
 
 RTL freeze
 ----------
