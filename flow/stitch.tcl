@@ -138,9 +138,53 @@ foreach {clock count} $domains {
     }
 }
 
+# Over a memory no vertical track is free, so a group of sinks on both sides of a back-to-back
+# pair of memories would wire round its corners, where the wires between the channels already
+# pass. Each column of memories is therefore cut into bands at the middle of its back gaps, and a
+# group takes sinks of one band only.
+set memory_columns {}
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    set boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set cuts {}
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        if {[lindex $upper 1] - [lindex $lower 3] < 20 * [$block getDbUnitsPerMicron]} {
+            lappend cuts [expr {([lindex $upper 1] + [lindex $lower 3]) / 2}]
+        }
+    }
+    lappend memory_columns [list [lindex [lindex $boxes 0] 0] [lindex [lindex $boxes 0] 2] $cuts]
+}
+lassign $memory_columns west_column context_column
+set column_split [expr {([lindex $west_column 1] + [lindex $context_column 0]) / 2}]
+
+proc band {x y} {
+    global west_column context_column column_split
+    set column [expr {$x < $column_split ? "west" : "context"}]
+    set cuts [lindex [expr {$column eq "west" ? $west_column : $context_column}] 2]
+    set band 0
+    foreach cut $cuts {
+        if {$y > $cut} { incr band }
+    }
+    return $column$band
+}
+
 # trees by location, fanout eight at most, for the scan enable and the synchronized resets.
 # Repair leaves the scan enable alone because the functional mode holds it by case analysis.
 proc split_groups {sinks fanout} {
+    set bands [dict create]
+    foreach sink $sinks {
+        dict lappend bands [band [lindex $sink 1] [lindex $sink 2]] $sink
+    }
+    if {[dict size $bands] > 1} {
+        set groups {}
+        dict for {name members} $bands {
+            lappend groups {*}[split_groups $members $fanout]
+        }
+        return $groups
+    }
     set groups [expr {([llength $sinks] + $fanout - 1) / $fanout}]
     if {$groups <= 1} { return [list $sinks] }
     set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -190,13 +234,60 @@ proc buffer_tree {root leaf trunk fanout} {
     }
 }
 
+# A constant needs no tree, so each group of a tie cell's loads gets a tie cell of its own at its
+# centre. The reset pins of the registers without a reset shared one tie cell, whose tree of about
+# 1,200 buffers crossed every channel and the busiest cuts between the lane channels.
+proc local_ties {root fanout} {
+    set block [ord::get_db_block]
+    set prefix [regsub -all {[^A-Za-z0-9]+} [$root getName] _]
+    set driver ""
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lappend sinks [list $iterm {*}[location [$iterm getInst]]]
+    }
+    set master [[$driver getInst] getMaster]
+    set pin [[$driver getMTerm] getName]
+    set index 0
+    foreach group [split_groups $sinks $fanout] {
+        set name "${prefix}_tie_$index"
+        set inst [odb::dbInst_create $block $master ${name}_cell]
+        set net [odb::dbNet_create $block $name]
+        [$inst findITerm $pin] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set xs [lmap sink $group { lindex $sink 1 }]
+        set ys [lmap sink $group { lindex $sink 2 }]
+        $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $root
+    puts "$prefix: $index tie cells"
+}
+
 buffer_tree [port_net scan_en] sg13g2_buf_4 sg13g2_buf_8 8
 foreach net [$block getNets] {
     set resets 0
+    set tied 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
     }
-    if {$resets > 64} { buffer_tree $net sg13g2_buf_4 sg13g2_buf_8 8 }
+    if {$resets <= 64} continue
+    if {$tied} {
+        local_ties $net 8
+    } else {
+        buffer_tree $net sg13g2_buf_4 sg13g2_buf_8 8
+    }
 }
 
 global_connect
