@@ -634,12 +634,6 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
-     -
-     -
-     -
-     -
-     -
-     -
    * - paced-base
      - 919f015
      - 12-lane base on the paced RTL of 7ef4a5e to GDS, with entry buffers
