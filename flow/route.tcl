@@ -39,6 +39,39 @@ report_tns
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+
+# A delay cell of the hold repair or a small repair buffer that drives a memory pin read up to
+# 0.64 ns of slew at sign-off, over the memory's 0.595 ns, where the estimate here stayed inside
+# the limit. Such a buffer takes the largest size, and a delay cell gets a buffer beside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set memory_buffers 0
+set memory_resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} continue
+        set master [[$driver getMaster] getName]
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+            $driver swapMaster $strong_buffer
+            incr memory_resized
+        } elseif {[string match sg13g2_dlygate* $master]} {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_pin -net_name memory_pin
+            incr memory_buffers
+        }
+    }
+}
+puts "memory pins driven by a delay cell, given a buffer: $memory_buffers"
+puts "memory pins driven by a small buffer, buffer resized: $memory_resized"
 mend_port_buffers
 global_route -start_incremental
 detailed_placement
