@@ -1825,6 +1825,35 @@ Their clock pins still toggle in idle, so the spares take 0.174 mW of the
 5.185 mW of idle power at the slow corner, which is then 12.02% of full load
 (run record *Spares 1: spare cells in the base*).
 
+
+The base of release 1.3 estimated 105 tracks of route overflow, most of it
+east of the middle pair of context memories, where release 1.1 had already
+used 13 to 17 of the 17 vertical tracks of every gcell. Nothing had moved
+into the east region: three kinds of wire crossed there without need (run
+paced-base). The flow of release 1.4 therefore keeps these rules:
+
+* At 12 lanes, a net from the west whose loads in another lane channel all
+  lie in that channel's east half enters the channel through a buffer held
+  in the middle of the bus column at its height (the refill broadcast and
+  some BIST and counter bits, about 225 buffers on 112 nets). At 16 lanes
+  the bus column is the busier cut and the nets keep their own trees.
+* The reset pins of the registers without a reset take a tie cell for every
+  group of eight, in place of one tie cell behind a buffer tree.
+* The scan enable and reset trees and the tie groups take sinks of one band
+  of each memory column only, cut at the middle of the back gaps.
+* During global placement the capture registers of each west memory's read
+  word are fenced in a 15 um band in front of its pin edge, as the read
+  budget asks.
+* Between the context memories a rail keeps its via stack to TopMetal1 at
+  every fourth strap of its net, where the stacks took 3 of 22 horizontal
+  tracks. Elsewhere every stack stays, since thinning them over the whole
+  die raised the estimated drop from 0.4% to 12.3%.
+
+After hold repair, a memory input driven by a delay cell gets a buffer beside
+its pin, and one driven by a small repair buffer takes the largest buffer,
+because sign-off read up to 0.64 ns of slew at such pins of ``csum16``
+against the memory's 0.595 ns, where the router's estimate stayed inside.
+
 Budgets
 ~~~~~~~
 
