@@ -148,6 +148,8 @@ if {[info exists ::env(ECO_TAP_DISTANCE)]} {
 # New cells that drive a long net take their largest drive. The estimate on the incremental
 # global routes has read such nets far shorter than sign-off's extraction does.
 set strong 0
+set driven 0
+set dbu [$block getDbUnitsPerMicron]
 foreach name $eco_cells {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -162,17 +164,34 @@ foreach name $eco_cells {
         set ys [lsort -integer $ys]
         set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([$block getDbUnitsPerMicron])}]
         if {$length < 100 || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> stem drive]} continue
+        set resized 0
         foreach larger {4 2} {
             set master [[ord::get_db] findMaster ${stem}_$larger]
             if {$larger > $drive && $master ne "NULL"} {
                 $inst swapMaster $master
                 incr strong
+                set resized 1
                 break
             }
+        }
+
+        # a weak gate with no larger size drives the long net through a buffer beside it
+        if {!$resized && $drive < 4} {
+            set loads {}
+            foreach pin [[$iterm getNet] getITerms] {
+                if {![$pin isOutputSignal]} {
+                    lappend loads [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+                }
+            }
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {double($x) / $dbu}] \
+                [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive
+            incr driven
         }
     }
 }
 record $summary "new cells given a larger drive for a long net: $strong"
+record $summary "new cells without a larger size given a buffer for a long net: $driven"
 detailed_placement
 
 # slew, load and fanout of the new nets
