@@ -397,7 +397,8 @@ class MetalPatch(cones.Patch):
             self.buffers.append((net, spares[0], output))
             return output
 
-        # the longest wires take the nearest buffers first
+        # The longest wires take the nearest buffers first, a wire out of a spare counting three
+        # times one out of a base cell, since a spare has the smallest drive.
         wires = []
         for name in list(self.new_cells):
             cell = self.new_cells[name]
@@ -409,7 +410,8 @@ class MetalPatch(cones.Patch):
                 source, weak = source_of(net)
                 if source is None or not weak or self.span_to_point(sink, source) <= limit:
                     continue
-                wires.append((self.span_to_point(sink, source), name, pin, net, source, sink))
+                weight = 3 if net in drivers else 1
+                wires.append((weight * self.span_to_point(sink, source), name, pin, net, source, sink))
         for index, (base_name, pin, net) in enumerate(self.connections):
             source, weak = source_of(net)
             if net not in drivers or base_name not in self.positions or self.new_cells[drivers[net]]["master"] == master_name:
@@ -417,7 +419,7 @@ class MetalPatch(cones.Patch):
             sink = self.positions[base_name]
             if self.span_to_point(sink, source) <= limit:
                 continue
-            wires.append((self.span_to_point(sink, source), index, pin, net, source, sink))
+            wires.append((3 * self.span_to_point(sink, source), index, pin, net, source, sink))
         for _, owner, pin, net, source, sink in sorted(wires, key=lambda wire: (-wire[0], str(wire[1]), wire[2])):
             output = buffered(net, source, sink)
             if not output:
