@@ -346,9 +346,9 @@ builds of releases 1.0 and 1.1, as the *Mollet-CSUM interface* states, since
 a coder that holds ``sym_valid`` high there can make refills of a legal load
 late.
 
-The delays outside the block are given in ``csum_func.sdc`` against the
-clock's arrival at the reference pin, which is the block's mean clock
-arrival at its registers. Every input is driven by
+The delays outside the block are given in ``csum_func_CORNER.sdc`` against
+the clock's arrival at that corner's reference pin, which is the block's
+mean clock arrival at its registers at that corner. Every input is driven by
 ``sg13g2_buf_4`` in the block's own timing. The chip outputs are loaded
 with 0.050 pF and every other output with 0.020 pF.
 
@@ -432,7 +432,7 @@ with 0.050 pF and every other output with 0.020 pF.
      - 3.9, and 8.0 from the port to the synchronizers
      - no hold check
 
-In scan shift (``csum_shift.sdc``) every port keeps its clock, with 20.0 ns
+In scan shift (``csum_shift_CORNER.sdc``) every port keeps its clock, with 20.0 ns
 maximum and 0.0 ns minimum outside. The resets are held high instead.
 
 Clocks
@@ -711,8 +711,8 @@ The 16-lane cell csum16
 its own, so that both can sit in one chip library. Its ports, their edges
 and budgets, the clocks, modes, resets, scan ports and constraint files are
 those of ``csum``, and the notes above hold for it except where this section
-says otherwise. Its constraints are the same files (``csum16_func.sdc`` and
-``csum16_shift.sdc`` are written from them on its own layout).
+says otherwise. Its constraints are the same files (``csum16_func_CORNER.sdc`` and
+``csum16_shift_CORNER.sdc`` are written from them on its own layout).
 
 ``csum16`` ships in two revisions, a base and an ECO revision made on the
 base's routed layout, both released in release 1.2 and again, unchanged,
@@ -815,5 +815,5 @@ of the limits of ``csum16`` (at most 4,049,000 um2). The views of both
 revisions are
 written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and
 ``build/handoff/csum16_eco`` with the names ``csum16.gds``, ``csum16.lef``,
-``csum16.v``, ``csum16_func.sdc``, ``csum16_shift.sdc`` and
+``csum16.v``, ``csum16_{func,shift}_{slow,typ,fast}.sdc`` and
 ``csum16_{slow,typ,fast}.spef`` and ``.lib``.

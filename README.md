@@ -97,7 +97,7 @@ revision; the underrun ECO within 250 changed cells; the metal revision in
 metal only, proven equal to its RTL; self-contained hand-off SDCs for every
 revision and mode; the lock check inside the release record.
 
-Open, in `signoff/pending` and the run records:
+Open at release 1.3, in `signoff/pending` and the run records (what has closed since is in *After release 1.3* below):
 
 - Bursts of 31 SF 8 or 62 SF 16 codes beside running SF 512 partners, legal
   loads, miss their flip by 1.13 and 9.13 chips in every build while the
@@ -196,7 +196,7 @@ of the 13 memories and the resets at their minimum length, SIGNOFF PASS and
 `--release` of both revisions with every own check, the ECO within 250 cells
 and proven equal to the patched RTL, the hand-off views of both.
 
-Open for `csum16`:
+Open for `csum16` at release 1.3:
 
 - The SF 8 and SF 16 partner bursts with the symbol port at full rate miss
   their flips at 16 lanes as at 12 (`scheduler_worst_cases16`, see the open
@@ -210,22 +210,61 @@ Open for `csum16`:
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   (32 channels) miss their flip by 4 cycles at 16 lanes (`scheduler_all_sizes`).
 
-## After release 1.3
+## After release 1.3: the paced symbol port
 
-Later commits add bench runs beside the sign-off lists, which are full, for
-the test cases of the review of the refill order. `make bench-extra`, `make
-bench16-extra` and `make bench-eco-extra` run them, and CI runs all three.
-They play the SF 4, SF 8 and SF 16 partner loads packed and spread with the
-sender 8 cycles apart (every chip kept, at least 9 words taken in every 120
-cycles), the SF 8 and SF 16 bursts at full port rate as listed misses that
-must fail at chip 1,536 (runs partner-bursts and partner-spread), ring
-resets that cut a write held behind the 4-chip burst (`ring_cuts`), and an
-ECO case that arms an SF 4 channel `P + 36` chips ahead of
-its boundary (`arm_lead`, run control-cases). Every sign-off run now also
-checks that `sym_ready` stays low through a core reset, its two synchronizer
-cycles and the 512-cycle sweep. Release 1.1's RTL, run with the same bench,
-keeps the 16 SF 4 codes with partner takes once taken words are 10 cycles
-apart (run partner-spread). None of this changes the RTL or a layout.
+Release 1.3 kept every code-tree-legal load only if the coder left 8 cycles
+between taken words. With a sender that holds `sym_valid` high, 31 SF 8 or
+62 SF 16 codes beside running SF 512 partners missed their flips by 1.13 and
+9.13 chips in every build. The commits after the release make the block
+pace its own port, and every revision's layout is rebuilt on that RTL. They
+are not released yet: release 1.4 needs its release run (below).
+
+- **RTL** (frozen again at c17ecca). After a taken word `sym_ready` stays
+  low so that taken words are at least 8 cycles apart at every lane count;
+  the arbiter's priority list is unchanged and `sym_ready` is still a flop
+  output. `ID` bits 7:4 read 2 in every build (0x4353_0C21, 0C22, 0C23 and
+  0x4353_1021, 1022), and the unused constant `ID` branch is gone.
+- **Model** (run scheduler-paced). The scheduler model paces its port as the
+  RTL does, and `--lanes 12`, `--lanes 16` and the port sweep keep every
+  legal load with the sender at full rate (0.87 chips or more), also at 14,
+  18 and 20 lanes. The rows `scheduler_worst_cases` and
+  `scheduler_worst_cases16` have left `signoff/pending`.
+- **Bench** (runs paced-cases, paced-checks, behind-bound). Every full-rate
+  partner case, packed and spread, with the new `sf4_partners_full`,
+  `sf4_packed_full` and `sf4_spread_full`, passes in the extra lists of all
+  five revisions, where release 1.3's RTL fails the SF 8 and SF 16 loads at
+  chip 1,536. Three checks guard the arbiter: `port_spacing` at the pins in
+  every bench build, and `fitting_refill_hold` and `behind_longer_refill`
+  (at most 2 accesses while a 4-chip request waits behind a longer refill,
+  the model's count) bound into the scheduler in the simulator's runs; each
+  fails on a broken copy of the RTL (`make broken-rtl`). The reset run
+  takes the first word after every core reset at edge 517 and the next one 8
+  edges later.
+- **Layout** (run paced-base). Release 1.3's route overflow came from wires
+  that crossed the full east region without need, not from new cells. The
+  flow now routes the refill broadcast through the bus column at 12 lanes,
+  gives the registers without a reset tie cells in groups, keeps scan and
+  reset trees within memory bands, fences the west memories' capture
+  registers at their pins and thins the rail via stacks between the context
+  memories. The 12-lane route estimate overflows by 4 tracks (105 in
+  release 1.3, 5 in release 1.1), `csum16`'s by 33 (82 on the same RTL with
+  release 1.3's flow).
+- **Interfaces.** The interface states the port's pacing and figures, the
+  integration notes say the coder needs no spacing from release 1.4 on, and
+  the sender rule stays for the released `ID` values. The hand-off SDC and
+  SPEF of each corner now match sign-off's reference pins and extraction,
+  and `make handoff-compare` holds every port slack within 0.001 ns of
+  sign-off's (run handoff-2).
+
+@@FIGURES@@
+
+Open before release 1.4: the release run itself (one `make signoff` of the
+five revisions on a fresh clone, then `signoff run --release` on each),
+which takes about five hours; a load case that the model misses with a
+7-cycle pacing (design review row 66); the ring at one access in 47 cycles
+and an access that reaches the core while a cut write waits (rows 50 and
+54); and `scheduler_all_sizes`, which stays open for loads beyond the code
+trees.
 
 ## Earlier releases
 
@@ -263,7 +302,10 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `make power-check`, `make eco-power-check`, `make metal-power-check` | idle against full-load power at the slow and typical corners |
 | `make lanes20` | the 40-channel SF 4 load at 20 lanes, chip by chip against the model |
 | `make bench16-sim` | the frame-start runs of the bench on `csum16`, the 16-lane build, which its sign-off list leaves out |
-| `make bench-extra`, `make bench16-extra`, `make bench-eco-extra` | the runs beside the sign-off lists (partner loads, listed misses included, and ring resets during a held write) of the 12-lane and 16-lane builds and of the ECO revision, from `tb/extra_runs.txt`, `tb/extra_runs16.txt` and `tb/extra_runs_eco.txt` |
+| `make bench-extra`, `make bench16-extra`, `make bench-eco-extra`, `make bench-metal-extra`, `make bench16-eco-extra` | the runs beside the sign-off lists (partner loads packed and spread, paced and at full port rate, ring resets during a held write, the ECO's arm lead) of each of the five revisions, from `tb/extra_runs.txt`, `tb/extra_runs16.txt` and `tb/extra_runs_eco.txt` |
+| `make bench-checks`, `make bench-eco-checks` | the sign-off lists in the simulator with the arbiter checks bound into the scheduler (`TOP=csum16` for the 16-lane list) |
+| `make broken-rtl` | each bench check on a copy of the RTL that breaks it, from `tests/broken/runs.txt`; passes only where the run fails on that check |
+| `make handoff-compare`, `make handoff-eco-compare`, `make handoff-metal-compare` | the hand-off views' port slacks against sign-off's reports, at every corner and mode, within `HANDOFF_TOLERANCE` (0.001 ns) |
 | `make cell-units` | cells, flops and area by unit, as the specification's size tables |
 | `make TOP=csum16 TARGET` | any target above for the 16-lane derivative, in `build/csum16` (`synth`, `flow`, `gds`, `eco`, `handoff`, `flow-check`, `eco-flow-check`, `xcheck`, `eco-xcheck`, `scan-check`, `eco-scan-check`, `clock-check`, `eco-clock-check`, `power-check`, `eco-power-check`) |
 | `signoff run signoff/csum.toml` | sign-off of the base |
@@ -272,16 +314,19 @@ KLayout and Python 3 with NumPy. Everything builds into `build/`.
 | `signoff run signoff/csum16.toml`, `signoff/csum16_eco.toml` | sign-off of the derivative and its ECO revision (after `make TOP=csum16 gds` and `make TOP=csum16 eco`) |
 
 `make check` runs the model's self-tests, the four-state checks of the three
-revisions, the scheduler model with its comparison of the partner cases, the
-20-lane load, `signoff run --only lock,design,bench,coverage,mutants`, the
-runs beside the sign-off lists (`make bench-extra`, `make bench16-extra`,
-`make bench-eco-extra`), the bench of `csum16` (`signoff run
-signoff/csum16.toml --only design,bench` and `make bench16-sim`),
-synthesis, the flow through detailed placement, the floorplan check, the
-scan shift check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed DEF, then for `csum16` the four-state
-check, the flow through detailed placement, the floorplan check,
-equivalence of the placed netlist and `signoff run --early`.
+revisions, the scheduler model with its comparison of the partner cases at
+12 and 16 lanes, the 20-lane load, `signoff run --only
+lock,design,bench,coverage,mutants`, the runs beside the sign-off lists of
+all five revisions, the sign-off lists with the arbiter checks bound (12 and
+16 lanes, ECO revision), the broken-RTL runs, the bench of `csum16`
+(`signoff run signoff/csum16.toml --only design,bench` and `make
+bench16-sim`), synthesis, the flow through detailed placement, the
+floorplan check, the scan shift check, equivalence of the placed netlist
+with the RTL, and `signoff run --early` on the placed DEF, then for `csum16`
+the four-state check, the flow through detailed placement, the floorplan
+check, equivalence of the placed netlist and `signoff run --early`.
+`make signoff` also runs the full-rate partner cases at 14, 18 and 20 lanes
+and the hand-off comparison of every revision.
 
 A release run is made in a fresh clone beside the working copy, so that
 sign-off's lock check finds the locked limits there: `make signoff` in the
