@@ -647,6 +647,18 @@ scripts that were changed in between and never committed on their own.
      - 4 (estimate), 90 with the flow of release 1.3
      - 0 after detailed routing
      - 1,171,554
+   * - paced-signoff
+     - 66b1d7c
+     - all five revisions to GDS in a working copy, slack, electrical and
+       frozen steps passing on each; full sign-off of ``csum`` and
+       ``csum16`` 28 checks passing, ``record`` failing against release
+       1.3's figures; not recorded
+     - +1.189
+     - 0
+     - +0.057
+     - 4
+     - 0
+     - 1,177,615
 
 RTL freeze
 ----------

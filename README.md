@@ -219,6 +219,13 @@ between taken words. With a sender that holds `sym_valid` high, 31 SF 8 or
 pace its own port, and every revision's layout is rebuilt on that RTL. They
 are not released yet: release 1.4 needs its release run (below).
 
+![route estimate of the rebuilt 12-lane base, 4 tracks of overflow](runs/paced-base-congestion.png)
+
+The map is the route estimate of the 12-lane base on the paced port (run
+paced-base): memories grey, soft blockages blue, the few overflowing gcell
+edges yellow. Release 1.3's map (runs/order12-place-congestion.png) showed
+105 tracks, most of them east of the middle pair of context memories.
+
 - **RTL** (frozen again at c17ecca). After a taken word `sym_ready` stays
   low so that taken words are at least 8 cycles apart at every lane count;
   the arbiter's priority list is unchanged and `sym_ready` is still a flop
@@ -256,15 +263,45 @@ are not released yet: release 1.4 needs its release run (below).
   and `make handoff-compare` holds every port slack within 0.001 ns of
   sign-off's (run handoff-2).
 
-@@FIGURES@@
+The rebuilt revisions pass sign-off's slack and electrical steps, and the
+derived ones its frozen check (run paced-signoff, working copy at commit
+66b1d7c, not recorded):
 
-Open before release 1.4: the release run itself (one `make signoff` of the
-five revisions on a fresh clone, then `signoff run --release` on each),
-which takes about five hours; a load case that the model misses with a
-7-cycle pacing (design review row 66); the ring at one access in 47 cycles
-and an access that reaches the core while a cut write waits (rows 50 and
-54); and `scheduler_all_sizes`, which stays open for loads beyond the code
-trees.
+| figure | `csum` | `csum-eco` | `csum-metal` | `csum16` | `csum16-eco` |
+|---|---|---|---|---|---|
+| setup slack, slow corner (ns) | +1.189 | +1.117 | +0.398 | +0.643 | +0.642 |
+| hold slack (ns) | +0.057 | +0.050 | +0.050 | +0.089 | +0.089 |
+| route estimate overflow (tracks) | 4 | | | 33 | |
+| cells changed | | 172 (at most 250) | none, 31 spares | | 155 (at most 250) |
+| abstract against the released one | size, pins and obstructions equal | | | size, pins and obstructions equal | |
+
+Full sign-off runs of `csum` and `csum16` (not recorded) passed 28 checks
+each, DRC, LVS, drop, power, bench, coverage, mutants and the die-area goal
+included, and failed only `record`, which compares the new layouts with
+release 1.3's recorded figures (setup +1.189 against +0.561 ns, and +0.643
+against +0.877 ns). The release run records them anew. The full run of
+`csum-eco` passed 26 checks and was stopped before DRC, mutants, goals and
+record ended. Those of `csum-metal` and `csum16-eco` were stopped for lack
+of memory after their first checks, and the own clock, power and hand-off checks were not run
+on these layouts (run paced-signoff).
+
+Open before release 1.4:
+
+- The release run itself: one `make signoff` of the five revisions on a
+  fresh clone, then `signoff run --release` on each, about five hours.
+- `csum16`'s route estimate still overflows by 33 tracks, 22 of them in its
+  bus column, and the new flow rules cost it 0.39 ns of setup slack against
+  the same RTL with release 1.3's flow (+1.031 ns). The 12-lane base's hold
+  slack is +0.057 ns, against +0.081 ns in release 1.3.
+- `fitting_refill_hold` and `behind_longer_refill` run only in the
+  simulator's runs, since sign-off's bench may not reach inside the design.
+  In 5 of 19 cases compared, the RTL's schedule departs from the model's at a
+  ring access, so there the bound of 2 rests on the model's count alone (run
+  behind-bound).
+- A load case that the model misses with a 7-cycle pacing (design review
+  row 66), the ring at one access in 47 cycles and an access that reaches the
+  core while a cut write still waits (rows 50 and 54).
+- `scheduler_all_sizes` stays open for loads beyond the code trees.
 
 ## Earlier releases
 
