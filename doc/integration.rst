@@ -21,15 +21,15 @@ metal and via layers alone.
      - on a queue underrun
      - ``UNDERRUN`` register
    * - base
-     - 0x4353_0C11
+     - 0x4353_0C21
      - the symbol in use is repeated for one more record period
      - reads 0, writes complete and change nothing
    * - ECO
-     - 0x4353_0C12
+     - 0x4353_0C22
      - the zero symbol is sent for one record period
      - four sticky flags, one for each carrier, write 1 to clear
    * - metal
-     - 0x4353_0C13
+     - 0x4353_0C23
      - the zero symbol is sent for one record period
      - as in the ECO revision, but a flag is set only while its carrier is
        requested and, from the mask sample to the frame start, also sampled
@@ -63,38 +63,38 @@ from the base revision to either other one needs new base layers as well.
      -
    * - ECO
      - the base's routed layout, with ``eco/rtl.patch``
-     - 197 (154 added, 43 removed)
-     - 545
+     - 172 (129 added, 43 removed)
+     - 464
    * - metal
      - the ECO revision's routed layout, with ``eco/metal_rtl.patch`` on
        the ECO revision's RTL
-     - none, 18 spares connected
-     - 67
+     - none, 31 spares connected
+     - 112
 
 The cell and net counts are those of sign-off's frozen check in
-release-1.3, and the count of spares that of the metal stage's report.
+release-1.4, and the count of spares that of the metal stage's report.
 
-Release 1.3 changes the 12-lane revisions for the chip in three ways. The
-symbol port can hold ``sym_ready`` low for up to 90 cycles under a legal
-load, against 30 before, because refills of 4-chip slots now go ahead of
-input words, and the coder must keep taken words at least 8 cycles apart.
-``ID`` reads the values in the table above. The views keep release 1.1's
-size, pins and obstructions (runs lef12 and release-1.3), so the chip's
-floorplan stays, while the netlist, parasitics and timing models are new.
-The rebuilt ECO revision changes 197 cells and the metal revision rewires 18
-spares, with ``ID`` set by moving tie connections. The figures and views in
-these notes are those of release 1.3 (run release-1.3) unless a section
-names another run. ``csum16`` and ``csum16-eco`` are unchanged from release
-1.2.
+Release 1.4 changes every revision for the chip in three ways. The block
+paces its symbol port, so the coder may hold ``sym_valid`` high and needs no
+spacing of its own (*Ports and budgets*). ``ID`` reads the values in the
+tables of these notes, with bits 7:4 at 2. Every layout was rebuilt on the
+new RTL, so the netlists, parasitics and timing models are new, while the
+views keep the size, pins and obstructions of release 1.1 at 12 lanes and
+release 1.2 at 16 lanes (run release-1.4), and the chip's floorplan stays.
+The rebuilt ECO revision changes 172 cells and the metal revision connects
+31 spares, with ``ID`` set by moving tie connections. The figures and views
+in these notes are those of release 1.4 (run release-1.4) unless a section
+names another run.
 
 Views
 -----
 
 Each revision's views are written from its own final layout. A view is
 written again only when the content of one of its inputs changes. None of
-them is committed. The rules below are those of run handoff-2. Release 1.3
-shipped views of the earlier rules, with one SDC for each mode and
-parasitics from the platform's extraction rules.
+them is committed. The rules below are those of run handoff-2, by which
+release 1.4's views were written. Release 1.3 shipped views of the earlier
+rules, with one SDC for each mode and parasitics from the platform's
+extraction rules.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +148,9 @@ database as it is. All three folders hold the same files.
 
 Neither the ECO nor the metal change alters a pin or a constraint. The
 abstracts of the three revisions have the same outline, pins and blockages,
-and in release-1.3 the three files are the same byte for byte. Each keeps
+and in release-1.4 the three files are the same byte for byte. Each keeps
 the size, pins and obstructions of release 1.1's abstract and differs from
-it only in the antenna data of 311 pins (runs lef12 and release-1.3). The
+it only in the antenna data of 273 pins (run release-1.4). The
 SDCs give the same delays in all three, and each names the reference pins
 found on its own layout. The abstract contains the outline, every signal pin
 with its antenna data, and the VDD and VSS pins on the TopMetal1 straps.
@@ -240,7 +240,8 @@ SPEF came from the platform's rules, and the views differed from sign-off
 as the table shows, optimistic where positive. On release 1.3's layouts of
 all five revisions, in both modes, the views of these rules agree with
 sign-off to a few millionths of a nanosecond and name sign-off's reference
-pins (run handoff-2).
+pins (run handoff-2). On the layouts of release 1.4 they agree within
+0.000063 ns (run release-1.4).
 
 .. list-table:: Port path slack of the views minus sign-off's (ns), over
    all five revisions and both modes
@@ -505,9 +506,9 @@ Spare cells
 -----------
 
 The base holds spare cells for changes in the metal layers alone, and the
-other two revisions keep them. They stand in 55 clusters: 28 control
+other two revisions keep them. They stand in 53 clusters: 28 control
 clusters among the register ring, status, scheduler and carrier logic and
-the context write data, and 27 logic clusters in the other tiles with
+the context write data, and 25 logic clusters in the other tiles with
 logic. The specification's floorplan
 section derives the set. Every spare is named ``spare_<cluster>_<kind>_<index>``
 (``spare_c0003_flop_0``), and ``build/flow/reports/spares.txt`` lists each
@@ -521,14 +522,14 @@ with its master, place and cluster.
      - when unused
    * - gates (``inv_1``, ``nand2_1``, ``nor2_1``, ``o21ai_1``, ``xor2_1``,
        ``buf_4`` and eight other masters)
-     - 694
+     - 682
      - inputs tied, output open, dont_touch
    * - scan flops (``sdfrbpq_1``)
      - 56
      - clock pin on ``core_clk``, D tied low, RESET_B tied high, SCE on
        ``scan_en``, in a core chain
    * - tie cells (``tielo``, ``tiehi``)
-     - 222, 28
+     - 218, 28
      - dont_touch
 
 The flops are not marked dont_touch, because the clock tree builder stops
@@ -546,12 +547,13 @@ contain it like any other cell:
   (0.174 mW of idle power at the slow corner in run spares-1, on release
   1.1's set).
 
-The ECO revision uses no spare. In the metal revision 18 spares carry the
+The ECO revision uses no spare. In the metal revision 31 spares carry the
 new flag logic and are part of the function, although their names still
 begin with ``spare_``, and its ``ID`` value comes from one moved tie
 connection. The spares are listed with their places in
-``build/metal/flow/reports/metal_cones.txt``, and 4 cells of the ECO
-revision's flag logic drive no load there (run order12-metal).
+``build/metal/flow/reports/metal_cones.txt``, and 28 cells of the ECO
+revision's flag logic, 14 of them its drive buffers, drive no load there
+(run release-1.4).
 
 Scan
 ----
@@ -575,14 +577,14 @@ by ``scan_en``.
      - ``test_mode = 1``, ``scan_en = 1``, ``core_rst_n = 1``,
        ``ring_rst_n = 1``
 
-The 52 spare flops are sinks of ``core_clk`` and are stitched into the core
+The 56 spare flops are sinks of ``core_clk`` and are stitched into the core
 chains by place like any other flop, so the chain lengths include them. The
 ECO adds four flops, the ``UNDERRUN`` flags. Each joins an existing core
 chain ahead of a flop of its own clock leaf, so the chain count and the ring
 chain stay as they are. The metal revision adds no flop and keeps the ECO
 revision's chains. ``make scan-check``, ``make eco-scan-check`` and ``make
 metal-scan-check`` trace the chains of each revision and shift a pattern
-through every one. The lengths come from these checks in release-1.3.
+through every one. The lengths come from these checks in release-1.4.
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +596,8 @@ through every one. The lengths come from these checks in release-1.3.
      - flops, metal revision
    * - 0 to 15 (core)
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 584, and 585 in chains 2, 5, 7, 10, 13 and 15
-     - as in the base, but 589 in chain 2
+     - 584, and 585 in chains 1, 3, 5, 7, 8, 10, 12, 14 and 15
+     - as in the base, but 585 in chain 0 and 586 in chains 1 and 2
      - as in the ECO revision
    * - 16 (ring)
      - ``scan_in[16]`` to ``scan_out[16]``
@@ -604,9 +606,9 @@ through every one. The lengths come from these checks in release-1.3.
      - 106
    * - all
      -
-     - 9,456
-     - 9,460
-     - 9,460
+     - 9,459
+     - 9,463
+     - 9,463
 
 Register ring
 -------------
@@ -617,9 +619,9 @@ ring master is reached with hop count 0, the next with 1, and so on. Each
 copy has its own frame timing input and symbol port.
 
 Software tells the revisions apart by ``ID`` bits 3:0, which read 1 in the
-base, 2 in the ECO and 3 in the metal revision. Bits 7:4 read 1, because
-these revisions serve refills of 4-chip slots ahead of input words, and the
-12-lane revisions of releases 1.1 and 1.2 read 0 there. In the base revision
+base, 2 in the ECO and 3 in the metal revision. Bits 7:4 read 2, because
+these revisions pace the symbol port themselves. The 12-lane revisions of
+release 1.3 read 1 there, and every earlier build 0. In the base revision
 ``UNDERRUN`` (address 0x0003) reads 0, and a write to it completes with
 status 0x01 and changes nothing. In the ECO and metal revisions bit ``c`` is
 the sticky underrun flag of carrier ``c``, set by hardware only and cleared
@@ -658,10 +660,10 @@ Figures
 Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
 off and the counters running, against full load. Every figure comes from the
-release run release-1.3, which built and signed off all five revisions from
-one ``make signoff``. Slack and static drop are those of each revision's
-sign-off report, insertion delay that of its clock check and idle power that
-of its power check, both on sign-off's parasitics.
+release run release-1.4, which built all five revisions and signed off
+four of them from one ``make signoff``. Slack and static drop are those of
+each revision's sign-off report, insertion delay that of its clock check and
+idle power that of its power check, both on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -674,33 +676,34 @@ of its power check, both on sign-off's parasitics.
      - idle power, typical
      - static drop
    * - base
-     - +0.561
-     - +0.081
-     - 2.329 max, 2.198 mean
-     - 5.548 of 44.154 mW (12.56%)
-     - 6.767 of 53.876 mW (12.56%)
-     - 0.16% (1.94 mV)
+     - +1.189
+     - +0.057
+     - 2.502 max, 2.345 mean
+     - 5.420 of 42.921 mW (12.63%)
+     - 6.617 of 52.420 mW (12.62%)
+     - 0.40% (4.79 mV)
    * - ECO
-     - +0.729
-     - +0.081
-     - 2.351 max, 2.200 mean
-     - 5.564 of 44.194 mW (12.59%)
-     - 6.786 of 53.922 mW (12.58%)
-     - 0.16% (1.94 mV)
+     - +1.117
+     - +0.050
+     - 2.501 max, 2.343 mean
+     - 5.434 of 42.950 mW (12.65%)
+     - 6.634 of 52.454 mW (12.65%)
+     - 0.40% (4.79 mV)
    * - metal
-     - +0.196
-     - +0.081
-     - 2.353 max, 2.201 mean
-     - 5.567 of 44.208 mW (12.59%)
-     - 6.790 of 53.938 mW (12.59%)
-     - 0.16% (1.94 mV)
+     - +0.398
+     - +0.050
+     - 2.502 max, 2.345 mean
+     - 5.439 of 42.986 mW (12.65%)
+     - 6.640 of 52.495 mW (12.65%)
+     - 0.40% (4.79 mV)
 
 The limit for idle power is 15% of full load, and for the drop 3% of the
-supply on each rail. The SRAMs' clock pins are reached 1.17 ns before the
-registers at the slow corner (0.93 to 1.10 ns of insertion) in all three
-revisions, since neither change rebuilt the clock tree. The views of the
-three revisions are written by the same rules from the layouts that
-release-1.3 signed off.
+supply on each rail. The SRAMs' clock pins are reached 1.19 ns before the
+registers at the slow corner (1.10 to 1.21 ns of insertion) in all three
+revisions, since neither change rebuilt the clock tree. The drop is higher
+than release 1.3's 0.16%, because the rails of release 1.4 keep their via
+stacks out of the lane channels. The views of the three revisions are
+written by the same rules from the layouts that release-1.4 signed off.
 
 The 16-lane cell csum16
 -----------------------
@@ -715,8 +718,9 @@ says otherwise. Its constraints are the same files (``csum16_func_CORNER.sdc`` a
 ``csum16_shift_CORNER.sdc`` are written from them on its own layout).
 
 ``csum16`` ships in two revisions, a base and an ECO revision made on the
-base's routed layout, both released in release 1.2 and again, unchanged,
-in release 1.3. There is no metal revision of ``csum16``.
+base's routed layout. Both were first released in release 1.2, and release
+1.4 rebuilt them on the paced port. There is no metal revision of
+``csum16``.
 
 .. list-table::
    :header-rows: 1
@@ -726,11 +730,11 @@ in release 1.3. There is no metal revision of ``csum16``.
      - on a queue underrun
      - ``UNDERRUN`` register
    * - base
-     - 0x4353_1001
+     - 0x4353_1021
      - the symbol in use is repeated for one more record period
      - reads 0
    * - ECO
-     - 0x4353_1002
+     - 0x4353_1022
      - the zero symbol is sent for one record period
      - four sticky flags, as in ``csum``'s ECO revision
 
@@ -738,7 +742,11 @@ Software reads the lane count in bits 15:8 of ``ID`` (0x10 here, 0x0C in
 ``csum``). Each bit of ``csum16``'s ``ID`` is read from one of a pair of tie
 cells that stand side by side, so that a later revision can change any bit
 in the metal layers alone. The ECO revision set bits 0 and 1 that way, and
-its logic changed 166 cells (120 added, 46 removed) and routed 510 nets again.
+its logic changed 155 cells (116 added, 39 removed) and routed 454 nets again
+(run release-1.4). The ECO revision of release 1.4 failed its sign-off on a
+check of the testbench and is not released, so the 16-lane ECO revision
+released last is that of release 1.3 (``ID`` 0x4353_1002), whose coder must
+keep taken words at least 8 cycles apart.
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -775,12 +783,13 @@ Clocks, scan and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core tree reaches more registers over a wider die. Its insertion delay is
-2.517 ns at the slow corner (2.389 ns mean), and the memories' clock pins
-lead the registers by 1.06 ns. The 16 core scan chains hold 702 or 703 flops
+2.371 ns at the slow corner (2.252 ns mean), and the memories' clock pins
+lead the registers by 1.12 ns. The 16 core scan chains hold 702 or 703 flops
 each and the ring chain 106, so a full shift takes 703 cycles, 35.2 us at
-20 MHz. Idle power is 10.75% of full load at the slow corner and 10.73% at
-the typical one. The workload takes 110.35 mW at the typical corner, 23.39 mW
-of it in the memories, against 85.84 mW for ``csum``.
+20 MHz. The ECO's four flags make chain 0 703 and chain 1 706 flops long.
+Idle power is 10.60% of full load at the slow corner and 10.58% at the
+typical one. The workload takes 108.71 mW at the typical corner, 23.40 mW
+of it in the memories, against 85.61 mW for ``csum``.
 
 Figures of csum16
 ~~~~~~~~~~~~~~~~~
@@ -795,22 +804,23 @@ Figures of csum16
      - idle power, slow
      - static drop
    * - base
-     - +0.877
-     - +0.069
-     - 2.517 max, 2.389 mean
-     - 10.75%
-     - 0.21% (2.55 mV)
-   * - ECO
-     - +0.775
-     - +0.054
-     - 2.543 max, 2.391 mean
-     - 10.77%
-     - 0.21% (2.55 mV)
+     - +0.643
+     - +0.089
+     - 2.371 max, 2.252 mean
+     - 10.60%
+     - 0.44% (5.33 mV)
+   * - ECO, not released
+     - +0.642
+     - +0.089
+     - 2.372 max, 2.253 mean
+     - 10.62%
+     - 0.44% (5.33 mV)
 
-The figures are those of run release-1.3, which built and signed off all
-five revisions from one ``make signoff`` on a fresh clone of commit 9d618f3
-and then passed ``signoff run --release`` on each; they equal those of run
-release-1.2 and of run derivative-1, which first built the derivative. The die area meets the goal
+The figures are those of run release-1.4, which built all five revisions
+from one ``make signoff`` on a fresh clone of commit 2bb352e. ``csum16``
+passed sign-off there and then ``signoff run --release``. ``csum16-eco``
+failed sign-off on a check of the testbench, so its figures describe its
+layout but it is not released. The die area meets the goal
 of the limits of ``csum16`` (at most 4,049,000 um2). The views of both
 revisions are
 written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and

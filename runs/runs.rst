@@ -659,6 +659,39 @@ scripts that were changed in between and never committed on their own.
      - 4
      - 0
      - 1,177,615
+   * - release-1.4, csum, csum-eco, csum-metal
+     - 2bb352e
+     - ``make signoff`` of all five revisions on a fresh clone, SIGNOFF PASS
+       on the three, then ``--release`` on each, the paced port and the
+       layouts of run paced-signoff
+     - +1.189, +1.117, +0.398
+     - 0
+     - +0.057, +0.050, +0.050
+     - 4
+     - 0
+     - 1,177,615 to 1,178,796
+   * - release-1.4, csum16, csum16-eco
+     - 2bb352e
+     - the same run, SIGNOFF PASS and ``--release`` on ``csum16`` with the
+       die area within its goal; ``csum16-eco`` SIGNOFF FAIL on the gate-level
+       runs of ``flags``, a wrong handshake check at a core reset
+     - +0.643, +0.642
+     - 0
+     - +0.089, +0.089
+     - 33
+     - 0
+     - 1,446,984 and 1,447,975
+   * - strict-decks
+     - 2bb352e
+     - the kit's antenna deck counting only diodes joined at or below each
+       metal, no marker on any of the five layouts; its density deck on
+       the base, global and local minimums missed without fill
+     -
+     -
+     -
+     -
+     - 0 antenna, 59 density markers
+     -
 
 RTL freeze
 ----------
