@@ -978,6 +978,12 @@ HELD_PORT = (784, 1736)
 SENDER_SPACING = 8
 FILL_SLOTS = 8
 
+# Words taken 7 cycles apart make the SF 8 flip late. A sender that leaves 7
+# cycles between words gets that only from a port paced below 8 cycles, and
+# the paced port takes its words 8 apart, as from a sender that holds
+# sym_valid high.
+PACING_SPACING = 7
+
 
 def partner_load(case, sf, spread=False):
     # The last carrier is short of enough codes that its free subtree gives
@@ -1006,8 +1012,10 @@ def partner_load(case, sf, spread=False):
     return len(codes)
 
 
-def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None, spread=False, ring=False):
-    name = f"sf{sf}_partners" + ("_spread" if spread else "") + ("_full" if full else "") + ("_ring" if ring else "")
+def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=None, spread=False, ring=False,
+             spacing=None):
+    name = (f"sf{sf}_partners" + ("_spread" if spread else "") + ("_full" if full else "") + ("_ring" if ring else "")
+            + (f"_spaced{spacing}" if spacing else ""))
     case = Case(name, PARTNER_CHIPS, 1, outputs, lanes=lanes, revision=revision)
     case.scramble([60, 121, 242, 484])
     case.write(ADDRESS_CARRIER, 0xF)
@@ -1016,9 +1024,10 @@ def partners(outputs=True, lanes=LANES, revision=BASE, sf=8, full=False, fills=N
 
     idle, slots = fill_slots(case)
     first, last = HELD_PORT if sf == 4 else PARTNER_PORT
-    spacing = 0 if full else SENDER_SPACING
+    if spacing is None:
+        spacing = 0 if full else SENDER_SPACING
     if fills is None:
-        fills = port_fills(lanes, revision, sf, full, first, last, spread, ring)
+        fills = port_fills(lanes, revision, sf, full, first, last, spread, ring, spacing)
     case.fill_port(first, slots, fills, spacing)
 
     # PENDING_LO of an idle slot, written back to back while the port is loaded
@@ -1048,8 +1057,9 @@ def count_fills(build, first, last):
     return sum(1 for cycle, fill in run.port_taken if fill and cycle < CHIP_CYCLES * last)
 
 
-def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False):
-    return count_fills(lambda count: partners(False, lanes, revision, sf, full, count, spread, ring), first, last)
+def port_fills(lanes, revision, sf, full, first, last, spread=False, ring=False, spacing=None):
+    return count_fills(lambda count: partners(False, lanes, revision, sf, full, count, spread, ring, spacing),
+                       first, last)
 
 
 # Arming writes held behind the burst of the 16 SF 4 codes and cut by a ring
@@ -1456,6 +1466,8 @@ BUILDERS = {
         outputs, lanes, revision, 16, full=True, spread=True),
     "sf4_partners_ring": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 4,
                                                                                   ring=True),
+    "sf8_partners_spaced7": lambda outputs=True, lanes=LANES, revision=BASE: partners(outputs, lanes, revision, 8,
+                                                                                     spacing=PACING_SPACING),
     "sf4_port_packed_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
         outputs, lanes, revision, port=True, spacing=WORDS_FIRST_SPACING),
     "sf4_port_spread_spaced": lambda outputs=True, lanes=LANES, revision=BASE: sf4_codes(
@@ -1486,7 +1498,8 @@ LANE_CASES = {16: ["workload", "sttd_sf512", "swaps", "underrun", "random1", "sf
                    "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full", "sf16_partners_full",
                    "ring_cuts", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
                    "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
-                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full", "sf4_takes_full"]}
+                   "sf4_partners_ring", "sf4_packed_full", "sf4_spread_full", "sf4_takes_full",
+                   "sf8_partners_spaced7"]}
 LANE_ONLY = ["sf4_packed", "sf4_spread", "every_sf", "rearm_odd", "rearm_even", "sf4_takes_full"]
 
 

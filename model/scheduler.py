@@ -787,7 +787,7 @@ PORT_CASES = ("sf4_port_packed", "sf4_port_spread", "sf4_port_packed_spaced", "s
 PARTNER_CASES = ("sf4_partners", "sf8_partners", "sf16_partners", "sf4_partners_full", "sf8_partners_full",
                  "sf16_partners_full", "sf4_partners_spread", "sf8_partners_spread", "sf16_partners_spread",
                  "sf4_partners_spread_full", "sf8_partners_spread_full", "sf16_partners_spread_full",
-                 "sf4_partners_ring")
+                 "sf4_partners_ring", "sf8_partners_spaced7")
 
 
 def sender_pitch(lanes, words_first):
@@ -972,13 +972,13 @@ def sweep_run(lanes, words_first, pacing, index, pitch, ring, seeds=None):
     return late, slack
 
 
-def port_sweep(lanes, words_first, pacing):
+def port_sweep(lanes, words_first, pacing, workers=SWEEP_WORKERS):
     # A sender that leaves at least PITCH cycles between two words taken at
     # the port, through each legal burst, with the ring idle and at full rate.
     # The rate kept is the highest from which every slower rate misses no flip.
     labels = [label for label, _, _ in sweep_loads(lanes)]
     jobs = [(pitch, index, ring) for pitch in SWEEP_PITCHES for index in range(len(labels)) for ring in (False, True)]
-    with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
+    with ProcessPoolExecutor(workers) as pool:
         results = pool.map(sweep_run, *zip(*[(lanes, words_first, pacing, index, pitch, ring)
                                              for pitch, index, ring in jobs]))
         late = dict(zip(jobs, results))
@@ -1005,7 +1005,7 @@ def port_sweep(lanes, words_first, pacing):
 
     # senders that leave kept to kept + JITTER cycles between words at random
     checks = [(index, ring) for index in range(len(labels)) for ring in (False, True)]
-    with ProcessPoolExecutor(SWEEP_WORKERS) as pool:
+    with ProcessPoolExecutor(workers) as pool:
         results = list(pool.map(sweep_run, *zip(*[(lanes, words_first, pacing, index, kept, ring, range(SWEEP_SEEDS))
                                                  for index, ring in checks])))
     missed = sum(late for late, _ in results)
@@ -1013,6 +1013,61 @@ def port_sweep(lanes, words_first, pacing):
     print(f"{SWEEP_SEEDS} senders on each load with {kept} to {kept + JITTER} cycles between words at random: "
           f"{missed} refills late, worst slack {slack:.2f} chips")
     return 1 if missed else 0
+
+
+# spacings of the port's pacing tried against the held port, from the RTL's down
+SWEEP_PACINGS = range(PORT_SPACING, 3, -1)
+
+
+def pacing_run(lanes, index, pacing, ring):
+    # sym_valid held high through the burst from every start phase of the
+    # port's pacing, since the refills lost depend on where the takes fall
+    _, build, flood = list(sweep_loads(lanes))[index]
+    if (lanes, index) not in built_loads:
+        built_loads[lanes, index] = build().model
+    late, slack, missed = 0, math.inf, 0
+    for phase in range(pacing):
+        scheduler = Scheduler(built_loads[lanes, index], flood=(flood[0] + phase, flood[1]),
+                              ring_flood=flood if ring else None, pacing=pacing).run()
+        late, slack = max(late, scheduler.late), min(slack, scheduler.worst[0])
+        missed += scheduler.late > 0
+    return late, slack, missed
+
+
+def pacing_sweep(lanes, workers=SWEEP_WORKERS):
+    # Each legal burst with the port paced at fewer cycles than the RTL's,
+    # the sender holding sym_valid high and the ring idle and at full rate.
+    labels = [label for label, _, _ in sweep_loads(lanes)]
+    jobs = [(index, pacing, ring) for index in range(len(labels)) for pacing in SWEEP_PACINGS for ring in (False, True)]
+    with ProcessPoolExecutor(workers) as pool:
+        results = dict(zip(jobs, pool.map(pacing_run, *zip(*[(lanes, index, pacing, ring)
+                                                             for index, pacing, ring in jobs]))))
+    print(f"{lanes} lanes, sym_valid held high: refills late / worst slack in chips with the port paced at "
+          f"PACING cycles, ring idle and at full rate, over every start phase")
+    print(f"{'load':13} {'ring':>4} " + " ".join(f"{pacing:>12}" for pacing in SWEEP_PACINGS) + f" {'first late':>10}")
+    largest = None
+    for index, label in enumerate(labels):
+        for ring in (False, True):
+            cells = []
+            first = None
+            for pacing in SWEEP_PACINGS:
+                late, slack, _ = results[index, pacing, ring]
+                cells.append(f"{late:>3} {slack:8.2f}")
+                if late and first is None:
+                    first = pacing
+            if first is not None:
+                largest = first if largest is None else max(largest, first)
+            print(f"{label:13} {'full' if ring else 'idle':>4} " + " ".join(f"{cell:>12}" for cell in cells)
+                  + f" {'-' if first is None else first:>10}")
+    for (index, pacing, ring), (late, slack, missed) in results.items():
+        if late:
+            print(f"  {labels[index]}, ring {'at full rate' if ring else 'idle'}, paced at {pacing} cycles: "
+                  f"at most {late} late at {missed} of {pacing} start phases, worst slack {slack:.2f} chips")
+    if largest is None:
+        print(f"no refill late at any pacing from {SWEEP_PACINGS[0]} to {SWEEP_PACINGS[-1]} cycles")
+        return 0
+    print(f"largest pacing with a refill late: {largest} cycles")
+    return 1 if largest >= PORT_SPACING else 0
 
 
 def window_figures(taken, first, last):
@@ -1035,13 +1090,12 @@ def partner_cases(lanes, pacing):
     differ = []
     for name in PARTNER_CASES:
         sf = int(name[2:].split("_")[0])
-        full = "_full" in name
         ring = name.endswith("_ring")
         case = cases.build(name, outputs=False, lanes=lanes)
         played = Scheduler(case.model, spacing=case.spacing, pacing=pacing).run()
         load = partners(sf, lanes, "_spread" in name)
         flood = SUSTAINED_FLOOD if sf == 4 else PARTNER_FLOOD
-        judged = Scheduler(load.model, flood=flood, flood_pitch=1 if full else SENDER_PITCH,
+        judged = Scheduler(load.model, flood=flood, flood_pitch=case.spacing or 1,
                            ring_flood=flood if ring else None, pacing=pacing).run()
 
         def sets(built):
@@ -1081,8 +1135,12 @@ def main():
     # the worst cases at one lane count with --lanes, the 12-lane order of release 1.1 with --words-first,
     # and with --port-sweep the highest word rate at which the legal bursts at that lane count keep their flips;
     # --unpaced gives the port of release 1.3, which takes a word whenever the input buffer has room,
-    # and --pacing N another spacing of taken words
+    # and --pacing N another spacing of taken words; --pacing-sweep runs the held port through
+    # the legal bursts at every pacing from the RTL's down, and --workers N sets the processes of both sweeps
     words_first = "--words-first" in sys.argv[1:]
+    workers = SWEEP_WORKERS
+    if "--workers" in sys.argv[1:]:
+        workers = int(sys.argv[sys.argv.index("--workers") + 1])
     pacing = PORT_SPACING
     if "--pacing" in sys.argv[1:]:
         pacing = int(sys.argv[sys.argv.index("--pacing") + 1])
@@ -1093,7 +1151,9 @@ def main():
         if "--cases" in sys.argv[1:]:
             return partner_cases(lanes, pacing)
         if "--port-sweep" in sys.argv[1:]:
-            return port_sweep(lanes, words_first, pacing)
+            return port_sweep(lanes, words_first, pacing, workers)
+        if "--pacing-sweep" in sys.argv[1:]:
+            return pacing_sweep(lanes, workers)
         return derivative(lanes, words_first, pacing)
     all_sizes = "--all-sizes" in sys.argv[1:]
     options = {"words_first": words_first, "pacing": pacing}

@@ -397,6 +397,19 @@ def test_paced_partner_burst():
     assert fast.late > 0
 
 
+def test_spaced_sender_case():
+    # A sender 7 cycles apart loses the SF 8 flip on a port paced at 7 or 6
+    # cycles, and the paced port takes its words 8 apart.
+    import make_cases
+    import scheduler
+    case = make_cases.build("sf8_partners_spaced7", outputs=False)
+    paced = scheduler.Scheduler(case.model, spacing=case.spacing).run()
+    assert paced.late == 0 and paced.least_spacing() == scheduler.PORT_SPACING
+    for pacing in (7, 6):
+        fast = scheduler.Scheduler(case.model, spacing=case.spacing, pacing=pacing).run()
+        assert fast.late == 2 and round(fast.worst[0], 2) == -0.13 and fast.least_spacing() == 7
+
+
 def test_grants_behind_longer_refill():
     import make_cases
     import scheduler
