@@ -207,7 +207,8 @@ bench-eco-checks-runs:
 	$(call extra_runs,$(BUILD_TOP)/checks-eco,$(BUILD_TOP)/checks-eco/runs.txt,-f $(ECO_RTL_LIST),$(ECO_SRC)/tb)
 
 # Each check of the bench on a copy of the RTL with one edit that breaks its rule. A line passes
-# only where the run fails and its first error is that check's message.
+# only where the run fails and its first error is that check's message. A line that names its
+# edit apart from the check (EDIT:CHECK) takes tests/broken/EDIT.patch.
 BROKEN_DIR := build/broken
 BROKEN_RUNS ?= tests/broken/runs.txt
 
@@ -215,14 +216,17 @@ BROKEN_RUNS ?= tests/broken/runs.txt
 broken-rtl:
 	@test -s $(BROKEN_RUNS) || { echo "no runs in $(BROKEN_RUNS)"; exit 1; }
 	@status=0; \
-	while read -r check build plusargs; do \
-		case "$$check" in ''|'#'*) continue ;; esac; \
-		dir=$(BROKEN_DIR)/$$check-$$build; \
+	while read -r line build plusargs; do \
+		case "$$line" in ''|'#'*) continue ;; esac; \
+		edit=$${line%%:*}; \
+		check=$${line#*:}; \
+		name=$$(echo "$$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+		dir=$(BROKEN_DIR)/$$edit-$$build-$$name; \
 		rm -rf $$dir; \
 		mkdir -p $$dir; \
 		cp -r rtl $$dir/; \
-		if ! test -f tests/broken/$$check.patch || ! patch -s -p1 -d $$dir --no-backup-if-mismatch < tests/broken/$$check.patch > $$dir/patch.log 2>&1; then \
-			echo "fail: $$check ($$build): tests/broken/$$check.patch is missing or does not apply"; status=1; continue; \
+		if ! test -f tests/broken/$$edit.patch || ! patch -s -p1 -d $$dir --no-backup-if-mismatch < tests/broken/$$edit.patch > $$dir/patch.log 2>&1; then \
+			echo "fail: $$line ($$build): tests/broken/$$edit.patch is missing or does not apply"; status=1; continue; \
 		fi; \
 		case "$$build" in \
 			csum) list=files.f; defines= ;; \
@@ -240,7 +244,7 @@ broken-rtl:
 		elif echo "$$first" | grep -qE " $$check[ :]"; then verdict=pass; why="the run failed on $$check"; \
 		else verdict=fail; why="the run failed, but not first on $$check"; fi; \
 		[ $$verdict = pass ] || status=1; \
-		echo "$$verdict: $$check ($$build, $$plusargs): $$why, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
+		echo "$$verdict: $$line ($$build, $$plusargs): $$why, simulator exit $$simulator, $$((seconds / 10)).$$((seconds % 10)) s"; \
 		[ -z "$$first" ] || echo "  $$first"; \
 	done < $(BROKEN_RUNS); \
 	exit $$status
