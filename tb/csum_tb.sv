@@ -106,6 +106,7 @@ module csum_tb;
 
   // symbol port spacing, from the pins
   localparam int PORT_SPACING = 8;
+  int spacing_bound;
   longint since_take;
   longint words_taken;
   longint least_spacing;
@@ -250,7 +251,8 @@ module csum_tb;
   endfunction
 
   function automatic void report_checks();
-    $display("port_spacing: %0d words taken, least spacing %0d cycles", words_taken, least_spacing);
+    $display("port_spacing: %0d words taken, least spacing %0d cycles, bound %0d", words_taken, least_spacing,
+             spacing_bound);
     if (checks_bound == 0) begin
       $display("arbiter checks: not bound");
       return;
@@ -411,8 +413,12 @@ module csum_tb;
     end
   end
 
-  // taken words at least PORT_SPACING cycles apart, counted again from a core reset
+  // Taken words at least PORT_SPACING cycles apart, counted again from a core
+  // reset. +port_spacing=N checks a copy of the RTL paced at N cycles against
+  // its own pacing, so that a load run on it fails on its chips instead.
   initial begin
+    if (!$value$plusargs("port_spacing=%d", spacing_bound))
+      spacing_bound = PORT_SPACING;
     since_take = -1;
     words_taken = 0;
     least_spacing = -1;
@@ -428,9 +434,9 @@ module csum_tb;
         words_taken++;
         if (since_take >= 0 && (least_spacing < 0 || since_take < least_spacing))
           least_spacing = since_take;
-        if (since_take >= 0 && since_take < PORT_SPACING)
+        if (since_take >= 0 && since_take < spacing_bound)
           fail($sformatf("port_spacing: words taken at edges %0d and %0d, %0d cycles apart, at least %0d required",
-                         edge_count - since_take, edge_count, since_take, PORT_SPACING));
+                         edge_count - since_take, edge_count, since_take, spacing_bound));
         since_take = 0;
       end
     end
