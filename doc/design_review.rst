@@ -928,8 +928,13 @@ paced-review, on the RTL of commit 7ef4a5e or on copies of it.
        simulator's runs of the sign-off lists and the extra lists, since the
        sign-off bench may not reach inside the design. Each fails on its own
        broken copy of the RTL (``make broken-rtl``; runs paced-checks and
-       behind-bound). Open: a load case that the model misses with a 7-cycle
-       pacing.
+       behind-bound). Held valid, the model misses only the SF 8 partner
+       load at 7 cycles (-0.13 chips, 2 refills late) and keeps it at 6 with
+       the ring idle. ``sf8_partners_spaced7``, that load with a sender 7
+       cycles apart, keeps every chip in the extra lists of all five
+       revisions and fails at chip 1,536 on copies of the RTL paced at 7 and
+       6 cycles, as ``sf8_partners_full`` does at 7 (``make broken-rtl``, run
+       pace-seven).
    * - 67
      - The interface still describes the released port. *Symbol port* asks
        every sender for 8 or 10 cycles between taken words and warns that a

@@ -659,6 +659,20 @@ scripts that were changed in between and never committed on their own.
      - 4
      - 0
      - 1,177,615
+   * - pace-seven
+     - 7ae5cce
+     - scheduler model and bench with the port paced below 8 cycles:
+       held valid, the model first loses a legal load at 7 cycles (SF 8
+       partners, 2 refills late, -0.13 chips) and none at 6 with the ring
+       idle; ``sf8_partners_spaced7`` passes in all five revisions and fails
+       at chip 1,536 on copies paced at 7 and 6 cycles, 11 of 11 broken-RTL
+       lines failing on their check
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

@@ -235,7 +235,9 @@ edges yellow. Release 1.3's map (runs/order12-place-congestion.png) showed
   RTL does, and `--lanes 12`, `--lanes 16` and the port sweep keep every
   legal load with the sender at full rate (0.87 chips or more), also at 14,
   18 and 20 lanes. The rows `scheduler_worst_cases` and
-  `scheduler_worst_cases16` have left `signoff/pending`.
+  `scheduler_worst_cases16` have left `signoff/pending`. Paced at 7 cycles
+  with `sym_valid` held high, the port loses the SF 8 partner loads alone, by
+  0.13 chips (`--pacing-sweep`, run pace-seven).
 - **Bench** (runs paced-cases, paced-checks, behind-bound). Every full-rate
   partner case, packed and spread, with the new `sf4_partners_full`,
   `sf4_packed_full` and `sf4_spread_full`, passes in the extra lists of all
@@ -246,7 +248,9 @@ edges yellow. Release 1.3's map (runs/order12-place-congestion.png) showed
   the model's count) bound into the scheduler in the simulator's runs; each
   fails on a broken copy of the RTL (`make broken-rtl`). The reset run
   takes the first word after every core reset at edge 517 and the next one 8
-  edges later.
+  edges later. The SF 8 partner load with a sender 7 cycles apart
+  (`sf8_partners_spaced7`) passes in every revision and fails at chip 1,536
+  on copies of the RTL paced at 7 and 6 cycles (run pace-seven).
 - **Layout** (run paced-base). Release 1.3's route overflow came from wires
   that crossed the full east region without need, not from new cells. The
   flow now routes the refill broadcast through the bus column at 12 lanes,
@@ -298,9 +302,8 @@ Open before release 1.4:
   In 5 of 19 cases compared, the RTL's schedule departs from the model's at a
   ring access, so there the bound of 2 rests on the model's count alone (run
   behind-bound).
-- A load case that the model misses with a 7-cycle pacing (design review
-  row 66), the ring at one access in 47 cycles and an access that reaches the
-  core while a cut write still waits (rows 50 and 54).
+- The ring at one access in 47 cycles and an access that reaches the core
+  while a cut write still waits (design review rows 50 and 54).
 - `scheduler_all_sizes` stays open for loads beyond the code trees.
 
 ## Earlier releases
