@@ -171,7 +171,8 @@ Symbol port
 A word is taken at every edge at which ``sym_valid`` and ``sym_ready`` are
 both high. ``sym_data`` and ``sym_slot`` must be stable while ``sym_valid`` is
 high and ``sym_ready`` low, and ``sym_valid`` must not fall before the word is
-taken. ``sym_ready`` is low during a core reset and after it for the two
+taken, except when ``core_rst_n`` is asserted, which withdraws a waiting
+word. ``sym_ready`` is low during a core reset and after it for the two
 synchronizer cycles and the 512 cycles of the clearing sweep, in BIST and its
 exit sweep, and while the input buffer is full. It never depends on the
 state of one slot's queue: a word for a full queue is taken and discarded

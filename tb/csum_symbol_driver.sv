@@ -144,8 +144,9 @@ module csum_symbol_driver (
     if (sym_valid && !sym_ready)
       stalls <= stalls + 1;
 
-    // the offer stays put until taken
-    if (held_valid && !held_ready) begin
+    // The offer stays put until taken. A core reset withdraws it, because the
+    // block takes no word in reset and the sender starts over after it.
+    if (held_valid && !held_ready && csum_tb.core_rst_n) begin
       if (!sym_valid)
         csum_tb.fail("symbol handshake error: sym_valid fell before the word was taken");
       else if (sym_data !== held_data || sym_slot !== held_slot)
