@@ -746,7 +746,9 @@ its logic changed 155 cells (116 added, 39 removed) and routed 454 nets again
 (run release-1.4). The ECO revision of release 1.4 failed its sign-off on a
 check of the testbench and is not released, so the 16-lane ECO revision
 released last is that of release 1.3 (``ID`` 0x4353_1002), whose coder must
-keep taken words at least 8 cycles apart.
+keep taken words at least 8 cycles apart. With the check fixed, the same
+layout has passed sign-off and ``signoff run --release`` since (run
+release-1.4), and it joins the next release.
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~

@@ -300,3 +300,30 @@ release runs, which leave them out above 10,000 cells. Sign-off does not
 check density. The density deck and the antenna deck that counts a driver
 joined only on a higher metal ran on the GDS files of this run outside
 sign-off (run strict-decks).
+
+csum16-eco after the fixed check
+--------------------------------
+
+A second clone beside the working copy, at commit ee4e4cc (the handshake
+check of commit 7361d8c, the case of run pace-seven and this run's
+``runs/signoff.csv``; its code equals that of the commits that follow the
+release), with empty build and home folders, built ``csum16`` and
+``csum16-eco`` with ``make TOP=csum16 synth flow gds final-image`` and
+``make TOP=csum16 eco ECO_BASE_SPEF=`` in 6 minutes. The final DEF of
+``csum16-eco`` is byte for byte that of the release run. ``signoff run
+signoff/csum16_eco.toml --release`` then compared every figure with this
+run's record::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 427 s
+    PASS  bench        16 of 16 items passed, 769 s
+    PASS  gatesim      24 of 24 items passed, 3046 s
+    PASS  mutants      2 of 2 items passed, 3454 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS csum16-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 57 minutes beside the release run of ``csum16``. The gate-level
+runs of ``flags``, which failed in the record run, passed from ones and
+from the three random seeds, and every figure equalled the record. This sign-off is not part of
+release 1.4, whose one ``make signoff`` failed ``csum16-eco``; that revision
+joins a release with the next release run.

@@ -706,6 +706,16 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - release-1.4, csum16-eco after the fixed check
+     - ee4e4cc
+     - a second clone, the same layout; ``--release`` SIGNOFF PASS with the
+       lock check and the record of run release-1.4, not part of release 1.4
+     - +0.642
+     - 0
+     - +0.089
+     - 33
+     - 0
+     - 1,447,975
 
 RTL freeze
 ----------

@@ -11,7 +11,8 @@ deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
 Release 1.4 ships four revisions, the three of `csum` and the base of
 `csum16`, from one sign-off run, in which `csum16-eco` failed one check of
-the testbench (below).
+the testbench. With that check fixed, `csum16-eco` has passed sign-off and
+`signoff run --release` since (*After release 1.4*).
 
 ![routed base of release 1.4, spare clusters in yellow](runs/release-1.4-layout.png)
 
@@ -152,7 +153,8 @@ Open at release 1.4, in `signoff/pending` and the run records:
 
 - `csum16-eco` on the paced port failed sign-off's gate-level runs of
   `flags` in the release run, on a wrong handshake check of the testbench,
-  and is not released (see *Derivative csum16*).
+  and is not released (see *Derivative csum16*). It has passed sign-off
+  with the fixed check since (*After release 1.4*).
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   miss their flip from 14 lanes on, and the SF 4 load at full rate from 18
   (`scheduler_all_sizes`). `csum16` flags its refill-late case there
@@ -163,8 +165,8 @@ Open at release 1.4, in `signoff/pending` and the run records:
   ring access, so there the bound of 2 rests on the model's count alone (run
   behind-bound).
 - Test cases of the design review still open: a load case that the model
-  misses with a 7-cycle pacing (row 66), the ring at one access in 47
-  cycles, which the bench's ring master cannot reach (row 50), and an access
+  misses with a 7-cycle pacing (row 66, written since, *After release
+  1.4*), the ring at one access in 47 cycles, which the bench's ring master cannot reach (row 50), and an access
   that reaches the core while a cut write still waits, which no legal load
   holds the arbiter long enough to make (row 54).
 - `csum16`'s route estimate overflows by 33 tracks, 22 of them in its bus
@@ -249,8 +251,8 @@ on the symbol port. The testbench's sender withdraws its offer when the core
 reset is asserted, and the testbench's handshake check took that for a
 protocol error. The RTL run, started with its registers at ones or at a
 random seed, fails in the same way, so the netlist is not at fault. The
-check is wrong, because the block takes no word in reset. A commit after the
-release fixes it and lets the interface allow a waiting word to be
+check is wrong, because the block takes no word in reset. Commit 7361d8c,
+after the release, fixes it and lets the interface allow a waiting word to be
 withdrawn when `core_rst_n` is asserted; with it, `flags` passes on the
 16-lane ECO RTL from zero, ones and random initial states.
 
@@ -266,11 +268,11 @@ proven equal to the patched RTL, the hand-off views of both.
 
 Open for `csum16` at release 1.4:
 
-- `csum16-eco` on the paced port is not released. It needs a sign-off and a
-  release run with the fixed handshake check. Why the `flags` run moves by
-  120 cycles with the initial state of the registers without a reset has not
-  been traced.
-
+- `csum16-eco` on the paced port is not released. It passed sign-off and
+  `signoff run --release` with the fixed handshake check after the release
+  (*After release 1.4*), and joins a release with the next release run. Why
+  the `flags` run moves by 120 cycles with the initial state of the
+  registers without a reset has not been traced.
 - The route estimate overflows by 33 tracks, 22 of them in the bus column
   (82 on the same RTL with release 1.3's flow, 120 in release 1.3), and
   the new flow rules cost 0.39 ns of setup slack against the same RTL with
@@ -282,6 +284,32 @@ Open for `csum16` at release 1.4:
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   (32 channels) miss their flip by 4 cycles at 16 lanes, and the bench's
   `sf4_takes_full` expects the refill-late flag there (`scheduler_all_sizes`).
+
+## After release 1.4
+
+- **Handshake check.** The testbench lets the sender withdraw a waiting
+  word while `core_rst_n` is low, and the interface allows it (commit
+  7361d8c). The check had failed `csum16-eco`'s gate-level runs of `flags`
+  in run release-1.4.
+- **csum16-eco.** On a second fresh clone at commit ee4e4cc (the fixed
+  check, the case below and the recorded figures of run release-1.4, with
+  the code of the commits that follow the release), `make TOP=csum16 synth
+  flow gds final-image` and `make TOP=csum16 eco ECO_BASE_SPEF=` rebuilt the
+  same `csum16-eco` layout byte for byte, and `signoff run
+  signoff/csum16_eco.toml --release` ended in **SIGNOFF PASS** (31 checks,
+  the lock check, the gate-level runs of `flags` from every initial state
+  and the record of run release-1.4 included). This is not part of release
+  1.4, whose `make signoff` failed the revision.
+- **7-cycle pacing** (run pace-seven, design review row 66). Held valid at
+  7 cycles, the scheduler model loses only the SF 8 partner loads, by 0.13
+  chips (`scheduler.py --pacing-sweep`), and keeps every legal load at 6
+  cycles with the ring idle. The new case `sf8_partners_spaced7`, the SF 8
+  partner load with a sender that leaves 7 cycles between words, passes in
+  the extra lists of all five revisions and fails at chip 1,536 on copies
+  of the RTL paced at 7 and at 6 cycles (`make broken-rtl`).
+- **CI trial.** `make check` on a fresh clone of commit 7361d8c with an
+  empty home folder passed 31 steps and failed none in 1,532 s. The commits
+  since change only documents and records.
 
 ## Earlier releases
 
