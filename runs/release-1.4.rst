@@ -107,9 +107,9 @@ failed at the next edge. The RTL bench of the same revision, run by hand with
 its registers started at ones and at random seed 2, fails the same way at
 the same edge, so the failure lies in the check and not in the netlist. Why
 the initial state of the registers without a reset moves that reset by
-four chips was not traced. A commit after the release lets the check pass a
-withdrawn offer while ``core_rst_n`` is low; with it, the same RTL bench
-passes ``flags`` from zero, ones and random seeds 2 and 3.
+four chips was not traced. Commit 7361d8c, after the release, lets the
+check pass a withdrawn offer while ``core_rst_n`` is low; with it, the same
+RTL bench passes ``flags`` from zero, ones and random seeds 2 and 3.
 
 The goal of ``csum16``'s limits on the die area passed in both 16-lane
 runs::
