@@ -105,9 +105,14 @@ testbench's sender withdraws its offer at the falling edge of
 ``core_rst_n``, and the handshake check, which did not allow for a reset,
 failed at the next edge. The RTL bench of the same revision, run by hand with
 its registers started at ones and at random seed 2, fails the same way at
-the same edge, so the failure lies in the check and not in the netlist. Why
-the initial state of the registers without a reset moves that reset by
-four chips was not traced. Commit 7361d8c, after the release, lets the
+the same edge, so the failure lies in the check and not in the netlist. A
+copy of that bench that prints the edge count at every 50th of the 300
+ring accesses of ``clears_in_underruns`` gave the same counts from zero
+and from ones up to the loop, and counts that differed by -175 to +115
+cycles within it, 115 at its end. The time that a ring access takes
+therefore depends on the initial state of some register without a reset,
+and the chip counts that the run waits for after the loop round that
+difference to 120 cycles. Which register it is was not traced. Commit 7361d8c, after the release, lets the
 check pass a withdrawn offer while ``core_rst_n`` is low; with it, the same
 RTL bench passes ``flags`` from zero, ones and random seeds 2 and 3.
 

@@ -270,9 +270,11 @@ Open for `csum16` at release 1.4:
 
 - `csum16-eco` on the paced port is not released. It passed sign-off and
   `signoff run --release` with the fixed handshake check after the release
-  (*After release 1.4*), and joins a release with the next release run. Why
-  the `flags` run moves by 120 cycles with the initial state of the
-  registers without a reset has not been traced.
+  (*After release 1.4*), and joins a release with the next release run. The
+  `flags` run moves by 120 cycles with the initial state of the registers
+  without a reset, because the time that its 300 ring accesses take depends
+  on that state (run release-1.4). Which register without a reset does this
+  has not been traced.
 - The route estimate overflows by 33 tracks, 22 of them in the bus column
   (82 on the same RTL with release 1.3's flow, 120 in release 1.3), and
   the new flow rules cost 0.39 ns of setup slack against the same RTL with
