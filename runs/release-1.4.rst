@@ -143,7 +143,7 @@ the record runs still to come, so the 12-lane release runs ran beside the
 same rule after its record run had failed, and was stopped 3 minutes in,
 before any verdict. The antenna and density runs of run strict-decks on the
 16-lane layouts were stopped while the record runs needed the memory, and
-the antenna runs were made again after them. The kernel stopped no
+the antenna and ``csum16`` density runs were made again after them. The kernel stopped no
 process.
 
 Layouts and views

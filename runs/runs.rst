@@ -685,12 +685,12 @@ scripts that were changed in between and never committed on their own.
      - 2bb352e
      - the kit's antenna deck counting only diodes joined at or below each
        metal, no marker on any of the five layouts; its density deck on
-       the base, global and local minimums missed without fill
+       both bases, global and local minimums missed without fill
      -
      -
      -
      -
-     - 0 antenna, 59 density markers
+     - 0 antenna; 59 and 73 density markers
      -
    * - pace-seven
      - 7ae5cce

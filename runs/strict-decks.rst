@@ -65,8 +65,20 @@ It gave 59 markers: the global minimums of Activ (``AFil.g``), Metal1 to
 Metal5 (``M1.j`` to ``M5.j``), TopMetal1 and TopMetal2 (``TM1.c``,
 ``TM2.c``), and 51 windows under the local minimum of Metal2 to Metal5
 (``M2Fil.h`` to ``M5Fil.h``). The block carries no fill on any layer, and
-TopMetal2 is left to the chip. No density maximum was exceeded. A run on ``csum16`` was
-stopped while the record runs of run release-1.4 needed the memory.
+TopMetal2 is left to the chip. No density maximum was exceeded.
+
+A first run on ``csum16`` was stopped while the record runs of run
+release-1.4 needed the memory. Run again after them (four threads, 17
+minutes), it gave 73 markers of the same rules, with 2 windows of
+``M1Fil.h`` besides, and these global densities::
+
+    Activ      Density % = 34.20%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 29.53%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 16.96%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 20.69%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 21.86%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 13.59%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 10.41%  [Min = 25.00%,  Max = 70.00%]
 
 The block meets the density rules only once the chip's fill covers it, so
 the chip's fill step must run over the block's area on every layer. Fill
