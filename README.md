@@ -196,8 +196,8 @@ Open at release 1.4, in `signoff/pending` and the run records:
   of the netlist.
 - The block carries no metal or Activ fill. The kit's density deck, run on
   both bases (run strict-decks), finds the global densities of Metal1 to
-  Metal5 at 13 to 30% and Activ at 34.1% against minimums of 35%, so the
-  chip's fill must cover the block. Sign-off does not check density. The
+  Metal5 at 13 to 30% and Activ at 34.1 and 34.2% against minimums of 35%,
+  so the chip's fill must cover the block. Sign-off does not check density. The
   kit's antenna deck in a stricter form, which counts only diodes joined at
   or below each metal, found nothing on any of the five layouts (run
   strict-decks).
