@@ -309,9 +309,10 @@ Open for `csum16` at release 1.4:
   partner load with a sender that leaves 7 cycles between words, passes in
   the extra lists of all five revisions and fails at chip 1,536 on copies
   of the RTL paced at 7 and at 6 cycles (`make broken-rtl`).
-- **CI trial.** `make check` on a fresh clone of commit 7361d8c with an
-  empty home folder passed 31 steps and failed none in 1,532 s. The commits
-  since change only documents and records.
+- **CI trial.** `make check` on a fresh clone with an empty home folder
+  passed 31 steps and failed none, on commit 7361d8c in 1,532 s and on
+  commit 13d5130 in 1,309 s. The commits since change only documents and
+  records.
 
 ## Earlier releases
 
