@@ -72,7 +72,8 @@ from the base revision to either other one needs new base layers as well.
      - 112
 
 The cell and net counts are those of sign-off's frozen check in
-release-1.4, and the count of spares that of the metal stage's report.
+release-1.4, and the count of spares that of the metal stage's report. Run
+release-1.4.1 rebuilt the same layouts byte for byte.
 
 Release 1.4 changes every revision for the chip in three ways. The block
 paces its symbol port, so the coder may hold ``sym_valid`` high and needs no
@@ -82,9 +83,12 @@ new RTL, so the netlists, parasitics and timing models are new, while the
 views keep the size, pins and obstructions of release 1.1 at 12 lanes and
 release 1.2 at 16 lanes (run release-1.4), and the chip's floorplan stays.
 The rebuilt ECO revision changes 172 cells and the metal revision connects
-31 spares, with ``ID`` set by moving tie connections. The figures and views
-in these notes are those of release 1.4 (run release-1.4) unless a section
-names another run.
+31 spares, with ``ID`` set by moving tie connections. Release 1.4.1 ships the
+same five layouts and views, all five signed off from one run
+(release-1.4.1), where release 1.4 had left out ``csum16-eco`` on a wrong
+check of the testbench. The figures and views in these notes are those of
+release 1.4 (run release-1.4), which run release-1.4.1 gave again figure for
+figure, unless a section names another run.
 
 Views
 -----
@@ -661,7 +665,8 @@ Timing is setup and hold slack at sign-off, both modes, slow and fast
 corners with 5% OCV. Idle power is standard-cell power with all carriers
 off and the counters running, against full load. Every figure comes from the
 release run release-1.4, which built all five revisions and signed off
-four of them from one ``make signoff``. Slack and static drop are those of
+four of them from one ``make signoff``, and run release-1.4.1 gave the same
+figures with all five signed off. Slack and static drop are those of
 each revision's sign-off report, insertion delay that of its clock check and
 idle power that of its power check, both on sign-off's parasitics.
 
@@ -743,12 +748,9 @@ Software reads the lane count in bits 15:8 of ``ID`` (0x10 here, 0x0C in
 cells that stand side by side, so that a later revision can change any bit
 in the metal layers alone. The ECO revision set bits 0 and 1 that way, and
 its logic changed 155 cells (116 added, 39 removed) and routed 454 nets again
-(run release-1.4). The ECO revision of release 1.4 failed its sign-off on a
-check of the testbench and is not released, so the 16-lane ECO revision
-released last is that of release 1.3 (``ID`` 0x4353_1002), whose coder must
-keep taken words at least 8 cycles apart. With the check fixed, the same
-layout has passed sign-off and ``signoff run --release`` since (run
-release-1.4), and it joins the next release.
+(run release-1.4). Its sign-off in release 1.4 failed on a check of the
+testbench, and release 1.4.1 ships the same layout, signed off and released
+with the check fixed (run release-1.4.1).
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -811,7 +813,7 @@ Figures of csum16
      - 2.371 max, 2.252 mean
      - 10.60%
      - 0.44% (5.33 mV)
-   * - ECO, not released
+   * - ECO
      - +0.642
      - +0.089
      - 2.372 max, 2.253 mean
@@ -821,8 +823,9 @@ Figures of csum16
 The figures are those of run release-1.4, which built all five revisions
 from one ``make signoff`` on a fresh clone of commit 2bb352e. ``csum16``
 passed sign-off there and then ``signoff run --release``. ``csum16-eco``
-failed sign-off on a check of the testbench, so its figures describe its
-layout but it is not released. The die area meets the goal
+failed sign-off on a check of the testbench. Run release-1.4.1, on commit
+3081ac2 with the check fixed, rebuilt both layouts byte for byte, gave the
+same figures and signed off and released both. The die area meets the goal
 of the limits of ``csum16`` (at most 4,049,000 um2). The views of both
 revisions are
 written by ``make TOP=csum16 handoff`` into ``build/handoff/csum16`` and

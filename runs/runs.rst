@@ -716,6 +716,28 @@ scripts that were changed in between and never committed on their own.
      - 33
      - 0
      - 1,447,975
+   * - release-1.4.1, csum, csum-eco, csum-metal
+     - 3081ac2
+     - ``make signoff`` of all five revisions on a fresh clone with the fixed
+       handshake check, SIGNOFF PASS on the three, then ``--release`` on
+       each; layouts byte for byte those of run release-1.4
+     - +1.189, +1.117, +0.398
+     - 0
+     - +0.057, +0.050, +0.050
+     - 4
+     - 0
+     - 1,177,615 to 1,178,796
+   * - release-1.4.1, csum16, csum16-eco
+     - 3081ac2
+     - the same run, SIGNOFF PASS and ``--release`` on both with the die
+       area within its goal, the gate-level runs of ``flags`` passing from
+       every initial state
+     - +0.643, +0.642
+     - 0
+     - +0.089, +0.089
+     - 33
+     - 0
+     - 1,446,984 and 1,447,975
 
 RTL freeze
 ----------

@@ -9,10 +9,8 @@ deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
 59,000 standard cells, 738 spare gates and flops and 11 SRAM macros, in a die of
 2324.64 x 1462.86 um. The same RTL also builds `csum16`, a 16-lane cell
 with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
-Release 1.4 ships four revisions, the three of `csum` and the base of
-`csum16`, from one sign-off run, in which `csum16-eco` failed one check of
-the testbench. With that check fixed, `csum16-eco` has passed sign-off and
-`signoff run --release` since (*After release 1.4*).
+Release 1.4.1 ships all five revisions, the three of `csum` and the two
+of `csum16`, signed off and released from one sign-off run.
 
 ![routed base of release 1.4, spare clusters in yellow](runs/release-1.4-layout.png)
 
@@ -22,7 +20,25 @@ channels, the bus column, the six context memories around three lane
 channels, and the east region with the trees and the output. The 53 spare
 clusters are drawn in yellow.
 
-## Release 1.4
+## Release 1.4.1
+
+Release 1.4.1 is the commit titled for it. Its design and flow are those of
+commit 3081ac2, on which the release run release-1.4.1 was made. One `make
+signoff` on a fresh clone beside the working copy, with an empty build
+folder and an empty home folder (228 min), built the five revisions to
+GDS, ran `signoff run --record` on each, every own check and the hand-off
+views. It ended in **SIGNOFF PASS** for `csum`, `csum-eco`, `csum-metal`,
+`csum16` and `csum16-eco`, with the lock check passing on each, and `signoff
+run --release` then passed on all five, with the lock check passing in
+each. The layouts, the hand-off views and every figure are those of release
+1.4, byte for byte apart from the time stamps in the GDS and SPEF files. The
+one difference from release 1.4 is in the testbench: its handshake check lets
+the sender withdraw a waiting word while `core_rst_n` is low (commit
+7361d8c), which the interface allows. The old check had failed `csum16-eco`
+in release 1.4's sign-off, so release 1.4.1 adds that revision to the four
+that release 1.4 shipped.
+
+### Release 1.4
 
 Release 1.4 is the commit titled for it. Its design and flow are those of
 commit 2bb352e, on which the release run release-1.4 was made. One `make
@@ -82,7 +98,8 @@ the set. The metal revision uses 31 of them and changes no cell, fill
 included: only wires and vias on Metal2 to Metal5 differ from the ECO
 revision.
 
-The figures below are those of run release-1.4.
+The figures below are those of run release-1.4, which run release-1.4.1
+gave again figure for figure.
 
 | target | specification | base | ECO revision | metal revision |
 |---|---|---|---|---|
@@ -102,7 +119,7 @@ The figures below are those of run release-1.4.
 | cells | at most 64,000; planned about 32,000, corrected to about 59,000 | 59,187 synthesized | 59,412 synthesized | 63,395 in the synthesis limited to the spares' functions |
 | cells changed | ECO at most 250; metal revision none | | 172 (129 added, 43 removed) | 0; 31 spares used, 112 nets rerouted |
 | base layers, ports, clock tree, pins, outline kept (frozen check) | | | clock tree gains the four flags | every base layer, with no exception |
-| equivalence | proven | placed and final netlists against the RTL | final netlist against the patched RTL | final netlist against the twice-patched RTL |
+| equivalence | proven | placed netlist against the RTL (own check), final netlist against the synthesized one (sign-off) | final netlist against the patched RTL | final netlist against the twice-patched RTL |
 | steady-state workload power, typical | | 85.61 mW, 17.27 mW of it in the memories | 85.65 mW | 85.69 mW |
 
 Closed in release 1.4: every code-tree-legal load with the sender holding
@@ -149,12 +166,8 @@ release record.
   held every port slack of all five revisions within 0.001 ns of sign-off's
   in the release run.
 
-Open at release 1.4, in `signoff/pending` and the run records:
+Open at release 1.4.1, in `signoff/pending` and the run records:
 
-- `csum16-eco` on the paced port failed sign-off's gate-level runs of
-  `flags` in the release run, on a wrong handshake check of the testbench,
-  and is not released (see *Derivative csum16*). It has passed sign-off
-  with the fixed check since (*After release 1.4*).
 - Beyond the code trees, four SF 4 channels in every pair with partner takes
   miss their flip from 14 lanes on, and the SF 4 load at full rate from 18
   (`scheduler_all_sizes`). `csum16` flags its refill-late case there
@@ -184,6 +197,16 @@ Open at release 1.4, in `signoff/pending` and the run records:
   them the ECO's drive buffers), which only a respin can remove, and its
   setup slack is +0.398 ns on the paths from `bist_en` to the `UNDERRUN`
   flags.
+- Equivalence of each base rests on two proofs that meet at no common
+  netlist: the project's check proves the placed netlist equal to the RTL,
+  and sign-off proves the final netlist equal to the synthesized one.
+  Sign-off's own comparison of the synthesized netlist with the RTL proves
+  every output and 9,188 of 9,414 register next states of `csum`, and the
+  other 226, partial sums of the trees, rest on 64 random runs of 20,000
+  cycles (448 of about 37,860 compare points in `csum16`). The project's
+  check of `csum`'s final netlist against the RTL found no register
+  relation within its 3,600 s budget on 2 threads and ended INCONCLUSIVE,
+  which is not a pass (run release-1.4.1).
 - The timing models leave out the clock-gating margins, the bounds between
   the two clocks and scan shift; `doc/integration.rst` says what the chip
   uses instead.
@@ -212,14 +235,13 @@ identification word read from pairs of tie cells; `make TOP=csum16 ...` builds
 it in `build/csum16`. It is built as a base (`ID` 0x4353_1021) and an ECO
 revision (0x4353_1022) made by `make TOP=csum16 eco` on the routed base with
 the released underrun patches. Release 1.4 rebuilt both on the paced port
-and ships the base. The ECO revision of release 1.4 is not released: its
-sign-off in run release-1.4 failed the gate-level runs of `flags`, so the
-16-lane ECO revision released last is that of release 1.3 (`ID`
-0x4353_1002, sender spacing of 8 cycles).
+and shipped the base, since the ECO revision's sign-off failed the gate-level
+runs of `flags` on a wrong check of the testbench. Release 1.4.1 ships both,
+signed off and released in run release-1.4.1.
 
 ![routed csum16 of release 1.4](runs/release-1.4-csum16-layout.png)
 
-| target | specification | csum16 | csum16-eco, not released |
+| target | specification | csum16 | csum16-eco |
 |---|---|---|---|
 | setup slack, core 8.68 ns and ring 40 ns, both modes, slow corner, 5% OCV | >= 0 | +0.643 ns | +0.642 ns |
 | hold slack, 50 ps, slow and fast corners | >= 0 | +0.089 ns | +0.089 ns |
@@ -237,14 +259,15 @@ sign-off in run release-1.4 failed the gate-level runs of `flags`, so the
 | DRC (main and extra rules), LVS, antennas | clean | clean | clean |
 | cells | at most 148,000; planned about 74,000 | 73,845 synthesized | 74,027 synthesized |
 | cells changed | ECO at most 250 | | 155 (116 added, 39 removed), 454 nets rerouted |
-| equivalence | proven | synthesis and final netlist against the RTL | final netlist against the patched RTL |
+| equivalence | proven | placed netlist against the RTL (own check), final netlist against the synthesized one (sign-off) | final netlist against the patched RTL |
 | steady-state workload power, typical | | 108.71 mW, 23.40 mW of it in the memories | 108.76 mW |
 
-The figures are those of run release-1.4 (runs/release-1.4.rst). The
-sign-off of `csum16` ended in **SIGNOFF PASS** (29 checks), the goal on the
-die area included, and `signoff run --release` passed on it. That of
-`csum16-eco` passed 29 checks, the die-area goal among them, and failed
-`gatesim`. In the gate-level runs of `flags` with the registers without a
+The figures are those of run release-1.4 (runs/release-1.4.rst), which run
+release-1.4.1 gave again. In run release-1.4.1 the sign-off of `csum16`
+ended in **SIGNOFF PASS** (29 checks) and that of `csum16-eco` in **SIGNOFF
+PASS** (30 checks), the goal on the die area included in both, and `signoff
+run --release` passed on both. In run release-1.4 that of `csum16-eco`
+passed 29 checks, the die-area goal among them, and failed `gatesim`. In the gate-level runs of `flags` with the registers without a
 reset started at ones and at two of the three random seeds, the run's core
 reset came 120 cycles later than in the RTL run and met a word that waited
 on the symbol port. The testbench's sender withdraws its offer when the core
@@ -252,7 +275,7 @@ reset is asserted, and the testbench's handshake check took that for a
 protocol error. The RTL run, started with its registers at ones or at a
 random seed, fails in the same way, so the netlist is not at fault. The
 check is wrong, because the block takes no word in reset. Commit 7361d8c,
-after the release, fixes it and lets the interface allow a waiting word to be
+after release 1.4, fixes it and lets the interface allow a waiting word to be
 withdrawn when `core_rst_n` is asserted; with it, `flags` passes on the
 16-lane ECO RTL from zero, ones and random initial states.
 
@@ -263,18 +286,11 @@ load with the sender holding `sym_valid` high, the 16-lane bench and
 reference model with the legal worst cases, every spreading factor in every
 pair, the phase bit of every context slot re-armed at both phases, BIST of
 the 13 memories and the resets at their minimum length, SIGNOFF PASS and
-`--release` of the base with every own check, the ECO within 250 cells and
+`--release` of both revisions with every own check, the ECO within 250 cells and
 proven equal to the patched RTL, the hand-off views of both.
 
-Open for `csum16` at release 1.4:
+Open for `csum16` at release 1.4.1:
 
-- `csum16-eco` on the paced port is not released. It passed sign-off and
-  `signoff run --release` with the fixed handshake check after the release
-  (*After release 1.4*), and joins a release with the next release run. The
-  `flags` run moves by 120 cycles with the initial state of the registers
-  without a reset, because the time that its 300 ring accesses take depends
-  on that state (run release-1.4). Which register without a reset does this
-  has not been traced.
 - The route estimate overflows by 33 tracks, 22 of them in the bus column
   (82 on the same RTL with release 1.3's flow, 120 in release 1.3), and
   the new flow rules cost 0.39 ns of setup slack against the same RTL with
@@ -287,7 +303,7 @@ Open for `csum16` at release 1.4:
   (32 channels) miss their flip by 4 cycles at 16 lanes, and the bench's
   `sf4_takes_full` expects the refill-late flag there (`scheduler_all_sizes`).
 
-## After release 1.4
+## Between releases 1.4 and 1.4.1
 
 - **Handshake check.** The testbench lets the sender withdraw a waiting
   word while `core_rst_n` is low, and the interface allows it (commit
@@ -319,8 +335,8 @@ Open for `csum16` at release 1.4:
 Release 1.3 is the commit titled for it (design and flow of commit 9d618f3,
 run release-1.3). Its 12-lane revisions read 1 in `ID` bits 7:4 and serve
 refills of 4-chip slots ahead of input words, and `csum16` and `csum16-eco`
-are those of release 1.2, whose `csum16-eco` (`ID` 0x4353_1002) is the
-16-lane ECO revision released last. In every revision of release 1.3 the
+are those of release 1.2, whose `csum16-eco` (`ID` 0x4353_1002) was the
+16-lane ECO revision released last until release 1.4.1. In every revision of release 1.3 the
 coder must
 keep taken words at least 8 cycles apart: with a sender that holds
 `sym_valid` high, the SF 8 and SF 16 partner loads miss their flips (runs
@@ -410,7 +426,7 @@ equal those of the working copy of run paced-signoff (run release-1.4).
 | `tests/` | cases generated by the model, four-state, scan, power and lane-count benches |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout scripts, one per stage, the spare stage, the ECO stage and the metal-only stage |
-| `scripts/` | landing and sign-off drivers, the edit generators of the ECO and metal revisions, helpers |
+| `scripts/` | landing and sign-off drivers, the edit generators of the ECO and metal revisions, utilities |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run records, pictures and the recorded sign-off figures |
