@@ -44,8 +44,12 @@ module csum_tb;
   string test;
   int seed;
 
-  logic core_clk;
-  logic ring_clk;
+  // The clocks take their start value in the declaration, so that no start state of the
+  // simulator gives them an edge at time 0. Started at ones, ring_clk would fall at time 0 and
+  // the ring master would draw one more idle byte, which moves every later random draw where
+  // all processes share one stream (Verilator).
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
   logic core_rst_n;
   logic ring_rst_n;
 
