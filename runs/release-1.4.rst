@@ -115,6 +115,10 @@ and the chip counts that the run waits for after the loop round that
 difference to 120 cycles. Which register it is was not traced. Commit 7361d8c, after the release, lets the
 check pass a withdrawn offer while ``core_rst_n`` is low; with it, the same
 RTL bench passes ``flags`` from zero, ones and random seeds 2 and 3.
+Run ring-init later traced the 120 cycles to the testbench and not to a
+register of the block. Started at ones, the bench's ``ring_clk`` fell at
+time 0, and the one random draw more that this caused moved every later
+draw of the run.
 
 The goal of ``csum16``'s limits on the die area passed in both 16-lane
 runs::

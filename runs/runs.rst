@@ -716,6 +716,20 @@ scripts that were changed in between and never committed on their own.
      - 33
      - 0
      - 1,447,975
+   * - ring-init
+     - 838eb77
+     - RTL bench from zero, ones and random seeds: the 120 cycles of
+       ``flags`` come from the bench's ``ring_clk`` falling at time 0 and
+       one more random draw, not from the block; with start values for the
+       clocks all 168 passing runs of the sign-off lists from ones and seeds
+       match the zero runs (121 before); seed 1 at 16 lanes fails at the
+       first ring edge
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

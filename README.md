@@ -270,11 +270,12 @@ Open for `csum16` at release 1.4:
 
 - `csum16-eco` on the paced port is not released. It passed sign-off and
   `signoff run --release` with the fixed handshake check after the release
-  (*After release 1.4*), and joins a release with the next release run. The
-  `flags` run moves by 120 cycles with the initial state of the registers
-  without a reset, because the time that its 300 ring accesses take depends
-  on that state (run release-1.4). Which register without a reset does this
-  has not been traced.
+  (*After release 1.4*), and joins a release with the next release run.
+- From random seed 1, each RTL run of the 16-lane bench in Verilator failed
+  at the first ring edge (run ring-init), because the synchronized ring
+  reset starts low and the ring node's flops, seeing no falling edge, keep
+  their start values until that edge. Only the simulation is affected, and
+  sign-off's gate-level runs from its seeds passed that edge.
 - The route estimate overflows by 33 tracks, 22 of them in the bus column
   (82 on the same RTL with release 1.3's flow, 120 in release 1.3), and
   the new flow rules cost 0.39 ns of setup slack against the same RTL with
@@ -302,6 +303,14 @@ Open for `csum16` at release 1.4:
   the lock check, the gate-level runs of `flags` from every initial state
   and the record of run release-1.4 included). This is not part of release
   1.4, whose `make signoff` failed the revision.
+- **Start state of the bench** (run ring-init). The 120 cycles by which
+  `flags` moved from ones came from the testbench and not from a register of
+  the block. The bench's `ring_clk`, started at 1, fell at time 0, and the
+  ring master's extra random draw moved every later draw of the run. The
+  bench's clocks now take their start value in their declarations, and all
+  168 passing runs of the four sign-off lists from ones and random seeds
+  give the ring access times of the runs from zero, whose output is
+  unchanged.
 - **7-cycle pacing** (run pace-seven, design review row 66). Held valid at
   7 cycles, the scheduler model loses only the SF 8 partner loads, by 0.13
   chips (`scheduler.py --pacing-sweep`), and keeps every legal load at 6
