@@ -136,7 +136,9 @@ module csum_ring_master (
     if (!ring_rst_n) begin
       dropping = 1'b1;
       released_edges = 0;
-      if (out_frame)
+      // The first edge is left out. A simulation that starts the ring node's reset net low gives
+      // its flops no falling edge, so they take their asynchronous reset only at that edge.
+      if (out_frame && ring_edges > 0)
         csum_tb.fail("ring_out_frame high during ring reset");
     end else begin
       if (released_edges < 4)
