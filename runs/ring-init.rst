@@ -117,12 +117,37 @@ interface bounds it already (16 ring cycles with the arbiter quiet). The
 specification and the interface need no new sentence, and no bench case was
 written, since nothing that they state can differ.
 
-Bench change
-------------
+Bench changes
+-------------
 
 Commit 838eb77 gives both clocks their start value in the declaration in
-``tb/csum_tb.sv``. The figures below are core edges of the ``flags`` runs'
-core reset and of the end of ``resets +seed=5``.
+``tb/csum_tb.sv``. With it, every run from ones and seeds 2 and 3 plays the
+stimulus of the run from zero. From seed 1 every run at 16 lanes still
+failed at the first ring edge, before and after that change::
+
+    ERROR at 27.4 ns, core edge 0: ring_out_frame high during ring reset
+
+The ring reset synchronizer starts with its output at 0 there, so the ring
+node's flops see no falling edge of their asynchronous reset and keep their
+start values until the first ring edge, the edge at which the ring master
+samples ``ring_out_frame``. At 1 ps the probe read::
+
+    PROBE at 1 ps: ring_rst_n 0, ring reset sync out 0, node req 1, ring_out_frame 1
+
+With a seed that starts the bench's ``ring_rst_n`` low, the synchronizer
+itself sees no falling edge either (seed 9). Seeds 1, 9, 10, 11 and 16 of 20
+failed so in ``resets +seed=5`` at 16 lanes. A reset in the silicon is a
+level, so only the simulation is affected. Commit fd3d1fc leaves the first
+ring edge out of the check, and every later edge of a ring reset is still
+checked. ``make broken-rtl`` gained a copy of the RTL whose ring node passes
+``ring_in_frame`` in a reset, and the check fails it at core edge 37,398 of
+``resets +seed=5`` at 12 and 16 lanes::
+
+    pass: ring_frame_reset:ring_out_frame (csum16, +test=resets +seed=5): the run failed on ring_out_frame, simulator exit 0, 2.0 s
+      ERROR at 324707.4 ns, core edge 37398: ring_out_frame high during ring reset
+
+The figures below are core edges of the ``flags`` runs' core reset and of
+the end of ``resets +seed=5``, before both commits and after them.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +167,7 @@ core reset and of the end of ``resets +seed=5``.
    * - the same, after
      - 173,455
      - 173,455
-     - fails at 27.4 ns
+     - 173,455
      - 173,455
      - 173,455
    * - ``flags``, ``csum-eco``, before
@@ -166,7 +191,7 @@ core reset and of the end of ``resets +seed=5``.
    * - the same, after
      - 328,718
      - 328,718
-     - fails at 27.4 ns
+     - 328,718
      - 328,718
      - 328,718
    * - ``resets +seed=5``, ``csum`` and ``csum-eco``, before
@@ -184,36 +209,30 @@ core reset and of the end of ``resets +seed=5``.
 
 Over the sign-off lists of ``csum``, ``csum-eco``, ``csum16`` and
 ``csum16-eco`` (48 runs from each start), the 48 runs from zero gave the same
-log and the same access times as before, byte for byte, and all 168 passing
-runs from ones and seeds 1 to 3 gave the access times of the zero run. The
-simulator that the project runs its own lists with keeps a random stream for
-each process, and in its ``flags`` run of ``csum16-eco`` the change moved
-only the idle bytes. After it, ``make bench16-eco-extra`` and ``make
-bench-eco-extra`` passed 17 of 17 runs each (64 s and 56 s) and ``make
-TOP=csum16 bench-eco-checks`` 12 of 12 (70 s), with the words taken, gaps and
-fewest words of the testbench notes.
+log and the same access times as before, byte for byte, after each commit.
+After both, all 240 runs pass, and all 192 runs from ones and seeds 1 to 3
+give the access times of the zero run (121 of 168 passing runs before). Seeds
+1 to 20 of ``resets +seed=5`` at 16 lanes and of ``flags`` in both ECO
+revisions reach the same core reset as the run from zero.
 
-Open and not run
-----------------
+The simulator that the project runs its own lists with keeps a random stream
+for each process, and in its ``flags`` run of ``csum16-eco`` the first commit
+moved only the idle bytes. Its two-state trial of the block, which failed
+``flags`` at the first ring edge from ones and from random seed 5, passes
+from both after the second, with the core reset at the edge of its
+four-state run (175,064).
 
-From seed 1, every run of the sign-off lists at 16 lanes failed at the first
-ring edge, before and after the change::
+After both commits the simulator's runs of the sign-off lists with the
+arbiter checks (``make bench-checks`` and ``make bench-eco-checks``, also
+with ``TOP=csum16``) passed 12 of 12 runs in each revision, in 92 s for
+``csum``, 82 for ``csum16``, 58 for ``csum-eco`` and 78 for ``csum16-eco``.
+The extra lists passed 17 of 17 runs in ``csum16-eco``, ``csum-eco`` and
+``csum-metal`` (64, 55 and 56 s) and 16 of 16 in ``csum`` and ``csum16`` (52
+and 60 s), with the words taken, gaps and fewest words of the testbench
+notes.
 
-    ERROR at 27.4 ns, core edge 0: ring_out_frame high during ring reset
+Not run
+-------
 
-The ring reset synchronizer starts with its output at 0 there, so the ring
-node's flops see no falling edge of their asynchronous reset and keep their
-start values until the first ring edge clears them, the edge at which the
-ring master samples ``ring_out_frame``. At 1 ps the probe read::
-
-    PROBE at 1 ps: ring_rst_n 0, ring reset sync out 0, node req 1, ring_out_frame 1
-
-A reset in the silicon is a level, so only the simulation is affected. The
-simulator's two-state trial of the block fails in the same way from ones
-and from random seed 5, and passes from zero and random seeds 1 to 4 with
-the same edges as its four-state run. Sign-off's gate-level runs from its
-seed 1 passed this edge in run release-1.4, but another seed or netlist can
-meet it. It is not changed here.
-
-Sign-off's gate-level runs were not repeated with the changed bench, and the
-metal revision's lists were not run by this record.
+Sign-off's gate-level runs were not repeated with the changed bench, and
+no netlist was simulated here. The metal revision ran only its extra list.

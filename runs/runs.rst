@@ -717,13 +717,13 @@ scripts that were changed in between and never committed on their own.
      - 0
      - 1,447,975
    * - ring-init
-     - 838eb77
+     - fd3d1fc
      - RTL bench from zero, ones and random seeds: the 120 cycles of
        ``flags`` come from the bench's ``ring_clk`` falling at time 0 and
        one more random draw, not from the block; with start values for the
-       clocks all 168 passing runs of the sign-off lists from ones and seeds
-       match the zero runs (121 before); seed 1 at 16 lanes fails at the
-       first ring edge
+       clocks and the first ring edge left out of the frame check, all 240
+       runs of the four sign-off lists pass from every start with the zero
+       runs' access times (121 of 168 passing runs before)
      -
      -
      -
