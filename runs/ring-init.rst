@@ -73,6 +73,7 @@ completion. Only 5 of the 25 writes of the constant traffic's sets after the
 core reset took 5 ring cycles from ones against 4 from zero, because the
 ones run makes them 120 cycles later and so at another phase of the two
 clocks.
+
 Seed 2 starts ``ring_clk`` at 1 and seed 3 at 0, as their first idle bytes
 show (80 after the shift, and 73 as its start value followed by 80), so they
 follow the ones run and the zero run.
@@ -92,7 +93,7 @@ first load.
 
    * - register
      - differs until
-     - read only
+     - is read
    * - ``u_ring.frame_before``
      - ring edge 1
      - within a packet, after the first ring edge
@@ -231,8 +232,17 @@ The extra lists passed 17 of 17 runs in ``csum16-eco``, ``csum-eco`` and
 and 60 s), with the words taken, gaps and fewest words of the testbench
 notes.
 
+Sign-off's function checks of the bench (``signoff run --only design,bench
+-j 2``) passed on ``csum`` and ``csum16`` after both commits::
+
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  bench        16 of 16 items passed, 75 s
+
 Not run
 -------
 
-Sign-off's gate-level runs were not repeated with the changed bench, and
-no netlist was simulated here. The metal revision ran only its extra list.
+Sign-off's gate-level runs were not repeated with the changed bench, and no
+netlist was simulated here. The configurations of the ECO revisions read the
+frozen list of the layout ECO, which this working copy has not built, so
+their sign-off bench checks ended in a configuration error and did not run.
+The metal revision ran only its extra list.
