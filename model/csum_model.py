@@ -19,6 +19,10 @@ LATENCY = 33
 QUEUE_WORDS = 512
 SLOT_WORDS = 4
 
+# clock periods in ps
+CORE_PS = 8680
+RING_PS = 40000
+
 # The base revision repeats the symbol in use on an underrun. The ECO revision
 # sends the zero symbol and sets the sticky flag of the record's carrier. The
 # metal revision sets that flag only while the carrier is requested and, from
@@ -262,7 +266,11 @@ class Word:
 
 
 # A write that the bench places at an exact cycle executes within spread
-# cycles of its time, and keeps its own distances from refill requests.
+# cycles of its time, and keeps its own distances from refill requests. The
+# bench starts it in cycle start where that is not its time. A cut write
+# meets a ring reset that many ring cycles after its acceptance, and the read
+# after it names it. A streamed write is one packet of a stream sent back to
+# back.
 @dataclass
 class RingWrite:
     time: int
@@ -274,6 +282,9 @@ class RingWrite:
     spread: int = RING_SPREAD
     wait: int = REFILL_WAIT
     ahead: int = REFILL_AHEAD
+    start: int = None
+    cut: int = None
+    streamed: bool = False
 
 
 @dataclass
@@ -282,6 +293,7 @@ class RingRead:
     address: int
     mask: int = 0xFFFFFFFF
     value: int = None
+    after: object = None
 
 
 @dataclass
@@ -344,6 +356,8 @@ class Model:
         self.refills = []
         self.words = []
         self.ring_events = []
+        # first rising edge of the ring clock after the core edge that ends cycle 0, in ps
+        self.ring_phase = 0
         self.consumed = [dict() for _ in range(self.slot_count)]
         self.takes = []
         self.underruns = []

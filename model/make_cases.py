@@ -7,9 +7,9 @@ import sys
 from dataclasses import dataclass, replace
 
 from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_ID, ADDRESS_PENDING,
-                        ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES,
+                        ADDRESS_SCRAMBLE, ADDRESS_STATUS, ADDRESS_UNDERRUN, ARM_LEAD, BASE, CHIP_CYCLES, CORE_PS,
                         ECO, FRAME_CHIPS, LANES, LATENCY, METAL, REFILL_AHEAD, REFILL_WAIT, REVISIONS, RING_OK,
-                        RING_REFUSED, RING_SPREAD, SLOT_WORDS, TIME_SLOTS, CaseError, Model, ParameterSet,
+                        RING_PS, RING_REFUSED, RING_SPREAD, SLOT_WORDS, TIME_SLOTS, CaseError, Model, ParameterSet,
                         RingRead, RingWrite, Word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -55,6 +55,18 @@ KIND_STREAM = 9
 
 # A ring packet takes nine bytes and one idle byte at 25 MHz.
 RING_PACKET_CYCLES = 10 * 40.0 / 8.68
+
+# The bench's core clock first rises at 4,340 ps and its ring clock at
+# 27,389 ps. Counting that first core edge as 0, cycle 0 of a case ends on
+# core edge start_cycle + 12.
+BENCH_CORE_RISE = 4340
+BENCH_RING_RISE = 27389
+BENCH_EDGE_LEAD = 12
+
+
+def ring_phase(start_cycle):
+    end = BENCH_CORE_RISE + CORE_PS * (start_cycle + BENCH_EDGE_LEAD)
+    return (BENCH_RING_RISE - end) % RING_PS
 
 
 @dataclass
@@ -269,11 +281,12 @@ class Case:
         action.cycle = self.start_cycle + time
         if action.exact:
             action.event = self.model.post(RingWrite(time + EXACT_DELAY, action.address, action.data, lead=action.lead,
-                                                     spread=EXACT_SPREAD, wait=EXACT_WAIT, ahead=0))
+                                                     spread=EXACT_SPREAD, wait=EXACT_WAIT, ahead=0, start=time))
             self.emit(action.cycle, KIND_WRITE, action.address, action.data)
         elif action.cut is not None:
-            action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead))
-            action.read_event = self.model.post(RingRead(time + CUT_READ, action.address))
+            action.event = self.model.post(RingWrite(time, action.address, action.data, lead=action.lead,
+                                                     cut=action.cut))
+            action.read_event = self.model.post(RingRead(time + CUT_READ, action.address, after=action.event))
             action.record = self.emit(action.cycle, KIND_CUT, action.address | action.cut << 16, action.data)
         elif action.read:
             action.event = self.model.post(RingRead(time, action.address, action.mask))
@@ -333,6 +346,7 @@ class Case:
                 words.append((word_cycle, slot, stream))
                 word_cycle += WORD_PITCH
         self.start_cycle = max(ring_end, word_cycle) + START_MARGIN
+        self.model.ring_phase = ring_phase(self.start_cycle)
         for number, action in enumerate(carriers):
             action.cycle = self.start_cycle - CARRIER_LEAD + SETUP_PITCH * (number - len(carriers) + 1)
         for action in self.actions:
@@ -460,7 +474,8 @@ class Case:
         start = CHIP_CYCLES * chip
         count = int(CHIP_CYCLES * chips / RING_PACKET_CYCLES)
         for number in range(count):
-            self.model.ring_events.append(RingWrite(start + round(number * RING_PACKET_CYCLES), address, data))
+            self.model.ring_events.append(RingWrite(start + round(number * RING_PACKET_CYCLES), address, data,
+                                                    streamed=True))
         self.emit(self.start_cycle + start, KIND_STREAM, address, count << 32 | data)
 
     def post_offers(self, chip):

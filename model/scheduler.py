@@ -9,8 +9,9 @@ from collections import deque
 from concurrent.futures import ProcessPoolExecutor
 
 import make_cases as cases
-from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_PENDING, CHIP_CYCLES, LANES, QUEUE_WORDS,
-                        SETTLE_CHIPS, SLOT_WORDS, TIME_SLOTS, ParameterSet, RingWrite, Word)
+from csum_model import (ADDRESS_ACTIVE, ADDRESS_CARRIER, ADDRESS_PENDING, CHIP_CYCLES, CORE_PS, LANES,
+                        QUEUE_WORDS, RING_PS, SETTLE_CHIPS, SLOT_WORDS, TIME_SLOTS, ParameterSet, RingRead,
+                        RingWrite, Word)
 
 BUFFER_ENTRIES = 3
 WINDOW_READS = (24, 25, 26)
@@ -18,11 +19,10 @@ WRITE_DELAY = 3
 QUEUE_SLOTS = QUEUE_WORDS // SLOT_WORDS
 
 # An accepted word must be in its queue within the 32 chips that the symbol
-# deadline allows for it. A ring access must be done within 1,200 cycles,
-# of which about 16 ring cycles go to the node and the crossing.
+# deadline allows for it. A ring access must be done within 1,200 cycles of
+# its acceptance.
 WORD_LIMIT = 32 * CHIP_CYCLES
 RING_LIMIT = 1200
-RING_OVERHEAD = math.ceil(16 * 40.0 / 8.68)
 
 # pipeline latencies of the RTL, in cycles
 # A request can have its first lane operation REQUEST_DELAY + 1 cycles after
@@ -52,11 +52,8 @@ URGENT_WORD_GAP = 3 * CHIP_CYCLES
 WORDS_FIRST_BELOW = 16
 
 # The clearing sweep holds both parameter SRAMs for its 512 cycles after a
-# core reset. A ring packet takes ten ring cycles with its gap, so the node
-# starts at most one access every 47 core cycles. The input buffer holds two
-# words behind the port register.
+# core reset. The input buffer holds two words behind the port register.
 SWEEP_CYCLES = 512
-RING_FULL_PITCH = math.ceil(10 * 40.0 / 8.68)
 INPUT_ENTRIES = 2
 
 # the port's sustained rate is counted in windows of one 4-chip period
@@ -70,6 +67,173 @@ WINDOW_CYCLES = 4 * CHIP_CYCLES
 PORT_SPACING = 8
 PORT_DELAY = 2
 READY_DELAY = 2
+
+
+# ring node and crossing, in ps and in edges of the two clocks
+# A packet takes nine bytes and an idle byte. The node samples the first byte
+# on the ring edge after the master drives it and decides on the status byte,
+# eight edges later, which is also the edge on which it raises its request.
+# A write or read packet is accepted only if the command byte, seven edges
+# before the status byte, found the node idle.
+PACKET_PS = 10 * RING_PS
+STATUS_PS = 8 * RING_PS
+COMMAND_PS = 7 * RING_PS
+
+# The request reaches the access unit CROSS_IN cycles after the first core
+# edge that follows the status byte: two synchronizer edges, the start, the
+# parameter request and the access unit's ring flag. A register access is
+# acknowledged LOCAL_ACK edges after that edge, and a parameter access on the
+# edge that ends cycle go + ACCESS_ACK. The node drops its request on the
+# ACK_EDGES-th ring edge after the acknowledge rises, the core drops the
+# acknowledge on the RELEASE_EDGES-th core edge after the first one that
+# follows, and the node is idle again for a command byte on the ACK_EDGES-th
+# ring edge after that.
+CROSS_IN = 5
+LOCAL_ACK = 3
+ACCESS_ACK = 4
+ACK_EDGES = 3
+RELEASE_EDGES = 2
+
+# After a cut the bench sends the read on a fixed timing, with its status
+# byte 15 ring edges after the last edge before the reset, and the core
+# starts it only once the cut write has left the access unit, so that it
+# reaches the unit no earlier than CUT_START cycles after that write's start.
+CUT_READ_PS = 15 * RING_PS
+CUT_START = 8
+
+
+def core_edge_after(time):
+    return time // CORE_PS + 1
+
+
+def ring_edge_after(phase, time):
+    return phase + RING_PS * ((time - phase) // RING_PS + 1)
+
+
+def parameter_access(event, slots):
+    # the register block hands only these to the scheduler
+    page = event.address >> 12
+    slot = (event.address & 0xFFF) >> 1
+    write = isinstance(event, RingWrite)
+    return page in (ADDRESS_PENDING >> 12, ADDRESS_ACTIVE >> 12) and slot < slots and not (
+        write and page == ADDRESS_ACTIVE >> 12)
+
+
+class RingNode:
+    # The bench's ring master and the block's node. The master sends one job
+    # at a time, each no earlier than its start cycle: an access with the
+    # fetches that poll it until done, a stream of packets back to back with
+    # those fetches after its last packet, or a write cut by a ring reset with
+    # the read after it. Every packet follows the previous one by PACKET_PS.
+    # The node takes a write or read only while no access is in flight, so in
+    # a stream it answers the packets in between busy.
+    def __init__(self, events, slots, phase, floods=(), ready=None):
+        self.phase = phase
+        self.ready = ready
+        self.slots = slots
+        self.jobs = sorted(self.jobs_of(events) + [("stream", first, [(True, False, True)] * (
+            (last - first) * CORE_PS // PACKET_PS)) for first, last in floods], key=lambda job: job[1])
+        self.master = None
+        self.idle = None
+        self.longest = 0
+        self.accepted = 0
+        self.refused = 0
+        self.steps = self.play()
+        self.waiting = next(self.steps, None)
+
+    def jobs_of(self, events):
+        jobs = []
+        stream = None
+        reads = {id(event.after): event for event in events if isinstance(event, RingRead) and event.after}
+        for event in events:
+            if isinstance(event, RingRead) and event.after:
+                continue
+            access = (parameter_access(event, self.slots), event.address >= ADDRESS_ACTIVE,
+                      isinstance(event, RingWrite))
+            start = event.time if getattr(event, "start", None) is None else event.start
+            if getattr(event, "streamed", False):
+                if stream is None:
+                    stream = ("stream", start, [])
+                    jobs.append(stream)
+                stream[2].append(access)
+                continue
+            stream = None
+            if getattr(event, "cut", None) is not None:
+                read = reads[id(event)]
+                jobs.append(("cut", start, [access, (parameter_access(read, self.slots),
+                                                     read.address >= ADDRESS_ACTIVE, False)], event.cut))
+            else:
+                jobs.append(("access", start, [access]))
+        return jobs
+
+    def first_status(self, start):
+        # The bench's task wakes on the falling core edge of cycle start, the
+        # master drives the first byte on the next falling ring edge, and the
+        # node samples it half a ring cycle later.
+        status = ring_edge_after(self.phase, CORE_PS * start - CORE_PS // 2 + RING_PS // 2) + STATUS_PS
+        return status if self.master is None else max(status, self.master)
+
+    def accepts(self, status):
+        command = status - COMMAND_PS
+        return (self.idle is None or command >= self.idle) and (self.ready is None or status >= self.ready)
+
+    def access(self, status, parameter, active, write, arrival=None):
+        # one accepted access, yielding a parameter access to the scheduler,
+        # which sends back the cycle of its start; returns its done edge
+        self.accepted += 1
+        edge = core_edge_after(status)
+        if parameter:
+            arrival = edge + CROSS_IN if arrival is None else max(edge + CROSS_IN, arrival)
+            start = arrival if arrival < 0 else (yield arrival, active, write)
+            acknowledge = CORE_PS * (start + ACCESS_ACK)
+        else:
+            start = None
+            acknowledge = CORE_PS * (edge + LOCAL_ACK)
+        done = ring_edge_after(self.phase, acknowledge) + (ACK_EDGES - 1) * RING_PS
+        released = CORE_PS * (core_edge_after(done) + RELEASE_EDGES)
+        self.idle = ring_edge_after(self.phase, released) + (ACK_EDGES - 1) * RING_PS
+        self.longest = max(self.longest, done - status)
+        return done, start
+
+    def fetches(self, status, done):
+        # fetches follow until one whose command byte comes after the done edge
+        status += PACKET_PS
+        while done is not None and status - COMMAND_PS <= done:
+            status += PACKET_PS
+        self.master = status + PACKET_PS
+
+    def play(self):
+        for job in self.jobs:
+            kind, start, accesses = job[:3]
+            status = self.first_status(start)
+            if kind == "stream":
+                done = None
+                for number, access in enumerate(accesses):
+                    packet = status + number * PACKET_PS
+                    if self.accepts(packet):
+                        done, _ = yield from self.access(packet, *access)
+                    else:
+                        self.refused += 1
+                self.fetches(status + (len(accesses) - 1) * PACKET_PS, done)
+            elif kind == "cut":
+                _, started = yield from self.access(status, *accesses[0])
+                read = status + job[3] * RING_PS + CUT_READ_PS
+                self.idle = None
+                follow = None if started is None else started + CUT_START
+                done, _ = yield from self.access(read, *accesses[1], arrival=follow)
+                self.fetches(read, done)
+            elif self.accepts(status):
+                done, _ = yield from self.access(status, *accesses[0])
+                self.fetches(status, done)
+            else:
+                self.refused += 1
+                self.master = status + PACKET_PS
+
+    def served(self, cycle):
+        try:
+            self.waiting = self.steps.send(cycle)
+        except StopIteration:
+            self.waiting = None
 
 
 class Port:
@@ -141,16 +305,14 @@ class Scheduler:
         sender_next = 0
         self.port_taken = []
         self.fill_start = fills[0][0] if fills else None
-        rings = deque(sorted(((event.time, event.address >= ADDRESS_ACTIVE, isinstance(event, RingWrite))
-                              for event in model.ring_events
-                              if 0 <= event.time < end
-                              and ADDRESS_PENDING <= event.address < ADDRESS_ACTIVE + 2 * model.slot_count),
-                             key=lambda item: item[0]))
-        if self.ring_flood:
-            # pending writes, which hold both SRAMs in their read and their write cycle
-            first, last = self.ring_flood
-            rings = deque(sorted(list(rings) + [(time, False, True)
-                                                for time in range(first, last, RING_FULL_PITCH)]))
+        # The ring at full rate is a stream of pending writes, which hold both
+        # SRAMs in their read and their write cycle. After the sweep the node
+        # takes a status byte once core_ready has crossed.
+        ready = None
+        if self.sweep:
+            ready = ring_edge_after(model.ring_phase, CORE_PS * self.sweep) + 2 * RING_PS
+        self.node = RingNode([event for event in model.ring_events if event.time < end], model.slot_count,
+                             model.ring_phase, [self.ring_flood] if self.ring_flood else (), ready)
         waiting = [[] for _ in range(self.pairs)]
         buffers = [deque() for _ in range(self.pairs)]
         credits = [0] * self.pairs
@@ -198,7 +360,6 @@ class Scheduler:
         last_operation = None
         access_free = 0
         ring_turn = False
-        ring_free = 0
         while cycle < end + 600 * CHIP_CYCLES:
             while next_request < len(requests) and requests[next_request][0] + REQUEST_DELAY < cycle:
                 request = requests[next_request][2]
@@ -257,10 +418,10 @@ class Scheduler:
                 flood_next = cycle + self.flood_pitch
                 if self.flood_random:
                     flood_next += self.flood_random.randrange(JITTER + 1)
-            # the ring node sends one access at a time
-            if rings and not ring_queue and max(rings[0][0], ring_free) <= cycle:
-                arrival, active, write = rings.popleft()
-                ring_queue.append((max(arrival, ring_free), active, write))
+            # the ring node hands over one access at a time
+            if self.node.waiting and not ring_queue and self.node.waiting[0] <= cycle:
+                ring_queue.append(self.node.waiting)
+                self.node.waiting = None
             while releases and releases[0][0] <= cycle:
                 credits[heapq.heappop(releases)[1]] -= 1
             self.most_waiting = max(self.most_waiting, sum(len(queue) for queue in waiting))
@@ -328,7 +489,7 @@ class Scheduler:
                             self.flood_gap = max(self.flood_gap, cycle - last_taken)
                         last_taken = cycle
                     if ring:
-                        ring_free = cycle + ACCESS_CYCLES
+                        self.node.served(cycle)
             elif lane is not None:
                 lanes.remove(lane)
                 self.operate(refill, lane, cycle)
@@ -361,7 +522,7 @@ class Scheduler:
                 upcoming = [requests[next_request][0] + REQUEST_DELAY + 1] if next_request < len(requests) else []
                 upcoming += [max(words[0][0], sender_next)] if words else []
                 upcoming += [max(fills[0][0], sender_next)] if fills else []
-                upcoming += [max(rings[0][0], ring_free)] if rings else []
+                upcoming += [self.node.waiting[0]] if self.node.waiting else []
                 upcoming += [max(self.flood[0], flood_next)] if self.flood and cycle < self.flood[1] else []
                 if not upcoming:
                     break
@@ -369,6 +530,7 @@ class Scheduler:
             else:
                 cycle += 1
         self.unserved = len(requests) - self.served
+        self.ring_wait = -(-self.node.longest // CORE_PS)
         return self
 
     def choose(self, waiting, credits, shown, cycle):
@@ -421,11 +583,10 @@ class Scheduler:
         self.active.block(cycle)
         self.pending.block(cycle)
         if ring:
-            arrival, active, _ = item
+            _, active, _ = item
             (self.active if active else self.pending).book(cycle)
             if write:
                 (self.active if active else self.pending).book(cycle + ACCESS_WRITE)
-            self.ring_wait = max(self.ring_wait, cycle + ACCESS_CYCLES - arrival)
         else:
             arrival, word = item
             self.active.book(cycle)
@@ -489,7 +650,8 @@ class Scheduler:
               f"{max(self.deepest)}, requests waiting at most {self.most_waiting}, "
               f"Pslot 128 and above served within {self.slow_wait / CHIP_CYCLES:.1f} chips, "
               f"input word done within {self.input_wait} cycles (limit {WORD_LIMIT}), "
-              f"ring access within {self.ring_wait + RING_OVERHEAD} cycles (limit {RING_LIMIT}) [{seconds:.1f} s]")
+              f"ring access done within {self.ring_wait} cycles of its acceptance (limit {RING_LIMIT}) "
+              f"[{seconds:.1f} s]")
         if self.flood:
             chips = (self.flood[1] - self.flood[0]) / CHIP_CYCLES
             held = "held valid" if self.flood_pitch == 1 else f"offered a word every {self.flood_pitch} cycles"
@@ -520,7 +682,7 @@ class Scheduler:
                   f"(resume settling), every record rebuilt within "
                   f"{(rebuilt - CHIP_CYCLES * resume) / CHIP_CYCLES:.1f} chips")
         return (self.late == 0 and self.unserved == 0 and self.input_wait <= WORD_LIMIT
-                and self.ring_wait + RING_OVERHEAD <= RING_LIMIT and self.settled()
+                and self.ring_wait <= RING_LIMIT and self.settled()
                 and (self.flood_pitch > 1 or self.flood_gap <= self.gap_limit()))
 
     def gap_limit(self):
@@ -910,7 +1072,7 @@ def evaluate(label, build, missed, options=None, title=None):
         gap, fewest = scheduler.port_figures()
     offer = scheduler.offer_wait if scheduler.pacing and scheduler.port_taken else None
     row = (label, scheduler.worst[0], scheduler.late, settle, rebuilt, scheduler.input_wait,
-           scheduler.ring_wait + RING_OVERHEAD, gap, fewest, offer, scheduler.least_spacing(),
+           scheduler.ring_wait, gap, fewest, offer, scheduler.least_spacing(),
            (scheduler.behind_bursts, scheduler.behind_shown))
     return case.model, row
 

@@ -418,6 +418,50 @@ def test_grants_behind_longer_refill():
     assert run.behind_grants > 0 and 0 < run.behind_bursts <= 2
 
 
+def test_ring_access_edges():
+    # In the bench's run of sf4_packed_full the ring read that starts in case
+    # cycle 15,271 reaches the access unit in cycle 15,319 and starts there
+    # (run ring-timing). The next access waits for the master's two fetches.
+    import make_cases
+    import scheduler
+    phase = make_cases.ring_phase(42350)
+    node = scheduler.RingNode([RingRead(15271, ADDRESS_PENDING + 1), RingRead(15272, ADDRESS_PENDING + 3)],
+                              TIME_SLOTS * LANES, phase)
+    assert node.waiting == (15319, False, False)
+    node.served(15319)
+    assert abs(node.waiting[0] - 15319 - 3 * scheduler.PACKET_PS / scheduler.CORE_PS) < 1
+
+    # a register access takes the node's time but never the access unit's
+    node = scheduler.RingNode([RingRead(15271, ADDRESS_STATUS)], TIME_SLOTS * LANES, phase)
+    assert node.waiting is None and node.accepted == 1
+
+
+def test_ring_stream_busy():
+    # The stream of case sf4_partners_ring: the node answers 317 of its 619
+    # packets busy, as in the bench (run ring-timing).
+    import make_cases
+    import scheduler
+    case = make_cases.build("sf4_partners_ring", outputs=False)
+    run = scheduler.Scheduler(case.model, spacing=case.spacing).run()
+    assert sum(1 for event in case.model.ring_events if getattr(event, "streamed", False)) == 619
+    assert run.node.refused == 317 and run.late == 0
+
+
+def test_cut_read_after_write():
+    # The read after a cut waits in the core until the cut write has left
+    # the access unit, and reaches the unit 8 cycles after that write starts.
+    import scheduler
+    write = RingWrite(1000, ADDRESS_PENDING + 3, 5, cut=2)
+    events = [write, RingRead(1250, ADDRESS_PENDING + 3, after=write)]
+    node = scheduler.RingNode(events, TIME_SLOTS * LANES, 0)
+    arrival = node.waiting[0]
+    node.served(arrival + 200)
+    assert node.waiting == (arrival + 208, False, False)
+    node = scheduler.RingNode(events, TIME_SLOTS * LANES, 0)
+    node.served(arrival)
+    assert arrival + 8 < node.waiting[0] < arrival + 100
+
+
 def test_stop_and_resume():
     model = Model(3200, outputs=False, strict=False)
     base = -40000
