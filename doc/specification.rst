@@ -1072,16 +1072,20 @@ each pair, and the flip of chip 1536 rebuilds both lanes of every slot. Their
 port and ring run from chip 1456 to chip 1656, or from chip 784 to chip
 1736 (952 chips) where the table says held. A port held valid has a sender
 that offers a word in every cycle in which it has none on the port, and a
-paced sender leaves 8 cycles between its words. The model's port takes
-words as the input unit does (*Symbol port in the model* below). The run
-record *Scheduler model with the paced port* (scheduler-paced, model commit
-fb6bae5) gives every row at both lane counts and placements, and the record
-*Scheduler review cases* (scheduler-review) the same loads on the unpaced
-port of release 1.3. Slack is the margin of the latest refill to its flip.
-The word wait runs from a word's take at the port to its queue write, and
-the gap is the longest time between two taken words while a word waits on
-the port. Where the placements or the lane counts differ, the table gives the
-smaller slack and the longer wait and gap.
+paced sender leaves 8 cycles between its words. The ring at full rate is a
+stream of write packets sent back to back. The model's port takes words as
+the input unit does, and its ring node takes accesses as the RTL's node does
+(*Symbol port in the model* and *Ring accesses in the model* below). The
+table is that of model commit 024e217, and run ring-timing lists the rows
+that it changed. The record *Scheduler model with the paced port*
+(scheduler-paced) gives every row of the model before it at both lane counts
+and placements, and the record *Scheduler review cases* (scheduler-review)
+the same loads on the unpaced port of release 1.3. Slack is the margin of
+the latest refill to its flip. The word wait runs from a word's take at the
+port to its queue write, and the gap is the longest time between two taken
+words while a word waits on the port. Where the placements or the lane
+counts differ, the table gives the smaller slack and the longer wait and
+gap.
 
 .. list-table:: Scheduler model at 12 and 16 lanes, worst cases
    :header-rows: 1
@@ -1099,18 +1103,18 @@ smaller slack and the longer wait and gap.
    * - the same, ring at full rate
      - 0.87
      - 0.87
-     - 36
+     - 37
      -
    * - the same, symbol port held valid
      - 1.80
      - 1.80
-     - 51
-     - 44
+     - 47
+     - 40
    * - the same, symbol port held valid and ring at full rate
      - 1.80
      - 1.80
-     - 55
-     - 48
+     - 51
+     - 44
    * - 15 SF 4 codes with running SF 512 partners
      - 0.87
      - 0.87
@@ -1119,7 +1123,7 @@ smaller slack and the longer wait and gap.
    * - the same, ring at full rate
      - 0.87
      - 0.87
-     - 35
+     - 36
      -
    * - the same, symbol port held valid for 200 or 952 chips
      - 0.87
@@ -1130,8 +1134,8 @@ smaller slack and the longer wait and gap.
        952 chips
      - 0.87
      - 0.87
-     - 65
-     - 58
+     - 64
+     - 57
    * - 31 SF 8 codes with running SF 512 partners
      - 2.87
      - 2.87
@@ -1143,8 +1147,8 @@ smaller slack and the longer wait and gap.
      - 9
      - 8
    * - the same, symbol port held valid and ring at full rate
-     - 0.87
-     - 0.87
+     - 1.87
+     - 1.87
      - 13
      - 8
    * - 62 SF 16 codes with running SF 512 partners
@@ -1166,12 +1170,12 @@ smaller slack and the longer wait and gap.
        for 200 or 952 chips
      - 0.87
      - 0.87
-     - 65
-     - 58
+     - 64
+     - 57
    * - running swaps of every channel at one slot boundary
-     - 119.83
-     - 116.87
-     - 9
+     - 119.80
+     - 116.83
+     - 11
      -
    * - start inside the clearing sweep
      - 225.87
@@ -1181,7 +1185,7 @@ smaller slack and the longer wait and gap.
    * - every queue filled after a core reset, ring idle or at full rate
      - 220.87
      - 215.87
-     - 10
+     - 9
      - 8
    * - beyond the code trees, ``sf4_pairs``
      - 0.87
@@ -1205,17 +1209,18 @@ smaller slack and the longer wait and gap.
      - 92
 
 With the port paced every legal load keeps its flips at both lane counts, also
-with a sender that holds ``sym_valid`` high. A word waits at most 65 cycles,
+with a sender that holds ``sym_valid`` high. A word waits at most 64 cycles,
 far inside the 960 cycles (32 chips) of its deadline, and the gap is at most
-58 cycles (67 and 60 in case ``sf4_partners_ring``, whose ring stream the
-model serves in full). A held port lowers the slack of the SF 8 and SF 16
-partner bursts from 2.87 and 6.87 chips to 1.87 and 3.87, and that of the SF 8
-burst to 0.87 with the ring at full rate beside it. Over the 952 chips held
-the port takes at least 9 words in every 120 cycles with the ring idle and at
-least 8 with the ring at full rate, against the 1.5 words that one symbol per
-chip in every pair needs at 12 lanes (2 at 16 lanes, 2.5 at 20). A ring access
-waits at most 52 core cycles in the arbiter (126 with the ring node and the
-crossing, against the limit of 1,200).
+57 cycles (63 and 56 in case ``sf4_partners_ring``). A held port lowers the
+slack of the SF 8 and SF 16 partner bursts from 2.87 and 6.87 chips to 1.87
+and 3.87, also with the ring at full rate in the table. Over every start
+phase of the port's pacing (``--pacing-sweep``) the SF 8 bursts with the
+ring at full rate keep 1.80 chips, except the spread one at 16 lanes, which
+keeps 0.87 (run ring-timing). Over the 952 chips held the port takes at least 9
+words in every 120 cycles with the ring idle and at least 8 with the ring at
+full rate, against the 1.5 words that one symbol per chip in every pair
+needs at 12 lanes (2 at 16 lanes, 2.5 at 20). A ring access is done at most 60 core cycles after the
+node accepts it, against the limit of 1,200.
 
 The spacing of 8 cycles comes from ``python3 model/scheduler.py --lanes N
 --port-sweep --unpaced``, which runs every legal burst of the table on the
@@ -1226,9 +1231,10 @@ that add up to 3 cycles at random to each spacing, and at 7 cycles the SF 8
 burst misses again (run scheduler-review). The same sweep on the paced port
 (without ``--unpaced``) has no refill late for any sender, down to one that
 leaves 4 cycles and so holds ``sym_valid`` high, with a worst slack of 0.87
-chips at both lane counts (run scheduler-paced). In the words-first order of
-releases 1.0 and 1.1 (``--words-first``) the unpaced limit is 10 cycles, and
-at 9 cycles the packed 16 SF 4 codes miss with the ring at full rate. With
+chips at both lane counts (runs scheduler-paced and ring-timing). In the
+words-first order of releases 1.0 and 1.1 (``--words-first``) the unpaced
+limit is 10 cycles, and at 9 cycles the packed 16 SF 4 codes miss with the
+ring at full rate. With
 words at full rate that order misses every burst of the table, the 16 SF 4
 codes by 0.13 chips (2 or 3 refills late, the case of release 1.1) and the
 partner loads by 1.13 to 9.13 chips. With paced words and the ring at full
@@ -1243,7 +1249,7 @@ input buffer holds at most one word. The word enters the buffer 2 cycles after
 its take, and its entry is freed 3 cycles after its access starts, when the
 access unit acknowledges it. ``--unpaced`` gives the port of release 1.3 and
 ``--pacing N`` another spacing. The port figures under the hardest legal loads
-are the same at 12 and 16 lanes (run scheduler-paced):
+are the same at 12 and 16 lanes (run ring-timing):
 
 .. list-table:: Symbol port in the scheduler model, hardest legal loads
    :header-rows: 1
@@ -1256,21 +1262,20 @@ are the same at 12 and 16 lanes (run scheduler-paced):
      - 8
    * - longest wait of an offered word (cycles)
      - 53
-     - 57
+     - 56
    * - longest gap between taken words while a word waits (cycles)
      - 54
-     - 60
+     - 57
    * - fewest words taken in any 120 cycles
      - 9
      - 8
 
 The loads are the legal loads of the worst-case table and the partner cases,
-with the port held valid or the sender 8 cycles apart. The ring at full rate
-starts an access every 47 core cycles, which the bench's ring master cannot
-reach (its node takes about one access in 95 cycles), so the figures with the
-ring at full rate come from the model alone. With the ring idle the bench
-gives the same figures on the RTL (9 words in any 120 cycles, and a gap of 53
-cycles at 12 lanes and 54 at 16, for the spread SF 4 partner load held valid).
+with the port held valid or the sender 8 cycles apart. With the ring idle the
+bench gives the same figures on the RTL (9 words in any 120 cycles, and a gap
+of 53 cycles at 12 lanes and 54 at 16, for the spread SF 4 partner load held
+valid), and with the ring at full rate through the SF 4 partner load
+(``sf4_partners_ring``) it gives the model's 9 words and 56 cycles.
 
 A port held valid from the start of the clearing sweep fills every queue
 (288 channel slots and 1,152 words at 12 lanes, 384 and 1,536 at 16) by the
@@ -1279,19 +1284,44 @@ chips) at 12 lanes and 12,799 (426.6 chips) at 16. Ready rises 514 cycles
 after the sweep starts, the words are taken 8 cycles apart, and the last one
 reaches its queue 5 cycles after its take, so the fill takes 519 + 8 (W - 1)
 cycles for W words. The two synchronizer cycles of ``core_rst_n`` come before
-the sweep. The ring at full rate adds at most 4 cycles. The plan's estimate
-of about 307 and 410 chips counted only the 8 cycles a word.
+the sweep. The ring at full rate leaves the fill time as it is. The plan's
+estimate of about 307 and 410 chips counted only the 8 cycles a word.
 
-The port's takes were compared with the RTL cycle by cycle on a copy of the
-bench that prints every taken word (run scheduler-paced). Every take of
-``sf8_partners_full``, ``sf16_partners_full``, ``sf8_partners``,
-``sf4_partners_spread_full``, ``sf4_port_packed_spaced`` and ``sf4_takes`` at
-12 lanes, and of six partner and SF 4 cases at 16 lanes, falls in the cycle of
-the RTL's take. ``sf4_port_packed`` follows the RTL for its first 312 takes,
-until a ring write reaches the model's access unit a few cycles before the
-RTL's and is served ahead of a word. The model's ring timing is that
-approximate, and in ``sf4_partners_ring`` the model serves every packet of the
-ring stream, where the node answers about half of them busy.
+**Ring accesses in the model.** The model plays the testbench's ring master
+and the block's node on the testbench's two clocks, with the ring clock's
+phase to the core clock that the testbench gives each case. The master sends
+one request at a time and no earlier than its cycle: an access followed by
+fetches until one finds it done, or a stream of write packets back to back.
+A packet takes 10 ring cycles, nine bytes and an idle byte, and its status
+byte comes 8 ring edges after its first byte. The node takes a write or a
+read only if its command byte, 7 ring edges before the status byte, found no
+access in flight. It raises its request on the status byte's edge, and the
+access reaches the access unit on the fifth core edge after the first one
+that follows (two synchronizer edges, the start, the parameter request and
+the access unit's ring flag). The access unit acknowledges it on the edge
+that ends the fourth cycle after its start, the node drops its request on
+the third ring edge after that and is idle for a command byte from the
+third ring edge after the core has dropped its acknowledge. A register
+access that is not a parameter access is acknowledged on the third core edge
+after the first one that follows the status byte. The read that follows a
+write cut by a ring reset reaches the access unit no earlier than 8 cycles
+after the cut write starts there.
+
+The ring at full rate is therefore a write packet every 10 ring cycles (46.1
+core cycles), of which the node takes at most every second one, since the
+previous access is still in flight at the next packet's command byte. On a
+quiet arbiter an access is done at most 24 core cycles after its acceptance.
+
+The model was compared with the RTL edge by edge on a copy of the bench that
+prints every access start, lane operation and grant (run ring-timing). In 72
+runs, 32 cases at 12 lanes, 31 at 16 and three at each of 14, 18 and 20,
+every access start fell on the RTL's edge, 2,573 ring accesses included, and
+so did every lane operation and grant but those of the 47 chips after the
+resume of case ``resume``, where the model's order of the first refills
+differs and no ring access takes part. The node answered 317 of the 619
+packets of the ring stream of ``sf4_partners_ring`` busy, as the bench's
+node did. The model follows the testbench's clocks from the block's default
+initial state.
 
 **Accesses granted behind a longer refill.** The parameter arbiter holds the
 access unit off only while the refill stage holds a 4-chip refill whose lane
@@ -1307,11 +1337,13 @@ table and ``sf4_takes``, on the paced port at 12 to 20 lanes and on the
 unpaced port at 12 and 16, at most 2 such accesses are counted between two
 restarts, and at most 1 within a run of cycles in which a pair shows a 4-chip
 candidate. The bound on these accesses is therefore 2. No legal load has a
-refill late.
+refill late. The testbench's check counts the same accesses on the same
+edges as the model in every run compared with it (run ring-timing).
 
 The scenarios and test cases of the built size (``python3
-model/scheduler.py``, model commit fb6bae5, run scheduler-paced) also keep
-every deadline. The paced port moves only case ``workload``, from 2.23 chips
+model/scheduler.py``, model commit fb6bae5, run scheduler-paced, the same
+slacks with the ring node of 024e217 in run ring-timing) also keep every
+deadline. The paced port moves only case ``workload``, from 2.23 chips
 on the unpaced port to 1.77:
 
 .. list-table:: Scheduler model at 12 lanes, other scenarios

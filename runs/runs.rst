@@ -716,6 +716,20 @@ scripts that were changed in between and never committed on their own.
      - 33
      - 0
      - 1,447,975
+   * - ring-timing
+     - 024e217, 53f7524
+     - scheduler model with the bench's ring master and node: every access
+       start on the bench's edge in 72 runs at 12 to 20 lanes, the counted
+       accesses behind a longer refill too (before: 5 of the 19 of run
+       behind-bound apart), the ring at full rate about one access in 92
+       cycles, no legal load missed, SF 8 partners held with the ring 1.87
+       chips (0.87), two cases written again, every list passing
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
