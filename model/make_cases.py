@@ -58,15 +58,17 @@ RING_PACKET_CYCLES = 10 * 40.0 / 8.68
 
 # The bench's core clock first rises at 4,340 ps and its ring clock at
 # 27,389 ps. Counting that first core edge as 0, cycle 0 of a case ends on
-# core edge start_cycle + 12.
+# core edge start_cycle + 12. The scheduler model can move the ring clock
+# later by RING_SHIFT ps, since the two clocks have no fixed phase in the chip.
 BENCH_CORE_RISE = 4340
 BENCH_RING_RISE = 27389
 BENCH_EDGE_LEAD = 12
+RING_SHIFT = 0
 
 
 def ring_phase(start_cycle):
     end = BENCH_CORE_RISE + CORE_PS * (start_cycle + BENCH_EDGE_LEAD)
-    return (BENCH_RING_RISE - end) % RING_PS
+    return (BENCH_RING_RISE + RING_SHIFT - end) % RING_PS
 
 
 @dataclass

@@ -1298,8 +1298,11 @@ def main():
     # and with --port-sweep the highest word rate at which the legal bursts at that lane count keep their flips;
     # --unpaced gives the port of release 1.3, which takes a word whenever the input buffer has room,
     # and --pacing N another spacing of taken words; --pacing-sweep runs the held port through
-    # the legal bursts at every pacing from the RTL's down, and --workers N sets the processes of both sweeps
+    # the legal bursts at every pacing from the RTL's down, and --workers N sets the processes of both sweeps;
+    # --ring-shift PS moves the ring clock against the core clock from the bench's phase
     words_first = "--words-first" in sys.argv[1:]
+    if "--ring-shift" in sys.argv[1:]:
+        cases.RING_SHIFT = int(sys.argv[sys.argv.index("--ring-shift") + 1])
     workers = SWEEP_WORKERS
     if "--workers" in sys.argv[1:]:
         workers = int(sys.argv[sys.argv.index("--workers") + 1])
