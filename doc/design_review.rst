@@ -647,9 +647,8 @@ covering testbench case does not exist yet, the last column says so.
        that load at 12 and 16 lanes, a write packet every 10 ring cycles, of
        which the node takes about half (an access every 95 cycles), and still
        takes at least 9 words in every window (run partner-spread). The
-       node takes at most one access in 92 cycles, the rate of that
-       stream, so the model's earlier ring of one access in 47 cycles
-       cannot occur (run ring-timing).
+       node takes at most one access in 92 cycles, so the model's earlier
+       ring of one access in 47 cycles cannot occur (run ring-timing).
    * - 51
      - ``csum16`` with four SF 4 channels in slots 20 to 23 of all eight
        pairs and takes on their partner lanes keeps every pair within one

@@ -214,14 +214,14 @@ the gap can exceed 90 cycles and refills can be late.
      - 53
      - 53
    * - longest wait of an offered word, ring at full rate (cycles)
-     - 56
-     - 56
+     - 60
+     - 60
    * - longest gap while a word waits, ring idle (cycles)
      - 54
      - 54
    * - longest gap while a word waits, ring at full rate (cycles)
-     - 57
-     - 57
+     - 61
+     - 61
    * - fewest words taken in any 120 cycles, ring idle
      - 9
      - 9
@@ -238,12 +238,13 @@ the gap can exceed 90 cycles and refills can be late.
 The figures come from the scheduler model paced as the input unit, with the
 sender holding ``sym_valid`` high through the 16 SF 4 codes with takes at one
 flip and the SF 4, SF 8 and SF 16 codes with running SF 512 partners (run
-records scheduler-paced and ring-timing). The ring at full rate sends a write
-packet every 10 ring cycles, and the node answers those that come while its
-previous access is in flight busy, so it starts at most one access in 92
-cycles. With the ring idle the testbench agrees: at least 9 words in every
-120 cycles, and a longest gap of 53 cycles at 12 lanes and 54 at 16 (runs
-paced-cases and scheduler-paced). The fill time is 514
+records scheduler-paced and ring-timing), at 16 phases of the ring clock to
+the core clock. The ring at full rate sends a write packet every 10 ring
+cycles, and the node answers those that come while its previous access is in
+flight busy, so it starts at most one access in 92 cycles. With the ring
+idle the testbench agrees: at least 9 words in every 120 cycles, and a
+longest gap of 53 cycles at 12 lanes and 54 at 16 (runs paced-cases and
+scheduler-paced). The fill time is 514
 cycles of synchronizer and sweep plus 8 cycles a word, with the last word in
 its queue 5 cycles after its take.
 

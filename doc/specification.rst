@@ -1076,16 +1076,19 @@ paced sender leaves 8 cycles between its words. The ring at full rate is a
 stream of write packets sent back to back. The model's port takes words as
 the input unit does, and its ring node takes accesses as the RTL's node does
 (*Symbol port in the model* and *Ring accesses in the model* below). The
-table is that of model commit 024e217, and run ring-timing lists the rows
-that it changed. The record *Scheduler model with the paced port*
+ring clock has no fixed phase to the core clock, so every load runs at the
+testbench's phase and at 15 more, the ring clock moved by 2.5 to 37.5 ns
+(``--ring-shift``). The table is that of model commit bdbdf2a, and run
+ring-timing lists the rows that it changed. The record *Scheduler model with
+the paced port*
 (scheduler-paced) gives every row of the model before it at both lane counts
 and placements, and the record *Scheduler review cases* (scheduler-review)
 the same loads on the unpaced port of release 1.3. Slack is the margin of
 the latest refill to its flip. The word wait runs from a word's take at the
 port to its queue write, and the gap is the longest time between two taken
-words while a word waits on the port. Where the placements or the lane
-counts differ, the table gives the smaller slack and the longer wait and
-gap.
+words while a word waits on the port. Where the placements, the lane counts
+or the phases differ, the table gives the smaller slack and the longer wait
+and gap.
 
 .. list-table:: Scheduler model at 12 and 16 lanes, worst cases
    :header-rows: 1
@@ -1103,18 +1106,18 @@ gap.
    * - the same, ring at full rate
      - 0.87
      - 0.87
-     - 37
+     - 38
      -
    * - the same, symbol port held valid
      - 1.80
      - 1.80
-     - 47
-     - 40
-   * - the same, symbol port held valid and ring at full rate
-     - 1.80
-     - 1.80
      - 51
      - 44
+   * - the same, symbol port held valid and ring at full rate
+     - 1.80
+     - 0.87
+     - 60
+     - 53
    * - 15 SF 4 codes with running SF 512 partners
      - 0.87
      - 0.87
@@ -1134,8 +1137,8 @@ gap.
        952 chips
      - 0.87
      - 0.87
-     - 64
-     - 57
+     - 68
+     - 61
    * - 31 SF 8 codes with running SF 512 partners
      - 2.87
      - 2.87
@@ -1147,8 +1150,8 @@ gap.
      - 9
      - 8
    * - the same, symbol port held valid and ring at full rate
-     - 1.87
-     - 1.87
+     - 0.87
+     - 0.87
      - 13
      - 8
    * - 62 SF 16 codes with running SF 512 partners
@@ -1170,8 +1173,8 @@ gap.
        for 200 or 952 chips
      - 0.87
      - 0.87
-     - 64
-     - 57
+     - 68
+     - 61
    * - running swaps of every channel at one slot boundary
      - 119.80
      - 116.83
@@ -1185,7 +1188,7 @@ gap.
    * - every queue filled after a core reset, ring idle or at full rate
      - 220.87
      - 215.87
-     - 9
+     - 10
      - 8
    * - beyond the code trees, ``sf4_pairs``
      - 0.87
@@ -1209,18 +1212,19 @@ gap.
      - 92
 
 With the port paced every legal load keeps its flips at both lane counts, also
-with a sender that holds ``sym_valid`` high. A word waits at most 64 cycles,
-far inside the 960 cycles (32 chips) of its deadline, and the gap is at most
-57 cycles (63 and 56 in case ``sf4_partners_ring``). A held port lowers the
+with a sender that holds ``sym_valid`` high, at each of the 16 phases of the
+ring clock. A word waits at most 68 cycles, far inside the 960 cycles (32 chips)
+of its deadline, and the gap is at most 61 cycles. A held port lowers the
 slack of the SF 8 and SF 16 partner bursts from 2.87 and 6.87 chips to 1.87
-and 3.87, also with the ring at full rate in the table. Over every start
-phase of the port's pacing (``--pacing-sweep``) the SF 8 bursts with the
-ring at full rate keep 1.80 chips, except the spread one at 16 lanes, which
-keeps 0.87 (run ring-timing). Over the 952 chips held the port takes at least 9
-words in every 120 cycles with the ring idle and at least 8 with the ring at
-full rate, against the 1.5 words that one symbol per chip in every pair
-needs at 12 lanes (2 at 16 lanes, 2.5 at 20). A ring access is done at most 60 core cycles after the
-node accepts it, against the limit of 1,200.
+and 3.87, and that of the SF 8 burst to 0.87 with the ring at full rate
+beside it at some phases (1.87 at the testbench's). The 16 SF 4 codes with
+takes keep 1.80 chips with the port held, and 0.87 at 16 lanes at one phase
+of 16 with the ring at full rate as well. Over the 952 chips held the port
+takes at least 9 words in every 120 cycles with the ring idle and at least 8
+with the ring at full rate, against the 1.5 words that one symbol per chip
+in every pair needs at 12 lanes (2 at 16 lanes, 2.5 at 20). A ring access is
+done at most 60 core cycles after the node accepts it, against the limit of
+1,200.
 
 The spacing of 8 cycles comes from ``python3 model/scheduler.py --lanes N
 --port-sweep --unpaced``, which runs every legal burst of the table on the
@@ -1249,7 +1253,8 @@ input buffer holds at most one word. The word enters the buffer 2 cycles after
 its take, and its entry is freed 3 cycles after its access starts, when the
 access unit acknowledges it. ``--unpaced`` gives the port of release 1.3 and
 ``--pacing N`` another spacing. The port figures under the hardest legal loads
-are the same at 12 and 16 lanes (run ring-timing):
+are the same at 12 and 16 lanes, over the 16 phases of the ring clock (run
+ring-timing):
 
 .. list-table:: Symbol port in the scheduler model, hardest legal loads
    :header-rows: 1
@@ -1262,10 +1267,10 @@ are the same at 12 and 16 lanes (run ring-timing):
      - 8
    * - longest wait of an offered word (cycles)
      - 53
-     - 56
+     - 60
    * - longest gap between taken words while a word waits (cycles)
      - 54
-     - 57
+     - 61
    * - fewest words taken in any 120 cycles
      - 9
      - 8
@@ -1275,7 +1280,8 @@ with the port held valid or the sender 8 cycles apart. With the ring idle the
 bench gives the same figures on the RTL (9 words in any 120 cycles, and a gap
 of 53 cycles at 12 lanes and 54 at 16, for the spread SF 4 partner load held
 valid), and with the ring at full rate through the SF 4 partner load
-(``sf4_partners_ring``) it gives the model's 9 words and 56 cycles.
+(``sf4_partners_ring``) it gives the model's 9 words and 56 cycles at the
+testbench's phase.
 
 A port held valid from the start of the clearing sweep fills every queue
 (288 channel slots and 1,152 words at 12 lanes, 384 and 1,536 at 16) by the

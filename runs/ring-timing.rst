@@ -7,7 +7,8 @@ from the model at a ring access, so there the bound of 2 rested on the
 model's count alone. Commit 024e217 gives the model the ring master of the
 bench and the block's ring node on the bench's two clocks, and commit
 53f7524 writes the two cases again whose fill words the model counts with
-ring traffic in the port load. The RTL, the bench and the sign-off run lists
+ring traffic in the port load. Commit bdbdf2a lets the model move the ring
+clock against the core clock. The RTL, the bench and the sign-off run lists
 are unchanged.
 
 Cause
@@ -88,7 +89,7 @@ The model's ring at full rate started an access every 47 cycles. A packet
 that follows an accepted one back to back always finds that access in
 flight, so the node takes at most one access in 92 cycles, and that ring
 could not occur (design review row 50 had left it open). The bench's ring
-stream runs at the node's rate.
+stream gets one access in 95 cycles.
 
 The ring figure of the model is now the time from the acceptance of an
 access to its done edge. It was the wait at the access unit plus an
@@ -131,12 +132,12 @@ grant, compared edge by edge up to the last modelled chip.
      - the same, most 2
    * - ``sf4_partners_ring``
      - 12
-     - 65,573 / 65,571 (a word in the bench)
+     - 65,573 / 65,571, where the bench starts a word
      - 1 / 2
      - the same, most 1, 302 accesses of the stream
    * - ``sf4_partners_ring``
      - 16
-     - 65,574 / 65,572 (a word in the bench)
+     - 65,574 / 65,572, where the bench starts a word
      - 2 / 2, 13 counted on other edges
      - the same, most 2, 302 accesses of the stream
    * - ``sf4_spread_full``
@@ -196,71 +197,106 @@ Model figures
 
 ``python3 model/scheduler.py`` with each option, model of 3081ac2 before and
 024e217 after, one process or 2 workers at a time on a machine with a load
-of 14 to 18 on 15 cores. Only the rows that changed are listed. Slack is in
-chips, waits, gaps and ring times in cycles, and a pair a / b gives 12 and
-16 lanes where they differ.
+of 14 to 18 on 15 cores. The ring clock has no fixed phase to the core clock
+in the chip, so the worst cases at 12 and 16 lanes also ran with the ring
+clock moved by 2.5 to 37.5 ns from the bench's phase, 15 more phases, with
+``--ring-shift`` of commit bdbdf2a (a wrapper in the build folder ran them
+first, and ``--lanes 12 --ring-shift 5000`` printed the same table). Only
+the rows that changed are listed. Slack is in chips, waits, gaps and ring
+times in cycles, and a pair a / b gives 12 and 16 lanes where they differ.
 
 .. list-table::
    :header-rows: 1
 
    * - row
      - before
-     - after
+     - after, bench's phase
+     - after, worst of 16 phases
    * - SF 8 partners, port held valid and ring at full rate, packed and
        spread, also with a paced sender
      - 0.87
      - 1.87
+     - 0.87
    * - 16 SF 4 codes, ring at full rate, word wait
      - 36
      - 37
+     - 38
    * - 16 SF 4 codes, port held valid, word wait and gap
      - 51, 44
      - 47, 40
-   * - 16 SF 4 codes, port held valid and ring at full rate, word wait and
-       gap
-     - 55, 48
      - 51, 44
+   * - 16 SF 4 codes, port held valid and ring at full rate, slack, word
+       wait and gap
+     - 1.80, 55, 48
+     - 1.80, 51, 44
+     - 1.80 / 0.87, 60, 53
    * - SF 4 partners, ring at full rate, word wait
      - 35
+     - 36
      - 36
    * - SF 4 partners, port held and ring at full rate for 200 or 952 chips,
        and every load with a paced sender and the ring, word wait and gap
      - 65, 58
      - 64, 57
+     - 68, 61
    * - SF 4 partners, port and ring held 952 chips, fewest words in 120
        cycles
      - 8
-     - 9, but 8 in the spread load at 16 lanes
+     - 9, 8 in the spread load at 16 lanes
+     - 8
+   * - case ``sf4_partners_ring``, word wait, gap and fewest words
+     - 67, 60, 8
+     - 63, 56, 9
+     - 68, 61, 8
    * - running swaps of every channel, slack and word wait
      - 119.83 / 116.87, 9
+     - 119.80 / 116.83, 11
      - 119.80 / 116.83, 11
    * - every queue filled after a reset, ring at full rate, word wait
      - 10, last word in cycle 9,731 / 12,799
      - 9, last word in cycle 9,727 / 12,799
-   * - case ``sf4_partners_ring`` against its load (``--cases``)
-     - 744 of 2,962 words in the load's cycle at 12 lanes and 792 of 2,964
-       at 16, gap 60 against the load's 58, fewest 8
-     - every word in the load's cycle (3,021 and 3,020), gap 56, fewest 9
-   * - ``sf4_packed_full`` and ``ring_cuts`` of the built size, word wait
-     - 51, 22
-     - 47, 26
+     - 10, last word in cycle 9,727 / 12,799
    * - longest ring access, legal loads
      - 126 (wait and estimate)
      - 56 / 60 (acceptance to done)
+     - 60
    * - longest ring access, ``sf4_takes`` beyond the code trees
      - 154 / 182
      - 51 / 79
+     - 51 / 83
    * - port figures with the ring at full rate: longest wait of an offered
        word, longest gap
      - 57, 60
      - 56, 57
+     - 60, 61
+   * - case ``sf4_partners_ring`` against its load (``--cases``)
+     - 744 of 2,962 words in the load's cycle at 12 lanes and 792 of 2,964
+       at 16, gap 60 against the load's 58, fewest 8
+     - every word in the load's cycle (3,021 and 3,020), gap 56, fewest 9
+     - not run
+   * - ``sf4_packed_full`` and ``ring_cuts`` of the built size, word wait
+     - 51, 22
+     - 47, 26
+     - not run
+
+Every phase keeps every legal load, with the least slack 0.87 chips, and
+every phase counts at most 2 accesses behind a longer refill between two
+restarts and 1 while candidates are shown without a break. The figures at
+the bench's phase are the ones that the bench can check, and the
+specification and the interface give the worst of the 16 phases. Against
+the model before the change, the worst of the phases is worse for the held
+port with the ring at full rate (a word waits up to 68 cycles instead of 65,
+the gap reaches 61 instead of 60, an offered word waits up to 60 instead of
+57, and the 16 SF 4 codes keep 0.87 chips at one phase at 16 lanes instead
+of 1.80). The worst waits and gaps come at the phases 5 to 10 ns from the
+bench's, and the 0.87 chips of the 16 SF 4 codes at 15 ns, in their spread
+placement.
 
 The port figures with the ring idle (8, 53, 54, 9), the fewest words with the
-ring at full rate (8), every slack
-of ``--all-sizes`` but the running swaps and its misses beyond the code trees
-(``sf4_takes`` from 14 lanes, ``sf4_full`` from 18), the scenarios and cases
-of the built size but those above, and the queue fill without the ring are
-as before. The running swaps at 18 and 20 lanes move from 114.87 and 107.87
+ring at full rate (8), every slack of ``--all-sizes`` but the running swaps
+and its misses beyond the code trees (``sf4_takes`` from 14 lanes,
+``sf4_full`` from 18), the scenarios and cases of the built size but those
+above, and the queue fill without the ring are as before. The running swaps at 18 and 20 lanes move from 114.87 and 107.87
 chips to 115.83 and 114.83.
 
 The accesses counted behind a longer refill stay at most 2 between two
@@ -286,7 +322,11 @@ alone, but with the ring at full rate its slacks move. At the RTL's 8
 cycles the SF 8 loads keep 1.80 chips over every start phase (0.87
 before), except the spread one at 16 lanes, which keeps 0.87 as before. At 6 cycles
 the spread SF 8 load has no refill late (1 before, at both lane counts), and
-at 5 cycles the packed SF 16 load has 2 late instead of 1.
+at 5 cycles the packed SF 16 load has 2 late instead of 1. Run at the 15
+other phases of the ring clock as well, the sweep finds at every phase and
+both lane counts no refill late at 8 cycles (0.87 chips at least), 2 late in
+the SF 8 loads at 7 (-0.13 chips), and none at 6, with the ring idle or at
+full rate.
 
 ``--unpaced``, the port of release 1.3, misses the same 12 legal rows at
 both lane counts as before (exit 1, 35.6 s and 37.6 s). With its sender 8
@@ -335,8 +375,14 @@ write at once. Each run ended with ``27 passed, 1 failed``.
 Not checked
 -----------
 
-* The model follows the bench's clock phase and the block's default initial
-  state. Other phases of the ring clock were not run, and the ring access
+* The bench runs at one phase of the ring clock, so the model's timing is
+  checked against the RTL at that phase alone. The worst cases and the
+  pacing sweep ran at 16 phases 2.5 ns apart; the port sweeps, ``--cases``,
+  ``--all-sizes`` and the scenarios of the built size ran at the bench's
+  phase alone. Both
+  clocks run at their nominal periods, so a drift between them is not
+  modelled beyond what the 16 phases show.
+* The model starts from the block's default initial state. The ring access
   time that depends on the initial state of a register without a reset is
   traced apart from this run.
 * No bench case holds the read after a cut behind its cut write, so that

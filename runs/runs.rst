@@ -717,13 +717,15 @@ scripts that were changed in between and never committed on their own.
      - 0
      - 1,447,975
    * - ring-timing
-     - 024e217, 53f7524
+     - 024e217, 53f7524, bdbdf2a
      - scheduler model with the bench's ring master and node: every access
        start on the bench's edge in 72 runs at 12 to 20 lanes, the counted
        accesses behind a longer refill too (before: 5 of the 19 of run
-       behind-bound apart), the ring at full rate about one access in 92
-       cycles, no legal load missed, SF 8 partners held with the ring 1.87
-       chips (0.87), two cases written again, every list passing
+       behind-bound apart), the ring at full rate at most one access in 92
+       cycles; at 16 phases of the ring clock no legal load missed (0.87
+       chips), at most 2 accesses behind a longer refill, word wait 68 and
+       gap 61 cycles (65 and 58); two cases written again, every list
+       passing
      -
      -
      -

@@ -163,16 +163,17 @@ Open at release 1.4, in `signoff/pending` and the run records:
   simulator's runs, since sign-off's bench may not reach inside the design.
   The scheduler model now places ring accesses on the RTL's edges, and its
   counted accesses fall on the bench's edges in all 72 runs compared, the 19
-  of run behind-bound among them (run ring-timing). The model's ring timing
-  holds for the bench's clock phase and the block's default initial state,
-  and no bench case holds a read after a cut behind its write.
+  of run behind-bound among them (run ring-timing). That holds at the
+  bench's phase of the ring clock and from the block's default initial
+  state; the model's worst cases ran at 16 phases, and no bench case holds a
+  read after a cut behind its write.
 - Test cases of the design review still open: a load case that the model
   misses with a 7-cycle pacing (row 66, written since, *After release
   1.4*) and an access that reaches the core while a cut write still waits,
   which no legal load holds the arbiter long enough to make (row 54). The
   ring at one access in 47 cycles (row 50) cannot occur, because the node
-  takes at most one access in 92 cycles, the rate of the bench's ring
-  stream (run ring-timing).
+  takes at most one access in 92 cycles, and the bench's ring stream gets
+  one in 95 (run ring-timing).
 - `csum16`'s route estimate overflows by 33 tracks, 22 of them in its bus
   column, and the new flow rules cost it 0.23 ns of setup slack against
   release 1.3 (+0.643 against +0.877 ns). The 12-lane base's hold slack is
