@@ -348,6 +348,7 @@ Bench lists
 With the cases written again, ``make SIM_THREADS=2`` passed every list:
 ``bench-extra`` 16 of 16 (52 s), ``bench16-extra`` 16 of 16 (65 s),
 ``bench-checks`` 12 of 12 at both lane counts (77 s and 75 s),
+``bench-eco-checks`` 12 of 12 (54 s),
 ``bench-eco-extra``, ``bench-metal-extra`` and ``bench16-eco-extra`` 17 of
 17 each (56, 55 and 63 s), ``make broken-rtl`` 11 of 11 lines failing on
 their check (26 s), and the six full-rate partner cases at 14, 18 and 20
