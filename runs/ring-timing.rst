@@ -296,8 +296,8 @@ The port figures with the ring idle (8, 53, 54, 9), the fewest words with the
 ring at full rate (8), every slack of ``--all-sizes`` but the running swaps
 and its misses beyond the code trees (``sf4_takes`` from 14 lanes,
 ``sf4_full`` from 18), the scenarios and cases of the built size but those
-above, and the queue fill without the ring are as before. The running swaps at 18 and 20 lanes move from 114.87 and 107.87
-chips to 115.83 and 114.83.
+above, and the queue fill without the ring are as before. The running swaps
+at 18 and 20 lanes move from 114.87 and 107.87 chips to 115.83 and 114.83.
 
 The accesses counted behind a longer refill stay at most 2 between two
 restarts and 1 while candidates are shown without a break, over the legal
