@@ -738,6 +738,36 @@ scripts that were changed in between and never committed on their own.
      - 33
      - 0
      - 1,446,984 and 1,447,975
+   * - ring-init
+     - fd3d1fc
+     - RTL bench from zero, ones and random seeds: the 120 cycles of
+       ``flags`` come from the bench's ``ring_clk`` falling at time 0 and
+       one more random draw, not from the block; with start values for the
+       clocks and the first ring edge left out of the frame check, all 240
+       runs of the four sign-off lists pass from every start with the zero
+       runs' access times (121 of 168 passing runs before)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ring-timing
+     - 024e217, 53f7524, bdbdf2a
+     - scheduler model with the bench's ring master and node: every access
+       start on the bench's edge in 72 runs at 12 to 20 lanes, the counted
+       accesses behind a longer refill too (before: 5 of the 19 of run
+       behind-bound apart), the ring at full rate at most one access in 92
+       cycles; at 16 phases of the ring clock no legal load missed (0.87
+       chips), at most 2 accesses behind a longer refill, word wait 68 and
+       gap 61 cycles (65 and 58); two cases written again, every list
+       passing
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

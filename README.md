@@ -68,14 +68,15 @@ at 16 (run release-1.4), so the chip keeps its floorplan.
 | symbol port, sender holding `sym_valid` high | 12 lanes | 16 lanes |
 |---|---|---|
 | least spacing of taken words | 8 cycles | 8 cycles |
-| longest wait of an offered word | 53 cycles (57 with the ring at full rate) | 53 cycles (57) |
+| longest wait of an offered word | 53 cycles (60 with the ring at full rate) | 53 cycles (60) |
 | fewest words taken in any 120 cycles | 9 (8 with the ring at full rate) | 9 (8) |
 | fill of every queue after a core reset | 324.2 chips | 426.6 chips |
 
 The port figures come from the scheduler model paced as the RTL is (run
-scheduler-paced). Those with the ring at full rate come from the model
-alone, since the bench's ring master cannot reach that rate. The interface
-gives them under *Symbol port*.
+scheduler-paced), and those with the ring at full rate from the model whose
+ring accesses fall on the RTL's edges, as the worst of 16 phases of the ring
+clock (run ring-timing, after release 1.4.1, which raised the wait from 57
+to 60 cycles). The interface gives them under *Symbol port*.
 
 The 12-lane revisions share one outline, one pin placement and one clock
 tree.
@@ -174,14 +175,19 @@ Open at release 1.4.1, in `signoff/pending` and the run records:
   (`sf4_takes_full`).
 - `fitting_refill_hold` and `behind_longer_refill` run only in the
   simulator's runs, since sign-off's bench may not reach inside the design.
-  In 5 of 19 cases compared, the RTL's schedule departs from the model's at a
-  ring access, so there the bound of 2 rests on the model's count alone (run
-  behind-bound).
+  The scheduler model now places ring accesses on the RTL's edges, and its
+  counted accesses fall on the bench's edges in all 72 runs compared, the 19
+  of run behind-bound among them (run ring-timing). That holds at the
+  bench's phase of the ring clock and from the block's default initial
+  state; the model's worst cases ran at 16 phases, and no bench case holds a
+  read after a cut behind its write.
 - Test cases of the design review still open: a load case that the model
   misses with a 7-cycle pacing (row 66, written since, *After release
-  1.4*), the ring at one access in 47 cycles, which the bench's ring master cannot reach (row 50), and an access
-  that reaches the core while a cut write still waits, which no legal load
-  holds the arbiter long enough to make (row 54).
+  1.4*) and an access that reaches the core while a cut write still waits,
+  which no legal load holds the arbiter long enough to make (row 54). The
+  ring at one access in 47 cycles (row 50) cannot occur, because the node
+  takes at most one access in 92 cycles, and the bench's ring stream gets
+  one in 95 (run ring-timing).
 - `csum16`'s route estimate overflows by 33 tracks, 22 of them in its bus
   column, and the new flow rules cost it 0.23 ns of setup slack against
   release 1.3 (+0.643 against +0.877 ns). The 12-lane base's hold slack is
@@ -267,13 +273,14 @@ release-1.4.1 gave again. In run release-1.4.1 the sign-off of `csum16`
 ended in **SIGNOFF PASS** (29 checks) and that of `csum16-eco` in **SIGNOFF
 PASS** (30 checks), the goal on the die area included in both, and `signoff
 run --release` passed on both. In run release-1.4 that of `csum16-eco`
-passed 29 checks, the die-area goal among them, and failed `gatesim`. In the gate-level runs of `flags` with the registers without a
-reset started at ones and at two of the three random seeds, the run's core
-reset came 120 cycles later than in the RTL run and met a word that waited
-on the symbol port. The testbench's sender withdraws its offer when the core
+passed 29 checks, the die-area goal among them, and failed `gatesim`. In the gate-level runs of `flags` started at ones and at two of the three
+random seeds, the run's core reset came 120 cycles later than in the RTL run
+and met a word that waited on the symbol port. The 120 cycles came from the
+testbench's own clock variable, which fell at time 0 from ones and moved
+every later random draw of the run (run ring-init). The testbench's sender withdraws its offer when the core
 reset is asserted, and the testbench's handshake check took that for a
-protocol error. The RTL run, started with its registers at ones or at a
-random seed, fails in the same way, so the netlist is not at fault. The
+protocol error. The RTL run, started at ones or at a random seed, fails in
+the same way, so the netlist is not at fault. The
 check is wrong, because the block takes no word in reset. Commit 7361d8c,
 after release 1.4, fixes it and lets the interface allow a waiting word to be
 withdrawn when `core_rst_n` is asserted; with it, `flags` passes on the
@@ -303,6 +310,41 @@ Open for `csum16` at release 1.4.1:
   (32 channels) miss their flip by 4 cycles at 16 lanes, and the bench's
   `sf4_takes_full` expects the refill-late flag there (`scheduler_all_sizes`).
 
+## After release 1.4.1
+
+- **Start state of the bench** (run ring-init). The 120 cycles by which
+  `flags` moved from ones came from the testbench and not from a register of
+  the block. The bench's `ring_clk`, started at 1, fell at time 0, and the
+  ring master's extra random draw moved every later draw of the run. The
+  bench's clocks now take their start value in their declarations, and the
+  ring master no longer checks `ring_out_frame` at the first ring edge,
+  where a simulation that starts the ring node's reset net low has not yet
+  reset the node (every 16-lane run from Verilator's seed 1 failed there).
+  All 240 runs of the four sign-off lists from zero, ones and seeds 1 to 3
+  now pass with the ring access times of the runs from zero, whose output is
+  unchanged. Sign-off's gate-level runs have not yet run on the changed
+  bench, and its bench check ran on `csum` and `csum16` only.
+- **Ring accesses in the scheduler model** (run ring-timing). The model
+  now plays the bench's ring master and the block's ring node on the
+  bench's two clocks, so that every ring access starts on the RTL's edge.
+  In 72 runs at 12 to 20 lanes every access start and every access counted
+  behind a longer refill fell on the bench's edge, the 5 cases of run
+  behind-bound that had parted included. The node takes at most one access
+  in 92 cycles, so the ring of one access in 47 cycles (design review row
+  50) cannot occur. At 16 phases of the ring clock no legal load misses
+  (0.87 chips at least), at most 2 accesses are counted behind a longer
+  refill, and the longest word wait and gap grow from 65 and 58 to 68 and 61
+  cycles. The interface's port table now gives 60 and 61 cycles with the
+  ring at full rate, where it gave 57 and 60. Two cases were written again
+  and every list passes. In case `resume` the model's order of the first
+  refills after the resume still differs from the RTL's for 47 chips, with
+  no ring access involved, and the cause is not traced. The scenario of
+  running swaps arms 576 ring writes at once, which at the node's rate run
+  past the next 3,840-chip boundary, so that software could not make it.
+- **CI trial.** `.ci/run` on a fresh clone of commit e7aa64d (the code of
+  both items) with an empty home folder passed 31 steps and failed none, in
+  1,947 s beside the release runs.
+
 ## Between releases 1.4 and 1.4.1
 
 - **Handshake check.** The testbench lets the sender withdraw a waiting
@@ -327,8 +369,7 @@ Open for `csum16` at release 1.4.1:
   of the RTL paced at 7 and at 6 cycles (`make broken-rtl`).
 - **CI trial.** `make check` on a fresh clone with an empty home folder
   passed 31 steps and failed none, on commit 7361d8c in 1,532 s and on
-  commit 13d5130 in 1,309 s. The commits since change only documents and
-  records.
+  commit 13d5130 in 1,309 s.
 
 ## Earlier releases
 
