@@ -322,8 +322,11 @@ Open for `csum16` at release 1.4.1:
   reset the node (every 16-lane run from Verilator's seed 1 failed there).
   All 240 runs of the four sign-off lists from zero, ones and seeds 1 to 3
   now pass with the ring access times of the runs from zero, whose output is
-  unchanged. Sign-off's gate-level runs have not yet run on the changed
-  bench, and its bench check ran on `csum` and `csum16` only.
+  unchanged. On commit 7ac3213, in the clone of run release-1.4.1 with its
+  layouts, `signoff run --only gatesim` passed 24 of 24 gate-level runs on
+  each of the five revisions, and `--only design,bench` 16 of 16 on the
+  ECO, metal and 16-lane ECO revisions (`csum` and `csum16` in run
+  ring-init). These runs are not part of a release.
 - **Ring accesses in the scheduler model** (run ring-timing). The model
   now plays the bench's ring master and the block's ring node on the
   bench's two clocks, so that every ring access starts on the RTL's edge.
