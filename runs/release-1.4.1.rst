@@ -144,7 +144,8 @@ EQ_NETLIST=build/flow/final/csum.v THREADS=2`` ran on a worktree of the same
 commit, whose synthesis was byte for byte the clone's, against the clone's
 final netlist of ``csum``. It found no relation between the registers within
 its budget and ended INCONCLUSIVE (exit 2) after 2,349 s, with 70 registers
-of the RTL without a partner, which is not a pass.
+of the RTL without a partner, which is not a pass. With ``THREADS=6`` it
+ended the same way after 2,427 s.
 
 The base's equivalence therefore rests on the project's check of the placed
 netlist against the RTL (``make check``) and on sign-off's proof of the final

@@ -211,8 +211,8 @@ Open at release 1.4.1, in `signoff/pending` and the run records:
   other 226, partial sums of the trees, rest on 64 random runs of 20,000
   cycles (448 of about 37,860 compare points in `csum16`). The project's
   check of `csum`'s final netlist against the RTL found no register
-  relation within its 3,600 s budget on 2 threads and ended INCONCLUSIVE,
-  which is not a pass (run release-1.4.1).
+  relation within its 3,600 s budget and ended INCONCLUSIVE, which is not a
+  pass, on 2 threads and again on 6 (run release-1.4.1).
 - The timing models leave out the clock-gating margins, the bounds between
   the two clocks and scan shift; `doc/integration.rst` says what the chip
   uses instead.
