@@ -97,7 +97,6 @@ module csum #(
     logic [2:0]  core_status;
     logic [31:0] core_rdata;
     logic        core_ready;
-    logic        ready_rst_n;
     logic        pr_req;
     logic        pr_write;
     logic [13:0] pr_addr;
@@ -347,8 +346,6 @@ module csum #(
     );
 
     // register ring, ring clock domain
-    assign ready_rst_n = ring_rst_sync & core_rst_n;
-
     csum_ring_node u_ring (
         .clk            (ring_clk),
         .rst_n          (ring_rst_sync),
@@ -363,8 +360,7 @@ module csum #(
         .ack            (core_ack),
         .status         (core_status),
         .rdata          (core_rdata),
-        .core_ready     (core_ready),
-        .ready_rst_n    (ready_rst_n)
+        .core_ready     (core_ready)
     );
 
     csum_registers #(

@@ -83,11 +83,14 @@ module csum_output (
         );
     end
 
-    // carriers of the chip in flight, taken once the mask is settled after a frame start
+    // carriers of the chip in flight, taken once the mask is settled after a frame start;
+    // blanking clears them, so that a chip taken before BIST carries no data after it
     logic [3:0] chip_mask;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            chip_mask <= 4'd0;
+        end else if (blank) begin
             chip_mask <= 4'd0;
         end else if (chip_delay[1]) begin
             chip_mask <= applied_mask;

@@ -364,8 +364,21 @@ module csum_registers
     assign upcoming = sample_taken ? sampled : requested;
     assign next_mask = bist_active ? 4'd0 : upcoming;
 
-    // carriers go off at the next chip period in BIST
-    assign force_off = bist_active | carrier_clear;
+    logic off_pending;
+
+    // carriers go off at the next chip period in BIST; the force-off is held until a chip start
+    // has cleared the applied mask, so that an entry and exit between two chip starts also clear it
+    assign force_off = bist_active | carrier_clear | off_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            off_pending <= 1'b0;
+        end else if (chip_start | !started) begin
+            off_pending <= 1'b0;
+        end else if (force_off) begin
+            off_pending <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

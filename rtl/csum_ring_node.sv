@@ -14,8 +14,7 @@ module csum_ring_node
     input  logic        ack,
     input  logic [2:0]  status,
     input  logic [31:0] rdata,
-    input  logic        core_ready,
-    input  logic        ready_rst_n
+    input  logic        core_ready
 );
 
     logic       ack_sync;
@@ -52,11 +51,12 @@ module csum_ring_node
         .q     (ack_sync)
     );
 
-    // the core reset clears the ready flag at once, so that no access is accepted
-    // for a core that is already in reset
+    // The core's ready flag reaches the ring only through this synchronizer, which only the ring
+    // reset clears, so that accept, req, result_code and the answer take one value at each edge.
+    // An access accepted in the two ring cycles after a core reset asserts is failed by the core.
     csum_sync u_ready_sync (
         .clk   (clk),
-        .rst_n (ready_rst_n),
+        .rst_n (rst_n),
         .d     (core_ready),
         .q     (ready_sync)
     );
