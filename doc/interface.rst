@@ -172,9 +172,10 @@ A word is taken at every edge at which ``sym_valid`` and ``sym_ready`` are
 both high. ``sym_data`` and ``sym_slot`` must be stable while ``sym_valid`` is
 high and ``sym_ready`` low, and ``sym_valid`` must not fall before the word is
 taken, except when ``core_rst_n`` is asserted, which withdraws a waiting
-word. ``sym_ready`` is low during a core reset and after it for the two
-synchronizer cycles and the 512 cycles of the clearing sweep, in BIST and its
-exit sweep, and while the input buffer is full. It never depends on the
+word. ``sym_ready`` is low during a core reset and until the 516th edge after
+the first edge that samples ``core_rst_n`` high (the two synchronizer cycles
+and 514 cycles from the start of the clearing sweep), in BIST and its exit
+sweep, and while the input buffer is full. It never depends on the
 state of one slot's queue: a word for a full queue is taken and discarded
 (overflow flag). While a word waits on the port, the gap between two taken
 words is the run of ``sym_ready`` low plus one cycle.
@@ -244,9 +245,9 @@ cycles, and the node answers those that come while its previous access is in
 flight busy, so it starts at most one access in 92 cycles. With the ring
 idle the testbench agrees: at least 9 words in every 120 cycles, and a
 longest gap of 53 cycles at 12 lanes and 54 at 16 (runs paced-cases and
-scheduler-paced). The fill time is 514
-cycles of synchronizer and sweep plus 8 cycles a word, with the last word in
-its queue 5 cycles after its take.
+scheduler-paced). The fill time is 514 cycles from the start of the sweep
+plus 8 cycles a word, with the last word in its queue 5 cycles after its
+take.
 
 Builds released before release 1.4 leave the spacing to the sender (``ID``
 bits 7:4 read 0 or 1, *Identification*). Their sender must keep taken words
@@ -576,13 +577,18 @@ fetch status tells which.
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
 
-BIST stops traffic before the macros change mode. From the edge that samples
-``bist_en`` high, words are no longer taken, new ring accesses get status
-0x03, and an access already accepted completes or fails with 0x03. Every
-``chip_stb`` that rises at a later edge carries zero chips, because the
-chips in flight lose their records when the memories stop. One that rises at
-that edge still carries its chip. Traffic resumes after the
-exit sweep, with every carrier off and every slot disabled.
+BIST stops traffic before the macros change mode. ``sym_ready`` is low after
+the edge that samples ``bist_en`` high, so a word can still be taken at that
+edge, and the exit sweep then drops it with the queues. From that edge new
+ring accesses fail with 0x03 (in the first two ring cycles they are still
+answered 0x01 and then failed by the core), and an access already accepted
+completes or fails with 0x03. Every ``chip_stb`` that rises at a later edge
+carries zero chips, because the chips in flight lose their records when the
+memories stop. One that rises at that edge still carries its chip. Traffic
+resumes after the exit sweep, with every carrier off and every slot
+disabled. The ``STATUS`` flags keep their values through BIST and its exit
+sweep, apart from the events that still set them there (a realigning strobe,
+or the word taken at the sampling edge).
 
 Underrun against a clearing write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

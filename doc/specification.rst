@@ -218,7 +218,7 @@ that an in-time strobe would have given. When the strobe falls in cycle 0
 of a chip period the running chip is still completed, and chip 1 follows it
 without a gap.
 
-A realignment moves the chip count under running channels. Their symbols in
+A realignment moves the chip count under running channels. Their chips in
 the 1,024 chips after a realignment are not specified: a symbol can be
 repeated, cut short or skipped. From chip 1,025 on every lane is again on
 the boundaries of the new count.
@@ -379,7 +379,9 @@ A carrier is on or off. The outputs of a carrier that is off are zero. The
 requested carrier mask is written over the register ring. The block samples
 it at chip 36,352 of every frame, 2,048 chips before the next frame start
 (chip 0), and the applied mask takes the sample at that frame start. A write
-after the sample counts for the frame start after. Writes made before the
+after the sample counts for the frame start after. A realignment between the
+sample and the frame start drops that frame start: the applied mask stays,
+and the next frame start applies the next sample. Writes made before the
 counters start take effect at the first strobe.
 
 A lane whose channel's carrier is off at the start of a symbol period (for
@@ -565,10 +567,11 @@ of the ECO revision and checked there in every simulation.
 
 A new channel whose set is armed late can underrun at its take. Word 0 of the
 channel may be sent only after the arm and must be accepted before cycle 0 of
-chip ``N - P - 32`` (*Symbol pacing and deadline*). The port can hold a word
-for up to 90 cycles (three chips) behind a burst of 4-chip refills, so a set
-armed at least ``P + 35`` chips before its boundary ``N``, with word 0 offered
-at once, is taken with its first symbol. One armed later, but before its
+chip ``N - P - 32``, with ``P`` the period of the lane's record in use before
+``N`` (*Symbol pacing and deadline*). The port can hold a word for up to 90
+cycles (three chips) behind a burst of 4-chip refills, so a set armed at least
+``P + 35`` chips before its boundary ``N``, with word 0 offered at once, is
+taken with its first symbol. One armed later, but before its
 cutoff at chip ``N - Pslot``, is still taken at ``N``, and whether its first
 period is zero and its flag set then depends on the load of the port and the
 scheduler. A take that must not set a flag needs word 0 accepted before
@@ -623,7 +626,8 @@ Flags against other events
        therefore need no hold after a resume, unlike the refill-late flag.
    * - realigning strobe
      - Whether an underrun sets its flag in the 1,024 chips after a
-       realignment is not specified, as the symbols there are not.
+       realignment is not specified, as the chips of running channels there
+       are not.
 
 In the metal revision every set in this table also needs its flag to be
 enabled, and the outcomes that then differ are given under *Underrun in the
@@ -868,13 +872,14 @@ Symbol pacing and deadline
 
 The coder counts the symbols of each channel from its start. Word ``w``
 holds symbols ``16 w`` to ``16 w + 15``. Let ``B(m)`` be the first chip of the
-period that uses symbol ``m``, and ``P`` the lane's record period.
+period that uses symbol ``m``, and ``P`` the period of the lane's record in
+use before ``B(16 w)``, 256 chips for an idle record.
 
 * Word ``w`` may be sent from chip ``B(16 w - 48)`` on, when the lane has
   taken a symbol of word ``w - 3``, so that no legal word is lost. Words 0
-  to 2 may be sent any time after the pending set is armed, and word 3 once
-  the previous channel's last word is no longer in use (from the take on),
-  or at once where the queue was empty.
+  to 3 of a new channel may be sent after its set is armed, as long as they
+  and the previous channel's words still queued come to at most four words.
+  The previous channel's last word counts until the take.
 * Word ``w`` must be accepted at the port before cycle 0 of chip
   ``B(16 w) - P - 32``. The symbol is then used in its period. The 32 chips
   cover the wait of an accepted word behind a burst of refills in the
@@ -883,6 +888,11 @@ period that uses symbol ``m``, and ``P`` the lane's record period.
   period if the refill has not yet read the queue, and otherwise the lane
   underruns as above. Which of the two happens depends on the scheduler's
   load and is not specified.
+
+The coder sends no word of a channel beyond the one that holds the last
+symbol used before the take that ends the channel. The start bit drops only
+a partly read word, so the next channel would read any further word as its
+own.
 
 Pending sets
 ~~~~~~~~~~~~
@@ -1398,7 +1408,7 @@ Clearing sweep
 
 The SRAMs are not reset. After every core reset and every BIST exit the
 scheduler writes zero to all 512 words of the active and pending SRAMs and
-to both copies of every context word, and clears every copy-select flop. The
+to all 64 words of every context SRAM, and clears every copy-select flop. The
 sweep takes 512 cycles. The core is not ready until it ends: ``sym_ready``
 stays low, and the ring node answers register accesses with the error
 status.
