@@ -1017,3 +1017,45 @@ as before the change (1,257 of 5,593 input accesses in
 ``sf4_partners_spread_full``, at most 5 in 24 cycles), which the scheduler
 model's two words behind the port register follow. The new ``ID`` values
 differ from every released value.
+
+Short BIST request and core-ready synchronizer
+----------------------------------------------
+
+Two faults that the RTL had carried since its first version are fixed at
+commit 1e246e7. The rows continue the numbering of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 71
+     - ``bist_en`` high for fewer cycles than the entry takes, so that BIST is
+       entered and left between two chip starts. The force-off of the
+       carriers lasted only while BIST was active, so no chip start cleared
+       the applied mask. The carriers stayed applied after the exit sweep,
+       and the next ``chip_stb`` carried the data of the chip in flight.
+     - serious
+     - The force-off is held until a chip start has cleared the applied
+       mask, and blanking clears the carriers of the chip in flight, so a
+       short request ends as a longer one does.
+     - run ``bist_short`` in the extra lists, and its lines in
+       ``make broken-rtl``
+   * - 72
+     - A core reset that asserts close to the ring edge of a status byte.
+       ``core_rst_n`` cleared both stages of the ring node's core-ready
+       synchronizer asynchronously, and the synchronizer's output decided
+       the request, the result code and the status byte at that edge, so
+       their flops could take different values (an answer of 0x01 with no
+       request raised, whose fetch then returns the previous result).
+     - serious
+     - Only the ring reset clears the synchronizer, so each reset clears
+       only flops of its own domain. An access accepted in the two ring
+       cycles after a core reset asserts is answered 0x01 and failed by the
+       core, and its fetch returns 0x03.
+     - a checker bound into the ring node in the simulator's runs, and its
+       line in ``make broken-rtl``

@@ -291,9 +291,7 @@ not counted into every arc. Their arcs include the block's own clock tree.
      - clock-to-output from their own clock, late values and early values
        (the early ones in timing groups with an ``sdf_cond``)
    * - ``core_rst_n``, ``ring_rst_n``
-     - recovery against their own clock, written as setup arcs, and
-       ``core_rst_n`` also against ``ring_clk``, because it clears the first
-       stage of the ring node's core-ready synchronizer
+     - recovery against their own clock only, written as setup arcs
    * - ``scan_in``, ``scan_out``
      - functional-mode arcs only
    * - ``scan_en``, ``test_mode``
@@ -326,8 +324,8 @@ the table says.
        timing of the block's netlist and SPEF with the functional SDC of
        each corner for the crossing itself
    * - the reset bound of 8.0 ns from ``core_rst_n`` and ``ring_rst_n``
-     - the same flat timing, since each reset reaches only reset
-       synchronizers
+     - the same flat timing, since each reset reaches only the reset
+       synchronizer of its own clock
    * - scan shift mode
      - shift-mode timing of ``csum.v`` with the SPEF and the shift SDC of
        each corner (``csum_shift_slow.sdc`` and so on)
@@ -495,8 +493,9 @@ may be asserted together.
    * - ``core_rst_n``
      - 4 core cycles
      - core logic reset, counters stopped until the next strobe, clearing
-       sweep of 512 cycles after release, ring accesses answered with error
-       until the sweep ends
+       sweep of 512 cycles after release, ring accesses failed until the
+       sweep ends (answered with error from the second ring edge after
+       assertion)
    * - ``ring_rst_n``
      - 4 ring cycles (160 ns)
      - ring node reset, packets in flight dropped, ``ring_out_frame`` low,

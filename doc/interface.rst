@@ -311,7 +311,8 @@ access and changes no result.
      - busy. The node still has an access in flight. Nothing is done.
    * - write, read
      - 0x03
-     - error. The core is in reset, sweeping or in BIST. Nothing is done.
+     - error. The core is in reset, sweeping or in BIST, as the node sees
+       it two ring edges late. Nothing is done.
    * - fetch
      - 0x01
      - the last access is done and succeeded. Bytes 4 to 7 hold its read
@@ -322,8 +323,8 @@ access and changes no result.
    * - fetch
      - 0x03
      - the last access failed (no such register, a write to a read-only
-       register, the core reset during it, or no access since the ring
-       reset). Bytes 4 to 7 are 0.
+       register, a core reset during it or in the two ring cycles before its
+       acceptance, or no access since the ring reset). Bytes 4 to 7 are 0.
    * - fetch
      - 0x04
      - the last access was a write to a pending set that the scheduler
@@ -584,8 +585,10 @@ ring accesses fail with 0x03 (in the first two ring cycles they are still
 answered 0x01 and then failed by the core), and an access already accepted
 completes or fails with 0x03. Every ``chip_stb`` that rises at a later edge
 carries zero chips, because the chips in flight lose their records when the
-memories stop. One that rises at that edge still carries its chip. Traffic
-resumes after the exit sweep, with every carrier off and every slot
+memories stop. One that rises at that edge still carries its chip.
+``bist_en`` may fall at any time, also before the entry ends: the entry then
+completes and the exit follows, with the same outcome as a longer request.
+Traffic resumes after the exit sweep, with every carrier off and every slot
 disabled. The ``STATUS`` flags keep their values through BIST and its exit
 sweep, apart from the events that still set them there (a realigning strobe,
 or the word taken at the sampling edge).

@@ -1410,15 +1410,14 @@ The SRAMs are not reset. After every core reset and every BIST exit the
 scheduler writes zero to all 512 words of the active and pending SRAMs and
 to all 64 words of every context SRAM, and clears every copy-select flop. The
 sweep takes 512 cycles. The core is not ready until it ends: ``sym_ready``
-stays low, and the ring node answers register accesses with the error
-status.
+stays low, and ring accesses fail with the error status.
 
 Resets
 ------
 
 Each clock has its own reset, ``core_rst_n`` and ``ring_rst_n``, active low,
 asserted asynchronously and released through a two-stage reset synchronizer
-in its own domain.
+in its own domain. Each reset clears only flops of its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -1429,8 +1428,8 @@ in its own domain.
    * - ``core_rst_n``
      - 4 core cycles
      - core logic reset, counters stopped until the next strobe, clearing
-       sweep after release, ring accesses answered with error until the
-       sweep ends
+       sweep after release, ring accesses failed until the sweep ends
+       (answered with error from the second ring edge after assertion)
    * - ``ring_rst_n``
      - 4 ring cycles (160 ns)
      - ring node reset, packets in flight dropped, ``ring_out_frame`` low;
@@ -1441,10 +1440,15 @@ the synchronized reset is seen for at least two cycles of every flop it
 clears. Reset assertion needs no running clock. Both resets may be asserted
 together. Neither reset clears the held data of the ring crossing, only its
 request and acknowledge flops, so a reset of one domain cannot tear a
-transfer: the ring side sees either the completed result or no result, and
-a core reset during an access leaves the access answered with the error
-status. A write that was accepted in the four ring cycles before a ring
-reset may or may not be executed.
+transfer: the ring side sees either the completed result or no result. A
+write that was accepted in the four ring cycles before a ring reset may or
+may not be executed.
+
+The core reset clears the core's ready flag at once, and the flag reaches
+the ring node through a two-stage synchronizer that only the ring reset
+clears. An access accepted in the two ring cycles after a core reset asserts
+is therefore answered 0x01 and then failed by the core, as is an access
+during which the core is reset. The fetch returns 0x03 for both.
 
 A ring reset does not stop an access that the core has started. The core
 starts an access once the request has passed its two-stage synchronizer,
@@ -1689,6 +1693,18 @@ paced-cases). It adds three flops and a few gates in the input unit at the
 west edge. The 12-lane and 16-lane layouts are rebuilt in their frozen
 outlines by the same scripts, and their abstracts keep their size, pins and
 obstructions (release 1.1's at 12 lanes, release 1.2's at 16).
+
+The RTL of every build changed again at commit 1e246e7. A BIST request holds
+the force-off of the carriers until a chip start has cleared the applied
+mask, blanking clears the carriers of the chip in flight, and only the ring
+reset clears the ring node's core-ready synchronizer. The change was made
+because a ``bist_en`` request shorter than the entry let the chip in flight
+reach ``chip_data`` and could leave the carriers applied, and because the
+core reset cleared flops of the ring domain (design review findings 71 and
+72). It adds one flop and a few gates in the register block and the output
+unit, and the ready synchronizer takes the ring reset alone. The 12-lane and
+16-lane layouts are rebuilt in their frozen outlines by the same scripts, and
+their abstracts keep their size, pins and obstructions.
 
 Macros keep R0 or MX, their pins (Metal2, bottom edge in R0) face logic
 channels, and their backs meet with a 10 um gap. Signals route on Metal1 to

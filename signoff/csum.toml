@@ -30,7 +30,7 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through their own reset synchronizers"
+reason = "asynchronous resets, each reaching only the reset synchronizer of its own clock, which releases it"
 
 [[crossing]]
 scheme = "synchroniser"
