@@ -221,7 +221,7 @@ module csum_bist_test;
 
   initial begin
     @(posedge csum_tb.started);
-    if (csum_tb.test == "bist") begin
+    if (csum_tb.test == "bist" && !$test$plusargs("bist_short")) begin
       csum_tb.limit($test$plusargs("resume_chips") ? 1_400_000 : 300_000);
       run();
       csum_tb.pass();
