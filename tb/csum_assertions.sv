@@ -143,6 +143,35 @@ module csum_arbiter_checks #(
 
 endmodule
 
+// ready_sync decides accept, req, result_code and the status byte at one ring edge, so it may
+// change only at a rising ring edge, or while the ring reset holds the node
+module csum_ready_checks (
+  input logic clk,
+  input logic rst_n,
+  input logic ready_sync
+);
+
+  realtime edge_time;
+
+  initial begin
+    edge_time = -1.0;
+    csum_tb.ready_bound++;
+  end
+
+  always @(posedge clk)
+    edge_time = $realtime;
+
+  always @(ready_sync) begin
+    csum_tb.ready_changes++;
+    if (rst_n === 1'b1 && $realtime != edge_time) begin
+      $error("ready_sync_edge: the ring node's ready flag changed to %b at %0.3f ns, between rising ring edges, with the ring reset released",
+             ready_sync, $realtime);
+      csum_tb.fail("ready_sync_edge: ready flag changed between rising ring edges");
+    end
+  end
+
+endmodule
+
 // The sign-off bench may not reach inside the block, so this file is left out
 // of its lists and is compiled only in the simulator's runs.
 bind csum_scheduler csum_arbiter_checks #(
@@ -169,4 +198,10 @@ bind csum_lane_pair csum_pair_waits #(
   .slot_class (slot_class),
   .granted    (granted),
   .shown_slot (shown_slot)
+);
+
+bind csum_ring_node csum_ready_checks u_ready_checks (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .ready_sync (ready_sync)
 );

@@ -19,6 +19,7 @@ module csum_reset_test;
   typedef logic [15:0][7:0] packet_t;
 
   logic [31:0] probe_value;
+  int accepted_at_reset;
 
   // edges of the words taken since the last clear
   longint takes [$];
@@ -504,13 +505,16 @@ module csum_reset_test;
   endtask
 
   // A core reset asserted one or two ring edges before the block samples the
-  // status byte of a read: the ring node must refuse the access although the
-  // synchronized core-ready flag has not fallen yet.
+  // status byte of a read. The ring node sees the core-ready flag only through
+  // its synchronizer, so it may still accept the read, which the core then
+  // fails: the fetch must return 0x03 and never an earlier result.
   task automatic access_at_core_reset(input int edges_before, input int phase_percent);
     packet_t packet;
     packet_t answer;
     int answer_length;
     int number;
+    logic [7:0] status;
+    logic [31:0] data;
     packet = csum_tb.u_ring.build(8'h00, READ, csum_tb.ID, 32'h0, 8'h00);
     fork
       csum_tb.u_ring.send(packet, 9, number);
@@ -528,9 +532,16 @@ module csum_reset_test;
       end
     join
     csum_tb.u_ring.collect(number, answer, answer_length);
-    if (answer_length != 9 || answer[8] != 8'h03)
-      csum_tb.fail($sformatf("read sampled %0d ring edges after a core reset was asserted: %0d bytes, status 0x%02h, expected 0x03",
+    if (answer_length != 9 || !(answer[8] inside {8'h01, 8'h03}))
+      csum_tb.fail($sformatf("read sampled %0d ring edges after a core reset was asserted: %0d bytes, status 0x%02h, expected 0x01 or 0x03",
                              edges_before, answer_length, answer[8]));
+    if (answer[8] == 8'h01) begin
+      csum_tb.u_ring.fetch(status, data);
+      if (status != 8'h03)
+        csum_tb.fail($sformatf("read accepted %0d ring edges after a core reset was asserted: fetch status 0x%02h, data 0x%08h, expected 0x03",
+                               edges_before, status, data));
+    end
+    accepted_at_reset += answer[8] == 8'h01;
     csum_tb.u_ring.wait_ready(200);
   endtask
 
@@ -558,9 +569,11 @@ module csum_reset_test;
   task automatic run_edges();
     swept_macros();
     csum_tb.note("ring accesses at a core reset");
+    accepted_at_reset = 0;
     for (int edges = 1; edges <= 2; edges++)
       for (int phase = 20; phase <= 80; phase += 30)
         access_at_core_reset(edges, phase);
+    csum_tb.note($sformatf("%0d of 6 reads at a core reset accepted and failed by the core", accepted_at_reset));
     test_mode_resets();
     csum_tb.u_traffic.bring_up(9);
     csum_tb.u_traffic.wait_chips(900);

@@ -115,12 +115,14 @@ module csum_tb;
   longint words_taken;
   longint least_spacing;
 
-  // filled in by the arbiter checks where they are bound into the block
+  // filled in by the checks where they are bound into the block
   int checks_bound = 0;
   int behind_bound = -1;
   longint behind_stretches = 0;
   longint behind_grants = 0;
   longint behind_most = 0;
+  int ready_bound = 0;
+  longint ready_changes = 0;
 
 `ifdef CSUM16
   csum16 dut (
@@ -257,6 +259,11 @@ module csum_tb;
   function automatic void report_checks();
     $display("port_spacing: %0d words taken, least spacing %0d cycles, bound %0d", words_taken, least_spacing,
              spacing_bound);
+    if (ready_bound == 0)
+      $display("ready_sync_edge: not bound");
+    else
+      $display("ready_sync_edge: %0d changes of the ring node's ready flag, checked",
+               ready_changes);
     if (checks_bound == 0) begin
       $display("arbiter checks: not bound");
       return;
