@@ -768,6 +768,20 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - bist-short
+     - d2f670b
+     - bench run ``bist_short`` and check ``ready_sync_edge`` for the mends
+       of 1e246e7: on 6ec69c9, 11 of 30 short BIST requests leak a chip and
+       8 leave the carriers on (282 and 216 of all 660 phase and length
+       pairs), and the ready flag falls between ring edges at a core reset;
+       the ``+edges`` reads at a core reset accepted and then failed; every
+       list of the five revisions and 19 of 19 broken-RTL lines as listed
+     -
+     -
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
