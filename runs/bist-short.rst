@@ -72,7 +72,7 @@ and the status byte at the same ring edge. ``ready_sync_edge``, bound into
 the node in the simulator's runs, fails when that output changes between
 rising ring edges with the ring reset released::
 
-    ERROR: tb/csum_assertions.sv:167: ready_sync_edge: the ring node's ready flag changed to 0 at 826639.800 ns, between rising ring edges, with the ring reset released
+    ERROR at 826639.8 ns, core edge 95224: ready_sync_edge: ready flag changed between rising ring edges
 
 That is the first core reset of ``resets +seed=5`` on 6ec69c9 and on the
 ``ready_core_reset`` copy. With ``+keep_going`` the check fails at 29 of the
