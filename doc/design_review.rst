@@ -1043,8 +1043,9 @@ commit 1e246e7. The rows continue the numbering of the table above.
      - The force-off is held until a chip start has cleared the applied
        mask, and blanking clears the carriers of the chip in flight, so a
        short request ends as a longer one does.
-     - run ``bist_short`` in the extra lists, and its lines in
-       ``make broken-rtl``
+     - the run ``+test=bist +bist_short`` of the extra lists, with its
+       checks ``bist_zero_chips`` and ``bist_carriers_off``, and its two
+       lines in ``make broken-rtl``
    * - 72
      - A core reset that asserts close to the ring edge of a status byte.
        ``core_rst_n`` cleared both stages of the ring node's core-ready
@@ -1057,5 +1058,5 @@ commit 1e246e7. The rows continue the numbering of the table above.
        only flops of its own domain. An access accepted in the two ring
        cycles after a core reset asserts is answered 0x01 and failed by the
        core, and its fetch returns 0x03.
-     - a checker bound into the ring node in the simulator's runs, and its
-       line in ``make broken-rtl``
+     - ``ready_sync_edge``, bound into the ring node in the simulator's
+       runs, and its line in ``make broken-rtl``
