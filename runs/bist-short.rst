@@ -1,5 +1,5 @@
-Bist-short: short BIST requests and the ring node's ready flag
-==============================================================
+bist-short
+==========
 
 Commit 1e246e7 mends two faults of the RTL. The bench of commit d2f670b adds
 a run and a check that each fail on the RTL before it, that of commit
