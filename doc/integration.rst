@@ -90,6 +90,18 @@ check of the testbench. The figures and views in these notes are those of
 release 1.4 (run release-1.4), which run release-1.4.1 gave again figure for
 figure, unless a section names another run.
 
+The RTL after release 1.4.1 holds the carriers' force-off until a chip
+start at a short BIST request and lets only the ring reset clear the ring
+node's core-ready synchronizer (commit 1e246e7). Where these notes give the
+resets, the timing-model arcs of ``core_rst_n`` and BIST against traffic,
+they describe that RTL. In release 1.4.1 ``core_rst_n`` also clears the ring
+node's core-ready synchronizer and has an arc against ``ring_clk`` in the
+timing models, and a ``bist_en`` request shorter than the BIST entry can
+leave the carriers applied and one chip with data after the sampling edge
+(design review findings 71 and 72). The layouts of that RTL are signed off
+but not released (run mends-signoff). Their abstracts keep the released
+size, pins and obstructions, and their other views are new.
+
 Views
 -----
 

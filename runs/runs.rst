@@ -782,6 +782,27 @@ scripts that were changed in between and never committed on their own.
      -
      -
      -
+   * - mends-signoff, csum, csum-eco, csum-metal
+     - 1e246e7 (layouts), f25e12a (sign-off)
+     - layouts of the mended RTL in their frozen outlines, ``make signoff``
+       in the working copy, SIGNOFF PASS on the three; ECO 236 cells, metal
+       15 spares; not a release run
+     - +1.095, +1.079, +1.078
+     - 0
+     - +0.061, +0.061, +0.061
+     - 21
+     - 0
+     - 1,180,140, 1,181,664, 1,181,664
+   * - mends-signoff, csum16, csum16-eco
+     - 1e246e7 (layouts), f25e12a (sign-off)
+     - the same run, SIGNOFF PASS on both with the die area within its goal;
+       ECO 186 cells; mutant 19 of the new 16-lane draw survives
+     - +0.806, +0.289
+     - 0
+     - +0.094, +0.094
+     - 57
+     - 0
+     - 1,449,785, 1,450,780
 
 RTL freeze
 ----------
@@ -810,3 +831,9 @@ sender at full rate missed their flips in every earlier build (design review
 finding 56, runs partner-bursts, scheduler-paced and paced-cases). The
 design review of the paced port (rows 63 to 70) found the counter's width,
 which c17ecca sizes from the spacing.
+
+The RTL of every build changed again at commit 1e246e7, which holds the
+carriers' force-off until a chip start and blanks the chip in flight at a
+short BIST request, and lets only the ring reset clear the ring node's
+core-ready synchronizer (design review findings 71 and 72, runs bist-short
+and mends-signoff).

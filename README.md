@@ -6,18 +6,21 @@ clock, in which twelve lanes spread, weight and sum up to 288 code channels
 onto eight carrier-antenna streams (four cell carriers on two antennas, STTD
 on antenna 2), scramble each carrier with its primary scrambling code and
 deliver one 16-bit I/Q chip per stream. It is built in IHP SG13G2 from about
-59,000 standard cells, 738 spare gates and flops and 11 SRAM macros, in a die of
+59,000 standard cells, 765 spare gates and flops and 11 SRAM macros, in a die of
 2324.64 x 1462.86 um. The same RTL also builds `csum16`, a 16-lane cell
 with the 13 SRAMs that the requirements plan (section *Derivative csum16*).
-Release 1.4.1 ships all five revisions, the three of `csum` and the two
-of `csum16`, signed off and released from one sign-off run.
+Release 1.4.1 is the last release and ships all five revisions, the three
+of `csum` and the two of `csum16`, signed off and released from one
+sign-off run. Main mends two faults of its RTL, and its five layouts, built
+again in their frozen outlines, are signed off but not released (section
+*Main after release 1.4.1*).
 
-![routed base of release 1.4, spare clusters in yellow](runs/release-1.4-layout.png)
+![routed base of run mends-signoff, spare clusters in yellow](runs/mends-signoff-layout.png)
 
-The picture is the routed base of release 1.4 (run release-1.4): the west
+The picture is the routed base of main (run mends-signoff): the west
 column with the queue, pending and active memories and the scheduler's
 channels, the bus column, the six context memories around three lane
-channels, and the east region with the trees and the output. The 53 spare
+channels, and the east region with the trees and the output. The 55 spare
 clusters are drawn in yellow.
 
 ## Release 1.4.1
@@ -310,7 +313,101 @@ Open for `csum16` at release 1.4.1:
   (32 channels) miss their flip by 4 cycles at 16 lanes, and the bench's
   `sf4_takes_full` expects the refill-late flag there (`scheduler_all_sizes`).
 
-## After release 1.4.1
+## Main after release 1.4.1
+
+Main mends two faults of release 1.4.1's RTL, in every revision of both
+cells (commit 1e246e7, design review findings 71 and 72). Its five
+layouts were built again from that RTL in their frozen outlines by the
+same scripts, the ECO and metal revisions derived from them by `make eco`
+and `make metal` with the same patches, and all five were signed off in
+run mends-signoff. They are not released.
+
+- **Short BIST requests** (run bist-short). A `bist_en` request shorter
+  than the BIST entry could enter and leave BIST between two chip starts.
+  The carriers then stayed applied after the exit sweep (`CARRIER` read
+  0xF0), and the strobe of the chip in flight carried its data after the
+  sampling edge. The register block now holds the carriers' force-off
+  until a chip start has cleared the applied mask, and the output unit
+  clears the carriers of the chip in flight while it blanks. The run
+  `+test=bist +bist_short` of the extra lists makes 30 requests of 1 to 22
+  cycles in traffic, at every phase of a chip period and every length, and
+  checks zero chips after the sampling edge (`bist_zero_chips`) and
+  `CARRIER` bits 7:4 at zero after the exit sweep (`bist_carriers_off`). On
+  release 1.4.1's RTL 11 of the 30 requests leak a chip and 8 leave the
+  carriers on, and `+bist_product` (all 660 pairs of phase and length)
+  finds 282 and 216. Each half of the mend, undone alone, fails its own
+  check (`make broken-rtl`).
+- **Core reset at the ring node** (run bist-short). `core_rst_n` cleared
+  the ring node's core-ready synchronizer asynchronously, and its output
+  decided the request, the result code and the status byte at one ring
+  edge, so the three flops could resolve differently. Only the ring reset
+  clears that synchronizer now, so each reset reaches only its own reset
+  synchronizer and the reset crossing entries of sign-off say so. An access
+  accepted in the two ring cycles after a core reset asserts is answered
+  0x01 and failed by the core, and its fetch returns 0x03. The check
+  `ready_sync_edge`, bound into the ring node in the simulator's runs,
+  fails when the node's ready flag changes between rising ring edges; it
+  fails at the first core reset of `resets` on release 1.4.1's RTL. The
+  bench's reads at a core reset accept 0x03, or 0x01 followed by a fetch
+  of 0x03.
+- **Documents.** The specification and interface correct eight statements:
+  the words of a new channel that may be sent after its arm, the period
+  `P` of the deadline, when `sym_ready` rises after a core reset, the
+  context words that the sweep clears, the chips after a realignment, the
+  word taken at the BIST sampling edge, the `STATUS` flags through BIST,
+  and a realignment between the mask sample and the frame start.
+
+| figure (run mends-signoff) | csum | csum-eco | csum-metal | csum16 | csum16-eco |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | PASS, 30 | PASS, 30 | PASS, 29 | PASS, 30 |
+| setup slack, both modes, slow corner | +1.095 ns | +1.079 ns | +1.078 ns | +0.806 ns | +0.289 ns |
+| hold slack, slow and fast corners | +0.061 ns | +0.061 ns | +0.061 ns | +0.094 ns | +0.094 ns |
+| clock insertion delay, slow corner | 2.485 ns | 2.491 ns | 2.491 ns | 2.309 ns | 2.309 ns |
+| idle standard-cell power, slow and typical | 12.84% and 12.82% | 12.86% and 12.84% | 12.86% and 12.84% | 10.86% and 10.86% | 10.87% and 10.87% |
+| static drop | 0.39% (4.70 mV) | 0.39% (4.70 mV) | 0.39% (4.70 mV) | 0.47% (5.68 mV) | 0.47% (5.69 mV) |
+| steady-state workload power, typical | 86.05 mW | 86.10 mW | 86.11 mW | 110.19 mW | 110.23 mW |
+| cells synthesized | 59,255 | 59,235 | 63,138 (spares' functions) | 73,741 | 74,037 |
+| cells changed | | 236 (179 added, 57 removed) | 0; 15 spares, 57 nets rerouted | | 186 (139 added, 47 removed) |
+| route estimate overflow | 21 tracks | | | 57 tracks, 28 in the bus column | |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean |
+
+![routed csum16 of run mends-signoff](runs/mends-signoff-csum16-layout.png)
+
+The die areas, cycles per chip (30), strobe-to-output latency (33 cycles),
+`ID` values and the abstracts' size, pins and obstructions are those of
+release 1.4.1, and every port slack of the hand-off views is within 0.001
+ns of sign-off's. In `csum16-eco` the worst setup path runs from `bist_en`
+to the ECO's `UNDERRUN` flag of carrier 3. Run mends-signoff has the
+details. The lock check passed in all five, and `runs/signoff.csv` holds
+their figures.
+
+Open on main, beside the list open at release 1.4.1 (section *Release
+1.4*), whose items other than its figures still hold:
+
+- Main is not released. A release run (a fresh clone, `make signoff`, then
+  `signoff run --release` on each revision) was not made.
+- The route estimate overflows by 21 tracks at 12 lanes and 57 at 16 (4 and
+  33 in release 1.4.1) with unchanged flow rules. Detailed routing is
+  clean, and the cause was not traced.
+- The ECO changes 236 cells at 12 lanes, against 172 before and a limit of
+  250.
+- The ring node answers 0x01 to an access in the two ring cycles after a
+  core reset asserts and the core fails it, while the requirements ask
+  that no port accepts a transfer while the logic behind it is in reset.
+  Any refusal that takes effect at once needs `core_rst_n` in the ring
+  domain's decision, which was the fault; the access is never executed.
+- Not checked by a run: a waiting 4-chip refill near its flip may set the
+  refill-late flag at BIST entry, since the lane pairs read until the
+  memories are held and their late term is not gated by BIST.
+- `bist_short` runs only in the extra lists and has no gate-level,
+  coverage or mutant run, and `ready_sync_edge` only in the simulator's
+  runs. Its two checks are not applied to requests of 23 cycles or more.
+- Mutant 19 of the 16-lane draw (`pair_run` never reset) survives, with
+  its reason in run mends-signoff and `tb/README.rst`.
+- The project's check of a final base netlist against the RTL did not run
+  on these layouts.
+
+### Bench and model after release 1.4.1
 
 - **Start state of the bench** (run ring-init). The 120 cycles by which
   `flags` moved from ones came from the testbench and not from a register of
