@@ -1852,8 +1852,10 @@ chains are stitched and the scan enable and reset trees are built.
 
 The set follows the placement, so the base of release 1.3, placed from the
 changed netlist, holds two control clusters more than that of release 1.1,
-and the base of release 1.4, placed by the rules of run paced-base, two
-logic clusters fewer than release 1.3.
+the base of release 1.4, placed by the rules of run paced-base, two
+logic clusters fewer than release 1.3, and the base of the RTL of commit
+1e246e7 (run mends-signoff) one control and one logic cluster more than
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1862,22 +1864,27 @@ logic clusters fewer than release 1.3.
      - release 1.1
      - release 1.3
      - release 1.4
+     - run mends-signoff
    * - clusters (control, logic)
      - 53 (26, 27)
      - 55 (28, 27)
      - 53 (28, 25)
+     - 55 (29, 26)
    * - spare gates and flops
      - 708, of which 52 flops (1.2% of 58,895 synthesized cells)
      - 750, of which 56 flops (1.3% of 59,204 synthesized cells)
      - 738, of which 56 flops (1.2% of 59,187 synthesized cells)
+     - 765, of which 58 flops (1.3% of 59,255 synthesized cells)
    * - tie cells
      - 236
      - 250
      - 246
+     - 255
    * - area
      - 11,442 um2, 0.5 points of utilization
      - 12,171 um2, 0.5 points of utilization
      - 12,026 um2, 0.5 points of utilization
+     - 12,463 um2, 0.6 points of utilization
 
 Every spare is named ``spare_<cluster>_<kind>_<index>``, where the cluster
 is ``c`` with its tile's column and row (``c0903``) and the kind is the
