@@ -356,6 +356,8 @@ run mends-signoff. They are not released.
   context words that the sweep clears, the chips after a realignment, the
   word taken at the BIST sampling edge, the `STATUS` flags through BIST,
   and a realignment between the mask sample and the frame start.
+- **CI trial.** `.ci/run` on a fresh clone of commit 32c3d37 with an empty
+  home folder passed 31 steps and failed none, in 1,236 s.
 
 | figure (run mends-signoff) | csum | csum-eco | csum-metal | csum16 | csum16-eco |
 |---|---|---|---|---|---|
